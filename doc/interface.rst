@@ -1,0 +1,584 @@
+Jaipur-SFG interface
+====================
+
+Jaipur-SFG is seen from outside through four valid/ready channels to the
+device coherency engine (DCOH) on the south edge, a byte-wide register ring on
+the north edge, and the scan ports. This document gives what is seen at those
+ports and in the registers, which is what the testbench checks. The block's
+internal structure is in the specification.
+
+All DCOH channels are clocked by ``core_clk``. A transfer takes place on a
+rising edge of ``core_clk`` at which both ``valid`` and ``ready`` are high.
+Every output field is zero in a cycle in which its channel's ``valid`` is low,
+and ``ring_out_data`` is zero while ``ring_out_frame`` is low.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock, 941 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Core reset, active low, asynchronous to ``core_clk``
+   * - ``ring_clk``
+     - in
+     - 1
+     - Register ring clock, 10 ns, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - Ring reset, active low, asynchronous to ``ring_clk``
+   * - ``req_valid``, ``req_ready``
+     - in, out
+     - 1, 1
+     - Request handshake
+   * - ``req_op``
+     - in
+     - 4
+     - Opcode
+   * - ``req_tee``
+     - in
+     - 4
+     - Requesting TEE (device requests only)
+   * - ``req_qid``
+     - in
+     - 14
+     - DCOH queue ID, returned in the response
+   * - ``req_addr``
+     - in
+     - 46
+     - Line address (host physical address bits 51:6)
+   * - ``rsp_valid``, ``rsp_ready``
+     - out, in
+     - 1, 1
+     - Response handshake
+   * - ``rsp_verdict``
+     - out
+     - 3
+     - Verdict
+   * - ``rsp_owner``
+     - out
+     - 4
+     - Owning TEE, see the verdict table
+   * - ``rsp_qid``
+     - out
+     - 14
+     - ``req_qid`` of the request
+   * - ``rsp_victim_valid``
+     - out
+     - 1
+     - A valid line was displaced by the allocation
+   * - ``rsp_victim_state``
+     - out
+     - 2
+     - State of the displaced line, or of the snooped line
+   * - ``rsp_victim_addr``
+     - out
+     - 46
+     - Line address of the displaced line
+   * - ``cmd_valid``, ``cmd_ready``
+     - out, in
+     - 1, 1
+     - Command handshake
+   * - ``cmd_op``
+     - out
+     - 1
+     - 0 eviction, 1 lock flush
+   * - ``cmd_tid``
+     - out
+     - 5
+     - Tracker index, to be returned in the completion
+   * - ``cmd_tee``
+     - out
+     - 4
+     - Owning TEE of the line
+   * - ``cmd_addr``
+     - out
+     - 46
+     - Line to write back and invalidate
+   * - ``cmp_valid``, ``cmp_ready``
+     - in, out
+     - 1, 1
+     - Completion handshake
+   * - ``cmp_tid``
+     - in
+     - 5
+     - Tracker index of the completed command
+   * - ``cmp_status``
+     - in
+     - 2
+     - 0 done, other values a failed write-back
+   * - ``cmp_tee``
+     - in
+     - 4
+     - ``cmd_tee`` of the command, echoed
+   * - ``cmp_addr_low``
+     - in
+     - 5
+     - ``cmd_addr[4:0]`` of the command, echoed
+   * - ``ring_in_data``, ``ring_in_frame``
+     - in
+     - 8, 1
+     - Ring bytes from the previous node, ``ring_clk``
+   * - ``ring_out_data``, ``ring_out_frame``
+     - out
+     - 8, 1
+     - Ring bytes to the next node, ``ring_clk``
+   * - ``test_mode``
+     - in
+     - 1
+     - Static, high in scan test only
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - Scan chains 0 to 7 (chain 7 on ``ring_clk``)
+
+The pin order on the south edge is fixed in the pin-order file at RTL freeze.
+
+Addresses
+---------
+
+A line address ``A`` (``req_addr``, ``cmd_addr``) is split as below. The
+directory holds 4 banks of 256 sets of 12 ways.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - Bank
+     - ``A[1:0]``
+   * - Set
+     - ``A[9:2]``
+   * - Tag
+     - ``A[45:10]``
+
+Each directory entry holds a tag, a state and an owning TEE. The states are
+I (0, invalid), S (1, shared), E (2, exclusive and clean) and M (3, exclusive,
+to be written back).
+
+Requests
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``req_op``
+     - Name
+     - Kind
+   * - 1
+     - ``RD_SHARED``, device read shared
+     - device
+   * - 2
+     - ``RD_OWN``, device read own
+     - device
+   * - 3
+     - ``EVICT``, device evict
+     - device
+   * - 9
+     - ``SNP_DATA``, host snoop data
+     - host
+   * - 10
+     - ``SNP_INV``, host snoop invalidate
+     - host
+   * - 11
+     - ``SNP_CUR``, host snoop current
+     - host
+   * - any other
+     - undefined
+     - answered ``ERROR``
+
+``req_tee`` is read for device requests only.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rsp_verdict``
+     - Name
+     - ``rsp_owner``
+   * - 0
+     - ``FILTERED``, the device does not hold the line
+     - 0
+   * - 1
+     - ``SNOOP_HIT``, the device holds the line or is writing it back
+     - owner of the line
+   * - 2
+     - ``GRANT_HIT``, the request is granted on a line the TEE holds
+     - ``req_tee``
+   * - 3
+     - ``GRANT_ALLOC``, the request is granted and the line allocated
+     - ``req_tee``
+   * - 4
+     - ``REJECT``, the line is owned by another TEE
+     - owner of the line
+   * - 5
+     - ``RETRY``, send the request again later
+     - 0
+   * - 6
+     - ``ERROR``, undefined opcode
+     - 0
+
+``rsp_victim_valid``, ``rsp_victim_state`` and ``rsp_victim_addr`` are zero
+unless stated below.
+
+Outcome of a request
+^^^^^^^^^^^^^^^^^^^^
+
+A request to line ``X`` from TEE ``t`` has one of the outcomes below. "Hit"
+means that the set holds ``X`` in a way whose state is not I, and "pending"
+means that ``X`` has a command that has not completed (its tracker entry is
+valid). A line that is pending is never in the directory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Case
+     - Verdict
+     - Directory change
+   * - ``RD_SHARED``
+     - hit, owner ``t``
+     - ``GRANT_HIT``
+     - none
+   * - ``RD_OWN``
+     - hit, owner ``t``
+     - ``GRANT_HIT``
+     - state becomes M
+   * - ``EVICT``
+     - hit, owner ``t``
+     - ``GRANT_HIT``
+     - entry invalidated
+   * - any device
+     - hit, owner not ``t``
+     - ``REJECT``, error log record
+     - none
+   * - ``RD_SHARED``, ``RD_OWN``
+     - miss, not pending
+     - ``GRANT_ALLOC``
+     - entry written with state S (read shared) or M (read own), owner ``t``
+   * - ``EVICT``
+     - miss, not pending
+     - ``FILTERED``
+     - none
+   * - any device
+     - pending
+     - waits for the completion, then as above; ``RETRY`` if its bank's wait slot is taken
+     - as above
+   * - ``SNP_DATA``
+     - hit
+     - ``SNOOP_HIT``
+     - E and M become S
+   * - ``SNP_CUR``
+     - hit
+     - ``SNOOP_HIT``
+     - M becomes E (the host takes the current data and writes it to memory)
+   * - ``SNP_INV``
+     - hit
+     - ``SNOOP_HIT``
+     - entry invalidated
+   * - any snoop
+     - pending
+     - ``SNOOP_HIT``, ``rsp_owner`` from the pending command, at once
+     - none
+   * - any snoop
+     - miss, not pending
+     - ``FILTERED``
+     - none
+   * - undefined opcode
+     -
+     - ``ERROR``, error log record
+     - none
+
+For a ``SNOOP_HIT`` from the directory, ``rsp_victim_state`` is the line's
+state before the snoop. For a ``SNOOP_HIT`` on a pending line it is zero.
+
+An allocation writes the new entry into the lowest-numbered way whose state is
+I. When every way is valid it replaces a way chosen by the bank's
+pseudo-random generator. Replacing a valid line is an eviction: the response
+carries ``rsp_victim_valid`` = 1 with the old line's state and address, and
+an eviction command for the old line follows on the command port. An
+allocation that must evict while its bank has no free tracker entry gets
+``RETRY`` and changes nothing, so that no request ever waits in a bank for a
+completion.
+
+A device request that finds its line pending moves to its bank's wait slot
+and repeats its lookup once the command has completed. The wait slot does not
+keep the set busy, so host snoops and other requests to the set go ahead. A
+device request that finds the line pending while the wait slot is taken gets
+``RETRY``.
+
+Commands and completions
+------------------------
+
+An eviction (``cmd_op`` = 0) or a lock flush (``cmd_op`` = 1) asks the DCOH to
+write back line ``cmd_addr`` if it is dirty and to invalidate it in the device
+cache. ``cmd_tid`` is a free tracker index, and the line stays pending until a
+completion with that index is transferred.
+
+A completion retires the tracker entry ``cmp_tid``. The echoed ``cmp_tee`` and
+``cmp_addr_low`` are compared with the entry. A mismatch, or a non-zero
+``cmp_status``, writes an error log record, and the entry is retired all the
+same, because the index is what the DCOH tracks. A completion whose index
+names no entry with a command sent (idle, not yet sent, or at or beyond the
+tracker depth) writes an error log record and changes nothing.
+
+Ordering and sharing
+--------------------
+
+These rules say what the testbench may rely on wherever requests meet on one
+address or resource. Where a rule says that the order is free, either outcome
+is correct.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where requests meet
+     - Outcome
+   * - Same line, or same set
+     - Requests take effect in the order in which they were transferred, except that a device request on a pending line takes effect after the completion. A response for a line reaches the response port before the response of any later request to the same set.
+   * - Same bank, other sets
+     - The order of effect is free, and so is the order of their responses.
+   * - Different banks
+     - The order of effect is free, and so is the order of their responses.
+   * - Tracker entry
+     - An index is reused only after its completion has been transferred. Which free index a command gets is free.
+   * - Response port
+     - Responses of different sets leave in any order. A response waits for at most 16 cycles in which ``rsp_ready`` is high.
+   * - Command port
+     - A command is sent only after every response that was registered before it has been transferred, so the DCOH sees a grant before any eviction of the granted line. Eviction commands of different banks leave in any order. Lock flush commands of one walk leave in set, bank and way order.
+   * - Completion port
+     - ``cmp_ready`` is high whenever the core is out of reset. Completions never wait.
+   * - Error log
+     - Records of one source (each bank, the completion port) are logged in order. The order between sources is free.
+   * - Walker against requests
+     - See the lock flush below.
+
+Responses and completions never wait on any other channel. A command waits on
+responses only as stated. ``req_ready`` may fall while responses or commands
+back up, during the 256 cycles after a core reset, and for one cycle to let a
+parked or delayed request through, but never because of a walk alone.
+
+Latency and throughput
+----------------------
+
+A request that meets no bank contention is answered exactly 7 cycles after
+its transfer: a request transferred at rising edge ``n`` has ``rsp_valid``
+high from edge ``n+6`` and is transferred at ``n+7`` when ``rsp_ready`` is
+high. A request R to bank ``b`` and set ``s`` meets no bank contention when
+all of these hold:
+
+- ``rsp_ready`` and ``cmd_ready`` were high from 8 cycles before R to R's response.
+- No request to bank ``b`` and set ``s`` was transferred in the 8 cycles before R.
+- At most two requests to bank ``b`` were transferred in the 4 cycles before R.
+- R's line was not pending, and no request to bank ``b`` in the 8 cycles before R met contention.
+- No lock flush was active or pending from 8 cycles before R to R's response, and no parked request was waiting.
+
+With a request offered in every cycle at addresses spread over the banks, one
+request is transferred per cycle. With 30% of requests allocating and every
+allocation evicting, at least 0.9 requests are transferred per cycle while the
+DCOH completes each command within L = 48 cycles of its transfer.
+
+Lock flush
+----------
+
+Each TEE has an interface state in the TEE state table: UNLOCKED (0),
+LOCKED (1), RUN (2) and ERROR (3). A register write that moves a TEE into
+LOCKED from another state, or out of RUN, starts a flush of that TEE's lines.
+
+1. The TEE's pending bit is set. From the cycle in which the write takes
+   effect, new device requests of that TEE are held in the park queue
+   (8 entries). A held request that finds the park queue full is answered
+   with ``RETRY`` at once and counted in ``RETRY_COUNT``. Host snoops are
+   never held, and ``req_ready`` never falls because of a flush.
+2. The walker serves one TEE at a time, lowest number first. It waits until
+   every request of that TEE transferred before the hold has been answered or
+   parked, then reads sets 0 to 255, in each set banks 0 to 3. For every way
+   0 to 11 whose owner is that TEE and whose state is not I it sends a lock
+   flush command, takes a tracker entry and invalidates the way.
+3. After the scan the TEE's pending bit clears. A write that starts a flush
+   of a TEE while its own walk runs sets its pending bit again, and it is
+   walked once more.
+4. Parked requests are replayed in order only when no walk is active and no
+   pending bit is set. They then take effect as new requests.
+
+After the walk of TEE ``t`` ends, the directory holds no line owned by
+``t``. Requests of ``t`` that were transferred after the ring response of the
+triggering write are held. For those transferred between the write frame and
+its response, holding is free. The walker never keeps a set busy while it
+waits for a tracker entry, and after 16 cycles of waiting for a bank it takes
+the bank's next cycle ahead of lookups.
+
+Register ring
+-------------
+
+The ring carries frames of bytes on ``ring_clk``. A frame is a run of
+consecutive cycles with the ``frame`` bit high, one byte a cycle.
+
+A request frame has 7 bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Request frame
+     - Response frame
+   * - 0
+     - Node ID
+     - 0x00 (the ring master)
+   * - 1
+     - Command: 0x00 read, 0x01 write
+     - Status
+   * - 2
+     - Register address
+     - Register address
+   * - 3 to 6
+     - Write data, bits 7:0 first (ignored for a read)
+     - Read data, bits 7:0 first (zero for a write)
+
+Jaipur-SFG's node ID is 0x01. A frame whose first byte is another node ID is
+forwarded: each byte appears on ``ring_out`` one ``ring_clk`` cycle later,
+with its frame bit. A frame to this node is not forwarded. Its access is made
+and a response frame is sent on ``ring_out`` once the access is done. A frame
+to this node shorter than 7 bytes is dropped without a response, and bytes
+after the seventh are ignored. The ring master sends a frame only after the
+response to the previous one has come back, so forwarded frames and responses
+never overlap. A frame to this node that arrives while its previous access is
+still in progress is dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - 0x00
+     - Done
+   * - 0x01
+     - Undefined register, or an access that the register does not allow (no effect)
+   * - 0x02
+     - Undefined command (no effect)
+   * - 0x03
+     - The core is in reset (no effect, read data zero)
+
+Registers
+^^^^^^^^^
+
+Registers are 32 bits. Bits not listed read as zero and are ignored on
+write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x00
+     - ``ID``
+     - read
+     - 0x5346_4701
+   * - 0x01
+     - ``STATUS``
+     - read
+     - [0] directory initialized, [1] walk active, [5:2] TEE being walked, [31:16] pending walk mask
+   * - 0x02
+     - ``RETRY_COUNT``
+     - read, write clears
+     - [15:0] held requests answered with ``RETRY``, saturating
+   * - 0x10 + t
+     - ``TEE_STATE[t]``
+     - read, write
+     - [1:0] interface state of TEE ``t`` (t = 0 to 15)
+   * - 0x20
+     - ``LOG_STATUS``
+     - read
+     - [3:0] records held (0 to 8), [15:8] records lost, saturating at 255
+   * - 0x21
+     - ``LOG_RECORD_LOW``
+     - read
+     - Oldest record: address bits 31:0
+   * - 0x22
+     - ``LOG_RECORD_HIGH``
+     - read
+     - Oldest record: [13:0] address bits 45:32, [19:16] TEE, [27:24] code
+   * - 0x23
+     - ``LOG_POP``
+     - write
+     - Any write removes the oldest record
+
+Error log
+^^^^^^^^^
+
+The log holds 8 records, oldest first. A record that arrives while the log is
+full, or while its source still has a record waiting to enter the log, is
+lost and counted. Reading an empty log gives zeros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Event
+     - TEE
+     - Address
+   * - 1
+     - Device request rejected for ownership
+     - ``req_tee``
+     - ``req_addr``
+   * - 2
+     - Undefined opcode
+     - ``req_tee``
+     - ``req_addr``
+   * - 3
+     - Completion whose TEE or address bits differ from its entry
+     - ``cmp_tee``
+     - entry's line address
+   * - 4
+     - Completion for no sent command
+     - ``cmp_tee``
+     - ``cmp_tid``
+   * - 5
+     - Completion with non-zero status (code 3 wins if both)
+     - ``cmp_tee``
+     - entry's line address
+   * - 6
+     - Parity error in a directory word (the request is answered ``ERROR``)
+     - ``req_tee``
+     - ``req_addr``
+
+Resets
+------
+
+Both resets are asserted and released through two-flop synchronizers in their
+own domain, so every flop sees reset change only at a clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``core_rst_n``
+     - Clears the directory (256 cycles of writes after release, ``req_ready`` low), the tracker, all queues, the walker, the TEE state table (all UNLOCKED), the error log and ``RETRY_COUNT``. ``req_ready`` and ``cmp_ready`` are low while the core is in reset. Requests transferred in the two cycles before the internal reset takes effect are dropped without a response. A ring access during a core reset is answered with status 0x03.
+   * - ``ring_rst_n``
+     - Clears the ring framing and the ring half of the clock-crossing handshake. A frame in progress is lost without a response. The TEE state table, the log and all core state are kept, and a register write already handed to the core is completed.
+
+The minimum length of each reset is 40 ns (four ``ring_clk`` cycles) with both
+clocks running, which lets each domain see the other's reset through its
+synchronizers. ``core_rst_n`` must be asserted only together with the DCOH's
+reset, because the device cache must be empty when the directory is cleared
+(see the integration notes).
