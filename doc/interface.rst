@@ -557,7 +557,7 @@ lost and counted. Reading an empty log gives zeros.
      - ``cmp_tee``
      - entry's line address
    * - 6
-     - Parity error in a directory word (the request is answered ``ERROR``)
+     - Parity error in a directory word (the request is answered ``ERROR`` and the word is left unchanged)
      - ``req_tee``
      - ``req_addr``
 
@@ -565,7 +565,9 @@ Resets
 ------
 
 Both resets are asserted and released through two-flop synchronizers in their
-own domain, so every flop sees reset change only at a clock edge.
+own domain, so every flop sees reset change only at a clock edge. With
+``test_mode`` high the synchronizers are bypassed, and the reset pins act on
+the flops directly at the next clock edge, so that scan test controls reset.
 
 .. list-table::
    :header-rows: 1

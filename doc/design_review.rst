@@ -1,0 +1,122 @@
+Jaipur-SFG design review
+========================
+
+The architecture of Jaipur-SFG was reviewed against its requirements before
+any design work, by working concrete cases through it: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans, and the design's own hazards. Only faults that could
+be shown with a failing case were kept. The first review gave findings R1 to
+R11. A second review of the port contract gave cases S1 to S6. Every fix is
+in the interface document or the specification, and each row names the test
+or run that covers it. A cell marked planned names a test or run that does
+not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Writes had priority over lookups. An allocation in bank 0 moved the next bank-0 lookup by a cycle, its response then met an on-time bank-1 response at a round-robin arbiter, and the loser took 8 cycles. In the review's replay of 20,000 requests with 30% allocating, about three quarters of the responses took 8 cycles.
+     - high
+     - Lookups go before writes, with a two-entry write buffer per bank. On-schedule responses own their E6 slot and delayed ones take free slots, oldest first.
+     - ``bench run test=spread`` and ``test=workload`` (``max_latency_cycles`` at most 7), ``bench run test=review, case R1`` (all planned)
+   * - R2
+     - Request R0 was granted line X, but its response waited on ``rsp_ready``. A later request to the same set chose X as its victim, and the eviction of X reached the DCOH before the grant, which then left X in the device cache with no directory entry.
+     - high
+     - A command waits until every response registered before it has been transferred. Responses and completions wait on nothing.
+     - ``bench run test=review, case R2`` (planned), with ``rsp_ready`` low while a later request evicts the granted line, and again with the walker flushing it
+   * - R3
+     - A host snoop to a line with a pending write-back held its bank until the completion. The host may hold that write-back until it has the snoop's answer, so the bank and then the intake stopped for good.
+     - high
+     - A snoop that hits the tracker is answered at once as ``SNOOP_HIT`` with the entry's TEE.
+     - ``bench run test=review, case R3`` (planned), with completions withheld until the snoop's response and a deadlock watchdog, and the message-level Murphi model
+   * - R4
+     - A device request that hit the tracker stopped its bank for the whole completion latency. One that read the entry in the cycle of its retire waited for a retire pulse that had already passed.
+     - medium
+     - One wait slot per bank, and the waiting request repeats its lookup once the entry's valid bit is low. The slot first kept its set busy, which S1 removed.
+     - ``bench run test=review, case R4`` (planned), with the completion retiring the entry in the cycle of the hit, and the pipeline Murphi model (planned)
+   * - R5
+     - TEE 5 and then TEE 2 locked. When TEE 5's walk ended, parked requests of TEE 2 replayed while TEE 2 was still pending, and one allocated a line in a set that TEE 2's walk had already read, so the line outlived the flush.
+     - high
+     - Parked requests replay only when no walk is active or pending, and a lock or run exit during a walk sets that TEE's pending bit.
+     - ``bench run test=review, case R5`` (planned), with two TEEs locking during one walk and a TEE leaving the run state again mid-walk, checked against the reference model that no line of a walked TEE remains
+   * - R6
+     - A full park queue lowered ``req_ready`` for every request during a walk of thousands of cycles. Host snoops then waited, while the host could hold the flush's write-back until its snoop was answered.
+     - high
+     - ``req_ready`` never falls because of a walk. A held device request that finds the park queue full gets ``RETRY`` and is counted, and host snoops are never held.
+     - ``bench run test=review, case R6`` (planned), filling the park queue during a walk and sending host snoops, with the deadlock watchdog
+   * - R7
+     - One reserved tracker entry per bank could not cover evictions in consecutive cycles, because a refill from the centre column takes two cycles.
+     - medium
+     - Two reserved entries per bank, refilled within two cycles.
+     - ``bench run test=review, case R7`` (planned), with back-to-back evictions in one bank, and the pipeline Murphi model (planned)
+   * - R8
+     - The tracker depth was set by cell count alone. At 0.27 evictions per cycle, 16 entries cover only about 44 cycles of completion latency, and a 30% run from a zeroed directory hardly evicts, so it could not show the shortfall.
+     - medium
+     - The depth is at least 0.27(L + 4) + 8 and otherwise set nearest 50,000 cells, at most 32. The interface fixes L = 48, and the 30% run uses a narrow footprint so that every allocation evicts.
+     - ``bench run test=workload`` (``alloc30_per_cycle`` at least 0.9 at L = 48) and ``bench run test=review, case R8`` (both planned), and the run record of the depth chosen after the first synthesis (planned)
+   * - R9
+     - With the SRAM clock 30 ps ahead at SS, the offset shrinks to about 17 ps at FF and the 50 ps SRAM hold fails on all 2,208 SRAM inputs. With 60 ps at SS, the SRAM clock pins alone take most of the 80 ps skew limit.
+     - medium
+     - SRAM clock 30 to 40 ps ahead of its launching flops at SS, register tree spread at most 40 ps, and one hold delay cell budgeted per SRAM input.
+     - Clock table script at SS and FF (planned), skew and insertion delay from the ``signoff`` clocks check (planned run), hold-buffer share script (planned)
+   * - R10
+     - The eight SRAMs of two bank slots draw about 2 W/mm2. With feeds 50 um apart, the kit's recorded drop scaled to this load gives about 3.1%, over the 3% limit.
+     - medium
+     - M8 and M9 straps widened over the SRAM tiers, and feeds on the straps under each bump pad at most 50 um apart, stated in the integration notes.
+     - ``signoff`` ir check with those feed points (planned run), and a run record of the drop map (planned)
+   * - R11
+     - The outline assumed 6,500 um2 of cells, less than the planned cells can occupy. At a realistic 7,700 um2 the 290 by 182 um outline starts at 57% utilization and leaves a 9.5 um south strip.
+     - medium
+     - The outline comes from the first synthesis' area (about 302 by 189 um at the planning estimate), with a south strip of at least 14 um.
+     - Floorplan check script ``scripts/check_plan.py`` in CI for utilization, strip height and keep-outs (planned), and the run record of the first synthesis (planned)
+   * - S1
+     - A device request waiting in its bank's wait slot for the write-back of its line kept that set busy. A host snoop to the set waited behind it, while the host could hold the write-back until that snoop was answered, so neither could finish.
+     - high
+     - The wait slot no longer keeps the set busy. A device request that finds the slot taken, or that must evict while its bank has no free tracker entry, gets ``RETRY``, so no request holds a set or a bank while it waits for a completion.
+     - ``bench run test=review, case S1`` (planned)
+   * - S2
+     - A read own of line X was granted but its response was delayed. A later snoop invalidate of X hit the new entry, removed it and was answered first, and the device then cached X, which the directory no longer held.
+     - high
+     - The set stays busy until the operation's write is done and its response has entered the response port register.
+     - ``bench run test=review, case S2`` (planned)
+   * - S3
+     - With a request in every cycle and no contention, every response slot belongs to an on-schedule response, so a delayed response could wait without bound.
+     - medium
+     - After a delayed response has waited a set time, ``req_ready`` falls for one cycle, which leaves a response slot free. A response waits at most 16 cycles with ``rsp_ready`` high.
+     - ``bench run test=review, case S3`` (planned)
+   * - S4
+     - Traffic of other TEEs could take every lookup cycle of a bank, so the walker, which used only the cycles that lookups leave free, could hold up a lock flush indefinitely.
+     - high
+     - After 16 cycles of waiting for a bank, the walker takes the bank's next cycle ahead of lookups.
+     - ``bench run test=review, case S4`` (planned)
+   * - S5
+     - The reset pins were asserted asynchronously into flops with synchronous reset, on a path with no timing. A ring reset close to a ``ring_clk`` edge could clear some handshake flops and not others, and corrupt a TEE table write in flight.
+     - high
+     - Both assertion and release pass through the two synchronizer flops of each domain, and the minimum reset length of 40 ns covers them.
+     - ``bench run test=reset, case S5`` (planned)
+   * - S6
+     - A core reset alone empties the directory while the device cache may still hold lines, so later snoops for those lines are answered ``FILTERED``.
+     - high
+     - The interface and the integration notes require ``core_rst_n`` to be asserted only together with the DCOH's reset, with the device cache invalidated and old commands dropped before requests resume.
+     - None. The block cannot see the device cache, so this is a documented requirement on the integration with no test.
+
+The first review also checked these and found them sound:
+
+- the four SRAM orientations, which put every pin on the channel side with
+  read data at the tier boundary,
+- pin counts and pitch on both edges,
+- cycle 6 and the tracker round trip, with over 300 ps to spare,
+- the insertion delay, estimated at 300 to 330 ps,
+- the SLVT share,
+- the parity of the zero words written after reset.
+
+It noted that cycle 1 is about 380 um of wire at worst and keeps about 180 ps
+of slack only in LVT, so it must not be built in RVT. It also found that a ring
+access while the core alone is in reset had no defined answer. The interface
+now answers it with status 0x03.
