@@ -1,0 +1,44 @@
+// Interface state of each TEE, written from the register ring
+module sfg_tee_table
+  import sfg_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        write,
+  input  logic [3:0]  write_index,
+  input  logic [1:0]  write_state,
+  output logic [31:0] state,
+  output logic [15:0] flush_start
+);
+
+  // Table storage
+  // The gate also opens during reset, so the synchronous clear gets its edges.
+  // Without a test-enable input it is open in scan shift only while rst_n is low.
+  logic table_clk;
+
+  sfg_clock_gate table_gate (
+    .clk(clk),
+    .enable(write | !rst_n),
+    .test_enable(1'b0),
+    .gated_clk(table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    if (!rst_n) begin
+      state <= '0;
+    end else begin
+      state[2*write_index +: 2] <= write_state;
+    end
+  end
+
+  // Flush triggers
+  always_comb begin
+    for (int t = 0; t < TEES; t++) begin
+      flush_start[t] = write
+                       && write_index == 4'(t)
+                       && ((write_state == TEE_LOCKED && state[2*t +: 2] != TEE_LOCKED)
+                           || (state[2*t +: 2] == TEE_RUN && write_state != TEE_RUN));
+    end
+  end
+
+endmodule
