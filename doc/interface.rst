@@ -579,6 +579,15 @@ the flops directly at the next clock edge, so that scan test controls reset.
    * - ``ring_rst_n``
      - Clears the ring framing and the ring half of the clock-crossing handshake. A frame in progress is lost without a response. The TEE state table, the log and all core state are kept, and a register write already handed to the core is completed.
 
+A reset ends, for the ports behind it, at a fixed edge after its pin rises.
+The ring takes a frame whose first byte is on ``ring_in`` at the fourth
+rising edge of ``ring_clk`` after ``ring_rst_n`` rises, or later, and the rest
+of a frame that was running when the ring reset ended is ignored. After a
+core reset ``cmp_ready`` rises within three rising edges of ``core_clk`` after
+``core_rst_n`` rises, and ``req_ready`` once the directory is cleared. A ring
+frame that ends within 40 ns after ``core_rst_n`` rises may still be answered
+with status 0x03.
+
 The minimum length of each reset is 40 ns (four ``ring_clk`` cycles) with both
 clocks running, which lets each domain see the other's reset through its
 synchronizers. ``core_rst_n`` must be asserted only together with the DCOH's

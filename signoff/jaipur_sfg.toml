@@ -16,3 +16,15 @@ sdc = ["constraints/jaipur_sfg_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/jaipur_sfg_shift.sdc"]
+
+# Ports that the specification's limits leave without a driver or load
+[[timing.port]]
+name = "*_rst_n"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
