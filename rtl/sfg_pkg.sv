@@ -78,4 +78,15 @@ package sfg_pkg;
   localparam logic [LOG_CODE_W-1:0] LOG_PARITY = 4'd6;
   localparam int LOG_DEPTH = 8;
 
+  // Core pipeline sizes
+  localparam int LINE_W = TAG_W + SET_W;
+  localparam int WRITE_BUFFER_DEPTH = 3;
+  localparam int RESERVED_ENTRIES = 2;
+  localparam int RSP_QUEUE_DEPTH = 6;
+  localparam int RSP_QUEUE_LATE = 1;
+  localparam int INIT_CYCLES = SETS;
+  localparam int WALK_WAIT_LIMIT = 16;
+  localparam int NEW_STREAK_LIMIT = 3;
+  localparam int RETRY_COUNT_W = 16;
+
 endpackage

@@ -94,20 +94,20 @@ module sfg_ring (
   );
 
   // Framing
-  // The frame history resets to 1, so a frame already running when the ring
-  // leaves reset is neither taken nor forwarded.
+  // The frame history samples the pin during reset too, so a frame already
+  // running when the ring leaves reset is neither taken nor forwarded, while
+  // one that starts in the first cycle after reset is.
   assign frame_start = ring_in_frame && !previous_frame;
   assign forward_now = ring_in_frame && (frame_start ? ring_in_data != NODE_ID : forwarding);
   assign taking = receiving && ring_in_frame;
   assign complete = taking && byte_index == 3'd6;
 
   always_ff @(posedge ring_clk) begin
+    previous_frame <= ring_in_frame;
     if (!ring_rst_n) begin
-      previous_frame <= 1'b1;
       forwarding <= 1'b0;
       receiving <= 1'b0;
     end else begin
-      previous_frame <= ring_in_frame;
       forwarding <= forward_now;
       if (frame_start && ring_in_data == NODE_ID && ring_state == RING_IDLE) begin
         receiving <= 1'b1;

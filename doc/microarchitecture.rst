@@ -1,0 +1,464 @@
+Jaipur-SFG microarchitecture
+============================
+
+The core is a fixed-latency pipeline from the request port register to the
+response port register. A request is registered at E0, steered to its bank in
+cycle 1 and issued into that bank's SRAM input registers at E1. The SRAMs
+sample at E2, the read words are captured at E3, compared per SRAM at E4 and
+combined into a verdict and an updated word at E5. The response arbiter
+registers the response at E6, and the DCOH takes it at E7. Everything that
+can delay a request (a busy set, a full write buffer, a pending line, the
+walker) acts before E1 or after E5, so the stages in between never stall.
+This document gives the internal design behind the interface document. The
+unit list and the floorplan are in the specification.
+
+Pipeline
+--------
+
+The table gives what each unit registers at each edge for a request that
+meets no contention. A request transferred at edge ``n`` reaches edge E\ ``k``
+at ``n + k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Intake
+     - Bank
+     - Tracker
+     - Arbiters
+   * - E0
+     - Request pins into the port register, as they are
+     -
+     -
+     -
+   * - E1
+     -
+     - Stage 1 register, SRAM address, chip enables and write enables
+     -
+     -
+   * - E2
+     -
+     - SRAMs sample the address, stage 2
+     -
+     -
+   * - E3
+     -
+     - Read words captured, stage 3
+     - Lookup address registered from stage 2
+     -
+   * - E4
+     -
+     - Per-way tag match, owner match and entry parity, words copied
+     - Hit, index and TEE of the matching entry
+     -
+   * - E5
+     -
+     - Response, write buffer entry, wait slot, new tracker entry, log record,
+       walker result
+     -
+     -
+   * - E6
+     -
+     -
+     - New entry written, queued for the command port
+     - Response port register
+   * - E7
+     -
+     - Earliest SRAM write of the updated word
+     -
+     - Response transferred, earliest command register
+
+Only the ready inputs reach logic before a flop. ``rsp_ready`` and
+``cmd_ready`` select whether their port register holds or loads, because a
+valid/ready output that moves one transfer per cycle must know in the same
+cycle whether its word was taken. Every other input pin is registered as it
+is (the request, completion and ring pins), and the valid of a registered
+request or completion is qualified afterwards with the registered value of
+``req_ready`` or ``cmp_ready`` at that edge. Every output is a flop. The data
+fields of the response and command registers load zeros whenever their valid
+does not rise, and are reset to zero, so they read zero while valid is low.
+
+Bank issue
+----------
+
+Each cycle a bank issues at most one operation into its SRAM input
+registers. The candidates are the new request in the intake register, the
+head of the bank's queue in the intake, the request in the wait slot, a
+walker pass and the oldest buffered write. The first that is allowed in this
+order wins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Candidate
+     - Condition
+   * - 1
+     - Directory clear
+     - The 256 cycles after reset
+   * - 2
+     - Buffered write, forced
+     - Three writes buffered and an operation at E4 that may add a fourth
+   * - 3
+     - Walker pass, after 16 cycles of waiting
+     - Set not busy and a reserved tracker entry at hand
+   * - 4
+     - Queue head, then wait slot
+     - New requests issued in each of the last three cycles, set not busy, room
+   * - 5
+     - New request
+     - Set not busy, no queued request of the same bank on the same set, room
+   * - 6
+     - Queue head
+     - Set not busy, room
+   * - 7
+     - Wait slot
+     - Entry retired, set not busy, room
+   * - 8
+     - Walker pass
+     - Set not busy and a reserved tracker entry at hand
+   * - 9
+     - Buffered write
+     - Any write buffered
+
+A new request that is not issued goes to its bank queue. Rule 4 keeps old
+requests from starving behind a stream of new ones. A request that meets no
+bank contention as the interface defines it never loses to rule 4, because at
+most two requests of its bank can arrive in the four cycles before it.
+
+The set-busy scoreboard is a compare of the candidate's set with every place
+that holds an operation between its issue and the later of its write and the
+registration of its response. These are stages 1 to 4, the E5 response
+register, the write buffer entries and the bank's queue in the response
+arbiter, 14 sets in all. No bypass is needed, because no operation reads a
+set whose update has not reached the SRAM. A request in the wait slot holds
+no set, so snoops and other requests to the set go ahead of it.
+
+Room is counted against the bank's response queue of 6 entries in the
+response arbiter, since every response in flight may end there when
+``rsp_ready`` is low. A new request issues while the responses in stages 1 to
+5 and in the queue number fewer than 6. A queued or waiting request issues
+only while they number at most 1. That leaves 4 entries for on-schedule
+responses (three in flight and the new one), so a request that meets no
+contention is never held back for room.
+
+Lookup and update
+-----------------
+
+An entry is 42 bits: tag in bits 41:6, state in bits 5:4 and owning TEE in
+bits 3:0. Entry ``k`` of a word is in bits ``42k+41:42k``. Bit 126 is the even
+parity of the even bit positions of 125:0 and bit 127 that of the odd ones, so
+a word of zeros is correct. SRAM ``k`` of a bank holds ways ``3k`` to
+``3k+2``.
+
+At E4 each bank registers, for each of its 12 ways, the tag match, the owner
+match with the request's TEE and the even and odd parity of the entry. The
+parity of a whole word is then a four-input XOR at E5. The new word's parity
+bits are the old ones corrected by the changed entry, so no parity tree runs
+over the new word. At E5 the bank combines the ways and takes the first
+outcome that applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Case
+     - Outcome
+   * - 1
+     - Walker pass
+     - Flush the lowest-numbered valid way owned by the walked TEE if a reserved
+       entry is at hand, and report whether owned ways remain
+   * - 2
+     - Undefined opcode
+     - ``ERROR``, log code 2
+   * - 3
+     - Held request that met a full park queue
+     - ``RETRY``
+   * - 4
+     - Parity error in any of the four words
+     - ``ERROR``, log code 6, no write
+   * - 5
+     - Tracker hit
+     - Snoop: ``SNOOP_HIT`` with the entry's TEE. Device request: wait slot if
+       free, else ``RETRY``
+   * - 6
+     - Directory hit
+     - As in the interface outcome table, with a write only when the entry
+       changes
+   * - 7
+     - Miss, read shared or read own
+     - ``GRANT_ALLOC`` into the lowest invalid way, or into the random way with
+       an eviction when a reserved entry is at hand, else ``RETRY``
+   * - 8
+     - Miss, other requests
+     - ``FILTERED``
+
+The random way comes from a 16-bit LFSR per bank
+(x\ :sup:`16` + x\ :sup:`14` + x\ :sup:`13` + x\ :sup:`11` + 1) that steps every
+cycle. Its state modulo 4 picks the SRAM and its state modulo 3 the entry, so
+the way is a one-to-one function of the state modulo 12. Over a period of
+65,535 states three ways come up 5,462 times and nine ways 5,461 times, which
+is the only bias. The way is registered one cycle ahead, so E5 sees a ready
+one-hot vector.
+
+Every update changes one entry, so it writes one SRAM word. The updated word
+enters the bank's write buffer at E5 and leaves it, oldest first, in the next
+cycle with no lookup. A write is forced ahead of lookups only when the buffer
+is full and the operation at E4 may add another write.
+
+The buffer holds three words. With two, requests that the interface counts as
+uncontended can be delayed: three allocations to one bank in consecutive
+cycles, then two more requests to that bank three and four cycles later, fill
+two entries before the first free cycle comes. The third entry removes that
+case. A long run at three requests in five cycles that all write cannot be
+served by any buffer, because it needs six SRAM cycles in five.
+
+Wait slot
+^^^^^^^^^
+
+A device request that hits the tracker at E5 is stored in its bank's wait
+slot with the entry's index, and holds neither a set nor a response slot.
+From the next cycle the slot reads the entry's pending bit, and once it is low
+a ready flag is set and stays set. Reading the level rather than the retire
+pulse means that a request whose entry retires between its lookup and E5
+leaves at once. The ready flag is needed because the index can be reserved
+and reused two cycles after its retire. The slot is freed when its request
+issues again, and the request then goes through the whole lookup. A second
+device request that hits the tracker while the slot is taken gets ``RETRY``.
+
+Tracker
+-------
+
+Each of the ``TRACKER_DEPTH`` entries (24, and any depth from 16 to 32 works)
+holds a line address, a TEE, the command kind and these flags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Flags
+     - Left by
+   * - Free
+     - none
+     - A reserve grant
+   * - Reserved by bank ``b``
+     - reserved, bank ``b``
+     - The bank's E5 eviction or flush
+   * - Queued
+     - pending, queued
+     - Loading into the command port register
+   * - In the command port
+     - pending
+     - The command's transfer
+   * - Sent
+     - pending, sent
+     - A completion with its index
+
+An entry is pending (the line's command has not completed) in the last three
+states. A pending line is never in the directory, because the same E5 that
+inserts it also removes it from its set.
+
+Each entry compares its line with the lookup of its own bank only, so every
+entry has one 44-bit comparator and a select on its stored bank. The lookup
+address is registered at E3 from stage 2 and the result at E4.
+
+Each bank keeps two reserved entries. A bank with fewer than two asks, and
+each cycle the tracker grants the lowest free entry to the lowest-numbered
+bank that asks and the highest free entry to the highest-numbered one. A bank
+that used an entry is refilled within two cycles unless the tracker is short
+of free entries. The new entry's fields are written at E6 from the bank's E5
+registers. An entry only ever takes data from the bank that reserved it, so
+the write select is the stored bank and not a decode of four indices.
+
+A completion is registered at its port and checked in the next cycle. It is
+known when its entry is sent, or when the command port transfers that entry in
+the cycle before (the transfer sets the sent flag one cycle late). A known
+completion retires the entry. An unknown one (free, reserved, queued, in the
+port, or an index at or beyond the depth) changes nothing. Log records are
+written as the interface gives, code 3 taking precedence over code 5.
+
+Responses
+---------
+
+A response is on schedule when its request issued in the cycle after its
+transfer. On-schedule responses reach the arbiter at most one per cycle,
+because the intake offers one request per cycle. Such a response goes
+straight into the response port register at E6 if the port is free. Every
+other response (late issue, wait slot, or a busy port) enters its bank's
+queue of 6 entries and takes a free E6 slot. The oldest queue head wins, by a
+5-bit stamp of the cycle in which it entered.
+
+Under full traffic without contention every E6 slot is taken, so a late
+response needs a slot to be made. The arbiter counts the responses that wait
+(queued, plus late ones at E5) and the slots known to come free (cycles of the
+last five in which no on-schedule request issued, plus slot requests of the
+last three cycles). While more wait than will come free, it asks the intake
+for a slot each cycle, and the intake holds ``req_ready`` low for one cycle
+per request. That bubble reaches E6 eight cycles after the request. So with
+``rsp_ready`` high a response waits about nine cycles at most in the queue,
+within the interface's limit of 16.
+
+Commands
+--------
+
+The command arbiter loads the lowest-numbered queued tracker entry into the
+command port register. It loads only in a cycle in which the response port
+register is empty or transfers, so every response registered before the
+command has been transferred before the command can be. Responses registered
+in the same cycle as the command are not before it. The R2 case of the design
+review (a grant waiting at the port while a later request of the same set
+evicts the granted line) is covered by this rule together with the set-busy
+scoreboard, which keeps the later request from issuing until the grant is in
+the port register.
+
+Flush commands of one walk leave in set, bank and way order because the
+walker has at most one flush outstanding and waits until it is in the command
+port before the next pass.
+
+Intake
+------
+
+The intake offers the registered request to its bank in cycle 1. A device
+request of a held TEE (pending walk, a flush start in this cycle, or a TEE
+with requests in the park queue) goes to the park queue of 8 entries. When
+the park queue is full it goes to its bank marked for ``RETRY``, so the answer
+keeps the order of its set and its slot, and ``RETRY_COUNT`` counts it.
+``req_ready`` is a flop and is low for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reason
+     - Length
+   * - Core reset, then the 256-cycle directory clear
+     - Until the clear is done
+   * - A bank queue that could not take two more requests without an issue
+     - While it lasts
+   * - A parked request replays in the free cycle
+     - One cycle per replay
+   * - A slot request from the response arbiter
+     - One cycle per request
+
+The bank queue rule needs two entries in hand, because ``req_ready`` is
+decided a cycle before the transfer it allows and the request transferred in
+between is not yet known. With 4-entry queues a bank queue holding three
+requests therefore lowers ``req_ready``. Replays start only when no walk is
+active or pending, and go one per cycle in order.
+
+Walker
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Action
+     - Next
+   * - Idle
+     - Take the lowest pending TEE
+     - Drain
+   * - Drain
+     - Wait until no device request of the TEE is in a bank queue, a pipeline
+       stage or a wait slot (requests marked for ``RETRY`` do not count, since a
+       steady stream of them would keep the walk from starting)
+     - Issue, at set 0 of bank 0
+   * - Issue
+     - Offer a pass to the bank
+     - Read, when the bank takes it
+   * - Read
+     - Wait for the pass's E5 result
+     - Flush if it flushed a way, else Issue (same place if owned ways remain
+       or no entry was at hand, else next place)
+   * - Flush
+     - Wait until the flush is loaded into the command port
+     - Issue (same place if owned ways remain, else next place)
+
+A pass reads the whole set and flushes only the lowest-numbered owned way,
+using one of the bank's reserved entries. A pass takes about six cycles, so a
+walk of a TEE that owns nothing takes about 6,200 cycles, plus about eight
+cycles for each flushed line. The walker offers a pass only while its bank
+has a reserved entry, so it never holds a set waiting for one. After the last
+place the TEE's pending bit clears, unless a flush start of the same TEE came
+during the walk, in which case it stays set and the TEE is walked again.
+Host snoops are never held, and a parity error does not stop a pass.
+
+Reset and clock gating
+----------------------
+
+All functional flops use the synchronous core reset from the core reset
+synchronizer. Only control state is reset (valid bits, pointers, counts,
+states, the LFSR and the port registers). After reset the intake steps a set
+counter through the 256 sets and every bank writes zeros to all four SRAMs,
+with the write data register cleared by the reset. ``init_done`` rises after
+the last set and ``req_ready`` one cycle later. ``cmp_ready`` rises in the
+first cycle after reset.
+
+Registers that load in few cycles are clocked through ``sfg_clock_gate``,
+with ``scan_en`` as the test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Enable
+   * - Read words (E3), per SRAM
+     - A lookup at E2
+   * - Copied words (E4), per SRAM
+     - A lookup at E3
+   * - Write buffer entries and the SRAM write data
+     - Push to the entry, write issue (and reset)
+   * - Wait slot
+     - Load at E5
+   * - Tracker entry fields
+     - Insert into the entry
+   * - Bank queue, park queue and response queue entries
+     - Push to the entry
+
+Sizes
+-----
+
+The sizes below are set in the package. Besides them the design uses the
+specification's depths (tracker 24, park queue 8, bank queues 4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Reason
+   * - ``WRITE_BUFFER_DEPTH``
+     - 3
+     - Write bursts that the interface counts as uncontended, see above
+   * - ``RESERVED_ENTRIES``
+     - 2
+     - Evictions in consecutive cycles of one bank
+   * - ``RSP_QUEUE_DEPTH``
+     - 6
+     - Four on-schedule responses beside two late ones in each bank
+   * - ``RSP_QUEUE_LATE``
+     - 1
+     - Late issue leaves the four entries of on-schedule responses free
+   * - ``WALK_WAIT_LIMIT``
+     - 16
+     - Cycles a walker pass waits before it goes ahead of lookups
+   * - ``NEW_STREAK_LIMIT``
+     - 3
+     - New requests in a row before a queued or waiting request goes first
+
+A trial synthesis of the whole block (Yosys 0.69 with ABC on the ASAP7 LVT
+slow-corner libraries, flattened, before scan insertion) gave 48,432 cells,
+14,863 of them flip-flops, and 16 SRAMs.
+
+Limits of the contention rule
+-----------------------------
+
+Two cases that the interface counts as free of bank contention can still be
+delayed or slowed.
+
+- Requests to one bank at three in every five cycles that all write need six
+  SRAM cycles in five. The write buffer absorbs such a run for a while, then a
+  forced write delays a lookup.
+- Requests to one set closer than six cycles apart must wait for the set, so
+  a burst of them to one bank fills the bank queue and ``req_ready`` falls for
+  a cycle or two, also during a walk.

@@ -1,0 +1,335 @@
+// Request intake: port register, bank steering, park queue and the four bank queues.
+// A request is registered at E0 and offered to its bank in cycle 1, and waits in that bank's
+// queue if the bank cannot issue it. Device requests of a TEE being walked are parked and
+// replayed in order once no walk is active or pending, each in a cycle with req_ready low.
+module sfg_intake
+  import sfg_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               scan_en,
+
+  // Request port
+  input  logic                               req_valid,
+  output logic                               req_ready,
+  input  logic [OP_W-1:0]                    req_op,
+  input  logic [TEE_W-1:0]                   req_tee,
+  input  logic [QID_W-1:0]                   req_qid,
+  input  logic [ADDR_W-1:0]                  req_addr,
+
+  // Request offered to the banks in cycle 1
+  output logic [BANKS-1:0]                   new_valid,
+  output logic [BANKS-1:0]                   new_conflict,
+  output logic                               new_retry,
+  output logic [OP_W-1:0]                    new_op,
+  output logic [TEE_W-1:0]                   new_tee,
+  output logic [QID_W-1:0]                   new_qid,
+  output logic [LINE_W-1:0]                  new_line,
+  input  logic [BANKS-1:0]                   take_new,
+
+  // Bank queue heads
+  output logic [BANKS-1:0]                   head_valid,
+  output logic [BANKS-1:0]                   head_retry,
+  output logic [BANKS-1:0][OP_W-1:0]         head_op,
+  output logic [BANKS-1:0][TEE_W-1:0]        head_tee,
+  output logic [BANKS-1:0][QID_W-1:0]        head_qid,
+  output logic [BANKS-1:0][LINE_W-1:0]       head_line,
+  input  logic [BANKS-1:0]                   take_head,
+
+  // Directory clear
+  output logic                               init_write,
+  output logic [SET_W-1:0]                   init_set,
+  output logic                               init_done,
+
+  // Hold and replay
+  input  logic [TEES-1:0]                    hold_mask,
+  input  logic                               replay_allowed,
+  input  logic                               slot_request,
+  input  logic                               retry_clear,
+  output logic [RETRY_COUNT_W-1:0]           retry_count,
+
+  // Walker drain check
+  input  logic [TEE_W-1:0]                   drain_tee,
+  output logic                               drain_busy
+);
+
+  localparam int PARK_W = $clog2(PARK_DEPTH);
+  localparam int QUEUE_W = $clog2(BANK_QUEUE_DEPTH);
+
+  function automatic logic is_device(input logic [OP_W-1:0] op);
+    return op == OP_RD_SHARED || op == OP_RD_OWN || op == OP_EVICT;
+  endfunction
+
+  // Port register at E0, pins taken as they are
+  logic                port_valid;
+  logic                port_window;
+  logic [OP_W-1:0]     port_op;
+  logic [TEE_W-1:0]    port_tee;
+  logic [QID_W-1:0]    port_qid;
+  logic [ADDR_W-1:0]   port_addr;
+
+  always_ff @(posedge clk) begin
+    port_valid <= req_valid;
+    port_op <= req_op;
+    port_tee <= req_tee;
+    port_qid <= req_qid;
+    port_addr <= req_addr;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_window <= 1'b0;
+    end else begin
+      port_window <= req_ready;
+    end
+  end
+
+  // Park queue
+  logic [PARK_DEPTH-1:0][OP_W-1:0]    park_op;
+  logic [PARK_DEPTH-1:0][TEE_W-1:0]   park_tee;
+  logic [PARK_DEPTH-1:0][QID_W-1:0]   park_qid;
+  logic [PARK_DEPTH-1:0][ADDR_W-1:0]  park_addr;
+  logic [PARK_W-1:0]                  park_read;
+  logic [PARK_W-1:0]                  park_write;
+  logic [PARK_W:0]                    park_count;
+  logic [TEES-1:0]                    parked_tees;
+  logic                               replay_hold;
+  logic                               replay_slot;
+
+  // Request of cycle 1, or a parked one in a replay slot
+  logic                slot_valid;
+  logic [OP_W-1:0]     slot_op;
+  logic [TEE_W-1:0]    slot_tee;
+  logic [QID_W-1:0]    slot_qid;
+  logic [ADDR_W-1:0]   slot_addr;
+  logic                held;
+  logic                park_full;
+  logic                park_push;
+  logic                to_bank;
+
+  always_comb begin
+    if (replay_slot) begin
+      slot_valid = 1'b1;
+      slot_op = park_op[park_read];
+      slot_tee = park_tee[park_read];
+      slot_qid = park_qid[park_read];
+      slot_addr = park_addr[park_read];
+    end else begin
+      slot_valid = port_valid && port_window;
+      slot_op = port_op;
+      slot_tee = port_tee;
+      slot_qid = port_qid;
+      slot_addr = port_addr;
+    end
+  end
+
+  assign held = !replay_slot && is_device(slot_op) && (hold_mask[slot_tee] || parked_tees[slot_tee]);
+  assign park_full = park_count == (PARK_W+1)'(PARK_DEPTH);
+  assign park_push = slot_valid && held && !park_full;
+  assign to_bank = slot_valid && !park_push;
+
+  assign new_retry = held;
+  assign new_op = slot_op;
+  assign new_tee = slot_tee;
+  assign new_qid = slot_qid;
+  assign new_line = slot_addr[ADDR_W-1:BANK_W];
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_steer
+    assign new_valid[b] = to_bank && slot_addr[BANK_W-1:0] == BANK_W'(b);
+  end
+
+  // Held requests answered with RETRY
+  always_ff @(posedge clk) begin
+    if (!rst_n || retry_clear) begin
+      retry_count <= '0;
+    end else if (slot_valid && held && park_full && !(&retry_count)) begin
+      retry_count <= retry_count + 1'b1;
+    end
+  end
+
+  // Park queue storage and pointers
+  logic park_pop;
+
+  assign park_pop = replay_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_read <= '0;
+      park_write <= '0;
+      park_count <= '0;
+      parked_tees <= '0;
+    end else begin
+      if (park_push) begin
+        park_write <= park_write + 1'b1;
+      end
+      if (park_pop) begin
+        park_read <= park_read + 1'b1;
+      end
+      park_count <= park_count + (PARK_W+1)'(park_push) - (PARK_W+1)'(park_pop);
+      if (park_pop && park_count == (PARK_W+1)'(1)) begin
+        parked_tees <= '0;
+      end else if (park_push) begin
+        parked_tees <= parked_tees | (TEES'(1) << slot_tee);
+      end
+    end
+  end
+
+  for (genvar i = 0; i < PARK_DEPTH; i++) begin : g_park
+    logic park_clk;
+
+    sfg_clock_gate park_gate (
+      .clk(clk),
+      .enable(park_push && park_write == PARK_W'(i)),
+      .test_enable(scan_en),
+      .gated_clk(park_clk)
+    );
+
+    logic [OP_W-1:0]   op;
+    logic [TEE_W-1:0]  tee;
+    logic [QID_W-1:0]  qid;
+    logic [ADDR_W-1:0] addr;
+
+    always_ff @(posedge park_clk) begin
+      op <= slot_op;
+      tee <= slot_tee;
+      qid <= slot_qid;
+      addr <= slot_addr;
+    end
+
+    assign park_op[i] = op;
+    assign park_tee[i] = tee;
+    assign park_qid[i] = qid;
+    assign park_addr[i] = addr;
+  end
+
+  // Bank queues
+  logic [BANKS-1:0][BANK_QUEUE_DEPTH-1:0]              queue_valid;
+  logic [BANKS-1:0][BANK_QUEUE_DEPTH-1:0]              queue_retry;
+  logic [BANKS-1:0][BANK_QUEUE_DEPTH-1:0][OP_W-1:0]    queue_op;
+  logic [BANKS-1:0][BANK_QUEUE_DEPTH-1:0][TEE_W-1:0]   queue_tee;
+  logic [BANKS-1:0][BANK_QUEUE_DEPTH-1:0][QID_W-1:0]   queue_qid;
+  logic [BANKS-1:0][BANK_QUEUE_DEPTH-1:0][LINE_W-1:0]  queue_line;
+  logic [BANKS-1:0][QUEUE_W-1:0]                       queue_read;
+  logic [BANKS-1:0][QUEUE_W-1:0]                       queue_write;
+  logic [BANKS-1:0]                                    queue_push;
+  logic [BANKS-1:0]                                    queue_room;
+  logic [BANKS*BANK_QUEUE_DEPTH-1:0]                   queue_drain;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_queue
+    logic [QUEUE_W:0] count;
+    logic [QUEUE_W:0] count_next;
+    logic [BANK_QUEUE_DEPTH-1:0][SET_W-1:0] queue_set;
+
+    assign queue_push[b] = new_valid[b] && !take_new[b];
+
+    always_comb begin
+      count = '0;
+      new_conflict[b] = 1'b0;
+      for (int i = 0; i < BANK_QUEUE_DEPTH; i++) begin
+        count = count + (QUEUE_W+1)'(queue_valid[b][i]);
+        new_conflict[b] = new_conflict[b] | (queue_valid[b][i] && queue_set[i] == new_line[SET_W-1:0]);
+      end
+    end
+
+    // Room for the request in E0 and one more transfer, with no issue assumed
+    assign count_next = count + (QUEUE_W+1)'(queue_push[b]) - (QUEUE_W+1)'(take_head[b]);
+    assign queue_room[b] = count_next <= (QUEUE_W+1)'(BANK_QUEUE_DEPTH - 2);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_valid[b] <= '0;
+        queue_read[b] <= '0;
+        queue_write[b] <= '0;
+      end else begin
+        for (int i = 0; i < BANK_QUEUE_DEPTH; i++) begin
+          if (queue_push[b] && queue_write[b] == QUEUE_W'(i)) begin
+            queue_valid[b][i] <= 1'b1;
+          end else if (take_head[b] && queue_read[b] == QUEUE_W'(i)) begin
+            queue_valid[b][i] <= 1'b0;
+          end
+        end
+        if (queue_push[b]) begin
+          queue_write[b] <= queue_write[b] + 1'b1;
+        end
+        if (take_head[b]) begin
+          queue_read[b] <= queue_read[b] + 1'b1;
+        end
+      end
+    end
+
+    for (genvar i = 0; i < BANK_QUEUE_DEPTH; i++) begin : g_entry
+      logic entry_clk;
+
+      sfg_clock_gate entry_gate (
+        .clk(clk),
+        .enable(queue_push[b] && queue_write[b] == QUEUE_W'(i)),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      logic              retry;
+      logic [OP_W-1:0]   op;
+      logic [TEE_W-1:0]  tee;
+      logic [QID_W-1:0]  qid;
+      logic [LINE_W-1:0] line;
+
+      always_ff @(posedge entry_clk) begin
+        retry <= new_retry;
+        op <= new_op;
+        tee <= new_tee;
+        qid <= new_qid;
+        line <= new_line;
+      end
+
+      assign queue_retry[b][i] = retry;
+      assign queue_op[b][i] = op;
+      assign queue_tee[b][i] = tee;
+      assign queue_qid[b][i] = qid;
+      assign queue_line[b][i] = line;
+      assign queue_set[i] = line[SET_W-1:0];
+      assign queue_drain[b*BANK_QUEUE_DEPTH+i] = queue_valid[b][i] && !retry && tee == drain_tee && is_device(op);
+    end
+
+    assign head_valid[b] = queue_valid[b][queue_read[b]];
+    assign head_retry[b] = queue_retry[b][queue_read[b]];
+    assign head_op[b] = queue_op[b][queue_read[b]];
+    assign head_tee[b] = queue_tee[b][queue_read[b]];
+    assign head_qid[b] = queue_qid[b][queue_read[b]];
+    assign head_line[b] = queue_line[b][queue_read[b]];
+  end
+
+  // Directory clear, one set per cycle after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_set <= '0;
+      init_done <= 1'b0;
+    end else if (!init_done) begin
+      init_set <= init_set + 1'b1;
+      init_done <= init_set == SET_W'(INIT_CYCLES - 1);
+    end
+  end
+
+  assign init_write = !init_done;
+
+  // Replay of parked requests, one per cycle with req_ready low
+  logic replay_go;
+
+  assign replay_go = init_done && replay_allowed && (&queue_room)
+                     && park_count > (PARK_W+1)'(replay_hold) + (PARK_W+1)'(replay_slot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_hold <= 1'b0;
+      replay_slot <= 1'b0;
+      req_ready <= 1'b0;
+    end else begin
+      replay_hold <= replay_go;
+      replay_slot <= replay_hold;
+      req_ready <= init_done && !replay_go && !slot_request && (&queue_room);
+    end
+  end
+
+  // Device requests of the walked TEE still queued, apart from those answered RETRY
+  assign drain_busy = |queue_drain;
+
+endmodule

@@ -1,0 +1,235 @@
+// Response arbitration into the response port register at E6.
+// An on-schedule response (issued in the cycle after its transfer) owns its E6 slot. Every
+// other response waits in its bank's queue and takes a free slot, oldest first. When more
+// responses wait than slots are known to come free, we ask the intake to hold req_ready low
+// for one cycle, which frees the E6 slot six cycles later.
+module sfg_response_arbiter
+  import sfg_pkg::*;
+(
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+  input  logic                                    scan_en,
+
+  // Bank responses at E5
+  input  logic [BANKS-1:0]                        bank_valid,
+  input  logic [BANKS-1:0]                        bank_on_time,
+  input  logic [BANKS-1:0][VERDICT_W-1:0]         bank_verdict,
+  input  logic [BANKS-1:0][TEE_W-1:0]             bank_owner,
+  input  logic [BANKS-1:0][QID_W-1:0]             bank_qid,
+  input  logic [BANKS-1:0]                        bank_victim_valid,
+  input  logic [BANKS-1:0][STATE_W-1:0]           bank_victim_state,
+  input  logic [BANKS-1:0][TAG_W-1:0]             bank_victim_tag,
+  input  logic [BANKS-1:0][SET_W-1:0]             bank_set,
+  input  logic [BANKS-1:0]                        take_new,
+
+  // Queue state for the banks' issue checks
+  output logic [BANKS-1:0][$clog2(RSP_QUEUE_DEPTH+1)-1:0] queue_count,
+  output logic [BANKS-1:0][RSP_QUEUE_DEPTH-1:0]   queue_valid,
+  output logic [BANKS-1:0][RSP_QUEUE_DEPTH-1:0][SET_W-1:0] queue_set,
+  output logic                                    slot_request,
+
+  // Response port
+  output logic                                    rsp_valid,
+  input  logic                                    rsp_ready,
+  output logic [VERDICT_W-1:0]                    rsp_verdict,
+  output logic [TEE_W-1:0]                        rsp_owner,
+  output logic [QID_W-1:0]                        rsp_qid,
+  output logic                                    rsp_victim_valid,
+  output logic [STATE_W-1:0]                      rsp_victim_state,
+  output logic [ADDR_W-1:0]                       rsp_victim_addr
+);
+
+  localparam int QUEUE_W = $clog2(RSP_QUEUE_DEPTH);
+  localparam int COUNT_W = $clog2(RSP_QUEUE_DEPTH + 1);
+  localparam int SLOT_AHEAD = 5;
+  localparam int DROP_AHEAD = 3;
+  localparam int STAMP_W = 5;
+  localparam int FIELDS_W = VERDICT_W + TEE_W + QID_W + 1 + STATE_W + TAG_W + SET_W;
+
+  logic [STAMP_W-1:0] now;
+  logic               port_free;
+  logic               take;
+  logic               have_on_time;
+  logic [BANKS-1:0]   push;
+  logic [BANKS-1:0]   pop;
+  logic [BANKS-1:0]   head_valid;
+  logic [BANKS-1:0][FIELDS_W-1:0] bank_fields;
+  logic [BANKS-1:0][FIELDS_W-1:0] head_fields;
+  logic [BANKS-1:0][STAMP_W-1:0]  head_age;
+  logic [BANKS-1:0]   oldest;
+  logic [FIELDS_W-1:0] chosen;
+  logic [BANK_W-1:0]  chosen_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now <= '0;
+    end else begin
+      now <= now + 1'b1;
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    assign bank_fields[b] = {bank_verdict[b], bank_owner[b], bank_qid[b], bank_victim_valid[b],
+                             bank_victim_state[b], bank_victim_tag[b], bank_set[b]};
+  end
+
+  // Per-bank queues of delayed responses
+  for (genvar b = 0; b < BANKS; b++) begin : g_queue
+    logic [RSP_QUEUE_DEPTH-1:0][FIELDS_W-1:0] entry_fields;
+    logic [RSP_QUEUE_DEPTH-1:0][STAMP_W-1:0]  entry_stamp;
+    logic [QUEUE_W-1:0]                       read;
+    logic [QUEUE_W-1:0]                       write;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_valid[b] <= '0;
+        queue_count[b] <= '0;
+        read <= '0;
+        write <= '0;
+      end else begin
+        for (int i = 0; i < RSP_QUEUE_DEPTH; i++) begin
+          if (push[b] && write == QUEUE_W'(i)) begin
+            queue_valid[b][i] <= 1'b1;
+          end else if (pop[b] && read == QUEUE_W'(i)) begin
+            queue_valid[b][i] <= 1'b0;
+          end
+        end
+        queue_count[b] <= queue_count[b] + COUNT_W'(push[b]) - COUNT_W'(pop[b]);
+        if (push[b]) begin
+          write <= (write == QUEUE_W'(RSP_QUEUE_DEPTH - 1)) ? '0 : write + 1'b1;
+        end
+        if (pop[b]) begin
+          read <= (read == QUEUE_W'(RSP_QUEUE_DEPTH - 1)) ? '0 : read + 1'b1;
+        end
+      end
+    end
+
+    for (genvar i = 0; i < RSP_QUEUE_DEPTH; i++) begin : g_entry
+      logic entry_clk;
+
+      sfg_clock_gate entry_gate (
+        .clk(clk),
+        .enable(push[b] && write == QUEUE_W'(i)),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      logic [FIELDS_W-1:0] fields;
+      logic [STAMP_W-1:0]  stamp;
+
+      always_ff @(posedge entry_clk) begin
+        fields <= bank_fields[b];
+        stamp <= now;
+      end
+
+      assign entry_fields[i] = fields;
+      assign entry_stamp[i] = stamp;
+
+      assign queue_set[b][i] = entry_fields[i][SET_W-1:0];
+    end
+
+    assign head_valid[b] = queue_valid[b][read];
+    assign head_fields[b] = entry_fields[read];
+    assign head_age[b] = now - entry_stamp[read];
+  end
+
+  // Oldest waiting head
+  always_comb begin
+    logic [STAMP_W-1:0] best_age;
+    logic               found;
+    oldest = '0;
+    best_age = '0;
+    found = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (head_valid[b] && (!found || head_age[b] > best_age)) begin
+        oldest = BANKS'(1) << b;
+        best_age = head_age[b];
+        found = 1'b1;
+      end
+    end
+  end
+
+  // E6 slot for the on-schedule response, else the oldest waiting one
+  assign port_free = !rsp_valid || rsp_ready;
+  assign have_on_time = |(bank_valid & bank_on_time);
+  assign take = port_free && (have_on_time || |head_valid);
+
+  always_comb begin
+    chosen = '0;
+    chosen_bank = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (have_on_time ? (bank_valid[b] && bank_on_time[b]) : oldest[b]) begin
+        chosen = chosen | (have_on_time ? bank_fields[b] : head_fields[b]);
+        chosen_bank = chosen_bank | BANK_W'(b);
+      end
+    end
+  end
+
+  assign pop = {BANKS{take && !have_on_time}} & oldest;
+  assign push = bank_valid & ~({BANKS{take}} & bank_on_time);
+
+  // Response port register, zero while no response is held
+  logic [VERDICT_W-1:0] chosen_verdict;
+  logic [TEE_W-1:0]     chosen_owner;
+  logic [QID_W-1:0]     chosen_qid;
+  logic                 chosen_victim_valid;
+  logic [STATE_W-1:0]   chosen_victim_state;
+  logic [TAG_W-1:0]     chosen_victim_tag;
+  logic [SET_W-1:0]     chosen_set;
+
+  assign {chosen_verdict, chosen_owner, chosen_qid, chosen_victim_valid, chosen_victim_state,
+          chosen_victim_tag, chosen_set} = chosen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+      rsp_verdict <= '0;
+      rsp_owner <= '0;
+      rsp_qid <= '0;
+      rsp_victim_valid <= 1'b0;
+      rsp_victim_state <= '0;
+      rsp_victim_addr <= '0;
+    end else if (port_free) begin
+      rsp_valid <= take;
+      rsp_verdict <= chosen_verdict;
+      rsp_owner <= chosen_owner;
+      rsp_qid <= chosen_qid;
+      rsp_victim_valid <= chosen_victim_valid;
+      rsp_victim_state <= chosen_victim_state;
+      rsp_victim_addr <= chosen_victim_valid ? {chosen_victim_tag, chosen_set, chosen_bank} : '0;
+    end
+  end
+
+  // Slot requests while more responses wait than free slots are on their way
+  logic [SLOT_AHEAD-1:0] free_ahead;
+  logic [DROP_AHEAD-1:0] drop_ahead;
+  logic [4:0]            waiting;
+  logic [4:0]            coming;
+
+  always_comb begin
+    waiting = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      waiting = waiting + 5'(queue_count[b]) + 5'(bank_valid[b] && !bank_on_time[b]);
+    end
+    coming = '0;
+    for (int i = 0; i < SLOT_AHEAD; i++) begin
+      coming = coming + 5'(free_ahead[i]);
+    end
+    for (int i = 0; i < DROP_AHEAD; i++) begin
+      coming = coming + 5'(drop_ahead[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_ahead <= '0;
+      drop_ahead <= '0;
+    end else begin
+      free_ahead <= {free_ahead[SLOT_AHEAD-2:0], !(|take_new)};
+      drop_ahead <= {drop_ahead[DROP_AHEAD-2:0], waiting > coming};
+    end
+  end
+
+  assign slot_request = drop_ahead[0];
+
+endmodule
