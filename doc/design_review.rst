@@ -6,7 +6,8 @@ any design work, by working concrete cases through it: area and pin counts
 against the floorplan, timing budgets across boundaries and corners, the
 clock and power plans, and the design's own hazards. Only faults that could
 be shown with a failing case were kept. The first review gave findings R1 to
-R11. A second review of the port contract gave cases S1 to S6. Every fix is
+R11. A second review of the port contract gave cases S1 to S6, and the
+work on the RTL and its bench found D1 to D3. Every fix is
 in the interface document or the specification, and each row names the test
 or run that covers it. A cell marked planned names a test or run that does
 not exist yet.
@@ -105,6 +106,21 @@ not exist yet.
      - high
      - The interface and the integration notes require ``core_rst_n`` to be asserted only together with the DCOH's reset, with the device cache invalidated and old commands dropped before requests resume.
      - None. The block cannot see the device cache, so this is a documented requirement on the integration with no test.
+   * - D1
+     - Found while the RTL was written and the bench run on it. With a two-entry write buffer, three allocations to one bank in consecutive cycles followed by two more requests to that bank three and four cycles later filled the buffer before the first free bank cycle, and a forced write delayed a request that the interface counts as uncontended.
+     - medium
+     - The write buffer holds three words. The specification and the microarchitecture document say so, and the contention rule of the interface keeps at most two requests to a bank in the four cycles before an uncontended one.
+     - ``bench run test=reset`` (the run that showed it), ``test=spread`` and ``test=workload``
+   * - D2
+     - A frame that started in the first ``ring_clk`` cycle after a ring reset ended was neither taken nor forwarded, because the frame history flop reset to 1.
+     - medium
+     - The frame history samples ``ring_in_frame`` during reset too. A frame already running at the end of reset is still ignored.
+     - ``bench run test=reset``, sequence ``ring_reset_mid_traffic``
+   * - D3
+     - The interface listed no reason for ``req_ready`` to fall when requests to one set or one bank come faster than the bank can issue them, and it promised that every response of a set leaves in order, which the wait slot and the park queue break on purpose.
+     - low
+     - The interface now lists a full bank queue as a reason for ``req_ready`` to fall, and allows later requests of a set to overtake one that waits in the wait slot or the park queue. A request waiting in its bank's wait slot also counts as contention for the latency bound, because its repeated lookup takes a bank cycle.
+     - ``bench run test=random`` and ``test=review``
 
 The first review also checked these and found them sound:
 

@@ -352,7 +352,7 @@ is correct.
    * - Where requests meet
      - Outcome
    * - Same line, or same set
-     - Requests take effect in the order in which they were transferred, except that a device request on a pending line takes effect after the completion. A response for a line reaches the response port before the response of any later request to the same set.
+     - Requests take effect in the order in which they were transferred, except that a device request on a pending line takes effect after the completion and a parked request when it is replayed. A response reaches the response port before the response of any later request to the same set, except where the earlier request waits in the wait slot or the park queue, which later requests may overtake.
    * - Same bank, other sets
      - The order of effect is free, and so is the order of their responses.
    * - Different banks
@@ -372,8 +372,10 @@ is correct.
 
 Responses and completions never wait on any other channel. A command waits on
 responses only as stated. ``req_ready`` may fall while responses or commands
-back up, during the 256 cycles after a core reset, and for one cycle to let a
-parked or delayed request through, but never because of a walk alone.
+back up, while the queue of the bank of the request in the intake register is
+full (requests to one bank or one set faster than the bank can issue them),
+during the 256 cycles after a core reset, and for one cycle to let a parked or
+delayed request through, but never because of a walk alone.
 
 Latency and throughput
 ----------------------
@@ -388,6 +390,7 @@ all of these hold:
 - No request to bank ``b`` and set ``s`` was transferred in the 8 cycles before R.
 - At most two requests to bank ``b`` were transferred in the 4 cycles before R.
 - R's line was not pending, and no request to bank ``b`` in the 8 cycles before R met contention.
+- No request to bank ``b`` that found its line pending (one in the wait slot) was unanswered at any time from 8 cycles before R to R's response, because its repeated lookup takes a bank cycle.
 - No lock flush was active or pending from 8 cycles before R to R's response, and no parked request was waiting.
 
 With a request offered in every cycle at addresses spread over the banks, one
@@ -580,7 +583,7 @@ the flops directly at the next clock edge, so that scan test controls reset.
      - Clears the ring framing and the ring half of the clock-crossing handshake. A frame in progress is lost without a response. The TEE state table, the log and all core state are kept, and a register write already handed to the core is completed.
 
 A reset ends, for the ports behind it, at a fixed edge after its pin rises.
-The ring takes a frame whose first byte is on ``ring_in`` at the fourth
+The ring takes a frame whose first byte is on ``ring_in`` at the third
 rising edge of ``ring_clk`` after ``ring_rst_n`` rises, or later, and the rest
 of a frame that was running when the ring reset ended is ignored. After a
 core reset ``cmp_ready`` rises within three rising edges of ``core_clk`` after

@@ -108,10 +108,12 @@ Updates
 The SRAMs have no write mask, so every update is a read-modify-write of the
 whole 128-bit word. Any subset of a bank's four SRAMs can be written in one
 cycle. Lookups have the SRAMs before writes. The updated word enters a
-two-entry write buffer in the bank and is written in the next cycle that has
+three-entry write buffer in the bank and is written in the next cycle that has
 no lookup, and a write is forced ahead of a lookup only when the buffer is
 full. With spread traffic each bank is idle three cycles in four, so writes
-do not delay lookups.
+do not delay lookups. The plan had two entries, which let a short burst of
+allocations to one bank delay a request that the interface counts as
+uncontended (see the design review).
 
 Ordering
 ^^^^^^^^

@@ -391,6 +391,7 @@ module jaipur_sfg
   sfg_tee_table tee_table (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .write(tee_write),
     .write_index(tee_write_index),
     .write_state(tee_write_state),
@@ -403,6 +404,7 @@ module jaipur_sfg
   ) error_log (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .record_valid(record_valid),
     .record_code(record_code),
     .record_tee(record_tee),

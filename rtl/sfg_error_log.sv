@@ -11,6 +11,7 @@ module sfg_error_log
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic [SOURCES-1:0]        record_valid,
   input  logic [SOURCES-1:0][3:0]   record_code,
   input  logic [SOURCES-1:0][3:0]   record_tee,
@@ -85,7 +86,7 @@ module sfg_error_log
     sfg_clock_gate holding_gate (
       .clk(clk),
       .enable(accept[s] | !rst_n),
-      .test_enable(1'b0),
+      .test_enable(scan_en),
       .gated_clk(holding_clk)
     );
 
@@ -113,7 +114,7 @@ module sfg_error_log
     sfg_clock_gate record_gate (
       .clk(clk),
       .enable((enter && tail == POINTER_W'(i)) | !rst_n),
-      .test_enable(1'b0),
+      .test_enable(scan_en),
       .gated_clk(record_clk)
     );
 

@@ -4,6 +4,7 @@ module sfg_tee_table
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        write,
   input  logic [3:0]  write_index,
   input  logic [1:0]  write_state,
@@ -19,7 +20,7 @@ module sfg_tee_table
   sfg_clock_gate table_gate (
     .clk(clk),
     .enable(write | !rst_n),
-    .test_enable(1'b0),
+    .test_enable(scan_en),
     .gated_clk(table_clk)
   );
 
