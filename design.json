@@ -26,12 +26,15 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "jaipur_sfg_tb",
-    "files": ["tb/jaipur_sfg_tb.sv"],
+    "files": ["tb/sfg_ring_master.sv", "tb/sfg_dcoh_model.sv", "tb/jaipur_sfg_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 30,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=spread", "+test=workload"]
+    "plusargs": ["+test=spread", "+test=workload", "+test=ownership", "+test=snoop", "+test=evict",
+                 "+test=walk", "+test=ring", "+test=reset", "+test=random +seed=1", "+test=random +seed=2",
+                 "+test=random +seed=3",
+                 "+test=review"]
   },
   "spec": "doc/specification.rst",
   "model": "model/sfg_model.py",

@@ -25,42 +25,42 @@ not exist yet.
      - Writes had priority over lookups. An allocation in bank 0 moved the next bank-0 lookup by a cycle, its response then met an on-time bank-1 response at a round-robin arbiter, and the loser took 8 cycles. In the review's replay of 20,000 requests with 30% allocating, about three quarters of the responses took 8 cycles.
      - high
      - Lookups go before writes, with a two-entry write buffer per bank. On-schedule responses own their E6 slot and delayed ones take free slots, oldest first.
-     - ``bench run test=spread`` and ``test=workload`` (``max_latency_cycles`` at most 7), ``bench run test=review, case R1`` (all planned)
+     - ``bench run test=spread`` and ``test=workload`` (``max_latency_cycles`` at most 7), and ``bench run test=review``, case ``r1_allocation_then_neighbours``
    * - R2
      - Request R0 was granted line X, but its response waited on ``rsp_ready``. A later request to the same set chose X as its victim, and the eviction of X reached the DCOH before the grant, which then left X in the device cache with no directory entry.
      - high
      - A command waits until every response registered before it has been transferred. Responses and completions wait on nothing.
-     - ``bench run test=review, case R2`` (planned), with ``rsp_ready`` low while a later request evicts the granted line, and again with the walker flushing it
+     - ``bench run test=review``, cases ``r2_grant_before_eviction`` and ``r2_grant_before_flush``, with ``rsp_ready`` low while a later request evicts the granted line, and again with the walker flushing it
    * - R3
      - A host snoop to a line with a pending write-back held its bank until the completion. The host may hold that write-back until it has the snoop's answer, so the bank and then the intake stopped for good.
      - high
      - A snoop that hits the tracker is answered at once as ``SNOOP_HIT`` with the entry's TEE.
-     - ``bench run test=review, case R3`` (planned), with completions withheld until the snoop's response and a deadlock watchdog, and the message-level Murphi model
+     - ``bench run test=review``, case ``r3_snoop_answered_with_completion_held``, with completions withheld until the snoop's response and a deadlock watchdog, and the message-level Murphi model
    * - R4
      - A device request that hit the tracker stopped its bank for the whole completion latency. One that read the entry in the cycle of its retire waited for a retire pulse that had already passed.
      - medium
      - One wait slot per bank, and the waiting request repeats its lookup once the entry's valid bit is low. The slot first kept its set busy, which S1 removed.
-     - ``bench run test=review, case R4`` (planned), with the completion retiring the entry in the cycle of the hit, and the pipeline Murphi model (planned)
+     - ``bench run test=review``, case ``r4_completion_in_cycle_of_hit``, with the completion retiring the entry in the cycle of the hit, and the pipeline Murphi model (planned)
    * - R5
      - TEE 5 and then TEE 2 locked. When TEE 5's walk ended, parked requests of TEE 2 replayed while TEE 2 was still pending, and one allocated a line in a set that TEE 2's walk had already read, so the line outlived the flush.
      - high
      - Parked requests replay only when no walk is active or pending, and a lock or run exit during a walk sets that TEE's pending bit.
-     - ``bench run test=review, case R5`` (planned), with two TEEs locking during one walk and a TEE leaving the run state again mid-walk, checked against the reference model that no line of a walked TEE remains
+     - ``bench run test=review``, case ``r5_second_lock_during_walk``, and ``bench run test=walk``, with two TEEs locking during one walk and a TEE leaving the run state again mid-walk, checked against the reference model that no line of a walked TEE remains
    * - R6
      - A full park queue lowered ``req_ready`` for every request during a walk of thousands of cycles. Host snoops then waited, while the host could hold the flush's write-back until its snoop was answered.
      - high
      - ``req_ready`` never falls because of a walk. A held device request that finds the park queue full gets ``RETRY`` and is counted, and host snoops are never held.
-     - ``bench run test=review, case R6`` (planned), filling the park queue during a walk and sending host snoops, with the deadlock watchdog
+     - ``bench run test=review``, case ``r6_full_park_queue_with_snoops``, filling the park queue during a walk and sending host snoops, with the deadlock watchdog
    * - R7
      - One reserved tracker entry per bank could not cover evictions in consecutive cycles, because a refill from the centre column takes two cycles.
      - medium
      - Two reserved entries per bank, refilled within two cycles.
-     - ``bench run test=review, case R7`` (planned), with back-to-back evictions in one bank, and the pipeline Murphi model (planned)
+     - ``bench run test=review``, case ``r7_back_to_back_evictions``, with back-to-back evictions in one bank, and the pipeline Murphi model (planned)
    * - R8
      - The tracker depth was set by cell count alone. At 0.27 evictions per cycle, 16 entries cover only about 44 cycles of completion latency, and a 30% run from a zeroed directory hardly evicts, so it could not show the shortfall.
      - medium
      - The depth is at least 0.27(L + 4) + 8 and otherwise set nearest 50,000 cells, at most 32. The interface fixes L = 48, and the 30% run uses a narrow footprint so that every allocation evicts.
-     - ``bench run test=workload`` (``alloc30_per_cycle`` at least 0.9 at L = 48) and ``bench run test=review, case R8`` (both planned), and the run record of the depth chosen after the first synthesis (planned)
+     - ``bench run test=workload`` (``alloc30_per_cycle`` at least 0.9 at L = 48, the DCOH model completing after exactly 48 cycles), and the run record of the first synthesis, which chose the depth
    * - R9
      - With the SRAM clock 30 ps ahead at SS, the offset shrinks to about 17 ps at FF and the 50 ps SRAM hold fails on all 2,208 SRAM inputs. With 60 ps at SS, the SRAM clock pins alone take most of the 80 ps skew limit.
      - medium
@@ -75,32 +75,32 @@ not exist yet.
      - The outline assumed 6,500 um2 of cells, less than the planned cells can occupy. At a realistic 7,700 um2 the 290 by 182 um outline starts at 57% utilization and leaves a 9.5 um south strip.
      - medium
      - The outline comes from the first synthesis' area (about 302 by 189 um at the planning estimate), with a south strip of at least 14 um.
-     - Floorplan check script ``scripts/check_plan.py`` in CI for utilization, strip height and keep-outs (planned), and the run record of the first synthesis (planned)
+     - Floorplan check script ``scripts/check_plan.py`` in CI for utilization, strip height and keep-outs, and the run record of the first synthesis
    * - S1
      - A device request waiting in its bank's wait slot for the write-back of its line kept that set busy. A host snoop to the set waited behind it, while the host could hold the write-back until that snoop was answered, so neither could finish.
      - high
      - The wait slot no longer keeps the set busy. A device request that finds the slot taken, or that must evict while its bank has no free tracker entry, gets ``RETRY``, so no request holds a set or a bank while it waits for a completion.
-     - ``bench run test=review, case S1`` (planned)
+     - ``bench run test=review``, case ``case1_wait_slot_snoop_and_retry``
    * - S2
      - A read own of line X was granted but its response was delayed. A later snoop invalidate of X hit the new entry, removed it and was answered first, and the device then cached X, which the directory no longer held.
      - high
      - The set stays busy until the operation's write is done and its response has entered the response port register.
-     - ``bench run test=review, case S2`` (planned)
+     - ``bench run test=review``, case ``case2_delayed_grant_before_snoop_invalidate``
    * - S3
      - With a request in every cycle and no contention, every response slot belongs to an on-schedule response, so a delayed response could wait without bound.
      - medium
      - After a delayed response has waited a set time, ``req_ready`` falls for one cycle, which leaves a response slot free. A response waits at most 16 cycles with ``rsp_ready`` high.
-     - ``bench run test=review, case S3`` (planned)
+     - ``bench run test=review``, case ``case3_delayed_response_within_16``
    * - S4
      - Traffic of other TEEs could take every lookup cycle of a bank, so the walker, which used only the cycles that lookups leave free, could hold up a lock flush indefinitely.
      - high
      - After 16 cycles of waiting for a bank, the walker takes the bank's next cycle ahead of lookups.
-     - ``bench run test=review, case S4`` (planned)
+     - ``bench run test=review``, case ``case4_flush_bounded_under_one_bank_flood``
    * - S5
      - The reset pins were asserted asynchronously into flops with synchronous reset, on a path with no timing. A ring reset close to a ``ring_clk`` edge could clear some handshake flops and not others, and corrupt a TEE table write in flight.
      - high
      - Both assertion and release pass through the two synchronizer flops of each domain, and the minimum reset length of 40 ns covers them.
-     - ``bench run test=reset, case S5`` (planned)
+     - ``bench run test=review``, case ``case5_ring_reset_around_tee_write``, and ``bench run test=reset``
    * - S6
      - A core reset alone empties the directory while the device cache may still hold lines, so later snoops for those lines are answered ``FILTERED``.
      - high

@@ -1,0 +1,2939 @@
+// Self-checking top-level testbench of the snoop filter guard
+module jaipur_sfg_tb;
+  import sfg_pkg::*;
+
+  localparam int LINES = BANKS * SETS * WAYS;
+  localparam int INIT_CYCLES = 256;
+  localparam int LATENCY = 7;
+  localparam int RESPONSE_WAIT_LIMIT = 16;
+
+  // A request delayed in its bank (set busy, a walker cycle) is allowed 8 cycles of issue delay
+  // on top of the 16-cycle response wait. The interface gives no issue bound, so this is ours.
+  localparam int DELAYED_LATENCY_LIMIT = LATENCY + 8 + RESPONSE_WAIT_LIMIT;
+  localparam int WALKER_BANK_WAIT = 16;
+  localparam int WORKLOAD_L = 48;
+  localparam int RESET_NS = 40;
+
+  // Log sources
+  localparam int SOURCE_OPCODE = 4;
+  localparam int SOURCE_COMPLETION = 5;
+
+  // Pending line kinds
+  localparam int PENDING_AWAIT_COMMAND = 0;
+  localparam int PENDING_SENT = 1;
+
+  // Ring registers
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_STATUS = 8'h01;
+  localparam logic [7:0] REG_RETRY_COUNT = 8'h02;
+  localparam logic [7:0] REG_TEE_STATE = 8'h10;
+  localparam logic [7:0] REG_LOG_STATUS = 8'h20;
+  localparam logic [7:0] REG_LOG_LOW = 8'h21;
+  localparam logic [7:0] REG_LOG_HIGH = 8'h22;
+  localparam logic [7:0] REG_LOG_POP = 8'h23;
+  localparam logic [31:0] ID_VALUE = 32'h5346_4701;
+  localparam logic [7:0] RING_READ = 8'h00;
+  localparam logic [7:0] RING_WRITE = 8'h01;
+
+  // Clocks and resets
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  real core_period_ns = 0.941;
+  real core_high_ns = 0.470;
+  real core_low_ns = 0.471;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_high_ns = $floor(core_period_ns * 500.0) / 1000.0;
+      core_low_ns = core_period_ns - core_high_ns;
+    end
+  end
+
+  always begin
+    #(core_low_ns);
+    core_clk = 1'b1;
+    #(core_high_ns);
+    core_clk = 1'b0;
+  end
+
+  initial begin
+    #0.3;
+    forever begin
+      #5.0 ring_clk = 1'b1;
+      #5.0 ring_clk = 1'b0;
+    end
+  end
+
+  // Design
+  logic                  req_valid = 1'b0;
+  logic                  req_ready;
+  logic [OP_W-1:0]       req_op = '0;
+  logic [TEE_W-1:0]      req_tee = '0;
+  logic [QID_W-1:0]      req_qid = '0;
+  logic [ADDR_W-1:0]     req_addr = '0;
+  logic                  rsp_valid;
+  logic                  rsp_ready = 1'b0;
+  logic [VERDICT_W-1:0]  rsp_verdict;
+  logic [TEE_W-1:0]      rsp_owner;
+  logic [QID_W-1:0]      rsp_qid;
+  logic                  rsp_victim_valid;
+  logic [STATE_W-1:0]    rsp_victim_state;
+  logic [ADDR_W-1:0]     rsp_victim_addr;
+  logic                  cmd_valid;
+  logic                  cmd_ready;
+  logic                  cmd_op;
+  logic [TID_W-1:0]      cmd_tid;
+  logic [TEE_W-1:0]      cmd_tee;
+  logic [ADDR_W-1:0]     cmd_addr;
+  logic                  cmp_valid;
+  logic                  cmp_ready;
+  logic [TID_W-1:0]      cmp_tid;
+  logic [STATUS_W-1:0]   cmp_status;
+  logic [TEE_W-1:0]      cmp_tee;
+  logic [ADDR_LOW_W-1:0] cmp_addr_low;
+  logic [7:0]            ring_in_data;
+  logic                  ring_in_frame;
+  logic [7:0]            ring_out_data;
+  logic                  ring_out_frame;
+  logic                  test_mode = 1'b0;
+  logic                  scan_en = 1'b0;
+  logic [7:0]            scan_in = '0;
+  logic [7:0]            scan_out;
+
+  jaipur_sfg dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_n),
+    .req_valid        (req_valid),
+    .req_ready        (req_ready),
+    .req_op           (req_op),
+    .req_tee          (req_tee),
+    .req_qid          (req_qid),
+    .req_addr         (req_addr),
+    .rsp_valid        (rsp_valid),
+    .rsp_ready        (rsp_ready),
+    .rsp_verdict      (rsp_verdict),
+    .rsp_owner        (rsp_owner),
+    .rsp_qid          (rsp_qid),
+    .rsp_victim_valid (rsp_victim_valid),
+    .rsp_victim_state (rsp_victim_state),
+    .rsp_victim_addr  (rsp_victim_addr),
+    .cmd_valid        (cmd_valid),
+    .cmd_ready        (cmd_ready),
+    .cmd_op           (cmd_op),
+    .cmd_tid          (cmd_tid),
+    .cmd_tee          (cmd_tee),
+    .cmd_addr         (cmd_addr),
+    .cmp_valid        (cmp_valid),
+    .cmp_ready        (cmp_ready),
+    .cmp_tid          (cmp_tid),
+    .cmp_status       (cmp_status),
+    .cmp_tee          (cmp_tee),
+    .cmp_addr_low     (cmp_addr_low),
+    .ring_in_data     (ring_in_data),
+    .ring_in_frame    (ring_in_frame),
+    .ring_out_data    (ring_out_data),
+    .ring_out_frame   (ring_out_frame),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  sfg_dcoh_model dcoh (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .cmd_valid    (cmd_valid),
+    .cmd_ready    (cmd_ready),
+    .cmd_op       (cmd_op),
+    .cmd_tid      (cmd_tid),
+    .cmd_tee      (cmd_tee),
+    .cmd_addr     (cmd_addr),
+    .cmp_valid    (cmp_valid),
+    .cmp_ready    (cmp_ready),
+    .cmp_tid      (cmp_tid),
+    .cmp_status   (cmp_status),
+    .cmp_tee      (cmp_tee),
+    .cmp_addr_low (cmp_addr_low)
+  );
+
+  sfg_ring_master ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame)
+  );
+
+  // Run bookkeeping
+  string test_name = "spread";
+  bit trace = 0;
+  int unsigned seed = 1;
+  int unsigned errors = 0;
+  string sequence_name = "";
+  int unsigned sequence_errors = 0;
+  longint unsigned cycle = 0;
+  longint unsigned cycle_limit = 60000;
+
+  function automatic void abort_run(input string reason);
+    $display("%s", reason);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR %0.1f ns cycle %0d [%s] %s", $realtime, cycle, sequence_name, message);
+    if (errors > 40)
+      abort_run("too many errors, stopping");
+  endfunction
+
+  function automatic void note(input string message);
+    $display("%0.1f ns cycle %0d [%s] %s", $realtime, cycle, sequence_name, message);
+  endfunction
+
+  task automatic sequence_begin(input string name);
+    sequence_name = name;
+    sequence_errors = errors + ring.errors;
+    $display("SEQUENCE %s", name);
+  endtask
+
+  task automatic sequence_end();
+    $display("SEQUENCE %s %s", sequence_name, errors + ring.errors == sequence_errors ? "passed" : "failed");
+  endtask
+
+  // Stimulus generator, a 64-bit xorshift so that every simulator gives the same stream
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned random_below(input int unsigned limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return limit == 0 ? 0 : int'(random_state[47:16] % limit);
+  endfunction
+
+  function automatic bit chance(input int unsigned percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // Address helpers
+  function automatic logic [ADDR_W-1:0] line_addr(input int bank, input int set_index, input longint tag);
+    return {TAG_W'(tag), SET_W'(set_index), BANK_W'(bank)};
+  endfunction
+
+  function automatic int bank_of(input logic [ADDR_W-1:0] addr);
+    return int'(addr[1:0]);
+  endfunction
+
+  function automatic int set_of(input logic [ADDR_W-1:0] addr);
+    return int'(addr[9:2]);
+  endfunction
+
+  function automatic int bank_set(input logic [ADDR_W-1:0] addr);
+    return int'(addr[9:0]);
+  endfunction
+
+  function automatic bit is_device(input logic [OP_W-1:0] op);
+    return op == OP_RD_SHARED || op == OP_RD_OWN || op == OP_EVICT;
+  endfunction
+
+  function automatic bit is_snoop(input logic [OP_W-1:0] op);
+    return op == OP_SNP_DATA || op == OP_SNP_INV || op == OP_SNP_CUR;
+  endfunction
+
+  // Reference directory, updated in the order in which the design reports effects
+  logic [TAG_W-1:0]   entry_tag [LINES];
+  logic [STATE_W-1:0] entry_state [LINES];
+  logic [TEE_W-1:0]   entry_owner [LINES];
+  longint unsigned    entry_since [LINES];
+
+  function automatic int entry_index(input int bank, input int set_index, input int way);
+    return (bank * SETS + set_index) * WAYS + way;
+  endfunction
+
+  function automatic int find_way(input logic [ADDR_W-1:0] addr);
+    int base = entry_index(bank_of(addr), set_of(addr), 0);
+    for (int way = 0; way < WAYS; way++)
+      if (entry_state[base + way] != STATE_I && entry_tag[base + way] == addr[ADDR_W-1:10])
+        return way;
+    return -1;
+  endfunction
+
+  function automatic int lowest_invalid(input logic [ADDR_W-1:0] addr);
+    int base = entry_index(bank_of(addr), set_of(addr), 0);
+    for (int way = 0; way < WAYS; way++)
+      if (entry_state[base + way] == STATE_I)
+        return way;
+    return -1;
+  endfunction
+
+  function automatic logic [ADDR_W-1:0] entry_addr(input int index);
+    int way_group = index / WAYS;
+    return line_addr(way_group / SETS, way_group % SETS, longint'(entry_tag[index]));
+  endfunction
+
+  // Pending lines and tracker indices
+  typedef struct {
+    int              kind;
+    logic [TEE_W-1:0] tee;
+    int              tid;
+    longint unsigned evictor_time;
+  } pending_t;
+
+  typedef struct {
+    int               tid;
+    logic [TEE_W-1:0] tee;
+    longint unsigned  sent;
+    longint unsigned  blocker;
+    bit               completed;
+    longint unsigned  completed_at;
+  } early_t;
+
+  pending_t pending [longint unsigned];
+  early_t early [longint unsigned];
+  longint unsigned done_at [longint unsigned];
+  logic [TEE_W-1:0] done_tee [longint unsigned];
+
+  bit               tid_busy [32];
+  logic [ADDR_W-1:0] tid_addr [32];
+  logic [TEE_W-1:0] tid_tee [32];
+  longint unsigned  tid_sent [32];
+  int               completion_latency = -1;
+  int unsigned      tid_in_use = 0;
+  int unsigned      tid_in_use_peak = 0;
+
+  int load_history [64];
+
+  function automatic int peak_load_since(input longint unsigned since);
+    int peak = 0;
+    for (longint unsigned back = since; back <= cycle && back + 64 > cycle; back++)
+      if (load_history[back % 64] > peak)
+        peak = load_history[back % 64];
+    return peak;
+  endfunction
+
+  function automatic int tracker_load();
+    int count = tid_in_use;
+    foreach (pending[line])
+      count += int'(pending[line].kind == PENDING_AWAIT_COMMAND);
+    return count;
+  endfunction
+
+  // Requests in flight
+  typedef struct {
+    logic [OP_W-1:0]   op;
+    logic [TEE_W-1:0]  tee;
+    logic [QID_W-1:0]  qid;
+    logic [ADDR_W-1:0] addr;
+    int                gap;
+    int                expect_verdict;
+  } request_t;
+
+  request_t request_queue[$];
+  request_t current_request;
+  bit current_valid = 0;
+  int unsigned gap_count = 0;
+  bit request_noise = 1;
+  bit qid_reserved [1 << QID_W];
+  int unsigned next_qid = 0;
+
+  bit                qid_valid [1 << QID_W];
+  logic [OP_W-1:0]   qid_op [1 << QID_W];
+  logic [TEE_W-1:0]  qid_tee [1 << QID_W];
+  logic [ADDR_W-1:0] qid_addr [1 << QID_W];
+  longint unsigned   qid_time [1 << QID_W];
+  bit                qid_may_wait [1 << QID_W];
+  bit                qid_may_park [1 << QID_W];
+  bit                qid_parked [1 << QID_W];
+  bit                qid_uncontended [1 << QID_W];
+  int                qid_expect [1 << QID_W];
+  int                qid_verdict [1 << QID_W];
+  int unsigned       qid_latency [1 << QID_W];
+  logic [QID_W-1:0]  outstanding[$];
+
+  // Recent transfers for the contention rule
+  bit            history_valid [16];
+  longint unsigned history_cycle [16];
+  int            history_bank_set [16];
+  bit            history_contended [16];
+  longint unsigned last_rsp_ready_low = 0;
+  longint unsigned last_cmd_ready_low = 0;
+  longint unsigned last_walk_cycle = 0;
+  longint unsigned last_waiter_cycle [BANKS];
+
+  // Figures
+  longint unsigned transfers = 0;
+  longint unsigned responses = 0;
+  longint unsigned retries = 0;
+  int unsigned max_latency = 0;
+  longint unsigned uncontended_count = 0;
+  longint unsigned commands_seen = 0;
+  longint unsigned flushes_seen = 0;
+  longint unsigned completions_seen = 0;
+
+  // Walks as the bench knows them
+  logic [1:0] tee_state [TEES];
+  bit walk_window = 0;
+  bit hold_possible [TEES];
+  bit walked [TEES];
+  bit rewalk_possible [TEES];
+  longint unsigned trigger_start [TEES];
+  longint unsigned trigger_answered [TEES];
+  int last_flush_tee = -1;
+  int last_flush_key = -1;
+  bit check_replay_order = 0;
+  bit replay_seen = 0;
+  int flush_tee_order[$];
+
+  // Error log expectation
+  typedef struct {
+    int               source;
+    logic [3:0]       code;
+    logic [TEE_W-1:0] tee;
+    logic [ADDR_W-1:0] addr;
+  } log_record_t;
+
+  log_record_t log_expected[$];
+  longint unsigned log_events = 0;
+  longint unsigned log_popped = 0;
+
+  function automatic void expect_log(input int source, input logic [3:0] code, input logic [TEE_W-1:0] tee,
+                                     input logic [ADDR_W-1:0] addr);
+    log_expected.push_back('{source: source, code: code, tee: tee, addr: addr});
+    log_events++;
+  endfunction
+
+  // Reset tracking
+  int unsigned core_low_edges = 0;
+  longint unsigned core_high_edges = 0;
+  bit outputs_defined = 0;
+  longint unsigned first_ready_edge = 0;
+  longint unsigned first_ready_cycle = 0;
+  bit watch_init = 0;
+
+  // Response port history
+  bit previous_rsp_valid = 0;
+  bit previous_rsp_ready = 0;
+  logic [69:0] previous_rsp = '0;
+  bit previous_cmd_valid = 0;
+  bit previous_cmd_ready = 0;
+  logic [55:0] previous_cmd = '0;
+  longint unsigned rsp_first_valid = 0;
+
+  // Port-level controls
+  int unsigned rsp_ready_percent = 100;
+  bit rsp_block = 0;
+  longint unsigned stall_limit = 4000;
+  longint unsigned last_progress = 0;
+
+  function automatic void clear_core_model();
+    for (int index = 0; index < LINES; index++) begin
+      entry_tag[index] = '0;
+      entry_state[index] = STATE_I;
+      entry_owner[index] = '0;
+      entry_since[index] = 0;
+    end
+    pending.delete();
+    early.delete();
+    done_at.delete();
+    done_tee.delete();
+    for (int tid = 0; tid < 32; tid++) begin
+      tid_busy[tid] = 0;
+      tid_addr[tid] = '0;
+      tid_tee[tid] = '0;
+      tid_sent[tid] = 0;
+    end
+    tid_in_use = 0;
+    foreach (outstanding[index]) begin
+      qid_valid[outstanding[index]] = 0;
+      qid_reserved[outstanding[index]] = 0;
+    end
+    outstanding.delete();
+    if (current_valid)
+      qid_reserved[current_request.qid] = 0;
+    for (int tee = 0; tee < TEES; tee++) begin
+      tee_state[tee] = TEE_UNLOCKED;
+      walked[tee] = 0;
+      hold_possible[tee] = 0;
+      rewalk_possible[tee] = 0;
+      trigger_start[tee] = 0;
+      trigger_answered[tee] = 0;
+    end
+    walk_window = 0;
+    last_flush_tee = -1;
+    last_flush_key = -1;
+    replay_seen = 0;
+    log_expected.delete();
+    log_events = 0;
+    log_popped = 0;
+    for (int index = 0; index < 16; index++) begin
+      history_valid[index] = 0;
+      history_cycle[index] = 0;
+    end
+    for (int index = 0; index < 64; index++)
+      load_history[index] = 0;
+    for (int bank = 0; bank < BANKS; bank++)
+      last_waiter_cycle[bank] = 0;
+  endfunction
+
+  initial begin
+    for (int qid = 0; qid < (1 << QID_W); qid++) begin
+      qid_reserved[qid] = 0;
+      qid_valid[qid] = 0;
+      qid_parked[qid] = 0;
+      qid_expect[qid] = -1;
+      qid_verdict[qid] = -1;
+      qid_latency[qid] = 0;
+    end
+    clear_core_model();
+  end
+
+  // Request queue
+  function automatic logic [QID_W-1:0] send(input logic [OP_W-1:0] op, input int tee, input logic [ADDR_W-1:0] addr,
+                                            input int gap = 0, input int expect_verdict = -1);
+    request_t request;
+    int unsigned tries = 0;
+    while (qid_reserved[next_qid] && tries < (1 << QID_W)) begin
+      next_qid = (next_qid + 1) % (1 << QID_W);
+      tries++;
+    end
+    qid_reserved[next_qid] = 1;
+    request = '{op: op, tee: TEE_W'(tee), qid: QID_W'(next_qid), addr: addr, gap: gap, expect_verdict: expect_verdict};
+    next_qid = (next_qid + 1) % (1 << QID_W);
+    request_queue.push_back(request);
+    return request.qid;
+  endfunction
+
+  // Outcome checking
+  function automatic bit uncontended_at_transfer(input logic [ADDR_W-1:0] addr);
+    int same_bank_recent = 0;
+    for (int back = 1; back <= 8; back++) begin
+      int slot = int'((cycle - longint'(back)) % 16);
+      if (history_valid[slot] && history_cycle[slot] == cycle - longint'(back)) begin
+        if (history_bank_set[slot] == bank_set(addr))
+          return 0;
+        if (history_bank_set[slot] % BANKS == bank_of(addr)) begin
+          if (history_contended[slot])
+            return 0;
+          if (back <= 4)
+            same_bank_recent++;
+        end
+      end
+    end
+    if (same_bank_recent > 2)
+      return 0;
+    if (pending.exists(longint'(addr)) || early.exists(longint'(addr)))
+      return 0;
+    foreach (outstanding[index])
+      if (bank_set(qid_addr[outstanding[index]]) == bank_set(addr))
+        return 0;
+    return cycle > last_rsp_ready_low + 8 && cycle > last_cmd_ready_low + 8 && !walk_window
+           && cycle > last_walk_cycle + 8 && cycle > last_waiter_cycle[bank_of(addr)] + 8;
+  endfunction
+
+  function automatic void record_request(input request_t request);
+    logic [QID_W-1:0] qid = request.qid;
+    int slot = int'(cycle % 16);
+    if (qid_valid[qid])
+      fail($sformatf("bench reused qid %0d while it is outstanding", qid));
+    qid_valid[qid] = 1;
+    qid_op[qid] = request.op;
+    qid_tee[qid] = request.tee;
+    qid_addr[qid] = request.addr;
+    qid_time[qid] = cycle;
+    qid_expect[qid] = request.expect_verdict;
+    qid_verdict[qid] = -1;
+    qid_may_park[qid] = is_device(request.op) && (hold_possible[request.tee] || parked_outstanding(request.tee, cycle));
+    qid_parked[qid] = qid_may_park[qid] && trigger_answered[request.tee] != 0 && trigger_answered[request.tee] <= cycle;
+    qid_may_wait[qid] = is_device(request.op) && (pending.exists(longint'(request.addr)) || early.exists(longint'(request.addr)));
+    qid_uncontended[qid] = uncontended_at_transfer(request.addr);
+    if (trace)
+      note($sformatf("request qid %0d op %0d TEE %0d line %h bank %0d set %0d%s", qid, request.op, request.tee,
+                     request.addr, bank_of(request.addr), set_of(request.addr), qid_uncontended[qid] ? "" : " contended"));
+    outstanding.push_back(qid);
+    history_valid[slot] = 1;
+    history_cycle[slot] = cycle;
+    history_bank_set[slot] = bank_set(request.addr);
+    history_contended[slot] = !qid_uncontended[qid];
+    transfers++;
+  endfunction
+
+  function automatic void mark_waiters(input logic [ADDR_W-1:0] addr);
+    foreach (outstanding[index])
+      if (qid_addr[outstanding[index]] == addr && is_device(qid_op[outstanding[index]]))
+        qid_may_wait[outstanding[index]] = 1;
+  endfunction
+
+  function automatic void check_set_order(input logic [QID_W-1:0] qid, input bit skip);
+    int position = -1;
+    foreach (outstanding[index]) begin
+      logic [QID_W-1:0] older = outstanding[index];
+      if (older == qid) begin
+        position = index;
+        break;
+      end
+      if (!skip && bank_set(qid_addr[older]) == bank_set(qid_addr[qid]) && !qid_may_wait[older] && !qid_may_park[older])
+        fail($sformatf("response qid %0d (line %h) overtook older qid %0d of the same set", qid, qid_addr[qid], older));
+    end
+    if (position >= 0)
+      outstanding.delete(position);
+  endfunction
+
+  function automatic bit retry_allowed(input logic [QID_W-1:0] qid);
+    logic [ADDR_W-1:0] addr = qid_addr[qid];
+    longint unsigned key = longint'(addr);
+    int device_in_flight = 0;
+    if (!is_device(qid_op[qid]))
+      return 0;
+    if (qid_may_park[qid] || qid_may_wait[qid] || pending.exists(key) || early.exists(key))
+      return 1;
+    if (done_at.exists(key) && done_at[key] + 2 >= qid_time[qid])
+      return 1;
+    if (qid_op[qid] == OP_EVICT || find_way(addr) >= 0 || lowest_invalid(addr) >= 0)
+      return 0;
+    foreach (outstanding[index])
+      device_in_flight += int'(is_device(qid_op[outstanding[index]]));
+    return peak_load_since(qid_time[qid]) + device_in_flight >= TRACKER_DEPTH - 8;
+  endfunction
+
+  function automatic void take_victim(input logic [QID_W-1:0] qid, input logic [ADDR_W-1:0] victim,
+                                      input logic [TEE_W-1:0] victim_owner);
+    longint unsigned key = longint'(victim);
+    if (early.exists(key)) begin
+      early_t command = early[key];
+      if (command.tee != victim_owner)
+        fail($sformatf("eviction command for %h names TEE %0d, the line's owner is %0d", victim, command.tee, victim_owner));
+      if (qid_time[qid] >= command.blocker)
+        fail($sformatf("eviction command for %h left while the response seen at cycle %0d, older than its evicting request, was waiting",
+                       victim, command.blocker));
+      if (command.completed) begin
+        done_at[key] = command.completed_at;
+        done_tee[key] = command.tee;
+      end else
+        pending[key] = '{kind: PENDING_SENT, tee: victim_owner, tid: command.tid, evictor_time: qid_time[qid]};
+      early.delete(key);
+    end else begin
+      pending[key] = '{kind: PENDING_AWAIT_COMMAND, tee: victim_owner, tid: -1, evictor_time: qid_time[qid]};
+    end
+    mark_waiters(victim);
+  endfunction
+
+  function automatic void score_response(input logic [QID_W-1:0] qid, input logic [VERDICT_W-1:0] verdict,
+                                         input logic [TEE_W-1:0] owner, input logic victim_valid,
+                                         input logic [STATE_W-1:0] victim_state, input logic [ADDR_W-1:0] victim_addr);
+    logic [OP_W-1:0] op = qid_op[qid];
+    logic [TEE_W-1:0] tee = qid_tee[qid];
+    logic [ADDR_W-1:0] addr = qid_addr[qid];
+    longint unsigned key = longint'(addr);
+    int base = entry_index(bank_of(addr), set_of(addr), 0);
+    int way = find_way(addr);
+    int latency = int'(cycle - qid_time[qid]);
+    string what;
+    logic [VERDICT_W-1:0] want_verdict;
+    logic [TEE_W-1:0] want_owner;
+    logic [STATE_W-1:0] want_state;
+
+    if (trace)
+      note($sformatf("response qid %0d verdict %0d owner %0d victim %0d/%0d/%h after %0d cycles", qid, verdict, owner,
+                     victim_valid, victim_state, victim_addr, latency));
+    if (!qid_valid[qid]) begin
+      fail($sformatf("response for qid %0d, which has no request outstanding", qid));
+      return;
+    end
+    what = $sformatf("qid %0d op %0d TEE %0d line %h sent at cycle %0d", qid, op, tee, addr, qid_time[qid]);
+    check_set_order(qid, verdict == VERDICT_RETRY && qid_may_park[qid]);
+    if (qid_expect[qid] >= 0 && int'(verdict) != qid_expect[qid])
+      fail($sformatf("%s: verdict %0d, the sequence expects %0d", what, verdict, qid_expect[qid]));
+    qid_verdict[qid] = int'(verdict);
+    qid_latency[qid] = latency;
+    responses++;
+
+    if (!is_device(op) && !is_snoop(op)) begin
+      if (verdict != VERDICT_ERROR || owner != 0 || victim_valid || victim_state != 0 || victim_addr != 0)
+        fail($sformatf("%s: undefined opcode answered %0d/%0d/%0d/%0d/%h", what, verdict, owner, victim_valid,
+                       victim_state, victim_addr));
+      expect_log(SOURCE_OPCODE, LOG_OPCODE, tee, addr);
+    end else if (verdict == VERDICT_RETRY) begin
+      retries++;
+      if (owner != 0 || victim_valid || victim_state != 0 || victim_addr != 0)
+        fail($sformatf("%s: RETRY with non-zero fields", what));
+      if (!retry_allowed(qid))
+        fail($sformatf("%s: RETRY with no pending line, full tracker or walk hold", what));
+    end else if (is_snoop(op)) begin
+      if (victim_valid || victim_addr != 0)
+        fail($sformatf("%s: snoop answer carries victim valid %0d address %h", what, victim_valid, victim_addr));
+      if (pending.exists(key)) begin
+        want_verdict = VERDICT_SNOOP_HIT;
+        want_owner = pending[key].tee;
+        want_state = STATE_I;
+      end else if (way >= 0) begin
+        want_verdict = VERDICT_SNOOP_HIT;
+        want_owner = entry_owner[base + way];
+        want_state = entry_state[base + way];
+      end else begin
+        want_verdict = VERDICT_FILTERED;
+        want_owner = '0;
+        want_state = STATE_I;
+      end
+      if (verdict == want_verdict && owner == want_owner && victim_state == want_state) begin
+        if (way >= 0 && !pending.exists(key)) begin
+          if (op == OP_SNP_INV)
+            entry_state[base + way] = STATE_I;
+          else if (op == OP_SNP_DATA && entry_state[base + way] != STATE_I)
+            entry_state[base + way] = STATE_S;
+          else if (op == OP_SNP_CUR && entry_state[base + way] == STATE_M)
+            entry_state[base + way] = STATE_E;
+        end
+      end else if (done_at.exists(key) && done_at[key] + 2 >= qid_time[qid] && verdict == VERDICT_SNOOP_HIT
+                   && owner == done_tee[key] && victim_state == STATE_I) begin
+        // The completion retired the line while the snoop was in the pipeline
+      end else begin
+        fail($sformatf("%s: snoop answered %0d owner %0d state %0d, expected %0d owner %0d state %0d",
+                       what, verdict, owner, victim_state, want_verdict, want_owner, want_state));
+      end
+    end else begin
+      if (pending.exists(key) || early.exists(key))
+        fail($sformatf("%s: device request answered %0d while its line is pending", what, verdict));
+      if (way >= 0) begin
+        want_owner = entry_owner[base + way];
+        if (want_owner == tee) begin
+          if (verdict != VERDICT_GRANT_HIT || owner != tee || victim_valid || victim_state != 0 || victim_addr != 0)
+            fail($sformatf("%s: hit of own line answered %0d owner %0d victim %0d/%0d/%h", what, verdict, owner,
+                           victim_valid, victim_state, victim_addr));
+          if (op == OP_RD_OWN)
+            entry_state[base + way] = STATE_M;
+          else if (op == OP_EVICT)
+            entry_state[base + way] = STATE_I;
+        end else begin
+          if (verdict != VERDICT_REJECT || owner != want_owner || victim_valid || victim_state != 0 || victim_addr != 0)
+            fail($sformatf("%s: line of TEE %0d answered %0d owner %0d, expected REJECT", what, want_owner, verdict, owner));
+          expect_log(bank_of(addr), LOG_OWNER, tee, addr);
+        end
+      end else if (op == OP_EVICT) begin
+        if (verdict != VERDICT_FILTERED || owner != 0 || victim_valid || victim_state != 0 || victim_addr != 0)
+          fail($sformatf("%s: evict of an absent line answered %0d owner %0d", what, verdict, owner));
+      end else begin
+        int free_way = lowest_invalid(addr);
+        int target = free_way;
+        if (verdict != VERDICT_GRANT_ALLOC || owner != tee)
+          fail($sformatf("%s: miss answered %0d owner %0d, expected GRANT_ALLOC", what, verdict, owner));
+        else if (free_way >= 0) begin
+          if (victim_valid || victim_state != 0 || victim_addr != 0)
+            fail($sformatf("%s: victim %h reported although way %0d is invalid", what, victim_addr, free_way));
+        end else if (!victim_valid) begin
+          fail($sformatf("%s: full set allocated without a victim", what));
+          target = -1;
+        end else begin
+          target = find_way(victim_addr);
+          if (target < 0 || bank_set(victim_addr) != bank_set(addr)) begin
+            fail($sformatf("%s: victim %h is not a valid line of the set", what, victim_addr));
+            target = -1;
+          end else if (victim_state != entry_state[base + target]) begin
+            fail($sformatf("%s: victim %h reported in state %0d, the directory holds %0d", what, victim_addr,
+                           victim_state, entry_state[base + target]));
+          end
+          if (target >= 0)
+            take_victim(qid, victim_addr, entry_owner[base + target]);
+        end
+        if (verdict == VERDICT_GRANT_ALLOC && target >= 0) begin
+          entry_tag[base + target] = addr[ADDR_W-1:10];
+          entry_state[base + target] = op == OP_RD_OWN ? STATE_M : STATE_S;
+          entry_owner[base + target] = tee;
+          entry_since[base + target] = qid_time[qid];
+        end
+      end
+    end
+
+    if (qid_parked[qid] && verdict != VERDICT_RETRY)
+      replay_seen = 1;
+
+    if (qid_uncontended[qid] && qid_time[qid] > last_rsp_ready_low + 8 && qid_time[qid] > last_cmd_ready_low + 8
+        && !walk_window && qid_time[qid] > last_walk_cycle + 8 && qid_time[qid] > last_waiter_cycle[bank_of(addr)] + 8) begin
+      uncontended_count++;
+      if (latency > max_latency)
+        max_latency = latency;
+      if (latency != LATENCY)
+        fail($sformatf("%s: uncontended request answered after %0d cycles", what, latency));
+    end
+    qid_valid[qid] = 0;
+    qid_reserved[qid] = 0;
+  endfunction
+
+  function automatic void score_command(input logic op, input logic [TID_W-1:0] tid, input logic [TEE_W-1:0] tee,
+                                        input logic [ADDR_W-1:0] addr, input longint unsigned blocker);
+    longint unsigned key = longint'(addr);
+    string what = $sformatf("command op %0d tid %0d TEE %0d line %h", op, tid, tee, addr);
+    commands_seen++;
+    if (trace)
+      note(what);
+    if (int'(tid) >= TRACKER_DEPTH)
+      fail($sformatf("%s: index beyond the tracker depth", what));
+    if (tid_busy[tid])
+      fail($sformatf("%s: index reused before the completion of line %h", what, tid_addr[tid]));
+    tid_busy[tid] = 1;
+    tid_addr[tid] = addr;
+    tid_tee[tid] = tee;
+    tid_sent[tid] = cycle;
+    tid_in_use++;
+    if (tid_in_use > tid_in_use_peak)
+      tid_in_use_peak = tid_in_use;
+
+    if (op == CMD_EVICT) begin
+      if (pending.exists(key) && pending[key].kind == PENDING_AWAIT_COMMAND) begin
+        if (pending[key].tee != tee)
+          fail($sformatf("%s: the evicted line was owned by TEE %0d", what, pending[key].tee));
+        if (pending[key].evictor_time >= blocker)
+          fail($sformatf("%s: sent while the response seen at cycle %0d, older than its evicting request, waited",
+                         what, blocker));
+        pending[key].kind = PENDING_SENT;
+        pending[key].tid = int'(tid);
+      end else if (pending.exists(key) || early.exists(key)) begin
+        fail($sformatf("%s: second command for a pending line", what));
+      end else if (find_way(addr) < 0) begin
+        fail($sformatf("%s: line is not in the directory", what));
+      end else begin
+        early[key] = '{tid: int'(tid), tee: tee, sent: cycle, blocker: blocker, completed: 0, completed_at: 0};
+      end
+    end else begin
+      int way = find_way(addr);
+      int base = entry_index(bank_of(addr), set_of(addr), 0);
+      int order_key = (set_of(addr) * BANKS + bank_of(addr)) * WAYS + way;
+      flushes_seen++;
+      if (!hold_possible[tee] && !walked[tee])
+        fail($sformatf("%s: lock flush of a TEE that no register write moved", what));
+      if (way < 0 || entry_owner[base + way] != tee) begin
+        fail($sformatf("%s: lock flush of a line that TEE %0d does not hold", what, tee));
+      end else begin
+        if (int'(tee) == last_flush_tee && order_key <= last_flush_key && !rewalk_possible[tee])
+          fail($sformatf("%s: lock flush out of set, bank and way order", what));
+        if (blocker <= trigger_start[tee])
+          fail($sformatf("%s: sent while the response seen at cycle %0d, before the lock write, waited", what, blocker));
+        if (check_replay_order && replay_seen)
+          fail($sformatf("%s: lock flush after a parked request was replayed", what));
+        foreach (outstanding[index]) begin
+          logic [QID_W-1:0] older = outstanding[index];
+          if (qid_tee[older] == tee && is_device(qid_op[older]) && qid_time[older] < trigger_start[tee])
+            fail($sformatf("%s: request qid %0d of the TEE from before the lock write is still unanswered", what, older));
+        end
+        if (flush_tee_order.size() == 0 || flush_tee_order[$] != int'(tee))
+          flush_tee_order.push_back(int'(tee));
+        last_flush_tee = int'(tee);
+        last_flush_key = order_key;
+        entry_state[base + way] = STATE_I;
+        pending[key] = '{kind: PENDING_SENT, tee: tee, tid: int'(tid), evictor_time: cycle};
+        mark_waiters(addr);
+      end
+    end
+  endfunction
+
+  function automatic void score_completion(input logic [TID_W-1:0] tid, input logic [STATUS_W-1:0] status,
+                                           input logic [TEE_W-1:0] tee, input logic [ADDR_LOW_W-1:0] addr_low);
+    completions_seen++;
+    if (trace)
+      note($sformatf("completion tid %0d status %0d TEE %0d low %h", tid, status, tee, addr_low));
+    if (int'(tid) >= TRACKER_DEPTH || !tid_busy[tid]) begin
+      expect_log(SOURCE_COMPLETION, LOG_CMP_IDLE, tee, ADDR_W'(tid));
+    end else begin
+      logic [ADDR_W-1:0] addr = tid_addr[tid];
+      longint unsigned key = longint'(addr);
+      if (completion_latency >= 0 && cycle - tid_sent[tid] != longint'(completion_latency))
+        fail($sformatf("completion of tid %0d came %0d cycles after its command, the DCOH model runs at L = %0d",
+                       tid, cycle - tid_sent[tid], completion_latency));
+      if (tee != tid_tee[tid] || addr_low != addr[ADDR_LOW_W-1:0])
+        expect_log(SOURCE_COMPLETION, LOG_CMP_MISMATCH, tee, addr);
+      else if (status != CMP_OK)
+        expect_log(SOURCE_COMPLETION, LOG_CMP_STATUS, tee, addr);
+      tid_busy[tid] = 0;
+      tid_in_use--;
+      if (pending.exists(key) && pending[key].tid == int'(tid)) begin
+        done_at[key] = cycle;
+        done_tee[key] = pending[key].tee;
+        pending.delete(key);
+      end else if (early.exists(key) && early[key].tid == int'(tid)) begin
+        early[key].completed = 1;
+        early[key].completed_at = cycle;
+      end
+    end
+  endfunction
+
+  // Cycle monitor and request driver
+  always @(posedge core_clk) begin
+    bit reset_effective;
+    bit rsp_transfer;
+    bit cmd_transfer;
+    longint unsigned blocker;
+
+    cycle++;
+    if (walk_window)
+      last_walk_cycle = cycle;
+    foreach (outstanding[index])
+      if (qid_may_wait[outstanding[index]])
+        last_waiter_cycle[bank_of(qid_addr[outstanding[index]])] = cycle;
+    if (!rsp_ready)
+      last_rsp_ready_low = cycle;
+    if (!cmd_ready)
+      last_cmd_ready_low = cycle;
+
+    // Reset as the core sees it
+    if (!core_rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      core_high_edges++;
+      if (core_high_edges == 1)
+        core_low_edges = 0;
+    end
+    if (core_low_edges == 3) begin
+      clear_core_model();
+      current_valid = 0;
+    end
+    reset_effective = core_low_edges >= 3;
+
+    // Outputs are judged only once the first core reset has reached every flop
+    if (core_low_edges == 4)
+      outputs_defined = 1;
+
+    // Outputs are zero while their valid is low
+    if (outputs_defined && !rsp_valid && {rsp_verdict, rsp_owner, rsp_qid, rsp_victim_valid, rsp_victim_state, rsp_victim_addr} != '0)
+      fail($sformatf("response fields %h while rsp_valid is low",
+                     {rsp_verdict, rsp_owner, rsp_qid, rsp_victim_valid, rsp_victim_state, rsp_victim_addr}));
+    if (outputs_defined && !cmd_valid && {cmd_op, cmd_tid, cmd_tee, cmd_addr} != '0)
+      fail($sformatf("command fields %h while cmd_valid is low", {cmd_op, cmd_tid, cmd_tee, cmd_addr}));
+
+    // A valid output holds until it is taken
+    if (outputs_defined && previous_rsp_valid && !previous_rsp_ready && !reset_effective && core_low_edges == 0
+        && (!rsp_valid || previous_rsp != {rsp_verdict, rsp_owner, rsp_qid, rsp_victim_valid, rsp_victim_state, rsp_victim_addr}))
+      fail("response changed or withdrawn before it was taken");
+    if (outputs_defined && previous_cmd_valid && !previous_cmd_ready && !reset_effective && core_low_edges == 0
+        && (!cmd_valid || previous_cmd != {cmd_op, cmd_tid, cmd_tee, cmd_addr}))
+      fail("command changed or withdrawn before it was taken");
+    if (rsp_valid && !(previous_rsp_valid && !previous_rsp_ready))
+      rsp_first_valid = cycle;
+
+    // Ready rules
+    if (core_low_edges >= 4) begin
+      if (req_ready || cmp_ready || rsp_valid || cmd_valid)
+        fail($sformatf("core in reset: req_ready %0d cmp_ready %0d rsp_valid %0d cmd_valid %0d",
+                       req_ready, cmp_ready, rsp_valid, cmd_valid));
+    end
+    if (core_rst_n && core_high_edges >= 4 && !cmp_ready)
+      fail("cmp_ready low while the core is out of reset");
+    if (watch_init && core_rst_n) begin
+      if (core_high_edges <= INIT_CYCLES && req_ready)
+        fail($sformatf("req_ready high %0d cycles after the core reset, before the directory is cleared", core_high_edges));
+      if (req_ready && first_ready_edge == 0) begin
+        first_ready_edge = core_high_edges;
+        first_ready_cycle = cycle;
+      end
+      if (core_high_edges == INIT_CYCLES + 12 && first_ready_edge == 0)
+        fail("req_ready still low 268 cycles after the core reset");
+    end
+
+    // Transfers
+    rsp_transfer = rsp_valid && rsp_ready;
+    cmd_transfer = cmd_valid && cmd_ready;
+    blocker = rsp_valid && !rsp_ready ? rsp_first_valid : 64'hFFFF_FFFF_FFFF_FFFF;
+    if (!reset_effective) begin
+      if (req_valid && req_ready && current_valid) begin
+        record_request(current_request);
+        current_valid = 0;
+        last_progress = cycle;
+      end
+      if (rsp_transfer) begin
+        score_response(rsp_qid, rsp_verdict, rsp_owner, rsp_victim_valid, rsp_victim_state, rsp_victim_addr);
+        last_progress = cycle;
+      end
+      if (cmd_transfer) begin
+        score_command(cmd_op, cmd_tid, cmd_tee, cmd_addr, blocker);
+        last_progress = cycle;
+      end
+      if (cmp_valid && cmp_ready) begin
+        score_completion(cmp_tid, cmp_status, cmp_tee, cmp_addr_low);
+        last_progress = cycle;
+      end
+    end
+
+    load_history[cycle % 64] = tracker_load();
+    previous_rsp_valid = rsp_valid;
+    previous_rsp_ready = rsp_ready;
+    previous_rsp = {rsp_verdict, rsp_owner, rsp_qid, rsp_victim_valid, rsp_victim_state, rsp_victim_addr};
+    previous_cmd_valid = cmd_valid;
+    previous_cmd_ready = cmd_ready;
+    previous_cmd = {cmd_op, cmd_tid, cmd_tee, cmd_addr};
+
+    // Deadlock watchdog
+    if (outstanding.size() > 0 && cycle > last_progress + stall_limit) begin
+      fail($sformatf("no transfer on any channel for %0d cycles with %0d requests outstanding (oldest qid %0d line %h)",
+                     stall_limit, outstanding.size(), outstanding[0], qid_addr[outstanding[0]]));
+      last_progress = cycle;
+    end
+    if (!core_rst_n || outstanding.size() == 0)
+      last_progress = cycle;
+
+    // Next request
+    if (!current_valid && request_queue.size() > 0 && !reset_effective) begin
+      if (gap_count < request_queue[0].gap)
+        gap_count++;
+      else begin
+        current_request = request_queue.pop_front();
+        current_valid = 1;
+        gap_count = 0;
+      end
+    end
+    req_valid <= current_valid;
+    if (current_valid) begin
+      req_op <= current_request.op;
+      req_tee <= current_request.tee;
+      req_qid <= current_request.qid;
+      req_addr <= current_request.addr;
+    end else if (request_noise) begin
+      req_op <= OP_W'($urandom);
+      req_tee <= TEE_W'($urandom);
+      req_qid <= QID_W'($urandom);
+      req_addr <= {$urandom, $urandom};
+    end else begin
+      req_op <= '0;
+      req_tee <= '0;
+      req_qid <= '0;
+      req_addr <= '0;
+    end
+    rsp_ready <= !rsp_block && ($urandom_range(99) < rsp_ready_percent);
+    scan_in <= 8'($urandom);
+
+    if (cycle >= cycle_limit)
+      abort_run($sformatf("ERROR run exceeded its limit of %0d cycles (watchdog)", cycle_limit));
+  end
+
+  // Waits
+  // Loops from here on carry Verilator's unroll_disable pragma. Unrolled, the test loops made
+  // the bench take many minutes to compile.
+  task automatic wait_cycles(input int count);
+    /* verilator unroll_disable */
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_sent();
+    while (request_queue.size() > 0 || current_valid)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_answered_body(input logic [QID_W-1:0] qid, input int limit, input string what);
+    int waited = 0;
+    while (qid_verdict[qid] < 0 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (qid_verdict[qid] < 0)
+      fail($sformatf("%s: qid %0d not answered within %0d cycles", what, qid, limit));
+  endtask
+
+  task automatic wait_responses_body(input int limit = 4000);
+    longint unsigned start = cycle;
+    while ((request_queue.size() > 0 || current_valid || outstanding.size() > 0) && cycle < start + limit)
+      @(posedge core_clk);
+    if (outstanding.size() > 0)
+      fail($sformatf("%0d requests unanswered after %0d cycles, oldest qid %0d", outstanding.size(), limit, outstanding[0]));
+  endtask
+
+  task automatic wait_quiet_body(input int limit = 6000);
+    longint unsigned start = cycle;
+    while ((request_queue.size() > 0 || current_valid || outstanding.size() > 0 || pending.size() > 0
+            || early.size() > 0 || tid_in_use > 0) && cycle < start + limit)
+      @(posedge core_clk);
+    if (outstanding.size() > 0 || pending.size() > 0 || early.size() > 0 || tid_in_use > 0)
+      fail($sformatf("not quiet after %0d cycles: %0d requests, %0d pending lines, %0d early commands, %0d indices",
+                     limit, outstanding.size(), pending.size(), early.size(), tid_in_use));
+    wait_cycles(4);
+  endtask
+
+  task automatic expect_on_time(input logic [QID_W-1:0] qid, input string what);
+    if (!qid_uncontended[qid])
+      fail($sformatf("%s: qid %0d was meant to meet no bank contention", what, qid));
+    else if (qid_latency[qid] != LATENCY)
+      fail($sformatf("%s: qid %0d answered after %0d cycles", what, qid, qid_latency[qid]));
+  endtask
+
+  task automatic expect_verdict(input logic [QID_W-1:0] qid, input int verdict, input string what);
+    if (qid_verdict[qid] != verdict)
+      fail($sformatf("%s: qid %0d verdict %0d, expected %0d", what, qid, qid_verdict[qid], verdict));
+  endtask
+
+  // Register ring access, served by one process so that the ring master's task is built once
+  bit ring_busy = 0;
+  logic [7:0] ring_command = '0;
+  logic [7:0] ring_address = '0;
+  logic [31:0] ring_write_data = '0;
+  int unsigned ring_extra = 0;
+  logic [7:0] ring_status = '0;
+  logic [31:0] ring_read_data = '0;
+  bit ring_got = 0;
+
+  initial forever begin
+    wait (ring_busy);
+    ring.access(ring_command, ring_address, ring_write_data, ring_status, ring_read_data, ring_got, ring_extra);
+    ring_busy = 0;
+  end
+
+  task automatic reg_access(input logic [7:0] command, input logic [7:0] address, input logic [31:0] data,
+                            output logic [7:0] status, output logic [31:0] read_data, output bit got,
+                            input int unsigned extra = 0);
+    ring_command = command;
+    ring_address = address;
+    ring_write_data = data;
+    ring_extra = extra;
+    ring_busy = 1;
+    wait (!ring_busy);
+    status = ring_status;
+    read_data = ring_read_data;
+    got = ring_got;
+  endtask
+
+  task automatic reg_expect(input logic [7:0] command, input logic [7:0] address, input logic [31:0] data,
+                            input logic [7:0] want_status, output logic [31:0] read_data);
+    logic [7:0] status;
+    bit got;
+    reg_access(command, address, data, status, read_data, got);
+    if (!got)
+      fail($sformatf("ring access %02x to %02x got no response", command, address));
+    else if (status != want_status)
+      fail($sformatf("ring access %02x to %02x answered status %02x, expected %02x", command, address, status, want_status));
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
+    reg_expect(RING_READ, address, '0, 8'h00, data);
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    reg_expect(RING_WRITE, address, data, 8'h00, ignored);
+  endtask
+
+  task automatic reg_check(input logic [7:0] address, input logic [31:0] want, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (want & mask))
+      fail($sformatf("register %02x reads %08x, expected %08x under mask %08x", address, data, want, mask));
+  endtask
+
+  // TEE state writes and the walks they start
+  function automatic bit starts_flush(input logic [1:0] old_state, input logic [1:0] new_state);
+    return (new_state == TEE_LOCKED && old_state != TEE_LOCKED) || (old_state == TEE_RUN && new_state != TEE_RUN);
+  endfunction
+
+  task automatic tee_write(input int tee, input logic [1:0] new_state, output logic [7:0] status, output bit got);
+    logic [31:0] ignored;
+    bit flush = starts_flush(tee_state[tee], new_state);
+    if (flush) begin
+      if (hold_possible[tee])
+        rewalk_possible[tee] = 1;
+      else begin
+        trigger_start[tee] = cycle;
+        trigger_answered[tee] = 0;
+      end
+      hold_possible[tee] = 1;
+      walk_window = 1;
+      replay_seen = 0;
+    end
+    reg_access(RING_WRITE, REG_TEE_STATE + 8'(tee), 32'(new_state), status, ignored, got);
+    if (got && status == 8'h00)
+      tee_state[tee] = new_state;
+    if (flush)
+      trigger_answered[tee] = cycle;
+  endtask
+
+  task automatic set_tee(input int tee, input logic [1:0] new_state);
+    logic [7:0] status;
+    bit got;
+    tee_write(tee, new_state, status, got);
+    if (!got || status != 8'h00)
+      fail($sformatf("TEE_STATE[%0d] write answered %0d/%02x", tee, got, status));
+  endtask
+
+  task automatic check_status_word(input logic [31:0] status);
+    if (!status[0])
+      fail("STATUS reports the directory not initialized");
+    if (status[1] && !hold_possible[status[5:2]])
+      fail($sformatf("STATUS reports a walk of TEE %0d, which no write moved", status[5:2]));
+    /* verilator unroll_disable */
+    for (int tee = 0; tee < TEES; tee++)
+      if (status[16 + tee] && !hold_possible[tee])
+        fail($sformatf("STATUS reports TEE %0d pending, which no write moved", tee));
+  endtask
+
+  function automatic void close_walk_window();
+    /* verilator unroll_disable */
+    for (int tee = 0; tee < TEES; tee++) begin
+      if (walked[tee]) begin
+        /* verilator unroll_disable */
+        for (int index = 0; index < LINES; index++)
+          if (entry_state[index] != STATE_I && entry_owner[index] == TEE_W'(tee) && entry_since[index] < trigger_start[tee])
+            fail($sformatf("line %h of TEE %0d, allocated before the lock write, survived the walk", entry_addr(index), tee));
+      end
+      walked[tee] = 0;
+    end
+    walk_window = 0;
+    last_flush_tee = -1;
+    last_flush_key = -1;
+    check_replay_order = 0;
+  endfunction
+
+  function automatic bit parked_outstanding(input logic [TEE_W-1:0] tee, input longint unsigned earlier_than);
+    foreach (outstanding[index])
+      if (qid_may_park[outstanding[index]] && qid_tee[outstanding[index]] == tee && qid_time[outstanding[index]] < earlier_than)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_walks_done_body(input int limit = 20000, output longint unsigned done_cycle);
+    logic [31:0] status;
+    longint unsigned start = cycle;
+    bit parked_left = 1;
+    forever begin
+      reg_read(REG_STATUS, status);
+      check_status_word(status);
+      if (!status[1] && status[31:16] == 0)
+        break;
+      if (cycle > start + limit) begin
+        fail($sformatf("walk still active after %0d cycles (STATUS %08x)", limit, status));
+        break;
+      end
+      wait_cycles(16);
+    end
+    done_cycle = cycle;
+    start = cycle;
+    /* verilator unroll_disable */
+    for (int tee = 0; tee < TEES; tee++) begin
+      walked[tee] = hold_possible[tee];
+      hold_possible[tee] = 0;
+      rewalk_possible[tee] = 0;
+    end
+    while (parked_left && cycle < start + 3000) begin
+      parked_left = 0;
+      /* verilator unroll_disable */
+      for (int tee = 0; tee < TEES; tee++)
+        parked_left |= parked_outstanding(TEE_W'(tee), done_cycle);
+      @(posedge core_clk);
+    end
+    if (parked_left)
+      fail("parked requests not replayed after the walks ended");
+    wait_cycles(64);
+    close_walk_window();
+  endtask
+
+  // Error log
+  function automatic int log_source(input logic [3:0] code, input logic [ADDR_W-1:0] addr);
+    if (code == LOG_OWNER || code == LOG_PARITY)
+      return bank_of(addr);
+    if (code == LOG_OPCODE)
+      return SOURCE_OPCODE;
+    return SOURCE_COMPLETION;
+  endfunction
+
+  task automatic check_log_body(input bit exact);
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    int held;
+    longint unsigned lost_expected;
+
+    // A record that waited at its source while the log filled enters once records are
+    // popped, so the log is read until it stays empty.
+    /* verilator unroll_disable */
+    for (int round = 0; round < 4; round++) begin
+      reg_read(REG_LOG_STATUS, status);
+      held = int'(status[3:0]);
+      if (held > LOG_DEPTH || status[31:16] != 0 || status[7:4] != 0)
+        fail($sformatf("LOG_STATUS %08x", status));
+      if (held == 0)
+        break;
+      if (round > 0 && (exact || held > SOURCE_COMPLETION + 1))
+        fail($sformatf("%0d records entered the log after it was read", held));
+      /* verilator unroll_disable */
+      for (int record = 0; record < held; record++) begin
+        logic [3:0] code;
+        logic [TEE_W-1:0] tee;
+        logic [ADDR_W-1:0] addr;
+        int source;
+        int found = -1;
+        reg_read(REG_LOG_LOW, low);
+        reg_read(REG_LOG_HIGH, high);
+        reg_write(REG_LOG_POP, $urandom);
+        if (high[31:28] != 0 || high[23:20] != 0 || high[15:14] != 0)
+          fail($sformatf("LOG_RECORD_HIGH %08x has bits outside its fields", high));
+        code = high[27:24];
+        tee = high[19:16];
+        addr = {high[13:0], low};
+        source = log_source(code, addr);
+        /* verilator unroll_disable */
+        foreach (log_expected[index]) begin
+          if (log_expected[index].source == source) begin
+            if (log_expected[index].code == code && log_expected[index].tee == tee && log_expected[index].addr == addr) begin
+              found = index;
+              break;
+            end
+            if (exact)
+              break;
+          end
+        end
+        if (found < 0) begin
+          fail($sformatf("log record code %0d TEE %0d address %h is not the next expected record of its source", code, tee, addr));
+        end else begin
+          /* verilator unroll_disable */
+          for (int index = found; index >= 0; index--)
+            if (log_expected[index].source == source)
+              log_expected.delete(index);
+        end
+        log_popped++;
+      end
+    end
+    lost_expected = log_events - log_popped;
+    if (lost_expected > 255)
+      lost_expected = 255;
+    if (status[15:8] != lost_expected[7:0])
+      fail($sformatf("LOG_STATUS counts %0d records lost, expected %0d", status[15:8], lost_expected));
+    log_expected.delete();
+    reg_check(REG_LOG_LOW, '0);
+    reg_check(REG_LOG_HIGH, '0);
+  endtask
+
+  // Resets
+
+
+  task automatic core_reset_pulse(input real length_ns);
+    core_rst_n = 1'b0;
+    #(length_ns);
+    core_rst_n = 1'b1;
+    first_ready_edge = 0;
+    first_ready_cycle = 0;
+    watch_init = 1;
+  endtask
+
+  task automatic wait_core_ready();
+    longint unsigned start = cycle;
+    while (first_ready_cycle == 0 && cycle < start + INIT_CYCLES + 60)
+      @(posedge core_clk);
+    if (first_ready_cycle == 0)
+      fail("req_ready did not rise after the core reset");
+    wait_cycles(2);
+  endtask
+
+  task automatic wait_internal_reset();
+    while (core_low_edges < 4)
+      @(posedge core_clk);
+  endtask
+
+  task automatic check_clean_core();
+    reg_check(REG_STATUS, 32'h0000_0001);
+    reg_check(REG_RETRY_COUNT, '0);
+    /* verilator unroll_disable */
+    for (int tee = 0; tee < TEES; tee++)
+      reg_check(REG_TEE_STATE + 8'(tee), '0);
+  endtask
+
+  // Random traffic
+  int traffic_banks = 4;
+  int traffic_set_base = 0;
+  int traffic_sets = 8;
+  int traffic_tags = 24;
+  int traffic_tees = 4;
+  int traffic_gap_percent = 20;
+  int traffic_undefined_percent = 2;
+  bit traffic_stop = 0;
+  bit traffic_running = 0;
+
+  function automatic bit set_blocked(input logic [OP_W-1:0] op, input int tee, input logic [ADDR_W-1:0] addr);
+    int base = entry_index(bank_of(addr), set_of(addr), 0);
+    if (!walk_window || (is_device(op) && hold_possible[tee]))
+      return 0;
+    /* verilator unroll_disable */
+    for (int way = 0; way < WAYS; way++)
+      if (entry_state[base + way] != STATE_I && hold_possible[entry_owner[base + way]])
+        return 1;
+    /* verilator unroll_disable */
+    foreach (outstanding[index])
+      if (bank_set(qid_addr[outstanding[index]]) == bank_set(addr) && hold_possible[qid_tee[outstanding[index]]])
+        return 1;
+    /* verilator unroll_disable */
+    foreach (request_queue[index])
+      if (bank_set(request_queue[index].addr) == bank_set(addr) && hold_possible[request_queue[index].tee])
+        return 1;
+    if (current_valid && bank_set(current_request.addr) == bank_set(addr) && hold_possible[current_request.tee])
+      return 1;
+    return 0;
+  endfunction
+
+  function automatic logic [OP_W-1:0] random_op();
+    int unsigned roll = random_below(100);
+    if (roll < traffic_undefined_percent)
+      return OP_W'(random_below(2) == 0 ? 0 : 4 + random_below(5));
+    if (roll < 32)
+      return OP_RD_SHARED;
+    if (roll < 48)
+      return OP_RD_OWN;
+    if (roll < 58)
+      return OP_EVICT;
+    if (roll < 74)
+      return OP_SNP_DATA;
+    if (roll < 86)
+      return OP_SNP_CUR;
+    return OP_SNP_INV;
+  endfunction
+
+  task automatic random_traffic(input int count);
+    traffic_running = 1;
+    /* verilator unroll_disable */
+    for (int index = 0; index < count && !traffic_stop; index++) begin
+      logic [OP_W-1:0] op;
+      logic [ADDR_W-1:0] addr;
+      int tee;
+      int tries = 0;
+      while (request_queue.size() >= 3 && !traffic_stop)
+        @(posedge core_clk);
+      if (traffic_stop)
+        break;
+      do begin
+        op = random_op();
+        tee = 1 + random_below(traffic_tees);
+        addr = line_addr(random_below(traffic_banks), traffic_set_base + random_below(traffic_sets),
+                         1 + random_below(traffic_tags));
+        tries++;
+      end while (set_blocked(op, tee, addr) && tries < 16);
+      if (tries < 16)
+        void'(send(op, tee, addr, chance(traffic_gap_percent) ? random_below(4) : 0));
+      else
+        @(posedge core_clk);
+    end
+    traffic_running = 0;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_stop = 1;
+    while (traffic_running)
+      @(posedge core_clk);
+    traffic_stop = 0;
+  endtask
+
+  // Directed helpers
+  longint unsigned fresh_tag = 64'h100;
+
+  function automatic logic [ADDR_W-1:0] fresh_line(input int bank, input int set_index);
+    fresh_tag++;
+    return line_addr(bank, set_index, fresh_tag);
+  endfunction
+
+  task automatic fill_set_body(input int bank, input int set_index, input int tee, input logic [OP_W-1:0] op = OP_RD_SHARED);
+    /* verilator unroll_disable */
+    for (int way = lowest_invalid(line_addr(bank, set_index, 0)); way >= 0 && way < WAYS; way++)
+      void'(send(op, tee, fresh_line(bank, set_index), 0, VERDICT_GRANT_ALLOC));
+  endtask
+
+  task automatic populate_body(input int tee, input int count, input int salt = 0);
+    /* verilator unroll_disable */
+    for (int index = 0; index < count; index++)
+      void'(send(index % 3 == 0 ? OP_RD_OWN : OP_RD_SHARED, tee,
+                 fresh_line(index % BANKS, (index * 37 + tee * 11 + salt * 5) % SETS), 0));
+    wait_quiet_body();
+  endtask
+
+  function automatic void owned_lines(input int tee, ref logic [ADDR_W-1:0] lines[$]);
+    lines.delete();
+    /* verilator unroll_disable */
+    for (int index = 0; index < LINES; index++)
+      if (entry_state[index] != STATE_I && entry_owner[index] == TEE_W'(tee))
+        lines.push_back(entry_addr(index));
+  endfunction
+
+  task automatic probe_lines_body(input logic [ADDR_W-1:0] lines[$], input int want_verdict);
+    /* verilator unroll_disable */
+    foreach (lines[index])
+      void'(send(OP_SNP_CUR, 0, lines[index], 1, want_verdict));
+    wait_responses_body();
+  endtask
+
+  // Evict one line of a full set and return it once its command is out
+  task automatic make_pending_body(input int bank, input int set_index, input int tee, output logic [ADDR_W-1:0] victim);
+    logic [QID_W-1:0] qid;
+    longint unsigned start;
+    fill_set_body(bank, set_index, tee);
+    wait_responses_body();
+    qid = send(OP_RD_SHARED, tee, fresh_line(bank, set_index), 0, VERDICT_GRANT_ALLOC);
+    wait_answered_body(qid, 200, "make_pending");
+    victim = '0;
+    /* verilator unroll_disable */
+    foreach (pending[line])
+      if (pending[line].evictor_time == qid_time[qid])
+        victim = ADDR_W'(line);
+    start = cycle;
+    while (!(pending.exists(longint'(victim)) && pending[longint'(victim)].kind == PENDING_SENT) && cycle < start + 200)
+      @(posedge core_clk);
+    if (!pending.exists(longint'(victim)))
+      fail($sformatf("make_pending: no eviction command for set %0d of bank %0d", set_index, bank));
+  endtask
+
+  // Helper service: one process runs the longer helpers, so that each is built once and not
+  // inlined at every call site (Verilator inlines tasks, which made the bench slow to compile)
+  typedef enum int {
+    HELP_ANSWERED, HELP_RESPONSES, HELP_QUIET, HELP_WALKS_DONE, HELP_CHECK_LOG,
+    HELP_FILL_SET, HELP_POPULATE, HELP_PROBE, HELP_MAKE_PENDING
+  } help_t;
+
+  help_t help_op = HELP_QUIET;
+  bit help_busy = 0;
+  logic [QID_W-1:0] help_qid = '0;
+  int help_limit = 0;
+  int help_bank = 0;
+  int help_set = 0;
+  int help_tee = 0;
+  int help_count = 0;
+  logic [OP_W-1:0] help_opcode = '0;
+  string help_text = "";
+  logic [ADDR_W-1:0] help_addr = '0;
+  logic [ADDR_W-1:0] help_lines[$];
+  longint unsigned help_cycle = 0;
+
+  initial forever begin
+    wait (help_busy);
+    case (help_op)
+      HELP_ANSWERED: wait_answered_body(help_qid, help_limit, help_text);
+      HELP_RESPONSES: wait_responses_body(help_limit);
+      HELP_QUIET: wait_quiet_body(help_limit);
+      HELP_WALKS_DONE: wait_walks_done_body(help_limit, help_cycle);
+      HELP_CHECK_LOG: check_log_body(help_count != 0);
+      HELP_FILL_SET: fill_set_body(help_bank, help_set, help_tee, help_opcode);
+      HELP_POPULATE: populate_body(help_tee, help_count, help_set);
+      HELP_PROBE: probe_lines_body(help_lines, help_count);
+      HELP_MAKE_PENDING: make_pending_body(help_bank, help_set, help_tee, help_addr);
+      default: ;
+    endcase
+    help_busy = 0;
+  end
+
+  task automatic run_helper(input help_t op);
+    if (help_busy)
+      fail("helper service entered twice");
+    help_op = op;
+    help_busy = 1;
+    wait (!help_busy);
+  endtask
+
+  task automatic wait_answered(input logic [QID_W-1:0] qid, input int limit, input string what);
+    help_qid = qid;
+    help_limit = limit;
+    help_text = what;
+    run_helper(HELP_ANSWERED);
+  endtask
+
+  task automatic wait_responses(input int limit = 4000);
+    help_limit = limit;
+    run_helper(HELP_RESPONSES);
+  endtask
+
+  task automatic wait_quiet(input int limit = 6000);
+    help_limit = limit;
+    run_helper(HELP_QUIET);
+  endtask
+
+  task automatic wait_walks_done(input int limit, output longint unsigned done_cycle);
+    help_limit = limit;
+    run_helper(HELP_WALKS_DONE);
+    done_cycle = help_cycle;
+  endtask
+
+  task automatic check_log(input bit exact);
+    help_count = int'(exact);
+    run_helper(HELP_CHECK_LOG);
+  endtask
+
+  task automatic fill_set(input int bank, input int set_index, input int tee, input logic [OP_W-1:0] op = OP_RD_SHARED);
+    help_bank = bank;
+    help_set = set_index;
+    help_tee = tee;
+    help_opcode = op;
+    run_helper(HELP_FILL_SET);
+  endtask
+
+  task automatic populate(input int tee, input int count, input int salt = 0);
+    help_tee = tee;
+    help_count = count;
+    help_set = salt;
+    run_helper(HELP_POPULATE);
+  endtask
+
+  task automatic probe_lines(input logic [ADDR_W-1:0] lines[$], input int want_verdict);
+    help_lines = lines;
+    help_count = want_verdict;
+    run_helper(HELP_PROBE);
+  endtask
+
+  task automatic make_pending(input int bank, input int set_index, input int tee, output logic [ADDR_W-1:0] victim);
+    help_bank = bank;
+    help_set = set_index;
+    help_tee = tee;
+    run_helper(HELP_MAKE_PENDING);
+    victim = help_addr;
+  endtask
+
+  // Tests
+  task automatic test_spread();
+    logic [QID_W-1:0] first;
+    logic [QID_W-1:0] last;
+    real figure;
+
+    sequence_begin("spread_full_rate");
+    dcoh.latency_min = 10;
+    dcoh.latency_max = 60;
+    /* verilator unroll_disable */
+    for (int index = 0; index < 8000; index++) begin
+      int bank = index % BANKS;
+      int tee = chance(5) ? 1 + random_below(8) : 1 + bank;
+      int unsigned roll = random_below(100);
+      logic [OP_W-1:0] op = roll < 40 ? OP_RD_SHARED : roll < 50 ? OP_RD_OWN : roll < 55 ? OP_EVICT
+                          : roll < 75 ? OP_SNP_DATA : roll < 90 ? OP_SNP_CUR : OP_SNP_INV;
+      logic [QID_W-1:0] qid;
+      while (request_queue.size() >= 3)
+        @(posedge core_clk);
+      qid = send(op, tee, line_addr(bank, (index / BANKS) % SETS, 1 + random_below(16)));
+      if (index == 1000)
+        first = qid;
+      if (index == 7000)
+        last = qid;
+    end
+    wait_quiet();
+    figure = 6000.0 / real'(qid_time[last] - qid_time[first]);
+    $display("FIGURE spread_per_cycle %0.3f", figure);
+    if (figure < 1.0)
+      fail($sformatf("spread traffic transferred %0.3f requests per cycle", figure));
+    sequence_end();
+
+    sequence_begin("spread_log_contents");
+    check_log(0);
+    sequence_end();
+  endtask
+
+  task automatic test_workload();
+    localparam int FOOTPRINT_SETS = 16;
+    localparam int BASE_SET = 64;
+    logic [QID_W-1:0] first;
+    logic [QID_W-1:0] last;
+    longint unsigned retries_before;
+    real figure;
+
+    sequence_begin("workload_prefill");
+    /* verilator unroll_disable */
+    for (int set_index = BASE_SET; set_index < BASE_SET + FOOTPRINT_SETS; set_index++)
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int way = 0; way < WAYS; way++)
+          void'(send(OP_RD_SHARED, 1 + way % 4, fresh_line(bank, set_index), 0, VERDICT_GRANT_ALLOC));
+    wait_quiet();
+    sequence_end();
+
+    sequence_begin("workload_alloc30");
+    dcoh.latency_min = WORKLOAD_L;
+    dcoh.latency_max = WORKLOAD_L;
+    completion_latency = WORKLOAD_L;
+    dcoh.idle_noise = 0;
+    request_noise = 0;
+    ring.idle_noise = 0;
+    retries_before = retries;
+    /* verilator unroll_disable */
+    for (int index = 0; index < 6000; index++) begin
+      int bank = index % BANKS;
+      int set_index = BASE_SET + (index / BANKS) % FOOTPRINT_SETS;
+      int slot = index % 10;
+      logic [QID_W-1:0] qid;
+      while (request_queue.size() >= 2)
+        @(posedge core_clk);
+      if (slot == 0 || slot == 3 || slot == 6) begin
+        qid = send((index / 10) % 2 ? OP_RD_OWN : OP_RD_SHARED, 1 + (index / 10) % 4, fresh_line(bank, set_index));
+      end else if (slot == 9) begin
+        qid = send(OP_SNP_DATA, 0, fresh_line(bank, set_index), 0, VERDICT_FILTERED);
+      end else begin
+        int base = entry_index(bank, set_index, 0);
+        int start = random_below(WAYS);
+        int way = -1;
+        /* verilator unroll_disable */
+        for (int step = 0; step < WAYS && way < 0; step++)
+          if (entry_state[base + (start + step) % WAYS] != STATE_I)
+            way = (start + step) % WAYS;
+        if (way < 0)
+          qid = send(OP_SNP_DATA, 0, fresh_line(bank, set_index));
+        else if (slot == 2 || slot == 8)
+          qid = send(OP_SNP_DATA, 0, entry_addr(base + way), 0, VERDICT_SNOOP_HIT);
+        else if (slot == 5)
+          qid = send(OP_SNP_CUR, 0, entry_addr(base + way), 0, VERDICT_SNOOP_HIT);
+        else
+          qid = send(OP_RD_SHARED, int'(entry_owner[base + way]), entry_addr(base + way), 0, VERDICT_GRANT_HIT);
+      end
+      if (index == 1000)
+        first = qid;
+      if (index == 5000)
+        last = qid;
+    end
+    wait_quiet();
+    figure = 4000.0 / real'(qid_time[last] - qid_time[first]);
+    $display("FIGURE alloc30_per_cycle %0.3f", figure);
+    $display("FIGURE alloc30_retry_responses %0d", retries - retries_before);
+    $display("FIGURE alloc30_tracker_peak %0d", tid_in_use_peak);
+    if (figure < 0.9)
+      fail($sformatf("30%% allocating traffic transferred %0.3f requests per cycle", figure));
+    completion_latency = -1;
+    dcoh.idle_noise = 1;
+    request_noise = 1;
+    ring.idle_noise = 1;
+    sequence_end();
+  endtask
+
+  task automatic test_ownership();
+    logic [ADDR_W-1:0] lines[$];
+    logic [OP_W-1:0] undefined[$] = '{4'h0, 4'h4, 4'h5, 4'h6, 4'h7, 4'h8, 4'hC, 4'hD, 4'hE, 4'hF};
+
+    sequence_begin("ownership_reject_logged");
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < BANKS; bank++) begin
+      lines.push_back(fresh_line(bank, 10 + bank));
+      void'(send(bank % 2 ? OP_RD_OWN : OP_RD_SHARED, 1, lines[bank], 0, VERDICT_GRANT_ALLOC));
+    end
+    wait_quiet();
+    /* verilator unroll_disable */
+    foreach (lines[index]) begin
+      void'(send(OP_RD_SHARED, 2, lines[index], 12, VERDICT_REJECT));
+      void'(send(OP_RD_OWN, 9, lines[index], 12, VERDICT_REJECT));
+      void'(send(OP_EVICT, 15, lines[index], 12, VERDICT_REJECT));
+    end
+    wait_quiet();
+    /* verilator unroll_disable */
+    foreach (lines[index]) begin
+      void'(send(OP_SNP_CUR, 0, lines[index], 4, VERDICT_SNOOP_HIT));
+      void'(send(OP_RD_SHARED, 1, lines[index], 4, VERDICT_GRANT_HIT));
+    end
+    wait_quiet();
+    check_log(1);
+    sequence_end();
+
+    sequence_begin("undefined_opcode_logged");
+    /* verilator unroll_disable */
+    foreach (undefined[index])
+      void'(send(undefined[index], index, fresh_line(index % BANKS, 20 + index), 12, VERDICT_ERROR));
+    wait_quiet();
+    check_log(1);
+    sequence_end();
+
+    sequence_begin("log_order_per_source");
+    /* verilator unroll_disable */
+    for (int index = 0; index < 8; index++) begin
+      if (index % 3 == 2) begin
+        dcoh.inject(TID_W'(20 + index), 2'(index), TEE_W'(index), '0);
+        wait_cycles(12);
+      end else begin
+        void'(send(OP_RD_SHARED, 3 + index, lines[index % BANKS], 0, VERDICT_REJECT));
+        wait_cycles(12);
+      end
+    end
+    wait_quiet();
+    check_log(1);
+    sequence_end();
+
+    sequence_begin("log_loss_counting");
+    /* verilator unroll_disable */
+    for (int index = 0; index < 300; index++)
+      void'(send(OP_RD_OWN, 4 + index % 8, lines[index % BANKS], 2, VERDICT_REJECT));
+    wait_quiet();
+    check_log(0);
+    sequence_end();
+
+    sequence_begin("log_back_to_back_one_bank");
+    /* verilator unroll_disable */
+    for (int index = 0; index < 6; index++)
+      void'(send(OP_RD_SHARED, 5, lines[0], 0, VERDICT_REJECT));
+    wait_quiet();
+    check_log(0);
+    sequence_end();
+  endtask
+
+  task automatic test_snoop();
+    logic [OP_W-1:0] snoops[3] = '{OP_SNP_DATA, OP_SNP_INV, OP_SNP_CUR};
+    logic [ADDR_W-1:0] victims[$];
+
+    sequence_begin("snoop_every_state");
+    /* verilator unroll_disable */
+    foreach (snoops[kind]) begin
+      /* verilator unroll_disable */
+      for (int state = 1; state <= 3; state++) begin
+        logic [ADDR_W-1:0] addr = fresh_line(kind, 30 + state);
+        int tee = 2 + state;
+        void'(send(state == 1 ? OP_RD_SHARED : OP_RD_OWN, tee, addr, 2, VERDICT_GRANT_ALLOC));
+        if (state == 2)
+          void'(send(OP_SNP_CUR, 0, addr, 2, VERDICT_SNOOP_HIT));
+        void'(send(snoops[kind], 0, addr, 2, VERDICT_SNOOP_HIT));
+        void'(send(OP_SNP_CUR, 0, addr, 2, snoops[kind] == OP_SNP_INV ? VERDICT_FILTERED : VERDICT_SNOOP_HIT));
+        void'(send(OP_SNP_DATA, 0, addr, 2, snoops[kind] == OP_SNP_INV ? VERDICT_FILTERED : VERDICT_SNOOP_HIT));
+        void'(send(OP_SNP_DATA, 0, addr, 2, snoops[kind] == OP_SNP_INV ? VERDICT_FILTERED : VERDICT_SNOOP_HIT));
+      end
+      void'(send(snoops[kind], 0, fresh_line(kind, 40), 2, VERDICT_FILTERED));
+      void'(send(snoops[kind], 7, fresh_line(3, 40), 2, VERDICT_FILTERED));
+    end
+    wait_quiet();
+    sequence_end();
+
+    sequence_begin("snoop_after_device_changes");
+    begin
+      logic [ADDR_W-1:0] addr = fresh_line(2, 44);
+      void'(send(OP_RD_SHARED, 6, addr, 2, VERDICT_GRANT_ALLOC));
+      void'(send(OP_RD_OWN, 6, addr, 2, VERDICT_GRANT_HIT));
+      void'(send(OP_SNP_CUR, 0, addr, 2, VERDICT_SNOOP_HIT));
+      void'(send(OP_RD_SHARED, 6, addr, 2, VERDICT_GRANT_HIT));
+      void'(send(OP_SNP_DATA, 0, addr, 2, VERDICT_SNOOP_HIT));
+      void'(send(OP_RD_OWN, 6, addr, 2, VERDICT_GRANT_HIT));
+      void'(send(OP_EVICT, 6, addr, 2, VERDICT_GRANT_HIT));
+      void'(send(OP_SNP_DATA, 0, addr, 2, VERDICT_FILTERED));
+      void'(send(OP_EVICT, 6, addr, 2, VERDICT_FILTERED));
+    end
+    wait_quiet();
+    sequence_end();
+
+    sequence_begin("snoop_on_pending_lines");
+    dcoh.hold = 1;
+    fill_set(1, 50, 3, OP_RD_OWN);
+    wait_quiet();
+    /* verilator unroll_disable */
+    for (int index = 0; index < 3; index++)
+      void'(send(OP_RD_SHARED, 4, fresh_line(1, 50), 0, VERDICT_GRANT_ALLOC));
+    wait_responses();
+    wait_cycles(20);
+    /* verilator unroll_disable */
+    foreach (pending[line])
+      victims.push_back(ADDR_W'(line));
+    if (victims.size() != 3)
+      fail($sformatf("%0d pending lines, expected 3", victims.size()));
+    /* verilator unroll_disable */
+    foreach (victims[index])
+      foreach (snoops[kind])
+        void'(send(snoops[kind], 0, victims[index], 1, VERDICT_SNOOP_HIT));
+    wait_responses(400);
+    dcoh.hold = 0;
+    dcoh.release_all();
+    wait_quiet();
+    probe_lines(victims, VERDICT_FILTERED);
+    sequence_end();
+  endtask
+
+  task automatic test_evict();
+    logic [ADDR_W-1:0] victims[$];
+    logic [ADDR_W-1:0] first;
+    logic [ADDR_W-1:0] second;
+    logic [QID_W-1:0] waiting;
+    logic [QID_W-1:0] snoop;
+    longint unsigned allocations = 0;
+    longint unsigned retries_before;
+
+    sequence_begin("evict_with_completions");
+    dcoh.latency_min = 3;
+    dcoh.latency_max = 70;
+    /* verilator unroll_disable */
+    for (int index = 0; index < 8; index++)
+      fill_set(index % BANKS, 60 + index, 1 + index % 3, index % 2 ? OP_RD_OWN : OP_RD_SHARED);
+    wait_quiet();
+    /* verilator unroll_disable */
+    for (int index = 0; index < 80; index++)
+      void'(send(index % 3 ? OP_RD_SHARED : OP_RD_OWN, 4 + index % 4, fresh_line(index % BANKS, 60 + index % 8),
+                 random_below(3)));
+    wait_quiet();
+    sequence_end();
+
+    sequence_begin("completion_mismatch_and_status");
+    dcoh.hold = 1;
+    fill_set(2, 70, 5);
+    wait_quiet();
+    /* verilator unroll_disable */
+    for (int index = 0; index < 6; index++)
+      void'(send(OP_RD_SHARED, 6, fresh_line(2, 70), 2, VERDICT_GRANT_ALLOC));
+    wait_responses();
+    wait_cycles(30);
+    victims.delete();
+    /* verilator unroll_disable */
+    foreach (pending[line])
+      victims.push_back(ADDR_W'(line));
+    if (victims.size() != 6 || tid_in_use != 6)
+      fail($sformatf("%0d pending lines and %0d commands, expected 6", victims.size(), tid_in_use));
+    dcoh.hold = 0;
+    /* verilator unroll_disable */
+    foreach (victims[index]) begin
+      case (index)
+        0: void'(dcoh.corrupt_line(victims[index], 2'd0, 4'h1, 5'h00));
+        1: void'(dcoh.corrupt_line(victims[index], 2'd0, 4'h0, 5'h10));
+        2: void'(dcoh.corrupt_line(victims[index], 2'd1, 4'h0, 5'h00));
+        3: void'(dcoh.corrupt_line(victims[index], 2'd2, 4'h0, 5'h00));
+        4: void'(dcoh.corrupt_line(victims[index], 2'd3, 4'h0, 5'h00));
+        default: void'(dcoh.corrupt_line(victims[index], 2'd2, 4'h8, 5'h01));
+      endcase
+      void'(dcoh.release_line(victims[index], cycle + 2));
+      wait_cycles(20);
+    end
+    wait_quiet();
+    check_log(1);
+    probe_lines(victims, VERDICT_FILTERED);
+    sequence_end();
+
+    sequence_begin("completion_for_no_command");
+    /* verilator unroll_disable */
+    foreach (victims[index]) begin
+      logic [TID_W-1:0] tids[6] = '{5'd0, 5'd7, 5'd23, 5'd24, 5'd30, 5'd31};
+      dcoh.inject(tids[index], 2'(index), TEE_W'(9 + index), 5'(index));
+      wait_cycles(20);
+    end
+    wait_cycles(20);
+    check_log(1);
+    sequence_end();
+
+    sequence_begin("completion_before_command_sent");
+    dcoh.ready_block = 1;
+    fill_set(3, 80, 6);
+    wait_responses();
+    void'(send(OP_RD_SHARED, 7, fresh_line(3, 80), 0, VERDICT_GRANT_ALLOC));
+    wait_responses();
+    wait_cycles(20);
+    /* verilator unroll_disable */
+    foreach (pending[line])
+      first = ADDR_W'(line);
+    void'(send(OP_SNP_DATA, 0, first, 0, VERDICT_SNOOP_HIT));
+    /* verilator unroll_disable */
+    for (int batch = 0; batch < 3; batch++) begin
+      /* verilator unroll_disable */
+      for (int tid = batch * 8; tid < batch * 8 + 8; tid++) begin
+        dcoh.inject(TID_W'(tid), '0, TEE_W'(6), first[ADDR_LOW_W-1:0]);
+        wait_cycles(12);
+      end
+      check_log(1);
+    end
+    if (!pending.exists(longint'(first)))
+      fail("a completion before the command was sent retired the line");
+    dcoh.ready_block = 0;
+    wait_quiet();
+    probe_lines('{first}, VERDICT_FILTERED);
+    sequence_end();
+
+    sequence_begin("wait_slot_and_retry");
+    dcoh.hold = 1;
+    make_pending(0, 90, 2, first);
+    make_pending(0, 91, 2, second);
+    waiting = send(OP_RD_SHARED, 2, first, 0);
+    wait_cycles(30);
+    if (qid_verdict[waiting] >= 0)
+      fail("device request to a pending line answered before the completion");
+    void'(send(OP_RD_OWN, 2, first, 0, VERDICT_RETRY));
+    void'(send(OP_RD_SHARED, 3, second, 2, VERDICT_RETRY));
+    snoop = send(OP_SNP_DATA, 0, first, 2, VERDICT_SNOOP_HIT);
+    wait_answered(snoop, 40, "snoop of a line whose request waits");
+    wait_cycles(10);
+    if (qid_verdict[waiting] >= 0)
+      fail("waiting request answered before the completion");
+    void'(dcoh.release_line(first, cycle + 2));
+    wait_answered(waiting, 200, "waiting request after the completion");
+    expect_verdict(waiting, VERDICT_GRANT_ALLOC, "waiting request after the completion");
+    dcoh.hold = 0;
+    dcoh.release_all();
+    wait_quiet();
+    sequence_end();
+
+    sequence_begin("tracker_full_retry");
+    retries_before = retries;
+    dcoh.hold = 1;
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < BANKS; bank++)
+      fill_set(bank, 100, 1);
+    wait_quiet();
+    /* verilator unroll_disable */
+    for (int index = 0; index < 48; index++)
+      void'(send(OP_RD_SHARED, 2, fresh_line(index % BANKS, 100), 2));
+    wait_responses();
+    wait_cycles(50);
+    if (tid_in_use > TRACKER_DEPTH || tracker_load() > TRACKER_DEPTH)
+      fail($sformatf("%0d tracker entries in use", tracker_load()));
+    if (retries == retries_before)
+      fail("no RETRY with every tracker entry held");
+    note($sformatf("%0d evictions held, %0d RETRY answers", tracker_load(), retries - retries_before));
+    dcoh.hold = 0;
+    dcoh.release_all();
+    wait_quiet();
+    sequence_end();
+
+    sequence_begin("backpressure_random");
+    rsp_ready_percent = 40;
+    dcoh.ready_percent = 30;
+    dcoh.latency_min = 1;
+    dcoh.latency_max = 80;
+    traffic_set_base = 120;
+    traffic_sets = 4;
+    traffic_tags = 20;
+    random_traffic(3000);
+    rsp_ready_percent = 100;
+    dcoh.ready_percent = 100;
+    wait_quiet();
+    check_log(0);
+    sequence_end();
+  endtask
+
+  task automatic test_walk();
+    logic [ADDR_W-1:0] lines[$];
+    logic [QID_W-1:0] parked[$];
+    logic [31:0] status;
+    longint unsigned done_cycle;
+    longint unsigned flushes_before;
+    int expected_flushes;
+
+    sequence_begin("walk_flush_order");
+    dcoh.latency_min = 4;
+    dcoh.latency_max = 40;
+    /* verilator unroll_disable */
+    for (int tee = 1; tee <= 4; tee++)
+      populate(tee, 60);
+    owned_lines(3, lines);
+    expected_flushes = lines.size();
+    flushes_before = flushes_seen;
+    set_tee(3, TEE_LOCKED);
+    wait_walks_done(20000, done_cycle);
+    wait_quiet();
+    if (flushes_seen - flushes_before != expected_flushes)
+      fail($sformatf("%0d lock flush commands for %0d lines", flushes_seen - flushes_before, expected_flushes));
+    probe_lines(lines, VERDICT_FILTERED);
+    sequence_end();
+
+    sequence_begin("walk_hold_park_retry");
+    populate(5, 80);
+    dcoh.hold = 1;
+    set_tee(5, TEE_LOCKED);
+    /* verilator unroll_disable */
+    for (int index = 0; index < PARK_DEPTH; index++)
+      parked.push_back(send(index % 2 ? OP_RD_OWN : OP_RD_SHARED, 5, fresh_line(index % BANKS, 200 + index), 0));
+    /* verilator unroll_disable */
+    for (int index = 0; index < 4; index++)
+      void'(send(OP_RD_SHARED, 5, fresh_line(index % BANKS, 210), 0, VERDICT_RETRY));
+    owned_lines(1, lines);
+    /* verilator unroll_disable */
+    for (int index = 0; index < 8; index++) begin
+      void'(send(OP_SNP_DATA, 0, lines[index], 0, VERDICT_SNOOP_HIT));
+      void'(send(OP_SNP_CUR, 0, fresh_line(index % BANKS, 220), 0, VERDICT_FILTERED));
+    end
+    wait_cycles(60);
+    reg_read(REG_STATUS, status);
+    check_status_word(status);
+    if (!status[1] || status[5:2] != 4'd5)
+      fail($sformatf("STATUS %08x during the walk of TEE 5", status));
+    /* verilator unroll_disable */
+    foreach (parked[index])
+      if (qid_verdict[parked[index]] >= 0)
+        fail($sformatf("parked qid %0d answered during the walk", parked[index]));
+    reg_check(REG_RETRY_COUNT, 32'd4);
+    reg_write(REG_RETRY_COUNT, 32'hFFFF_FFFF);
+    reg_check(REG_RETRY_COUNT, 32'd0);
+    dcoh.hold = 0;
+    dcoh.release_all();
+    wait_walks_done(20000, done_cycle);
+    wait_quiet();
+    /* verilator unroll_disable */
+    foreach (parked[index]) begin
+      expect_verdict(parked[index], VERDICT_GRANT_ALLOC, "parked request replayed");
+      if (index > 0 && qid_time[parked[index]] + qid_latency[parked[index]] <= qid_time[parked[index - 1]] + qid_latency[parked[index - 1]])
+        fail("parked requests answered out of order");
+    end
+    sequence_end();
+
+    sequence_begin("walk_two_tees_in_one_walk");
+    populate(2, 30, 1);
+    populate(7, 30, 2);
+    populate(9, 40, 3);
+    dcoh.hold = 1;
+    flush_tee_order.delete();
+    set_tee(9, TEE_LOCKED);
+    set_tee(7, TEE_LOCKED);
+    set_tee(2, TEE_LOCKED);
+    parked.delete();
+    /* verilator unroll_disable */
+    for (int index = 0; index < 4; index++)
+      parked.push_back(send(OP_RD_SHARED, 2, fresh_line(index, 230), 0));
+    reg_read(REG_STATUS, status);
+    check_status_word(status);
+    if ((status[31:16] & 16'h0084) != 16'h0084 || !status[1])
+      fail($sformatf("STATUS %08x with TEEs 2, 7 and 9 locked", status));
+    check_replay_order = 1;
+    dcoh.hold = 0;
+    dcoh.release_all();
+    wait_walks_done(30000, done_cycle);
+    wait_quiet();
+    if (flush_tee_order.size() != 3 || flush_tee_order[0] != 9 || flush_tee_order[1] != 2 || flush_tee_order[2] != 7)
+      fail($sformatf("walks ran in TEE order %p, expected 9, 2, 7", flush_tee_order));
+    /* verilator unroll_disable */
+    foreach (parked[index])
+      expect_verdict(parked[index], VERDICT_GRANT_ALLOC, "request parked across three walks");
+    sequence_end();
+
+    sequence_begin("walk_run_exit_again");
+    set_tee(6, TEE_RUN);
+    populate(6, 40, 4);
+    owned_lines(6, lines);
+    dcoh.hold = 1;
+    set_tee(6, TEE_LOCKED);
+    set_tee(6, TEE_RUN);
+    set_tee(6, TEE_UNLOCKED);
+    reg_read(REG_STATUS, status);
+    check_status_word(status);
+    if (!status[1] || status[5:2] != 4'd6)
+      fail($sformatf("STATUS %08x after TEE 6 left run during its own walk", status));
+    dcoh.hold = 0;
+    dcoh.release_all();
+    wait_walks_done(30000, done_cycle);
+    wait_quiet();
+    probe_lines(lines, VERDICT_FILTERED);
+    sequence_end();
+
+    sequence_begin("walk_leaves_no_line");
+    /* verilator unroll_disable */
+    for (int tee = 1; tee <= 9; tee++) begin
+      if (tee == 3 || tee == 5 || tee == 2 || tee == 7 || tee == 9 || tee == 6) begin
+        owned_lines(tee, lines);
+        /* verilator unroll_disable */
+        foreach (lines[index])
+          if (entry_since[entry_index(bank_of(lines[index]), set_of(lines[index]), find_way(lines[index]))] < trigger_start[tee])
+            fail($sformatf("line %h of walked TEE %0d remains", lines[index], tee));
+      end
+    end
+    sequence_end();
+  endtask
+
+  task automatic test_ring();
+    logic [31:0] data;
+    logic [7:0] undefined_registers[$] = '{8'h03, 8'h04, 8'h0F, 8'h24, 8'h2F, 8'h30, 8'h40, 8'h7F, 8'h80, 8'hFF};
+    logic [7:0] bad_commands[$] = '{8'h02, 8'h03, 8'h7F, 8'h80, 8'hFF};
+    logic [7:0] other_nodes[$] = '{8'h00, 8'h02, 8'h7F, 8'hFF};
+    int lengths[$] = '{1, 2, 6, 7, 8, 12};
+
+    sequence_begin("ring_registers");
+    reg_check(REG_ID, ID_VALUE);
+    reg_expect(RING_WRITE, REG_ID, 32'h1234_5678, 8'h01, data);
+    reg_read(REG_STATUS, data);
+    check_status_word(data);
+    if (data[15:6] != 0)
+      fail($sformatf("STATUS %08x has unlisted bits set", data));
+    reg_expect(RING_WRITE, REG_STATUS, '1, 8'h01, data);
+    reg_check(REG_RETRY_COUNT, '0);
+    reg_write(REG_RETRY_COUNT, '1);
+    reg_check(REG_RETRY_COUNT, '0);
+    /* verilator unroll_disable */
+    for (int tee = 0; tee < TEES; tee++) begin
+      set_tee(tee, TEE_ERROR);
+      reg_check(REG_TEE_STATE + 8'(tee), 32'(TEE_ERROR));
+    end
+    /* verilator unroll_disable */
+    for (int tee = 0; tee < TEES; tee++) begin
+      logic [7:0] status;
+      bit got;
+      tee_write(tee, TEE_UNLOCKED, status, got);
+      reg_check(REG_TEE_STATE + 8'(tee), '0);
+    end
+    reg_write(REG_TEE_STATE + 8'd4, 32'hFFFF_FFF3);
+    tee_state[4] = TEE_ERROR;
+    reg_check(REG_TEE_STATE + 8'd4, 32'(TEE_ERROR));
+    reg_write(REG_TEE_STATE + 8'd4, 32'hFFFF_FFFC);
+    tee_state[4] = TEE_UNLOCKED;
+    reg_check(REG_TEE_STATE + 8'd4, '0);
+    reg_check(REG_LOG_STATUS, '0);
+    reg_expect(RING_WRITE, REG_LOG_STATUS, '1, 8'h01, data);
+    reg_expect(RING_WRITE, REG_LOG_LOW, '1, 8'h01, data);
+    reg_expect(RING_WRITE, REG_LOG_HIGH, '1, 8'h01, data);
+    reg_expect(RING_READ, REG_LOG_POP, '0, 8'h01, data);
+    reg_write(REG_LOG_POP, '0);
+    /* verilator unroll_disable */
+    foreach (undefined_registers[index]) begin
+      reg_expect(RING_READ, undefined_registers[index], '0, 8'h01, data);
+      reg_expect(RING_WRITE, undefined_registers[index], '1, 8'h01, data);
+    end
+    /* verilator unroll_disable */
+    foreach (bad_commands[index]) begin
+      reg_expect(bad_commands[index], REG_ID, '0, 8'h02, data);
+      reg_expect(bad_commands[index], REG_TEE_STATE + 8'd1, 32'h3, 8'h02, data);
+    end
+    reg_check(REG_TEE_STATE + 8'd1, '0);
+    sequence_end();
+
+    sequence_begin("ring_forwarding");
+    /* verilator unroll_disable */
+    foreach (other_nodes[node])
+      foreach (lengths[length]) begin
+        logic [7:0] bytes[$];
+        bytes.push_back(other_nodes[node]);
+        /* verilator unroll_disable */
+        for (int index = 1; index < lengths[length]; index++)
+          bytes.push_back(8'($urandom));
+        ring.send_silent(bytes, 4);
+      end
+    ring.wait_cycles(20);
+    reg_check(REG_ID, ID_VALUE);
+    sequence_end();
+
+    sequence_begin("ring_short_frames");
+    /* verilator unroll_disable */
+    for (int length = 1; length < 7; length++) begin
+      logic [7:0] bytes[$] = '{8'h01, 8'h01, REG_TEE_STATE + 8'd5, 8'h03, 8'h00, 8'h00};
+      bytes = bytes[0:length - 1];
+      ring.send_silent(bytes, 40);
+    end
+    reg_check(REG_TEE_STATE + 8'd5, '0);
+    sequence_end();
+
+    sequence_begin("ring_long_frame");
+    begin
+      logic [7:0] status;
+      bit got;
+      reg_access(RING_WRITE, REG_TEE_STATE + 8'd5, 32'h3, status, data, got, 3);
+      if (!got || status != 8'h00)
+        fail("write in a 10-byte frame not answered as done");
+      tee_state[5] = TEE_ERROR;
+      reg_check(REG_TEE_STATE + 8'd5, 32'h3);
+      reg_access(RING_READ, REG_ID, 32'h0, status, data, got, 5);
+      if (!got || status != 8'h00 || data != ID_VALUE)
+        fail("read in a 12-byte frame");
+    end
+    sequence_end();
+
+    sequence_begin("ring_frame_while_busy");
+    begin
+      logic [7:0] status;
+      bit got;
+      fork
+        reg_access(RING_WRITE, REG_TEE_STATE + 8'd9, 32'h3, status, data, got);
+        begin
+          ring.wait_cycles(1);
+          ring.send_bytes('{8'h01, 8'h01, REG_TEE_STATE + 8'd10, 8'h03, 8'h00, 8'h00, 8'h00}, 2);
+        end
+      join
+      if (!got || status != 8'h00)
+        fail("first of two back-to-back frames not answered");
+      tee_state[9] = TEE_ERROR;
+      ring.wait_cycles(60);
+      reg_check(REG_TEE_STATE + 8'd9, 32'h3);
+      reg_check(REG_TEE_STATE + 8'd10, 32'h0);
+    end
+    sequence_end();
+
+    sequence_begin("ring_status_during_core_reset");
+    fork
+      core_reset_pulse(3000.0);
+      begin
+        #200;
+        reg_expect(RING_READ, REG_ID, '0, 8'h03, data);
+        reg_expect(RING_WRITE, REG_TEE_STATE + 8'd2, 32'h2, 8'h03, data);
+        reg_expect(RING_READ, REG_STATUS, '0, 8'h03, data);
+        reg_expect(RING_WRITE, REG_LOG_POP, '0, 8'h03, data);
+      end
+    join
+    wait_core_ready();
+    check_clean_core();
+    sequence_end();
+  endtask
+
+  task automatic test_reset();
+    logic [QID_W-1:0] first;
+    logic [31:0] data;
+    logic [ADDR_W-1:0] lines[$];
+    longint unsigned done_cycle;
+
+    sequence_begin("core_reset_mid_traffic");
+    set_tee(4, TEE_RUN);
+    dcoh.latency_min = 5;
+    dcoh.latency_max = 60;
+    traffic_set_base = 0;
+    traffic_sets = 8;
+    fork
+      random_traffic(100000);
+      begin
+        wait_cycles(700);
+        /* verilator unroll_disable */
+        for (int index = 0; index < LINES; index++)
+          if (entry_state[index] != STATE_I && lines.size() < 24)
+            lines.push_back(entry_addr(index));
+        #($urandom_range(940) / 1000.0);
+        fork
+          core_reset_pulse(60.0);
+          begin
+            wait_internal_reset();
+            stop_traffic();
+            request_queue.delete();
+            first = send(OP_RD_OWN, 3, fresh_line(2, 9), 0, VERDICT_GRANT_ALLOC);
+          end
+        join
+        @(posedge core_clk);
+        dcoh.inject(5'd6, 2'd1, 4'd3, 5'd2);
+      end
+    join
+    wait_core_ready();
+    wait_answered(first, 20, "first request after the core reset");
+    if (qid_time[first] != first_ready_cycle)
+      fail($sformatf("first request transferred at cycle %0d, req_ready rose at %0d", qid_time[first], first_ready_cycle));
+    expect_on_time(first, "first request after the core reset");
+    check_clean_core();
+    check_log(1);
+    probe_lines(lines, VERDICT_FILTERED);
+    random_traffic(600);
+    wait_quiet();
+    sequence_end();
+
+    sequence_begin("ring_reset_mid_traffic");
+    set_tee(8, TEE_RUN);
+    fork
+      random_traffic(100000);
+      begin
+        logic [7:0] status;
+        bit got;
+        wait_cycles(200);
+        ring.send_bytes('{8'h01, RING_READ, REG_STATUS, 8'h00, 8'h00, 8'h00, 8'h00}, 2);
+        ring.wait_cycles(4);
+        ring_rst_n = 1'b0;
+        #(RESET_NS);
+        @(posedge ring_clk);
+        #1 ring_rst_n = 1'b1;
+        ring.transmit.delete();
+        ring.transmit.push_back('{frame: 1'b0, data: 8'h00});
+        ring.transmit.push_back('{frame: 1'b0, data: 8'h00});
+        reg_access(RING_READ, REG_TEE_STATE + 8'd8, '0, status, data, got);
+        if (!got || status != 8'h00 || data != 32'(TEE_RUN))
+          fail($sformatf("frame in the first ring cycle after the ring reset: %0d/%02x/%08x", got, status, data));
+        stop_traffic();
+      end
+    join
+    wait_quiet();
+    reg_check(REG_TEE_STATE + 8'd8, 32'(TEE_RUN));
+    sequence_end();
+
+    sequence_begin("both_resets_minimum_length");
+    set_tee(3, TEE_RUN);
+    set_tee(11, TEE_ERROR);
+    populate(3, 40, 7);
+    dcoh.hold = 1;
+    /* verilator unroll_disable */
+    for (int index = 0; index < 6; index++)
+      void'(send(OP_RD_SHARED, 2, lines.size() > 0 ? lines[index % lines.size()] : fresh_line(0, 0), 1));
+    fill_set(1, 33, 12);
+    void'(send(OP_RD_SHARED, 13, fresh_line(1, 33), 0));
+    wait_responses();
+    set_tee(3, TEE_LOCKED);
+    fork
+      random_traffic(100000);
+      begin
+        wait_cycles(100 + random_below(300));
+        #($urandom_range(9999) / 1000.0);
+        core_rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        #(RESET_NS);
+        core_rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+        first_ready_edge = 0;
+        first_ready_cycle = 0;
+        dcoh.hold = 0;
+        stop_traffic();
+      end
+    join
+    request_queue.delete();
+    wait_core_ready();
+    ring.wait_cycles(4);
+    check_clean_core();
+    check_log(1);
+    owned_lines(3, lines);
+    probe_lines(lines, VERDICT_FILTERED);
+    random_traffic(500);
+    wait_quiet();
+    sequence_end();
+
+    sequence_begin("ring_reset_each_ring_cycle");
+    /* verilator unroll_disable */
+    for (int offset = 0; offset < 26; offset++) begin
+      logic [7:0] status;
+      bit got;
+      logic [1:0] old_state = tee_state[13];
+      logic [1:0] new_state = old_state == TEE_UNLOCKED ? TEE_ERROR : TEE_UNLOCKED;
+      fork
+        tee_write(13, new_state, status, got);
+        begin
+          ring.wait_cycles(offset + 1);
+          ring_rst_n = 1'b0;
+          #(RESET_NS);
+          ring_rst_n = 1'b1;
+        end
+      join
+      ring.wait_cycles(6);
+      reg_read(REG_TEE_STATE + 8'd13, data);
+      if (data != 32'(old_state) && data != 32'(new_state))
+        fail($sformatf("ring reset %0d cycles into a write left TEE_STATE %08x (was %0d, written %0d)", offset, data, old_state, new_state));
+      if (got && status == 8'h00 && data != 32'(new_state))
+        fail($sformatf("write answered done but TEE_STATE reads %08x", data));
+      tee_state[13] = data[1:0];
+      note($sformatf("ring reset at cycle %0d of a write: answered %0d, state %0d", offset, got, data[1:0]));
+    end
+    /* verilator unroll_disable */
+    for (int offset = 0; offset < 26; offset += 2) begin
+      logic [7:0] status;
+      bit got;
+      fork
+        reg_access(RING_READ, REG_ID, '0, status, data, got);
+        begin
+          ring.wait_cycles(offset + 1);
+          ring_rst_n = 1'b0;
+          #(RESET_NS);
+          ring_rst_n = 1'b1;
+        end
+      join
+      if (got && (status != 8'h00 || data != ID_VALUE))
+        fail($sformatf("read cut by a ring reset answered %02x/%08x", status, data));
+      ring.wait_cycles(6);
+    end
+    reg_check(REG_ID, ID_VALUE);
+    sequence_end();
+
+    sequence_begin("core_reset_each_ring_cycle");
+    /* verilator unroll_disable */
+    for (int offset = 0; offset < 22; offset++) begin
+      logic [7:0] status;
+      bit got;
+      fork
+        reg_access(RING_WRITE, REG_TEE_STATE + 8'd14, 32'h3, status, data, got);
+        begin
+          ring.wait_cycles(offset + 1);
+          core_reset_pulse(RESET_NS);
+        end
+      join
+      if (!got)
+        fail($sformatf("no ring response with a core reset %0d ring cycles into the access", offset));
+      else if (status != 8'h00 && status != 8'h03)
+        fail($sformatf("status %02x with a core reset during the access", status));
+      wait_core_ready();
+      reg_read(REG_TEE_STATE + 8'd14, data);
+      if (data != 0 && !(data == 3 && status == 8'h00))
+        fail($sformatf("TEE_STATE[14] reads %08x after a core reset during its write (status %02x)", data, status));
+      tee_state[14] = data[1:0];
+      note($sformatf("core reset at ring cycle %0d of a write: status %02x, state %0d", offset, status, data[1:0]));
+      if (data != 0)
+        set_tee(14, TEE_UNLOCKED);
+    end
+    sequence_end();
+  endtask
+
+  task automatic test_random();
+    longint unsigned done_cycle;
+    logic [31:0] status;
+
+    sequence_begin($sformatf("random_seed_%0d", seed));
+    traffic_set_base = random_below(200);
+    traffic_sets = 2 + random_below(8);
+    traffic_tags = 14 + random_below(16);
+    traffic_tees = 3 + random_below(4);
+    note($sformatf("footprint %0d sets from set %0d per bank, %0d tags, %0d TEEs", traffic_sets, traffic_set_base,
+                   traffic_tags, traffic_tees));
+    fork
+      random_traffic(30000);
+      begin
+        while (traffic_running || request_queue.size() > 0) begin
+          int unsigned roll = random_below(100);
+          wait_cycles(100 + random_below(500));
+          rsp_ready_percent = roll < 40 ? 100 : roll < 70 ? 70 : 30;
+          dcoh.ready_percent = roll % 3 == 0 ? 50 : 100;
+          dcoh.latency_min = 1 + random_below(10);
+          dcoh.latency_max = dcoh.latency_min + random_below(80);
+          if (chance(20))
+            void'(dcoh.corrupt_line(tid_addr[random_below(TRACKER_DEPTH)], 2'(random_below(4)), 4'(random_below(2)),
+                                    5'(random_below(2))));
+          if (chance(10))
+            dcoh.inject(TID_W'(TRACKER_DEPTH + random_below(32 - TRACKER_DEPTH)), '0, TEE_W'(random_below(16)), '0);
+          if (chance(30)) begin
+            reg_read(REG_STATUS, status);
+            check_status_word(status);
+          end
+          if (chance(8) && !walk_window) begin
+            int tee = 1 + random_below(traffic_tees);
+            logic [1:0] state = 2'(random_below(4));
+            logic [7:0] write_status;
+            bit got;
+            tee_write(tee, state, write_status, got);
+          end
+          if (walk_window && chance(30))
+            wait_walks_done(40000, done_cycle);
+        end
+      end
+    join
+    rsp_ready_percent = 100;
+    dcoh.ready_percent = 100;
+    if (walk_window)
+      wait_walks_done(40000, done_cycle);
+    wait_quiet();
+    check_log(0);
+    sequence_end();
+  endtask
+
+  // Design-review findings and protocol cases
+  task automatic test_review();
+    logic [ADDR_W-1:0] first;
+    logic [ADDR_W-1:0] second;
+    logic [ADDR_W-1:0] lines[$];
+    logic [QID_W-1:0] qids[$];
+    logic [QID_W-1:0] waiting;
+    logic [QID_W-1:0] snoop;
+    logic [31:0] status;
+    longint unsigned done_cycle;
+    longint unsigned start;
+
+    sequence_begin("r1_allocation_then_neighbours");
+    dcoh.latency_min = 4;
+    dcoh.latency_max = 30;
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < BANKS; bank++)
+      fill_set(bank, 140, 1);
+    wait_quiet();
+    wait_cycles(12);
+    /* verilator unroll_disable */
+    for (int round = 0; round < 12; round++) begin
+      int bank = round % BANKS;
+      qids.delete();
+      qids.push_back(send(OP_RD_OWN, 2, fresh_line(bank, 140), 0, VERDICT_GRANT_ALLOC));
+      qids.push_back(send(OP_RD_SHARED, 2, fresh_line(bank, 141 + round), 0, VERDICT_GRANT_ALLOC));
+      qids.push_back(send(OP_SNP_DATA, 0, fresh_line((bank + 1) % BANKS, 141 + round), 0, VERDICT_FILTERED));
+      qids.push_back(send(OP_RD_SHARED, 3, fresh_line((bank + 2) % BANKS, 141 + round), 0, VERDICT_GRANT_ALLOC));
+      qids.push_back(send(OP_RD_SHARED, 3, fresh_line(bank, 160 + round), 1, VERDICT_GRANT_ALLOC));
+      qids.push_back(send(OP_RD_OWN, 2, fresh_line((bank + 3) % BANKS, 140), 0, VERDICT_GRANT_ALLOC));
+      wait_quiet();
+      /* verilator unroll_disable */
+      foreach (qids[index])
+        expect_on_time(qids[index], "allocation with neighbours one cycle apart");
+      wait_cycles(12);
+    end
+    sequence_end();
+
+    sequence_begin("r2_grant_before_eviction");
+    fill_set(2, 150, 1);
+    wait_quiet();
+    begin
+      bit evicted = 0;
+      /* verilator unroll_disable */
+      for (int round = 0; round < 8 && !evicted; round++) begin
+        wait_cycles(10);
+        rsp_block = 1;
+        first = fresh_line(2, 150);
+        void'(send(OP_RD_SHARED, 2, first, 0, VERDICT_GRANT_ALLOC));
+        while (!rsp_valid)
+          @(posedge core_clk);
+        /* verilator unroll_disable */
+        for (int index = 0; index < 12; index++)
+          void'(send(OP_RD_SHARED, 3, fresh_line(2, 150), 1));
+        wait_cycles(200);
+        rsp_block = 0;
+        wait_quiet();
+        evicted = done_at.exists(longint'(first));
+        if (evicted)
+          note($sformatf("granted line %h evicted in round %0d", first, round));
+      end
+      if (!evicted)
+        fail("no round evicted the line whose grant was held");
+    end
+    sequence_end();
+
+    sequence_begin("r2_grant_before_flush");
+    wait_cycles(10);
+    rsp_block = 1;
+    first = fresh_line(3, 151);
+    void'(send(OP_RD_OWN, 6, first, 0, VERDICT_GRANT_ALLOC));
+    while (!rsp_valid)
+      @(posedge core_clk);
+    set_tee(6, TEE_LOCKED);
+    wait_cycles(1500);
+    rsp_block = 0;
+    wait_walks_done(20000, done_cycle);
+    wait_quiet();
+    probe_lines('{first}, VERDICT_FILTERED);
+    sequence_end();
+
+    sequence_begin("r3_snoop_answered_with_completion_held");
+    dcoh.hold = 1;
+    make_pending(1, 152, 2, first);
+    snoop = send(OP_SNP_INV, 0, first, 0, VERDICT_SNOOP_HIT);
+    wait_answered(snoop, 200, "snoop of a line whose write-back is held (deadlock watchdog)");
+    dcoh.hold = 0;
+    dcoh.release_all();
+    wait_quiet();
+    sequence_end();
+
+    sequence_begin("r4_completion_in_cycle_of_hit");
+    /* verilator unroll_disable */
+    for (int offset = 0; offset < 20; offset++) begin
+      dcoh.hold = 1;
+      make_pending(offset % BANKS, 160 + offset, 4, first);
+      dcoh.hold = 0;
+      wait_cycles(8);
+      if (offset < 16) begin
+        void'(dcoh.release_line(first, cycle + 1 + offset));
+        waiting = send(OP_RD_SHARED, 4, first, 0, VERDICT_GRANT_ALLOC);
+      end else begin
+        void'(dcoh.release_line(first, cycle + 1));
+        waiting = send(OP_RD_SHARED, 4, first, offset - 16, VERDICT_GRANT_ALLOC);
+      end
+      wait_answered(waiting, 300, "request meeting the retire of its line");
+      wait_quiet();
+    end
+    sequence_end();
+
+    sequence_begin("r5_second_lock_during_walk");
+    populate(5, 40, 8);
+    populate(2, 20, 9);
+    dcoh.hold = 1;
+    flush_tee_order.delete();
+    set_tee(5, TEE_LOCKED);
+    set_tee(2, TEE_LOCKED);
+    qids.delete();
+    /* verilator unroll_disable */
+    for (int index = 0; index < 6; index++)
+      qids.push_back(send(OP_RD_SHARED, 2, fresh_line(index % BANKS, 2 + index), 0));
+    check_replay_order = 1;
+    dcoh.hold = 0;
+    dcoh.release_all();
+    wait_walks_done(30000, done_cycle);
+    wait_quiet();
+    if (flush_tee_order.size() != 2 || flush_tee_order[0] != 5 || flush_tee_order[1] != 2)
+      fail($sformatf("walks ran in TEE order %p, expected 5, 2", flush_tee_order));
+    /* verilator unroll_disable */
+    foreach (qids[index])
+      expect_verdict(qids[index], VERDICT_GRANT_ALLOC, "request parked during two walks");
+    sequence_end();
+
+    sequence_begin("r6_full_park_queue_with_snoops");
+    populate(4, 40, 10);
+    owned_lines(1, lines);
+    dcoh.hold = 1;
+    set_tee(4, TEE_LOCKED);
+    begin
+      int low_run = 0;
+      qids.delete();
+      /* verilator unroll_disable */
+      for (int index = 0; index < 16; index++)
+        void'(send(OP_RD_OWN, 4, fresh_line(index % BANKS, 70 + index / BANKS), 0, index < PARK_DEPTH ? -1 : VERDICT_RETRY));
+      /* verilator unroll_disable */
+      for (int index = 0; index < 120; index++)
+        qids.push_back(send(index % 2 ? OP_SNP_DATA : OP_SNP_CUR, 0, fresh_line(index % BANKS, 100 + index / BANKS), 0,
+                            VERDICT_FILTERED));
+      start = cycle;
+      while (request_queue.size() > 0 || current_valid) begin
+        @(posedge core_clk);
+        low_run = req_ready ? 0 : low_run + 1;
+        if (low_run > 1)
+          fail("req_ready low for two cycles during a walk");
+      end
+      wait_cycles(40);
+      /* verilator unroll_disable */
+      foreach (qids[index])
+        if (qid_verdict[qids[index]] < 0 || qid_latency[qids[index]] > DELAYED_LATENCY_LIMIT)
+          fail($sformatf("snoop qid %0d during a walk answered %0d after %0d cycles", qids[index], qid_verdict[qids[index]],
+                         qid_latency[qids[index]]));
+    end
+    reg_check(REG_RETRY_COUNT, 32'd8);
+    reg_write(REG_RETRY_COUNT, '0);
+    dcoh.hold = 0;
+    dcoh.release_all();
+    wait_walks_done(30000, done_cycle);
+    wait_quiet();
+    sequence_end();
+
+    sequence_begin("r7_back_to_back_evictions");
+    /* verilator unroll_disable */
+    for (int set_index = 190; set_index < 198; set_index++)
+      fill_set(3, set_index, 1);
+    wait_quiet();
+    /* verilator unroll_disable */
+    for (int round = 0; round < 3; round++) begin
+      /* verilator unroll_disable */
+      for (int set_index = 190; set_index < 198; set_index++)
+        void'(send(OP_RD_SHARED, 2, fresh_line(3, set_index), 0, VERDICT_GRANT_ALLOC));
+      wait_quiet();
+    end
+    sequence_end();
+
+    sequence_begin("case1_wait_slot_snoop_and_retry");
+    dcoh.hold = 1;
+    make_pending(2, 200, 2, first);
+    make_pending(2, 201, 2, second);
+    waiting = send(OP_RD_OWN, 2, first, 0);
+    wait_cycles(20);
+    snoop = send(OP_SNP_DATA, 0, first, 0, VERDICT_SNOOP_HIT);
+    void'(send(OP_RD_SHARED, 3, second, 1, VERDICT_RETRY));
+    void'(send(OP_RD_SHARED, 2, first, 1, VERDICT_RETRY));
+    wait_answered(snoop, 200, "snoop while its line's request waits (deadlock watchdog)");
+    if (qid_latency[snoop] > DELAYED_LATENCY_LIMIT)
+      fail($sformatf("snoop of a pending line answered after %0d cycles", qid_latency[snoop]));
+    if (qid_verdict[waiting] >= 0)
+      fail("waiting request answered before its line completed");
+    void'(dcoh.release_line(first, cycle + 1));
+    wait_answered(waiting, 200, "waiting request");
+    expect_verdict(waiting, VERDICT_GRANT_ALLOC, "waiting request");
+    dcoh.hold = 0;
+    dcoh.release_all();
+    wait_quiet();
+    sequence_end();
+
+    sequence_begin("case2_delayed_grant_before_snoop_invalidate");
+    /* verilator unroll_disable */
+    for (int offset = 0; offset < 14; offset++) begin
+      dcoh.hold = 1;
+      make_pending(offset % BANKS, 210 + offset, 5, first);
+      dcoh.hold = 0;
+      waiting = send(OP_RD_OWN, 5, first, 0);
+      wait_cycles(10);
+      void'(dcoh.release_line(first, cycle + 4));
+      snoop = send(OP_SNP_INV, 0, first, offset);
+      wait_quiet();
+      note($sformatf("snoop %0d cycles after the release answered %0d", offset, qid_verdict[snoop]));
+    end
+    sequence_end();
+
+    sequence_begin("case3_delayed_response_within_16");
+    qids.delete();
+    /* verilator unroll_disable */
+    for (int index = 0; index < 1200; index++) begin
+      int bank = index % BANKS;
+      int set_index = (index / BANKS) % SETS;
+      while (request_queue.size() >= 3)
+        @(posedge core_clk);
+      void'(send(OP_SNP_CUR, 0, line_addr(bank, set_index, 1 + random_below(8))));
+      if (index % 40 == 39) begin
+        qids.push_back(send(OP_SNP_DATA, 0, line_addr(bank, set_index, 1 + random_below(8))));
+      end
+    end
+    wait_quiet();
+    begin
+      int longest = 0;
+      /* verilator unroll_disable */
+      foreach (qids[index]) begin
+        if (qid_latency[qids[index]] > longest)
+          longest = qid_latency[qids[index]];
+        if (qid_latency[qids[index]] > DELAYED_LATENCY_LIMIT)
+          fail($sformatf("same-set request qid %0d answered after %0d cycles under full-rate traffic", qids[index],
+                         qid_latency[qids[index]]));
+      end
+      note($sformatf("%0d same-set requests under full-rate traffic, longest answered after %0d cycles", qids.size(), longest));
+    end
+    sequence_end();
+
+    sequence_begin("case4_flush_bounded_under_one_bank_flood");
+    /* verilator unroll_disable */
+    for (int set_index = 0; set_index < SETS; set_index++)
+      void'(send(OP_RD_SHARED, 9, line_addr(2, set_index, 32'hF00), 0));
+    wait_quiet();
+    begin
+      longint unsigned lock_cycle;
+      longint unsigned quiet_walk;
+      bit flooding = 1;
+
+      // Walk without the flood first, so that the bound is what the flood adds
+      populate(1, 30, 11);
+      set_tee(1, TEE_LOCKED);
+      lock_cycle = cycle;
+      wait_walks_done(20000, done_cycle);
+      quiet_walk = done_cycle - lock_cycle;
+      set_tee(1, TEE_UNLOCKED);
+      populate(1, 30, 12);
+      fork
+        begin
+          int index = 0;
+          while (flooding) begin
+            while (request_queue.size() >= 2)
+              @(posedge core_clk);
+            void'(send(OP_RD_SHARED, 9, line_addr(2, index % SETS, 32'hF00), 0, VERDICT_GRANT_HIT));
+            index++;
+          end
+        end
+        begin
+          wait_cycles(100);
+          set_tee(1, TEE_LOCKED);
+          lock_cycle = cycle;
+          wait_walks_done(256 * 40 + 4000, done_cycle);
+          note($sformatf("walk took %0d cycles alone and %0d under a one-bank flood", quiet_walk, done_cycle - lock_cycle));
+          if (done_cycle - lock_cycle > quiet_walk + SETS * (WALKER_BANK_WAIT + 1) + 400)
+            fail($sformatf("walk took %0d cycles under a one-bank flood, %0d alone", done_cycle - lock_cycle, quiet_walk));
+          flooding = 0;
+        end
+      join
+    end
+    wait_quiet();
+    sequence_end();
+
+    sequence_begin("case5_ring_reset_around_tee_write");
+    /* verilator unroll_disable */
+    for (int offset = -2; offset < 28; offset++) begin
+      logic [7:0] write_status;
+      bit got;
+      logic [1:0] old_state = tee_state[12];
+      logic [1:0] new_state = old_state == TEE_UNLOCKED ? TEE_ERROR : TEE_UNLOCKED;
+      fork
+        begin
+          if (offset < 0)
+            ring.wait_cycles(2);
+          tee_write(12, new_state, write_status, got);
+        end
+        begin
+          ring.wait_cycles(offset + 3);
+          ring_rst_n = 1'b0;
+          #(RESET_NS);
+          ring_rst_n = 1'b1;
+        end
+      join
+      ring.wait_cycles(6);
+      reg_read(REG_TEE_STATE + 8'd12, status);
+      if (status != 32'(old_state) && status != 32'(new_state))
+        fail($sformatf("ring reset at offset %0d left TEE_STATE %08x (was %0d, written %0d)", offset, status, old_state, new_state));
+      if (got && write_status == 8'h00 && status != 32'(new_state))
+        fail($sformatf("write answered done at offset %0d but TEE_STATE reads %08x", offset, status));
+      tee_state[12] = status[1:0];
+    end
+    sequence_end();
+  endtask
+
+  // Run control
+  task automatic finish_run();
+    rsp_block = 0;
+    rsp_ready_percent = 100;
+    dcoh.ready_block = 0;
+    dcoh.ready_percent = 100;
+    dcoh.hold = 0;
+    dcoh.release_all();
+    wait_quiet();
+    if (dcoh.scheduled.size() != 0)
+      fail($sformatf("%0d completions still scheduled at the end", dcoh.scheduled.size()));
+    if (uncontended_count > 0)
+      $display("FIGURE max_latency_cycles %0d", max_latency);
+    $display("requests %0d, responses %0d, RETRY %0d, commands %0d (flushes %0d), completions %0d, uncontended %0d",
+             transfers, responses, retries, commands_seen, flushes_seen, completions_seen, uncontended_count);
+    errors += ring.errors;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    random_state ^= 64'(seed) * 64'hD1B5_4A32_D192_ED03;
+    /* verilator unroll_disable */
+    for (int tee = 0; tee < TEES; tee++)
+      tee_state[tee] = TEE_UNLOCKED;
+
+    #(RESET_NS + 13.0);
+    ring_rst_n = 1'b1;
+    #(2.3);
+    core_rst_n = 1'b1;
+    watch_init = 1;
+    wait_core_ready();
+    ring.wait_cycles(4);
+    $display("test %s seed %0d, core period %0.3f ns, req_ready after %0d cycles", test_name, seed, core_period_ns,
+             first_ready_edge);
+
+    case (test_name)
+      "spread", "workload": cycle_limit = 40000;
+      "ownership", "snoop": cycle_limit = 60000;
+      "evict": cycle_limit = 120000;
+      "review": cycle_limit = 300000;
+      "walk", "ring", "reset": cycle_limit = 200000;
+      "random": cycle_limit = 400000;
+      default: abort_run($sformatf("ERROR unknown test %s", test_name));
+    endcase
+    test_started = 1;
+    wait (test_done);
+    finish_run();
+  end
+
+  // Each test runs in its own process, which keeps every generated function small
+  bit test_started = 0;
+  bit test_done = 0;
+
+  initial begin
+    wait (test_started);
+    if (test_name == "spread") begin
+      test_spread();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ownership") begin
+      test_ownership();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "snoop") begin
+      test_snoop();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "evict") begin
+      test_evict();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "walk") begin
+      test_walk();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ring") begin
+      test_ring();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset") begin
+      test_reset();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "random") begin
+      test_random();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "review") begin
+      test_review();
+      test_done = 1;
+    end
+  end
+
+endmodule
