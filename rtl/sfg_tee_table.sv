@@ -14,7 +14,6 @@ module sfg_tee_table
 
   // Table storage
   // The gate also opens during reset, so the synchronous clear gets its edges.
-  // Without a test-enable input it is open in scan shift only while rst_n is low.
   logic table_clk;
 
   sfg_clock_gate table_gate (
@@ -25,10 +24,12 @@ module sfg_tee_table
   );
 
   always_ff @(posedge table_clk) begin
-    if (!rst_n) begin
-      state <= '0;
-    end else begin
-      state[2*write_index +: 2] <= write_state;
+    for (int t = 0; t < TEES; t++) begin
+      if (!rst_n) begin
+        state[2*t +: 2] <= TEE_UNLOCKED;
+      end else if (write_index == 4'(t)) begin
+        state[2*t +: 2] <= write_state;
+      end
     end
   end
 
