@@ -1,0 +1,7 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
+base-1,uncommitted,3_place,-102.6,-25270.2,not timed,0.099,not routed,10439
+abc_area-1,uncommitted,3_place,-185.2,-55896.6,not timed,0.099,not routed,10544
+abc_750-1,uncommitted,3_place,-91.8,-35529.4,not timed,0.100,not routed,11160
+ci-1,uncommitted,3_3_place_gp,-116.9,-24561.7,not timed,0.098,not routed,10790
+place-2,uncommitted,3_place,-114.2,-30390.0,not timed,0.098,not routed,11171
+ci-2,uncommitted,3_3_place_gp,-127.8,-40216.8,not timed,0.099,not routed,10796
