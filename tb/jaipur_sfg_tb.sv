@@ -860,6 +860,14 @@ module jaipur_sfg_tb;
     end
   endfunction
 
+  // Parked requests wait for the whole walk, which wait_walks_done bounds on its own
+  function automatic bit only_parked_outstanding();
+    foreach (outstanding[index])
+      if (!qid_may_park[outstanding[index]])
+        return 0;
+    return 1;
+  endfunction
+
   // Cycle monitor and request driver
   always @(posedge core_clk) begin
     bit reset_effective;
@@ -971,7 +979,7 @@ module jaipur_sfg_tb;
                      stall_limit, outstanding.size(), outstanding[0], qid_addr[outstanding[0]]));
       last_progress = cycle;
     end
-    if (!core_rst_n || outstanding.size() == 0)
+    if (!core_rst_n || outstanding.size() == 0 || only_parked_outstanding())
       last_progress = cycle;
 
     // Next request
@@ -1031,12 +1039,36 @@ module jaipur_sfg_tb;
       fail($sformatf("%s: qid %0d not answered within %0d cycles", what, qid, limit));
   endtask
 
+  // A device request on a pending line waits in its bank for the completion, so it cannot be
+  // answered while the DCOH model holds that completion or the command itself.
+  function automatic bit completion_held(input logic [ADDR_W-1:0] addr);
+    longint unsigned key = longint'(addr);
+    if (!pending.exists(key) && !(early.exists(key) && !early[key].completed))
+      return 0;
+    foreach (dcoh.scheduled[index])
+      if (dcoh.scheduled[index].addr == addr)
+        return dcoh.scheduled[index].held;
+    return dcoh.hold || dcoh.ready_block;
+  endfunction
+
+  function automatic int held_waiters();
+    int count = 0;
+    foreach (outstanding[index])
+      count += int'(is_device(qid_op[outstanding[index]]) && completion_held(qid_addr[outstanding[index]]));
+    return count;
+  endfunction
+
   task automatic wait_responses_body(input int limit = 4000);
     longint unsigned start = cycle;
-    while ((request_queue.size() > 0 || current_valid || outstanding.size() > 0) && cycle < start + limit)
+    int waiting = 0;
+    while ((request_queue.size() > 0 || current_valid || outstanding.size() > held_waiters()) && cycle < start + limit)
       @(posedge core_clk);
-    if (outstanding.size() > 0)
-      fail($sformatf("%0d requests unanswered after %0d cycles, oldest qid %0d", outstanding.size(), limit, outstanding[0]));
+    waiting = held_waiters();
+    if (outstanding.size() > waiting)
+      fail($sformatf("%0d requests unanswered after %0d cycles, oldest qid %0d", outstanding.size() - waiting, limit,
+                     outstanding[0]));
+    else if (waiting > 0)
+      note($sformatf("%0d requests wait for completions that the DCOH holds", waiting));
   endtask
 
   task automatic wait_quiet_body(input int limit = 6000);
@@ -1162,6 +1194,12 @@ module jaipur_sfg_tb;
     for (int tee = 0; tee < TEES; tee++)
       if (status[16 + tee] && !hold_possible[tee])
         fail($sformatf("STATUS reports TEE %0d pending, which no write moved", tee));
+  endtask
+
+  task automatic check_tee_table();
+    /* verilator unroll_disable */
+    for (int tee = 0; tee < TEES; tee++)
+      reg_check(REG_TEE_STATE + 8'(tee), 32'(tee_state[tee]));
   endtask
 
   function automatic void close_walk_window();
@@ -1445,6 +1483,15 @@ module jaipur_sfg_tb;
     for (int index = 0; index < LINES; index++)
       if (entry_state[index] != STATE_I && entry_owner[index] == TEE_W'(tee))
         lines.push_back(entry_addr(index));
+  endfunction
+
+  function automatic void set_lines(input int bank, input int set_index, ref logic [ADDR_W-1:0] lines[$]);
+    int base = entry_index(bank, set_index, 0);
+    lines.delete();
+    /* verilator unroll_disable */
+    for (int way = 0; way < WAYS; way++)
+      if (entry_state[base + way] != STATE_I)
+        lines.push_back(entry_addr(base + way));
   endfunction
 
   task automatic probe_lines_body(input logic [ADDR_W-1:0] lines[$], input int want_verdict);
@@ -2102,6 +2149,203 @@ module jaipur_sfg_tb;
       end
     end
     sequence_end();
+
+    sequence_begin("lock_write_to_locked_tee");
+    /* verilator unroll_disable */
+    for (int tee = 0; tee < TEES; tee++)
+      if (tee_state[tee] == TEE_LOCKED)
+        populate(tee, 8, 13);
+    flushes_before = flushes_seen;
+    /* verilator unroll_disable */
+    for (int tee = 0; tee < TEES; tee++)
+      if (tee_state[tee] == TEE_LOCKED)
+        set_tee(tee, TEE_LOCKED);
+    reg_check(REG_STATUS, 32'h0000_0001);
+    check_tee_table();
+    wait_quiet();
+    if (flushes_seen != flushes_before)
+      fail($sformatf("%0d lock flush commands after writes of LOCKED to locked TEEs", flushes_seen - flushes_before));
+    sequence_end();
+
+    // A device request of the TEE waits in a bank queue behind held responses while the lock
+    // write takes effect, and the walker must not flush before that request is answered. A
+    // core reset starts each case, so that the queue entry of the request is known (the
+    // snoops ahead of it take the entries below), and ends the walk once the request is answered.
+    sequence_begin("walk_waits_for_queued_requests");
+    begin
+      logic [OP_W-1:0] device_ops[3] = '{OP_RD_SHARED, OP_RD_OWN, OP_EVICT};
+      /* verilator unroll_disable */
+      for (int trial = 0; trial < 3 * BANKS * BANK_QUEUE_DEPTH; trial++) begin
+        int bank = trial % BANKS;
+        int entry = (trial / BANKS) % BANK_QUEUE_DEPTH;
+        logic [OP_W-1:0] op = device_ops[trial / (BANKS * BANK_QUEUE_DEPTH)];
+        logic [ADDR_W-1:0] target;
+        logic [QID_W-1:0] queued;
+        core_reset_pulse(RESET_NS);
+        wait_core_ready();
+        void'(send(OP_RD_SHARED, 10, fresh_line(0, 0), 0, VERDICT_GRANT_ALLOC));
+        target = fresh_line(bank, 100);
+        if (op == OP_EVICT)
+          void'(send(OP_RD_OWN, 10, target, 0, VERDICT_GRANT_ALLOC));
+        wait_quiet();
+        rsp_block = 1;
+        /* verilator unroll_disable */
+        for (int count = 0; count <= entry; count++)
+          void'(send(OP_SNP_DATA, 0, fresh_line(bank, 100), 0, VERDICT_FILTERED));
+        queued = send(op, 10, target, 0);
+        wait_cycles(20);
+        if (!qid_valid[queued] || qid_verdict[queued] >= 0)
+          fail($sformatf("request for queue entry %0d of bank %0d not held in the queue", entry, bank));
+        set_tee(10, TEE_LOCKED);
+        wait_cycles(60);
+        rsp_block = 0;
+        wait_answered(queued, 200, "request queued before the lock write");
+        expect_verdict(queued, op == OP_EVICT ? VERDICT_GRANT_HIT : VERDICT_GRANT_ALLOC, "request queued before the lock write");
+        wait_cycles(40);
+      end
+    end
+    core_reset_pulse(RESET_NS);
+    wait_core_ready();
+    check_clean_core();
+    sequence_end();
+
+    // Writes to TEE 12's line in each set while the walker passes the set, four times for the
+    // four lines of TEE 11. Ways 0 to 2 share one SRAM word, so a pass that read the set while
+    // a write was still buffered would undo that write or bring back a flushed line.
+    sequence_begin("walk_meets_set_traffic");
+    begin
+      logic [ADDR_W-1:0] walked_lines[$];
+      logic [ADDR_W-1:0] busy_lines[$];
+      /* verilator unroll_disable */
+      for (int round = 0; round < 5; round++) begin
+        /* verilator unroll_disable */
+        for (int set_index = 0; set_index < 4; set_index++) begin
+          /* verilator unroll_disable */
+          for (int bank = 0; bank < BANKS; bank++) begin
+            logic [ADDR_W-1:0] addr = fresh_line(bank, set_index);
+            void'(send(OP_RD_SHARED, round == 1 ? 12 : 11, addr, 0, VERDICT_GRANT_ALLOC));
+            if (round == 1)
+              busy_lines.push_back(addr);
+            else
+              walked_lines.push_back(addr);
+          end
+        end
+      end
+      wait_quiet();
+      fork
+        set_tee(11, TEE_LOCKED);
+        begin
+          /* verilator unroll_disable */
+          for (int index = 0; index < 1000; index++) begin
+            bit own = (index / busy_lines.size()) % 2 == 0;
+            while (request_queue.size() >= 2)
+              @(posedge core_clk);
+            void'(send(own ? OP_RD_OWN : OP_SNP_DATA, own ? 12 : 0, busy_lines[index % busy_lines.size()], 0,
+                       own ? VERDICT_GRANT_HIT : VERDICT_SNOOP_HIT));
+          end
+        end
+      join
+      wait_walks_done(20000, done_cycle);
+      wait_quiet();
+      probe_lines(busy_lines, VERDICT_SNOOP_HIT);
+      probe_lines(walked_lines, VERDICT_FILTERED);
+    end
+    sequence_end();
+
+    // The walker reaches a set whose write waits in the write buffer while snoops keep the
+    // bank busy. A core reset starts each case so that the buffer entry of that write is
+    // known, and the walk starts when TEE 10's request in another bank's wait slot is
+    // answered. TEE 10's line and the written line of TEE 12 share one SRAM word. The
+    // allocation just before the write leaves the buffer in the one cycle in which req_ready
+    // falls for that request's delayed response.
+    sequence_begin("walk_meets_buffered_write");
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < BANKS * 3; trial++) begin
+      int bank = trial % BANKS;
+      int entry = trial / BANKS;
+      logic [ADDR_W-1:0] pending_line;
+      logic [ADDR_W-1:0] written;
+      logic [QID_W-1:0] drain;
+      core_reset_pulse(RESET_NS);
+      wait_core_ready();
+      dcoh.hold = 1;
+      make_pending((bank + 2) % BANKS, 5, 13, pending_line);
+      drain = send(OP_RD_SHARED, 10, pending_line, 0);
+      void'(send(OP_RD_SHARED, 10, fresh_line(bank, 0), 0, VERDICT_GRANT_ALLOC));
+      written = fresh_line(bank, 0);
+      void'(send(OP_RD_SHARED, 12, written, 0, VERDICT_GRANT_ALLOC));
+      /* verilator unroll_disable */
+      for (int index = 0; index < entry; index++)
+        void'(send(OP_RD_SHARED, 12, fresh_line(bank, 1), 0, VERDICT_GRANT_ALLOC));
+      wait_responses();
+      set_tee(10, TEE_LOCKED);
+      if (qid_verdict[drain] >= 0)
+        fail("request to a pending line answered before its completion");
+      void'(send(OP_RD_SHARED, 12, fresh_line(bank, 1), 0, VERDICT_GRANT_ALLOC));
+      void'(send(OP_RD_OWN, 12, written, 0, VERDICT_GRANT_HIT));
+      /* verilator unroll_disable */
+      for (int index = 0; index < 70; index++)
+        void'(send(OP_SNP_DATA, 0, fresh_line(bank, 2 + index), 0, VERDICT_FILTERED));
+      void'(dcoh.release_line(pending_line, cycle + 6));
+      wait_responses();
+      expect_verdict(drain, VERDICT_GRANT_ALLOC, "request that holds the walk");
+      probe_lines('{written}, VERDICT_SNOOP_HIT);
+    end
+    core_reset_pulse(RESET_NS);
+    dcoh.hold = 0;
+    wait_core_ready();
+    check_clean_core();
+    sequence_end();
+
+    // The walk of TEE 0 stalls on its held flush commands, so that every flush started after
+    // it stays in the pending mask. A core reset then ends the walks.
+    sequence_begin("flush_start_every_tee");
+    core_reset_pulse(RESET_NS);
+    wait_core_ready();
+    check_clean_core();
+    begin
+      logic [1:0] quiet_steps[3] = '{TEE_ERROR, TEE_RUN, TEE_RUN};
+      /* verilator unroll_disable */
+      foreach (quiet_steps[step]) begin
+        /* verilator unroll_disable */
+        for (int tee = 0; tee < TEES; tee++) begin
+          set_tee(tee, quiet_steps[step]);
+          if (tee % 8 == 7)
+            reg_check(REG_STATUS, 32'h0000_0001);
+        end
+      end
+    end
+    check_tee_table();
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+      /* verilator unroll_disable */
+      for (int bank = 0; bank < BANKS; bank++)
+        fill_set(bank, 0, 0);
+      wait_quiet();
+      dcoh.hold = 1;
+      /* verilator unroll_disable */
+      for (int tee = 0; tee < TEES; tee++) begin
+        if (round == 0)
+          set_tee(tee, tee % 2 ? TEE_ERROR : TEE_UNLOCKED);
+        else
+          set_tee(tee, TEE_LOCKED);
+      end
+      reg_read(REG_STATUS, status);
+      check_status_word(status);
+      if (status != 32'hFFFF_0003)
+        fail($sformatf("STATUS %08x after every TEE %0s, expected ffff0003", status, round == 0 ? "left RUN" : "was locked"));
+      check_tee_table();
+      core_reset_pulse(RESET_NS);
+      dcoh.hold = 0;
+      wait_core_ready();
+      check_clean_core();
+      if (round == 0) begin
+        /* verilator unroll_disable */
+        for (int tee = 1; tee < TEES; tee += 2)
+          set_tee(tee, TEE_ERROR);
+      end
+    end
+    sequence_end();
   endtask
 
   task automatic test_ring();
@@ -2217,6 +2461,32 @@ module jaipur_sfg_tb;
       reg_check(REG_TEE_STATE + 8'd9, 32'h3);
       reg_check(REG_TEE_STATE + 8'd10, 32'h0);
     end
+    sequence_end();
+
+    // Two values that start no flush, written in rising and then in falling TEE order. A write
+    // that also reached another entry leaves that entry with the value of the last write.
+    sequence_begin("tee_table_every_entry");
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+      /* verilator unroll_disable */
+      for (int step = 0; step < TEES; step++) begin
+        int tee = round == 0 ? step : TEES - 1 - step;
+        set_tee(tee, tee % 2 == round ? TEE_ERROR : TEE_UNLOCKED);
+      end
+      check_tee_table();
+    end
+    reg_check(REG_STATUS, 32'h0000_0001);
+    sequence_end();
+
+    // Two short write frames leave the ring's data register holding write data for
+    // TEE_STATE[11]. The core must start clean from the reset that follows.
+    sequence_begin("core_reset_after_short_frames");
+    /* verilator unroll_disable */
+    for (int frame = 0; frame < 2; frame++)
+      ring.send_silent('{8'h01, RING_WRITE, REG_TEE_STATE + 8'd11, 8'h03, 8'h03, 8'h03}, 20);
+    core_reset_pulse(RESET_NS);
+    wait_core_ready();
+    check_clean_core();
     sequence_end();
 
     sequence_begin("ring_status_during_core_reset");
@@ -2761,6 +3031,142 @@ module jaipur_sfg_tb;
       join
     end
     wait_quiet();
+    sequence_end();
+
+    // Allocations to distinct sets of one bank in consecutive cycles fill its write buffer
+    sequence_begin("write_buffer_full_each_bank");
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < BANKS; bank++) begin
+      wait_cycles(12);
+      lines.delete();
+      /* verilator unroll_disable */
+      for (int index = 0; index < 8; index++) begin
+        lines.push_back(fresh_line(bank, 230 + index));
+        void'(send(index % 2 ? OP_RD_OWN : OP_RD_SHARED, 3, lines[index], 0, VERDICT_GRANT_ALLOC));
+      end
+      wait_quiet();
+      probe_lines(lines, VERDICT_SNOOP_HIT);
+      /* verilator unroll_disable */
+      foreach (lines[index])
+        void'(send(OP_RD_SHARED, 3, lines[index], 0, VERDICT_GRANT_HIT));
+      wait_quiet();
+    end
+    sequence_end();
+
+    // The repeated lookup of a waiting request meets a run of allocations to its set. Each
+    // allocation takes the lowest free way, so a lookup that read the set while an earlier
+    // update was still on its way would write over that update.
+    sequence_begin("wait_replay_meets_set_traffic");
+    /* verilator unroll_disable */
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      int bank = attempt % BANKS;
+      int set_index = 240 + attempt;
+      int kept;
+      dcoh.hold = 1;
+      make_pending(bank, set_index, 2, first);
+      set_lines(bank, set_index, lines);
+      begin
+        int evicted = 0;
+        /* verilator unroll_disable */
+        foreach (lines[index]) begin
+          if (evicted < 8 && entry_owner[entry_index(bank, set_index, find_way(lines[index]))] == 4'd2) begin
+            void'(send(OP_EVICT, 2, lines[index], 0, VERDICT_GRANT_HIT));
+            evicted++;
+          end
+        end
+      end
+      wait_responses();
+      set_lines(bank, set_index, lines);
+      kept = lines.size();
+      waiting = send(OP_RD_OWN, 2, first, 0);
+      wait_cycles(20);
+      if (qid_verdict[waiting] >= 0)
+        fail("request to a pending line answered before its completion");
+      void'(dcoh.release_line(first, cycle + 3 + 2 * attempt));
+      /* verilator unroll_disable */
+      for (int index = 0; index < 6; index++)
+        void'(send(OP_RD_SHARED, 3, fresh_line(bank, set_index), 0, VERDICT_GRANT_ALLOC));
+      wait_answered(waiting, 300, "waiting request among allocations to its set");
+      expect_verdict(waiting, VERDICT_GRANT_ALLOC, "waiting request among allocations to its set");
+      dcoh.hold = 0;
+      wait_quiet();
+      set_lines(bank, set_index, lines);
+      if (lines.size() != kept + 7)
+        fail($sformatf("set %0d of bank %0d holds %0d lines, expected %0d", set_index, bank, lines.size(), kept + 7));
+      probe_lines(lines, VERDICT_SNOOP_HIT);
+    end
+    sequence_end();
+
+    // Distinct sets of one bank in consecutive cycles while every response is held
+    sequence_begin("held_responses_one_bank_burst");
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < BANKS; bank++) begin
+      wait_cycles(12);
+      rsp_block = 1;
+      /* verilator unroll_disable */
+      for (int index = 0; index < 12; index++)
+        void'(send(OP_SNP_DATA, 0, fresh_line(bank, 100 + index), 0, VERDICT_FILTERED));
+      wait_cycles(80);
+      rsp_block = 0;
+      wait_quiet();
+    end
+    sequence_end();
+
+    // A request held for a walk finds the park queue full, so it is marked RETRY, and waits at
+    // the head of its bank queue behind the allocation before it in the same set. Snoops keep
+    // the bank busy until then, so the waiting request's repeated lookup issues past that head
+    // and must not take its RETRY mark.
+    sequence_begin("wait_replay_behind_retry_head");
+    begin
+      logic [ADDR_W-1:0] pending_lines[BANKS];
+      logic [QID_W-1:0] waiting_qids[BANKS];
+      dcoh.hold = 1;
+      /* verilator unroll_disable */
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int evicted = 0;
+        make_pending(bank, 250 + bank, 2, pending_lines[bank]);
+        set_lines(bank, 250 + bank, lines);
+        /* verilator unroll_disable */
+        foreach (lines[index]) begin
+          if (evicted < 4 && entry_owner[entry_index(bank, 250 + bank, find_way(lines[index]))] == 4'd2) begin
+            void'(send(OP_EVICT, 2, lines[index], 0, VERDICT_GRANT_HIT));
+            evicted++;
+          end
+        end
+      end
+      wait_responses();
+      /* verilator unroll_disable */
+      for (int bank = 0; bank < BANKS; bank++)
+        waiting_qids[bank] = send(OP_RD_OWN, 2, pending_lines[bank], 0);
+      /* verilator unroll_disable */
+      for (int bank = 0; bank < BANKS; bank++)
+        fill_set(bank, 1, 8);
+      wait_responses();
+      set_tee(8, TEE_LOCKED);
+      /* verilator unroll_disable */
+      for (int index = 0; index < PARK_DEPTH; index++)
+        void'(send(OP_RD_SHARED, 8, fresh_line(index % BANKS, 120 + index), 0));
+      wait_sent();
+      /* verilator unroll_disable */
+      for (int bank = 0; bank < BANKS; bank++) begin
+        wait_cycles(20);
+        if (qid_verdict[waiting_qids[bank]] >= 0)
+          fail("request to a pending line answered before its completion");
+        void'(dcoh.release_line(pending_lines[bank], cycle + 20));
+        /* verilator unroll_disable */
+        for (int index = 0; index < 40; index++)
+          void'(send(OP_SNP_DATA, 0, fresh_line(bank, 83 + index), 0, VERDICT_FILTERED));
+        void'(send(OP_RD_SHARED, 3, fresh_line(bank, 80), 0, VERDICT_GRANT_ALLOC));
+        void'(send(OP_RD_SHARED, 8, fresh_line(bank, 80), 0, VERDICT_RETRY));
+        wait_answered(waiting_qids[bank], 300, "waiting request behind a RETRY request");
+        expect_verdict(waiting_qids[bank], VERDICT_GRANT_ALLOC, "waiting request behind a RETRY request");
+      end
+      dcoh.hold = 0;
+      dcoh.release_all();
+      wait_walks_done(20000, done_cycle);
+      wait_quiet();
+      reg_write(REG_RETRY_COUNT, '0);
+    end
     sequence_end();
 
     sequence_begin("case5_ring_reset_around_tee_write");

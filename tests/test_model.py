@@ -335,6 +335,29 @@ def test_only_lock_or_run_exit_starts_a_flush():
     assert not model.commands
 
 
+@pytest.mark.parametrize("tee", range(sfg.TEES))
+def test_flush_start_for_every_transition(tee):
+    model = sfg.SfgModel(auto_walk=False)
+    for old in range(4):
+        for new in range(4):
+            model.tee_state[tee] = old
+            model.pending_mask = 0
+            model.ring_access(1, sfg.REG_TEE_STATE + tee, new)
+            starts = (new == sfg.LOCKED and old != sfg.LOCKED) or (old == sfg.RUN and new != sfg.RUN)
+            assert model.pending_mask == (1 << tee if starts else 0), (old, new)
+            assert model.tee_state == [new if t == tee else 0 for t in range(sfg.TEES)]
+
+
+def test_tee_state_write_changes_one_entry():
+    model = sfg.SfgModel(auto_walk=False)
+    expected = [sfg.UNLOCKED] * sfg.TEES
+    for tee in range(sfg.TEES):
+        for _ in range(3):
+            expected[tee] = (expected[tee] + 1) % 4
+            model.ring_access(1, sfg.REG_TEE_STATE + tee, expected[tee])
+            assert [model.ring_access(0, sfg.REG_TEE_STATE + t)[1] for t in range(sfg.TEES)] == expected
+
+
 def test_park_queue_full_answers_retry_and_counts():
     model = sfg.SfgModel(auto_walk=False)
     model.ring_access(1, sfg.REG_TEE_STATE + 5, sfg.LOCKED)
