@@ -7,7 +7,7 @@ against the floorplan, timing budgets across boundaries and corners, the
 clock and power plans, and the design's own hazards. Only faults that could
 be shown with a failing case were kept. The first review gave findings R1 to
 R11. A second review of the port contract gave cases S1 to S6, and the
-work on the RTL and its bench found D1 to D3. Every fix is
+work on the RTL and its bench found D1 to D4. Every fix is
 in the interface document or the specification, and each row names the test
 or run that covers it. A cell marked planned names a test or run that does
 not exist yet.
@@ -121,6 +121,11 @@ not exist yet.
      - low
      - The interface now lists a full bank queue as a reason for ``req_ready`` to fall, and allows later requests of a set to overtake one that waits in the wait slot or the park queue. A request waiting in its bank's wait slot also counts as contention for the latency bound, because its repeated lookup takes a bank cycle.
      - ``bench run test=random`` and ``test=review``
+   * - D4
+     - Found while the bench was extended. A request that waits in its bank's queue can wait as long as a stream of new requests to that bank lasts. With 2,000 snoops to one bank in consecutive cycles a queued request waited 2,013 cycles, because the issue rule that lets old work go first also needs the bank to have almost nothing in flight.
+     - medium
+     - None yet. The interface gives no bound for this wait. The fix is a bound on the wait of a queued request, like the 16-cycle rule of the walker, and a bench check of it.
+     - Open. Shown by a local bench run (not committed as a check, because the interface states no bound).
 
 The first review also checked these and found them sound:
 
