@@ -7,7 +7,7 @@ against the floorplan, timing budgets across boundaries and corners, the
 clock and power plans, and the design's own hazards. Only faults that could
 be shown with a failing case were kept. The first review gave findings R1 to
 R11. A second review of the port contract gave cases S1 to S6, and the
-work on the RTL and its bench found D1 to D4. Every fix is
+work on the RTL and its bench found D1 to D5. Every fix is
 in the interface document or the specification, and each row names the test
 or run that covers it. A cell marked planned names a test or run that does
 not exist yet.
@@ -40,7 +40,7 @@ not exist yet.
      - A device request that hit the tracker stopped its bank for the whole completion latency. One that read the entry in the cycle of its retire waited for a retire pulse that had already passed.
      - medium
      - One wait slot per bank, and the waiting request repeats its lookup once the entry's valid bit is low. The slot first kept its set busy, which S1 removed.
-     - ``bench run test=review``, case ``r4_completion_in_cycle_of_hit``, with the completion retiring the entry in the cycle of the hit, and the pipeline Murphi model (planned)
+     - ``bench run test=review``, case ``r4_completion_in_cycle_of_hit``, with the completion retiring the entry in the cycle of the hit, and the pipeline Murphi model (``make model``, no error in 1,560,946 states)
    * - R5
      - TEE 5 and then TEE 2 locked. When TEE 5's walk ended, parked requests of TEE 2 replayed while TEE 2 was still pending, and one allocated a line in a set that TEE 2's walk had already read, so the line outlived the flush.
      - high
@@ -55,7 +55,7 @@ not exist yet.
      - One reserved tracker entry per bank could not cover evictions in consecutive cycles, because a refill from the centre column takes two cycles.
      - medium
      - Two reserved entries per bank, refilled within two cycles.
-     - ``bench run test=review``, case ``r7_back_to_back_evictions``, with back-to-back evictions in one bank, and the pipeline Murphi model (planned)
+     - ``bench run test=review``, case ``r7_back_to_back_evictions``, with back-to-back evictions in one bank, and the pipeline Murphi model (``make model``, no error in 1,560,946 states)
    * - R8
      - The tracker depth was set by cell count alone. At 0.27 evictions per cycle, 16 entries cover only about 44 cycles of completion latency, and a 30% run from a zeroed directory hardly evicts, so it could not show the shortfall.
      - medium
@@ -124,8 +124,13 @@ not exist yet.
    * - D4
      - Found while the bench was extended. A request that waits in its bank's queue can wait as long as a stream of new requests to that bank lasts. With 2,000 snoops to one bank in consecutive cycles a queued request waited 2,013 cycles, because the issue rule that lets old work go first also needs the bank to have almost nothing in flight.
      - medium
-     - None yet. The interface gives no bound for this wait. The fix is a bound on the wait of a queued request, like the 16-cycle rule of the walker, and a bench check of it.
+     - None yet. The interface gives no bound for this wait. The fix is a bound on the wait of a queued request, like the 16-cycle rule of the walker, and a bench check of it. Reading the microarchitecture shows a related case: a lone buffered write of set s leaves only in a cycle with no lookup, so a stream to other sets of the bank also holds every request to s.
      - Open. Shown by a local bench run (not committed as a check, because the interface states no bound).
+   * - D5
+     - Found by the message model. A parked evict whose line was flushed by the walk and then granted to another TEE is answered ``REJECT`` and logged as an ownership fault of a TEE that did nothing wrong.
+     - low
+     - None yet. This is what the interface specifies today. A fix would answer such a replayed evict ``FILTERED`` without a record.
+     - Open. Case file ``tests/cases/model_parked_evict_after_flush.txt``.
 
 The first review also checked these and found them sound:
 

@@ -1,0 +1,305 @@
+Jaipur-SFG protocol models
+==========================
+
+Two Murphi models check the ordering and replay rules of the guard at the
+smallest size at which requests collide. The message model
+(``model/protocol.m``) has the guard, the DCOH with its device cache and the
+host exchange messages, and treats any message that a state does not expect
+as an error. The pipeline model (``model/pipeline.m``) runs one bank cycle by
+cycle, with its set-busy scoreboard, write buffer, tracker reserve, wait slot,
+park queue and walker. Both are checked with rumur by ``make -C model model``,
+which builds each model into C, compiles it with ``cc -O2 -mcx16`` and runs it
+on two threads. A run fails on any error, on a missing summary line and after
+five minutes.
+
+The same target then runs nine mutants. Each turns off one rule of the
+specification through a constant at the top of its model, and passes only
+if the run fails on the property that the rule protects. This shows that
+every check can fail and which rule it depends on.
+
+Message model
+-------------
+
+One bank holds one set of two ways. Three lines map to that set, so every
+allocation into a full set evicts, and two TEEs own lines in it. The tracker
+has two entries and the park queue one. Ports are queues: the response queue
+holds two responses, and the command queue as many commands as there are
+tracker entries. Lines and TEEs are scalarsets, so rumur folds states that
+differ only by their names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Contents
+   * - Guard
+     - Directory, tracker, wait slot, park queue, pending bits, walker over
+       the two ways
+   * - DCOH
+     - Cache state per line (not held, held by a TEE, leaving by its own
+       evict), write-backs in progress, outstanding requests
+   * - Host
+     - One outstanding snoop, and the write-back of that line held until the
+       snoop's response
+   * - Environment
+     - Device reads and evicts of either TEE, snoop data and invalidate, lock
+       of either TEE
+
+The guard looks up a request in the step that transfers it. The request port
+holds one request, so this keeps every order that a deeper port could show.
+The guard takes a completion in the step that the DCOH sends it. A command
+leaves only after the responses that were in the response queue when it was
+created.
+
+The checks are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Where it is checked
+   * - Ownership: a line is never granted to a TEE while another TEE holds it
+     - When the DCOH takes a grant
+   * - Tracking: every line held by the device is in the directory or pending
+       (or an invalidating snoop answer is on its way), so no snoop of it is
+       answered ``FILTERED``
+     - Invariant, and when the DCOH takes a ``FILTERED`` answer
+   * - Order: a grant reaches the DCOH before any command of that line
+     - When the DCOH takes a command
+   * - Hold: no request of a held TEE takes effect before its walk ends, and
+       none overtakes a parked request of its TEE
+     - At every lookup
+   * - Flush completeness: no line of the walked TEE remains, and the walker
+       never passes one
+     - At the end of the walk, and invariant
+   * - Deadlock: unless all work is done, some step of the guard or the DCOH
+       can be taken
+     - Invariant
+   * - Unexpected messages: a verdict, command or completion that the
+       receiving state cannot explain
+     - Each receiver
+
+Every guard and DCOH step ends work that the environment started, so they
+form no cycle. The deadlock invariant therefore means that every state
+reaches the quiescent state once the environment stops.
+
+Pipeline model
+--------------
+
+The bank holds one modelled set of one way with two lines of two TEEs, so an
+allocation of the other line evicts. Requests to the other sets of the bank
+(``OTHER``) never collide with each other. They occupy issue slots, SRAM
+cycles and write buffer entries, and may evict with a reserved entry, but
+their responses and commands are left out. The stages keep only the edges
+that change protocol state: E1 (issue, set busy), E2 (SRAM read), E4 (tracker
+sample) and E5 (verdict, write, tracker insert, wait slot), with the response
+port register at E6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Size or rule in the model
+   * - Tracker
+     - Three entries, two reserved by the bank, one refill an edge, usable two
+       edges after the eviction that used the entry
+   * - Write buffer
+     - Two entries, written at an edge with no read, forced when full
+   * - Set-busy scoreboard
+     - Any modelled-set operation in a stage, a buffered write of the set, or
+       a response of the set not yet in the port register
+   * - Wait slot
+     - One entry, sets a ready flag when it sees the entry's pending bit low,
+       does not keep the set busy
+   * - Response path
+     - Bank queue of two and the port register, with issue held back while
+       the responses owed would not fit
+   * - Walker
+     - One pass per set read, one flush per pass with a reserved entry, offered
+       only while one is at hand, ahead of lookups after 2 edges of waiting
+   * - Park queue
+     - One entry, replay in a cycle with a free intake
+   * - DCOH
+     - Takes the response when it chooses, a command as soon as it may leave,
+       completes write-backs in any order, and the host holds a write-back
+       behind its snoop
+
+It checks ownership, tracking, order and flush completeness as the message
+model does, and adds these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - No stale read of a read-modify-write
+     - At E2, no buffered write and no earlier operation of the set in flight
+   * - No lost retire
+     - A waiting request never watches an index that has been taken for
+       another line
+   * - Reserve
+     - An eviction gets ``RETRY`` only when every free entry outside the
+       reserve retired at the last edge
+   * - No request or walk waits for ever
+     - Liveness: from every state, a state with no queued, waiting or parked
+       request, no walk and no pending entry is reachable
+
+A stuck write, response or command would keep a later request of the set in
+the queue or an entry pending, so the liveness target need not name them.
+
+Results
+-------
+
+The figures come from one run of ``make -C model model`` with rumur
+v2025.02.02 on two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - Message
+     - 6,482,613
+     - 26,904,987
+     - 100 s
+     - No error
+   * - Pipeline
+     - 1,560,946
+     - 6,687,281
+     - 105 s
+     - No error, liveness proved
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (rule turned off)
+     - Fails on
+     - States to the error
+     - Case file
+   * - ``COMMAND_WAITS``: a command waits for earlier responses
+     - Order (a flush overtakes the grant of its line)
+     - 88
+     - ``model_flush_after_grant``
+   * - ``SNOOP_ANSWERED_WHEN_PENDING``: a snoop of a pending line is answered
+       at once
+     - Deadlock (snoop waits for the write-back, the host holds the
+       write-back for the snoop)
+     - 7,172
+     - ``model_snoop_on_pending_line``
+   * - ``HOLD_WHILE_PARKED``: a TEE stays held while it has parked requests
+     - Hold (a new request overtakes its TEE's parked one)
+     - 844
+     - ``model_hold_until_replayed``
+   * - ``REPLAY_AFTER_ALL_WALKS``: replay only with no walk active or pending
+     - Hold (replay between a lock and the start of its walk)
+     - 72
+     - ``model_replay_after_pending_walk``
+   * - ``BUSY_UNTIL_REGISTERED``: set busy until the response is in the port
+       register
+     - Order (a flush leaves before a grant that waited behind another
+       response)
+     - 11,470
+     - ``model_grant_behind_port_register``
+   * - ``BUSY_UNTIL_WRITTEN``: set busy until the write is done
+     - Stale read
+     - 5,099
+     - ``model_write_before_read``
+   * - ``WAIT_ON_VALID_BIT``: the wait slot reads the level, not the retire
+       pulse
+     - No lost retire
+     - 86,513
+     - ``model_completion_in_hit_cycle``
+   * - ``WAIT_SLOT_LATCHES``: the wait slot keeps its ready flag
+     - No lost retire (the freed index is reused while the set is busy)
+     - 77,051
+     - ``model_wait_slot_index_reuse``
+   * - ``TWO_RESERVED``: two reserved entries per bank
+     - Reserve (eviction in the next cycle finds the reserve empty)
+     - 15,687
+     - ``model_back_to_back_evictions``
+
+The case files are in ``tests/cases`` as ordered port events for the
+testbench.
+
+Findings and decisions
+----------------------
+
+The models found no fault in the rules as the specification and the
+microarchitecture now give them. The mutants show that each of these rules
+is needed, including two that the interface does not state. Writing the
+models also required the decisions below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Question
+     - Decision in the models
+   * - When the hold of a TEE ends
+     - Not before its walk has ended and none of its requests is parked. The
+       interface states only when the hold begins, and without the second
+       condition a new request overtakes its TEE's parked one
+       (``HOLD_WHILE_PARKED``).
+   * - How the wait slot sees the retire
+     - It sets a ready flag on the first low pending bit and keeps it. Its
+       repeated lookup waits for the set, so a test at issue time can miss
+       the retire once the index is reused (``WAIT_SLOT_LATCHES``).
+   * - What a response "registered before" a command is
+     - A response in the response port register when the command is
+       registered. This suffices only because the set stays busy until the
+       grant is in that register (``BUSY_UNTIL_REGISTERED``).
+   * - A parked evict whose line was flushed and then granted to another TEE
+     - Answered ``REJECT`` with an ownership log record, as the interface
+       gives today. The record accuses a TEE that did nothing wrong, so
+       ``model_parked_evict_after_flush`` keeps the case and it stays an
+       open item.
+   * - DCOH behaviour that the guard cannot see
+     - At most one outstanding request of a TEE per line, and an evict only
+       when no request of the line is outstanding. With two requests of one
+       TEE to one line the device cache's state is ambiguous, not the
+       guard's.
+
+Reading the microarchitecture against the pipeline model also showed a
+starvation case that the model does not reach. A buffered write leaves only
+in a cycle with no lookup, or when three writes are buffered. A stream of new
+requests to other sets of the bank that do not write (snoop misses, hits
+without a change) issues every cycle ahead of the queue head, so a lone write
+of set ``s`` and every request to ``s`` wait for as long as the stream lasts.
+The rule that lets the queue head go after three new requests needs the set
+to be free, which that write prevents. Forcing a buffered write when the
+queue head or the ready wait slot waits only on writes of its set removes
+the case.
+
+What the models leave out
+-------------------------
+
+Both models were cut until each run takes under two minutes. These parts are
+not covered.
+
+- Line states S, E and M. ``RD_OWN`` and ``SNP_CUR`` act like ``RD_SHARED``
+  and ``SNP_DATA`` here, because no checked property depends on the state.
+  The pipeline model has only ``SNP_INV`` among the snoops.
+- Parity errors, undefined opcodes, the error log beyond the outcome above,
+  the ring and resets.
+- More than one bank, the response arbiter across banks and the latency
+  bound. Within one bank, responses leave in the order of E5.
+- In the message model, a second lock of the TEE being walked. Its requests
+  are held for the whole walk, so the second walk finds no line.
+- In the pipeline model, a lock while another walk is pending or active (the
+  message model covers it), more than one outstanding device request,
+  evictions in other sets during a walk, and more than one pending entry of
+  another set. Such an entry completes at the first free completion edge.
+- In the pipeline model, the third write-buffer entry and the look-ahead of
+  the forced write, and new requests to other sets that pass a waiting queue
+  head. The model's other-set lookups always write. These cuts hide the
+  starvation case above.
+- The walker's lowest-first order. Both models let it pick any pending TEE,
+  which includes that order.
+- The reserve as a count. A freed index may be reused at the next eviction,
+  sooner than the refill path allows, which only adds behaviours.
+- The tracker entry is written at E5 in the model and at E6 in the RTL. The
+  set-busy scoreboard keeps every later lookup of the set behind both.
+- Fairness. The liveness check asks that the quiescent state can be reached,
+  not that a request is served while others keep arriving.
