@@ -49,7 +49,8 @@ at ``n + k``.
      -
    * - E4
      -
-     - Per-way tag match, owner match and entry parity, words copied
+     - Hit, target way, new state, parity changes and word parity errors,
+       words copied
      - Hit, index and TEE of the matching entry
      -
    * - E5
@@ -67,17 +68,22 @@ at ``n + k``.
      -
      - Earliest SRAM write of the updated word
      -
-     - Response transferred, earliest command register
+     - Response transferred, earliest command offer (the command register
+       follows at E8)
 
-Only the ready inputs reach logic before a flop. ``rsp_ready`` and
-``cmd_ready`` select whether their port register holds or loads, because a
-valid/ready output that moves one transfer per cycle must know in the same
-cycle whether its word was taken. Every other input pin is registered as it
-is (the request, completion and ring pins), and the valid of a registered
-request or completion is qualified afterwards with the registered value of
-``req_ready`` or ``cmp_ready`` at that edge. Every output is a flop. The data
-fields of the response and command registers load zeros whenever their valid
-does not rise, and are reset to zero, so they read zero while valid is low.
+Only the ready inputs reach logic before a flop, and only the load enables of
+the two output port registers. ``rsp_ready`` and ``cmd_ready`` select whether
+their port register holds or loads, because a valid/ready output that moves
+one transfer per cycle must know in the same cycle whether its word was
+taken. The command register also takes ``rsp_ready`` into its load, for the
+ordering rule of the command port. All other logic reads the ready inputs
+from their registered copies in the next cycle. The remaining input pins are
+registered as they are (the request, completion and ring pins), and the
+valid of a registered request or completion is qualified afterwards with the
+registered value of ``req_ready`` or ``cmp_ready`` at that edge. Every output
+is a flop. The data fields of the response and command registers load zeros
+whenever their valid does not rise, and are reset to zero, so they read zero
+while valid is low.
 
 Bank issue
 ----------
@@ -125,7 +131,10 @@ order wins.
 A new request that is not issued goes to its bank queue. Rule 4 keeps old
 requests from starving behind a stream of new ones. A request that meets no
 bank contention as the interface defines it never loses to rule 4, because at
-most two requests of its bank can arrive in the four cycles before it.
+most two requests of its bank can arrive in the four cycles before it. The
+choice among the other candidates is made beside the new request's set-busy
+check, and the new request's select comes last in front of the stage 1
+registers and the SRAM address.
 
 The set-busy scoreboard is a compare of the candidate's set with every place
 that holds an operation between its issue and the later of its write and the
@@ -152,12 +161,18 @@ parity of the even bit positions of 125:0 and bit 127 that of the odd ones, so
 a word of zeros is correct. SRAM ``k`` of a bank holds ways ``3k`` to
 ``3k+2``.
 
-At E4 each bank registers, for each of its 12 ways, the tag match, the owner
-match with the request's TEE and the even and odd parity of the entry. The
-parity of a whole word is then a four-input XOR at E5. The new word's parity
-bits are the old ones corrected by the changed entry, so no parity tree runs
-over the new word. At E5 the bank combines the ways and takes the first
-outcome that applies.
+At E4 each bank registers the hit ways, whether any way hits, is free or is
+owned by the request's TEE, the state and TEE of the hit entry, and whether
+any of the four words fails its parity check. It also chooses at E4 the way
+that an update would change (the target): the lowest owned way for a walker
+pass, the hit way for a hit, and otherwise the lowest invalid way or the
+random way. With it go the new state and, for every way, the change of the
+two parity bits if that way were the target. The new word's parity bits are
+the old ones corrected by that change, so no parity tree runs over the new
+word. At E5 the bank only selects the target's word, puts in the new entry
+and takes the first outcome below that applies. Whether the word is written
+is decided by the outcome, so the data path to the write buffer does not wait
+for it.
 
 .. list-table::
    :header-rows: 1
@@ -199,8 +214,8 @@ The random way comes from a 16-bit LFSR per bank
 cycle. Its state modulo 4 picks the SRAM and its state modulo 3 the entry, so
 the way is a one-to-one function of the state modulo 12. Over a period of
 65,535 states three ways come up 5,462 times and nine ways 5,461 times, which
-is the only bias. The way is registered one cycle ahead, so E5 sees a ready
-one-hot vector.
+is the only bias. The way is registered as a one-hot vector a cycle before
+the target is chosen at E4.
 
 Every update changes one entry, so it writes one SRAM word. The updated word
 enters the bank's write buffer at E5 and leaves it, oldest first, in the next
@@ -283,11 +298,18 @@ Responses
 
 A response is on schedule when its request issued in the cycle after its
 transfer. On-schedule responses reach the arbiter at most one per cycle,
-because the intake offers one request per cycle. Such a response goes
-straight into the response port register at E6 if the port is free. Every
-other response (late issue, wait slot, or a busy port) enters its bank's
-queue of 6 entries and takes a free E6 slot. The oldest queue head wins, by a
-5-bit stamp of the cycle in which it entered.
+because the intake offers one request per cycle. Such a response is offered
+straight to the response port register at E6. Every other response (late
+issue or wait slot) enters its bank's queue of 6 entries and takes a free E6
+slot. The oldest queue head wins, by a 5-bit age that each entry counts from
+its push and holds at 31, and all pairs of heads are compared at once.
+
+The arbiter does not see ``rsp_ready`` in the cycle that it chooses. Each
+offer is also loaded into a spare register, and if the port register did not
+load it (which the registered ``rsp_ready`` shows in the next cycle) the spare
+register holds it and offers it again ahead of everything else. Meanwhile
+the arbiter offers nothing new, every response from the banks enters its
+queue, and the spare response counts among those that wait for a slot.
 
 Under full traffic without contention every E6 slot is taken, so a late
 response needs a slot to be made. The arbiter counts the responses that wait
@@ -302,15 +324,24 @@ within the interface's limit of 16.
 Commands
 --------
 
-The command arbiter loads the lowest-numbered queued tracker entry into the
-command port register. It loads only in a cycle in which the response port
-register is empty or transfers, so every response registered before the
-command has been transferred before the command can be. Responses registered
-in the same cycle as the command are not before it. The R2 case of the design
-review (a grant waiting at the port while a later request of the same set
-evicts the granted line) is covered by this rule together with the set-busy
-scoreboard, which keeps the later request from issuing until the grant is in
-the port register.
+Each cycle the command arbiter registers an offer, the lowest-numbered queued
+tracker entry other than the one offered in that cycle and the one loaded at
+the last edge. The command port register loads the offer only in a cycle in
+which the response port register is empty or transfers and the spare
+response register is empty, so every response registered before the command
+has been transferred before the command can be. Responses registered in the
+same cycle as the command are not before it. The tracker and the walker learn
+of a load in the next cycle, from the registered ready inputs and the port
+register's own index, and the arbiter leaves that entry out of its choice in
+that cycle. A queued entry therefore reaches the port register two cycles
+after it is queued at the earliest.
+
+The R2 case of the design review (a grant waiting at the port while a later
+request of the same set evicts the granted line) is covered by this rule
+together with the set-busy scoreboard, which keeps the later request from
+issuing until the grant has left the bank's queue for the port register or
+the spare register. A grant in the spare register holds back every command
+until it has been registered at the port.
 
 Flush commands of one walk leave in set, bank and way order because the
 walker has at most one flush outstanding and waits until it is in the command
@@ -320,11 +351,17 @@ Intake
 ------
 
 The intake offers the registered request to its bank in cycle 1. A device
-request of a held TEE (pending walk, a flush start in this cycle, or a TEE
-with requests in the park queue) goes to the park queue of 8 entries. When
-the park queue is full it goes to its bank marked for ``RETRY``, so the answer
-keeps the order of its set and its slot, and ``RETRY_COUNT`` counts it.
-``req_ready`` is a flop and is low for the reasons below.
+request of a held TEE (pending walk, or a TEE with requests in the park queue)
+goes to the park queue of 8 entries. A TEE is held from the cycle after its
+flush start, which the interface allows because its ring response comes much
+later. When the park queue is full the request goes to its bank marked for
+``RETRY``, so the answer keeps the order of its set and its slot, and
+``RETRY_COUNT`` counts it. Every request steered to a bank is copied into the
+free entry at that bank queue's write pointer, and the entry becomes valid
+only if the bank does not issue the request. The set of each queue's head has
+a register of its own, which follows the entry at the read pointer, so the
+bank's set-busy check of the head starts from a flop. ``req_ready`` is a flop
+and is low for the reasons below.
 
 .. list-table::
    :header-rows: 1
@@ -342,9 +379,17 @@ keeps the order of its set and its slot, and ``RETRY_COUNT`` counts it.
 
 The bank queue rule needs two entries in hand, because ``req_ready`` is
 decided a cycle before the transfer it allows and the request transferred in
-between is not yet known. With 4-entry queues a bank queue holding three
-requests therefore lowers ``req_ready``. Replays start only when no walk is
-active or pending, and go one per cycle in order.
+between is not yet known. The request in cycle 1 counts as queued whether or
+not its bank issues it, so ``req_ready`` does not wait for the banks' choice.
+With 4-entry queues ``req_ready`` therefore falls while a bank queue holds
+three requests, or two and the request in cycle 1 is for the same bank.
+
+Replays start only when no walk is active or pending, and go one per cycle in
+order. A parked request is fetched into a replay register in the cycle in
+which ``req_ready`` is low for it, and in the next cycle, which brings no
+request from the port, it is written into its bank's queue. It then issues
+as a queued request. So the banks see only the port register in cycle 1, and
+a replay's order against later requests to its set is kept by the queue.
 
 Walker
 ------
@@ -365,7 +410,8 @@ Walker
      - Issue, at set 0 of bank 0
    * - Issue
      - Offer a pass to the bank
-     - Read, when the bank takes it
+     - Read, in the cycle after the bank takes it (the set-busy check keeps
+       the pass from issuing twice)
    * - Read
      - Wait for the pass's E5 result
      - Flush if it flushed a way, else Issue (same place if owned ways remain
@@ -412,8 +458,12 @@ with ``scan_en`` as the test enable.
      - Load at E5
    * - Tracker entry fields
      - Insert into the entry
-   * - Bank queue, park queue and response queue entries
+   * - Bank queue entries
+     - Request steered or replayed to the bank, entry at the write pointer
+   * - Park queue and response queue entries
      - Push to the entry
+   * - Replay register
+     - Fetch from the park queue
 
 Sizes
 -----
@@ -446,9 +496,9 @@ specification's depths (tracker 24, park queue 8, bank queues 4).
      - 3
      - New requests in a row before a queued or waiting request goes first
 
-A trial synthesis of the whole block (Yosys 0.69 with ABC on the ASAP7 LVT
-slow-corner libraries, flattened, before scan insertion) gave 48,432 cells,
-14,863 of them flip-flops, and 16 SRAMs.
+A trial synthesis of the whole block (Yosys 0.69 with ABC at 941 ps on the
+ASAP7 LVT and SLVT slow-corner libraries, flattened, before scan insertion)
+gave 50,711 cells, 15,116 of them flip-flops, and 16 SRAMs.
 
 Limits of the contention rule
 -----------------------------

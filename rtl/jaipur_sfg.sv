@@ -153,6 +153,8 @@ module jaipur_sfg
   logic [BANKS-1:0][RSP_QUEUE_DEPTH-1:0] queue_valid;
   logic [BANKS-1:0][RSP_QUEUE_DEPTH-1:0][SET_W-1:0] queue_set;
   logic [BANKS-1:0]                   bank_drain_busy;
+  logic                               rsp_spare;
+  logic                               rsp_took;
   logic [BANKS:0]                     record_valid;
   logic [BANKS:0][LOG_CODE_W-1:0]     record_code;
   logic [BANKS:0][TEE_W-1:0]          record_tee;
@@ -322,6 +324,8 @@ module jaipur_sfg
     .queue_valid(queue_valid),
     .queue_set(queue_set),
     .slot_request(slot_request),
+    .spare_valid(rsp_spare),
+    .port_took(rsp_took),
     .rsp_valid(rsp_valid),
     .rsp_ready(rsp_ready),
     .rsp_verdict(rsp_verdict),
@@ -348,6 +352,8 @@ module jaipur_sfg
     .sent_index(cmd_sent_index),
     .rsp_valid(rsp_valid),
     .rsp_ready(rsp_ready),
+    .rsp_took(rsp_took),
+    .rsp_spare(rsp_spare),
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready),
     .cmd_op(cmd_op),

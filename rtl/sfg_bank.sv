@@ -1,7 +1,7 @@
 // One directory bank: 256 sets of 12 ways in four SRAMs, with issue, lookup and update.
 // Each cycle we issue at most one operation: a lookup (new request, queued request, wait
 // slot or walker) or a buffered write. A lookup reads all four SRAMs, is compared at E4 and
-// decided at E5, where the updated word enters the two-entry write buffer. A set stays busy
+// decided at E5, where the updated word enters the write buffer. A set stays busy
 // from issue until its write has left the buffer and its response has reached the port.
 module sfg_bank
   import sfg_pkg::*;
@@ -224,42 +224,52 @@ module sfg_bank
                    && !set_busy(walk_set, busy_valid, busy_set);
   assign old_first = new_streak == 2'(NEW_STREAK_LIMIT);
 
+  // Choice among the other candidates, made beside the new request's set-busy check
+  logic alt_head;
+  logic alt_wait;
+  logic alt_walk;
+  logic alt_write;
+  logic before_new;
+
   always_comb begin
-    pick_new = 1'b0;
-    pick_head = 1'b0;
-    pick_wait = 1'b0;
-    pick_walk = 1'b0;
-    pick_write = 1'b0;
-    // The directory clear owns the SRAMs, then a full write buffer, then a starved walker
-    if (!init_write) begin
-      if (force_write) begin
-        pick_write = 1'b1;
-      end else if (walk_urgent && walk_ok) begin
-        pick_walk = 1'b1;
-      end else if (old_first && head_ok) begin
-        pick_head = 1'b1;
-      end else if (old_first && wait_ok) begin
-        pick_wait = 1'b1;
-      end else if (new_ok) begin
-        pick_new = 1'b1;
-      end else if (head_ok) begin
-        pick_head = 1'b1;
-      end else if (wait_ok) begin
-        pick_wait = 1'b1;
-      end else if (walk_ok) begin
-        pick_walk = 1'b1;
-      end else if (|buffer_valid) begin
-        pick_write = 1'b1;
-      end
+    alt_head = 1'b0;
+    alt_wait = 1'b0;
+    alt_walk = 1'b0;
+    alt_write = 1'b0;
+    if (force_write) begin
+      alt_write = 1'b1;
+    end else if (walk_urgent && walk_ok) begin
+      alt_walk = 1'b1;
+    end else if (head_ok) begin
+      alt_head = 1'b1;
+    end else if (wait_ok) begin
+      alt_wait = 1'b1;
+    end else if (walk_ok) begin
+      alt_walk = 1'b1;
+    end else if (|buffer_valid) begin
+      alt_write = 1'b1;
     end
   end
 
-  assign issue = pick_new || pick_head || pick_wait || pick_walk;
+  // The directory clear owns the SRAMs, then a full write buffer, a starved walker and old requests
+  assign before_new = init_write || force_write || (walk_urgent && walk_ok)
+                      || (old_first && (head_ok || wait_ok));
+  assign pick_new = !before_new && new_ok;
+  assign pick_head = !init_write && !pick_new && alt_head;
+  assign pick_wait = !init_write && !pick_new && alt_wait;
+  assign pick_walk = !init_write && !pick_new && alt_walk;
+  assign pick_write = !init_write && !pick_new && alt_write;
+
+  assign issue = pick_new || (!init_write && (alt_head || alt_wait || alt_walk));
   assign take_new = pick_new;
   assign take_head = pick_head;
-  assign walk_take = pick_walk;
 
-  // Issued operation
+  // Issued operation, with the new request's select last
+  logic [OP_W-1:0]  alt_op;
+  logic [TEE_W-1:0] alt_tee;
+  logic [QID_W-1:0] alt_qid;
+  logic [TAG_W-1:0] alt_tag;
+  logic [SET_W-1:0] alt_set;
   logic [OP_W-1:0]  issue_op;
   logic [TEE_W-1:0] issue_tee;
   logic [QID_W-1:0] issue_qid;
@@ -267,23 +277,24 @@ module sfg_bank
   logic [SET_W-1:0] issue_set;
 
   always_comb begin
-    issue_op = ({OP_W{pick_new}} & new_op)
-             | ({OP_W{pick_head}} & head_op)
-             | ({OP_W{pick_wait}} & wait_op);
-    issue_tee = ({TEE_W{pick_new}} & new_tee)
-              | ({TEE_W{pick_head}} & head_tee)
-              | ({TEE_W{pick_wait}} & wait_tee)
-              | ({TEE_W{pick_walk}} & walk_tee);
-    issue_qid = ({QID_W{pick_new}} & new_qid)
-              | ({QID_W{pick_head}} & head_qid)
-              | ({QID_W{pick_wait}} & wait_qid);
-    issue_tag = ({TAG_W{pick_new}} & new_line[LINE_W-1:SET_W])
-              | ({TAG_W{pick_head}} & head_line[LINE_W-1:SET_W])
-              | ({TAG_W{pick_wait}} & wait_tag);
-    issue_set = ({SET_W{pick_new}} & new_line[SET_W-1:0])
-              | ({SET_W{pick_head}} & head_line[SET_W-1:0])
-              | ({SET_W{pick_wait}} & wait_set)
-              | ({SET_W{pick_walk}} & walk_set);
+    alt_op = ({OP_W{alt_head}} & head_op)
+           | ({OP_W{alt_wait}} & wait_op);
+    alt_tee = ({TEE_W{alt_head}} & head_tee)
+            | ({TEE_W{alt_wait}} & wait_tee)
+            | ({TEE_W{alt_walk}} & walk_tee);
+    alt_qid = ({QID_W{alt_head}} & head_qid)
+            | ({QID_W{alt_wait}} & wait_qid);
+    alt_tag = ({TAG_W{alt_head}} & head_line[LINE_W-1:SET_W])
+            | ({TAG_W{alt_wait}} & wait_tag);
+    alt_set = ({SET_W{alt_head}} & head_line[SET_W-1:0])
+            | ({SET_W{alt_wait}} & wait_set)
+            | ({SET_W{alt_walk}} & walk_set)
+            | ({SET_W{!(alt_head || alt_wait || alt_walk)}} & buffer_set[buffer_head]);
+    issue_op = pick_new ? new_op : alt_op;
+    issue_tee = pick_new ? new_tee : alt_tee;
+    issue_qid = pick_new ? new_qid : alt_qid;
+    issue_tag = pick_new ? new_line[LINE_W-1:SET_W] : alt_tag;
+    issue_set = pick_new ? new_line[SET_W-1:0] : alt_set;
   end
 
   always_ff @(posedge clk) begin
@@ -317,13 +328,7 @@ module sfg_bank
   end
 
   always_ff @(posedge clk) begin
-    if (init_write) begin
-      sram_addr <= init_set;
-    end else if (issue) begin
-      sram_addr <= issue_set;
-    end else begin
-      sram_addr <= buffer_set[buffer_head];
-    end
+    sram_addr <= init_write ? init_set : issue_set;
   end
 
   // Write data is cleared in reset so that the directory clear writes zeros
@@ -366,7 +371,7 @@ module sfg_bank
 
   always_ff @(posedge clk) begin
     stage_on_time <= {stage_on_time[STAGES-1:1], pick_new};
-    stage_retry <= {stage_retry[STAGES-1:1], (pick_new && new_retry) || (pick_head && head_retry)};
+    stage_retry <= {stage_retry[STAGES-1:1], pick_new ? new_retry : (alt_head && head_retry)};
     stage_walk <= {stage_walk[STAGES-1:1], pick_walk};
     stage_op <= {stage_op[STAGES-1:1], issue_op};
     stage_tee <= {stage_tee[STAGES-1:1], issue_tee};
@@ -374,6 +379,10 @@ module sfg_bank
     stage_tag <= {stage_tag[STAGES-1:1], issue_tag};
     stage_set <= {stage_set[STAGES-1:1], issue_set};
   end
+
+  // A walker pass issued at the last edge. The walker sees it a cycle late, and the set-busy
+  // check keeps the pass from issuing twice meanwhile.
+  assign walk_take = stage_valid[1] && stage_walk[1];
 
   // Tracker lookup address, registered at E3 in the tracker
   assign lookup_valid = stage_valid[2] && !stage_walk[2];
@@ -401,13 +410,18 @@ module sfg_bank
     assign read_word[k] = data;
   end
 
-  // Per-SRAM compare, owner match and entry parity at E4
+  // Per-way decode of the read words, registered at E4
+  // The way to update, its new state and the parity change of each way are chosen here, a
+  // cycle ahead of the verdict, so that E5 only merges the new entry into its word.
   logic [SRAMS_PER_BANK-1:0][WORD_W-1:0] word;
-  logic [WAYS-1:0] tag_match;
-  logic [WAYS-1:0] owner_match;
-  logic [WAYS-1:0] parity_even;
-  logic [WAYS-1:0] parity_odd;
-  logic [1:0]      tag_parity;
+  logic [WAYS-1:0][ENTRY_W-1:0] read_entry;
+  logic [WAYS-1:0]   read_valid;
+  logic [WAYS-1:0]   read_hit;
+  logic [WAYS-1:0]   read_owned;
+  logic [WAYS-1:0]   read_even;
+  logic [WAYS-1:0]   read_odd;
+  logic [WAYS-1:0][STATE_W-1:0] read_state;
+  logic [WAYS-1:0][TEE_W-1:0]   read_tee;
 
   for (genvar k = 0; k < SRAMS_PER_BANK; k++) begin : g_compare
     logic word_clk;
@@ -426,80 +440,141 @@ module sfg_bank
     end
 
     assign word[k] = data;
-
-    for (genvar e = 0; e < WAYS_PER_SRAM; e++) begin : g_entry
-      logic [ENTRY_W-1:0] entry;
-
-      assign entry = read_word[k][e*ENTRY_W +: ENTRY_W];
-
-      always_ff @(posedge clk) begin
-        tag_match[k*WAYS_PER_SRAM+e] <= entry[TAG_LSB +: TAG_W] == stage_tag[3];
-        owner_match[k*WAYS_PER_SRAM+e] <= entry[TEE_W-1:0] == stage_tee[3];
-        parity_even[k*WAYS_PER_SRAM+e] <= ^(entry & EVEN_BITS);
-        parity_odd[k*WAYS_PER_SRAM+e] <= ^(entry & ~EVEN_BITS);
-      end
-    end
   end
 
-  always_ff @(posedge clk) begin
-    tag_parity <= {^(stage_tag[3] & ~TAG_EVEN_BITS), ^(stage_tag[3] & TAG_EVEN_BITS)};
+  for (genvar w = 0; w < WAYS; w++) begin : g_decode
+    assign read_entry[w] = read_word[w / WAYS_PER_SRAM][(w % WAYS_PER_SRAM) * ENTRY_W +: ENTRY_W];
+    assign read_state[w] = read_entry[w][STATE_LSB +: STATE_W];
+    assign read_tee[w] = read_entry[w][TEE_W-1:0];
+    assign read_valid[w] = read_state[w] != STATE_I;
+    assign read_hit[w] = read_valid[w] && read_entry[w][TAG_LSB +: TAG_W] == stage_tag[3];
+    assign read_owned[w] = read_valid[w] && read_tee[w] == stage_tee[3];
+    assign read_even[w] = ^(read_entry[w] & EVEN_BITS);
+    assign read_odd[w] = ^(read_entry[w] & ~EVEN_BITS);
   end
 
-  // 12-way combine and verdict at E5
-  logic [WAYS-1:0][ENTRY_W-1:0] entry;
-  logic [WAYS-1:0]   way_valid;
-  logic [WAYS-1:0]   hit_way;
-  logic [WAYS-1:0]   owned_way;
-  logic [WAYS-1:0]   free_way;
-  logic [WAYS-1:0]   first_free;
-  logic [WAYS-1:0]   first_owned;
-  logic [WAYS-1:0]   victim_way;
-  logic              any_hit;
-  logic              any_free;
-  logic              hit_owned;
-  logic              parity_error;
-  logic [STATE_W-1:0] hit_state;
-  logic [STATE_W-1:0] random_state;
-  logic [TEE_W-1:0]  hit_tee;
-
-  logic [WAYS-1:0][STATE_W-1:0] way_state;
-  logic [WAYS-1:0][TEE_W-1:0]   way_tee;
-  logic [SRAMS_PER_BANK-1:0]    word_error;
-
-  for (genvar w = 0; w < WAYS; w++) begin : g_way
-    assign entry[w] = word[w / WAYS_PER_SRAM][(w % WAYS_PER_SRAM) * ENTRY_W +: ENTRY_W];
-    assign way_state[w] = entry[w][STATE_LSB +: STATE_W];
-    assign way_tee[w] = entry[w][TEE_W-1:0];
-    assign way_valid[w] = way_state[w] != STATE_I;
-  end
-
-  for (genvar k = 0; k < SRAMS_PER_BANK; k++) begin : g_parity
-    assign word_error[k] = (^parity_even[k*WAYS_PER_SRAM +: WAYS_PER_SRAM] ^ word[k][WORD_W-2])
-                           | (^parity_odd[k*WAYS_PER_SRAM +: WAYS_PER_SRAM] ^ word[k][WORD_W-1]);
-  end
+  logic [WAYS-1:0]           read_first_owned;
+  logic [WAYS-1:0]           read_target;
+  logic [WAYS_PER_SRAM-1:0]  read_target_slot;
+  logic [SRAMS_PER_BANK-1:0] read_target_sram;
+  logic                      read_any_hit;
+  logic                      read_any_free;
+  logic                      read_replace;
+  logic [STATE_W-1:0]        read_new_state;
+  logic                      replace_even;
+  logic                      replace_odd;
+  logic [WAYS-1:0][1:0]      read_change;
+  logic [SRAMS_PER_BANK-1:0] read_word_error;
+  logic [STATE_W-1:0]        read_hit_state;
+  logic [TEE_W-1:0]          read_hit_tee;
 
   always_comb begin
-    parity_error = |word_error;
-    hit_way = tag_match & way_valid;
-    owned_way = owner_match & way_valid;
-    free_way = ~way_valid;
-    first_free = lowest(free_way);
-    first_owned = lowest(owned_way);
-    any_hit = |hit_way;
-    any_free = |free_way;
-    hit_owned = |(hit_way & owner_match);
-    victim_way = any_free ? first_free : random_way;
-    hit_state = '0;
-    hit_tee = '0;
-    random_state = '0;
+    read_first_owned = lowest(read_owned);
+    read_any_hit = |read_hit;
+    read_any_free = !(&read_valid);
+    read_replace = !stage_walk[3] && !read_any_hit;
+    if (stage_walk[3]) begin
+      read_target = read_first_owned;
+    end else if (read_any_hit) begin
+      read_target = read_hit;
+    end else if (read_any_free) begin
+      read_target = lowest(~read_valid);
+    end else begin
+      read_target = random_way;
+    end
+    read_target_slot = '0;
+    for (int k = 0; k < SRAMS_PER_BANK; k++) begin
+      read_target_slot = read_target_slot | read_target[k*WAYS_PER_SRAM +: WAYS_PER_SRAM];
+    end
+
+    // New state of the updated entry, used only if the verdict writes
+    if (read_replace) begin
+      read_new_state = (stage_op[3] == OP_RD_OWN) ? STATE_M : STATE_S;
+    end else if (stage_walk[3]) begin
+      read_new_state = STATE_I;
+    end else begin
+      case (stage_op[3])
+        OP_SNP_DATA: read_new_state = STATE_S;
+        OP_SNP_CUR: read_new_state = STATE_E;
+        OP_RD_OWN: read_new_state = STATE_M;
+        default: read_new_state = STATE_I;
+      endcase
+    end
+
+    read_hit_state = '0;
+    read_hit_tee = '0;
     for (int w = 0; w < WAYS; w++) begin
-      hit_state = hit_state | ({STATE_W{hit_way[w]}} & way_state[w]);
-      random_state = random_state | ({STATE_W{random_way[w]}} & way_state[w]);
-      hit_tee = hit_tee | ({TEE_W{hit_way[w]}} & way_tee[w]);
+      read_hit_state = read_hit_state | ({STATE_W{read_hit[w]}} & read_state[w]);
+      read_hit_tee = read_hit_tee | ({TEE_W{read_hit[w]}} & read_tee[w]);
     end
   end
 
-  // Operation at E4
+  // Parity change of each way if it is the one updated
+  assign replace_even = ^(stage_tag[3] & TAG_EVEN_BITS) ^ read_new_state[0]
+                        ^ stage_tee[3][0] ^ stage_tee[3][2];
+  assign replace_odd = ^(stage_tag[3] & ~TAG_EVEN_BITS) ^ read_new_state[1]
+                       ^ stage_tee[3][1] ^ stage_tee[3][3];
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_change
+    assign read_change[w] = read_replace ? {read_odd[w] ^ replace_odd, read_even[w] ^ replace_even}
+                                         : read_state[w] ^ read_new_state;
+  end
+
+  for (genvar k = 0; k < SRAMS_PER_BANK; k++) begin : g_check
+    assign read_word_error[k] = (^read_even[k*WAYS_PER_SRAM +: WAYS_PER_SRAM] ^ read_word[k][WORD_W-2])
+                                | (^read_odd[k*WAYS_PER_SRAM +: WAYS_PER_SRAM] ^ read_word[k][WORD_W-1]);
+    assign read_target_sram[k] = |read_target[k*WAYS_PER_SRAM +: WAYS_PER_SRAM];
+  end
+
+  // Lookup result at E4
+  logic [WAYS-1:0]           target;
+  logic [WAYS-1:0][1:0]      change;
+  logic [SRAMS_PER_BANK-1:0] target_sram;
+  logic [WAYS_PER_SRAM-1:0]  target_slot;
+  logic                      replace;
+  logic [STATE_W-1:0]        new_state;
+  logic                      any_hit;
+  logic                      any_free;
+  logic                      any_owned;
+  logic                      more_owned;
+  logic                      hit_owned;
+  logic                      parity_error;
+  logic [STATE_W-1:0]        hit_state;
+  logic [TEE_W-1:0]          hit_tee;
+
+  always_ff @(posedge clk) begin
+    target <= read_target;
+    change <= read_change;
+    target_sram <= read_target_sram;
+    target_slot <= read_target_slot;
+    replace <= read_replace;
+    new_state <= read_new_state;
+    any_hit <= read_any_hit;
+    any_free <= read_any_free;
+    any_owned <= |read_owned;
+    more_owned <= |(read_owned & ~read_first_owned);
+    hit_owned <= |(read_hit & read_owned);
+    parity_error <= |read_word_error;
+    hit_state <= read_hit_state;
+    hit_tee <= read_hit_tee;
+  end
+
+  // Word and entry of the target way at E5
+  logic [WORD_W-1:0]  old_word;
+  logic [ENTRY_W-1:0] old_entry;
+
+  always_comb begin
+    old_word = '0;
+    for (int k = 0; k < SRAMS_PER_BANK; k++) begin
+      old_word = old_word | ({WORD_W{target_sram[k]}} & word[k]);
+    end
+    old_entry = '0;
+    for (int e = 0; e < WAYS_PER_SRAM; e++) begin
+      old_entry = old_entry | ({ENTRY_W{target_slot[e]}} & old_word[e*ENTRY_W +: ENTRY_W]);
+    end
+  end
+
+  // Operation at E5
   logic rd_shared;
   logic rd_own;
   logic dev_evict;
@@ -518,21 +593,18 @@ module sfg_bank
   assign device = rd_shared || rd_own || dev_evict;
   assign snoop = snp_data || snp_inv || snp_cur;
 
-  // Outcome
+  // Verdict at E5
   logic                 do_respond;
   logic                 do_wait;
   logic                 do_write;
   logic                 do_alloc;
   logic                 do_log;
-  logic                 do_replace;
   logic                 do_flush;
   logic                 do_again;
   logic [VERDICT_W-1:0] verdict;
   logic [TEE_W-1:0]     owner;
   logic                 victim_valid;
   logic [STATE_W-1:0]   victim_state;
-  logic [WAYS-1:0]      target;
-  logic [STATE_W-1:0]   new_state;
   logic [LOG_CODE_W-1:0] code;
 
   always_comb begin
@@ -541,25 +613,21 @@ module sfg_bank
     do_write = 1'b0;
     do_alloc = 1'b0;
     do_log = 1'b0;
-    do_replace = 1'b0;
     do_flush = 1'b0;
     do_again = 1'b0;
     verdict = VERDICT_FILTERED;
     owner = '0;
     victim_valid = 1'b0;
     victim_state = STATE_I;
-    target = hit_way;
-    new_state = STATE_I;
     code = LOG_OWNER;
 
     if (stage_walk[4]) begin
       // One owned way per pass, while a reserved entry is at hand
-      target = first_owned;
-      if (|owned_way) begin
+      if (any_owned) begin
         do_flush = reserve_count != 2'd0;
         do_write = do_flush;
         do_alloc = do_flush;
-        do_again = !do_flush || |(owned_way & ~first_owned);
+        do_again = !do_flush || more_owned;
       end
     end else if (!device && !snoop) begin
       do_respond = 1'b1;
@@ -591,10 +659,8 @@ module sfg_bank
       owner = hit_tee;
       victim_state = hit_state;
       if (snp_data) begin
-        new_state = STATE_S;
         do_write = hit_state[1];
       end else if (snp_cur) begin
-        new_state = STATE_E;
         do_write = hit_state == STATE_M;
       end else begin
         do_write = 1'b1;
@@ -604,7 +670,6 @@ module sfg_bank
       verdict = VERDICT_GRANT_HIT;
       owner = stage_tee[4];
       if (rd_own) begin
-        new_state = STATE_M;
         do_write = hit_state != STATE_M;
       end else begin
         do_write = dev_evict;
@@ -623,66 +688,35 @@ module sfg_bank
       do_respond = 1'b1;
       verdict = VERDICT_GRANT_ALLOC;
       owner = stage_tee[4];
-      target = victim_way;
-      new_state = rd_own ? STATE_M : STATE_S;
       do_write = 1'b1;
-      do_replace = 1'b1;
       victim_valid = !any_free;
-      victim_state = any_free ? STATE_I : random_state;
+      victim_state = any_free ? STATE_I : old_entry[STATE_LSB +: STATE_W];
       do_alloc = !any_free;
     end
   end
 
-  // Updated word for the target way, with parity adjusted by the entry's change
-  logic [SRAMS_PER_BANK-1:0] target_sram;
-  logic [WAYS_PER_SRAM-1:0]  target_slot;
-  logic [WORD_W-1:0]         old_word;
-  logic [ENTRY_W-1:0]        old_entry;
-  logic [ENTRY_W-1:0]        new_entry;
-  logic                      old_even;
-  logic                      old_odd;
-  logic                      new_even;
-  logic                      new_odd;
-  logic [WORD_W-1:0]         new_word;
-  logic [1:0]                target_index;
+  // Updated word of the target SRAM, with parity corrected by the entry's change
+  logic [WORD_W-1:0] new_word;
+  logic [1:0]        target_change;
+  logic [1:0]        target_index;
 
   always_comb begin
-    target_slot = '0;
-    for (int k = 0; k < SRAMS_PER_BANK; k++) begin
-      target_sram[k] = |target[k*WAYS_PER_SRAM +: WAYS_PER_SRAM];
-      target_slot = target_slot | target[k*WAYS_PER_SRAM +: WAYS_PER_SRAM];
-    end
-    target_index = {target_sram[3] || target_sram[2], target_sram[3] || target_sram[1]};
-    old_word = '0;
-    for (int k = 0; k < SRAMS_PER_BANK; k++) begin
-      old_word = old_word | ({WORD_W{target_sram[k]}} & word[k]);
-    end
-    old_entry = '0;
-    old_even = 1'b0;
-    old_odd = 1'b0;
+    target_change = '0;
     for (int w = 0; w < WAYS; w++) begin
-      old_entry = old_entry | ({ENTRY_W{target[w]}} & entry[w]);
-      old_even = old_even | (target[w] && parity_even[w]);
-      old_odd = old_odd | (target[w] && parity_odd[w]);
-    end
-    if (do_replace) begin
-      new_entry = {stage_tag[4], new_state, stage_tee[4]};
-      new_even = tag_parity[0] ^ new_state[0] ^ stage_tee[4][0] ^ stage_tee[4][2];
-      new_odd = tag_parity[1] ^ new_state[1] ^ stage_tee[4][1] ^ stage_tee[4][3];
-    end else begin
-      new_entry = {old_entry[TAG_LSB +: TAG_W], new_state, old_entry[TEE_W-1:0]};
-      new_even = old_even ^ old_entry[STATE_LSB] ^ new_state[0];
-      new_odd = old_odd ^ old_entry[STATE_LSB + 1] ^ new_state[1];
+      target_change = target_change | ({2{target[w]}} & change[w]);
     end
     new_word = old_word;
     for (int e = 0; e < WAYS_PER_SRAM; e++) begin
-      if (target_slot[e]) begin
-        new_word[e*ENTRY_W +: ENTRY_W] = new_entry;
+      if (target_slot[e] && replace) begin
+        new_word[e*ENTRY_W +: ENTRY_W] = {stage_tag[4], new_state, stage_tee[4]};
+      end else if (target_slot[e]) begin
+        new_word[e*ENTRY_W+STATE_LSB +: STATE_W] = new_state;
       end
     end
-    new_word[WORD_W-2] = old_word[WORD_W-2] ^ old_even ^ new_even;
-    new_word[WORD_W-1] = old_word[WORD_W-1] ^ old_odd ^ new_odd;
+    new_word[WORD_W-1 -: 2] = old_word[WORD_W-1 -: 2] ^ target_change;
   end
+
+  assign target_index = {target_sram[3] || target_sram[2], target_sram[3] || target_sram[1]};
 
   logic e5_write;
   logic e5_alloc;
@@ -808,7 +842,11 @@ module sfg_bank
           buffer_valid[i] <= 1'b0;
         end
       end
-      buffer_count <= buffer_count + (BUFFER_W+1)'(e5_write) - (BUFFER_W+1)'(pick_write);
+      if (e5_write && !pick_write) begin
+        buffer_count <= buffer_count + 1'b1;
+      end else if (pick_write && !e5_write) begin
+        buffer_count <= buffer_count - 1'b1;
+      end
       if (pick_write) begin
         buffer_head <= (buffer_head == BUFFER_W'(WRITE_BUFFER_DEPTH - 1)) ? '0 : buffer_head + 1'b1;
       end

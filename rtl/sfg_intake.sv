@@ -2,6 +2,8 @@
 // A request is registered at E0 and offered to its bank in cycle 1, and waits in that bank's
 // queue if the bank cannot issue it. Device requests of a TEE being walked are parked and
 // replayed in order once no walk is active or pending, each in a cycle with req_ready low.
+// A replayed request is fetched from the park queue a cycle ahead of its slot and written
+// into its bank's queue in the slot, so the banks see only the port register in cycle 1.
 module sfg_intake
   import sfg_pkg::*;
 (
@@ -96,58 +98,87 @@ module sfg_intake
   logic                               replay_hold;
   logic                               replay_slot;
 
-  // Request of cycle 1, or a parked one in a replay slot
-  logic                slot_valid;
-  logic [OP_W-1:0]     slot_op;
-  logic [TEE_W-1:0]    slot_tee;
-  logic [QID_W-1:0]    slot_qid;
-  logic [ADDR_W-1:0]   slot_addr;
-  logic                held;
-  logic                park_full;
-  logic                park_push;
-  logic                to_bank;
+  // Parked request fetched in the cycle before its replay slot
+  logic [OP_W-1:0]     fetch_op;
+  logic [TEE_W-1:0]    fetch_tee;
+  logic [QID_W-1:0]    fetch_qid;
+  logic [ADDR_W-1:0]   fetch_addr;
+  logic                replay_clk;
+  logic [OP_W-1:0]     replay_op;
+  logic [TEE_W-1:0]    replay_tee;
+  logic [QID_W-1:0]    replay_qid;
+  logic [ADDR_W-1:0]   replay_addr;
 
-  always_comb begin
-    if (replay_slot) begin
-      slot_valid = 1'b1;
-      slot_op = park_op[park_read];
-      slot_tee = park_tee[park_read];
-      slot_qid = park_qid[park_read];
-      slot_addr = park_addr[park_read];
-    end else begin
-      slot_valid = port_valid && port_window;
-      slot_op = port_op;
-      slot_tee = port_tee;
-      slot_qid = port_qid;
-      slot_addr = port_addr;
-    end
+  assign fetch_op = park_op[park_read];
+  assign fetch_tee = park_tee[park_read];
+  assign fetch_qid = park_qid[park_read];
+  assign fetch_addr = park_addr[park_read];
+
+  sfg_clock_gate replay_gate (
+    .clk(clk),
+    .enable(replay_hold),
+    .test_enable(scan_en),
+    .gated_clk(replay_clk)
+  );
+
+  always_ff @(posedge replay_clk) begin
+    replay_op <= fetch_op;
+    replay_tee <= fetch_tee;
+    replay_qid <= fetch_qid;
+    replay_addr <= fetch_addr;
   end
 
-  assign held = !replay_slot && is_device(slot_op) && (hold_mask[slot_tee] || parked_tees[slot_tee]);
+  // Request of cycle 1
+  logic port_live;
+  logic held;
+  logic park_full;
+  logic park_push;
+  logic to_bank;
+
+  assign port_live = port_valid && port_window;
+  assign held = is_device(port_op) && (hold_mask[port_tee] || parked_tees[port_tee]);
   assign park_full = park_count == (PARK_W+1)'(PARK_DEPTH);
-  assign park_push = slot_valid && held && !park_full;
-  assign to_bank = slot_valid && !park_push;
+  assign park_push = port_live && held && !park_full;
+  assign to_bank = port_live && !park_push;
 
   assign new_retry = held;
-  assign new_op = slot_op;
-  assign new_tee = slot_tee;
-  assign new_qid = slot_qid;
-  assign new_line = slot_addr[ADDR_W-1:BANK_W];
+  assign new_op = port_op;
+  assign new_tee = port_tee;
+  assign new_qid = port_qid;
+  assign new_line = port_addr[ADDR_W-1:BANK_W];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_steer
-    assign new_valid[b] = to_bank && slot_addr[BANK_W-1:0] == BANK_W'(b);
+    assign new_valid[b] = to_bank && port_addr[BANK_W-1:0] == BANK_W'(b);
   end
+
+  // Request written into a bank queue, from the port or from a replay slot. A replay slot
+  // never holds a port request, because req_ready was low in the cycle before it.
+  logic              entry_retry;
+  logic [OP_W-1:0]   entry_op;
+  logic [TEE_W-1:0]  entry_tee;
+  logic [QID_W-1:0]  entry_qid;
+  logic [LINE_W-1:0] entry_line;
+  logic [BANK_W-1:0] entry_bank;
+
+  assign entry_retry = !replay_slot && held;
+  assign entry_op = replay_slot ? replay_op : port_op;
+  assign entry_tee = replay_slot ? replay_tee : port_tee;
+  assign entry_qid = replay_slot ? replay_qid : port_qid;
+  assign entry_line = replay_slot ? replay_addr[ADDR_W-1:BANK_W] : port_addr[ADDR_W-1:BANK_W];
+  assign entry_bank = replay_slot ? replay_addr[BANK_W-1:0] : port_addr[BANK_W-1:0];
 
   // Held requests answered with RETRY
   always_ff @(posedge clk) begin
     if (!rst_n || retry_clear) begin
       retry_count <= '0;
-    end else if (slot_valid && held && park_full && !(&retry_count)) begin
+    end else if (port_live && held && park_full && !(&retry_count)) begin
       retry_count <= retry_count + 1'b1;
     end
   end
 
   // Park queue storage and pointers
+  // The read pointer moves at the fetch, and the count at the replay slot, so an entry
+  // keeps its place until its request has left the slot.
   logic park_pop;
 
   assign park_pop = replay_slot;
@@ -162,14 +193,14 @@ module sfg_intake
       if (park_push) begin
         park_write <= park_write + 1'b1;
       end
-      if (park_pop) begin
+      if (replay_hold) begin
         park_read <= park_read + 1'b1;
       end
       park_count <= park_count + (PARK_W+1)'(park_push) - (PARK_W+1)'(park_pop);
       if (park_pop && park_count == (PARK_W+1)'(1)) begin
         parked_tees <= '0;
       end else if (park_push) begin
-        parked_tees <= parked_tees | (TEES'(1) << slot_tee);
+        parked_tees <= parked_tees | (TEES'(1) << port_tee);
       end
     end
   end
@@ -190,10 +221,10 @@ module sfg_intake
     logic [ADDR_W-1:0] addr;
 
     always_ff @(posedge park_clk) begin
-      op <= slot_op;
-      tee <= slot_tee;
-      qid <= slot_qid;
-      addr <= slot_addr;
+      op <= port_op;
+      tee <= port_tee;
+      qid <= port_qid;
+      addr <= port_addr;
     end
 
     assign park_op[i] = op;
@@ -208,8 +239,7 @@ module sfg_intake
   logic [BANKS-1:0][BANK_QUEUE_DEPTH-1:0][OP_W-1:0]    queue_op;
   logic [BANKS-1:0][BANK_QUEUE_DEPTH-1:0][TEE_W-1:0]   queue_tee;
   logic [BANKS-1:0][BANK_QUEUE_DEPTH-1:0][QID_W-1:0]   queue_qid;
-  logic [BANKS-1:0][BANK_QUEUE_DEPTH-1:0][LINE_W-1:0]  queue_line;
-  logic [BANKS-1:0][QUEUE_W-1:0]                       queue_read;
+  logic [BANKS-1:0][BANK_QUEUE_DEPTH-1:0]              queue_read;
   logic [BANKS-1:0][QUEUE_W-1:0]                       queue_write;
   logic [BANKS-1:0]                                    queue_push;
   logic [BANKS-1:0]                                    queue_room;
@@ -217,34 +247,39 @@ module sfg_intake
 
   for (genvar b = 0; b < BANKS; b++) begin : g_queue
     logic [QUEUE_W:0] count;
-    logic [QUEUE_W:0] count_next;
     logic [BANK_QUEUE_DEPTH-1:0][SET_W-1:0] queue_set;
+    logic [BANK_QUEUE_DEPTH-1:0][TAG_W-1:0] queue_tag;
+    logic replay_here;
+    logic arrival;
+    logic capture;
 
-    assign queue_push[b] = new_valid[b] && !take_new[b];
+    assign replay_here = replay_slot && entry_bank == BANK_W'(b);
+    assign capture = replay_here || new_valid[b];
+    assign arrival = replay_here || (port_live && entry_bank == BANK_W'(b));
+    assign queue_push[b] = replay_here || (new_valid[b] && !take_new[b]);
 
     always_comb begin
-      count = '0;
       new_conflict[b] = 1'b0;
       for (int i = 0; i < BANK_QUEUE_DEPTH; i++) begin
-        count = count + (QUEUE_W+1)'(queue_valid[b][i]);
         new_conflict[b] = new_conflict[b] | (queue_valid[b][i] && queue_set[i] == new_line[SET_W-1:0]);
       end
     end
 
-    // Room for the request in E0 and one more transfer, with no issue assumed
-    assign count_next = count + (QUEUE_W+1)'(queue_push[b]) - (QUEUE_W+1)'(take_head[b]);
-    assign queue_room[b] = count_next <= (QUEUE_W+1)'(BANK_QUEUE_DEPTH - 2);
+    // Room for the request in cycle 1 and two more transfers. The request in cycle 1 counts
+    // as queued whether or not its bank takes it, so req_ready does not wait for the bank.
+    assign queue_room[b] = count + (QUEUE_W+1)'(arrival) <= (QUEUE_W+1)'(BANK_QUEUE_DEPTH - 2);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         queue_valid[b] <= '0;
-        queue_read[b] <= '0;
+        queue_read[b] <= BANK_QUEUE_DEPTH'(1);
         queue_write[b] <= '0;
+        count <= '0;
       end else begin
         for (int i = 0; i < BANK_QUEUE_DEPTH; i++) begin
           if (queue_push[b] && queue_write[b] == QUEUE_W'(i)) begin
             queue_valid[b][i] <= 1'b1;
-          end else if (take_head[b] && queue_read[b] == QUEUE_W'(i)) begin
+          end else if (take_head[b] && queue_read[b][i]) begin
             queue_valid[b][i] <= 1'b0;
           end
         end
@@ -252,17 +287,25 @@ module sfg_intake
           queue_write[b] <= queue_write[b] + 1'b1;
         end
         if (take_head[b]) begin
-          queue_read[b] <= queue_read[b] + 1'b1;
+          queue_read[b] <= {queue_read[b][BANK_QUEUE_DEPTH-2:0], queue_read[b][BANK_QUEUE_DEPTH-1]};
+        end
+        if (queue_push[b] && !take_head[b]) begin
+          count <= count + 1'b1;
+        end else if (take_head[b] && !queue_push[b]) begin
+          count <= count - 1'b1;
         end
       end
     end
 
+    // Every request steered to the bank is copied into the free entry at the write pointer,
+    // and the entry becomes valid if the bank does not take it. A replayed request always
+    // enters the queue.
     for (genvar i = 0; i < BANK_QUEUE_DEPTH; i++) begin : g_entry
       logic entry_clk;
 
       sfg_clock_gate entry_gate (
         .clk(clk),
-        .enable(queue_push[b] && queue_write[b] == QUEUE_W'(i)),
+        .enable(capture && queue_write[b] == QUEUE_W'(i)),
         .test_enable(scan_en),
         .gated_clk(entry_clk)
       );
@@ -274,28 +317,71 @@ module sfg_intake
       logic [LINE_W-1:0] line;
 
       always_ff @(posedge entry_clk) begin
-        retry <= new_retry;
-        op <= new_op;
-        tee <= new_tee;
-        qid <= new_qid;
-        line <= new_line;
+        retry <= entry_retry;
+        op <= entry_op;
+        tee <= entry_tee;
+        qid <= entry_qid;
+        line <= entry_line;
       end
 
       assign queue_retry[b][i] = retry;
       assign queue_op[b][i] = op;
       assign queue_tee[b][i] = tee;
       assign queue_qid[b][i] = qid;
-      assign queue_line[b][i] = line;
       assign queue_set[i] = line[SET_W-1:0];
+      assign queue_tag[i] = line[LINE_W-1:SET_W];
       assign queue_drain[b*BANK_QUEUE_DEPTH+i] = queue_valid[b][i] && !retry && tee == drain_tee && is_device(op);
     end
 
-    assign head_valid[b] = queue_valid[b][queue_read[b]];
-    assign head_retry[b] = queue_retry[b][queue_read[b]];
-    assign head_op[b] = queue_op[b][queue_read[b]];
-    assign head_tee[b] = queue_tee[b][queue_read[b]];
-    assign head_qid[b] = queue_qid[b][queue_read[b]];
-    assign head_line[b] = queue_line[b][queue_read[b]];
+    // Queue head, by the one-hot read pointer
+    logic [TAG_W-1:0] head_tag;
+
+    always_comb begin
+      head_valid[b] = 1'b0;
+      head_retry[b] = 1'b0;
+      head_op[b] = '0;
+      head_tee[b] = '0;
+      head_qid[b] = '0;
+      head_tag = '0;
+      for (int i = 0; i < BANK_QUEUE_DEPTH; i++) begin
+        head_valid[b] = head_valid[b] | (queue_read[b][i] && queue_valid[b][i]);
+        head_retry[b] = head_retry[b] | (queue_read[b][i] && queue_retry[b][i]);
+        head_op[b] = head_op[b] | ({OP_W{queue_read[b][i]}} & queue_op[b][i]);
+        head_tee[b] = head_tee[b] | ({TEE_W{queue_read[b][i]}} & queue_tee[b][i]);
+        head_qid[b] = head_qid[b] | ({QID_W{queue_read[b][i]}} & queue_qid[b][i]);
+        head_tag = head_tag | ({TAG_W{queue_read[b][i]}} & queue_tag[i]);
+      end
+    end
+
+    // The head's set has a register of its own, which follows the entry at the read pointer,
+    // so the bank's set-busy check of the head starts from a flop.
+    logic [BANK_QUEUE_DEPTH-1:0] read_next;
+    logic [SET_W-1:0]            stay_set;
+    logic [SET_W-1:0]            move_set;
+    logic [SET_W-1:0]            head_set;
+
+    assign read_next = {queue_read[b][BANK_QUEUE_DEPTH-2:0], queue_read[b][BANK_QUEUE_DEPTH-1]};
+
+    always_comb begin
+      stay_set = '0;
+      move_set = '0;
+      for (int i = 0; i < BANK_QUEUE_DEPTH; i++) begin
+        stay_set = stay_set | ({SET_W{queue_read[b][i]}} & queue_set[i]);
+        move_set = move_set | ({SET_W{read_next[i]}} & queue_set[i]);
+      end
+      if (capture && queue_read[b][queue_write[b]]) begin
+        stay_set = entry_line[SET_W-1:0];
+      end
+      if (capture && read_next[queue_write[b]]) begin
+        move_set = entry_line[SET_W-1:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      head_set <= take_head[b] ? move_set : stay_set;
+    end
+
+    assign head_line[b] = {head_tag, head_set};
   end
 
   // Directory clear, one set per cycle after reset

@@ -2,7 +2,9 @@
 // An on-schedule response (issued in the cycle after its transfer) owns its E6 slot. Every
 // other response waits in its bank's queue and takes a free slot, oldest first. When more
 // responses wait than slots are known to come free, we ask the intake to hold req_ready low
-// for one cycle, which frees the E6 slot six cycles later.
+// for one cycle, which frees the E6 slot six cycles later. rsp_ready reaches only the port
+// register's load enable. A response offered while the port does not load is kept in a spare
+// register and offered again ahead of everything else.
 module sfg_response_arbiter
   import sfg_pkg::*;
 (
@@ -27,6 +29,8 @@ module sfg_response_arbiter
   output logic [BANKS-1:0][RSP_QUEUE_DEPTH-1:0]   queue_valid,
   output logic [BANKS-1:0][RSP_QUEUE_DEPTH-1:0][SET_W-1:0] queue_set,
   output logic                                    slot_request,
+  output logic                                    spare_valid,
+  output logic                                    port_took,
 
   // Response port
   output logic                                    rsp_valid,
@@ -40,33 +44,24 @@ module sfg_response_arbiter
 );
 
   localparam int QUEUE_W = $clog2(RSP_QUEUE_DEPTH);
-  localparam int COUNT_W = $clog2(RSP_QUEUE_DEPTH + 1);
   localparam int SLOT_AHEAD = 5;
   localparam int DROP_AHEAD = 3;
-  localparam int STAMP_W = 5;
+  localparam int AGE_W = 5;
   localparam int FIELDS_W = VERDICT_W + TEE_W + QID_W + 1 + STATE_W + TAG_W + SET_W;
 
-  logic [STAMP_W-1:0] now;
   logic               port_free;
   logic               take;
+  logic               offered;
   logic               have_on_time;
   logic [BANKS-1:0]   push;
   logic [BANKS-1:0]   pop;
   logic [BANKS-1:0]   head_valid;
   logic [BANKS-1:0][FIELDS_W-1:0] bank_fields;
   logic [BANKS-1:0][FIELDS_W-1:0] head_fields;
-  logic [BANKS-1:0][STAMP_W-1:0]  head_age;
+  logic [BANKS-1:0][AGE_W-1:0]    head_age;
   logic [BANKS-1:0]   oldest;
   logic [FIELDS_W-1:0] chosen;
   logic [BANK_W-1:0]  chosen_bank;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      now <= '0;
-    end else begin
-      now <= now + 1'b1;
-    end
-  end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     assign bank_fields[b] = {bank_verdict[b], bank_owner[b], bank_qid[b], bank_victim_valid[b],
@@ -76,30 +71,34 @@ module sfg_response_arbiter
   // Per-bank queues of delayed responses
   for (genvar b = 0; b < BANKS; b++) begin : g_queue
     logic [RSP_QUEUE_DEPTH-1:0][FIELDS_W-1:0] entry_fields;
-    logic [RSP_QUEUE_DEPTH-1:0][STAMP_W-1:0]  entry_stamp;
-    logic [QUEUE_W-1:0]                       read;
+    logic [RSP_QUEUE_DEPTH-1:0][AGE_W-1:0]    entry_age;
+    logic [RSP_QUEUE_DEPTH-1:0]               read;
     logic [QUEUE_W-1:0]                       write;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         queue_valid[b] <= '0;
         queue_count[b] <= '0;
-        read <= '0;
+        read <= RSP_QUEUE_DEPTH'(1);
         write <= '0;
       end else begin
         for (int i = 0; i < RSP_QUEUE_DEPTH; i++) begin
           if (push[b] && write == QUEUE_W'(i)) begin
             queue_valid[b][i] <= 1'b1;
-          end else if (pop[b] && read == QUEUE_W'(i)) begin
+          end else if (pop[b] && read[i]) begin
             queue_valid[b][i] <= 1'b0;
           end
         end
-        queue_count[b] <= queue_count[b] + COUNT_W'(push[b]) - COUNT_W'(pop[b]);
+        if (push[b] && !pop[b]) begin
+          queue_count[b] <= queue_count[b] + 1'b1;
+        end else if (pop[b] && !push[b]) begin
+          queue_count[b] <= queue_count[b] - 1'b1;
+        end
         if (push[b]) begin
           write <= (write == QUEUE_W'(RSP_QUEUE_DEPTH - 1)) ? '0 : write + 1'b1;
         end
         if (pop[b]) begin
-          read <= (read == QUEUE_W'(RSP_QUEUE_DEPTH - 1)) ? '0 : read + 1'b1;
+          read <= {read[RSP_QUEUE_DEPTH-2:0], read[RSP_QUEUE_DEPTH-1]};
         end
       end
     end
@@ -115,44 +114,79 @@ module sfg_response_arbiter
       );
 
       logic [FIELDS_W-1:0] fields;
-      logic [STAMP_W-1:0]  stamp;
+      logic [AGE_W-1:0]    age;
 
       always_ff @(posedge entry_clk) begin
         fields <= bank_fields[b];
-        stamp <= now;
+      end
+
+      // Cycles since the push, held at the top of the range
+      always_ff @(posedge clk) begin
+        if (push[b] && write == QUEUE_W'(i)) begin
+          age <= '0;
+        end else if (age != '1) begin
+          age <= age + 1'b1;
+        end
       end
 
       assign entry_fields[i] = fields;
-      assign entry_stamp[i] = stamp;
+      assign entry_age[i] = age;
 
       assign queue_set[b][i] = entry_fields[i][SET_W-1:0];
     end
 
-    assign head_valid[b] = queue_valid[b][read];
-    assign head_fields[b] = entry_fields[read];
-    assign head_age[b] = now - entry_stamp[read];
-  end
-
-  // Oldest waiting head
-  always_comb begin
-    logic [STAMP_W-1:0] best_age;
-    logic               found;
-    oldest = '0;
-    best_age = '0;
-    found = 1'b0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (head_valid[b] && (!found || head_age[b] > best_age)) begin
-        oldest = BANKS'(1) << b;
-        best_age = head_age[b];
-        found = 1'b1;
+    // Queue head, by the one-hot read pointer
+    always_comb begin
+      head_valid[b] = |(read & queue_valid[b]);
+      head_fields[b] = '0;
+      head_age[b] = '0;
+      for (int i = 0; i < RSP_QUEUE_DEPTH; i++) begin
+        head_fields[b] = head_fields[b] | ({FIELDS_W{read[i]}} & entry_fields[i]);
+        head_age[b] = head_age[b] | ({AGE_W{read[i]}} & entry_age[i]);
       end
     end
   end
 
+  // Oldest waiting head, from all pairs of heads at once, the lower bank first on a tie
+  for (genvar b = 0; b < BANKS; b++) begin : g_oldest
+    logic [BANKS-1:0] ahead;
+
+    for (genvar c = 0; c < BANKS; c++) begin : g_pair
+      if (c == b) begin : g_self
+        assign ahead[c] = 1'b1;
+      end else if (c < b) begin : g_lower
+        assign ahead[c] = !head_valid[c] || head_age[b] > head_age[c];
+      end else begin : g_higher
+        assign ahead[c] = !head_valid[c] || head_age[b] >= head_age[c];
+      end
+    end
+
+    assign oldest[b] = head_valid[b] && (&ahead);
+  end
+
+  // Last load of the port register, from the registered port inputs
+  logic rsp_ready_last;
+  logic rsp_valid_last;
+  logic offered_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_ready_last <= 1'b0;
+      rsp_valid_last <= 1'b0;
+      offered_last <= 1'b0;
+    end else begin
+      rsp_ready_last <= rsp_ready;
+      rsp_valid_last <= rsp_valid;
+      offered_last <= offered;
+    end
+  end
+
+  assign port_took = !rsp_valid_last || rsp_ready_last;
+  assign spare_valid = offered_last && !port_took;
+
   // E6 slot for the on-schedule response, else the oldest waiting one
-  assign port_free = !rsp_valid || rsp_ready;
   assign have_on_time = |(bank_valid & bank_on_time);
-  assign take = port_free && (have_on_time || |head_valid);
+  assign take = !spare_valid && (have_on_time || |head_valid);
 
   always_comb begin
     chosen = '0;
@@ -168,17 +202,38 @@ module sfg_response_arbiter
   assign pop = {BANKS{take && !have_on_time}} & oldest;
   assign push = bank_valid & ~({BANKS{take}} & bank_on_time);
 
-  // Response port register, zero while no response is held
-  logic [VERDICT_W-1:0] chosen_verdict;
-  logic [TEE_W-1:0]     chosen_owner;
-  logic [QID_W-1:0]     chosen_qid;
-  logic                 chosen_victim_valid;
-  logic [STATE_W-1:0]   chosen_victim_state;
-  logic [TAG_W-1:0]     chosen_victim_tag;
-  logic [SET_W-1:0]     chosen_set;
+  // Spare register, loaded with every choice while it is empty
+  logic [FIELDS_W-1:0] spare_fields;
+  logic [BANK_W-1:0]   spare_bank;
 
-  assign {chosen_verdict, chosen_owner, chosen_qid, chosen_victim_valid, chosen_victim_state,
-          chosen_victim_tag, chosen_set} = chosen;
+  always_ff @(posedge clk) begin
+    if (!spare_valid) begin
+      spare_fields <= chosen;
+      spare_bank <= chosen_bank;
+    end
+  end
+
+  // Offer to the port register
+  logic [FIELDS_W-1:0] offer_fields;
+  logic [BANK_W-1:0]   offer_bank;
+
+  assign offered = spare_valid || take;
+  assign offer_fields = spare_valid ? spare_fields : chosen;
+  assign offer_bank = spare_valid ? spare_bank : chosen_bank;
+
+  // Response port register, zero while no response is held
+  logic [VERDICT_W-1:0] offer_verdict;
+  logic [TEE_W-1:0]     offer_owner;
+  logic [QID_W-1:0]     offer_qid;
+  logic                 offer_victim_valid;
+  logic [STATE_W-1:0]   offer_victim_state;
+  logic [TAG_W-1:0]     offer_victim_tag;
+  logic [SET_W-1:0]     offer_set;
+
+  assign {offer_verdict, offer_owner, offer_qid, offer_victim_valid, offer_victim_state,
+          offer_victim_tag, offer_set} = offer_fields;
+
+  assign port_free = !rsp_valid || rsp_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -190,13 +245,13 @@ module sfg_response_arbiter
       rsp_victim_state <= '0;
       rsp_victim_addr <= '0;
     end else if (port_free) begin
-      rsp_valid <= take;
-      rsp_verdict <= chosen_verdict;
-      rsp_owner <= chosen_owner;
-      rsp_qid <= chosen_qid;
-      rsp_victim_valid <= chosen_victim_valid;
-      rsp_victim_state <= chosen_victim_state;
-      rsp_victim_addr <= chosen_victim_valid ? {chosen_victim_tag, chosen_set, chosen_bank} : '0;
+      rsp_valid <= offered;
+      rsp_verdict <= offer_verdict;
+      rsp_owner <= offer_owner;
+      rsp_qid <= offer_qid;
+      rsp_victim_valid <= offer_victim_valid;
+      rsp_victim_state <= offer_victim_state;
+      rsp_victim_addr <= offer_victim_valid ? {offer_victim_tag, offer_set, offer_bank} : '0;
     end
   end
 
@@ -211,6 +266,7 @@ module sfg_response_arbiter
     for (int b = 0; b < BANKS; b++) begin
       waiting = waiting + 5'(queue_count[b]) + 5'(bank_valid[b] && !bank_on_time[b]);
     end
+    waiting = waiting + 5'(spare_valid);
     coming = '0;
     for (int i = 0; i < SLOT_AHEAD; i++) begin
       coming = coming + 5'(free_ahead[i]);

@@ -48,7 +48,9 @@ module sfg_walker
   logic [TEE_W-1:0]     first_pending;
 
   assign walk_active = state != IDLE;
-  assign hold_mask = pending_mask | flush_start;
+  // A TEE is held from the cycle after its flush start. The interface holds only requests
+  // transferred after the write's ring response, which comes many cycles later.
+  assign hold_mask = pending_mask;
   assign replay_allowed = !walk_active && pending_mask == '0;
   assign walk_valid = {BANKS{state == ISSUE}} & (BANKS'(1) << bank);
   assign walk_urgent = waited == 5'(WALK_WAIT_LIMIT);
