@@ -84,7 +84,7 @@ not exist yet.
    * - S2
      - A read own of line X was granted but its response was delayed. A later snoop invalidate of X hit the new entry, removed it and was answered first, and the device then cached X, which the directory no longer held.
      - high
-     - The set stays busy until the operation's write is done and its response has entered the response port register.
+     - The set stays busy until the operation's write is done and its response has left the bank's queue for the response port register or the arbiter's spare register, which goes ahead of every other response.
      - ``bench run test=review``, case ``case2_delayed_grant_before_snoop_invalidate``
    * - S3
      - With a request in every cycle and no contention, every response slot belongs to an on-schedule response, so a delayed response could wait without bound.

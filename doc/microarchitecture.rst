@@ -140,9 +140,12 @@ The set-busy scoreboard is a compare of the candidate's set with every place
 that holds an operation between its issue and the later of its write and the
 registration of its response. These are stages 1 to 4, the E5 response
 register, the write buffer entries and the bank's queue in the response
-arbiter, 14 sets in all. No bypass is needed, because no operation reads a
-set whose update has not reached the SRAM. A request in the wait slot holds
-no set, so snoops and other requests to the set go ahead of it.
+arbiter, 14 sets in all. A response that has left the queue for the response
+arbiter's spare register is not compared, because that register is offered
+ahead of every other response and holds back every command. No bypass is
+needed, because no operation reads a set whose update has not reached the
+SRAM. A request in the wait slot holds no set, so snoops and other requests
+to the set go ahead of it.
 
 Room is counted against the bank's response queue of 6 entries in the
 response arbiter, since every response in flight may end there when
@@ -498,7 +501,7 @@ specification's depths (tracker 24, park queue 8, bank queues 4).
 
 A trial synthesis of the whole block (Yosys 0.69 with ABC at 941 ps on the
 ASAP7 LVT and SLVT slow-corner libraries, flattened, before scan insertion)
-gave 50,711 cells, 15,116 of them flip-flops, and 16 SRAMs.
+gave 50,513 cells, 15,155 of them flip-flops, and 16 SRAMs.
 
 Limits of the contention rule
 -----------------------------

@@ -122,7 +122,9 @@ Three rules keep requests to one set in order without bypasses.
 
 1. A bank issues no operation on set ``s`` while an earlier operation on
    ``s`` is between its issue and the end of its write, and until the
-   earlier response has entered the response port register. The first part
+   earlier response has left its bank's response queue for the response port
+   register or the arbiter's spare register, which is offered ahead of every
+   other response and holds back every command. The first part
    removes the stale read of a read-modify-write. The second keeps a later
    snoop from being answered ahead of a delayed grant on the same line.
 2. The tracker is checked at lookup time (E3 to E4), not at intake, so an
