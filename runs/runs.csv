@@ -5,3 +5,4 @@ abc_750-1,uncommitted,3_place,-91.8,-35529.4,not timed,0.100,not routed,11160
 ci-1,uncommitted,3_3_place_gp,-116.9,-24561.7,not timed,0.098,not routed,10790
 place-2,uncommitted,3_place,-114.2,-30390.0,not timed,0.098,not routed,11171
 ci-2,uncommitted,3_3_place_gp,-127.8,-40216.8,not timed,0.099,not routed,10796
+ci-3,96d5ba5,3_3_place_gp,-33.2,-312.7,not timed,see record,not routed,10779

@@ -7,13 +7,16 @@ environment (TEE) that owns each line. It answers host snoops, rejects device
 requests to lines of another TEE, orders requests behind pending write-backs,
 and flushes a TEE's lines when its interface locks or leaves the run state.
 The block is built flat in ASAP7 at 1.0625 GHz (941 ps): four banks of 256
-sets by 12 ways in sixteen `fakeram_256x128` SRAMs, and about 65,000 standard
-cells after synthesis with scan.
+sets by 12 ways in sixteen `fakeram_256x128` SRAMs, and 67,281 standard cells
+after synthesis with scan (run ci-3, commit 96d5ba5).
 
-![Placed design, cell density](runs/placed.png)
+![Placed design, cell density (run place-2)](runs/placed.png)
 
-The design is **not signed off**. It has reached global and detailed
-placement. Routing and the full sign-off run have not been made yet.
+The design is **not signed off**. It has reached detailed placement. The
+clock tree, routing and the full sign-off run have not been made yet, and
+`signoff/pending` lists every check that waits for them. The figures below
+come from commit 96d5ba5 unless a row names another run. Open design
+weaknesses are listed in the design review (D4 and D5).
 
 ## Targets and results
 
@@ -22,15 +25,16 @@ placement. Routing and the full sign-off run have not been made yet.
 | Requests per cycle, spread addresses | at least 1.0 | 1.000 | bench `test=spread` |
 | Requests per cycle, 30% allocating (L = 48) | at least 0.9 | 1.000 | bench `test=workload` |
 | Request to response without bank contention | at most 7 cycles | 7 | bench, all runs |
-| Setup at SS after placement | within 5% of 941 ps (-47 ps) | see `runs/runs.csv` | placement runs |
+| Setup at SS after placement | within 5% of 941 ps (-47 ps) | -33.2 ps, TNS -0.31 ns | ci-3 |
 | Setup and hold at SS and FF, routed | no violation | not run yet | |
 | Skew in the core domain | at most 80 ps | not run yet | |
 | Insertion delay | at most 350 ps | not run yet | |
 | Hold buffers | under 10% of cell area | not run yet | |
-| SLVT cells | at most 32% | 11.7% after synthesis | place-2 |
+| SLVT cells | at most 32% | 11.2% after synthesis | ci-3 |
 | Static IR drop per rail | at most 3% | not run yet | |
-| Line and branch coverage | at least 90% | passed | `signoff --only coverage` |
-| Mutants caught | 26 of 30 and 14 of 20 | passed | `signoff --only mutants` |
+| Line and branch coverage | at least 90% | passed | `make ci` on 96d5ba5 |
+| Mutants caught | 26 of 30 and 14 of 20 | passed, one survivor | `make ci` on 96d5ba5 |
+| Utilization at the floorplan | 53% | 52.6% | ci-3 |
 
 ## Using the repository
 
