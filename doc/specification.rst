@@ -537,10 +537,11 @@ that every allocation evicts, is what shows the depth is enough.
 
 The depth is set after the first synthesis, between the bound and 32 (the
 reach of the 5-bit ``cmd_tid``), to come nearest 50,000 cells. At the
-planning estimate of 45,000 cells with 24 entries, that rule would give 32
-entries and 48,000 cells, so the depth is likely to rise once synthesis
-counts the cells. The depth chosen and the L it supports are then entered
-here.
+planning estimate of 45,000 cells with 24 entries, that rule would have
+given 32 entries. The first synthesis counted 64,506 cells with scan at 24
+entries (run base-1), so the rule gives the smallest depth that the bound
+allows, 23. We keep 24, which costs about 375 cells (0.6%) and supports
+L up to 55 cycles, so the DCOH's 48 cycles keep a margin of one entry.
 
 Port timing
 ^^^^^^^^^^^
