@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR := $(CURDIR)/build/flow
-NUM_CORES := 6
+NUM_CORES := 8
 RESULTS := $(BUILD_DIR)/results/asap7/jaipur_sfg/base
 REPORTS := $(BUILD_DIR)/reports/asap7/jaipur_sfg/base
 LOGS := $(BUILD_DIR)/logs/asap7/jaipur_sfg/base
@@ -19,18 +19,42 @@ ORFS = mkdir -p $(BUILD_DIR) && PYTHONDONTWRITEBYTECODE=1 $(MAKE) --no-print-dir
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	$(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts route final eco ci-place pin-order picture clean
+.PHONY: flow synth floorplan place cts route eco final clean feed-points
 
 # Stages
-synth floorplan place cts route:
+# Detailed routing keeps its own database, so the ECO round always starts
+# from the router's result, and fill and the final report follow the ECO.
+flow: synth floorplan place cts route eco final
+
+synth floorplan place cts:
 	$(ORFS) $@
 
-final:
-	$(ORFS) finish
+route:
+	$(ORFS) do-5_1_grt do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
 
-# Timing repair round on the routed database
 eco:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+final:
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# Hand-off views: abstract, timing models, netlist, parasitics, constraints,
+# layout and pin order
+VIEWS := $(CURDIR)/build/views
+VIEW = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/views.tcl VIEWS_DIR=$(VIEWS)
+
+.PHONY: views
+views:
+	rm -rf $(VIEWS)
+	$(VIEW) RUN_LOG_NAME_STEM=views_func VIEW_CORNER=slow VIEW_MODE=func VIEW_SDC_FILE=$(CURDIR)/constraints/jaipur_sfg_func.sdc
+	$(VIEW) RUN_LOG_NAME_STEM=views_shift VIEW_CORNER=slow VIEW_MODE=shift VIEW_SDC_FILE=$(CURDIR)/constraints/jaipur_sfg_shift.sdc
+	$(VIEW) RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow VIEW_MODE=model VIEW_SDC_FILE=$(CURDIR)/constraints/jaipur_sfg_func.sdc
+	$(VIEW) RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast VIEW_MODE=model VIEW_SDC_FILE=$(CURDIR)/constraints/jaipur_sfg_func.sdc
+	cp $(RESULTS)/6_final.gds $(VIEWS)/jaipur_sfg.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/jaipur_sfg.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/jaipur_sfg.spef
+	cp flow/jaipur_sfg/pin_order.txt $(VIEWS)/jaipur_sfg_pin_order.txt
 
 # Restart one stage from the saved database of the one before
 redo-%:
@@ -54,6 +78,10 @@ pin-order: $(RESULTS)/2_1_floorplan.odb
 
 $(RESULTS)/2_1_floorplan.odb:
 	$(ORFS) 2_1_floorplan
+
+# Supply feed points for the sign-off configuration
+feed-points:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/feed_points.tcl RUN_LOG_NAME_STEM=feed_points ODB_FILE=$(RESULTS)/2_floorplan.odb
 
 # Picture of the placed design for the run records
 picture: $(RESULTS)/3_place.odb
@@ -97,6 +125,61 @@ ci-plan:
 
 ci-four-state:
 	scripts/four_state_sim.sh
+
+# Netlist simulations, on the final netlist unless NETLIST names another
+# (a placed database serves the scan shift too)
+NETLIST ?= $(RESULTS)/6_final.v
+SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
+BAD_SCAN := build/netsim/bad_scan
+
+.PHONY: scan-shift four-state-netlist netsim-bad
+
+scan-shift:
+	scripts/scan_shift_sim.py $(NETLIST) $(SCAN_CHAINS)
+
+four-state-netlist:
+	scripts/four_state_sim.sh -g $(NETLIST)
+
+# Each bad input must fail for its own reason
+netsim-bad:
+	mkdir -p $(BAD_SCAN)
+	sed -f tests/cases/bad_scan/short_chain.sed $(SCAN_CHAINS) > $(BAD_SCAN)/scan_chains.txt
+	! scripts/scan_shift_sim.py $(NETLIST) $(BAD_SCAN)/scan_chains.txt > $(BAD_SCAN)/short_chain.log
+	grep "^scan_shift: chain 2 .* FAIL" $(BAD_SCAN)/short_chain.log
+	sed -f tests/cases/bad_scan/broken_link.sed $(NETLIST) > $(BAD_SCAN)/broken_link.v
+	! scripts/scan_shift_sim.py --out $(BAD_SCAN)/shift $(BAD_SCAN)/broken_link.v $(SCAN_CHAINS) > $(BAD_SCAN)/broken_link.log
+	grep "^scan_shift: chain .* FAIL.* at no delay" $(BAD_SCAN)/broken_link.log
+	sed -f tests/cases/bad_scan/undriven_output.sed $(NETLIST) > $(BAD_SCAN)/undriven_output.v
+	! scripts/four_state_sim.sh -g -o $(BAD_SCAN)/four_state $(BAD_SCAN)/undriven_output.v > $(BAD_SCAN)/undriven_output.log
+	grep -q "^four_state: ring_out_frame is z" $(BAD_SCAN)/undriven_output.log
+
+# Sign-off from a clean build: the layout to GDS, the hand-off views, the
+# sign-off command and the project's own checks. Every step runs, and the
+# target fails at the end if any of them failed.
+OWN_CHECKS := scan-shift four-state-netlist
+
+.PHONY: signoff signoff-run own-checks $(OWN_CHECKS)
+
+signoff:
+	rm -rf $(BUILD_DIR) $(VIEWS) build/signoff/jaipur_sfg
+	$(MAKE) flow
+	$(MAKE) views
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-run || failed=1; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
+	test $$failed -eq 0
+
+signoff-run:
+	$(SIGNOFF) --out build/signoff/jaipur_sfg
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "Own check $$check failed"; fi; \
+	done; \
+	echo "Own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Murphi models of the protocol and the bank pipeline, outside CI
 model:

@@ -12,18 +12,25 @@ ifeq ($(origin VERILOG_FILES),undefined)
   VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
 endif
 export VERILOG_FILES
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/jaipur_sfg_func.sdc
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/jaipur_sfg_flow.sdc
 
 # The flow's own copy of the SDC is gone after the floorplan, so the hooks
-# read the mode's file under this name.
-export FUNC_SDC_FILE = $(SDC_FILE)
+# read the file again under this name.
+export FLOW_SDC_FILE = $(SDC_FILE)
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
-# Slow corner from synthesis on, until the tree needs both corners
+# Synthesis maps at the slow corner, and every later stage repairs both
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The stage reports take minutes at this size, and sign-off and the hooks
+# report what is needed.
+export SKIP_REPORT_METRICS = 1
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -54,9 +61,17 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/place.tcl
 export SCAN_STITCH_TCL ?= $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 
 # Clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS_DIR)/clock_prepare.tcl
+# The tree before the hooks is kept, so the taps can be tried on it alone
+export CTS_SNAPSHOTS = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Finish
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS_DIR)/final.tcl

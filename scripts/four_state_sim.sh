@@ -1,18 +1,22 @@
 #!/usr/bin/env bash
 # Four-state Icarus simulation of jaipur_sfg: no control output may be X or Z after reset
 #
-# Usage: scripts/four_state_sim.sh [-k KIT_MODEL]... [-m MODEL]... [-o DIR] [DESIGN_FILE]...
-# With no design file the RTL listed in design.json is simulated. -k names a kit
-# cell model file (RVT cell names), -m another model such as the SRAM macro's.
+# Usage: scripts/four_state_sim.sh [-g] [-k KIT_MODEL]... [-m MODEL]... [-o DIR] [DESIGN_FILE]...
+# With no design file the RTL listed in design.json is simulated. -g takes the
+# design files as a gate-level netlist, for which every kit cell group is
+# loaded. -k names a kit cell model file (RVT cell names), -m another model
+# such as the SRAM macro's.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out="$root/build/four_state"
+out=""
+gate_level=0
 kit_models=()
 models=()
 
-while getopts "k:m:o:" option; do
+while getopts "gk:m:o:" option; do
   case "$option" in
+    g) gate_level=1 ;;
     k) kit_models+=("$OPTARG") ;;
     m) models+=("$OPTARG") ;;
     o) out="$OPTARG" ;;
@@ -26,14 +30,37 @@ for tool in iverilog vvp python3; do
   command -v "$tool" > /dev/null || { echo "four_state_sim: $tool not found" >&2; exit 1; }
 done
 
-# Defaults for the RTL run
+# Design files
 if [ ${#design[@]} -eq 0 ]; then
+  if [ "$gate_level" -eq 1 ]; then
+    echo "four_state_sim: -g needs a netlist" >&2
+    exit 1
+  fi
   mapfile -t design < <(python3 -c 'import json, sys; [print(sys.argv[1] + "/" + f) for f in json.load(open(sys.argv[1] + "/design.json"))["files"]]' "$root")
 fi
+
+# Kit cell models
+# The RTL run needs few cells, while a netlist can hold a cell of every group.
 if [ ${#kit_models[@]} -eq 0 ]; then
   stdcell="${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell"
-  kit_models=("$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v")
+  groups=(SEQ INVBUF)
+  [ "$gate_level" -eq 0 ] || groups=(AO INVBUF OA SEQ SIMPLE)
+  for group in "${groups[@]}"; do
+    found=("$stdcell"/asap7sc7p5t_"$group"_RVT_TT_*.v)
+    if [ ${#found[@]} -ne 1 ] || [ ! -f "${found[0]}" ]; then
+      echo "four_state_sim: no single $group cell model in $stdcell" >&2
+      exit 1
+    fi
+    kit_models+=("${found[0]}")
+  done
 fi
+
+# Output folder
+if [ -z "$out" ]; then
+  out="$root/build/four_state"
+  [ "$gate_level" -eq 0 ] || out="$root/build/netsim/four_state"
+fi
+
 if [ ${#models[@]} -eq 0 ]; then
   models=("$root/tests/fakeram_256x128_model.v")
 fi

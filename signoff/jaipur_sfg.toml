@@ -6,6 +6,12 @@ synth = "build/flow/results/asap7/jaipur_sfg/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/jaipur_sfg/base/6_final.odb"
 gds = "build/flow/results/asap7/jaipur_sfg/base/6_final.gds"
 
+# Supply feed points under the bump pads, printed by
+# flow/jaipur_sfg/feed_points.tcl (make feed-points) from the floorplan
+[power]
+sources.VDD = [["M9", 20.260, 27.000], ["M9", 20.260, 76.680], ["M9", 20.260, 126.360], ["M9", 20.260, 176.040], ["M9", 65.900, 27.000], ["M9", 65.900, 76.680], ["M9", 65.900, 126.360], ["M9", 65.900, 176.040], ["M9", 109.100, 27.000], ["M9", 109.100, 76.680], ["M9", 109.100, 126.360], ["M9", 109.100, 176.040], ["M9", 153.640, 27.000], ["M9", 153.640, 76.680], ["M9", 153.640, 126.360], ["M9", 153.640, 176.040], ["M9", 196.840, 27.000], ["M9", 196.840, 76.680], ["M9", 196.840, 126.360], ["M9", 196.840, 176.040], ["M9", 239.132, 27.000], ["M9", 239.132, 76.680], ["M9", 239.132, 126.360], ["M9", 239.132, 176.040], ["M9", 284.772, 27.000], ["M9", 284.772, 76.680], ["M9", 284.772, 126.360], ["M9", 284.772, 176.040], ["M9", 317.172, 27.000], ["M9", 317.172, 76.680], ["M9", 317.172, 126.360], ["M9", 317.172, 176.040]]
+sources.VSS = [["M9", 25.660, 27.000], ["M9", 25.660, 76.680], ["M9", 25.660, 126.360], ["M9", 25.660, 176.040], ["M9", 71.300, 27.000], ["M9", 71.300, 76.680], ["M9", 71.300, 126.360], ["M9", 71.300, 176.040], ["M9", 115.840, 27.000], ["M9", 115.840, 76.680], ["M9", 115.840, 126.360], ["M9", 115.840, 176.040], ["M9", 159.040, 27.000], ["M9", 159.040, 76.680], ["M9", 159.040, 126.360], ["M9", 159.040, 176.040], ["M9", 202.240, 27.000], ["M9", 202.240, 76.680], ["M9", 202.240, 126.360], ["M9", 202.240, 176.040], ["M9", 244.532, 27.000], ["M9", 244.532, 76.680], ["M9", 244.532, 126.360], ["M9", 244.532, 176.040], ["M9", 290.172, 27.000], ["M9", 290.172, 76.680], ["M9", 290.172, 126.360], ["M9", 290.172, 176.040], ["M9", 311.772, 27.000], ["M9", 311.772, 76.680], ["M9", 311.772, 126.360], ["M9", 311.772, 176.040]]
+
 [[macro]]
 name = "fakeram_256x128"
 

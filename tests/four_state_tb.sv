@@ -141,6 +141,7 @@ module four_state_tb;
       checked_cycles = checked_cycles + 1;
       check_known(req_ready, "req_ready");
       check_known(rsp_valid, "rsp_valid");
+      check_known(rsp_victim_valid, "rsp_victim_valid");
       check_known(cmd_valid, "cmd_valid");
       check_known(cmp_ready, "cmp_ready");
       check_known(ring_out_frame, "ring_out_frame");

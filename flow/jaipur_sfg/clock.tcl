@@ -1,12 +1,14 @@
-# Timing repair on the built clock tree
+# SRAM clock taps and timing repair on the built clock tree
 source [file join [file dirname [info script]] setup.tcl]
 
-# Port budgets count from the propagated clock arrival, so the mode's SDC is
-# read again once the tree exists. The flow's own SDC path is gone by now.
+# Port budgets count from the propagated clock arrival, so the SDC is read
+# again once the tree exists. The flow's own SDC path is gone by now.
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC_FILE)
-
+read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+
+hang_sram_clocks
+
 repair_timing_helper
 
 detailed_placement

@@ -1,34 +1,70 @@
 # Timing ECO round on the routed database
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] setup.tcl]
-load_design 5_route.odb 5_route.sdc
+load_design 5_2_route_drt.odb 5_1_grt.sdc
 
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC_FILE)
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Slack before, from the router's guides
+global_route -start_incremental
 estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 
 # Cells already placed stay put, so only new and resized cells move
 set frozen {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] == "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend frozen $inst
   }
 }
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
 
-global_route -start_incremental
-repair_timing -setup
-repair_timing -hold
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
-global_route -end_incremental
 
 foreach inst $frozen {
   $inst setPlacementStatus PLACED
 }
 
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc [file join $::env(REPORTS_DIR) eco_drc.rpt]
-estimate_parasitics -placement
+# Nets of new and resized cells lose their wires and are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+utl::info FLW 940 "ECO changed [dict size $touched] nets."
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+if {[dict size $touched] > 0} {
+  global_connect
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -verbose 0
+}
+
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-write_db [file join $::env(RESULTS_DIR) eco.odb]
+orfs_write_db [file join $::env(RESULTS_DIR) 5_2_route.odb]
