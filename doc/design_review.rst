@@ -7,7 +7,7 @@ against the floorplan, timing budgets across boundaries and corners, the
 clock and power plans, and the design's own hazards. Only faults that could
 be shown with a failing case were kept. The first review gave findings R1 to
 R11. A second review of the port contract gave cases S1 to S6, and the
-work on the RTL and its bench found D1 to D5. Every fix is
+work on the RTL and its bench found D1 to D6. Every fix is
 in the interface document or the specification, and each row names the test
 or run that covers it. A cell marked planned names a test or run that does
 not exist yet.
@@ -122,15 +122,20 @@ not exist yet.
      - The interface now lists a full bank queue as a reason for ``req_ready`` to fall, and allows later requests of a set to overtake one that waits in the wait slot or the park queue. A request waiting in its bank's wait slot also counts as contention for the latency bound, because its repeated lookup takes a bank cycle.
      - ``bench run test=random`` and ``test=review``
    * - D4
-     - Found while the bench was extended. A request that waits in its bank's queue can wait as long as a stream of new requests to that bank lasts. With 2,000 snoops to one bank in consecutive cycles a queued request waited 2,013 cycles, because the issue rule that lets old work go first also needs the bank to have almost nothing in flight.
+     - Found while the bench was extended. A request that waits in its bank's queue can wait as long as a stream of new requests to that bank lasts. With 2,000 snoops to one bank in consecutive cycles a queued request waited 2,013 cycles, because the issue rule that lets old work go first also needs the bank to have almost nothing in flight. In the same way a lone buffered write of set s leaves only in a cycle with no lookup, so a stream to other sets of the bank holds every request to s.
      - medium
-     - None yet. The interface gives no bound for this wait. The fix is a bound on the wait of a queued request, like the 16-cycle rule of the walker, and a bench check of it. Reading the microarchitecture shows a related case: a lone buffered write of set s leaves only in a cycle with no lookup, so a stream to other sets of the bank also holds every request to s.
-     - Open. Shown by a local bench run (not committed as a check, because the interface states no bound).
+     - The queue head, the ready wait-slot request and the oldest buffered write become old after giving way to new requests for 16 cycles. Old work takes the bank's next cycle in which no new request can issue, or the cycle after three new requests in a row, so it never delays a request without contention, and an old request is judged against late responses only. The pipeline model then showed that forced writes, which reset the count of new requests, could still shut old work out, so a forced write now keeps that count. The interface bounds the answer of a request that is not parked and does not find its line pending at 128 cycles while ``rsp_ready`` and ``cmd_ready`` are high and no lock flush runs.
+     - ``tests/test_model.py``, the issue-order tests of one bank, the pipeline model's bounded-wait check, and bench cases ``d4_old_work_under_one_bank_flood`` and ``model_forced_writes_hold_old_head`` (``test=review``)
    * - D5
      - Found by the message model. A parked evict whose line was flushed by the walk and then granted to another TEE is answered ``REJECT`` and logged as an ownership fault of a TEE that did nothing wrong.
      - low
-     - None yet. This is what the interface specifies today. A fix would answer such a replayed evict ``FILTERED`` without a record.
-     - Open. Case file ``tests/cases/model_parked_evict_after_flush.txt``.
+     - A replayed ``EVICT`` that finds its line held by another TEE is answered ``FILTERED`` with no log record. The park queue marks replayed requests, and the mark goes with the request through the bank queue, the pipeline and the wait slot. A fresh ``EVICT`` of another TEE's line is still rejected and logged. The message model then found the same fault for an evict that waited in the wait slot while its line was written back, so a repeated lookup from the wait slot is treated as stale too. Such a stale evict of a line that its TEE never held now goes unlogged.
+     - ``tests/test_model.py``, ``test_parked_evict_after_flush_is_filtered``, the message model's blame check, and bench cases ``model_parked_evict_after_flush`` and ``model_waiting_evict_after_flush`` (``test=review``)
+   * - D6
+     - Found by the bench. With ``rsp_ready`` high one cycle in ten and snoop misses streaming to banks 0 to 2, a bank-3 response waited 97 cycles with ``rsp_ready`` high, against the interface's bound of 16. The response arbiter's 5-bit ages saturated at 31 and ties went to the lower bank.
+     - medium
+     - Each queued response keeps a stamp of its push cycle, and the arbiter compares stamps modulo their range. Responses leave in push order, so the live stamps span at most the 24 queue entries and a 6-bit stamp orders them exactly.
+     - bench case ``response_wait_slow_port`` (``test=review``)
 
 The first review also checked these and found them sound:
 

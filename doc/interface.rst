@@ -269,6 +269,10 @@ valid). A line that is pending is never in the directory.
      - hit, owner not ``t``
      - ``REJECT``, error log record
      - none
+   * - ``EVICT`` replayed from the park queue, or repeated from the wait slot
+     - hit, owner not ``t``
+     - ``FILTERED``
+     - none
    * - ``RD_SHARED``, ``RD_OWN``
      - miss, not pending
      - ``GRANT_ALLOC``
@@ -308,6 +312,15 @@ valid). A line that is pending is never in the directory.
 
 For a ``SNOOP_HIT`` from the directory, ``rsp_victim_state`` is the line's
 state before the snoop. For a ``SNOOP_HIT`` on a pending line it is zero.
+
+A parked ``EVICT`` is replayed only after the walk of its TEE, which has
+flushed every line that TEE held. If another TEE holds the line by then, the
+line was flushed and granted again, so the evict is stale and is answered
+``FILTERED`` with no log record. A fresh ``EVICT`` of another TEE's line is
+still rejected and logged. An ``EVICT`` that waited in the wait slot for a
+pending write-back of its line is treated as stale in the same way when its
+lookup is repeated. Note that such a stale evict of a line that its TEE never
+held goes unlogged.
 
 An allocation writes the new entry into the lowest-numbered way whose state is
 I. When every way is valid it replaces a way chosen by the bank's
@@ -393,6 +406,19 @@ all of these hold:
 - No request to bank ``b`` that found its line pending (one in the wait slot) was unanswered at any time from 8 cycles before R to R's response, because its repeated lookup takes a bank cycle.
 - No lock flush was active or pending from 8 cycles before R to R's response, and no parked request was waiting.
 
+Work that meets contention is not held back for long. A request waiting in its
+bank's queue, a request in the wait slot whose line's command has completed,
+and the SRAM write of an updated directory word give way to new requests of
+their bank for 16 cycles. After that each takes the bank's next cycle in which
+no new request of the bank can issue, or the cycle after three new requests of
+the bank issued in a row. A cycle in which a full write buffer forces its
+write does not break such a row. A new request delayed this way follows three
+requests to its bank in the four cycles before it, so it meets contention,
+and a request without contention is never delayed by this rule. While
+``rsp_ready`` and ``cmd_ready`` stay high from a request's transfer to its
+answer and no lock flush is active or pending, a request that is not parked and does not find its line pending is
+answered within 128 cycles of its transfer.
+
 With a request offered in every cycle at addresses spread over the banks, one
 request is transferred per cycle. With 30% of requests allocating and every
 allocation evicting, at least 0.9 requests are transferred per cycle while the
@@ -419,7 +445,8 @@ LOCKED from another state, or out of RUN, starts a flush of that TEE's lines.
    of a TEE while its own walk runs sets its pending bit again, and it is
    walked once more.
 4. Parked requests are replayed in order only when no walk is active and no
-   pending bit is set. They then take effect as new requests.
+   pending bit is set. They then take effect as new requests, except for a
+   replayed ``EVICT`` of another TEE's line (see the outcome table).
 
 After the walk of TEE ``t`` ends, the directory holds no line owned by
 ``t``. Requests of ``t`` that were transferred after the ring response of the

@@ -110,31 +110,48 @@ order wins.
      - Walker pass, after 16 cycles of waiting
      - Set not busy and a reserved tracker entry at hand
    * - 4
-     - Queue head, then wait slot
-     - New requests issued in each of the last three cycles, set not busy, room
+     - Old write, then queue head, then wait slot
+     - New requests issued in each of the last three cycles, and the
+       candidate allowed as in rows 6 to 8
    * - 5
      - New request
      - Set not busy, no queued request of the same bank on the same set, room
    * - 6
+     - Old write
+     - The oldest buffered write has waited 16 cycles
+   * - 7
      - Queue head
      - Set not busy, room
-   * - 7
+   * - 8
      - Wait slot
      - Entry retired, set not busy, room
-   * - 8
+   * - 9
      - Walker pass
      - Set not busy and a reserved tracker entry at hand
-   * - 9
+   * - 10
      - Buffered write
      - Any write buffered
 
-A new request that is not issued goes to its bank queue. Rule 4 keeps old
-requests from starving behind a stream of new ones. A request that meets no
-bank contention as the interface defines it never loses to rule 4, because at
-most two requests of its bank can arrive in the four cycles before it. The
-choice among the other candidates is made beside the new request's set-busy
-check, and the new request's select comes last in front of the stage 1
-registers and the SRAM address.
+A new request that is not issued goes to its bank queue. The queue head, the
+ready wait-slot request and the oldest buffered write each count the cycles
+that they wait, and are old once the count reaches ``OLD_WAIT_LIMIT`` (16).
+The head's count restarts when it issues or a new head takes its place, the
+wait slot's when it issues, and the write count whenever a write leaves. An
+old write goes ahead of the queue head and the wait slot, and an old request
+needs less room (see below). Old work never goes ahead of a new request except
+by rule 4, so it takes a cycle in which no new request can issue, or the
+fourth cycle of a run of new requests. A request that meets no bank contention
+as the interface defines it never loses to rule 4, because at most two
+requests of its bank can arrive in the four cycles before it. The choice among
+the other candidates is made beside the new request's set-busy check, and the
+new request's select comes last in front of the stage 1 registers and the SRAM
+address.
+
+The counts are needed because a stream of new requests to one bank never
+leaves the room that rule 4 asks of an ordinary queued request, since the
+stream's own responses keep five in flight. A lone buffered write of set ``s``
+would also leave only in a cycle with no lookup, so the same stream to other
+sets would hold every request to ``s``.
 
 The set-busy scoreboard is a compare of the candidate's set with every place
 that holds an operation between its issue and the later of its write and the
@@ -153,7 +170,23 @@ response arbiter, since every response in flight may end there when
 5 and in the queue number fewer than 6. A queued or waiting request issues
 only while they number at most 1. That leaves 4 entries for on-schedule
 responses (three in flight and the new one), so a request that meets no
-contention is never held back for room.
+contention is never held back for room. An old queued or waiting request
+issues while they number fewer than 6 and the late ones among them (every
+response in the queue, and those in flight that were not issued on schedule)
+number at most 1. At most two late responses are then in flight, which still
+leaves an uncontended request the room that it needs.
+
+The interface's bound of 128 cycles for a request that does not find its line
+pending rests on the queue depth. While a new request of a bank arrives in
+every cycle, ``req_ready`` keeps that bank's queue at two requests or fewer,
+so a request has at most one other ahead of it. Each becomes old 16 cycles
+after it reaches the head and issues within four more cycles once its set and
+room are free. Its set may wait for the buffered writes, which then leave at
+least one in every 20 cycles, and for a response that leaves the arbiter's
+queue within 16 cycles. For two requests this adds up to about 2 x (16 + 4 +
+20) cycles, plus 7 for the pipeline and up to 16 in the response queue, which
+is about 103 cycles. When new requests leave cycles free the queue can hold
+four, but the free cycles then serve the queue head and the writes.
 
 Lookup and update
 -----------------
@@ -363,8 +396,10 @@ later. When the park queue is full the request goes to its bank marked for
 free entry at that bank queue's write pointer, and the entry becomes valid
 only if the bank does not issue the request. The set of each queue's head has
 a register of its own, which follows the entry at the read pointer, so the
-bank's set-busy check of the head starts from a flop. ``req_ready`` is a flop
-and is low for the reasons below.
+bank's set-busy check of the head starts from a flop. A replayed request
+carries a replay bit through the bank queue, the pipeline and the wait slot,
+so that E5 can answer a replayed ``EVICT`` of another TEE's line ``FILTERED``
+without a log record. ``req_ready`` is a flop and is low for the reasons below.
 
 .. list-table::
    :header-rows: 1
@@ -498,6 +533,10 @@ specification's depths (tracker 24, park queue 8, bank queues 4).
    * - ``NEW_STREAK_LIMIT``
      - 3
      - New requests in a row before a queued or waiting request goes first
+   * - ``OLD_WAIT_LIMIT``
+     - 16
+     - Cycles that a queued or waiting request or a buffered write gives way
+       to new requests before it is old
 
 A trial synthesis of the whole block (Yosys 0.69 with ABC at 941 ps on the
 ASAP7 LVT and SLVT slow-corner libraries, flattened, before scan insertion)
@@ -515,3 +554,8 @@ delayed or slowed.
 - Requests to one set closer than six cycles apart must wait for the set, so
   a burst of them to one bank fills the bank queue and ``req_ready`` falls for
   a cycle or two, also during a walk.
+
+A stream of requests to one bank with a request waiting is contended and runs
+below one request per cycle. Each old issue adds a late response, which fills
+the sixth entry of the bank's response queue until it gets a slot, so new
+requests of the bank queue up meanwhile and ``req_ready`` falls now and then.

@@ -12,10 +12,12 @@ which builds each model into C, compiles it with ``cc -O2 -mcx16`` and runs it
 on two threads. A run fails on any error, on a missing summary line and after
 five minutes.
 
-The same target then runs nine mutants. Each turns off one rule of the
+The same target then runs thirteen mutants. Each turns off one rule of the
 specification through a constant at the top of its model, and passes only
 if the run fails on the property that the rule protects. This shows that
-every check can fail and which rule it depends on.
+every check can fail and which rule it depends on. Mutants run on
+one thread, because with more the first error found can change from run to
+run.
 
 Message model
 -------------
@@ -45,6 +47,9 @@ differ only by their names.
      - Device reads and evicts of either TEE, snoop data and invalidate, lock
        of either TEE
 
+A request replayed from the park queue carries a replay mark, which it keeps
+in the wait slot and in its response.
+
 The guard looks up a request in the step that transfers it. The request port
 holds one request, so this keeps every order that a deeper port could show.
 The guard takes a completion in the step that the DCOH sends it. A command
@@ -72,11 +77,16 @@ The checks are these.
    * - Flush completeness: no line of the walked TEE remains, and the walker
        never passes one
      - At the end of the walk, and invariant
+   * - Blame: a replayed ``EVICT`` is never rejected, so no log record
+       accuses a TEE of an evict that its own walk made stale
+     - When the DCOH takes a ``REJECT``
    * - Deadlock: unless all work is done, some step of the guard or the DCOH
        can be taken
      - Invariant
    * - Unexpected messages: a verdict, command or completion that the
-       receiving state cannot explain
+       receiving state cannot explain, such as a ``FILTERED`` evict while the
+       device holds the line, unless the evict was replayed and another TEE
+       holds it
      - Each receiver
 
 Every guard and DCOH step ends work that the environment started, so they
@@ -89,8 +99,9 @@ Pipeline model
 The bank holds one modelled set of one way with two lines of two TEEs, so an
 allocation of the other line evicts. Requests to the other sets of the bank
 (``OTHER``) never collide with each other. They occupy issue slots, SRAM
-cycles and write buffer entries, and may evict with a reserved entry, but
-their responses and commands are left out. The stages keep only the edges
+cycles and write buffer entries, and may evict with a reserved entry. Their
+responses take room while they are in the pipeline and then leave, and their
+commands are left out. The stages keep only the edges
 that change protocol state: E1 (issue, set busy), E2 (SRAM read), E4 (tracker
 sample) and E5 (verdict, write, tracker insert, wait slot), with the response
 port register at E6.
@@ -112,13 +123,20 @@ port register at E6.
      - One entry, sets a ready flag when it sees the entry's pending bit low,
        does not keep the set busy
    * - Response path
-     - Bank queue of two and the port register, with issue held back while
-       the responses owed would not fit
+     - Bank queue of two and the port register. A new request issues while
+       fewer than 3 responses are in flight, and a queued or waiting request
+       while at most 1 is
    * - Walker
      - One pass per set read, one flush per pass with a reserved entry, offered
        only while one is at hand, ahead of lookups after 2 edges of waiting
    * - Park queue
      - One entry, replay in a cycle with a free intake
+   * - Issue order
+     - A lookup of another set may come in any cycle and pass a waiting queue
+       head, and it writes its word or leaves it unchanged. Work is old after
+       1 cycle of waiting, and old work goes ahead of a new request after 1
+       new request in a row. An old request needs fewer than 3 responses in
+       flight and at most 1 late one
    * - DCOH
      - Takes the response when it chooses, a command as soon as it may leave,
        completes write-backs in any order, and the host holds a write-back
@@ -143,15 +161,21 @@ model does, and adds these.
    * - No request or walk waits for ever
      - Liveness: from every state, a state with no queued, waiting or parked
        request, no walk and no pending entry is reachable
+   * - Bounded wait: old work is not held back by a stream of new requests
+     - At every edge, an old queue head, an old ready wait-slot request and an
+       old buffered write must issue within 7 cycles in which the DCOH takes
+       every response offered and no walk is active or pending
 
 A stuck write, response or command would keep a later request of the set in
-the queue or an entry pending, so the liveness target need not name them.
+the queue or an entry pending, so the liveness target need not name them. The
+wait slot's count also restarts while a request is queued, because the queue
+head goes first (see the findings below).
 
 Results
 -------
 
 The figures come from one run of ``make -C model model`` with rumur
-v2025.02.02 on two threads.
+v2025.02.02, the models on two threads and the mutants on one.
 
 .. list-table::
    :header-rows: 1
@@ -162,14 +186,14 @@ v2025.02.02 on two threads.
      - Time
      - Result
    * - Message
-     - 6,482,613
-     - 26,904,987
-     - 100 s
+     - 8,062,042
+     - 33,381,789
+     - 152 s
      - No error
    * - Pipeline
-     - 1,560,946
-     - 6,687,281
-     - 105 s
+     - 1,735,487
+     - 8,462,110
+     - 189 s
      - No error, liveness proved
 
 .. list-table::
@@ -181,45 +205,66 @@ v2025.02.02 on two threads.
      - Case file
    * - ``COMMAND_WAITS``: a command waits for earlier responses
      - Order (a flush overtakes the grant of its line)
-     - 88
+     - 322
      - ``model_flush_after_grant``
    * - ``SNOOP_ANSWERED_WHEN_PENDING``: a snoop of a pending line is answered
        at once
      - Deadlock (snoop waits for the write-back, the host holds the
        write-back for the snoop)
-     - 7,172
+     - 7,333
      - ``model_snoop_on_pending_line``
    * - ``HOLD_WHILE_PARKED``: a TEE stays held while it has parked requests
      - Hold (a new request overtakes its TEE's parked one)
-     - 844
+     - 2,143
      - ``model_hold_until_replayed``
    * - ``REPLAY_AFTER_ALL_WALKS``: replay only with no walk active or pending
      - Hold (replay between a lock and the start of its walk)
      - 72
      - ``model_replay_after_pending_walk``
+   * - ``REPLAYED_EVICT_FILTERED``: a replayed evict of another TEE's line is
+       answered ``FILTERED``
+     - Blame (a parked evict is rejected after its line was flushed and
+       granted to the other TEE)
+     - 397,009
+     - ``model_parked_evict_after_flush``
    * - ``BUSY_UNTIL_REGISTERED``: set busy until the response is in the port
        register
      - Order (a flush leaves before a grant that waited behind another
        response)
-     - 11,470
+     - 84,880
      - ``model_grant_behind_port_register``
    * - ``BUSY_UNTIL_WRITTEN``: set busy until the write is done
      - Stale read
-     - 5,099
+     - 6,132
      - ``model_write_before_read``
    * - ``WAIT_ON_VALID_BIT``: the wait slot reads the level, not the retire
        pulse
      - No lost retire
-     - 86,513
+     - 114,105
      - ``model_completion_in_hit_cycle``
    * - ``WAIT_SLOT_LATCHES``: the wait slot keeps its ready flag
      - No lost retire (the freed index is reused while the set is busy)
-     - 77,051
+     - 114,110
      - ``model_wait_slot_index_reuse``
    * - ``TWO_RESERVED``: two reserved entries per bank
      - Reserve (eviction in the next cycle finds the reserve empty)
-     - 15,687
+     - 16,137
      - ``model_back_to_back_evictions``
+   * - ``OLD_WRITE_FIRST``: an old buffered write goes ahead of new requests
+     - Bounded wait (lookups that do not write hold the write back)
+     - 22,180
+     - none
+   * - ``OLD_REQUEST_ROOM``: an old request counts only late responses
+       against the room
+     - Bounded wait (the stream's own responses hold the queue head back)
+     - 18,408
+     - none
+   * - ``FORCED_WRITE_KEEPS_STREAK``: a forced write ends the run of new
+       requests
+     - Bounded wait (new requests between forced writes hold the queue head
+       back)
+     - 18,962
+     - ``model_forced_writes_hold_old_head``
 
 The case files are in ``tests/cases`` as ordered port events for the
 testbench.
@@ -227,9 +272,9 @@ testbench.
 Findings and decisions
 ----------------------
 
-The models found no fault in the rules as the specification and the
-microarchitecture now give them. The mutants show that each of these rules
-is needed, including two that the interface does not state. Writing the
+The models found three more cases, listed at the end of this section. The
+first two are fixed in the RTL and the third stays open. The mutants show that each
+rule is needed, including two that the interface does not state. Writing the
 models also required the decisions below.
 
 .. list-table::
@@ -251,32 +296,55 @@ models also required the decisions below.
        registered. This suffices only because the set stays busy until the
        grant is in that register (``BUSY_UNTIL_REGISTERED``).
    * - A parked evict whose line was flushed and then granted to another TEE
-     - Answered ``REJECT`` with an ownership log record, as the interface
-       gives today. The record accuses a TEE that did nothing wrong, so
-       ``model_parked_evict_after_flush`` keeps the case and it stays an
-       open item.
+     - Answered ``FILTERED`` without a log record, as the interface now
+       gives. With a ``REJECT`` the record would accuse a TEE that did
+       nothing wrong, and the blame check fails (``REPLAYED_EVICT_FILTERED``,
+       case ``model_parked_evict_after_flush``).
    * - DCOH behaviour that the guard cannot see
      - At most one outstanding request of a TEE per line, and an evict only
        when no request of the line is outstanding. With two requests of one
        TEE to one line the device cache's state is ambiguous, not the
        guard's.
 
-Reading the microarchitecture against the pipeline model also showed a
-starvation case that the model does not reach. A buffered write leaves only
-in a cycle with no lookup, or when three writes are buffered. A stream of new
-requests to other sets of the bank that do not write (snoop misses, hits
-without a change) issues every cycle ahead of the queue head, so a lone write
-of set ``s`` and every request to ``s`` wait for as long as the stream lasts.
-The rule that lets the queue head go after three new requests needs the set
-to be free, which that write prevents. Forcing a buffered write when the
-queue head or the ready wait slot waits only on writes of its set removes
-the case.
+The pipeline model now reaches the starvation that the old-work rule
+removes, because a lookup of another set may pass a waiting queue head and
+may leave its word unchanged. Without the old write going first
+(``OLD_WRITE_FIRST``), a lone buffered write waits for as long as a stream of
+lookups that do not write lasts, and so does every request to its set.
+Without the room of an old request (``OLD_REQUEST_ROOM``), the stream's own
+responses keep the queue head from ever having the room that an ordinary
+queued request needs.
+
+These cases were found after the old-work rule and the stale-evict answer
+were added.
+
+- Forced writes ended the run of new requests. The RTL cleared its count of
+  new requests in every cycle in which none issued, and a forced write takes
+  the cycle. New requests that write and arrive only in the cycles that the
+  forced writes leave free make every cycle either a new request or a forced
+  write, so the count never reaches three and an old queue head never
+  issues, against the interface's bound of 128 cycles. The bank issue model
+  in ``model/sfg_model.py`` shows the same at the RTL's depths (case
+  ``model_forced_writes_hold_old_head``). The RTL and both models now keep
+  the count through a forced write (``FORCED_WRITE_KEEPS_STREAK``).
+- An ``EVICT`` that finds its line pending waits in the wait slot. When the
+  line is flushed and then allocated by another TEE before the evict repeats
+  its lookup, the evict is rejected with an ownership record, although its
+  TEE held the line when it sent it. The RTL and the reference model now
+  answer a lookup repeated from the wait slot as a replayed one. The message
+  model's blame check still covers replayed evicts only (case
+  ``model_waiting_evict_after_flush``), and ``make model`` has not been run
+  on this extension.
+- Open: an old ready wait-slot request still loses to every queue head, so
+  requests that keep the bank queue filled can hold it. The interface bounds
+  no request that found its line pending, and the model restarts the wait
+  slot's count while a request is queued.
 
 What the models leave out
 -------------------------
 
-Both models were cut until each run takes under two minutes. These parts are
-not covered.
+Both models were cut until each run takes under four minutes. These parts
+are not covered.
 
 - Line states S, E and M. ``RD_OWN`` and ``SNP_CUR`` act like ``RD_SHARED``
   and ``SNP_DATA`` here, because no checked property depends on the state.
@@ -292,14 +360,23 @@ not covered.
   evictions in other sets during a walk, and more than one pending entry of
   another set. Such an entry completes at the first free completion edge.
 - In the pipeline model, the third write-buffer entry and the look-ahead of
-  the forced write, and new requests to other sets that pass a waiting queue
-  head. The model's other-set lookups always write. These cuts hide the
-  starvation case above.
+  the forced write. Lookups of other sets pass a waiting queue head only
+  while no walk is active or pending, and evict only while the bank queue is
+  empty.
+- In the pipeline model, the old-work rule at its full size. Work is old
+  after 1 cycle instead of 16, old work goes first after 1 new request in a
+  row instead of 3, and the room is 3 responses with 1 late instead of 6
+  with 1. The bound of 7 cycles is the model's own and says nothing about
+  the interface's 128.
+- In the pipeline model, the replay mark. One device request is outstanding
+  at a time, so a parked evict cannot meet another TEE's grant of its line
+  there.
 - The walker's lowest-first order. Both models let it pick any pending TEE,
   which includes that order.
 - The reserve as a count. A freed index may be reused at the next eviction,
   sooner than the refill path allows, which only adds behaviours.
 - The tracker entry is written at E5 in the model and at E6 in the RTL. The
   set-busy scoreboard keeps every later lookup of the set behind both.
-- Fairness. The liveness check asks that the quiescent state can be reached,
-  not that a request is served while others keep arriving.
+- Fairness beyond old work. The liveness check asks that the quiescent state
+  can be reached. Only the bounded-wait check asks that work is served while
+  others keep arriving, and only once the work is old.

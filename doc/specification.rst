@@ -109,11 +109,26 @@ The SRAMs have no write mask, so every update is a read-modify-write of the
 whole 128-bit word. Any subset of a bank's four SRAMs can be written in one
 cycle. Lookups have the SRAMs before writes. The updated word enters a
 three-entry write buffer in the bank and is written in the next cycle that has
-no lookup, and a write is forced ahead of a lookup only when the buffer is
-full. With spread traffic each bank is idle three cycles in four, so writes
-do not delay lookups. The plan had two entries, which let a short burst of
+no lookup, and a write is forced ahead of a lookup when the buffer is full.
+With spread traffic each bank is idle three cycles in four, so writes do not
+delay lookups. The plan had two entries, which let a short burst of
 allocations to one bank delay a request that the interface counts as
 uncontended (see the design review).
+
+A new request has its bank before older work, so that a request without
+contention keeps its 7 cycles. The head of the bank queue, a wait-slot
+request whose entry has retired and the oldest buffered write each count the
+cycles in which they wait, and after 16 they are old. Old work takes the
+bank's next cycle in which neither a new request nor a forced write issues,
+or the cycle after three new requests in a row (a forced write between them
+keeps the count), and an old request counts
+only delayed responses against the room in its bank's response queue. A new
+request that loses to old work follows three requests to its bank in four
+cycles, so it already meets contention. Without the counts, a stream of new
+requests to one bank would hold a queued request for as long as it lasts,
+because the stream's own responses never leave the room that a queued
+request needs, and a lone buffered write would leave only in a cycle with no
+lookup.
 
 Ordering
 ^^^^^^^^

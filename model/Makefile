@@ -7,23 +7,29 @@ CC ?= cc
 THREADS ?= 2
 LIMIT ?= 300
 
-RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuck --pack-state off --colour off
+RUMUR_FLAGS := --deadlock-detection stuck --pack-state off --colour off
 CFLAGS := -O2 -mcx16
 
 # Each mutant turns off one rule of the specification, and the run must fail
-# on the property named beside it.
-PROTOCOL_MUTANTS := COMMAND_WAITS SNOOP_ANSWERED_WHEN_PENDING HOLD_WHILE_PARKED REPLAY_AFTER_ALL_WALKS
-PIPELINE_MUTANTS := BUSY_UNTIL_REGISTERED BUSY_UNTIL_WRITTEN WAIT_ON_VALID_BIT WAIT_SLOT_LATCHES TWO_RESERVED
+# on the property named beside it. FORCED_WRITE_KEEPS_STREAK is a rule that
+# the RTL lacks, so its mutant is the RTL's issue order.
+PROTOCOL_MUTANTS := COMMAND_WAITS SNOOP_ANSWERED_WHEN_PENDING HOLD_WHILE_PARKED REPLAY_AFTER_ALL_WALKS REPLAYED_EVICT_FILTERED
+PIPELINE_MUTANTS := BUSY_UNTIL_REGISTERED BUSY_UNTIL_WRITTEN WAIT_ON_VALID_BIT WAIT_SLOT_LATCHES TWO_RESERVED \
+	OLD_WRITE_FIRST OLD_REQUEST_ROOM FORCED_WRITE_KEEPS_STREAK
 
 property_COMMAND_WAITS := order
 property_SNOOP_ANSWERED_WHEN_PENDING := deadlock
 property_HOLD_WHILE_PARKED := order
 property_REPLAY_AFTER_ALL_WALKS := hold
+property_REPLAYED_EVICT_FILTERED := blame
 property_BUSY_UNTIL_REGISTERED := order
 property_BUSY_UNTIL_WRITTEN := stale read
 property_WAIT_ON_VALID_BIT := retire
 property_WAIT_SLOT_LATCHES := retire
 property_TWO_RESERVED := reserve
+property_OLD_WRITE_FIRST := bounded wait
+property_OLD_REQUEST_ROOM := bounded wait
+property_FORCED_WRITE_KEEPS_STREAK := bounded wait
 
 MODELS := protocol pipeline
 MUTANTS := $(addprefix protocol-,$(PROTOCOL_MUTANTS)) $(addprefix pipeline-,$(PIPELINE_MUTANTS))
@@ -46,12 +52,14 @@ $(BUILD)/pipeline-%.m: $(HERE)pipeline.m | $(BUILD)
 	sed 's/^  $*: true;/  $*: false;/' $< > $@
 	grep -q '^  $*: false;' $@
 
-# Verifiers
+# Verifiers. Mutants run on one thread, because with more the first error
+# found can change from run to run, and a mutant that breaks two properties
+# may then fail on the other one.
 $(BUILD)/%.c: $(HERE)%.m | $(BUILD)
-	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+	$(RUMUR) --threads $(THREADS) $(RUMUR_FLAGS) --output $@ $<
 
 $(BUILD)/%.c: $(BUILD)/%.m
-	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+	$(RUMUR) --threads 1 $(RUMUR_FLAGS) --output $@ $<
 
 $(BUILD)/%.run: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread

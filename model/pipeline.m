@@ -12,6 +12,11 @@ const
   CMD_DEPTH: ENTRIES;
   STAGES: 3;
   PATIENCE: 2;
+  ROOM: 3;
+  LATE_ROOM: 1;
+  NEW_STREAK: 1;
+  OLD_WAIT: 1;
+  OVERDUE_LIMIT: 7;
 
   -- Rules of the specification that the mutant runs turn off one at a time
   BUSY_UNTIL_REGISTERED: true;
@@ -19,6 +24,12 @@ const
   WAIT_ON_VALID_BIT: true;
   WAIT_SLOT_LATCHES: true;
   TWO_RESERVED: true;
+  OLD_WRITE_FIRST: true;
+  OLD_REQUEST_ROOM: true;
+
+  -- Not in the RTL yet. Turned off, it gives the RTL's rule, and that run
+  -- must fail on the bounded wait.
+  FORCED_WRITE_KEEPS_STREAK: true;
 
 type
   line_t: scalarset(LINES);
@@ -29,7 +40,7 @@ type
 
   -- READ stands for RD_SHARED and RD_OWN. OTHER is a lookup in another set
   -- of the bank. Such lookups never collide with each other, and their
-  -- responses and commands are left out.
+  -- responses and commands are left out, except that the responses take room.
   op_t: enum { READ, EVICT, SNP_INV, OTHER, WALK };
   verdict_t: enum { FILTERED, SNOOP_HIT, GRANT_HIT, GRANT_ALLOC, REJECT, RETRY };
   cache_t: enum { NOT_HELD, HELD, LEAVING };
@@ -94,6 +105,19 @@ var
   park: record full: boolean; request: request_t; end;
   pending: array[tee_t] of boolean;
   walker: record active: boolean; tee: tee_t; issued: boolean; waited: 0..PATIENCE; end;
+
+  -- Run of new requests, and the waits of the queue head, the ready wait
+  -- slot and the oldest buffered write
+  new_streak: 0..NEW_STREAK;
+  head_waited: 0..OLD_WAIT;
+  wait_waited: 0..OLD_WAIT;
+  write_waited: 0..OLD_WAIT;
+
+  -- Cycles that old work has waited with the port taking responses and no
+  -- walk, for the bound only
+  head_overdue: 0..OVERDUE_LIMIT;
+  wait_overdue: 0..OVERDUE_LIMIT;
+  write_overdue: 0..OVERDUE_LIMIT;
 
   -- DCOH, device cache and host
   completion: record full: boolean; tid: tid_t; end;
@@ -225,6 +249,29 @@ begin
     end;
   end;
   return n;
+end;
+
+-- Lookups of other sets owe a response too. They count against the room
+-- only, because their responses leave at E5 here. Every response of the
+-- modelled set is late, since its request was queued.
+function in_flight(): 0..STAGES+RSP_DEPTH;
+var n: 0..STAGES+RSP_DEPTH;
+begin
+  n := responses_owed();
+  for s: stage_t do
+    if pipe[s].valid & pipe[s].request.op = OTHER then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- An old request is judged against late responses only
+function room_for(waited: 0..OLD_WAIT): boolean;
+begin
+  return in_flight() <= LATE_ROOM
+       | (OLD_REQUEST_ROOM & waited = OLD_WAIT & in_flight() < ROOM
+          & responses_owed() <= LATE_ROOM);
 end;
 
 -- Requests of a TEE that were transferred before its hold and are still in
@@ -370,7 +417,7 @@ end;
 
 -- E5: verdict, new word, tracker insert, response and command
 
-procedure stage_e5(op: operation_t; evict_other: boolean);
+procedure stage_e5(op: operation_t; evict_other: boolean; other_writes: boolean);
 var request: request_t;
     w: 0..WAYS;
     f: 0..ENTRIES;
@@ -384,7 +431,9 @@ begin
         insert(free_entry(), true, directory[0]);
       end;
     end;
-    push_write(true);
+    if other_writes then
+      push_write(true);
+    end;
     return;
   end;
 
@@ -508,9 +557,17 @@ end;
 
 -- Clock edge
 
-procedure clock(other: boolean; evict_other: boolean);
+procedure clock(other: boolean; evict_other: boolean; other_writes: boolean; stalled: boolean);
 var hit: 0..ENTRIES;
-    slot: boolean;
+    forced: boolean;
+    walk_room: boolean;
+    queued: boolean;
+    head_ok: boolean;
+    wait_ok: boolean;
+    write_old: boolean;
+    old_first: boolean;
+    picked_new: boolean;
+    fair: boolean;
 begin
   -- Tracker sample for E4, and wait slot sample, before this edge's updates
   hit := ENTRIES;
@@ -552,7 +609,7 @@ begin
 
   -- E5
   if pipe[STAGES].valid then
-    stage_e5(pipe[STAGES], evict_other);
+    stage_e5(pipe[STAGES], evict_other, other_writes);
   end;
 
   -- Reserve refill, one entry an edge, two edges from request to use. An
@@ -595,8 +652,17 @@ begin
 
   -- E1: issue, in the microarchitecture's order. A full write buffer forces a
   -- write, so nothing issues. After PATIENCE edges in which it could have
-  -- issued, the walker goes ahead of lookups.
-  slot := responses_owed() < RSP_DEPTH & buffer.count < BUFFER_DEPTH;
+  -- issued, the walker goes ahead of lookups. Old work goes ahead of a new
+  -- request after NEW_STREAK new ones in a row. An old write takes its cycle
+  -- by leaving E1 empty, because a write leaves only in a cycle with no read.
+  forced := buffer.count = BUFFER_DEPTH;
+  walk_room := responses_owed() < RSP_DEPTH;
+  queued := queue.full;
+  head_ok := queue.full & !set_busy() & room_for(head_waited);
+  wait_ok := wait_slot.state = READY & !set_busy() & room_for(wait_waited);
+  write_old := OLD_WRITE_FIRST & write_waited = OLD_WAIT;
+  old_first := new_streak = NEW_STREAK & (write_old | head_ok | wait_ok);
+  picked_new := false;
   if walker.active & !walker.issued then
     if !walker_ready() then
       walker.waited := 0;
@@ -604,24 +670,26 @@ begin
       walker.waited := walker.waited + 1;
     end;
   end;
-  if !slot then
-  elsif walker_ready() & walker.waited = PATIENCE then
+  if forced then
+  elsif walk_room & walker_ready() & walker.waited = PATIENCE then
     issue_walk();
-  elsif other then
+  elsif other & in_flight() < ROOM & !old_first then
     pipe[1].valid := true;
     pipe[1].request.op := OTHER;
     undefine pipe[1].request.tee;
     undefine pipe[1].request.line;
     pipe[1].from_wait := false;
     pipe[1].hit := ENTRIES;
-  elsif queue.full & !set_busy() then
+    picked_new := true;
+  elsif write_old then
+  elsif head_ok then
     issue(queue.request, false);
     queue.full := false;
     undefine queue.request;
-  elsif wait_slot.state = READY & !set_busy() then
+  elsif wait_ok then
     issue(wait_slot.request, true);
     wait_slot.state := ISSUED;
-  elsif walker_ready() then
+  elsif walk_room & walker_ready() then
     issue_walk();
   end;
 
@@ -629,6 +697,58 @@ begin
   -- the next edge.
   if !WAIT_SLOT_LATCHES & wait_slot.state = READY then
     wait_slot.state := WAITING;
+  end;
+
+  -- Bounded wait. Work may wait without bound while the DCOH holds a
+  -- response or a walk runs, so those cycles restart the count. The wait
+  -- slot's count also restarts while a request is queued, because the queue
+  -- head goes first and the interface bounds no request that found its line
+  -- pending.
+  fair := !stalled & !walker.active & !any_pending();
+  if queue.full & head_waited = OLD_WAIT & fair then
+    assert head_overdue < OVERDUE_LIMIT "bounded wait: an old queue head is passed over for too long";
+    head_overdue := head_overdue + 1;
+  else
+    head_overdue := 0;
+  end;
+  if wait_slot.state = READY & wait_waited = OLD_WAIT & fair & !queued then
+    assert wait_overdue < OVERDUE_LIMIT "bounded wait: an old wait-slot request is passed over for too long";
+    wait_overdue := wait_overdue + 1;
+  else
+    wait_overdue := 0;
+  end;
+  if buffer.count > 0 & pipe[1].valid & write_waited = OLD_WAIT & fair then
+    assert write_overdue < OVERDUE_LIMIT "bounded wait: an old buffered write is passed over for too long";
+    write_overdue := write_overdue + 1;
+  else
+    write_overdue := 0;
+  end;
+
+  -- Waits of old work, restarted when the work issues or leaves. The oldest
+  -- write leaves at the next edge when E1 is empty.
+  if !queue.full then
+    head_waited := 0;
+  elsif head_waited < OLD_WAIT then
+    head_waited := head_waited + 1;
+  end;
+  if wait_slot.state != READY then
+    wait_waited := 0;
+  elsif wait_waited < OLD_WAIT then
+    wait_waited := wait_waited + 1;
+  end;
+  if buffer.count = 0 | !pipe[1].valid then
+    write_waited := 0;
+  elsif write_waited < OLD_WAIT then
+    write_waited := write_waited + 1;
+  end;
+
+  -- Run of new requests, held through a forced write
+  if picked_new then
+    if new_streak < NEW_STREAK then
+      new_streak := new_streak + 1;
+    end;
+  elsif !(FORCED_WRITE_KEEPS_STREAK & forced) then
+    new_streak := 0;
   end;
 
   -- Park replay takes the intake for one cycle
@@ -686,6 +806,14 @@ begin
   undefine walker.tee;
   undefine walker.issued;
   undefine walker.waited;
+
+  new_streak := 0;
+  head_waited := 0;
+  wait_waited := 0;
+  write_waited := 0;
+  head_overdue := 0;
+  wait_overdue := 0;
+  write_overdue := 0;
 
   completion.full := false;
   undefine completion.tid;
@@ -821,29 +949,34 @@ end;
 
 -- One cycle: what the DCOH transfers at the edge, then the edge. The DCOH
 -- takes a command as soon as the command may leave, and the completion that
--- it sends at an edge retires at the next. A request to another set comes
--- only while the bank queue is empty. It may evict only while no walk runs
--- and no entry of another set is pending, and that entry completes at the
--- first edge at which the completion port is free.
+-- it sends at an edge retires at the next. A request to another set may pass
+-- a waiting queue head, except while a walk is active or pending. At E5 it
+-- writes its word or changes nothing. It may evict only while the bank queue
+-- is empty, no walk runs and no entry of another set is pending, and that
+-- entry completes at the first edge at which the completion port is free.
 
-ruleset respond: boolean; done: 0..ENTRIES; other: boolean; evict_other: boolean do
+ruleset respond: boolean; done: 0..ENTRIES; other: boolean; evict_other: boolean;
+        other_writes: boolean do
   rule "cycle"
     (!respond | port.full)
-    & (!other | !queue.full)
+    & (!other | !queue.full | !(walker.active | any_pending()))
     & may_complete(done)
-    & (!evict_other | (pipe[STAGES].valid & pipe[STAGES].request.op = OTHER
+    & (!evict_other | (!queue.full & pipe[STAGES].valid & pipe[STAGES].request.op = OTHER
                        & !other_pending() & !walker.active))
+    & (other_writes | (pipe[STAGES].valid & pipe[STAGES].request.op = OTHER & !evict_other))
   ==>
   var command: boolean;
+      stalled: boolean;
   begin
     command := commands.count > 0 & commands.items[0].barrier = 0;
+    stalled := port.full & !respond;
     if respond then
       take_response();
     end;
     if command then
       take_command();
     end;
-    clock(other, evict_other);
+    clock(other, evict_other, other_writes, stalled);
     if done < ENTRIES then
       completion.full := true;
       completion.tid := done;

@@ -14,6 +14,7 @@ const
   SNOOP_ANSWERED_WHEN_PENDING: true;
   HOLD_WHILE_PARKED: true;
   REPLAY_AFTER_ALL_WALKS: true;
+  REPLAYED_EVICT_FILTERED: true;
 
 type
   line_t: scalarset(LINES);
@@ -30,12 +31,14 @@ type
     op: op_t;
     tee: tee_t;
     line: line_t;
+    replayed: boolean;
   end;
 
   response_t: record
     op: op_t;
     tee: tee_t;
     line: line_t;
+    replayed: boolean;
     verdict: verdict_t;
   end;
 
@@ -182,6 +185,7 @@ begin
     response_queue.items[n].tee := request.tee;
   end;
   response_queue.items[n].line := request.line;
+  response_queue.items[n].replayed := request.replayed;
   response_queue.items[n].verdict := verdict;
   response_queue.count := n + 1;
 end;
@@ -286,9 +290,13 @@ begin
     undefine wait_slot.request;
   end;
 
-  -- Device request, hit
+  -- Device request, hit. A replayed evict that finds another TEE's line is
+  -- stale, because the walk of its TEE flushed the line before it was taken.
   if w < WAYS then
-    if directory[w].tee != request.tee then
+    if directory[w].tee != request.tee & request.op = EVICT & request.replayed
+       & REPLAYED_EVICT_FILTERED then
+      push_response(request, FILTERED);
+    elsif directory[w].tee != request.tee then
       push_response(request, REJECT);
     else
       if request.op = EVICT then
@@ -395,6 +403,7 @@ ruleset t: tee_t; x: line_t; op: op_t; v: way_t do
     request.op := op;
     request.tee := t;
     request.line := x;
+    request.replayed := false;
     device_outstanding := device_outstanding + 1;
     device_busy[x][t] := true;
 
@@ -419,6 +428,7 @@ ruleset x: line_t; op: op_t do
     request.op := op;
     undefine request.tee;
     request.line := x;
+    request.replayed := false;
     snoop.busy := true;
     snoop.line := x;
     lookup(request, 0, false);
@@ -445,7 +455,9 @@ ruleset v: way_t do
   ==>
   var request: request_t;
   begin
+    -- Only an evict reads the replay mark, so a read drops it and adds no states
     request := park.request;
+    request.replayed := request.op = EVICT;
     park.full := false;
     undefine park.request;
     lookup(request, v, false);
@@ -559,15 +571,18 @@ begin
     end;
   else
     -- The evicted copy may already be gone, by a snoop or a command, and the
-    -- line may since have been granted to the other TEE.
+    -- line may since have been granted to the other TEE. A replayed evict
+    -- that finds that grant is filtered.
     leaving := cache[x].state = LEAVING & cache[x].tee = response.tee;
     switch response.verdict
     case GRANT_HIT:
       assert leaving "unexpected eviction grant";
     case FILTERED:
-      assert cache[x].state != HELD "unexpected filtered eviction";
+      assert cache[x].state != HELD | (response.replayed & cache[x].tee != response.tee)
+        "unexpected filtered eviction";
     case REJECT:
       assert !leaving "unexpected eviction reject";
+      assert !response.replayed "blame: a replayed evict was rejected and logged";
     case RETRY:
     else
       error "unexpected verdict for a device evict";

@@ -9,6 +9,10 @@ WAYS = 12
 TEES = 16
 TRACKER_DEPTH = 24
 PARK_DEPTH = 8
+BANK_QUEUE_DEPTH = 4
+WRITE_BUFFER_DEPTH = 3
+NEW_STREAK_LIMIT = 3
+OLD_WAIT_LIMIT = 16
 LOG_DEPTH = 8
 NODE_ID = 0x01
 FRAME_BYTES = 7
@@ -91,6 +95,7 @@ class Request:
     tee: int
     qid: int
     addr: int
+    replayed: bool = False
 
 
 @dataclass
@@ -269,6 +274,7 @@ class SfgModel:
             if request.op in SNOOP_OPS:
                 return [Response(SNOOP_HIT, entry.tee, request.qid)]
             if self.wait_slot[bank] is None or from_wait_slot:
+                request.replayed = True
                 self.wait_slot[bank] = request
                 return []
             return [Response(RETRY, 0, request.qid)]
@@ -290,6 +296,10 @@ class SfgModel:
 
         if way is not None:
             entry = ways[way]
+            if entry.owner != request.tee and request.op == EVICT and request.replayed:
+                # The line was written back, by the walk of its TEE or while the
+                # evict waited, before another TEE took it
+                return [Response(FILTERED, 0, request.qid)]
             if entry.owner != request.tee:
                 self.add_log(LOG_OWNER, request.tee, request.addr)
                 return [Response(REJECT, entry.owner, request.qid)]
@@ -479,8 +489,92 @@ class SfgModel:
         responses = []
         while self.park and self.walker is None and not self.pending_mask:
             request = self.park.popleft()
+            request.replayed = True
             responses += self.dispatch(request, replay=True)
         return responses
+
+
+
+@dataclass
+class BankOp:
+    set_index: int
+    writes: bool = False
+    name: object = None
+
+
+class BankIssue:
+    """Issue order of one bank, cycle by cycle, for the bound on waiting work.
+
+    Each cycle offers at most one new request of the bank. An operation keeps its set busy
+    from issue through E5 and, if it writes, until its write leaves the write buffer. Responses
+    are taken to leave at E5, so room for them never holds back an issue, and the wait slot and
+    the walker are left out.
+    """
+
+    STAGES = 4
+
+    def __init__(self):
+        self.stages = [None] * self.STAGES
+        self.at_e5 = None
+        self.queue = deque()
+        self.buffer = deque()
+        self.streak = 0
+        self.head_waited = 0
+        self.write_waited = 0
+
+    def busy(self, set_index):
+        ops = self.stages + [self.at_e5]
+        return (any(op is not None and op.set_index == set_index for op in ops)
+                or set_index in self.buffer)
+
+    def cycle(self, new=None):
+        """Offer one new request (or none) and return what the bank issued: ('new', op),
+        ('queued', op), ('write', set) or None."""
+        in_flight = sum(op is not None for op in self.stages + [self.at_e5])
+        head_old = self.head_waited == OLD_WAIT_LIMIT
+        write_old = self.write_waited == OLD_WAIT_LIMIT
+        force = len(self.buffer) == WRITE_BUFFER_DEPTH and self.stages[-1] is not None
+        new_ok = (new is not None and not self.busy(new.set_index)
+                  and all(op.set_index != new.set_index for op in self.queue))
+        head = self.queue[0] if self.queue else None
+        head_ok = head is not None and not self.busy(head.set_index) and (in_flight <= 1 or head_old)
+        old_first = self.streak == NEW_STREAK_LIMIT
+        pick_new = new_ok and not (force or (old_first and (head_ok or write_old)))
+
+        issued = None
+        if pick_new:
+            issued = ("new", new)
+        elif force or write_old:
+            issued = ("write", self.buffer[0])
+        elif head_ok:
+            issued = ("queued", head)
+        elif self.buffer:
+            issued = ("write", self.buffer[0])
+
+        # A forced write keeps the count, so forced writes and new requests
+        # together can't shut old work out
+        if pick_new:
+            self.streak = min(self.streak + 1, NEW_STREAK_LIMIT)
+        elif not force:
+            self.streak = 0
+        picked_head = issued is not None and issued[0] == "queued"
+        picked_write = issued is not None and issued[0] == "write"
+        self.head_waited = 0 if head is None or picked_head else min(self.head_waited + 1, OLD_WAIT_LIMIT)
+        self.write_waited = 0 if not self.buffer or picked_write else min(self.write_waited + 1, OLD_WAIT_LIMIT)
+
+        if picked_head:
+            self.queue.popleft()
+        if picked_write:
+            self.buffer.popleft()
+        if new is not None and not pick_new:
+            self.queue.append(new)
+        leaving = self.stages[-1]
+        if leaving is not None and leaving.writes:
+            self.buffer.append(leaving.set_index)
+        self.at_e5 = leaving
+        lookup = issued[1] if issued is not None and issued[0] != "write" else None
+        self.stages = [lookup] + self.stages[:-1]
+        return issued
 
 
 class RingNode:

@@ -86,6 +86,7 @@ module jaipur_sfg
   logic [BANKS-1:0]                   take_new;
   logic [BANKS-1:0]                   head_valid;
   logic [BANKS-1:0]                   head_retry;
+  logic [BANKS-1:0]                   head_replay;
   logic [BANKS-1:0][OP_W-1:0]         head_op;
   logic [BANKS-1:0][TEE_W-1:0]        head_tee;
   logic [BANKS-1:0][QID_W-1:0]        head_qid;
@@ -180,6 +181,7 @@ module jaipur_sfg
     .take_new(take_new),
     .head_valid(head_valid),
     .head_retry(head_retry),
+    .head_replay(head_replay),
     .head_op(head_op),
     .head_tee(head_tee),
     .head_qid(head_qid),
@@ -218,6 +220,7 @@ module jaipur_sfg
       .take_new(take_new[b]),
       .head_valid(head_valid[b]),
       .head_retry(head_retry[b]),
+      .head_replay(head_replay[b]),
       .head_op(head_op[b]),
       .head_tee(head_tee[b]),
       .head_qid(head_qid[b]),

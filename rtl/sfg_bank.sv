@@ -30,6 +30,7 @@ module sfg_bank
   // Head of this bank's queue
   input  logic                          head_valid,
   input  logic                          head_retry,
+  input  logic                          head_replay,
   input  logic [OP_W-1:0]               head_op,
   input  logic [TEE_W-1:0]              head_tee,
   input  logic [QID_W-1:0]              head_qid,
@@ -145,6 +146,7 @@ module sfg_bank
   logic [STAGES:1]                stage_valid;
   logic [STAGES:1]                stage_on_time;
   logic [STAGES:1]                stage_retry;
+  logic [STAGES:1]                stage_replay;
   logic [STAGES:1]                stage_walk;
   logic [STAGES:1][OP_W-1:0]      stage_op;
   logic [STAGES:1][TEE_W-1:0]     stage_tee;
@@ -176,6 +178,9 @@ module sfg_bank
   logic [TID_W-1:0]      reserve_second;
 
   logic [1:0]            new_streak;
+  logic [4:0]            head_waited;
+  logic [4:0]            wait_waited;
+  logic [4:0]            write_waited;
   logic [15:0]           lfsr;
   logic [WAYS-1:0]       random_way;
 
@@ -184,12 +189,16 @@ module sfg_bank
   logic [BUSY_SLOTS-1:0][SET_W-1:0] busy_set;
   logic                             response_room;
   logic                             late_room;
+  logic                             old_room;
   logic                             force_write;
   logic                             new_ok;
   logic                             head_ok;
   logic                             wait_ok;
   logic                             walk_ok;
   logic                             old_first;
+  logic                             head_old;
+  logic                             wait_old;
+  logic                             write_old;
   logic                             pick_new;
   logic                             pick_head;
   logic                             pick_wait;
@@ -203,22 +212,32 @@ module sfg_bank
   // Every response in flight may end in the arbiter's queue. A queued or waiting request
   // issues only while the queue keeps four entries for on-schedule responses (three in flight
   // and one new), so that a request meeting no contention is never held back for room.
+  // Once it has waited OLD_WAIT_LIMIT cycles we count only the late responses against it,
+  // because on-schedule ones would otherwise hold it back for as long as a stream lasts.
   always_comb begin
     logic [3:0] in_flight;
+    logic [3:0] late;
     in_flight = 4'(queue_count) + 4'(rsp_valid);
+    late = 4'(queue_count) + 4'(rsp_valid && !rsp_on_time);
     for (int i = 1; i <= STAGES; i++) begin
       in_flight = in_flight + 4'(stage_valid[i]);
+      late = late + 4'(stage_valid[i] && !stage_on_time[i]);
     end
     response_room = in_flight < 4'(RSP_QUEUE_DEPTH);
     late_room = in_flight <= 4'(RSP_QUEUE_LATE);
+    old_room = response_room && late <= 4'(RSP_QUEUE_LATE);
   end
+
+  assign head_old = head_waited == 5'(OLD_WAIT_LIMIT);
+  assign wait_old = wait_waited == 5'(OLD_WAIT_LIMIT);
+  assign write_old = write_waited == 5'(OLD_WAIT_LIMIT);
 
   assign force_write = buffer_count == (BUFFER_W+1)'(WRITE_BUFFER_DEPTH) && stage_valid[STAGES];
   assign new_ok = new_valid && !new_conflict && response_room
                   && !set_busy(new_line[SET_W-1:0], busy_valid, busy_set);
-  assign head_ok = head_valid && late_room
+  assign head_ok = head_valid && (late_room || (head_old && old_room))
                    && !set_busy(head_line[SET_W-1:0], busy_valid, busy_set);
-  assign wait_ok = wait_valid && wait_ready && late_room
+  assign wait_ok = wait_valid && wait_ready && (late_room || (wait_old && old_room))
                    && !set_busy(wait_set, busy_valid, busy_set);
   assign walk_ok = walk_valid && reserve_count != 2'd0
                    && !set_busy(walk_set, busy_valid, busy_set);
@@ -240,6 +259,8 @@ module sfg_bank
       alt_write = 1'b1;
     end else if (walk_urgent && walk_ok) begin
       alt_walk = 1'b1;
+    end else if (write_old) begin
+      alt_write = 1'b1;
     end else if (head_ok) begin
       alt_head = 1'b1;
     end else if (wait_ok) begin
@@ -251,9 +272,11 @@ module sfg_bank
     end
   end
 
-  // The directory clear owns the SRAMs, then a full write buffer, a starved walker and old requests
+  // The directory clear owns the SRAMs, then a full write buffer, a starved walker and old work.
+  // Old work goes ahead of a new request only after three new ones in a row, because that
+  // request then meets contention. Otherwise it waits for a cycle with no new request.
   assign before_new = init_write || force_write || (walk_urgent && walk_ok)
-                      || (old_first && (head_ok || wait_ok));
+                      || (old_first && (head_ok || wait_ok || write_old));
   assign pick_new = !before_new && new_ok;
   assign pick_head = !init_write && !pick_new && alt_head;
   assign pick_wait = !init_write && !pick_new && alt_wait;
@@ -297,13 +320,40 @@ module sfg_bank
     issue_set = pick_new ? new_line[SET_W-1:0] : alt_set;
   end
 
+  // A forced write keeps the count, so forced writes and new requests together
+  // can't shut old work out
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       new_streak <= 2'd0;
-    end else if (!pick_new) begin
-      new_streak <= 2'd0;
-    end else if (!old_first) begin
+    end else if (pick_new && !old_first) begin
       new_streak <= new_streak + 2'd1;
+    end else if (!pick_new && !force_write) begin
+      new_streak <= 2'd0;
+    end
+  end
+
+  // Waits of the queue head, the ready wait-slot request and the oldest buffered write
+  always_ff @(posedge clk) begin
+    if (!rst_n || !head_valid || pick_head) begin
+      head_waited <= '0;
+    end else if (!head_old) begin
+      head_waited <= head_waited + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !(wait_valid && wait_ready) || pick_wait) begin
+      wait_waited <= '0;
+    end else if (!wait_old) begin
+      wait_waited <= wait_waited + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !(|buffer_valid) || pick_write) begin
+      write_waited <= '0;
+    end else if (!write_old) begin
+      write_waited <= write_waited + 1'b1;
     end
   end
 
@@ -372,6 +422,8 @@ module sfg_bank
   always_ff @(posedge clk) begin
     stage_on_time <= {stage_on_time[STAGES-1:1], pick_new};
     stage_retry <= {stage_retry[STAGES-1:1], pick_new ? new_retry : (alt_head && head_retry)};
+    stage_replay <= {stage_replay[STAGES-1:1],
+                     !pick_new && ((alt_head && head_replay) || alt_wait)};
     stage_walk <= {stage_walk[STAGES-1:1], pick_walk};
     stage_op <= {stage_op[STAGES-1:1], issue_op};
     stage_tee <= {stage_tee[STAGES-1:1], issue_tee};
@@ -674,6 +726,9 @@ module sfg_bank
       end else begin
         do_write = dev_evict;
       end
+    end else if (any_hit && dev_evict && stage_replay[4]) begin
+      // A parked or waiting evict whose line was written back and another TEE then took
+      do_respond = 1'b1;
     end else if (any_hit) begin
       do_respond = 1'b1;
       verdict = VERDICT_REJECT;

@@ -32,6 +32,7 @@ module sfg_intake
   // Bank queue heads
   output logic [BANKS-1:0]                   head_valid,
   output logic [BANKS-1:0]                   head_retry,
+  output logic [BANKS-1:0]                   head_replay,
   output logic [BANKS-1:0][OP_W-1:0]         head_op,
   output logic [BANKS-1:0][TEE_W-1:0]        head_tee,
   output logic [BANKS-1:0][QID_W-1:0]        head_qid,
@@ -154,6 +155,7 @@ module sfg_intake
   // Request written into a bank queue, from the port or from a replay slot. A replay slot
   // never holds a port request, because req_ready was low in the cycle before it.
   logic              entry_retry;
+  logic              entry_replay;
   logic [OP_W-1:0]   entry_op;
   logic [TEE_W-1:0]  entry_tee;
   logic [QID_W-1:0]  entry_qid;
@@ -161,6 +163,7 @@ module sfg_intake
   logic [BANK_W-1:0] entry_bank;
 
   assign entry_retry = !replay_slot && held;
+  assign entry_replay = replay_slot;
   assign entry_op = replay_slot ? replay_op : port_op;
   assign entry_tee = replay_slot ? replay_tee : port_tee;
   assign entry_qid = replay_slot ? replay_qid : port_qid;
@@ -236,6 +239,7 @@ module sfg_intake
   // Bank queues
   logic [BANKS-1:0][BANK_QUEUE_DEPTH-1:0]              queue_valid;
   logic [BANKS-1:0][BANK_QUEUE_DEPTH-1:0]              queue_retry;
+  logic [BANKS-1:0][BANK_QUEUE_DEPTH-1:0]              queue_replay;
   logic [BANKS-1:0][BANK_QUEUE_DEPTH-1:0][OP_W-1:0]    queue_op;
   logic [BANKS-1:0][BANK_QUEUE_DEPTH-1:0][TEE_W-1:0]   queue_tee;
   logic [BANKS-1:0][BANK_QUEUE_DEPTH-1:0][QID_W-1:0]   queue_qid;
@@ -311,6 +315,7 @@ module sfg_intake
       );
 
       logic              retry;
+      logic              replay;
       logic [OP_W-1:0]   op;
       logic [TEE_W-1:0]  tee;
       logic [QID_W-1:0]  qid;
@@ -318,6 +323,7 @@ module sfg_intake
 
       always_ff @(posedge entry_clk) begin
         retry <= entry_retry;
+        replay <= entry_replay;
         op <= entry_op;
         tee <= entry_tee;
         qid <= entry_qid;
@@ -325,6 +331,7 @@ module sfg_intake
       end
 
       assign queue_retry[b][i] = retry;
+      assign queue_replay[b][i] = replay;
       assign queue_op[b][i] = op;
       assign queue_tee[b][i] = tee;
       assign queue_qid[b][i] = qid;
@@ -339,6 +346,7 @@ module sfg_intake
     always_comb begin
       head_valid[b] = 1'b0;
       head_retry[b] = 1'b0;
+      head_replay[b] = 1'b0;
       head_op[b] = '0;
       head_tee[b] = '0;
       head_qid[b] = '0;
@@ -346,6 +354,7 @@ module sfg_intake
       for (int i = 0; i < BANK_QUEUE_DEPTH; i++) begin
         head_valid[b] = head_valid[b] | (queue_read[b][i] && queue_valid[b][i]);
         head_retry[b] = head_retry[b] | (queue_read[b][i] && queue_retry[b][i]);
+        head_replay[b] = head_replay[b] | (queue_read[b][i] && queue_replay[b][i]);
         head_op[b] = head_op[b] | ({OP_W{queue_read[b][i]}} & queue_op[b][i]);
         head_tee[b] = head_tee[b] | ({TEE_W{queue_read[b][i]}} & queue_tee[b][i]);
         head_qid[b] = head_qid[b] | ({QID_W{queue_read[b][i]}} & queue_qid[b][i]);

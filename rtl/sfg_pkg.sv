@@ -87,6 +87,7 @@ package sfg_pkg;
   localparam int INIT_CYCLES = SETS;
   localparam int WALK_WAIT_LIMIT = 16;
   localparam int NEW_STREAK_LIMIT = 3;
+  localparam int OLD_WAIT_LIMIT = 16;
   localparam int RETRY_COUNT_W = 16;
 
 endpackage

@@ -46,7 +46,9 @@ module sfg_response_arbiter
   localparam int QUEUE_W = $clog2(RSP_QUEUE_DEPTH);
   localparam int SLOT_AHEAD = 5;
   localparam int DROP_AHEAD = 3;
-  localparam int AGE_W = 5;
+  // Push stamps count cycles with a push. Entries leave in push order, so the live stamps
+  // span at most every entry of every queue, and half the stamp range covers that.
+  localparam int STAMP_W = $clog2(BANKS * RSP_QUEUE_DEPTH) + 1;
   localparam int FIELDS_W = VERDICT_W + TEE_W + QID_W + 1 + STATE_W + TAG_W + SET_W;
 
   logic               port_free;
@@ -58,7 +60,8 @@ module sfg_response_arbiter
   logic [BANKS-1:0]   head_valid;
   logic [BANKS-1:0][FIELDS_W-1:0] bank_fields;
   logic [BANKS-1:0][FIELDS_W-1:0] head_fields;
-  logic [BANKS-1:0][AGE_W-1:0]    head_age;
+  logic [BANKS-1:0][STAMP_W-1:0]  head_stamp;
+  logic [STAMP_W-1:0]             push_stamp;
   logic [BANKS-1:0]   oldest;
   logic [FIELDS_W-1:0] chosen;
   logic [BANK_W-1:0]  chosen_bank;
@@ -71,7 +74,7 @@ module sfg_response_arbiter
   // Per-bank queues of delayed responses
   for (genvar b = 0; b < BANKS; b++) begin : g_queue
     logic [RSP_QUEUE_DEPTH-1:0][FIELDS_W-1:0] entry_fields;
-    logic [RSP_QUEUE_DEPTH-1:0][AGE_W-1:0]    entry_age;
+    logic [RSP_QUEUE_DEPTH-1:0][STAMP_W-1:0]  entry_stamp;
     logic [RSP_QUEUE_DEPTH-1:0]               read;
     logic [QUEUE_W-1:0]                       write;
 
@@ -114,23 +117,15 @@ module sfg_response_arbiter
       );
 
       logic [FIELDS_W-1:0] fields;
-      logic [AGE_W-1:0]    age;
+      logic [STAMP_W-1:0]  stamp;
 
       always_ff @(posedge entry_clk) begin
         fields <= bank_fields[b];
-      end
-
-      // Cycles since the push, held at the top of the range
-      always_ff @(posedge clk) begin
-        if (push[b] && write == QUEUE_W'(i)) begin
-          age <= '0;
-        end else if (age != '1) begin
-          age <= age + 1'b1;
-        end
+        stamp <= push_stamp;
       end
 
       assign entry_fields[i] = fields;
-      assign entry_age[i] = age;
+      assign entry_stamp[i] = stamp;
 
       assign queue_set[b][i] = entry_fields[i][SET_W-1:0];
     end
@@ -139,25 +134,38 @@ module sfg_response_arbiter
     always_comb begin
       head_valid[b] = |(read & queue_valid[b]);
       head_fields[b] = '0;
-      head_age[b] = '0;
+      head_stamp[b] = '0;
       for (int i = 0; i < RSP_QUEUE_DEPTH; i++) begin
         head_fields[b] = head_fields[b] | ({FIELDS_W{read[i]}} & entry_fields[i]);
-        head_age[b] = head_age[b] | ({AGE_W{read[i]}} & entry_age[i]);
+        head_stamp[b] = head_stamp[b] | ({STAMP_W{read[i]}} & entry_stamp[i]);
       end
     end
   end
 
-  // Oldest waiting head, from all pairs of heads at once, the lower bank first on a tie
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_stamp <= '0;
+    end else if (|push) begin
+      push_stamp <= push_stamp + 1'b1;
+    end
+  end
+
+  // Oldest waiting head, from all pairs of heads at once, the lower bank first on a tie.
+  // A head is older when its stamp lies in the half of the range behind the other's.
   for (genvar b = 0; b < BANKS; b++) begin : g_oldest
     logic [BANKS-1:0] ahead;
 
     for (genvar c = 0; c < BANKS; c++) begin : g_pair
+      logic [STAMP_W-1:0] difference;
+
+      assign difference = head_stamp[b] - head_stamp[c];
+
       if (c == b) begin : g_self
         assign ahead[c] = 1'b1;
       end else if (c < b) begin : g_lower
-        assign ahead[c] = !head_valid[c] || head_age[b] > head_age[c];
+        assign ahead[c] = !head_valid[c] || difference[STAMP_W-1];
       end else begin : g_higher
-        assign ahead[c] = !head_valid[c] || head_age[b] >= head_age[c];
+        assign ahead[c] = !head_valid[c] || difference[STAMP_W-1] || difference == '0;
       end
     end
 

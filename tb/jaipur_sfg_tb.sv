@@ -11,6 +11,7 @@ module jaipur_sfg_tb;
   // on top of the 16-cycle response wait. The interface gives no issue bound, so this is ours.
   localparam int DELAYED_LATENCY_LIMIT = LATENCY + 8 + RESPONSE_WAIT_LIMIT;
   localparam int WALKER_BANK_WAIT = 16;
+  localparam int OLD_WORK_LATENCY_LIMIT = 128;
   localparam int WORKLOAD_L = 48;
   localparam int RESET_NS = 40;
 
@@ -353,7 +354,16 @@ module jaipur_sfg_tb;
   int                qid_expect [1 << QID_W];
   int                qid_verdict [1 << QID_W];
   int unsigned       qid_latency [1 << QID_W];
+  logic [TEE_W-1:0]  qid_owner [1 << QID_W];
+  bit                qid_victim_valid [1 << QID_W];
+  logic [STATE_W-1:0] qid_victim_state [1 << QID_W];
+  longint unsigned   qid_ready_edges [1 << QID_W];
   logic [QID_W-1:0]  outstanding[$];
+
+  // Transfer cycle of the last command and of the last grant of each line
+  longint unsigned evict_sent [longint unsigned];
+  longint unsigned flush_sent [longint unsigned];
+  longint unsigned granted_at [longint unsigned];
 
   // Recent transfers for the contention rule
   bit            history_valid [16];
@@ -363,6 +373,7 @@ module jaipur_sfg_tb;
   longint unsigned last_rsp_ready_low = 0;
   longint unsigned last_cmd_ready_low = 0;
   longint unsigned last_walk_cycle = 0;
+  longint unsigned rsp_ready_edges = 0;
   longint unsigned last_waiter_cycle [BANKS];
 
   // Figures
@@ -372,6 +383,7 @@ module jaipur_sfg_tb;
   int unsigned max_latency = 0;
   longint unsigned uncontended_count = 0;
   longint unsigned commands_seen = 0;
+  longint unsigned evictions_seen = 0;
   longint unsigned flushes_seen = 0;
   longint unsigned completions_seen = 0;
 
@@ -426,6 +438,7 @@ module jaipur_sfg_tb;
 
   // Port-level controls
   int unsigned rsp_ready_percent = 100;
+  int unsigned rsp_ready_period = 0;
   bit rsp_block = 0;
   longint unsigned stall_limit = 4000;
   longint unsigned last_progress = 0;
@@ -441,6 +454,9 @@ module jaipur_sfg_tb;
     early.delete();
     done_at.delete();
     done_tee.delete();
+    evict_sent.delete();
+    flush_sent.delete();
+    granted_at.delete();
     for (int tid = 0; tid < 32; tid++) begin
       tid_busy[tid] = 0;
       tid_addr[tid] = '0;
@@ -502,6 +518,7 @@ module jaipur_sfg_tb;
       tries++;
     end
     qid_reserved[next_qid] = 1;
+    qid_verdict[next_qid] = -1;
     request = '{op: op, tee: TEE_W'(tee), qid: QID_W'(next_qid), addr: addr, gap: gap, expect_verdict: expect_verdict};
     next_qid = (next_qid + 1) % (1 << QID_W);
     request_queue.push_back(request);
@@ -650,6 +667,12 @@ module jaipur_sfg_tb;
       fail($sformatf("%s: verdict %0d, the sequence expects %0d", what, verdict, qid_expect[qid]));
     qid_verdict[qid] = int'(verdict);
     qid_latency[qid] = latency;
+    qid_owner[qid] = owner;
+    qid_victim_valid[qid] = victim_valid;
+    qid_victim_state[qid] = victim_state;
+    qid_ready_edges[qid] = rsp_ready_edges;
+    if (verdict == VERDICT_GRANT_HIT || verdict == VERDICT_GRANT_ALLOC)
+      granted_at[key] = cycle;
     responses++;
 
     if (!is_device(op) && !is_snoop(op)) begin
@@ -708,6 +731,14 @@ module jaipur_sfg_tb;
             entry_state[base + way] = STATE_M;
           else if (op == OP_EVICT)
             entry_state[base + way] = STATE_I;
+        end else if (op == OP_EVICT && (qid_may_park[qid] || qid_may_wait[qid])) begin
+          // A replayed or repeated evict of another TEE's line is stale and answered FILTERED. The
+          // bench doesn't see when a walk ends or a lookup repeats, so a fresh REJECT stands too.
+          if (verdict == VERDICT_REJECT && owner == want_owner && !victim_valid && victim_state == 0 && victim_addr == 0)
+            expect_log(bank_of(addr), LOG_OWNER, tee, addr);
+          else if (verdict != VERDICT_FILTERED || owner != 0 || victim_valid || victim_state != 0 || victim_addr != 0)
+            fail($sformatf("%s: stale evict of a line of TEE %0d answered %0d owner %0d victim %0d/%0d/%h, expected FILTERED",
+                           what, want_owner, verdict, owner, victim_valid, victim_state, victim_addr));
         end else begin
           if (verdict != VERDICT_REJECT || owner != want_owner || victim_valid || victim_state != 0 || victim_addr != 0)
             fail($sformatf("%s: line of TEE %0d answered %0d owner %0d, expected REJECT", what, want_owner, verdict, owner));
@@ -768,6 +799,14 @@ module jaipur_sfg_tb;
     longint unsigned key = longint'(addr);
     string what = $sformatf("command op %0d tid %0d TEE %0d line %h", op, tid, tee, addr);
     commands_seen++;
+    if (op == CMD_EVICT) begin
+      evictions_seen++;
+      evict_sent[key] = cycle;
+    end else begin
+      flush_sent[key] = cycle;
+    end
+    if (granted_at.exists(key) && granted_at[key] == cycle)
+      fail($sformatf("%s: transferred in the same cycle as a grant of the line", what));
     if (trace)
       note(what);
     if (int'(tid) >= TRACKER_DEPTH)
@@ -860,6 +899,13 @@ module jaipur_sfg_tb;
     end
   endfunction
 
+  // The bound holds only while both ready inputs stay high and no walk runs, and not for a
+  // request that is parked or finds its line pending
+  function automatic bit old_work_bounded(input logic [QID_W-1:0] qid);
+    return !qid_may_park[qid] && !qid_may_wait[qid] && last_rsp_ready_low < qid_time[qid]
+           && last_cmd_ready_low < qid_time[qid] && !walk_window && last_walk_cycle < qid_time[qid];
+  endfunction
+
   // Parked requests wait for the whole walk, which wait_walks_done bounds on its own
   function automatic bit only_parked_outstanding();
     foreach (outstanding[index])
@@ -878,9 +924,14 @@ module jaipur_sfg_tb;
     cycle++;
     if (walk_window)
       last_walk_cycle = cycle;
-    foreach (outstanding[index])
+    foreach (outstanding[index]) begin
       if (qid_may_wait[outstanding[index]])
         last_waiter_cycle[bank_of(qid_addr[outstanding[index]])] = cycle;
+      if (cycle == qid_time[outstanding[index]] + OLD_WORK_LATENCY_LIMIT + 1 && old_work_bounded(outstanding[index]))
+        fail($sformatf("qid %0d op %0d line %h sent at cycle %0d unanswered after %0d cycles with rsp_ready and cmd_ready high",
+                       outstanding[index], qid_op[outstanding[index]], qid_addr[outstanding[index]],
+                       qid_time[outstanding[index]], OLD_WORK_LATENCY_LIMIT));
+    end
     if (!rsp_ready)
       last_rsp_ready_low = cycle;
     if (!cmd_ready)
@@ -965,6 +1016,8 @@ module jaipur_sfg_tb;
       end
     end
 
+    if (rsp_ready)
+      rsp_ready_edges++;
     load_history[cycle % 64] = tracker_load();
     previous_rsp_valid = rsp_valid;
     previous_rsp_ready = rsp_ready;
@@ -1009,7 +1062,8 @@ module jaipur_sfg_tb;
       req_qid <= '0;
       req_addr <= '0;
     end
-    rsp_ready <= !rsp_block && ($urandom_range(99) < rsp_ready_percent);
+    rsp_ready <= !rsp_block && (rsp_ready_period == 0 || cycle % rsp_ready_period == 0)
+                 && ($urandom_range(99) < rsp_ready_percent);
     scan_in <= 8'($urandom);
 
     if (cycle >= cycle_limit)
@@ -1521,6 +1575,43 @@ module jaipur_sfg_tb;
       fail($sformatf("make_pending: no eviction command for set %0d of bank %0d", set_index, bank));
   endtask
 
+  function automatic longint unsigned answered_at(input logic [QID_W-1:0] qid);
+    return qid_time[qid] + longint'(qid_latency[qid]);
+  endfunction
+
+  // The request is transferred two edges after the one that this task settles on, and the held
+  // completion of the line is scheduled for that edge plus the offset. The caller checks both.
+  task automatic send_with_completion(input logic [OP_W-1:0] op, input int tee, input logic [ADDR_W-1:0] addr,
+                                      input logic [ADDR_W-1:0] completed, input int offset,
+                                      output logic [QID_W-1:0] qid, output longint unsigned planned);
+    wait_sent();
+    @(posedge core_clk);
+    #0.1;
+    planned = cycle + 2;
+    if (dcoh.release_line(completed, planned + longint'(offset)) == 0)
+      fail($sformatf("no held completion of line %h to schedule", completed));
+    qid = send(op, tee, addr, 0);
+  endtask
+
+  task automatic check_planned(input string what, input logic [QID_W-1:0] qid, input longint unsigned planned,
+                               input logic [ADDR_W-1:0] completed, input int offset);
+    if (qid_time[qid] != planned)
+      fail($sformatf("%s: request transferred at cycle %0d, planned for %0d", what, qid_time[qid], planned));
+    if (!done_at.exists(longint'(completed)))
+      fail($sformatf("%s: completion of line %h not seen", what, completed));
+    else if (done_at[longint'(completed)] != qid_time[qid] + longint'(offset))
+      fail($sformatf("%s: completion transferred %0d cycles after the request, planned %0d", what,
+                     longint'(done_at[longint'(completed)]) - longint'(qid_time[qid]), offset));
+  endtask
+
+  task automatic wait_flush_sent(input logic [ADDR_W-1:0] addr, input int limit, input string what);
+    longint unsigned start = cycle;
+    while (!flush_sent.exists(longint'(addr)) && cycle < start + limit)
+      @(posedge core_clk);
+    if (!flush_sent.exists(longint'(addr)))
+      fail($sformatf("%s: no lock flush command for %h within %0d cycles", what, addr, limit));
+  endtask
+
   // Helper service: one process runs the longer helpers, so that each is built once and not
   // inlined at every call site (Verilator inlines tasks, which made the bench slow to compile)
   typedef enum int {
@@ -1866,6 +1957,40 @@ module jaipur_sfg_tb;
     wait_quiet();
     probe_lines(victims, VERDICT_FILTERED);
     sequence_end();
+
+    // Tags with every upper bit high in set 45 and low in set 46, so that every stored bit of
+    // every way is seen at both values while the other ways of its word are rewritten
+    sequence_begin("full_width_tags");
+    begin
+      logic [ADDR_W-1:0] lines[$];
+      int owners[$];
+      /* verilator unroll_disable */
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int way = 0; way < WAYS; way++)
+          for (int half = 0; half < 2; half++) begin
+            lines.push_back(line_addr(bank, 45 + half, half == 0 ? (longint'(36'hF_FFFF_FFF0) | way) : longint'(way)));
+            owners.push_back(1 + (way + bank) % 3);
+          end
+      /* verilator unroll_disable */
+      foreach (lines[index])
+        void'(send(OP_RD_SHARED, owners[index], lines[index], 0, VERDICT_GRANT_ALLOC));
+      wait_quiet();
+      /* verilator unroll_disable */
+      foreach (lines[index])
+        void'(send(OP_RD_OWN, owners[index], lines[index], 0, VERDICT_GRANT_HIT));
+      wait_quiet();
+      probe_lines(lines, VERDICT_SNOOP_HIT);
+      /* verilator unroll_disable */
+      foreach (lines[index])
+        void'(send(OP_SNP_DATA, 0, lines[index], 0, VERDICT_SNOOP_HIT));
+      wait_quiet();
+      /* verilator unroll_disable */
+      foreach (lines[index])
+        void'(send(OP_EVICT, owners[index], lines[index], 0, VERDICT_GRANT_HIT));
+      wait_quiet();
+      probe_lines(lines, VERDICT_FILTERED);
+    end
+    sequence_end();
   endtask
 
   task automatic test_evict();
@@ -2021,6 +2146,32 @@ module jaipur_sfg_tb;
     dcoh.ready_percent = 100;
     wait_quiet();
     check_log(0);
+    sequence_end();
+
+    // Forty evictions spread over the banks with every completion held take all 24 tracker
+    // entries, the reserved ones included, and only the last 16 allocations get RETRY
+    sequence_begin("tracker_every_index");
+    dcoh.latency_min = 4;
+    dcoh.latency_max = 4;
+    /* verilator unroll_disable */
+    for (int set_index = 140; set_index < 150; set_index++)
+      for (int bank = 0; bank < BANKS; bank++)
+        fill_set(bank, set_index, 1);
+    wait_quiet();
+    retries_before = retries;
+    dcoh.hold = 1;
+    /* verilator unroll_disable */
+    for (int set_index = 140; set_index < 150; set_index++)
+      for (int bank = 0; bank < BANKS; bank++)
+        void'(send(OP_RD_SHARED, 2, fresh_line(bank, set_index), 2));
+    wait_responses();
+    wait_cycles(20);
+    if (tid_in_use != TRACKER_DEPTH || retries - retries_before != 40 - TRACKER_DEPTH)
+      fail($sformatf("%0d tracker indices in use and %0d RETRY answers after 40 evictions", tid_in_use,
+                     retries - retries_before));
+    dcoh.hold = 0;
+    dcoh.release_all();
+    wait_quiet();
     sequence_end();
   endtask
 
@@ -2293,6 +2444,119 @@ module jaipur_sfg_tb;
     end
     core_reset_pulse(RESET_NS);
     dcoh.hold = 0;
+    wait_core_ready();
+    check_clean_core();
+    sequence_end();
+
+    // The walker waits at set 0 of the bank for a reserved tracker entry, while the other TEE's
+    // line in the walked line's SRAM word is made M. One completion then refills the bank in
+    // each cycle around that write, and the pass must still read the written word. A core
+    // reset ends each walk.
+    sequence_begin("walk_pass_waits_for_busy_set");
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < BANKS * 5; trial++) begin
+      int bank = trial / 5;
+      int offset = trial % 5;
+      logic [ADDR_W-1:0] walked_line;
+      logic [ADDR_W-1:0] kept_line;
+      logic [ADDR_W-1:0] freed_line;
+      logic [QID_W-1:0] qid;
+      longint unsigned planned;
+      longint unsigned retries_before;
+      core_reset_pulse(RESET_NS);
+      wait_core_ready();
+      walked_line = fresh_line(bank, 0);
+      kept_line = fresh_line(bank, 0);
+      void'(send(OP_RD_SHARED, 3, walked_line, 0, VERDICT_GRANT_ALLOC));
+      void'(send(OP_RD_SHARED, 4, kept_line, 0, VERDICT_GRANT_ALLOC));
+      /* verilator unroll_disable */
+      for (int set_index = 1; set_index <= 19; set_index++)
+        fill_set(bank, set_index, 5);
+      wait_quiet();
+
+      // Empty the bank's reserve: 18 evictions take it and the free entries, the 19th gets RETRY
+      retries_before = retries;
+      dcoh.hold = 1;
+      /* verilator unroll_disable */
+      for (int set_index = 1; set_index <= 19; set_index++)
+        void'(send(OP_RD_SHARED, 5, fresh_line(bank, set_index), 2));
+      wait_responses();
+      wait_cycles(20);
+      if (retries - retries_before != 1 || tid_in_use != 18)
+        fail($sformatf("%0d RETRY answers and %0d indices in use after 19 evictions in bank %0d", retries - retries_before,
+                       tid_in_use, bank));
+      freed_line = '0;
+      /* verilator unroll_disable */
+      foreach (pending[line])
+        freed_line = ADDR_W'(line);
+
+      set_tee(3, TEE_LOCKED);
+      wait_cycles(100);
+      if (flush_sent.exists(longint'(walked_line)))
+        fail("walked line flushed while its bank had no reserved entry");
+      send_with_completion(OP_RD_OWN, 4, kept_line, freed_line, offset, qid, planned);
+      wait_answered(qid, 100, "RD_OWN of the other TEE's line beside the walked line");
+      expect_verdict(qid, VERDICT_GRANT_HIT, "RD_OWN of the other TEE's line beside the walked line");
+      check_planned($sformatf("bank %0d offset %0d", bank, offset), qid, planned, freed_line, offset);
+      wait_flush_sent(walked_line, 200, "walk of TEE 3");
+      wait_cycles(20);
+      void'(send(OP_SNP_CUR, 0, kept_line, 0, VERDICT_SNOOP_HIT));
+      wait_responses();
+    end
+    core_reset_pulse(RESET_NS);
+    dcoh.hold = 0;
+    wait_core_ready();
+    check_clean_core();
+    sequence_end();
+
+    // A grant of the walked TEE's line in set 0 waits in each response queue entry of each
+    // bank in turn, behind a held port register and spare. The walker must not read the set
+    // until the grant has left the queue, or its flush could reach the port with the grant.
+    // A lone queued command is offered every other cycle, and the lock write reaches the core
+    // at a ring clock edge, so each place is tried with four release times.
+    sequence_begin("walk_waits_for_queued_grant");
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < 4 * BANKS * RSP_QUEUE_DEPTH; trial++) begin
+      int bank = (trial / 4) / RSP_QUEUE_DEPTH;
+      int entry = (trial / 4) % RSP_QUEUE_DEPTH;
+      int phase = trial % 4;
+      int other = (bank + 1) % BANKS;
+      logic [ADDR_W-1:0] granted;
+      logic [QID_W-1:0] grant;
+      core_reset_pulse(RESET_NS);
+      wait_core_ready();
+      wait_cycles(12);
+      rsp_block = 1;
+      wait_cycles(2);
+      void'(send(OP_SNP_DATA, 0, fresh_line(other, 190), 0, VERDICT_FILTERED));
+      void'(send(OP_SNP_DATA, 0, fresh_line(other, 191), 0, VERDICT_FILTERED));
+      /* verilator unroll_disable */
+      for (int index = 0; index < entry; index++)
+        void'(send(OP_SNP_DATA, 0, fresh_line(bank, 192 + index), 0, VERDICT_FILTERED));
+      wait_sent();
+      wait_cycles(12);
+      rsp_block = 0;
+      wait_quiet();
+      wait_cycles(12);
+
+      rsp_block = 1;
+      wait_cycles(2);
+      void'(send(OP_SNP_DATA, 0, fresh_line(other, 200), 0, VERDICT_FILTERED));
+      void'(send(OP_SNP_DATA, 0, fresh_line(other, 201), 0, VERDICT_FILTERED));
+      granted = fresh_line(bank, 0);
+      grant = send(OP_RD_SHARED, 6, granted, 0, VERDICT_GRANT_ALLOC);
+      wait_sent();
+      wait_cycles(12);
+      set_tee(6, TEE_LOCKED);
+      wait_cycles(200 + phase);
+      rsp_block = 0;
+      wait_answered(grant, 40, "grant held in the response queue");
+      wait_flush_sent(granted, 400, "walk of TEE 6");
+      if (flush_sent.exists(longint'(granted)) && flush_sent[longint'(granted)] <= answered_at(grant))
+        fail($sformatf("bank %0d queue entry %0d: lock flush of the granted line at cycle %0d, its grant at %0d", bank, entry,
+                       flush_sent[longint'(granted)], answered_at(grant)));
+    end
+    core_reset_pulse(RESET_NS);
     wait_core_ready();
     check_clean_core();
     sequence_end();
@@ -2688,6 +2952,35 @@ module jaipur_sfg_tb;
         set_tee(14, TEE_UNLOCKED);
     end
     sequence_end();
+
+    // With test_mode high the core reset pin reaches the flops at the next clock edge, in
+    // both directions, instead of after the two synchronizer flops
+    sequence_begin("core_reset_bypass_in_test_mode");
+    wait_quiet();
+    test_mode = 1'b1;
+    reg_check(REG_ID, ID_VALUE);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    @(posedge core_clk);
+    #0.1;
+    if (req_ready || cmp_ready)
+      fail($sformatf("test mode: req_ready %0d cmp_ready %0d one edge after core_rst_n fell", req_ready, cmp_ready));
+    wait_cycles(4);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    first_ready_edge = 0;
+    first_ready_cycle = 0;
+    watch_init = 1;
+    @(posedge core_clk);
+    #0.1;
+    if (!cmp_ready)
+      fail("test mode: cmp_ready low one edge after core_rst_n rose");
+    test_mode = 1'b0;
+    wait_core_ready();
+    check_clean_core();
+    random_traffic(300);
+    wait_quiet();
+    sequence_end();
   endtask
 
   task automatic test_random();
@@ -2747,6 +3040,7 @@ module jaipur_sfg_tb;
     logic [ADDR_W-1:0] second;
     logic [ADDR_W-1:0] lines[$];
     logic [QID_W-1:0] qids[$];
+    logic [QID_W-1:0] grant;
     logic [QID_W-1:0] waiting;
     logic [QID_W-1:0] snoop;
     logic [31:0] status;
@@ -3198,6 +3492,702 @@ module jaipur_sfg_tb;
       tee_state[12] = status[1:0];
     end
     sequence_end();
+
+    // A one-bank flood of snoops leaves the bank no free cycle. The second snoop to set 1, and
+    // in part B the snoop behind a buffered write of set 7, must still be answered in time.
+    // Bank 0 takes the full flood and the other banks a shorter one.
+    sequence_begin("d4_old_work_under_one_bank_flood");
+    clean_start();
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int flood = bank == 0 ? 2000 : 300;
+      int longest = 0;
+      qids.delete();
+      first = line_addr(bank, 1, 5);
+      qids.push_back(send(OP_SNP_DATA, 0, first, 0, VERDICT_FILTERED));
+      waiting = send(OP_SNP_DATA, 0, line_addr(bank, 1, 6), 0, VERDICT_FILTERED);
+      qids.push_back(waiting);
+      /* verilator unroll_disable */
+      for (int index = 0; index < flood; index++)
+        qids.push_back(send(OP_SNP_DATA, 0, line_addr(bank, 2 + index % 250, 5), 0, VERDICT_FILTERED));
+      wait_quiet();
+      expect_on_time(qids[0], "first snoop to set 1");
+      if (qid_time[waiting] != qid_time[qids[0]] + 1)
+        fail($sformatf("snoops to set 1 of bank %0d transferred at cycles %0d and %0d", bank, qid_time[qids[0]],
+                       qid_time[waiting]));
+      /* verilator unroll_disable */
+      foreach (qids[index]) begin
+        if (qid_latency[qids[index]] > longest)
+          longest = qid_latency[qids[index]];
+        if (qid_latency[qids[index]] > OLD_WORK_LATENCY_LIMIT)
+          fail($sformatf("flood snoop qid %0d to bank %0d answered after %0d cycles", qids[index], bank,
+                         qid_latency[qids[index]]));
+      end
+      note($sformatf("bank %0d: second snoop to set 1 answered after %0d cycles, longest %0d, flood over %0d cycles", bank,
+                     qid_latency[waiting], longest, qid_time[qids[qids.size() - 1]] - qid_time[qids[0]]));
+
+      // Part B: the allocation's write waits in the write buffer, and set 7 stays busy until it is written
+      second = line_addr(bank, 7, 9);
+      grant = send(OP_RD_SHARED, 3, second, 0, VERDICT_GRANT_ALLOC);
+      /* verilator unroll_disable */
+      for (int index = 0; index < (bank == 0 ? 600 : 300); index++)
+        if (index == 6)
+          snoop = send(OP_SNP_DATA, 0, second, 0, VERDICT_SNOOP_HIT);
+        else
+          void'(send(OP_SNP_DATA, 0, line_addr(bank, 20 + index % 200, 5), 0, VERDICT_FILTERED));
+      wait_quiet();
+      expect_on_time(grant, "RD_SHARED of set 7 ahead of the flood");
+      if (qid_time[snoop] != qid_time[grant] + 7)
+        fail($sformatf("snoop of the allocated line transferred %0d cycles after the allocation, planned 7",
+                       qid_time[snoop] - qid_time[grant]));
+      if (qid_owner[snoop] != 3 || qid_victim_state[snoop] != STATE_S)
+        fail($sformatf("snoop of the allocated line answered owner %0d state %0d", qid_owner[snoop], qid_victim_state[snoop]));
+      note($sformatf("bank %0d: snoop behind the buffered write of set 7 answered after %0d cycles", bank, qid_latency[snoop]));
+      if (qid_latency[snoop] > OLD_WORK_LATENCY_LIMIT)
+        fail($sformatf("snoop behind the buffered write of set 7 of bank %0d answered after %0d cycles", bank,
+                       qid_latency[snoop]));
+    end
+    sequence_end();
+
+    // The wait slot gives way to new requests for 16 cycles after the completion, then takes a
+    // cycle after three new ones in a row. Without that it would wait for the flood to end.
+    sequence_begin("wait_replay_under_one_bank_flood");
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [ADDR_W-1:0] victim;
+      longint unsigned released;
+      int flood_left;
+      dcoh.hold = 1;
+      make_pending(bank, 60, 2, victim);
+      dcoh.hold = 0;
+      waiting = send(OP_EVICT, 2, victim, 0, VERDICT_FILTERED);
+      wait_sent();
+      wait_cycles(12);
+      /* verilator unroll_disable */
+      for (int index = 0; index < 600; index++)
+        void'(send(OP_SNP_DATA, 0, line_addr(bank, 70 + index % 150, 5), 0, VERDICT_FILTERED));
+      wait_cycles(100);
+      released = cycle + 2;
+      if (dcoh.release_line(victim, released) == 0)
+        fail($sformatf("no held completion of %h to release", victim));
+      wait_answered(waiting, 2000, "EVICT in the wait slot");
+      flood_left = request_queue.size();
+      wait_quiet();
+      note($sformatf("bank %0d: EVICT in the wait slot answered %0d cycles after its completion, %0d snoops still to send",
+                     bank, answered_at(waiting) - released, flood_left));
+      if (flood_left == 0)
+        fail($sformatf("the flood of bank %0d ended before the EVICT in the wait slot was answered", bank));
+      if (answered_at(waiting) > released + OLD_WORK_LATENCY_LIMIT)
+        fail($sformatf("EVICT in the wait slot of bank %0d answered %0d cycles after its completion", bank,
+                       answered_at(waiting) - released));
+    end
+    sequence_end();
+
+    // A held request that meets a full park queue waits at its bank queue head for a busy set
+    // while the wait slot repeats its lookup beside it. Only the head's answer may be RETRY.
+    // The completion is swept across the cycles around the allocation that makes the set busy.
+    sequence_begin("retry_head_beside_wait_replay");
+    void'(send(OP_RD_SHARED, 1, line_addr(0, 250, 1), 0, VERDICT_GRANT_ALLOC));
+    /* verilator unroll_disable */
+    for (int index = 0; index < BANKS * 7; index++)
+      fill_set(index / 7, 88 + index % 7, 2);
+    wait_quiet();
+    set_tee(1, TEE_LOCKED);
+    qids.delete();
+    /* verilator unroll_disable */
+    for (int index = 0; index < PARK_DEPTH; index++)
+      qids.push_back(send(OP_RD_SHARED, 1, fresh_line(index % BANKS, 230 + index), 0, VERDICT_GRANT_ALLOC));
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < BANKS; bank++) begin
+      /* verilator unroll_disable */
+      for (int offset = -2; offset <= 4; offset++) begin
+        logic [ADDR_W-1:0] victim;
+        logic [QID_W-1:0] allocation;
+        logic [QID_W-1:0] held;
+        int set_index = 90 + offset;
+
+        // Parked requests stay outstanding, so make_pending's wait for every response can't serve
+        dcoh.hold = 1;
+        allocation = send(OP_RD_SHARED, 2, fresh_line(bank, set_index), 0, VERDICT_GRANT_ALLOC);
+        wait_answered(allocation, 200, "allocation into a full set");
+        victim = '0;
+        /* verilator unroll_disable */
+        foreach (pending[line])
+          if (pending[line].evictor_time == qid_time[allocation])
+            victim = ADDR_W'(line);
+        while (!(pending.exists(longint'(victim)) && pending[longint'(victim)].kind == PENDING_SENT)
+               && cycle < qid_time[allocation] + 200)
+          @(posedge core_clk);
+        dcoh.hold = 0;
+
+        waiting = send(OP_EVICT, 2, victim, 0, VERDICT_FILTERED);
+        wait_sent();
+        wait_cycles(12);
+        @(posedge core_clk);
+        #0.1;
+        start = cycle + 4;
+        if (dcoh.release_line(victim, start + longint'(offset)) == 0)
+          fail($sformatf("no held completion of %h to release", victim));
+        allocation = send(OP_RD_SHARED, 3, fresh_line(bank, set_index + 20), 2, VERDICT_GRANT_ALLOC);
+        held = send(OP_RD_SHARED, 1, fresh_line(bank, set_index + 20), 0, VERDICT_RETRY);
+        wait_answered(waiting, 200, "EVICT in the wait slot");
+        wait_answered(allocation, 200, "allocation that makes the set busy");
+        wait_answered(held, 200, "held request behind a full park queue");
+        if (qid_time[allocation] != start)
+          fail($sformatf("allocation transferred at cycle %0d, planned for %0d", qid_time[allocation], start));
+      end
+    end
+    reg_read(REG_STATUS, status);
+    check_status_word(status);
+    if (!status[1])
+      fail($sformatf("STATUS %08x: the walk of TEE 1 ended before the last trial", status));
+    wait_walks_done(40000, done_cycle);
+    wait_quiet();
+    reg_check(REG_RETRY_COUNT, 32'(BANKS * 7));
+    reg_write(REG_RETRY_COUNT, '0);
+    sequence_end();
+    sequence_end();
+  endtask
+
+  // Protocol model scenarios, one sequence per case file of the Murphi models. Each starts
+  // from a core reset, so that the lines, sets and tracker entries that it names are free.
+  localparam logic [ADDR_W-1:0] MODEL_X = 46'h414;
+  localparam logic [ADDR_W-1:0] MODEL_Y = 46'h814;
+
+  task automatic clean_start();
+    rsp_block = 0;
+    rsp_ready_percent = 100;
+    dcoh.hold = 0;
+    dcoh.ready_block = 0;
+    dcoh.ready_percent = 100;
+    dcoh.latency_min = 4;
+    dcoh.latency_max = 4;
+    core_reset_pulse(RESET_NS);
+    wait_core_ready();
+    wait_cycles(12);
+  endtask
+
+  task automatic test_model();
+    logic [ADDR_W-1:0] victim;
+    logic [QID_W-1:0] qids[$];
+    logic [QID_W-1:0] grant;
+    logic [QID_W-1:0] snoop;
+    logic [QID_W-1:0] waiting;
+    logic [31:0] status;
+    longint unsigned done_cycle;
+    longint unsigned planned;
+    longint unsigned baseline;
+
+    sequence_begin("model_back_to_back_evictions");
+    clean_start();
+    fill_set(0, 5, 1);
+    fill_set(0, 6, 1);
+    wait_quiet();
+    wait_cycles(12);
+    baseline = evictions_seen;
+    qids.delete();
+    qids.push_back(send(OP_RD_SHARED, 1, fresh_line(0, 5), 0, VERDICT_GRANT_ALLOC));
+    qids.push_back(send(OP_RD_SHARED, 1, fresh_line(0, 6), 0, VERDICT_GRANT_ALLOC));
+    wait_quiet();
+    if (qid_time[qids[1]] != qid_time[qids[0]] + 1)
+      fail($sformatf("allocations transferred at cycles %0d and %0d, not in consecutive cycles",
+                     qid_time[qids[0]], qid_time[qids[1]]));
+    /* verilator unroll_disable */
+    foreach (qids[index])
+      if (!qid_victim_valid[qids[index]])
+        fail($sformatf("allocation qid %0d into a full set reported no victim", qids[index]));
+    if (evictions_seen != baseline + 2)
+      fail($sformatf("%0d eviction commands for two evicting allocations", evictions_seen - baseline));
+    sequence_end();
+
+    // Offsets 0 to 2 retire the entry before the lookup, 3 in the cycle of the hit, and the
+    // rest while the request waits in the wait slot.
+    sequence_begin("model_completion_in_hit_cycle");
+    /* verilator unroll_disable */
+    for (int offset = 0; offset <= 8; offset++) begin
+      clean_start();
+      void'(send(OP_RD_SHARED, 1, MODEL_X, 0, VERDICT_GRANT_ALLOC));
+      wait_quiet();
+      dcoh.hold = 1;
+      set_tee(1, TEE_LOCKED);
+      wait_walks_done(20000, done_cycle);
+      if (!flush_sent.exists(longint'(MODEL_X)) || !pending.exists(longint'(MODEL_X)))
+        fail("the walk sent no lock flush command for X, or it completed");
+      baseline = completions_seen;
+      send_with_completion(OP_RD_SHARED, 1, MODEL_X, MODEL_X, offset, waiting, planned);
+      wait_answered(waiting, 200, "request meeting the completion of its line");
+      expect_verdict(waiting, VERDICT_GRANT_ALLOC, "request meeting the completion of its line");
+      check_planned($sformatf("offset %0d", offset), waiting, planned, MODEL_X, offset);
+      if (completions_seen != baseline + 1)
+        fail($sformatf("%0d completions before the request was answered, only the flush of X was sent",
+                       completions_seen - baseline));
+      if (done_at.exists(longint'(MODEL_X)) && answered_at(waiting) > done_at[longint'(MODEL_X)] + RESPONSE_WAIT_LIMIT)
+        fail($sformatf("offset %0d: answered %0d cycles after the completion", offset,
+                       answered_at(waiting) - done_at[longint'(MODEL_X)]));
+      note($sformatf("completion %0d cycles after the request, answered %0d cycles after the request", offset,
+                     qid_latency[waiting]));
+      dcoh.hold = 0;
+      wait_quiet();
+    end
+    sequence_end();
+
+    sequence_begin("model_flush_after_grant");
+    clean_start();
+    rsp_block = 1;
+    wait_cycles(2);
+    grant = send(OP_RD_SHARED, 1, MODEL_X, 0, VERDICT_GRANT_ALLOC);
+    while (!rsp_valid)
+      @(posedge core_clk);
+    baseline = commands_seen;
+
+    // The walk stops at set 5 until the grant leaves, so the port is held for the full 8,000
+    // cycles and the watchdog is given that long.
+    stall_limit = 12000;
+    set_tee(1, TEE_LOCKED);
+    done_cycle = cycle;
+    do begin
+      wait_cycles(500);
+      reg_read(REG_STATUS, status);
+      check_status_word(status);
+    end while (status[1] && cycle < done_cycle + 8000);
+    if (commands_seen != baseline)
+      fail($sformatf("%0d commands sent while the grant of X waited in the response port", commands_seen - baseline));
+    if (qid_verdict[grant] >= 0)
+      fail("the grant of X left while rsp_ready was low");
+    rsp_block = 0;
+    wait_answered(grant, 40, "grant of X");
+    stall_limit = 4000;
+    wait_flush_sent(MODEL_X, 200, "lock of TEE 1");
+    if (flush_sent.exists(longint'(MODEL_X)) && flush_sent[longint'(MODEL_X)] <= answered_at(grant))
+      fail("lock flush of X transferred before its grant");
+    wait_walks_done(20000, done_cycle);
+    wait_quiet();
+    sequence_end();
+
+    // Stream cycles are counted from the transfer of A. With these cycles every stream request
+    // reaches bank 0 in a cycle that a forced write leaves free, as in the model.
+    sequence_begin("model_forced_writes_hold_old_head");
+    clean_start();
+    begin
+      int planned_cycles[$];
+      int previous = 1;
+      qids.delete();
+      grant = send(OP_RD_SHARED, 0, line_addr(0, 1, 1), 0, VERDICT_GRANT_ALLOC);
+      waiting = send(OP_RD_SHARED, 0, line_addr(0, 1, 2), 0, VERDICT_GRANT_ALLOC);
+      planned_cycles = '{3, 4, 6, 8, 9, 11, 12, 14};
+      /* verilator unroll_disable */
+      for (int stream_cycle = 16; stream_cycle < 16 + 4000; stream_cycle++)
+        if (stream_cycle % 8 == 1 || stream_cycle % 8 == 3 || stream_cycle % 8 == 4 || stream_cycle % 8 == 6)
+          planned_cycles.push_back(stream_cycle);
+      /* verilator unroll_disable */
+      foreach (planned_cycles[index]) begin
+        qids.push_back(send(OP_RD_SHARED, 0, line_addr(0, 2 + index % 248, 1 + index / 248),
+                            planned_cycles[index] - previous - 1, VERDICT_GRANT_ALLOC));
+        previous = planned_cycles[index];
+      end
+      wait_quiet();
+      if (qid_time[waiting] != qid_time[grant] + 1)
+        fail($sformatf("A and B transferred at cycles %0d and %0d", qid_time[grant], qid_time[waiting]));
+      /* verilator unroll_disable */
+      foreach (qids[index])
+        if (qid_time[qids[index]] != qid_time[grant] + longint'(planned_cycles[index])) begin
+          fail($sformatf("stream request %0d transferred at cycle %0d, planned for %0d", index, qid_time[qids[index]],
+                         qid_time[grant] + longint'(planned_cycles[index])));
+          break;
+        end
+      note($sformatf("B answered after %0d cycles, during a stream of %0d allocations", qid_latency[waiting], qids.size()));
+      if (qid_latency[waiting] > OLD_WORK_LATENCY_LIMIT)
+        fail($sformatf("B answered after %0d cycles", qid_latency[waiting]));
+    end
+    sequence_end();
+
+    sequence_begin("model_grant_behind_port_register");
+    clean_start();
+    rsp_block = 1;
+    wait_cycles(2);
+    snoop = send(OP_SNP_INV, 0, MODEL_X, 0, VERDICT_FILTERED);
+    grant = send(OP_RD_SHARED, 1, MODEL_X, 0, VERDICT_GRANT_ALLOC);
+    wait_sent();
+    wait_cycles(20);
+    if (qid_time[grant] != qid_time[snoop] + 1)
+      fail($sformatf("RD_SHARED X transferred %0d cycles after SNP_INV X", qid_time[grant] - qid_time[snoop]));
+    baseline = commands_seen;
+    set_tee(1, TEE_LOCKED);
+    wait_cycles(2000);
+
+    // rsp_ready high for exactly one edge
+    @(posedge core_clk);
+    #0.1;
+    rsp_block = 0;
+    @(posedge core_clk);
+    #0.1;
+    rsp_block = 1;
+    wait_cycles(20);
+    if (qid_verdict[snoop] != int'(VERDICT_FILTERED) || qid_verdict[grant] >= 0)
+      fail($sformatf("one cycle of rsp_ready answered SNP_INV X %0d and RD_SHARED X %0d", qid_verdict[snoop],
+                     qid_verdict[grant]));
+    wait_cycles(2000);
+    if (commands_seen != baseline)
+      fail($sformatf("%0d commands sent while the grant of X waited", commands_seen - baseline));
+    rsp_block = 0;
+    wait_answered(grant, 40, "grant of X");
+    wait_flush_sent(MODEL_X, 8000, "lock of TEE 1");
+    if (flush_sent.exists(longint'(MODEL_X)) && flush_sent[longint'(MODEL_X)] <= answered_at(grant))
+      fail("lock flush of X transferred before its grant");
+    wait_walks_done(20000, done_cycle);
+    wait_quiet();
+    sequence_end();
+
+    // The case offers RD_OWN Y for 40 cycles once STATUS shows the walk over. That status
+    // reaches the ring long after the replay, so Y is also offered in every cycle while STATUS
+    // is polled, which puts new requests of TEE 1 in the cycles in which the walk ends.
+    sequence_begin("model_hold_until_replayed");
+    clean_start();
+    set_tee(1, TEE_LOCKED);
+    qids.delete();
+    qids.push_back(send(OP_RD_SHARED, 1, MODEL_X, 0, VERDICT_GRANT_ALLOC));
+    /* verilator unroll_disable */
+    for (int index = 0; index < 7; index++)
+      qids.push_back(send(OP_RD_SHARED, 1, index < 3 ? line_addr(0, 5, 3 + index) : line_addr(0, 6, index - 2), 0,
+                          VERDICT_GRANT_ALLOC));
+    wait_sent();
+    wait_cycles(20);
+    /* verilator unroll_disable */
+    foreach (qids[index])
+      if (qid_verdict[qids[index]] >= 0)
+        fail($sformatf("request %0d of the locked TEE answered during the walk", index));
+    waiting = send(OP_RD_OWN, 1, MODEL_Y, 0, VERDICT_RETRY);
+    wait_answered(waiting, DELAYED_LATENCY_LIMIT, "RD_OWN Y with the park queue full");
+    reg_check(REG_RETRY_COUNT, 32'd1);
+    begin
+      logic [QID_W-1:0] offered[$];
+      bit polled = 0;
+      longint unsigned polled_at = 0;
+      longint unsigned last_parked = 0;
+      fork
+        begin
+          do begin
+            reg_read(REG_STATUS, status);
+            check_status_word(status);
+          end while (status[1] || status[17]);
+          polled_at = cycle;
+          polled = 1;
+        end
+        begin
+          while (!polled || cycle < polled_at + 40) begin
+            if (request_queue.size() == 0)
+              offered.push_back(send(OP_RD_OWN, 1, MODEL_Y, 0));
+            @(posedge core_clk);
+          end
+        end
+      join
+      wait_walks_done(20000, done_cycle);
+      wait_quiet();
+      /* verilator unroll_disable */
+      foreach (qids[index]) begin
+        if (index > 0 && answered_at(qids[index]) <= answered_at(qids[index - 1]))
+          fail($sformatf("parked request %0d answered at cycle %0d, before request %0d", index, answered_at(qids[index]),
+                         index - 1));
+        if (answered_at(qids[index]) > last_parked)
+          last_parked = answered_at(qids[index]);
+      end
+      /* verilator unroll_disable */
+      foreach (offered[index])
+        if (qid_verdict[offered[index]] != int'(VERDICT_RETRY) && answered_at(offered[index]) <= last_parked)
+          fail($sformatf("RD_OWN Y qid %0d answered %0d at cycle %0d, before the last parked response at %0d",
+                         offered[index], qid_verdict[offered[index]], answered_at(offered[index]), last_parked));
+      note($sformatf("%0d RD_OWN Y offered, parked requests answered by cycle %0d", offered.size(), last_parked));
+    end
+    reg_write(REG_RETRY_COUNT, '0);
+    sequence_end();
+
+    sequence_begin("model_parked_evict_after_flush");
+    clean_start();
+    void'(send(OP_RD_SHARED, 1, MODEL_X, 0, VERDICT_GRANT_ALLOC));
+    wait_quiet();
+    set_tee(1, TEE_LOCKED);
+    waiting = send(OP_EVICT, 1, MODEL_X, 0, VERDICT_FILTERED);
+    wait_flush_sent(MODEL_X, 8000, "lock of TEE 1");
+    baseline = cycle;
+    while (pending.exists(longint'(MODEL_X)) && cycle < baseline + 200)
+      @(posedge core_clk);
+    grant = send(OP_RD_SHARED, 0, MODEL_X, 0, VERDICT_GRANT_ALLOC);
+    wait_answered(grant, 100, "RD_SHARED X of TEE 0 after the flush");
+    if (qid_owner[grant] != 0)
+      fail($sformatf("RD_SHARED X of TEE 0 granted with owner %0d", qid_owner[grant]));
+    if (qid_verdict[waiting] >= 0)
+      fail("parked EVICT X answered during the walk");
+    wait_walks_done(20000, done_cycle);
+    wait_quiet();
+    if (!qid_parked[waiting])
+      fail("EVICT X of TEE 1 was not sent after the ring response of the lock");
+    if (qid_owner[waiting] != 0 || qid_victim_valid[waiting] || qid_victim_state[waiting] != 0)
+      fail($sformatf("parked EVICT X answered with owner %0d victim %0d/%0d", qid_owner[waiting],
+                     qid_victim_valid[waiting], qid_victim_state[waiting]));
+    if (answered_at(waiting) <= answered_at(grant))
+      fail("parked EVICT X answered before the grant of X to TEE 0");
+    check_log(1);
+    sequence_end();
+
+    sequence_begin("model_replay_after_pending_walk");
+    clean_start();
+    dcoh.hold = 1;
+    make_pending(0, 5, 0, victim);
+    dcoh.hold = 0;
+    waiting = send(OP_RD_SHARED, 1, victim, 0, VERDICT_GRANT_ALLOC);
+    wait_sent();
+    wait_cycles(20);
+    baseline = flushes_seen;
+    set_tee(1, TEE_LOCKED);
+    reg_read(REG_STATUS, status);
+    check_status_word(status);
+    if (!status[17])
+      fail($sformatf("STATUS %08x after the lock of TEE 1, pending bit 17 expected", status));
+    note($sformatf("STATUS %08x while the walk waits for the request in the wait slot", status));
+    grant = send(OP_RD_SHARED, 1, MODEL_Y, 0, VERDICT_GRANT_ALLOC);
+    wait_cycles(200);
+    if (qid_verdict[grant] >= 0 || qid_verdict[waiting] >= 0 || flushes_seen != baseline)
+      fail($sformatf("before the completion of V: Y answered %0d, V answered %0d, %0d lock flushes", qid_verdict[grant],
+                     qid_verdict[waiting], flushes_seen - baseline));
+    check_replay_order = 1;
+    void'(dcoh.release_line(victim, cycle + 2));
+    wait_answered(waiting, 100, "RD_SHARED V after its completion");
+    wait_walks_done(20000, done_cycle);
+    wait_quiet();
+    if (!flush_sent.exists(longint'(victim)))
+      fail("the walk did not flush V, which TEE 1 was granted");
+    else if (flush_sent[longint'(victim)] <= answered_at(waiting) || answered_at(grant) <= flush_sent[longint'(victim)])
+      fail($sformatf("V answered at %0d, V flushed at %0d, parked Y answered at %0d", answered_at(waiting),
+                     flush_sent[longint'(victim)], answered_at(grant)));
+    sequence_end();
+
+    sequence_begin("model_snoop_on_pending_line");
+    clean_start();
+    /* verilator unroll_disable */
+    for (int tag = 1; tag <= 13; tag++) begin
+      dcoh.hold = tag == 13;
+      grant = send(OP_RD_SHARED, 1, line_addr(0, 5, tag), 0, VERDICT_GRANT_ALLOC);
+      wait_answered(grant, 100, "allocation into set 5");
+    end
+    if (!qid_victim_valid[grant])
+      fail("13th allocation into set 5 reported no victim");
+    victim = '0;
+    /* verilator unroll_disable */
+    foreach (pending[line])
+      if (pending[line].evictor_time == qid_time[grant])
+        victim = ADDR_W'(line);
+    baseline = cycle;
+    while (!evict_sent.exists(longint'(victim)) && cycle < baseline + 100)
+      @(posedge core_clk);
+    if (!evict_sent.exists(longint'(victim)))
+      fail($sformatf("no eviction command for victim %h", victim));
+    snoop = send(OP_SNP_DATA, 0, victim, 0, VERDICT_SNOOP_HIT);
+    wait_answered(snoop, 200, "SNP_DATA of the line whose completion is held (deadlock watchdog)");
+    if (qid_owner[snoop] != 1 || qid_victim_state[snoop] != STATE_I)
+      fail($sformatf("SNP_DATA V answered owner %0d state %0d", qid_owner[snoop], qid_victim_state[snoop]));
+    if (dcoh.held_count() != 1)
+      fail("the completion of V was not held while its snoop was answered");
+    dcoh.hold = 0;
+    void'(dcoh.release_line(victim, cycle + 2));
+    wait_quiet();
+    void'(send(OP_SNP_DATA, 0, victim, 0, VERDICT_FILTERED));
+    wait_quiet();
+    sequence_end();
+
+    // Every other completion is withheld until X is answered, so a wait slot that lost the
+    // retire would never answer X. The interface gives no bound for the repeated lookup, which
+    // waits until the allocations to the other sets have drained, so only the delay is printed.
+    sequence_begin("model_wait_slot_index_reuse");
+    /* verilator unroll_disable */
+    for (int offset = 2; offset <= 5; offset++) begin
+      logic [QID_W-1:0] filtered;
+      clean_start();
+      /* verilator unroll_disable */
+      for (int set_index = 6; set_index <= 25; set_index++)
+        fill_set(0, set_index, 0);
+      wait_quiet();
+      void'(send(OP_RD_SHARED, 1, MODEL_X, 0, VERDICT_GRANT_ALLOC));
+      wait_quiet();
+      dcoh.hold = 1;
+      set_tee(1, TEE_LOCKED);
+      wait_walks_done(20000, done_cycle);
+      if (!flush_sent.exists(longint'(MODEL_X)) || !pending.exists(longint'(MODEL_X)))
+        fail("the walk sent no lock flush command for X, or it completed");
+      baseline = completions_seen;
+      send_with_completion(OP_RD_SHARED, 1, MODEL_X, MODEL_X, offset, waiting, planned);
+      filtered = send(OP_SNP_INV, 0, MODEL_Y, 0, VERDICT_FILTERED);
+      /* verilator unroll_disable */
+      for (int set_index = 6; set_index <= 25; set_index++)
+        void'(send(OP_RD_SHARED, 0, fresh_line(0, set_index), 0));
+      wait_answered(waiting, 400, "RD_SHARED X while freed indices are reused");
+      expect_verdict(waiting, VERDICT_GRANT_ALLOC, "RD_SHARED X while freed indices are reused");
+      check_planned($sformatf("offset %0d", offset), waiting, planned, MODEL_X, offset);
+      if (completions_seen != baseline + 1)
+        fail($sformatf("%0d completions before X was answered, only the flush of X was sent", completions_seen - baseline));
+      wait_answered(filtered, 100, "SNP_INV Y");
+      if (qid_time[filtered] != planned + 1)
+        fail($sformatf("SNP_INV Y transferred %0d cycles after RD_SHARED X", qid_time[filtered] - planned));
+      note($sformatf("completion %0d cycles after the request, X answered %0d cycles after it, SNP_INV Y after %0d",
+                     offset, qid_latency[waiting], answered_at(filtered) - planned));
+      dcoh.hold = 0;
+      dcoh.release_all();
+      wait_quiet();
+    end
+    sequence_end();
+
+    // Lookups of other sets come in every cycle and do not write, so the buffered update of
+    // set 5 stays in the write buffer while SNP_INV X waits for its set
+    sequence_begin("model_waiting_evict_after_flush");
+    clean_start();
+    void'(send(OP_RD_SHARED, 1, MODEL_X, 0, VERDICT_GRANT_ALLOC));
+    wait_quiet();
+    dcoh.hold = 1;
+    set_tee(1, TEE_LOCKED);
+    wait_flush_sent(MODEL_X, 8000, "lock of TEE 1");
+    wait_walks_done(20000, done_cycle);
+    dcoh.hold = 0;
+    waiting = send(OP_EVICT, 1, MODEL_X, 0, VERDICT_FILTERED);
+    wait_sent();
+    wait_cycles(20);
+    if (qid_verdict[waiting] >= 0)
+      fail("EVICT X answered while its lock flush is pending");
+
+    // The read goes out one cycle after the completion, which send_with_completion can't plan
+    @(posedge core_clk);
+    #0.1;
+    planned = cycle + 3;
+    if (dcoh.release_line(MODEL_X, planned - 1) == 0)
+      fail("no held completion of X to schedule");
+    grant = send(OP_RD_SHARED, 0, MODEL_X, 1, VERDICT_GRANT_ALLOC);
+    wait_answered(grant, 100, "RD_SHARED X of TEE 0 after the completion");
+    wait_answered(waiting, 100, "EVICT X of TEE 1 after the completion");
+    check_planned("RD_SHARED X of TEE 0", grant, planned, MODEL_X, -1);
+    wait_quiet();
+    if (qid_owner[grant] != 0)
+      fail($sformatf("RD_SHARED X of TEE 0 granted with owner %0d", qid_owner[grant]));
+    if (answered_at(waiting) <= answered_at(grant))
+      fail($sformatf("EVICT X answered at cycle %0d, not after the grant to TEE 0 at %0d", answered_at(waiting),
+                     answered_at(grant)));
+    if (qid_owner[waiting] != 0 || qid_victim_valid[waiting] || qid_victim_state[waiting] != 0)
+      fail($sformatf("waiting EVICT X answered with owner %0d victim %0d/%0d", qid_owner[waiting],
+                     qid_victim_valid[waiting], qid_victim_state[waiting]));
+    check_log(1);
+    sequence_end();
+
+    sequence_begin("model_write_before_read");
+    clean_start();
+    /* verilator unroll_disable */
+    for (int offset = 4; offset <= 8; offset++) begin
+      logic [QID_W-1:0] invalidate;
+      wait_quiet();
+      wait_cycles(12);
+      grant = send(OP_RD_SHARED, 1, MODEL_X, 0, VERDICT_GRANT_ALLOC);
+      /* verilator unroll_disable */
+      for (int index = 1; index <= 20; index++) begin
+        if (index == offset)
+          invalidate = send(OP_SNP_INV, 0, MODEL_X, 0, VERDICT_SNOOP_HIT);
+        else
+          void'(send(OP_SNP_DATA, 0, fresh_line(0, 6 + (index - 1) % 25), 0, VERDICT_FILTERED));
+      end
+      wait_quiet();
+      if (qid_time[invalidate] != qid_time[grant] + longint'(offset))
+        fail($sformatf("SNP_INV X transferred %0d cycles after RD_SHARED X, planned %0d",
+                       qid_time[invalidate] - qid_time[grant], offset));
+      if (qid_owner[invalidate] != 1 || qid_victim_state[invalidate] != STATE_S)
+        fail($sformatf("SNP_INV X answered owner %0d state %0d", qid_owner[invalidate], qid_victim_state[invalidate]));
+      void'(send(OP_RD_SHARED, 1, MODEL_X, 0, VERDICT_GRANT_ALLOC));
+      wait_quiet();
+      void'(send(OP_SNP_INV, 0, MODEL_X, 0, VERDICT_SNOOP_HIT));
+    end
+    wait_quiet();
+    sequence_end();
+  endtask
+
+
+  // Delayed responses of three banks stream past one response of the fourth bank while
+  // rsp_ready is high in one cycle of every few. The bench offers a request only when the
+  // last has been transferred, so that the fourth bank's request issues at once and its
+  // response is in the response queue six cycles after its transfer.
+  task automatic slow_port_wait(input int bank, input int period, input int count, output logic [QID_W-1:0] target,
+                                output longint unsigned waited);
+    longint unsigned mark = 0;
+    rsp_ready_period = period;
+    /* verilator unroll_disable */
+    for (int index = 0; index < count; index++) begin
+      while (request_queue.size() > 0)
+        @(posedge core_clk);
+      if (index == 20) begin
+        target = send(OP_SNP_DATA, 0, fresh_line(bank, 202), 0, VERDICT_FILTERED);
+        while (!qid_valid[target])
+          @(posedge core_clk);
+        wait_cycles(6);
+        mark = rsp_ready_edges;
+      end else if (index == 28) begin
+        void'(send(OP_SNP_DATA, 0, fresh_line(bank, 203), 0, VERDICT_FILTERED));
+      end else begin
+        void'(send(OP_SNP_DATA, 0, fresh_line((bank + 1 + index % 3) % BANKS, 20 + index), 0, VERDICT_FILTERED));
+      end
+    end
+    wait_answered(target, 4000, "response of the fourth bank");
+    rsp_ready_period = 0;
+    wait_quiet();
+    waited = qid_ready_edges[target] - mark;
+  endtask
+
+  task automatic test_response_port();
+    logic [QID_W-1:0] target;
+    longint unsigned waited;
+    int worst = 0;
+
+    // Every response queue entry of every bank takes the part of the fourth bank's response
+    // in turn. At one cycle in three the queues' ages stay below their limit.
+    sequence_begin("response_wait_every_queue_entry");
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < BANKS * RSP_QUEUE_DEPTH; trial++) begin
+      int bank = trial / RSP_QUEUE_DEPTH;
+      int entry = trial % RSP_QUEUE_DEPTH;
+      int other = (bank + 1) % BANKS;
+      core_reset_pulse(RESET_NS);
+      wait_core_ready();
+      wait_cycles(12);
+
+      // Move the bank's queue pointer to the entry, behind a held port register and spare
+      if (entry > 0) begin
+        rsp_block = 1;
+        wait_cycles(2);
+        void'(send(OP_SNP_DATA, 0, fresh_line(other, 190), 0, VERDICT_FILTERED));
+        void'(send(OP_SNP_DATA, 0, fresh_line(other, 191), 0, VERDICT_FILTERED));
+        /* verilator unroll_disable */
+        for (int index = 0; index < entry; index++)
+          void'(send(OP_SNP_DATA, 0, fresh_line(bank, 192 + index), 0, VERDICT_FILTERED));
+        wait_sent();
+        wait_cycles(12);
+        rsp_block = 0;
+        wait_quiet();
+        wait_cycles(12);
+      end
+
+      slow_port_wait(bank, 3, 68, target, waited);
+      if (waited > RESPONSE_WAIT_LIMIT)
+        fail($sformatf("bank %0d queue entry %0d: response qid %0d waited %0d cycles with rsp_ready high", bank, entry,
+                       target, waited));
+      if (int'(waited) > worst)
+        worst = int'(waited);
+    end
+    note($sformatf("longest wait %0d cycles with rsp_ready high", worst));
+    sequence_end();
+
+    // At one cycle in ten every waiting response reaches the top of the age range, and the
+    // lower bank wins each tie
+    sequence_begin("response_wait_slow_port");
+    core_reset_pulse(RESET_NS);
+    wait_core_ready();
+    wait_cycles(12);
+    slow_port_wait(BANKS - 1, 10, 110, target, waited);
+    if (waited > RESPONSE_WAIT_LIMIT)
+      fail($sformatf("response qid %0d of bank %0d, transferred at cycle %0d as request and answered at cycle %0d, waited %0d cycles with rsp_ready high",
+                     target, BANKS - 1, qid_time[target], answered_at(target), waited));
+    sequence_end();
   endtask
 
   // Run control
@@ -3248,8 +4238,9 @@ module jaipur_sfg_tb;
       "spread", "workload": cycle_limit = 40000;
       "ownership", "snoop": cycle_limit = 60000;
       "evict": cycle_limit = 120000;
-      "review": cycle_limit = 300000;
-      "walk", "ring", "reset": cycle_limit = 200000;
+      "review": cycle_limit = 400000;
+      "walk": cycle_limit = 400000;
+      "ring", "reset": cycle_limit = 200000;
       "random": cycle_limit = 400000;
       default: abort_run($sformatf("ERROR unknown test %s", test_name));
     endcase
@@ -3338,6 +4329,8 @@ module jaipur_sfg_tb;
     wait (test_started);
     if (test_name == "review") begin
       test_review();
+      test_model();
+      test_response_port();
       test_done = 1;
     end
   end

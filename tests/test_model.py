@@ -542,6 +542,37 @@ def test_tee_stays_held_while_it_has_parked_requests():
     assert [(r.qid, r.verdict) for r in replayed] == [(1, sfg.GRANT_ALLOC), (2, sfg.GRANT_HIT)]
 
 
+def test_parked_evict_after_flush_is_filtered():
+    model = sfg.SfgModel(auto_walk=False)
+    x = line(0, 5, 1)
+    assert only(model.request(sfg.RD_SHARED, 1, 1, x)).verdict == sfg.GRANT_ALLOC
+    model.ring_access(1, sfg.REG_TEE_STATE + 1, sfg.LOCKED)
+    assert model.request(sfg.EVICT, 1, 2, x) == []
+    model.walk(limit=5 * sfg.BANKS * sfg.WAYS + 1)
+    flush = model.send_command()
+    assert (flush.op, flush.tee, flush.addr) == (sfg.CMD_FLUSH, 1, x)
+    model.complete(flush.tid)
+    granted = only(model.request(sfg.RD_SHARED, 0, 3, x))
+    assert (granted.verdict, granted.owner) == (sfg.GRANT_ALLOC, 0)
+    replayed = only(model.walk())
+    assert (replayed.qid, replayed.verdict, replayed.owner) == (2, sfg.FILTERED, 0)
+    assert model.line(x).owner == 0 and not model.log
+    fresh = only(model.request(sfg.EVICT, 1, 4, x))
+    assert (fresh.verdict, fresh.owner) == (sfg.REJECT, 0)
+    assert [(r.code, r.tee, r.addr) for r in model.log] == [(sfg.LOG_OWNER, 1, x)]
+
+
+def test_replayed_reads_of_another_tees_line_are_rejected():
+    model = sfg.SfgModel(auto_walk=False)
+    x = line(2, 9, 3)
+    model.request(sfg.RD_OWN, 4, 1, x)
+    model.ring_access(1, sfg.REG_TEE_STATE + 6, sfg.LOCKED)
+    assert model.request(sfg.RD_SHARED, 6, 2, x) == []
+    replayed = only(model.walk())
+    assert (replayed.verdict, replayed.owner) == (sfg.REJECT, 4)
+    assert [(r.code, r.tee) for r in model.log] == [(sfg.LOG_OWNER, 6)]
+
+
 def test_ring_drops_a_frame_while_busy():
     model = sfg.SfgModel()
     node = sfg.RingNode(model, response_delay=6)
@@ -553,3 +584,85 @@ def test_ring_drops_a_frame_while_busy():
     trace += [node.cycle(0, 0) for _ in range(40)]
     assert frames_out(trace) == [[0, 0, 0x19, 0, 0, 0, 0]]
     assert model.tee_state[9] == sfg.TEE_ERROR and model.tee_state[10] == sfg.UNLOCKED
+
+
+# Issue order of one bank
+HEAD_WAIT_BOUND = sfg.OLD_WAIT_LIMIT + sfg.NEW_STREAK_LIMIT + 1
+
+
+def run_bank(bank, offers):
+    """Offer one request (or None) per cycle and return the cycle in which each named one issued."""
+    issued_at = {}
+    for cycle, op in enumerate(offers):
+        issued = bank.cycle(op)
+        assert len(bank.queue) <= sfg.BANK_QUEUE_DEPTH
+        if issued is not None and issued[0] != "write":
+            issued_at[issued[1].name] = cycle
+    return issued_at
+
+
+def test_queued_request_is_not_held_by_a_flood():
+    bank = sfg.BankIssue()
+    offers = [sfg.BankOp(1, name="first"), sfg.BankOp(1, name="waiting")]
+    offers += [sfg.BankOp(2 + index % 250, name=index) for index in range(2000)]
+    issued_at = run_bank(bank, offers + [None] * 8)
+    assert issued_at["first"] == 0
+    assert issued_at["waiting"] <= 1 + HEAD_WAIT_BOUND
+    assert len(issued_at) == len(offers)
+    assert max(issued_at[index] - (index + 2) for index in range(2000)) <= sfg.BANK_QUEUE_DEPTH * HEAD_WAIT_BOUND
+
+
+def test_lone_write_leaves_under_a_flood():
+    bank = sfg.BankIssue()
+    offers = [sfg.BankOp(7, writes=True, name="write")]
+    offers += [sfg.BankOp(8 + index % 240, name=index) for index in range(6)]
+    offers += [sfg.BankOp(7, name="same set")]
+    offers += [sfg.BankOp(8 + index % 240, name=index) for index in range(6, 2000)]
+    writes = []
+    for cycle, op in enumerate(offers):
+        issued = bank.cycle(op)
+        if issued == ("write", 7):
+            writes.append(cycle)
+        elif issued is not None and issued[0] == "queued" and issued[1].name == "same set":
+            same_set_at = cycle
+
+    # The write enters the buffer at E5, four cycles after its issue
+    assert len(writes) == 1 and writes[0] <= 4 + HEAD_WAIT_BOUND
+    assert writes[0] < same_set_at <= writes[0] + HEAD_WAIT_BOUND
+
+
+def test_old_work_waits_for_a_free_cycle_or_a_streak():
+    rng = random.Random(5)
+    bank = sfg.BankIssue()
+    waits = []
+    for cycle in range(20000):
+        op = None
+        if len(bank.queue) < 2 and rng.random() < 0.8:
+            op = sfg.BankOp(rng.randrange(12), writes=rng.random() < 0.3, name=cycle)
+        free = op is not None and not bank.busy(op.set_index) and all(
+            queued.set_index != op.set_index for queued in bank.queue)
+        force = len(bank.buffer) == sfg.WRITE_BUFFER_DEPTH and bank.stages[-1] is not None
+        streak = bank.streak
+        issued = bank.cycle(op)
+        if free and not force and streak < sfg.NEW_STREAK_LIMIT:
+            assert issued == ("new", op)
+        if issued is not None and issued[0] != "write":
+            waits.append(cycle - issued[1].name)
+    assert max(waits) <= sfg.BANK_QUEUE_DEPTH * HEAD_WAIT_BOUND
+
+
+def test_spread_traffic_issues_at_once():
+    rng = random.Random(9)
+    bank = sfg.BankIssue()
+    recent = []
+    for cycle in range(20000):
+        op = None
+        if rng.random() < 0.25 and sum(1 for c, _ in recent if c >= cycle - 4) < 2:
+            used = {s for c, s in recent if c >= cycle - 8}
+            op = sfg.BankOp(rng.choice([s for s in range(sfg.SETS) if s not in used]),
+                            writes=rng.random() < 0.3, name=cycle)
+            recent.append((cycle, op.set_index))
+        issued = bank.cycle(op)
+        if op is not None:
+            assert issued == ("new", op), cycle
+        recent = [(c, s) for c, s in recent if c >= cycle - 8]
