@@ -83,10 +83,14 @@ $(RESULTS)/2_1_floorplan.odb:
 feed-points:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/feed_points.tcl RUN_LOG_NAME_STEM=feed_points ODB_FILE=$(RESULTS)/2_floorplan.odb
 
-# Picture of the placed design for the run records
-picture: $(RESULTS)/3_place.odb
-	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(RESULTS) PICTURE=$(CURDIR)/runs/placed.png \
-	  openroad -exit -no_splash flow/jaipur_sfg/picture.tcl
+# Picture of a stage's database for the run records
+PICTURE_DB ?= 4_cts.odb
+PICTURE ?= runs/layout.png
+PICTURE_DENSITY ?= 0
+
+picture:
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(RESULTS) PICTURE=$(CURDIR)/$(PICTURE) PICTURE_DB=$(PICTURE_DB) \
+	  PICTURE_DENSITY=$(PICTURE_DENSITY) openroad -exit -no_splash flow/jaipur_sfg/picture.tcl
 
 $(RESULTS)/3_place.odb:
 	$(ORFS) place
@@ -153,10 +157,40 @@ netsim-bad:
 	! scripts/four_state_sim.sh -g -o $(BAD_SCAN)/four_state $(BAD_SCAN)/undriven_output.v > $(BAD_SCAN)/undriven_output.log
 	grep -q "^four_state: ring_out_frame is z" $(BAD_SCAN)/undriven_output.log
 
+# Layout checks of the final database: skew and insertion, the per-macro
+# clock table (a hand-off view), hold-buffer and SLVT share, and the outline
+LAYOUT_DB ?= $(RESULTS)/6_final.odb
+CLOCK_TABLE ?= $(VIEWS)/jaipur_sfg_clock_table.rst
+BAD_LAYOUT := tests/cases/bad_layout/square_core.def
+
+.PHONY: skew-insertion clock-table hold-buffer-share outline-check bad-layout
+
+skew-insertion:
+	python3 scripts/clock_report.py skew_insertion --db $(LAYOUT_DB)
+
+clock-table:
+	mkdir -p $(dir $(CLOCK_TABLE))
+	python3 scripts/clock_report.py clock_table --db $(LAYOUT_DB) --out $(CLOCK_TABLE)
+
+hold-buffer-share:
+	python3 scripts/cell_share.py --db $(LAYOUT_DB)
+
+outline-check:
+	python3 scripts/outline_report.py --db $(LAYOUT_DB)
+	python3 scripts/check_plan.py --config flow/config.mk --placed $(LAYOUT_DB)
+
+# Each bad input must fail for its own reason
+bad-layout:
+	mkdir -p build/layoutcheck
+	python3 scripts/cell_share.py --db $(BAD_LAYOUT) > build/layoutcheck/bad_share.log; test $$? -eq 1
+	grep -q "^FAIL hold_buffer_share: hold buffers are 33.90% .*SLVT cells are 40.00%" build/layoutcheck/bad_share.log
+	python3 scripts/outline_report.py --db $(BAD_LAYOUT) > build/layoutcheck/bad_outline.log; test $$? -eq 1
+	grep -q "^FAIL outline: aspect ratio 1.000:1" build/layoutcheck/bad_outline.log
+
 # Sign-off from a clean build: the layout to GDS, the hand-off views, the
 # sign-off command and the project's own checks. Every step runs, and the
 # target fails at the end if any of them failed.
-OWN_CHECKS := scan-shift four-state-netlist
+OWN_CHECKS := scan-shift four-state-netlist skew-insertion clock-table hold-buffer-share outline-check
 
 .PHONY: signoff signoff-run own-checks $(OWN_CHECKS)
 

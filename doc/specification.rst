@@ -637,3 +637,34 @@ Targets
 LVT is the main threshold voltage, for flops and clock buffers, and SLVT is
 used only on critical paths. The hold-buffer share is planned near 7% of the
 cell area, with the SRAM inputs' cells and the scan paths' hold cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 81084cd, after the fixes of findings D4 to
+D6 of the design review. Any later RTL change needs a reason from a report, a
+review or a failing test, and is made as an ECO patch on the frozen design.
+
+The outline is fixed with it. Synthesis of the frozen RTL gives 10,855 um2 of
+standard cells with scan after placement (run freeze-5), and the outline
+script sizes the core for 53% utilization with the SRAMs at 1.6:1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Width x height (um)
+     - Area (um2)
+   * - Die
+     - 322.272 x 203.040
+     - 65,434.1
+   * - Core
+     - 317.952 x 198.720
+     - 63,183.4
+
+The placed utilization of run freeze-5 is 52.7% (53.1% with taps). The pin
+order is ``flow/jaipur_sfg/pin_order.txt``: every DCOH bus in ascending bit
+order from west to east on the south edge, with ``core_clk`` and
+``core_rst_n`` at the centre, and the ring, scan and test pins on the north
+edge over the centre column. CI compares the placed pins with this file.

@@ -123,8 +123,8 @@ they are.
 Picture
 -------
 
-``placed.png`` shows run place-2 with the SRAMs, the pins and the placement
-density.
+The picture of run place-2 was replaced by ``layout.png``, the density map
+of run full-4 after the clock tree (see the record of that run).
 
 What was not checked
 --------------------

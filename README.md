@@ -7,16 +7,18 @@ environment (TEE) that owns each line. It answers host snoops, rejects device
 requests to lines of another TEE, orders requests behind pending write-backs,
 and flushes a TEE's lines when its interface locks or leaves the run state.
 The block is built flat in ASAP7 at 1.0625 GHz (941 ps): four banks of 256
-sets by 12 ways in sixteen `fakeram_256x128` SRAMs, and 67,281 standard cells
-after synthesis with scan (run ci-3, commit 96d5ba5).
+sets by 12 ways in sixteen `fakeram_256x128` SRAMs, and 67,033 cells after
+synthesis of the frozen RTL (run freeze-5).
 
-![Placed design, cell density (run place-2)](runs/placed.png)
+![Cell density after the clock tree, run full-4](runs/layout.png)
 
-The design is **not signed off**. It has reached detailed placement. The
-clock tree, routing and the full sign-off run have not been made yet, and
-`signoff/pending` lists every check that waits for them. The figures below
-come from commit 96d5ba5 unless a row names another run. Open design
-weaknesses are listed in the design review (D4 and D5).
+The design is **not signed off**. The RTL is frozen at commit 81084cd (the
+specification, section RTL freeze, gives the outline fixed with it). The flow runs to GDS with its
+ECO stage and hand-off views (`make signoff`), but the first pass, run
+full-4, was stopped in detailed routing, so no sign-off run of a routed
+layout exists yet. `signoff/pending` lists every check that waits for it,
+with the figures of full-4 where there are any. The layout runs were made
+on the RTL before the last fixes of the design review (D4 to D6).
 
 ## Targets and results
 
@@ -25,16 +27,21 @@ weaknesses are listed in the design review (D4 and D5).
 | Requests per cycle, spread addresses | at least 1.0 | 1.000 | bench `test=spread` |
 | Requests per cycle, 30% allocating (L = 48) | at least 0.9 | 1.000 | bench `test=workload` |
 | Request to response without bank contention | at most 7 cycles | 7 | bench, all runs |
-| Setup at SS after placement | within 5% of 941 ps (-47 ps) | -33.2 ps, TNS -0.31 ns | ci-3 |
-| Setup and hold at SS and FF, routed | no violation | not run yet | |
-| Skew in the core domain | at most 80 ps | not run yet | |
-| Insertion delay | at most 350 ps | not run yet | |
-| Hold buffers | under 10% of cell area | not run yet | |
-| SLVT cells | at most 32% | 11.2% after synthesis | ci-3 |
-| Static IR drop per rail | at most 3% | not run yet | |
-| Line and branch coverage | at least 90% | passed | `make ci` on 96d5ba5 |
-| Mutants caught | 26 of 30 and 14 of 20 | passed, one survivor | `make ci` on 96d5ba5 |
-| Utilization at the floorplan | 53% | 52.6% | ci-3 |
+| Setup at SS after placement | within 5% of 941 ps (-47 ps) | +20.2 ps at both corners | freeze-5 |
+| Setup and hold at SS and FF, flow estimate at global route | no violation | setup +0.8 ps, hold +10 ps | full-4 |
+| Setup and hold at SS and FF, extracted | no violation | not run (no routed layout) | |
+| Skew in the core domain | at most 80 ps | 232.7 ps, missed | full-4, global route |
+| Insertion delay | at most 350 ps | 455.0 ps, missed | full-4, global route |
+| Hold buffers | under 10% of cell area | 9.73% | full-4, global route |
+| SLVT cells | at most 32% | 4.48% | full-4, global route |
+| SRAM pins' setup and hold, clock table | met at SS and FF | FF hold missed at 10 of 16 SRAMs (-25.6 ps) | full-4, global route |
+| Static IR drop per rail | at most 3% | not run (no routed layout) | |
+| Line and branch coverage | at least 90% | see the closing figures of CI | `make ci` |
+| Utilization | 53% at the floorplan | 53% (55.6% after the tree and hold repair) | freeze-5, full-4 |
+
+Figures at global route rest on estimated parasitics and on the kit's
+typical-only SRAM model, derated by 10%, so they are estimates. The run
+records in `runs/` give the reports behind each figure.
 
 ## Using the repository
 
@@ -54,8 +61,17 @@ checks, `signoff run --early` on the placed database, the floorplan and scan
 plan check (`scripts/check_plan.py`) and the four-state simulation of the
 RTL, and ends with a line of passed and failed steps.
 
-Other targets: `make synth`, `make floorplan`, `make place` (the flow, into
-`build/flow`), and `make model` (the Murphi models, outside CI).
+Other targets: `make flow` (synthesis to GDS, into `build/flow`, with the
+stages `synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final`),
+`make views` (GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC
+and pin order, into `build/views`), `make signoff` (a clean rebuild, the
+views, `signoff run signoff/jaipur_sfg.toml` and the project's own checks:
+scan shift and four-state simulation of the final netlist, skew and
+insertion, the per-macro clock table, hold-buffer and SLVT share, outline),
+and `make model` (the Murphi models, outside CI).
+
+The SDC sets no `set_max_transition -clock_path`, so no clock-path slew check
+of its own is run.
 
 ## Layout of the repository
 
