@@ -13,10 +13,10 @@ synthesis of the frozen RTL (run freeze-5).
 ![Cell density after the clock tree, run full-4](runs/layout.png)
 
 The design is **not signed off**. The RTL is frozen at commit 81084cd (the
-specification, section RTL freeze, gives the outline fixed with it). The flow runs to GDS with its
-ECO stage and hand-off views (`make signoff`), but the first pass, run
-full-4, was stopped in detailed routing, so no sign-off run of a routed
-layout exists yet. `signoff/pending` lists every check that waits for it,
+specification, section RTL freeze, gives the outline fixed with it). The flow is scripted to GDS with
+its ECO stage and hand-off views (`make signoff`), but the first pass, run
+full-4, was stopped in detailed routing. The ECO stage, fill, GDS, the views
+and a sign-off run of a routed layout have therefore not run yet. `signoff/pending` lists every check that waits for it,
 with the figures of full-4 where there are any. The layout runs were made
 on the RTL before the last fixes of the design review (D4 to D6).
 
@@ -36,7 +36,10 @@ on the RTL before the last fixes of the design review (D4 to D6).
 | SLVT cells | at most 32% | 4.48% | full-4, global route |
 | SRAM pins' setup and hold, clock table | met at SS and FF | FF hold missed at 10 of 16 SRAMs (-25.6 ps) | full-4, global route |
 | Static IR drop per rail | at most 3% | not run (no routed layout) | |
-| Line and branch coverage | at least 90% | see the closing figures of CI | `make ci` |
+| Line and branch coverage | at least 90% | 99.5% of lines, 99.5% of branches | `make ci` on ee3b3e4 |
+| Mutants caught | 26 of 30 and 14 of 20 in control | 29 of 30 and 20 of 20 (the survivor is reasoned in runs/function_checks.rst) | `make ci` on ee3b3e4 |
+| Scan shift through all 8 chains, netlist | every chain | pass on the placed netlist | freeze-5 |
+| Four-state simulation, netlist | no control output unknown after reset | pass on the placed netlist | freeze-5 |
 | Utilization | 53% at the floorplan | 53% (55.6% after the tree and hold repair) | freeze-5, full-4 |
 
 Figures at global route rest on estimated parasitics and on the kit's
