@@ -75,10 +75,12 @@ behind the bank's write-data clock gate, so the only free nets near an SRAM
 are leaves of the clock-gate tree or the root of the register tree, whose
 arrivals are far apart. The offsets came out between -49 and 48 ps.
 
-Detailed routing was slow because the bank channels are full. The density
-map of the tree database (``runs/layout.png``) shows the channels between
-the SRAM columns at the top of the scale, while the north half of the centre
-column and the south strip are nearly empty. Most of the 34,346 markers after
+Detailed routing was slow because the bank channels are full. The picture
+of the tree database (``runs/layout.png``, made by ``make picture``) shows
+the channel cells packed into the middle of each channel, beside the SRAM
+pin edges, and the density map (``runs/density.png``) puts those channels
+near the top of its scale, while the north half of the centre column and the
+south strip are nearly empty. Most of the 34,346 markers after
 the first pass were on M2 (9,441 end-of-line keep-out, 3,321 shorts, 4,277
 rechecks), beside the SRAM pin edges.
 

@@ -10,7 +10,7 @@ The block is built flat in ASAP7 at 1.0625 GHz (941 ps): four banks of 256
 sets by 12 ways in sixteen `fakeram_256x128` SRAMs, and 67,033 cells after
 synthesis of the frozen RTL (run freeze-5).
 
-![Cell density after the clock tree, run full-4](runs/layout.png)
+![Placed cells and SRAMs after the clock tree, run full-4](runs/layout.png)
 
 The design is **not signed off**. The RTL is frozen at commit 81084cd (the
 specification, section RTL freeze, gives the outline fixed with it). The flow is scripted to GDS with
