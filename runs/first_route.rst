@@ -84,6 +84,24 @@ south strip are nearly empty. Most of the 34,346 markers after
 the first pass were on M2 (9,441 end-of-line keep-out, 3,321 shorts, 4,277
 rechecks), beside the SRAM pin edges.
 
+The frozen RTL through the tree (run freeze-5)
+----------------------------------------------
+
+Run freeze-5 is ``make place`` and ``make cts`` of the frozen RTL (81084cd,
+same flow scripts, 4 and 8 threads). Placement met setup with +20.2 ps at
+both corners. The tree came out no better::
+
+    4_1_cts.log   Inserted 13231 hold buffers.
+                  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+                  worst slack max 1.08, worst slack min -33.73
+    skew_insertion (placement parasitics):
+                  registers 334.6 to 474.1 ps, clock gates 201.7 to 358.8 ps,
+                  SRAMs 301.1 to 423.3 ps; skew 272.5 ps, insertion 474.1 ps
+    hold_buffer_share: hold buffers 7.76% of cell area, SLVT 5.56% of cells
+
+The SRAM offsets were 20.0 to 77.1 ps at SS, with 3 of 16 inside 30 to
+40 ps. The tree, not the RTL, sets these figures.
+
 Next run
 --------
 
