@@ -12,13 +12,15 @@ synthesis of the frozen RTL (run freeze-5).
 
 ![Placed cells and SRAMs after the clock tree, run full-4](runs/layout.png)
 
-The design is **not signed off**. The RTL is frozen at commit 81084cd (the
-specification, section RTL freeze, gives the outline fixed with it). The flow is scripted to GDS with
-its ECO stage and hand-off views (`make signoff`), but the first pass, run
-full-4, was stopped in detailed routing. The ECO stage, fill, GDS, the views
-and a sign-off run of a routed layout have therefore not run yet. `signoff/pending` lists every check that waits for it,
-with the figures of full-4 where there are any. The layout runs were made
-on the RTL before the last fixes of the design review (D4 to D6).
+The design is **not signed off**. The RTL is frozen at commit 81084cd, and
+the specification (section RTL freeze) gives the outline fixed with it. The
+flow is scripted to GDS with its ECO stage and hand-off views
+(`make signoff`), but the first pass, run full-4, was stopped in detailed
+routing. The ECO stage, fill, GDS, the views and a sign-off run of a routed
+layout have therefore not run yet, and `signoff/pending` lists every check
+that waits for them, with the figures there are. Run full-4 was made on the
+RTL before the last fixes of the design review (D4 to D6), and run freeze-5
+took the frozen RTL through the clock tree.
 
 ## Targets and results
 
@@ -30,9 +32,9 @@ on the RTL before the last fixes of the design review (D4 to D6).
 | Setup at SS after placement | within 5% of 941 ps (-47 ps) | +20.2 ps at both corners | freeze-5 |
 | Setup and hold at SS and FF, flow estimate at global route | no violation | setup +0.8 ps, hold +10 ps | full-4 |
 | Setup and hold at SS and FF, extracted | no violation | not run (no routed layout) | |
-| Skew in the core domain | at most 80 ps | 232.7 ps, missed | full-4, global route |
-| Insertion delay | at most 350 ps | 455.0 ps, missed | full-4, global route |
-| Hold buffers | under 10% of cell area | 9.73% | full-4, global route |
+| Skew in the core domain | at most 80 ps | 272.5 ps after the tree, missed (232.7 ps in full-4 at global route) | freeze-5 |
+| Insertion delay | at most 350 ps | 474.1 ps after the tree, missed (455.0 ps in full-4 at global route) | freeze-5 |
+| Hold buffers | under 10% of cell area | 7.76% after the tree, 9.73% in full-4 at global route | freeze-5, full-4 |
 | SLVT cells | at most 32% | 4.48% | full-4, global route |
 | SRAM pins' setup and hold, clock table | met at SS and FF | FF hold missed at 10 of 16 SRAMs (-25.6 ps) | full-4, global route |
 | Static IR drop per rail | at most 3% | not run (no routed layout) | |
