@@ -72,6 +72,7 @@ export HOLD_SLACK_MARGIN = 10
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS_DIR)/route.tcl
 
 # Finish
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS_DIR)/final.tcl
