@@ -54,7 +54,7 @@ export MACRO_PLACE_HALO = 1.5 1.5
 export PDN_TCL = $(FLOW_SCRIPTS_DIR)/pdn.tcl
 
 # Placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/place.tcl
@@ -64,7 +64,11 @@ export SCAN_STITCH_TCL ?= $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export PRE_CTS_TCL = $(FLOW_SCRIPTS_DIR)/clock_prepare.tcl
 # The tree before the hooks is kept, so the taps can be tried on it alone
 export CTS_SNAPSHOTS = 1
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+# The tree is built to the leaf drivers only (split clock gates and the
+# free registers' drivers), so the nets below them get no buffers of their own.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+  -clk_nets {core_clk ring_clk} -sink_clustering_size 30 -sink_clustering_max_diameter 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -1,6 +1,8 @@
 # SRAM clock taps and timing repair on the built clock tree
 source [file join [file dirname [info script]] setup.tcl]
 
+join_dropped_leaf_drivers
+
 # Port budgets count from the propagated clock arrival, so the SDC is read
 # again once the tree exists. The flow's own SDC path is gone by now.
 set ::clock_tree_built 1

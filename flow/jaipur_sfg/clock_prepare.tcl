@@ -1,4 +1,4 @@
-# Clock tree settings and SRAM clock pins
+# Clock tree settings, SRAM clock pins and leaf drivers
 source [file join [file dirname [info script]] setup.tcl]
 
 # The platform's clock wire estimate is M2-like. The trunk and branches run
@@ -6,3 +6,5 @@ source [file join [file dirname [info script]] setup.tcl]
 set_wire_rc -clock -layer M5
 
 park_sram_clocks
+split_clock_gates
+split_free_registers

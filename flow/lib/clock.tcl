@@ -113,8 +113,10 @@ proc mean_clock_arrival_of {flops} {
   return [expr {$sum / [llength $flops]}]
 }
 
-# Free-running nets of the register tree: driven by a tree buffer, with no
-# clock gate between them and the root, each with its driver's location
+# Free-running nets of the core_clk tree: driven by a tree buffer, with no
+# clock gate between them and the clock port, each with its driver's location
+set ::plan(core_clock_port) core_clk
+
 proc free_tree_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -125,21 +127,21 @@ proc free_tree_nets {} {
     if {$driver eq "NULL"} {
       continue
     }
-    set gated 0
+    set root ""
     set above [[$driver getInst] findITerm A]
-    while {$above ne "NULL" && [$above getNet] ne "NULL" && [llength [[$above getNet] getBTerms]] == 0} {
-      set upper [[$above getNet] getFirstOutput]
-      if {$upper eq "NULL"} {
+    while {$above ne "NULL" && [$above getNet] ne "NULL"} {
+      set upper_net [$above getNet]
+      if {[llength [$upper_net getBTerms]] > 0} {
+        set root [[lindex [$upper_net getBTerms] 0] getName]
         break
       }
-      set master [[[$upper getInst] getMaster] getName]
-      if {[regexp {^ICG} $master]} {
-        set gated 1
+      set upper [$upper_net getFirstOutput]
+      if {$upper eq "NULL" || [regexp {^ICG} [[[$upper getInst] getMaster] getName]]} {
         break
       }
       set above [[$upper getInst] findITerm A]
     }
-    if {!$gated} {
+    if {$root eq $::plan(core_clock_port)} {
       lassign [[$driver getInst] getLocation] x y
       lappend nets [list $net [to_microns $x] [to_microns $y]]
     }
@@ -148,6 +150,26 @@ proc free_tree_nets {} {
     utl::error FLW 939 "The clock tree has no free-running net."
   }
   return $nets
+}
+
+proc drives_pins {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc tree_with_arrivals {} {
+  set tree {}
+  foreach entry [free_tree_nets] {
+    lassign $entry net x y
+    if {[drives_pins $net]} {
+      lappend tree [list $net $x $y [net_clock_arrival $net]]
+    }
+  }
+  return $tree
 }
 
 proc sram_tap_buffer {bank sram inst net} {
@@ -242,11 +264,7 @@ proc join_sram_taps {choices} {
 
 proc hang_sram_clocks {} {
   report_worst_slack -max
-  set tree {}
-  foreach entry [free_tree_nets] {
-    lassign $entry net x y
-    lappend tree [list $net $x $y [net_clock_arrival $net]]
-  }
+  set tree [tree_with_arrivals]
 
   set delays {}
   foreach entry [find_srams] {
@@ -273,5 +291,165 @@ proc hang_sram_clocks {} {
     lassign [dict get $measured $bank,$sram] offset delay
     utl::info FLW 935 [format "bank %d SRAM %d on %s, offset %.1f ps (estimated %.1f, tap delay %.1f), %d launch and %d capture registers" \
       $bank $sram [$net getName] $offset $estimate $delay [llength $launch] [llength $capture]]
+  }
+}
+
+# Clock gate split
+# A gate that drives a hundred registers needs a subtree of its own, which
+# puts its registers two or three buffer levels behind the free-running ones.
+# Each gate is split into copies that drive at most a leaf cluster of nearby
+# registers, so every copy stands at a leaf of the tree like a leaf buffer.
+set ::plan(gate_cluster) 16
+set ::plan(gate_master) ICGx2_ASAP7_75t_L
+
+# Registers of one leaf driver, split in halves across the longer side until
+# each part holds few enough registers and spans a short enough distance
+set ::plan(gate_span) 30.0
+
+proc split_by_location {pins} {
+  set xs [lsort -real -index 1 $pins]
+  set ys [lsort -real -index 2 $pins]
+  set width [to_microns [expr {[lindex $xs end 1] - [lindex $xs 0 1]}]]
+  set height [to_microns [expr {[lindex $ys end 2] - [lindex $ys 0 2]}]]
+  if {[llength $pins] <= $::plan(gate_cluster) && $width + $height <= $::plan(gate_span)} {
+    return [list $pins]
+  }
+  set sorted [expr {$width >= $height ? $xs : $ys}]
+  set parts [expr {max(2, ([llength $pins] + $::plan(gate_cluster) - 1) / $::plan(gate_cluster))}]
+  set cut [expr {int(round([llength $pins] * double($parts / 2) / $parts))}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]]] \
+            [split_by_location [lrange $sorted $cut end]]]
+}
+
+proc place_at_centre {inst pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    set sum_x [expr {$sum_x + [lindex $pin 1]}]
+    set sum_y [expr {$sum_y + [lindex $pin 2]}]
+  }
+  set count [llength $pins]
+  $inst setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc split_clock_gates {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::plan(gate_master)]
+  set gates 0
+  set copies 0
+  foreach gate [$block getInsts] {
+    if {![regexp {^ICG} [[$gate getMaster] getName]]} {
+      continue
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend pins [list $iterm $x $y]
+      }
+    }
+    $gate swapMaster $master
+    incr gates
+    set groups [split_by_location $pins]
+    place_at_centre $gate [lindex $groups 0]
+
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      incr index
+      set copy [odb::dbInst_create $block $master "[$gate getName]_copy$index"]
+      foreach pin_name {CLK ENA SE} {
+        [$copy findITerm $pin_name] connect [[$gate findITerm $pin_name] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach pin $group {
+        set iterm [lindex $pin 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      place_at_centre $copy $group
+      incr copies
+    }
+  }
+  utl::info FLW 943 "$gates clock gates split into [expr {$gates + $copies}] of at most $::plan(gate_cluster) registers each."
+}
+
+# Free-running registers get leaf drivers of their own in the same clusters,
+# so that every register sits one leaf driver below the tree and the tree
+# builder balances leaf drivers alone.
+set ::plan(leaf_driver) BUFx4f_ASAP7_75t_L
+
+proc split_free_registers {} {
+  set block [ord::get_db_block]
+  set clock_net [[$block findBTerm $::plan(core_clock_port)] getNet]
+  set master [[ord::get_db] findMaster $::plan(leaf_driver)]
+  set pins {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend pins [list $iterm $x $y]
+    }
+  }
+  set index 0
+  foreach group [split_by_location $pins] {
+    set driver [odb::dbInst_create $block $master "clock_leaf_$index"]
+    set net [odb::dbNet_create $block "clock_leaf_$index"]
+    $net setSigType CLOCK
+    [$driver findITerm A] connect $clock_net
+    [$driver findITerm Y] connect $net
+    foreach pin $group {
+      set iterm [lindex $pin 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_at_centre $driver $group
+    incr index
+  }
+  utl::info FLW 945 "[llength $pins] free-running registers put behind $index leaf drivers."
+}
+
+# The tree builder can leave a leaf driver's clock input unconnected without
+# a message (two registers lost their clock in a trial). Such an input is
+# joined to the nearest free-running tree net, and the count is reported.
+proc join_dropped_leaf_drivers {} {
+  set tree {}
+  foreach entry [free_tree_nets] {
+    if {[drives_pins [lindex $entry 0]]} {
+      lappend tree $entry
+    }
+  }
+  set joined 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      set pin [$inst findITerm CLK]
+    } elseif {[string match "clock_leaf_*" [$inst getName]]} {
+      set pin [$inst findITerm A]
+    } else {
+      continue
+    }
+    if {[$pin getNet] ne "NULL"} {
+      continue
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best {}
+    foreach entry $tree {
+      lassign $entry net x y
+      set distance [expr {abs($x - [to_microns $pin_x]) + abs($y - [to_microns $pin_y])}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $net]
+      }
+    }
+    $pin connect [lindex $best 1]
+    incr joined
+  }
+  if {$joined > 0} {
+    utl::warn FLW 946 "$joined leaf drivers left without a clock by the tree builder were joined to the nearest tree net."
   }
 }
