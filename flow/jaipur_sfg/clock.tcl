@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
-hang_sram_clocks
+report_sram_offsets
 
 repair_timing_helper
 

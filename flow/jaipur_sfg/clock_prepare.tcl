@@ -5,6 +5,6 @@ source [file join [file dirname [info script]] setup.tcl]
 # on M5 and above, so the tree is sized for M5.
 set_wire_rc -clock -layer M5
 
-park_sram_clocks
+drive_sram_clocks
 split_clock_gates
 split_free_registers
