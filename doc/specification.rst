@@ -399,11 +399,24 @@ The registers at the DCOH ports must see the clock within 30 ps of the mean
 arrival, because the port budgets below count from that mean. ``ring_clk``
 has a small tree of its own in the north of the centre column.
 
+Every clock pin sits exactly one leaf driver below the tree. The 139 clock
+gates of the RTL are split in the layout into copies (``ICGx2``), each
+driving at most 16 registers within 30 um, and the free-running registers
+are grouped the same way behind ``BUFx4f`` leaf buffers. The tree builder then
+balances about 1,460 leaf drivers alone and builds nothing below them. A
+gate that drove a hundred registers directly would need a subtree of two or
+three buffer levels, and its registers would come that much later than the
+free-running ones. The copies share the gate's enable and test inputs, so the
+function is unchanged.
+
 SRAM clock offset
 ^^^^^^^^^^^^^^^^^
 
 Each SRAM clock pin is taken from a point of the tree that arrives 30 to 40 ps
-before its address and write-data flops at SS. The early clock gives the short
+before its address and write-data flops at SS. In the layout the pin has a
+tap buffer of its own beside the macro, balanced with the leaf drivers. The
+tap drives one pin, so it is faster than a leaf driver with 16 registers, and
+the difference gives the offset. The early clock gives the short
 paths into the macro their hold margin, and it also gives the read path into
 the compare registers more time. The offset spends skew, so the rest of the tree
 must stay tight.

@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+balance_leaf_drivers
 report_sram_offsets
 
 repair_timing_helper

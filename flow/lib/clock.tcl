@@ -344,3 +344,146 @@ proc join_dropped_leaf_drivers {} {
     utl::warn FLW 946 "$joined leaf drivers left without a clock by the tree builder were joined to the nearest tree net."
   }
 }
+
+# Leaf balance
+# The tree builder balances the inputs of the leaf drivers only roughly, and
+# a driver's own delay depends on its load. After the tree, each driver whose
+# registers are early gets delay buffers in front of it, and each late one a
+# stronger cell, so that every register group arrives near one target. The
+# SRAM tap buffers are then delayed to their planned offset. Two passes are
+# made, the second on what the first left.
+set ::plan(leaf_target_quantile) 0.9
+set ::plan(leaf_tolerance) 8.0
+set ::plan(delay_buffer) BUFx2_ASAP7_75t_L
+set ::plan(delay_step) 25.0
+set ::plan(stronger) {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+  BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+
+proc leaf_drivers {} {
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      lappend drivers [list $inst CLK GCLK registers]
+    } elseif {[string match "clock_leaf_*" $name]} {
+      lappend drivers [list $inst A Y registers]
+    } elseif {[string match "sram_clock_tap_*" $name]} {
+      lappend drivers [list $inst A Y sram]
+    }
+  }
+  return $drivers
+}
+
+proc driven_arrival {inst output} {
+  set sum 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set sum [expr {$sum + [clock_arrival [$iterm getInst] [[$iterm getMTerm] getName]]}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+proc insert_delay {inst input count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::plan(delay_buffer)]
+  set pin [$inst findITerm $input]
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$pin getNet]
+    set name "clock_delay_[incr ::clock_delay_count]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $pin connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+proc strengthen {inst} {
+  set name [[$inst getMaster] getName]
+  set index [lsearch -exact $::plan(stronger) $name]
+  if {$index < 0 || $index % 2 == 1} {
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $::plan(stronger) [expr {$index + 1}]]]
+  return 1
+}
+
+proc balance_pass {} {
+  set arrivals {}
+  set registers {}
+  foreach entry [leaf_drivers] {
+    lassign $entry inst input output kind
+    set arrival [driven_arrival $inst $output]
+    if {$arrival eq ""} {
+      continue
+    }
+    lappend arrivals [list $inst $input $kind $arrival]
+    if {$kind eq "registers"} {
+      lappend registers $arrival
+    }
+  }
+  set registers [lsort -real $registers]
+  set target [lindex $registers [expr {int($::plan(leaf_target_quantile) * ([llength $registers] - 1))}]]
+
+  set delayed 0
+  set strengthened 0
+  foreach entry $arrivals {
+    lassign $entry inst input kind arrival
+    if {$kind eq "sram"} {
+      continue
+    }
+    set early [expr {$target - $arrival}]
+    if {$early > $::plan(leaf_tolerance)} {
+      insert_delay $inst $input [expr {max(1, int(round($early / $::plan(delay_step))))}]
+      incr delayed
+    } elseif {$early < -$::plan(leaf_tolerance)} {
+      incr strengthened [strengthen $inst]
+    }
+  }
+  estimate_parasitics -placement
+  return [list $target $delayed $strengthened]
+}
+
+# A tap that comes too late stays as it is: moving it up the tree loads a
+# trunk net and slows every register below it.
+proc balance_sram_taps {} {
+  lassign $::plan(sram_clock_offset) earliest latest
+  set middle [expr {($earliest + $latest) / 2.0}]
+  set moves {}
+  foreach entry [find_srams] {
+    lassign $entry bank sram inst
+    lassign [sram_registers $inst] launch capture
+    set offset [expr {[mean_clock_arrival_of $launch] - [clock_arrival $inst $::plan(sram_clock_pin)]}]
+    set excess [expr {$offset - $middle}]
+    if {$excess > $::plan(leaf_tolerance)} {
+      set tap [[ord::get_db_block] findInst "sram_clock_tap_${bank}_${sram}"]
+      lappend moves $tap [expr {max(1, int(round($excess / $::plan(delay_step))))}]
+    }
+  }
+  foreach {tap count} $moves {
+    insert_delay $tap A $count
+  }
+  estimate_parasitics -placement
+  return [expr {[llength $moves] / 2}]
+}
+
+proc balance_leaf_drivers {} {
+  report_worst_slack -max
+  set ::clock_delay_count 0
+  foreach pass {1 2} {
+    lassign [balance_pass] target delayed strengthened
+    utl::info FLW 947 [format "Leaf balance pass %d: target %.1f ps, %d drivers delayed, %d strengthened." \
+      $pass $target $delayed $strengthened]
+  }
+  foreach pass {1 2} {
+    utl::info FLW 948 "SRAM tap pass $pass: [balance_sram_taps] taps delayed."
+  }
+}
