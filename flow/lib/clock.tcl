@@ -475,15 +475,47 @@ proc balance_sram_taps {} {
   return [expr {[llength $moves] / 2}]
 }
 
+# New delay buffers stand on their driver until legalized, which can move
+# them several microns in a full channel, so each pass measures a legal
+# placement. The clock cells are then locked, so that timing repair places
+# its buffers around them.
+proc legalize_clock_cells {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 proc balance_leaf_drivers {} {
   report_worst_slack -max
   set ::clock_delay_count 0
   foreach pass {1 2} {
     lassign [balance_pass] target delayed strengthened
+    legalize_clock_cells
     utl::info FLW 947 [format "Leaf balance pass %d: target %.1f ps, %d drivers delayed, %d strengthened." \
       $pass $target $delayed $strengthened]
   }
   foreach pass {1 2} {
-    utl::info FLW 948 "SRAM tap pass $pass: [balance_sram_taps] taps delayed."
+    set delayed [balance_sram_taps]
+    legalize_clock_cells
+    utl::info FLW 948 "SRAM tap pass $pass: $delayed taps delayed."
   }
+  set locked 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_clock_cell $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      incr locked
+    }
+  }
+  utl::info FLW 949 "$locked clock cells locked in place."
+}
+
+proc is_clock_cell {inst} {
+  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
 }
