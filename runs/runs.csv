@@ -9,3 +9,5 @@ ci-3,96d5ba5,3_3_place_gp,-33.2,-312.7,not timed,see record,not routed,10779
 full-4,3d76e27,5_1_grt (detailed route stopped),0.8,0.0,10.0 (flow estimate with its 10 ps margin),0,34346 router markers after pass 1,12685
 freeze-5,81084cd,3_place,20.2 (global placement; both corners),0.0,not timed,not routed,not routed,10855
 freeze-5,81084cd,4_cts,1.1,not read,-33.7 (flow estimate; hold repair left misses),not routed,not routed,see record
+run6,e75769a,3_place,-19.0 (global placement; both corners),-49.5,not timed,not routed,not routed,see record
+run6,c78c598,4_cts,4.2,not read,2.2 (flow estimate with its 10 ps margin),not routed,not routed,12234

@@ -177,7 +177,10 @@ def skew_insertion(arguments, settings):
     check_structure(data, problems)
     sinks = data["sinks"]
     counts = {kind: sum(1 for sink in sinks.values() if sink["kind"] == kind) for kind in ("flop", "gate", "sram")}
-    ordered = sorted(sinks, key=lambda pin: sinks[pin]["arrival"])
+    # A clock gate passes the clock on to its registers, so its clock pin is a
+    # node of the tree, reported below but not an end point of the skew.
+    ends = [pin for pin in sinks if sinks[pin]["kind"] != "gate"]
+    ordered = sorted(ends, key=lambda pin: sinks[pin]["arrival"])
     earliest, latest = ordered[0], ordered[-1]
     skew = sinks[latest]["arrival"] - sinks[earliest]["arrival"]
     insertion = sinks[latest]["arrival"]
@@ -187,14 +190,14 @@ def skew_insertion(arguments, settings):
     print(f"  sinks: {len(sinks)} ({counts['flop']} registers, {counts['gate']} clock gates, {counts['sram']} SRAMs), "
           f"{data['buffers']} tree buffers and {data['loads']} dummy loads, at most {levels} levels")
     print(f"  tree root:     {data['root'][0]:7.1f} ps  {data['root'][1]} (driving cell and port wire)")
-    print(f"  earliest sink: {sinks[earliest]['arrival']:7.1f} ps  {earliest}")
-    print(f"  latest sink:   {sinks[latest]['arrival']:7.1f} ps  {latest}")
+    print(f"  earliest end:  {sinks[earliest]['arrival']:7.1f} ps  {earliest}")
+    print(f"  latest end:    {sinks[latest]['arrival']:7.1f} ps  {latest}")
     for kind, label in (("flop", "registers"), ("gate", "clock gates"), ("sram", "SRAMs")):
         arrivals = [sink["arrival"] for sink in sinks.values() if sink["kind"] == kind]
         if arrivals:
             print(f"  {label + ':':13}  {min(arrivals):7.1f} to {max(arrivals):7.1f} ps, spread {max(arrivals) - min(arrivals):.1f} ps")
     print(f"  late insertion with the 5% derate: {max(sink['derated'] for sink in sinks.values()):.1f} ps")
-    print(f"  skew:            {skew:7.1f} ps (limit {arguments.max_skew:g})")
+    print(f"  skew:            {skew:7.1f} ps over registers and SRAM clock pins (limit {arguments.max_skew:g})")
     print(f"  insertion delay: {insertion:7.1f} ps (limit {arguments.max_insertion:g})")
 
     if skew > arguments.max_skew:
