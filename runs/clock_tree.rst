@@ -126,8 +126,11 @@ The project's skew script estimates the clock wires with the platform's
 resistance (about 51 ohm/um), while the flow sizes the tree for M5 (19
 ohm/um), so it reads longer leaf wires as much slower: the latest end,
 ``g_bank[2].bank.g_compare[0].data[99]``, is at 517.5 ps in the script and
-near 440 ps in the flow's estimate. Only extracted parasitics of a routed
-run will settle which is nearer. The script now measures the skew over
+at 442.1 ps in the flow's estimate. With the flow's M5 estimate the tree
+database reads registers at 399.4 to 442.1 ps and SRAM clock pins at 384.5
+to 423.6 ps, a skew of 57.6 ps, inside the 80 ps target, with the insertion
+delay still 92 ps over. Only extracted parasitics of a routed run will
+settle which estimate is nearer. The script now measures the skew over
 registers and SRAM clock pins and reports the clock gates' own pins apart,
 because a gate's clock pin is a node of the tree and not an end point.
 
