@@ -29,8 +29,12 @@ flow: synth floorplan place cts route eco final
 synth floorplan place cts:
 	$(ORFS) $@
 
+# Detailed routing is the longest stage and runs alone, on more threads
+ROUTE_CORES := 12
+
 route:
-	$(ORFS) do-5_1_grt do-5_2_route
+	$(ORFS) do-5_1_grt
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
 
 eco:
