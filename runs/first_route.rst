@@ -102,6 +102,43 @@ both corners. The tree came out no better::
 The SRAM offsets were 20.0 to 77.1 ps at SS, with 3 of 16 inside 30 to
 40 ps. The tree, not the RTL, sets these figures.
 
+Second detailed route of freeze-5
+---------------------------------
+
+The tree database of freeze-5 went through global and detailed routing again
+(commit 9bd4cd9, 8 threads), with the global router's capacity set per layer
+(``flow/jaipur_sfg/route.tcl``: 0.60 on M2, 0.50 on M3, 0.30 on M4, 0.15 on
+M5 to M7 in place of the platform's flat 0.25), so that longer nets leave M2
+and M3 to pin access::
+
+    5_1_grt.log        Total overflow 0, wirelength 846,588 um
+                       usage M2 29.7%, M3 31.1%, M5 17.7%, M6 11.7%, M7 3.3%
+                       setup repair left WNS -14.6 ps; 1,434 hold buffers
+    5_2_route.tmp.log  Number of violations = 24921 (after iteration 0, 00:52:50)
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the first pass
+     - full-4
+     - freeze-5, layers set
+   * - Time
+     - 69 min
+     - 53 min
+   * - Markers
+     - 34,346
+     - 24,921
+   * - M2 end-of-line keep-out
+     - 9,441
+     - 6,093
+   * - M2 shorts
+     - 3,321
+     - 1,099
+
+The second pass ran at about an hour as well, and the run was stopped there
+in favour of run 6, which carries the new clock tree (``runs/clock_tree.rst``)
+and the lower placement density.
+
 Next run
 --------
 
