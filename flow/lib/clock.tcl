@@ -224,6 +224,20 @@ proc place_at_centre {inst pins} {
   $inst setPlacementStatus PLACED
 }
 
+# Moves a group of clock pins onto a new net from the driver's output, and
+# places the driver at their centre
+proc drive_group {driver output net_name group} {
+  set net [odb::dbNet_create [ord::get_db_block] $net_name]
+  $net setSigType CLOCK
+  [$driver findITerm $output] connect $net
+  foreach pin $group {
+    set iterm [lindex $pin 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  place_at_centre $driver $group
+}
+
 proc split_clock_gates {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::plan(gate_master)]
@@ -256,15 +270,7 @@ proc split_clock_gates {} {
       foreach pin_name {CLK ENA SE} {
         [$copy findITerm $pin_name] connect [[$gate findITerm $pin_name] getNet]
       }
-      set net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
-      $net setSigType CLOCK
-      [$copy findITerm GCLK] connect $net
-      foreach pin $group {
-        set iterm [lindex $pin 0]
-        $iterm disconnect
-        $iterm connect $net
-      }
-      place_at_centre $copy $group
+      drive_group $copy GCLK "[$gated_net getName]_copy$index" $group
       incr copies
     }
   }
@@ -290,16 +296,8 @@ proc split_free_registers {} {
   set index 0
   foreach group [split_by_location $pins] {
     set driver [odb::dbInst_create $block $master "clock_leaf_$index"]
-    set net [odb::dbNet_create $block "clock_leaf_$index"]
-    $net setSigType CLOCK
     [$driver findITerm A] connect $clock_net
-    [$driver findITerm Y] connect $net
-    foreach pin $group {
-      set iterm [lindex $pin 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    place_at_centre $driver $group
+    drive_group $driver Y "clock_leaf_$index" $group
     incr index
   }
   utl::info FLW 945 "[llength $pins] free-running registers put behind $index leaf drivers."
