@@ -134,6 +134,11 @@ settle which estimate is nearer. The script now measures the skew over
 registers and SRAM clock pins and reports the clock gates' own pins apart,
 because a gate's clock pin is a node of the tree and not an end point.
 
+Global routing of run 6 found no overflow (wirelength 875,424 um, M2 at
+32.8% and M7 at 3.6% of their capacity). Its repair met setup (+0.011 ps)
+and hold with the 10 ps margin in the flow's estimate, and added 1,342 hold
+buffers to the 10,585 of the tree stage.
+
 Open
 ----
 

@@ -12,3 +12,4 @@ freeze-5,81084cd,4_cts,1.1,not read,-33.7 (flow estimate; hold repair left misse
 run6,e75769a,3_place,-19.0 (global placement; both corners),-49.5,not timed,not routed,not routed,see record
 run6,c78c598,4_cts,4.2,not read,2.2 (flow estimate with its 10 ps margin),not routed,not routed,12234
 freeze-5,9bd4cd9,5_2_route (stopped in pass 2),-14.6 (global route; flow estimate),not read,10.0 (flow estimate with its 10 ps margin),0,24921 router markers after pass 1,see record
+run6,c78c598,5_1_grt,0.0 (flow estimate after repair),0.0,10.0 (flow estimate with its 10 ps margin),0,not routed,see record
