@@ -1,6 +1,10 @@
 include = "signoff/jaipur_sfg.limits.toml"
 design = "design.json"
 
+# About 90,000 cells and 16 SRAMs placed flat: the tools get three times their
+# usual time
+patience = 3
+
 [files]
 synth = "build/flow/results/asap7/jaipur_sfg/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/jaipur_sfg/base/6_final.odb"
