@@ -29,7 +29,8 @@ flow: synth floorplan place cts route eco final
 synth floorplan place cts:
 	$(ORFS) $@
 
-# Detailed routing is the longest stage and runs alone, on more threads
+# Detailed routing, in the route and ECO stages, is the longest step and
+# runs alone, on more threads
 ROUTE_CORES := 12
 
 route:
@@ -38,7 +39,7 @@ route:
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
 
 eco:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 final:
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

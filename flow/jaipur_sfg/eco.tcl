@@ -8,6 +8,8 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
 # Slack before, from the router's guides
 global_route -start_incremental
 estimate_parasitics -global_routing
@@ -60,8 +62,7 @@ global_route -end_incremental
 
 if {[dict size $touched] > 0} {
   global_connect
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -verbose 0
+  detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -verbose 0
 }
 
 estimate_parasitics -global_routing
