@@ -297,7 +297,7 @@ proc split_free_registers {} {
   foreach group [split_by_location $pins] {
     set driver [odb::dbInst_create $block $master "clock_leaf_$index"]
     [$driver findITerm A] connect $clock_net
-    drive_group $driver Y "clock_leaf_$index" $group
+    drive_group $driver Y "clock_leaf_net_$index" $group
     incr index
   }
   utl::info FLW 945 "[llength $pins] free-running registers put behind $index leaf drivers."
@@ -391,9 +391,11 @@ proc insert_delay {inst input count} {
   lassign [$inst getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
     set net [$pin getNet]
-    set name "clock_delay_[incr ::clock_delay_count]"
-    set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    # A net must not share its instance's name: a SPEF node name such as
+    # clock_delay_7:12 then reads as a pin of that instance.
+    set number [incr ::clock_delay_count]
+    set buffer [odb::dbInst_create $block $master "clock_delay_$number"]
+    set output [odb::dbNet_create $block "clock_delay_net_$number"]
     $output setSigType CLOCK
     $pin disconnect
     [$buffer findITerm A] connect $net
