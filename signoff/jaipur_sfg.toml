@@ -38,3 +38,45 @@ name = "scan_*"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
+
+# Clock crossings of the ring interface (ring interface design, Clock
+# crossing) and the two reset synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring.acknowledge", "ring.request"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["ring_reset.meta"]
+reason = "asynchronous ring reset into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["core_reset.meta"]
+reason = "asynchronous core reset into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset.settled"]
+reason = "the synchronized core reset tells the ring side through a synchronizer of its own that the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring.command_write", "ring.address", "ring.data"]
+reason = "request fields, held stable by the ring side and loaded by the core at the rising edge of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring.core_read_data", "ring.core_undefined"]
+reason = "results, held stable by the core and loaded by the ring side when the synchronized acknowledge rises"
+
+# Scan ports exist in the RTL with tied outputs; the flops are swapped to
+# scan flops and stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis"
