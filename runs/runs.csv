@@ -13,3 +13,5 @@ run6,e75769a,3_place,-19.0 (global placement; both corners),-49.5,not timed,not 
 run6,c78c598,4_cts,4.2,not read,2.2 (flow estimate with its 10 ps margin),not routed,not routed,12234
 freeze-5,9bd4cd9,5_2_route (stopped in pass 2),-14.6 (global route; flow estimate),not read,10.0 (flow estimate with its 10 ps margin),0,24921 router markers after pass 1,see record
 run6,c78c598,5_1_grt,0.0 (flow estimate after repair),0.0,10.0 (flow estimate with its 10 ps margin),0,not routed,see record
+run6,1de84ed,5_2_route,not read,not read,not read,0,0 router markers after 6 passes,see record
+run6,e524490,6_final (signoff run),setup met (extracted; both modes; SS TT FF),0.0,-5.5 (func FF; extracted),0,see runs/signoff_run6.rst,12369

@@ -7,20 +7,21 @@ environment (TEE) that owns each line. It answers host snoops, rejects device
 requests to lines of another TEE, orders requests behind pending write-backs,
 and flushes a TEE's lines when its interface locks or leaves the run state.
 The block is built flat in ASAP7 at 1.0625 GHz (941 ps): four banks of 256
-sets by 12 ways in sixteen `fakeram_256x128` SRAMs, and 67,033 cells after
-synthesis of the frozen RTL (run freeze-5).
+sets by 12 ways in sixteen `fakeram_256x128` SRAMs, with 67,033 cells after
+synthesis of the frozen RTL and 83,222 in the final layout of run 6.
 
-![Placed cells and SRAMs after the clock tree, run full-4](runs/layout.png)
+![Final layout of run 6, cells and routing with the grid hidden](runs/layout.png)
 
 The design is **not signed off**. The RTL is frozen at commit 81084cd, and
-the specification (section RTL freeze) gives the outline fixed with it. The
-flow is scripted to GDS with its ECO stage and hand-off views
-(`make signoff`), but the first pass, run full-4, was stopped in detailed
-routing. The ECO stage, fill, GDS, the views and a sign-off run of a routed
-layout have therefore not run yet, and `signoff/pending` lists every check
-that waits for them, with the figures there are. Run full-4 was made on the
-RTL before the last fixes of the design review (D4 to D6), and run freeze-5
-took the frozen RTL through the clock tree.
+the specification (section RTL freeze) gives the outline fixed with it. Run 6
+took it through placement, the clock tree, routing (no router markers left),
+fill and GDS, and `signoff run signoff/jaipur_sfg.toml` ran whole on that
+layout (runs/signoff_run6.rst). What it left open stands in
+`signoff/pending`: hold at FF in `func` (-5.5 ps at 15 endpoints) and from
+the scan inputs in `shift`, clock-pin slew at TT on the split clock gates,
+17 slow data pins, 3.0026% of static drop on VSS, and the clock's skew and
+insertion delay. The ECO stage, which should mend the hold misses, stopped
+in its detailed route (DRT-1231) and was left out of run 6.
 
 ## Targets and results
 
@@ -29,24 +30,24 @@ took the frozen RTL through the clock tree.
 | Requests per cycle, spread addresses | at least 1.0 | 1.000 | bench `test=spread` |
 | Requests per cycle, 30% allocating (L = 48) | at least 0.9 | 1.000 | bench `test=workload` |
 | Request to response without bank contention | at most 7 cycles | 7 | bench, all runs |
-| Setup at SS after placement | within 5% of 941 ps (-47 ps) | +20.2 ps at both corners | freeze-5 |
-| Setup and hold at SS and FF, flow estimate at global route | no violation | setup +0.8 ps, hold +10 ps | full-4 |
-| Setup and hold at SS and FF, extracted | no violation | not run (no routed layout) | |
-| Skew in the core domain | at most 80 ps | 272.5 ps after the tree, missed (232.7 ps in full-4 at global route) | freeze-5 |
-| Insertion delay | at most 350 ps | 474.1 ps after the tree, missed (455.0 ps in full-4 at global route) | freeze-5 |
-| Hold buffers | under 10% of cell area | 7.76% after the tree, 9.73% in full-4 at global route | freeze-5, full-4 |
-| SLVT cells | at most 32% | 4.48% | full-4, global route |
-| SRAM pins' setup and hold, clock table | met at SS and FF | FF hold missed at 10 of 16 SRAMs (-25.6 ps) | full-4, global route |
-| Static IR drop per rail | at most 3% | not run (no routed layout) | |
-| Line and branch coverage | at least 90% | 99.5% of lines, 99.5% of branches | `make ci` on ee3b3e4 |
+| Setup at SS and FF, extracted, both modes | no violation | met | run 6, `signoff` |
+| Hold at SS and FF, extracted | no violation | `func` FF -5.5 ps at 15 endpoints; `shift` -63.2 ps at the scan inputs | run 6, `signoff` |
+| Skew in the core domain (registers and SRAM clock pins) | at most 80 ps | 88.7 ps, missed | run 6, final database |
+| Insertion delay | at most 350 ps | 432.3 ps, missed | run 6, final database |
+| Hold buffers | under 10% of cell area | 7.03% (11,927 `BUFx2`) | run 6, final database |
+| SLVT cells | at most 32% | 5.07% | run 6, final database |
+| SRAM pins' setup and hold, clock table | met at SS and FF | met (worst FF input hold +0.9 ps) | run 6, final database |
+| Static IR drop per rail | at most 3% | VDD met, VSS 3.0026% | run 6, `signoff` |
+| DRC and LVS | no error beyond a stock block's | LVS passes; DRC see runs/signoff_run6.rst | run 6, `signoff` |
+| Line and branch coverage | at least 90% | 99.5% of lines, 99.5% of branches | `signoff`, run 6 |
 | Mutants caught | 26 of 30 and 14 of 20 in control | 29 of 30 and 20 of 20 (the survivor is reasoned in runs/function_checks.rst) | `make ci` on ee3b3e4 |
-| Scan shift through all 8 chains, netlist | every chain | pass on the placed netlist | freeze-5 |
-| Four-state simulation, netlist | no control output unknown after reset | pass on the placed netlist | freeze-5 |
-| Utilization | 53% at the floorplan | 53% (55.6% after the tree and hold repair) | freeze-5, full-4 |
+| Scan shift through all 8 chains, final netlist | every chain | pass | run 6 |
+| Four-state simulation, final netlist | no control output unknown after reset | pass | run 6 |
+| Utilization | 53% at the floorplan | 53%, 55.1% in the final layout (83,222 cells, fill and taps left out) | run 6 |
 
-Figures at global route rest on estimated parasitics and on the kit's
-typical-only SRAM model, derated by 10%, so they are estimates. The run
-records in `runs/` give the reports behind each figure.
+The SRAM figures rest on the kit's typical-only SRAM model, derated by 10%,
+so they are estimates. The run records in `runs/` give the reports behind
+each figure.
 
 ## Using the repository
 
@@ -76,7 +77,15 @@ insertion, the per-macro clock table, hold-buffer and SLVT share, outline),
 and `make model` (the Murphi models, outside CI).
 
 The SDC sets no `set_max_transition -clock_path`, so no clock-path slew check
-of its own is run.
+of its own is run. The sign-off command's clock check measures clock-pin slew
+at TT.
+
+Run 6 was made stage by stage rather than by `make signoff`: the floorplan
+of run freeze-5 (same RTL and floorplan scripts), then placement, tree,
+routing, fill and GDS, the views, `make signoff-run` and `make own-checks`
+on it. Its route database got one scripted rename of the clock library's
+leaf and delay nets to the names that the library now gives them
+(runs/signoff_run6.rst).
 
 ## Layout of the repository
 
