@@ -113,8 +113,12 @@ table gives the whole run, with those two from the second run.
      - pass (survivor 22, ``write_waited``, as reasoned in runs/function_checks.rst)
    * - gatesim
      - 24 of 24 items open: every netlist run whose random start state has ``rsp_valid`` high reports a response at cycle 2, before the synchronous reset (two synchronizer stages late) has cleared it; runs from the seed-1 start pass. The interface must say what ``rsp_valid`` and ``cmd_valid`` show in the first cycles of a reset, and the bench monitor wait for that
-   * - drc, goals, record
-     - see the end of this record
+   * - goals
+     - pass (spread 1.000, 30% allocating 1.000, latency 7)
+   * - drc
+     - 442 markers of M6.W.2 (M6 taller than 640 nm) on the grid's 5.4 um pitch at M5 strap crossings, most likely the M6 pads of the M5 to M8 via stacks; the deck ran on 139 of 693 windows, and 58,823 markers in 14 rules that stock blocks also break were not judged
+   * - record
+     - open: the run was made without ``--record``, so runs/signoff.csv has no row
 
 The project's own checks on the final database and netlist:
 
@@ -136,6 +140,14 @@ The project's own checks on the final database and netlist:
    * - Outline and plan
      - pass: 317.952 x 198.720 um core, 1.600:1, 55.1%
 
+The run ended ``SIGNOFF FAIL`` because eleven checks met stale pending
+rows; with those rows removed the remaining items are the open ones above.
+Its figures line reads::
+
+    synth_cells=67017 die_area_um2=65434 core_area_um2=63183 cell_area_um2=12369
+    wire_length_um=7.1715e+05 power_mw=134.7 period_ns=0.941
+    setup_slack_ns=0.014141 hold_slack_ns=-0.063229
+
 Next
 ----
 
@@ -143,5 +155,7 @@ Next
   endpoints at FF, buffer the scan inputs and the 17 slow pins.
 - Clock: split gates into groups of at most 12 registers or use ``ICGx3``,
   for the TT clock-pin slew; then the trunk for the insertion delay.
+- DRC: keep the M6 pads of the M5 to M8 stacks within 640 nm (narrower
+  cut arrays, or M8 straps split), then run the deck on every window.
 - IR: widen the VSS straps over the tier where the drop peaks, or add VSS
   feeds there, to take back the last 0.003%.
