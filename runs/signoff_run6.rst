@@ -108,7 +108,7 @@ table gives the whole run, with those two from the second run.
    * - ir
      - VDD within 3%; VSS 3.0026% (21 mV at ``clkbuf_leaf_22_core_clk``)
    * - rtl
-     - ran before the scan entry, so the scan flops differed from the RTL; not run again
+     - ran before the scan entry, so the scan flops differed from the RTL; with the entry, ``signoff run --only rtl`` passed (26 of 48,953 compare points rest on 20,000 random cycles rather than a proof, ``wait_op`` bits of the banks among them)
    * - mutants
      - pass (survivor 22, ``write_waited``, as reasoned in runs/function_checks.rst)
    * - gatesim
