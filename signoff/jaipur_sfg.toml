@@ -5,10 +5,14 @@ design = "design.json"
 # usual time
 patience = 3
 
+# A trial database elsewhere is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/jaipur_sfg/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/jaipur_sfg/base/6_final.odb"
-gds = "build/flow/results/asap7/jaipur_sfg/base/6_final.gds"
+synth = "$flow/results/asap7/jaipur_sfg/base/1_2_yosys.v"
+odb = "$flow/results/asap7/jaipur_sfg/base/6_final.odb"
+gds = "$flow/results/asap7/jaipur_sfg/base/6_final.gds"
 
 # Supply feed points under the bump pads, printed by
 # flow/jaipur_sfg/feed_points.tcl (make feed-points) from the floorplan
