@@ -609,6 +609,13 @@ the flops directly at the next clock edge, so that scan test controls reset.
    * - ``ring_rst_n``
      - Clears the ring framing and the ring half of the clock-crossing handshake. A frame in progress is lost without a response. The TEE state table, the log and all core state are kept, and a register write already handed to the core is completed.
 
+A core reset takes effect at the third rising edge of ``core_clk`` after
+``core_rst_n`` falls. From just after that edge until the reset ends,
+``req_ready``, ``cmp_ready``, ``rsp_valid`` and ``cmd_valid`` are low. Before
+that edge responses and commands still go out as usual, so one transferred
+there is a real one. At power-up every core output is undefined
+until the first core reset has taken effect, and the DCOH must ignore it.
+
 A reset ends, for the ports behind it, at a fixed edge after its pin rises.
 The ring takes a frame whose first byte is on ``ring_in`` at the third
 rising edge of ``ring_clk`` after ``ring_rst_n`` rises, or later, and the rest

@@ -996,7 +996,9 @@ module jaipur_sfg_tb;
     rsp_transfer = rsp_valid && rsp_ready;
     cmd_transfer = cmd_valid && cmd_ready;
     blocker = rsp_valid && !rsp_ready ? rsp_first_valid : 64'hFFFF_FFFF_FFFF_FFFF;
-    if (!reset_effective) begin
+    // Until the first core reset has acted, the outputs hold whatever the
+    // flops powered up with, so nothing seen there is a transfer
+    if (outputs_defined && !reset_effective) begin
       if (req_valid && req_ready && current_valid) begin
         record_request(current_request);
         current_valid = 0;
