@@ -15,9 +15,9 @@ module jaipur_sfg_tb;
   localparam int WORKLOAD_L = 48;
   localparam int RESET_NS = 40;
 
-  // Log sources
-  localparam int SOURCE_OPCODE = 4;
-  localparam int SOURCE_COMPLETION = 5;
+  // Log sources, the banks and then the completion port
+  localparam int LOG_SOURCES = BANKS + 1;
+  localparam int GROUP_COMPLETION = BANKS * SETS;
 
   // Pending line kinds
   localparam int PENDING_AWAIT_COMMAND = 0;
@@ -403,7 +403,8 @@ module jaipur_sfg_tb;
 
   // Error log expectation
   typedef struct {
-    int               source;
+    int               group;
+    bit               free;
     logic [3:0]       code;
     logic [TEE_W-1:0] tee;
     logic [ADDR_W-1:0] addr;
@@ -413,9 +414,18 @@ module jaipur_sfg_tb;
   longint unsigned log_events = 0;
   longint unsigned log_popped = 0;
 
-  function automatic void expect_log(input int source, input logic [3:0] code, input logic [TEE_W-1:0] tee,
-                                     input logic [ADDR_W-1:0] addr);
-    log_expected.push_back('{source: source, code: code, tee: tee, addr: addr});
+  // A bank logs in the order in which its requests take effect, and that order is fixed only
+  // within a set, so the records of a bank are checked set by set. A record of a request that
+  // may have waited or been parked (free) can come anywhere among the records of its set.
+  function automatic int log_group(input logic [3:0] code, input logic [ADDR_W-1:0] addr);
+    if (code == LOG_OWNER || code == LOG_OPCODE || code == LOG_PARITY)
+      return bank_set(addr);
+    return GROUP_COMPLETION;
+  endfunction
+
+  function automatic void expect_log(input logic [3:0] code, input logic [TEE_W-1:0] tee,
+                                     input logic [ADDR_W-1:0] addr, input bit free = 0);
+    log_expected.push_back('{group: log_group(code, addr), free: free, code: code, tee: tee, addr: addr});
     log_events++;
   endfunction
 
@@ -679,7 +689,7 @@ module jaipur_sfg_tb;
       if (verdict != VERDICT_ERROR || owner != 0 || victim_valid || victim_state != 0 || victim_addr != 0)
         fail($sformatf("%s: undefined opcode answered %0d/%0d/%0d/%0d/%h", what, verdict, owner, victim_valid,
                        victim_state, victim_addr));
-      expect_log(SOURCE_OPCODE, LOG_OPCODE, tee, addr);
+      expect_log(LOG_OPCODE, tee, addr);
     end else if (verdict == VERDICT_RETRY) begin
       retries++;
       if (owner != 0 || victim_valid || victim_state != 0 || victim_addr != 0)
@@ -735,14 +745,14 @@ module jaipur_sfg_tb;
           // A replayed or repeated evict of another TEE's line is stale and answered FILTERED. The
           // bench doesn't see when a walk ends or a lookup repeats, so a fresh REJECT stands too.
           if (verdict == VERDICT_REJECT && owner == want_owner && !victim_valid && victim_state == 0 && victim_addr == 0)
-            expect_log(bank_of(addr), LOG_OWNER, tee, addr);
+            expect_log(LOG_OWNER, tee, addr, qid_may_wait[qid] || qid_may_park[qid]);
           else if (verdict != VERDICT_FILTERED || owner != 0 || victim_valid || victim_state != 0 || victim_addr != 0)
             fail($sformatf("%s: stale evict of a line of TEE %0d answered %0d owner %0d victim %0d/%0d/%h, expected FILTERED",
                            what, want_owner, verdict, owner, victim_valid, victim_state, victim_addr));
         end else begin
           if (verdict != VERDICT_REJECT || owner != want_owner || victim_valid || victim_state != 0 || victim_addr != 0)
             fail($sformatf("%s: line of TEE %0d answered %0d owner %0d, expected REJECT", what, want_owner, verdict, owner));
-          expect_log(bank_of(addr), LOG_OWNER, tee, addr);
+          expect_log(LOG_OWNER, tee, addr, qid_may_wait[qid] || qid_may_park[qid]);
         end
       end else if (op == OP_EVICT) begin
         if (verdict != VERDICT_FILTERED || owner != 0 || victim_valid || victim_state != 0 || victim_addr != 0)
@@ -875,7 +885,7 @@ module jaipur_sfg_tb;
     if (trace)
       note($sformatf("completion tid %0d status %0d TEE %0d low %h", tid, status, tee, addr_low));
     if (int'(tid) >= TRACKER_DEPTH || !tid_busy[tid]) begin
-      expect_log(SOURCE_COMPLETION, LOG_CMP_IDLE, tee, ADDR_W'(tid));
+      expect_log(LOG_CMP_IDLE, tee, ADDR_W'(tid));
     end else begin
       logic [ADDR_W-1:0] addr = tid_addr[tid];
       longint unsigned key = longint'(addr);
@@ -883,9 +893,9 @@ module jaipur_sfg_tb;
         fail($sformatf("completion of tid %0d came %0d cycles after its command, the DCOH model runs at L = %0d",
                        tid, cycle - tid_sent[tid], completion_latency));
       if (tee != tid_tee[tid] || addr_low != addr[ADDR_LOW_W-1:0])
-        expect_log(SOURCE_COMPLETION, LOG_CMP_MISMATCH, tee, addr);
+        expect_log(LOG_CMP_MISMATCH, tee, addr);
       else if (status != CMP_OK)
-        expect_log(SOURCE_COMPLETION, LOG_CMP_STATUS, tee, addr);
+        expect_log(LOG_CMP_STATUS, tee, addr);
       tid_busy[tid] = 0;
       tid_in_use--;
       if (pending.exists(key) && pending[key].tid == int'(tid)) begin
@@ -1319,14 +1329,6 @@ module jaipur_sfg_tb;
   endtask
 
   // Error log
-  function automatic int log_source(input logic [3:0] code, input logic [ADDR_W-1:0] addr);
-    if (code == LOG_OWNER || code == LOG_PARITY)
-      return bank_of(addr);
-    if (code == LOG_OPCODE)
-      return SOURCE_OPCODE;
-    return SOURCE_COMPLETION;
-  endfunction
-
   task automatic check_log_body(input bit exact);
     logic [31:0] status;
     logic [31:0] low;
@@ -1344,14 +1346,14 @@ module jaipur_sfg_tb;
         fail($sformatf("LOG_STATUS %08x", status));
       if (held == 0)
         break;
-      if (round > 0 && (exact || held > SOURCE_COMPLETION + 1))
+      if (round > 0 && (exact || held > LOG_SOURCES))
         fail($sformatf("%0d records entered the log after it was read", held));
       /* verilator unroll_disable */
       for (int record = 0; record < held; record++) begin
         logic [3:0] code;
         logic [TEE_W-1:0] tee;
         logic [ADDR_W-1:0] addr;
-        int source;
+        int group;
         int found = -1;
         reg_read(REG_LOG_LOW, low);
         reg_read(REG_LOG_HIGH, high);
@@ -1361,24 +1363,29 @@ module jaipur_sfg_tb;
         code = high[27:24];
         tee = high[19:16];
         addr = {high[13:0], low};
-        source = log_source(code, addr);
+        group = log_group(code, addr);
         /* verilator unroll_disable */
         foreach (log_expected[index]) begin
-          if (log_expected[index].source == source) begin
+          if (log_expected[index].group == group) begin
             if (log_expected[index].code == code && log_expected[index].tee == tee && log_expected[index].addr == addr) begin
               found = index;
               break;
             end
-            if (exact)
+            if (exact && !log_expected[index].free)
               break;
           end
         end
         if (found < 0) begin
-          fail($sformatf("log record code %0d TEE %0d address %h is not the next expected record of its source", code, tee, addr));
+          fail($sformatf("log record code %0d TEE %0d address %h is not the next expected record of its %s", code, tee,
+                         addr, group == GROUP_COMPLETION ? "source" : "bank and set"));
         end else begin
+          bit free = log_expected[found].free;
+          log_expected.delete(found);
+
+          // Fixed records of the group expected ahead of a fixed one were lost
           /* verilator unroll_disable */
-          for (int index = found; index >= 0; index--)
-            if (log_expected[index].source == source)
+          for (int index = found - 1; index >= 0 && !free; index--)
+            if (log_expected[index].group == group && !log_expected[index].free)
               log_expected.delete(index);
         end
         log_popped++;
