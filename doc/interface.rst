@@ -379,7 +379,7 @@ is correct.
    * - Completion port
      - ``cmp_ready`` is high whenever the core is out of reset. Completions never wait.
    * - Error log
-     - Records of one source (each bank, the completion port) are logged in order. The order between sources is free.
+     - Each bank logs its records in the order in which its requests take effect, so records of one set follow that set's order and records of different sets of one bank come in either order. Codes 1, 2 and 6 come from the bank of ``req_addr``, and codes 3 to 5 from the completion port, which logs in order. The order between sources is free.
    * - Walker against requests
      - See the lock flush below.
 
