@@ -64,11 +64,11 @@ export SCAN_STITCH_TCL ?= $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export PRE_CTS_TCL = $(FLOW_SCRIPTS_DIR)/clock_prepare.tcl
 # The tree before the hooks is kept, so the taps can be tried on it alone
 export CTS_SNAPSHOTS = 1
-# The tree is built to the leaf drivers only (split clock gates and the
-# free registers' drivers), so the nets below them get no buffers of their own.
+# The core_clk tree is built in the hook above, so the tree builder takes
+# the small ring_clk tree alone.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
-  -clk_nets {core_clk ring_clk} -sink_clustering_size 30 -sink_clustering_max_diameter 60
+  -clk_nets {ring_clk} -sink_clustering_size 30 -sink_clustering_max_diameter 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10

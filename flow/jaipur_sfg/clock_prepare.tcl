@@ -8,3 +8,4 @@ set_wire_rc -clock -layer M5
 drive_sram_clocks
 split_clock_gates
 split_free_registers
+build_core_trunk

@@ -4,7 +4,7 @@ set ::plan(sram_clock_pin) clk
 set ::plan(sram_clock_offset) {30 40}
 set ::plan(sram_tap_buffer) BUFx4f_ASAP7_75t_L
 
-# Every register sits behind a leaf driver that carries up to 16 clock pins.
+# Every register sits behind a leaf driver that carries up to 12 clock pins.
 # Each SRAM clock pin gets a tap buffer of its own beside it, which the tree
 # builder balances like any leaf driver. With one pin to drive, the tap is
 # faster than a loaded leaf driver by about the planned offset, so the SRAM
@@ -125,7 +125,7 @@ set ::plan(core_clock_port) core_clk
 proc free_tree_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
-    if {![string match "clknet_*" [$net getName]]} {
+    if {![string match "clknet_*" [$net getName]] && ![string match "clock_tap_net_*" [$net getName]]} {
       continue
     }
     set driver [$net getFirstOutput]
@@ -190,8 +190,8 @@ proc report_sram_offsets {} {
 # puts its registers two or three buffer levels behind the free-running ones.
 # Each gate is split into copies that drive at most a leaf cluster of nearby
 # registers, so every copy stands at a leaf of the tree like a leaf buffer.
-set ::plan(gate_cluster) 16
-set ::plan(gate_master) ICGx2_ASAP7_75t_L
+set ::plan(gate_cluster) 12
+set ::plan(gate_master) ICGx3_ASAP7_75t_L
 
 # Registers of one leaf driver, split in halves across the longer side until
 # each part holds few enough registers and spans a short enough distance
@@ -303,6 +303,140 @@ proc split_free_registers {} {
   utl::info FLW 945 "[llength $pins] free-running registers put behind $index leaf drivers."
 }
 
+# Core clock trunk
+# The tree builder's H-tree ended in nodes that each drove up to 15 cluster
+# buffers over 80 um, so those branches came 100 ps after the lightly loaded
+# ones, and balancing the rest up to them set the insertion delay. We build
+# the core_clk tree ourselves instead. Leaf drivers are grouped into taps of
+# nearby drivers, and the taps into a tree of four-way splits by location,
+# with each node's buffer at the centre of what it drives. A buffer at the
+# clock pin drives the trunk to the tree's root.
+set ::plan(tap_cluster) 12
+set ::plan(tap_span) 40.0
+set ::plan(tap_buffer) BUFx16f_ASAP7_75t_L
+set ::plan(trunk_fanout) 4
+set ::plan(trunk_buffer) BUFx16f_ASAP7_75t_L
+
+# Pins in halves across the longer side, until each part is small enough
+proc split_in_halves {pins limit} {
+  if {[llength $pins] <= $limit} {
+    return [list $pins]
+  }
+  set xs [lsort -real -index 1 $pins]
+  set ys [lsort -real -index 2 $pins]
+  set width [expr {[lindex $xs end 1] - [lindex $xs 0 1]}]
+  set height [expr {[lindex $ys end 2] - [lindex $ys 0 2]}]
+  set sorted [expr {$width >= $height ? $xs : $ys}]
+  set cut [expr {[llength $pins] / 2}]
+  return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+}
+
+# One buffer of the tree, driving a group of pins from its centre
+proc tree_buffer {master_name kind pins} {
+  set block [ord::get_db_block]
+  set number [incr ::clock_tree_count($kind)]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "clock_${kind}_$number"]
+  drive_group $buffer Y "clock_${kind}_net_$number" $pins
+  lassign [[$buffer findITerm A] getAvgXY] found x y
+  return [list [$buffer findITerm A] $x $y]
+}
+
+# A node drives at most the fanout; larger groups get split twice more. In
+# trials, splits in two over long spans and repeaters on the longest wires
+# both made the latest register later.
+proc trunk_node {pins} {
+  if {[llength $pins] > $::plan(trunk_fanout)} {
+    set children {}
+    foreach half [split_in_halves $pins [expr {[llength $pins] / 2}]] {
+      foreach quarter [split_in_halves $half $::plan(trunk_fanout)] {
+        lappend children [trunk_node $quarter]
+      }
+    }
+    set pins $children
+  }
+  return [tree_buffer $::plan(trunk_buffer) trunk $pins]
+}
+
+proc build_core_trunk {} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $::plan(core_clock_port)]
+  set clock_net [$port getNet]
+  array unset ::clock_tree_count
+
+  set drivers {}
+  set sram_taps {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {[string match "sram_clock_tap_*" [[$iterm getInst] getName]]} {
+        lappend sram_taps [list $iterm $x $y]
+      } else {
+        lappend drivers [list $iterm $x $y]
+      }
+    }
+  }
+
+  # Taps of nearby leaf drivers
+  set saved [list $::plan(gate_cluster) $::plan(gate_span)]
+  set ::plan(gate_cluster) $::plan(tap_cluster)
+  set ::plan(gate_span) $::plan(tap_span)
+  set groups [split_by_location $drivers]
+  lassign $saved ::plan(gate_cluster) ::plan(gate_span)
+  set taps {}
+  foreach group $groups {
+    lappend taps [tree_buffer $::plan(tap_buffer) tap $group]
+  }
+
+  # Trunk nodes over the taps, then the pin buffer
+  set root [trunk_node $taps]
+
+  # An SRAM tap hangs on the trunk two levels above the taps, so that its
+  # SRAM is clocked ahead of the registers around it. The SRAM tap balance
+  # after the tree then delays each one to the planned offset.
+  set last_nodes {}
+  foreach inst [$block getInsts] {
+    if {[string match "clock_trunk_*" [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      foreach iterm [$net getITerms] {
+        if {[string match "clock_tap_*" [[$iterm getInst] getName]]} {
+          set upper [[[$inst findITerm A] getNet] getFirstOutput]
+          if {$upper ne "NULL"} {
+            lassign [[$upper getInst] getLocation] x y
+            lappend last_nodes [list [[$inst findITerm A] getNet] $x $y]
+          }
+          break
+        }
+      }
+    }
+  }
+  foreach sram_tap $sram_taps {
+    lassign $sram_tap iterm x y
+    set best {}
+    foreach node $last_nodes {
+      lassign $node net node_x node_y
+      set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $net]
+      }
+    }
+    $iterm disconnect
+    $iterm connect [lindex $best 1]
+  }
+  set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::plan(trunk_buffer)] clock_root]
+  set root_net [odb::dbNet_create $block clock_root_net]
+  $root_net setSigType CLOCK
+  [lindex $root 0] disconnect
+  [lindex $root 0] connect $root_net
+  [$pin_buffer findITerm A] connect $clock_net
+  [$pin_buffer findITerm Y] connect $root_net
+  set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  $pin_buffer setLocation $x [$core yMin]
+  $pin_buffer setPlacementStatus PLACED
+  utl::info FLW 951 "core_clk tree: [llength $drivers] leaf drivers behind [llength $taps] taps, [llength $sram_taps] SRAM taps on the trunk, $::clock_tree_count(trunk) trunk buffers."
+}
+
 # The tree builder can leave a leaf driver's clock input unconnected without
 # a message (two registers lost their clock in a trial). Such an input is
 # joined to the nearest free-running tree net, and the count is reported.
@@ -344,8 +478,8 @@ proc join_dropped_leaf_drivers {} {
 }
 
 # Leaf balance
-# The tree builder balances the inputs of the leaf drivers only roughly, and
-# a driver's own delay depends on its load. After the tree, each driver whose
+# The trunk reaches the leaf drivers at different times, and a driver's own
+# delay depends on its load. After the tree, each driver whose
 # registers are early gets delay buffers in front of it, and each late one a
 # stronger cell, so that every register group arrives near one target. The
 # SRAM tap buffers are then delayed to their planned offset. Two passes are
@@ -353,9 +487,15 @@ proc join_dropped_leaf_drivers {} {
 set ::plan(leaf_target_quantile) 0.9
 set ::plan(leaf_tolerance) 8.0
 set ::plan(delay_buffer) BUFx2_ASAP7_75t_L
-set ::plan(delay_step) 25.0
+# A delay buffer adds 20 to 34 ps at SS, the first one the most, since it
+# drives the leaf driver's input. Counting each as the longest never moves a
+# group past the target by more than the tolerance.
+set ::plan(delay_step) 32.0
+# Only a driver with this many loads gets faster from a stronger cell
+set ::plan(stronger_loads) 6
 set ::plan(stronger) {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
   BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set ::plan(stronger) [dict create {*}$::plan(stronger)]
 
 proc leaf_drivers {} {
   set drivers {}
@@ -406,17 +546,26 @@ proc insert_delay {inst input count} {
   }
 }
 
+proc load_count {inst output} {
+  set count 0
+  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc strengthen {inst} {
   set name [[$inst getMaster] getName]
-  set index [lsearch -exact $::plan(stronger) $name]
-  if {$index < 0 || $index % 2 == 1} {
+  if {![dict exists $::plan(stronger) $name]} {
     return 0
   }
-  $inst swapMaster [[ord::get_db] findMaster [lindex $::plan(stronger) [expr {$index + 1}]]]
+  $inst swapMaster [[ord::get_db] findMaster [dict get $::plan(stronger) $name]]
   return 1
 }
 
-proc balance_pass {} {
+proc balance_pass {{target ""}} {
   set arrivals {}
   set registers {}
   foreach entry [leaf_drivers] {
@@ -425,26 +574,31 @@ proc balance_pass {} {
     if {$arrival eq ""} {
       continue
     }
-    lappend arrivals [list $inst $input $kind $arrival]
+    lappend arrivals [list $inst $input $output $kind $arrival]
     if {$kind eq "registers"} {
       lappend registers $arrival
     }
   }
-  set registers [lsort -real $registers]
-  set target [lindex $registers [expr {int($::plan(leaf_target_quantile) * ([llength $registers] - 1))}]]
+  if {$target eq ""} {
+    set registers [lsort -real $registers]
+    set target [lindex $registers [expr {int($::plan(leaf_target_quantile) * ([llength $registers] - 1))}]]
+  }
 
   set delayed 0
   set strengthened 0
   foreach entry $arrivals {
-    lassign $entry inst input kind arrival
+    lassign $entry inst input output kind arrival
     if {$kind eq "sram"} {
       continue
     }
     set early [expr {$target - $arrival}]
     if {$early > $::plan(leaf_tolerance)} {
-      insert_delay $inst $input [expr {max(1, int(round($early / $::plan(delay_step))))}]
-      incr delayed
-    } elseif {$early < -$::plan(leaf_tolerance)} {
+      set count [expr {int(($early + $::plan(leaf_tolerance)) / $::plan(delay_step))}]
+      if {$count > 0} {
+        insert_delay $inst $input $count
+        incr delayed
+      }
+    } elseif {$early < -$::plan(leaf_tolerance) && [load_count $inst $output] >= $::plan(stronger_loads)} {
       incr strengthened [strengthen $inst]
     }
   }
@@ -452,8 +606,11 @@ proc balance_pass {} {
   return [list $target $delayed $strengthened]
 }
 
-# A tap that comes too late stays as it is: moving it up the tree loads a
-# trunk net and slows every register below it.
+# A tap that comes too early gets delay buffers. One that comes too late
+# stays as it is: moving it up the trunk hangs a long branch on an upper net
+# and made every register below it later in a trial.
+set ::plan(sram_delay_step) 25.0
+
 proc balance_sram_taps {} {
   lassign $::plan(sram_clock_offset) earliest latest
   set middle [expr {($earliest + $latest) / 2.0}]
@@ -463,9 +620,9 @@ proc balance_sram_taps {} {
     lassign [sram_registers $inst] launch capture
     set offset [expr {[mean_clock_arrival_of $launch] - [clock_arrival $inst $::plan(sram_clock_pin)]}]
     set excess [expr {$offset - $middle}]
+    set tap [[ord::get_db_block] findInst "sram_clock_tap_${bank}_${sram}"]
     if {$excess > $::plan(leaf_tolerance)} {
-      set tap [[ord::get_db_block] findInst "sram_clock_tap_${bank}_${sram}"]
-      lappend moves $tap [expr {max(1, int(round($excess / $::plan(delay_step))))}]
+      lappend moves $tap [expr {max(1, int(round($excess / $::plan(sram_delay_step))))}]
     }
   }
   foreach {tap count} $moves {
@@ -487,8 +644,11 @@ proc legalize_clock_cells {} {
 proc balance_leaf_drivers {} {
   report_worst_slack -max
   set ::clock_delay_count 0
+  # The second pass keeps the first pass's target, since delay buffers that
+  # overshoot would otherwise raise the quantile at every pass
+  set target ""
   foreach pass {1 2} {
-    lassign [balance_pass] target delayed strengthened
+    lassign [balance_pass $target] target delayed strengthened
     legalize_clock_cells
     utl::info FLW 947 [format "Leaf balance pass %d: target %.1f ps, %d drivers delayed, %d strengthened." \
       $pass $target $delayed $strengthened]
