@@ -400,23 +400,36 @@ arrival, because the port budgets below count from that mean. ``ring_clk``
 has a small tree of its own in the north of the centre column.
 
 Every clock pin sits exactly one leaf driver below the tree. The 139 clock
-gates of the RTL are split in the layout into copies (``ICGx2``), each
-driving at most 16 registers within 30 um, and the free-running registers
-are grouped the same way behind ``BUFx4f`` leaf buffers. The tree builder then
-balances about 1,460 leaf drivers alone and builds nothing below them. A
-gate that drove a hundred registers directly would need a subtree of two or
-three buffer levels, and its registers would come that much later than the
-free-running ones. The copies share the gate's enable and test inputs, so the
-function is unchanged.
+gates of the RTL are split in the layout into copies (``ICGx3``), each
+driving at most 12 registers within 30 um, and the free-running registers
+are grouped the same way behind ``BUFx4f`` leaf buffers. A gate that drove a
+hundred registers directly would need a subtree of two or three buffer
+levels, and its registers would come that much later than the free-running
+ones. The copies share the gate's enable and test inputs, so the function is
+unchanged.
+
+The flow builds the ``core_clk`` tree above the leaf drivers itself, from
+their placed locations. About 1,740 leaf drivers are grouped into taps
+(``BUFx16f``) of at most 12 drivers within 40 um. The taps hang on a trunk of
+``BUFx16f`` buffers in which each node drives at most four nodes or taps and
+sits at the centre of what it drives. That gives four trunk levels between
+the root near the middle of the die and the taps, and a buffer beside the
+clock pin drives the root. The tree builder, whose H-tree ended in nodes that
+drove up to 15 cluster buffers over 80 um, is left only the small
+``ring_clk`` tree. After the tree, delay buffers in front of early leaf
+drivers, and stronger cells for late drivers with six loads or more, bring
+every register group near the 90th percentile of the arrivals.
 
 SRAM clock offset
 ^^^^^^^^^^^^^^^^^
 
 Each SRAM clock pin is taken from a point of the tree that arrives 30 to 40 ps
 before its address and write-data flops at SS. In the layout the pin has a
-tap buffer of its own beside the macro, balanced with the leaf drivers. The
-tap drives one pin, so it is faster than a leaf driver with 16 registers, and
-the difference gives the offset. The early clock gives the short
+tap buffer of its own beside the macro, which hangs on the trunk two levels
+above the taps, so it skips a trunk node and a tap. A tap that then comes
+more than 8 ps too early gets delay buffers. One that still comes late stays
+as it is, because a branch from higher up the trunk would load an upper net
+and delay the registers below it. The early clock gives the short
 paths into the macro their hold margin, and it also gives the read path into
 the compare registers more time. The offset spends skew, so the rest of the tree
 must stay tight.
@@ -468,6 +481,15 @@ The supplies are fed at the M9 and M8 straps under each bump pad of the
 accelerator's grid, at most 50 um apart per rail (see the integration notes).
 The M8 and M9 straps are widened over the SRAM tiers, which draw the most
 current.
+
+The M5 and M6 straps come in VDD and VSS pairs every 5.4 um. Each gap
+between M6 pairs holds one M8 strap, alternating between the nets, 0.8 um
+wide below the SRAM tiers and 1.6 um from the tiers up, so the M5 to M8 via
+stacks never land on an M6 strap. Each stack has at most six rows of cuts,
+which keeps its M6 pad within the 640 nm that the DRC deck allows for an M6
+shape. Where a row ends at an SRAM halo more than 1.5 um from the nearest M5
+pair, it gets a pair of its own, since the thin rails alone fed those row
+ends in run 6 and carried half of its worst drop.
 
 Static IR drop must stay within 3% per rail. The sign-off IR check runs at
 the typical corner (0.70 V), so the budget is 21 mV per rail, measured from
