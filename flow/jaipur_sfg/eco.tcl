@@ -1,20 +1,39 @@
-# Timing ECO round on the routed database
+# Timing and electrical ECO round on the routed database
+#
+# Reads the detailed router's database, extracts its parasitics as sign-off
+# does, buffers the scan inputs, repairs slew, setup and hold at both
+# corners, places only the new and resized cells, and routes the design
+# again from its guides.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] setup.tcl]
-load_design 5_2_route_drt.odb 5_1_grt.sdc
+source [file join [file dirname [info script]] eco_lib.tcl]
 
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
+# The design is read without the global router's SDC: its port delays carry
+# reference pins, which the flow SDC below would have to replace.
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Slack before, from the router's guides
+# The resizer estimates the nets it changes from the global router's guides
 global_route -start_incremental
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+
+# Every other net keeps the parasitics extracted from its routed wires, as
+# sign-off extracts them, so that hold and slew are judged as sign-off does:
+# the flow's estimate had 17 slew misses on long nets below the limit, and
+# 15 hold misses at FF within the hold margin.
+eco_extract [file join $::env(RESULTS_DIR) 5_4_eco_before.spef]
+
+# The SDC comes after the parasitics, so the port budgets count from the
+# mean clock arrival of the extracted tree, as in sign-off.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+eco_report before
 
 # Cells already placed stay put, so only new and resized cells move
 set frozen {}
@@ -29,43 +48,95 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Scan inputs
+# Each scan_in port met the first flop of its chain with no buffer between.
+# buffer_ports leaves them alone, so each gets a buffer of its own at the
+# port; hold repair below then pads the path behind it.
+# insert_buffer legalizes each new cell at once, and without the detailed
+# placer's grid it stops on a floating point exception (SIGFPE in
+# dpl::Opendp::pointOffMacro); check_placement builds the grid.
+check_placement
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^scan_in\[(\d+)\]$} $name -> bit]} continue
+  set loads [lmap iterm [[$bterm getNet] getITerms] {
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }]
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}]
+  set y [expr {min(max([$box yCenter], [$core yMin] + 2 * $row_height), [$core yMax] - 2 * $row_height)}]
+  set dbu [$block getDefUnits]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name scan_in_buffer_$bit -net_name scan_in_buffered_$bit
+}
+
+# Slew
+# The flow's estimate put the long nets of the 17 slow pins below the limit;
+# extracted, they are up to 71 ps over it. repair_design estimates every net
+# again and finds nothing there, so each such net gets a buffer of its own.
+eco_buffer_slow_pins BUFx4f_ASAP7_75t_L
+
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Resized cells may move as well as new ones
+foreach inst $frozen {
+  if {[dict get $before [$inst getName]] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
+check_placement -verbose
 
 foreach inst $frozen {
   $inst setPlacementStatus PLACED
 }
 
-# Nets of new and resized cells lose their wires and are routed again
-set touched {}
+# Routing
+# On this database the router routes every net again, whatever wires it
+# finds: with the wires of untouched nets left in place it had 716,482
+# violations at 30% of its first pass where every net kept its guides, and
+# 718,376 where those nets lost their guides (run 6's own first pass: 4,046
+# at 30%). So every signal wire goes, and the router starts from the guides,
+# as the first detailed route did; the global router has given the new nets
+# theirs. The changed cells and their neighbours are still counted, since
+# their pins are the ones whose access changed.
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
+  lappend changed $inst
 }
-utl::info FLW 940 "ECO changed [dict size $touched] nets."
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+set touched [eco_nets_of $changed]
+set neighbours [eco_neighbours $changed 1.0]
+utl::info FLW 940 "ECO changed [llength $changed] cells and [dict size $touched] nets; [llength $neighbours] cells lie beside them."
 global_route -end_incremental
-
-if {[dict size $touched] > 0} {
-  global_connect
-  detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -verbose 0
+set all {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    dict set all [$net getName] $net
+  }
 }
+eco_unroute $all
 
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+global_connect
+eco_detailed_route [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt]
+
+# Antennas, as after the first detailed route
+if {[check_antennas]} {
+  repair_antennas
+  eco_detailed_route [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt]
+}
+check_antennas -report_file [file join $::env(REPORTS_DIR) 5_4_eco_antennas.log]
+if {![design_is_routed]} {
+  error "Design has unrouted nets."
+}
 orfs_write_db [file join $::env(RESULTS_DIR) 5_2_route.odb]
+
+# Slack after, extracted from the new wires
+eco_extract [file join $::env(RESULTS_DIR) 5_4_eco_after.spef]
+eco_report after
