@@ -1,9 +1,4 @@
 # Timing and electrical ECO round on the routed database
-#
-# Reads the detailed router's database, extracts its parasitics as sign-off
-# does, buffers the scan inputs, repairs slew, setup and hold at both
-# corners, places only the new and resized cells, and routes the design
-# again from its guides.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
