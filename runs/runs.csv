@@ -15,3 +15,6 @@ freeze-5,9bd4cd9,5_2_route (stopped in pass 2),-14.6 (global route; flow estimat
 run6,c78c598,5_1_grt,0.0 (flow estimate after repair),0.0,10.0 (flow estimate with its 10 ps margin),0,not routed,see record
 run6,1de84ed,5_2_route,not read,not read,not read,0,0 router markers after 6 passes,see record
 run6,e524490,6_final (signoff run),setup met (extracted; both modes; SS TT FF),0.0,-5.5 (func FF; extracted),0,see runs/signoff_run6.rst,12369
+run7,529e0f6,3_place,-19.0 (global placement; both corners; same placement as run 6),-49.5,not timed,not routed,not routed,see record
+run7,529e0f6,4_cts,4.1,not read,7.4 (flow estimate with its 10 ps margin; 5865 hold buffers),not routed,not routed,see record
+run7,529e0f6,5_1_grt,1.5 (flow estimate after repair),0.0,10.0 (flow estimate with its 10 ps margin; 748 more hold buffers),0,not routed,see record
