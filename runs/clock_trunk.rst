@@ -122,3 +122,38 @@ until its target was held and its delay count rounded down. Moving a late
 SRAM tap up the trunk made the latest register 12 ps later, most likely
 because each moved tap hangs a long branch on an upper net, so late taps
 stay where they are.
+
+Run 7
+-----
+
+Run 7 built this tree on the same placement. Read by the project's skew
+script from the final database with extracted parasitics at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 6 (tree builder)
+     - Run 7 (own trunk)
+   * - Insertion delay
+     - 432.3 ps
+     - 336.3 ps (limit 350)
+   * - Skew over registers and SRAM clock pins
+     - 88.7 ps
+     - 83.1 ps (limit 80)
+   * - Registers
+     - 348.9 to 432.3 ps
+     - 273.2 to 336.3 ps
+   * - SRAM clock pins
+     - 343.6 to 397.6 ps
+     - 253.2 to 282.7 ps
+   * - Hold buffers after the tree and global routing
+     - 10,585 and 1,342
+     - 5,865 and 748
+
+The insertion delay now meets its limit. The skew misses by 3.1 ps: the
+registers spread 63 ps (83 ps in run 6) where the flow's estimate gave 48, and the earliest
+SRAMs sit at the top of the planned offset. A tighter spread needs either a
+trunk whose paths zigzag less (a node sits at the centre of its children,
+so a path can double back by 50 um) or a balance step measured on the
+extracted tree, as an ECO.

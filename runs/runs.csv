@@ -18,3 +18,5 @@ run6,e524490,6_final (signoff run),setup met (extracted; both modes; SS TT FF),0
 run7,529e0f6,3_place,-19.0 (global placement; both corners; same placement as run 6),-49.5,not timed,not routed,not routed,see record
 run7,529e0f6,4_cts,4.1,not read,7.4 (flow estimate with its 10 ps margin; 5865 hold buffers),not routed,not routed,see record
 run7,529e0f6,5_1_grt,1.5 (flow estimate after repair),0.0,10.0 (flow estimate with its 10 ps margin; 748 more hold buffers),0,not routed,see record
+run7,529e0f6,5_2_route,not read,not read,not read,0,0 router markers after 7 passes,see record
+run7,bc64319,6_final (signoff run),1.6 (extracted; both modes; SS TT FF),0.0,-1.7 (func and shift FF; extracted; 3 endpoints),0,pass on 139 of 693 windows,11981

@@ -8,22 +8,21 @@ requests to lines of another TEE, orders requests behind pending write-backs,
 and flushes a TEE's lines when its interface locks or leaves the run state.
 The block is built flat in ASAP7 at 1.0625 GHz (941 ps): four banks of 256
 sets by 12 ways in sixteen `fakeram_256x128` SRAMs, with 67,033 cells after
-synthesis of the frozen RTL and 83,222 in the final layout of run 6.
+synthesis of the frozen RTL and 76,382 in the final layout of run 7.
 
-![Final layout of run 6, cells and routing with the grid hidden](runs/layout.png)
+![Final layout of run 7, cells and routing with the grid hidden](runs/layout.png)
 
 The design is **not signed off**. The RTL is frozen at commit 81084cd, and
-the specification (section RTL freeze) gives the outline fixed with it. Run 6
-took it through placement, the clock tree, routing (no router markers left),
-fill and GDS, and `signoff run signoff/jaipur_sfg.toml` ran whole on that
-layout (runs/signoff_run6.rst). What it left open stands in
-`signoff/pending`: hold at FF in `func` (-5.5 ps at 15 endpoints) and from
-the scan inputs in `shift`, clock-pin slew at TT on the split clock gates,
-17 slow data pins, 3.0026% of static drop on VSS, the clock's skew and
-insertion delay, 442 DRC markers at the grid's M6 via pads, and the netlist
-simulations, which stop at a start-up check of the bench. The ECO stage,
-which should mend the hold misses, stopped in its detailed route (DRT-1231)
-and was left out of run 6.
+the specification (section RTL freeze) gives the outline fixed with it. Run 7
+took it from the floorplan to GDS with the flow's own core clock trunk and
+the reworked power grid, and `signoff run signoff/jaipur_sfg.toml --record`
+ran whole on that layout (runs/signoff_run7.rst). What it left open stands
+in `signoff/pending`: hold at FF of -1.7 ps at 3 endpoints, 23 slow data
+pins (0.342 ns against 0.32), and the clock skew of 83.1 ps against 80. The
+insertion delay now meets its limit. The ECO stage, which should mend the
+hold and slew misses, was not run on run 7, because this OpenROAD routes
+every net again on a routed database and the ECO's full route is still
+untested.
 
 ## Targets and results
 
@@ -32,20 +31,21 @@ and was left out of run 6.
 | Requests per cycle, spread addresses | at least 1.0 | 1.000 | bench `test=spread` |
 | Requests per cycle, 30% allocating (L = 48) | at least 0.9 | 1.000 | bench `test=workload` |
 | Request to response without bank contention | at most 7 cycles | 7 | bench, all runs |
-| Setup at SS and FF, extracted, both modes | no violation | met | run 6, `signoff` |
-| Hold at SS and FF, extracted | no violation | `func` FF -5.5 ps at 15 endpoints; `shift` -63.2 ps at the scan inputs | run 6, `signoff` |
-| Skew in the core domain (registers and SRAM clock pins) | at most 80 ps | 88.7 ps, missed | run 6, final database |
-| Insertion delay | at most 350 ps | 432.3 ps, missed | run 6, final database |
-| Hold buffers | under 10% of cell area | 7.03% (11,927 `BUFx2`) | run 6, final database |
-| SLVT cells | at most 32% | 5.07% | run 6, final database |
-| SRAM pins' setup and hold, clock table | met at SS and FF | met (worst FF input hold +0.9 ps) | run 6, final database |
-| Static IR drop per rail | at most 3% | VDD met, VSS 3.0026% | run 6, `signoff` |
-| DRC and LVS | no error beyond a stock block's | LVS passes; DRC 442 markers of M6.W.2 at the grid's via stacks | run 6, `signoff` |
-| Line and branch coverage | at least 90% | 99.5% of lines, 99.5% of branches (passes again in the run 6 sign-off) | `make ci` on ee3b3e4 |
-| Mutants caught | 26 of 30 and 14 of 20 in control | 29 of 30 and 20 of 20 (the survivor is reasoned in runs/function_checks.rst; passes again in the run 6 sign-off) | `make ci` on ee3b3e4 |
-| Scan shift through all 8 chains, final netlist | every chain | pass | run 6 |
-| Four-state simulation, final netlist | no control output unknown after reset | pass | run 6 |
-| Utilization | 53% at the floorplan | 53%, 55.1% in the final layout (83,222 cells, fill and taps left out) | run 6 |
+| Setup at SS and FF, extracted, both modes | no violation | met (+1.6 ps) | run 7, `signoff` |
+| Hold at SS and FF, extracted | no violation | FF -1.7 ps at 3 of 34,146 endpoints in `func` and `shift` | run 7, `signoff` |
+| Skew in the core domain (registers and SRAM clock pins) | at most 80 ps | 83.1 ps, missed | run 7, final database |
+| Insertion delay | at most 350 ps | 336.3 ps | run 7, final database |
+| Hold buffers | under 10% of cell area | 4.02% (6,613 `BUFx2`) | run 7, final database |
+| SLVT cells | at most 32% | 5.49% | run 7, final database |
+| SRAM pins' setup and hold, clock table | met at SS and FF | met (worst FF input hold +2.6 ps) | run 7, final database |
+| Static IR drop per rail | at most 3% | VDD 1.08%, VSS 1.61% | run 7, `signoff` |
+| DRC and LVS | no error beyond a stock block's | DRC passes on the 139 of 693 windows that the deck ran on; LVS passes | run 7, `signoff` |
+| Line and branch coverage | at least 90% | 99.5% of lines, 99.5% of branches (passes again in the run 7 sign-off) | `make ci` on ee3b3e4 |
+| Mutants caught | 26 of 30 and 14 of 20 in control | 29 of 30 and 20 of 20 (the survivor is reasoned in runs/function_checks.rst) | `make ci` on ee3b3e4; passes again in the run 7 sign-off |
+| Netlist simulation from random starts | every run passes | 24 of 24 | run 7, `signoff` |
+| Scan shift through all 8 chains, final netlist | every chain | pass | run 7 |
+| Four-state simulation, final netlist | no control output unknown after reset | pass | run 7 |
+| Utilization | 53% at the floorplan | 53%, 54.5% in the final layout (76,382 cells, fill and taps left out) | run 7 |
 
 The SRAM figures rest on the kit's typical-only SRAM model, derated by 10%,
 so they are estimates. The run records in `runs/` give the reports behind
@@ -82,12 +82,11 @@ The SDC sets no `set_max_transition -clock_path`, so no clock-path slew check
 of its own is run. The sign-off command's clock check measures clock-pin slew
 at TT.
 
-Run 6 was made stage by stage rather than by `make signoff`: the floorplan
-of run freeze-5 (same RTL and floorplan scripts), then placement, tree,
-routing, fill and GDS, the views, `make signoff-run` and `make own-checks`
-on it. Its route database got one scripted rename of the clock library's
-leaf and delay nets to the names that the library now gives them
-(runs/signoff_run6.rst).
+Run 7 was made stage by stage rather than by `make signoff`: the synthesis
+of run 6 (same RTL and synthesis scripts), then the floorplan, placement,
+tree, routing, fill and GDS, the views, the sign-off run and `make
+own-checks`, from a worktree at the commits that runs/signoff_run7.rst
+names, without the ECO stage.
 
 ## Layout of the repository
 
