@@ -69,7 +69,36 @@ but this OpenROAD routes every net again on a routed database: with the
 wires of untouched nets left in place, the router had 716,482 violations at
 30% of its first pass, against 4,046 in run 6's own first pass. The ECO now
 destroys every signal wire and routes from the guides, which costs a second
-detailed route of 75 minutes. It is untested.
+detailed route.
+
+That ECO was then tried on a copy of run 7's routed database at commit
+b96cdb1 (12 threads, 78 minutes), after the sign-off run and outside the
+signed-off database. Its own extraction matched sign-off before the round
+(hold at FF -1.68 ps at ``tracker.probe_line[152]`` SI, slew 342.12 ps at
+``_099235_/B``). It changed 653 cells (258 hold buffers, scan input and
+slew buffers), and its router went as the first one did (20,241 markers
+after pass 0, then 2,132, 1,054, 20, 3, 3 and 0), with no antenna
+violation. Extracted again after the route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After the ECO
+   * - Setup, SS
+     - +1.6 ps
+     - -0.02 ps
+   * - Hold, SS and FF
+     - met and -1.7 ps
+     - +15.9 and +7.9 ps
+   * - Slew misses at SS
+     - 23 pins, worst 342.1 ps
+     - 3 pins, worst 322.8 ps (clock gate enables in the tracker)
+
+Fill, GDS and sign-off were not run on that database. The next round
+needs setup margin in its hold repair and the three enable nets in its slew
+list.
 
 Own checks
 ----------
@@ -189,7 +218,8 @@ Open
 ----
 
 - Hold at FF, -1.7 ps at 3 endpoints, and the 23 slow pins on long nets are
-  for the ECO round, once its full route has been run and checked.
+  for the ECO round. Its trial above mended hold and 20 of the slow pins in
+  its own extraction but left setup 0.02 ps short and 3 pins over.
 - Skew, 83.1 ps against 80: see runs/clock_trunk.rst.
 - 11 of 16 SRAM offsets lie outside 30 to 40 ps at SS (the clock table's
   setup and hold pass at every pin).

@@ -20,9 +20,9 @@ ran whole on that layout (runs/signoff_run7.rst). What it left open stands
 in `signoff/pending`: hold at FF of -1.7 ps at 3 endpoints, 23 slow data
 pins (0.342 ns against 0.32), and the clock skew of 83.1 ps against 80. The
 insertion delay now meets its limit. The ECO stage, which should mend the
-hold and slew misses, was not run on run 7, because this OpenROAD routes
-every net again on a routed database and the ECO's full route is still
-untested.
+hold and slew misses, routes the whole design again, because this OpenROAD
+routes every net again on a routed database. A trial of it on run 7 met
+hold and left setup 0.02 ps short and 3 slow pins, and was not signed off.
 
 ## Targets and results
 
