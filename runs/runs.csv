@@ -20,3 +20,4 @@ run7,529e0f6,4_cts,4.1,not read,7.4 (flow estimate with its 10 ps margin; 5865 h
 run7,529e0f6,5_1_grt,1.5 (flow estimate after repair),0.0,10.0 (flow estimate with its 10 ps margin; 748 more hold buffers),0,not routed,see record
 run7,529e0f6,5_2_route,not read,not read,not read,0,0 router markers after 7 passes,see record
 run7,bc64319,6_final (signoff run),1.6 (extracted; both modes; SS TT FF),0.0,-1.7 (func and shift FF; extracted; 3 endpoints),0,pass on 139 of 693 windows,11981
+run7-eco,b96cdb1,5_4_eco (trial on a copy; not signed off),-0.02 (own extraction; SS),not read,7.9 (own extraction; FF),not read,0 router markers after 7 passes,not read
