@@ -12,8 +12,9 @@ block writes back and invalidates every line of that TEE.
 
 The block takes one request per cycle at 1.0625 GHz (941 ps) and answers a
 request that meets no contention in its bank exactly 7 cycles after its
-transfer. It is implemented in ASAP7 as one flat level of about 50,000
-standard cells and sixteen ``fakeram_256x128`` SRAMs. The ports, the registers
+transfer. It is implemented in ASAP7 as one flat level of about 67,000
+standard cells after synthesis (about 76,000 in the final layout, with the
+clock tree, repair and hold buffers) and sixteen ``fakeram_256x128`` SRAMs. The ports, the registers
 and every outcome seen at them are given in the interface document, which
 this specification does not repeat. Here we describe the structure behind
 them, the physical design and the budgets, with the derivation of each size.
@@ -592,6 +593,14 @@ given 32 entries. The first synthesis counted 64,506 cells with scan at 24
 entries (run base-1), so the rule gives the smallest depth that the bound
 allows, 23. We keep 24, which costs about 375 cells (0.6%) and supports
 L up to 55 cycles, so the DCOH's 48 cycles keep a margin of one entry.
+
+The plan's size of about 50,000 cells was therefore wrong, not the design.
+The planning estimate of 45,000 cells undercounted the units, and the frozen
+RTL synthesizes to about 67,000 cells with scan (67,033 at freeze) with the
+depth one entry above the smallest that the completion latency allows. The
+final layout holds about 76,000 cells (76,382 in run 7). Nothing was padded
+or cut to meet the planned figure, and the outline was sized from the real
+cell area at freeze (section RTL freeze).
 
 Port timing
 ^^^^^^^^^^^

@@ -3,7 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned 50,000 cells, with room for synthesis settings
+# Planned at about 50,000 cells, with room for synthesis settings. The frozen
+# RTL synthesizes to about 67,000 with its tracker depth at the smallest that
+# the completion latency allows.
 cells = 100000
 
 [limits]
@@ -109,3 +111,9 @@ min = 0.9
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 7
+
+# Outline fixed at RTL freeze: 53% utilization of cells and SRAMs at 1.6:1,
+# die 322.272 x 203.040 um
+[[goal]]
+figure = "die_area_um2"
+max = 65435
