@@ -58,6 +58,10 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/place.tcl
+# Electrical repair works to 10% under the slew limit. Extracted slews on
+# long nets and clock gate enables came out up to 7% above the estimate that
+# repair judged them by (run 7: 23 pins at 0.342 ns against 0.32).
+export SLEW_MARGIN = 10
 export SCAN_STITCH_TCL ?= $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 
 # Clock tree

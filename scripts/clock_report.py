@@ -2,6 +2,7 @@
 """Clock skew and insertion delay of core_clk, and the per-SRAM clock table, of a Jaipur-SFG layout."""
 
 import argparse
+import concurrent.futures
 import os
 import re
 import shutil
@@ -172,8 +173,18 @@ def check_structure(data, problems):
 
 def skew_insertion(arguments, settings):
     with work_folder(arguments) as work:
-        data = run_session(arguments, settings, "slow", work)
+        with concurrent.futures.ThreadPoolExecutor(len(CORNERS)) as pool:
+            sessions = {corner: pool.submit(run_session, arguments, settings, corner, work) for corner in CORNERS}
+            results = {corner: session.result() for corner, session in sessions.items()}
     problems = []
+    details = []
+    for corner, data in results.items():
+        details.append(corner_skew(arguments, data, problems))
+    return problems, "; ".join(details)
+
+
+def corner_skew(arguments, data, problems):
+    corner = CORNERS[data["corner"]]
     check_structure(data, problems)
     sinks = data["sinks"]
     counts = {kind: sum(1 for sink in sinks.values() if sink["kind"] == kind) for kind in ("flop", "gate", "sram")}
@@ -186,7 +197,7 @@ def skew_insertion(arguments, settings):
     insertion = sinks[latest]["arrival"]
     levels = max(sink["levels"] for sink in sinks.values())
 
-    print(f"skew_insertion of {CLOCK} in {arguments.db} at SS, parasitics by {data['parasitics']}")
+    print(f"skew_insertion of {CLOCK} in {arguments.db} at {corner}, parasitics by {data['parasitics']}")
     print(f"  sinks: {len(sinks)} ({counts['flop']} registers, {counts['gate']} clock gates, {counts['sram']} SRAMs), "
           f"{data['buffers']} tree buffers and {data['loads']} dummy loads, at most {levels} levels")
     print(f"  tree root:     {data['root'][0]:7.1f} ps  {data['root'][1]} (driving cell and port wire)")
@@ -201,10 +212,10 @@ def skew_insertion(arguments, settings):
     print(f"  insertion delay: {insertion:7.1f} ps (limit {arguments.max_insertion:g})")
 
     if skew > arguments.max_skew:
-        problems.append(f"skew {skew:.1f} ps over {arguments.max_skew:g}")
+        problems.append(f"skew {skew:.1f} ps over {arguments.max_skew:g} at {corner}")
     if insertion > arguments.max_insertion:
-        problems.append(f"insertion delay {insertion:.1f} ps over {arguments.max_insertion:g}")
-    return problems, f"skew {skew:.1f} ps, insertion delay {insertion:.1f} ps at SS"
+        problems.append(f"insertion delay {insertion:.1f} ps over {arguments.max_insertion:g} at {corner}")
+    return f"skew {skew:.1f} ps, insertion delay {insertion:.1f} ps at {corner}"
 
 
 # Clock table

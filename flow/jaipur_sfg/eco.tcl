@@ -32,7 +32,11 @@ eco_report before
 
 # Cells already placed stay put, so only new and resized cells move
 set frozen {}
+set clock_cells {}
 foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] == "LOCKED"} {
+    dict set clock_cells [$inst getName] 1
+  }
   if {[$inst getPlacementStatus] == "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend frozen $inst
@@ -42,6 +46,9 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+
+# Clock trim on the extracted tree, ahead of the repairs that depend on it
+eco_trim_clock
 
 # Scan inputs
 # Each scan_in port met the first flop of its chain with no buffer between.
@@ -72,21 +79,43 @@ foreach bterm [$block getBTerms] {
 # The flow's estimate put the long nets of the 17 slow pins below the limit;
 # extracted, they are up to 71 ps over it. repair_design estimates every net
 # again and finds nothing there, so each such net gets a buffer of its own.
+# Pins within 3% of the limit are buffered too, since the new route moves
+# wires a little (run 7's trial left 3 enable pins at 322.8 ps after it).
+set slew_limit 320
+set_max_transition [expr {0.97 * $slew_limit}] [current_design]
 eco_buffer_slow_pins BUFx4f_ASAP7_75t_L
+set_max_transition $slew_limit [current_design]
 
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-# Resized cells may move as well as new ones
-foreach inst $frozen {
-  if {[dict get $before [$inst getName]] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
+# Setup and hold
+# Hold repair keeps a setup margin, and setup repair after it removes no
+# buffer, so neither undoes the other. Without the margin the trial met
+# hold and left setup 0.02 ps short after the new route.
+set setup_margin 5
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+
+# Resized cells may move as well as new ones. The clock cells were locked at
+# the tree step, and those that the trim resized are freed as well.
+set clock_locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] eq [[$inst getMaster] getName]} {
+    continue
   }
+  if {[dict exists $clock_cells $name]} {
+    lappend clock_locked $inst
+  }
+  $inst setPlacementStatus PLACED
 }
 detailed_placement
 check_placement -verbose
 
 foreach inst $frozen {
   $inst setPlacementStatus PLACED
+}
+foreach inst $clock_locked {
+  $inst setPlacementStatus LOCKED
 }
 
 # Routing

@@ -181,3 +181,166 @@ proc eco_buffer_slow_pins {buffer} {
       -buffer_name slew_buffer -net_name slew_net
   }
 }
+
+# Clock trim
+# The tree step balances the leaf drivers and SRAM taps on placement
+# estimates. Extracted, run 7's registers spread 63 ps, and 11 of 16 SRAM
+# offsets lay outside 30 to 40 ps, so an SRAM pin set the skew (83.1 ps). The
+# trim judges the tree on the extracted wires and changes only masters: a
+# swap keeps the cell's footprint and pins, so no clock wire changes. The SRAM
+# tap drives one long pin, so its size and threshold move its SRAM's clock by
+# 5 to 25 ps a step (run 7, bank 3 SRAM 2: BUFx2 300 ps, BUFx4f 266 ps,
+# BUFx6f 254 ps, BUFx6f SLVT 246 ps).
+set ::plan(trim_skew) 72.0
+set ::plan(trim_tap_masters) {BUFx2 BUFx3 BUFx4f BUFx5f BUFx6f BUFx8 BUFx10 BUFx12f}
+set ::plan(trim_leaf_masters) {ICG {ICGx3 ICGx4 ICGx5} BUF {BUFx4f BUFx5f BUFx6f BUFx8}}
+
+proc trim_masters {names} {
+  set masters {}
+  foreach flavor {L SL} {
+    foreach name $names {
+      set master [[ord::get_db] findMaster ${name}_ASAP7_75t_$flavor]
+      if {$master ne "NULL"} {
+        lappend masters $master
+      }
+    }
+  }
+  return $masters
+}
+
+# Earliest and latest clock arrival at the pins that a clock cell drives
+proc driven_range {inst output} {
+  set arrivals {}
+  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend arrivals [clock_arrival [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+proc sram_offset {inst launch} {
+  return [expr {[mean_clock_arrival_of $launch] - [clock_arrival $inst $::plan(sram_clock_pin)]}]
+}
+
+# Each SRAM tap takes the master that puts its offset nearest the middle
+proc trim_sram_taps {} {
+  lassign $::plan(sram_clock_offset) earliest latest
+  set middle [expr {($earliest + $latest) / 2.0}]
+  set masters [trim_masters $::plan(trim_tap_masters)]
+  set changed 0
+  foreach entry [find_srams] {
+    lassign $entry bank sram inst
+    set tap [[ord::get_db_block] findInst "sram_clock_tap_${bank}_${sram}"]
+    set launch [lindex [sram_registers $inst] 0]
+    set original [$tap getMaster]
+    set best {}
+    foreach master $masters {
+      $tap swapMaster $master
+      set miss [expr {abs([sram_offset $inst $launch] - $middle)}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $master]
+      }
+    }
+    $tap swapMaster [lindex $best 1]
+    if {[lindex $best 1] ne $original} {
+      incr changed
+    }
+    utl::info FLW 974 [format "Clock trim: bank %d SRAM %d tap %s, offset %.1f ps." \
+      $bank $sram [[lindex $best 1] getName] [sram_offset $inst $launch]]
+  }
+  return $changed
+}
+
+# Register leaf drivers, {inst output latest}, and the earliest end of all
+proc trim_survey {} {
+  set leaves {}
+  set earliest {}
+  foreach entry [leaf_drivers] {
+    lassign $entry inst input output kind
+    if {[[$inst findITerm $output] getNet] eq "NULL" || [load_count $inst $output] == 0} {
+      continue
+    }
+    lassign [driven_range $inst $output] first last
+    lappend earliest $first
+    if {$kind eq "registers"} {
+      lappend leaves [list $inst $output $last]
+    }
+  }
+  return [list $leaves [tcl::mathfunc::min {*}$earliest]]
+}
+
+# A leaf driver whose registers come later than the earliest end plus the
+# trim skew takes the first stronger or faster master that brings them in,
+# or else the fastest one.
+proc trim_late_leaves {} {
+  lassign [trim_survey] leaves earliest
+  set goal [expr {$earliest + $::plan(trim_skew)}]
+  set changed 0
+  foreach leaf [lsort -real -decreasing -index 2 $leaves] {
+    lassign $leaf inst output last
+    if {$last <= $goal} {
+      break
+    }
+    set original [$inst getMaster]
+    set family [expr {[regexp {^ICG} [$original getName]] ? "ICG" : "BUF"}]
+    set best [list $last $original]
+    foreach master [trim_masters [dict get $::plan(trim_leaf_masters) $family]] {
+      $inst swapMaster $master
+      set latest [lindex [driven_range $inst $output] 1]
+      if {$latest < [lindex $best 0]} {
+        set best [list $latest $master]
+      }
+      if {$latest <= $goal} {
+        break
+      }
+    }
+    $inst swapMaster [lindex $best 1]
+    if {[lindex $best 1] ne $original} {
+      incr changed
+    }
+  }
+
+  # Where a leaf driver alone was not enough, the tap in front of it takes
+  # the faster threshold of its master, which moves its other leaves too.
+  lassign [trim_survey] leaves earliest
+  foreach leaf [lsort -real -decreasing -index 2 $leaves] {
+    lassign $leaf inst output
+    set last [lindex [driven_range $inst $output] 1]
+    if {$last <= $goal} {
+      continue
+    }
+    set input [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set driver [[[$inst findITerm $input] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set tap [$driver getInst]
+    set name [[$tap getMaster] getName]
+    if {![string match clock_tap_* [$tap getName]] || ![string match *_L $name]} {
+      continue
+    }
+    set faster [[ord::get_db] findMaster [string range $name 0 end-1]SL]
+    if {$faster eq "NULL"} {
+      continue
+    }
+    $tap swapMaster $faster
+    if {[lindex [driven_range $inst $output] 1] < $last} {
+      incr changed
+    } else {
+      $tap swapMaster [[ord::get_db] findMaster $name]
+    }
+  }
+  lassign [trim_survey] leaves earliest
+  set latest [tcl::mathfunc::max {*}[lmap leaf $leaves { lindex $leaf 2 }]]
+  utl::info FLW 975 [format "Clock trim: %d leaf drivers changed, ends from %.1f to %.1f ps, goal %.1f ps." \
+    $changed $earliest $latest $goal]
+  return $changed
+}
+
+proc eco_trim_clock {} {
+  set taps [trim_sram_taps]
+  set leaves [trim_late_leaves]
+  incr taps [trim_sram_taps]
+  utl::info FLW 976 "Clock trim: $taps SRAM tap and $leaves leaf driver masters changed."
+}
