@@ -47,6 +47,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# insert_buffer legalizes each new cell at once, and without the detailed
+# placer's grid it stops on a floating point exception (SIGFPE in
+# dpl::Opendp::pointOffMacro). check_placement builds the grid, and runs
+# before the clock trim, whose larger cells overlap their neighbours until
+# the detailed placement below.
+check_placement
+
 # Clock trim on the extracted tree, ahead of the repairs that depend on it
 eco_trim_clock
 
@@ -54,10 +61,6 @@ eco_trim_clock
 # Each scan_in port met the first flop of its chain with no buffer between.
 # buffer_ports leaves them alone, so each gets a buffer of its own at the
 # port; hold repair below then pads the path behind it.
-# insert_buffer legalizes each new cell at once, and without the detailed
-# placer's grid it stops on a floating point exception (SIGFPE in
-# dpl::Opendp::pointOffMacro); check_placement builds the grid.
-check_placement
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach bterm [$block getBTerms] {
