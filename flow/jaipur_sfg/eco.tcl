@@ -54,8 +54,15 @@ foreach inst [$block getInsts] {
 # the detailed placement below.
 check_placement
 
-# Clock trim on the extracted tree, ahead of the repairs that depend on it
+# Clock trim on the extracted tree, ahead of the repairs that depend on it.
+# Its swaps leave the resizer's parasitics out of step (EST-0104 at the next
+# insert_buffer), so the estimate is made again and the extraction read back.
+# A swap changes no wire, so the extraction still holds.
 eco_trim_clock
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner [file join $::env(RESULTS_DIR) 5_4_eco_before.spef]
+}
 
 # Scan inputs
 # Each scan_in port met the first flop of its chain with no buffer between.
