@@ -39,6 +39,7 @@ route:
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
 
 eco:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/clock_trim.tcl RUN_LOG_NAME_STEM=5_4_clock_trim
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 final:
@@ -66,15 +67,25 @@ redo-%:
 	$(ORFS) do-$*
 
 # Continuous integration: the flow through detailed placement, then the
-# checks of the globally placed database
+# checks of the placed database, one session a mode side by side
+CI_PLACE_CHECKS := grid:func func:func shift:shift
+
 ci-place:
 	$(ORFS) place
-	for check in grid:func func:func shift:shift; do \
+	pids=""; \
+	for check in $(CI_PLACE_CHECKS); do \
 	  mode=$${check%%:*}; sdc=$(CURDIR)/constraints/jaipur_sfg_$${check##*:}.sdc; \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/ci_place.tcl RUN_LOG_NAME_STEM=ci_place_$$mode \
-	    CHECK_MODE=$$mode CHECK_SDC=$$sdc || exit 1; \
-	  grep -q "^Placement checks passed in mode $$mode" $(LOGS)/ci_place_$$mode.log || exit 1; \
-	done
+	  $(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/ci_place.tcl RUN_LOG_NAME_STEM=ci_place_$$mode \
+	    CHECK_MODE=$$mode CHECK_SDC=$$sdc > /dev/null 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for check in $(CI_PLACE_CHECKS); do \
+	  mode=$${check%%:*}; cat $(LOGS)/ci_place_$$mode.log; \
+	  grep -q "^Placement checks passed in mode $$mode" $(LOGS)/ci_place_$$mode.log || failed=1; \
+	done; \
+	test $$failed -eq 0
 	diff -u flow/jaipur_sfg/pin_order.txt $(REPORTS)/pin_order.txt
 
 # Pin order of the committed floorplan
@@ -105,20 +116,33 @@ clean:
 
 # The README's test command: sign-off on the sources, the model's tests, the
 # flow through placement, the early sign-off on the placed database and the
-# plan check. The last line counts the steps that passed and failed.
+# plan check. Steps that need no placement run beside the flow, each step's
+# output is printed whole when it ends, and the last line counts the steps
+# that passed and failed.
 SIGNOFF := signoff run signoff/jaipur_sfg.toml -j $(NUM_CORES)
 CI_STEPS := ci-function ci-model ci-place ci-early ci-plan ci-four-state
+CI_RESULTS := build/ci
 
 .PHONY: ci test model $(CI_STEPS)
 
 ci test:
+	@rm -rf $(CI_RESULTS) && mkdir -p $(CI_RESULTS)
+	@$(MAKE) --no-print-directory -k -j 3 --output-sync=target $(CI_STEPS:%=$(CI_RESULTS)/%.passed) || true
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  if [ -f $(CI_RESULTS)/$$step.passed ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+$(CI_RESULTS)/%.passed:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $* || { echo "CI step $* failed after $$(($$(date +%s) - start)) s"; exit 1; }; \
+	echo "CI step $* passed in $$(($$(date +%s) - start)) s"; \
+	touch $@
+
+$(CI_RESULTS)/ci-early.passed $(CI_RESULTS)/ci-plan.passed: $(CI_RESULTS)/ci-place.passed
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] eco_lib.tcl]
 # reference pins, which the flow SDC below would have to replace.
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-log_cmd read_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+log_cmd read_db $::env(RESULTS_DIR)/5_4_clock_trim.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
@@ -49,20 +49,8 @@ foreach inst [$block getInsts] {
 
 # insert_buffer legalizes each new cell at once, and without the detailed
 # placer's grid it stops on a floating point exception (SIGFPE in
-# dpl::Opendp::pointOffMacro). check_placement builds the grid, and runs
-# before the clock trim, whose larger cells overlap their neighbours until
-# the detailed placement below.
+# dpl::Opendp::pointOffMacro). check_placement builds the grid.
 check_placement
-
-# Clock trim on the extracted tree, ahead of the repairs that depend on it.
-# Its swaps leave the resizer's parasitics out of step (EST-0104 at the next
-# insert_buffer), so the estimate is made again and the extraction read back.
-# A swap changes no wire, so the extraction still holds.
-eco_trim_clock
-estimate_parasitics -global_routing
-foreach corner $::env(CORNERS) {
-  log_cmd read_spef -corner $corner [file join $::env(RESULTS_DIR) 5_4_eco_before.spef]
-}
 
 # Scan inputs
 # Each scan_in port met the first flop of its chain with no buffer between.
@@ -105,8 +93,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 
-# Resized cells may move as well as new ones. The clock cells were locked at
-# the tree step, and those that the trim resized are freed as well.
+# Resized cells may move as well as new ones, clock cells too
 set clock_locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
