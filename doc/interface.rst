@@ -419,6 +419,12 @@ and a request without contention is never delayed by this rule. While
 answer and no lock flush is active or pending, a request that is not parked and does not find its line pending is
 answered within 128 cycles of its transfer.
 
+Note that no bound is given for a request that found its line pending. Once
+its line's command has completed, it takes a free bank cycle only when no
+buffered write is old and the queue head cannot issue, so under steady
+traffic to its bank the queue heads can keep taking those cycles ahead of it
+for longer than 128 cycles.
+
 With a request offered in every cycle at addresses spread over the banks, one
 request is transferred per cycle. With 30% of requests allocating and every
 allocation evicting, at least 0.9 requests are transferred per cycle while the
