@@ -8,10 +8,4 @@ set_wire_rc -clock -layer M5
 drive_sram_clocks
 split_clock_gates
 split_free_registers
-
-# Scan chains in order of leaf driver, so that most links join flops of one
-# driver and need no hold buffer for the skew between drivers
-source $::env(SCAN_STITCH_TCL)
-scan_restitch -chain_file [file join $::env(RESULTS_DIR) scan_chains.txt]
-
 build_core_trunk
