@@ -61,12 +61,12 @@ set buffers 0
 set loads 0
 set gates 0
 set direct 0
-set frontier [list [list [$port getNet] 0 0]]
+set frontier [list [list [$port getNet] 0 0 none]]
 set visited {}
 while {[llength $frontier]} {
   set next {}
   foreach entry $frontier {
-    lassign $entry net levels inversions
+    lassign $entry net levels inversions branch
     if {[dict exists $visited [$net getName]]} {
       fail "clock net [$net getName] is reached twice"
     }
@@ -85,25 +85,26 @@ while {[llength $frontier]} {
         } else {
           incr buffers
           set flip [regexp {^(INV|CKINV)} $master]
-          lappend next [list [$output getNet] [expr {$levels + 1}] [expr {$inversions + $flip}]]
+          set below [expr {$levels == 2 ? [$inst getName] : $branch}]
+          lappend next [list [$output getNet] [expr {$levels + 1}] [expr {$inversions + $flip}] $below]
         }
         continue
       }
       if {[regexp {^ICGx} $master] && $pin eq "CLK"} {
         incr gates
-        lappend sinks [list gate $iterm $levels $inversions]
+        lappend sinks [list gate $iterm $levels $inversions $branch]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend next [list [$output getNet] [expr {$levels + 1}] $inversions]
+          lappend next [list [$output getNet] [expr {$levels + 1}] $inversions $branch]
         }
       } elseif {[[$inst getMaster] isBlock] && $pin eq "clk"} {
-        lappend sinks [list sram $iterm $levels $inversions]
+        lappend sinks [list sram $iterm $levels $inversions $branch]
       } elseif {[regexp {^(DFF|SDF|ASYNC_DFF)} $master] && $pin eq "CLK"} {
-        lappend sinks [list flop $iterm $levels $inversions]
+        lappend sinks [list flop $iterm $levels $inversions $branch]
         if {$levels == 0} {
           incr direct
         }
       } else {
-        lappend sinks [list other $iterm $levels $inversions]
+        lappend sinks [list other $iterm $levels $inversions $branch]
       }
     }
   }
@@ -162,12 +163,12 @@ puts $dump [join [list tree $buffers $loads $gates $direct [llength $sinks]] \t]
 set sink_pins {}
 set measured {}
 foreach entry $sinks {
-  lassign $entry kind iterm levels inversions
+  lassign $entry kind iterm levels inversions branch
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set edge [expr {$inversions % 2 ? "fall" : "rise"}]
   set full_name [get_full_name $pin]
   dict set sink_pins $full_name $kind
-  lappend measured [list $kind $levels [expr {$inversions % 2}] $edge $pin $full_name [to_ps [get_property $pin arrival_max_$edge]]]
+  lappend measured [list $kind $levels [expr {$inversions % 2}] $edge $pin $full_name [to_ps [get_property $pin arrival_max_$edge]] $branch]
 }
 
 # Per SRAM, its launching and capturing registers and its worst slacks
@@ -253,10 +254,10 @@ puts $dump [join [list root $root_arrival $root_pin] \t]
 
 # Sink arrivals
 foreach entry $measured {
-  lassign $entry kind levels inverted edge pin full_name derated
+  lassign $entry kind levels inverted edge pin full_name derated branch
   set early [to_ps [get_property $pin arrival_min_$edge]]
   set late [to_ps [get_property $pin arrival_max_$edge]]
-  puts $dump [join [list sink $kind $levels $inverted $early $late $derated $full_name] \t]
+  puts $dump [join [list sink $kind $levels $inverted $early $late $derated $full_name $branch] \t]
 }
 
 puts $dump end

@@ -123,11 +123,11 @@ def read_dump(path):
                  data["sink_count"]) = (int(number(field, line)) for field in fields[1:])
             elif kind == "root" and len(fields) == 3:
                 data["root"] = (number(fields[1], line), fields[2])
-            elif kind == "sink" and len(fields) == 8:
+            elif kind == "sink" and len(fields) == 9:
                 late, derated = number(fields[5], line), number(fields[6], line)
                 data["sinks"][fields[7]] = {"kind": fields[1], "levels": int(number(fields[2], line)),
                                             "inverted": fields[3] == "1", "arrival": late,
-                                            "derated": derated}
+                                            "derated": derated, "branch": fields[8]}
             elif kind == "sram" and len(fields) == 4:
                 data["srams"][fields[1]] = {"inputs": int(number(fields[2], line)), "outputs": int(number(fields[3], line)),
                                             "launch": [], "capture": [], "other_launch": 0, "other_capture": 0,
@@ -208,6 +208,15 @@ def corner_skew(arguments, data, problems):
         if arrivals:
             print(f"  {label + ':':13}  {min(arrivals):7.1f} to {max(arrivals):7.1f} ps, spread {max(arrivals) - min(arrivals):.1f} ps")
     print(f"  late insertion with the 5% derate: {max(sink['derated'] for sink in sinks.values()):.1f} ps")
+    # Trunk branches below the first trunk node
+    branches = sorted({sinks[pin]["branch"] for pin in ends})
+    print(f"  {'trunk branch':22} {'registers':>9} {'earliest':>9} {'mean':>7} {'latest':>7} {'SRAMs':>6} {'earliest':>9} {'latest':>7}")
+    for branch in branches:
+        flops = [sinks[pin]["arrival"] for pin in ends if sinks[pin]["branch"] == branch and sinks[pin]["kind"] == "flop"]
+        srams = [sinks[pin]["arrival"] for pin in ends if sinks[pin]["branch"] == branch and sinks[pin]["kind"] == "sram"]
+        flop_text = f"{len(flops):9d} {min(flops):9.1f} {sum(flops) / len(flops):7.1f} {max(flops):7.1f}" if flops else f"{0:9d} {'':9} {'':7} {'':7}"
+        sram_text = f"{len(srams):6d} {min(srams):9.1f} {max(srams):7.1f}" if srams else f"{0:6d}"
+        print(f"  {branch:22} {flop_text} {sram_text}")
     print(f"  skew:            {skew:7.1f} ps over registers and SRAM clock pins (limit {arguments.max_skew:g})")
     print(f"  insertion delay: {insertion:7.1f} ps (limit {arguments.max_insertion:g})")
 
