@@ -11,7 +11,9 @@ LOGS := $(BUILD_DIR)/logs/asap7/jaipur_sfg/base
 # command line. DFFHQx4 is barred because it has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = mkdir -p $(BUILD_DIR) && PYTHONDONTWRITEBYTECODE=1 $(MAKE) --no-print-directory -C $(BUILD_DIR) \
+# The flow's makefile is run serially, since its stages share files that a
+# parallel make would build twice (CI runs its steps side by side).
+ORFS = mkdir -p $(BUILD_DIR) && PYTHONDONTWRITEBYTECODE=1 $(MAKE) -j1 --no-keep-going --no-print-directory -C $(BUILD_DIR) \
 	-f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(BUILD_DIR) \
