@@ -68,12 +68,15 @@ views:
 redo-%:
 	$(ORFS) do-$*
 
-# Continuous integration: the flow through detailed placement, then the
+# Continuous integration: the flow through detailed placement, and the
 # checks of the placed database, one session a mode side by side
 CI_PLACE_CHECKS := grid:func func:func shift:shift
 
 ci-place:
 	$(ORFS) place
+	diff -u flow/jaipur_sfg/pin_order.txt $(REPORTS)/pin_order.txt
+
+ci-place-checks:
 	pids=""; \
 	for check in $(CI_PLACE_CHECKS); do \
 	  mode=$${check%%:*}; sdc=$(CURDIR)/constraints/jaipur_sfg_$${check##*:}.sdc; \
@@ -88,7 +91,6 @@ ci-place:
 	  grep -q "^Placement checks passed in mode $$mode" $(LOGS)/ci_place_$$mode.log || failed=1; \
 	done; \
 	test $$failed -eq 0
-	diff -u flow/jaipur_sfg/pin_order.txt $(REPORTS)/pin_order.txt
 
 # Pin order of the committed floorplan
 pin-order: $(RESULTS)/2_1_floorplan.odb
@@ -122,14 +124,14 @@ clean:
 # output is printed whole when it ends, and the last line counts the steps
 # that passed and failed.
 SIGNOFF := signoff run signoff/jaipur_sfg.toml -j $(NUM_CORES)
-CI_STEPS := ci-function ci-model ci-place ci-early ci-plan ci-four-state
+CI_STEPS := ci-function ci-model ci-place ci-place-checks ci-early ci-plan ci-four-state
 CI_RESULTS := build/ci
 
 .PHONY: ci test model $(CI_STEPS)
 
 ci test:
 	@rm -rf $(CI_RESULTS) && mkdir -p $(CI_RESULTS)
-	@$(MAKE) --no-print-directory -k -j 3 --output-sync=target $(CI_STEPS:%=$(CI_RESULTS)/%.passed) || true
+	@$(MAKE) --no-print-directory -k -j 4 --output-sync=target $(CI_STEPS:%=$(CI_RESULTS)/%.passed) || true
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  if [ -f $(CI_RESULTS)/$$step.passed ]; then passed=$$((passed + 1)); \
@@ -144,7 +146,7 @@ $(CI_RESULTS)/%.passed:
 	echo "CI step $* passed in $$(($$(date +%s) - start)) s"; \
 	touch $@
 
-$(CI_RESULTS)/ci-early.passed $(CI_RESULTS)/ci-plan.passed: $(CI_RESULTS)/ci-place.passed
+$(CI_RESULTS)/ci-place-checks.passed $(CI_RESULTS)/ci-early.passed $(CI_RESULTS)/ci-plan.passed: $(CI_RESULTS)/ci-place.passed
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
