@@ -10,6 +10,22 @@ pass, so the full route was kept, and it costs about 75 minutes of every
 arguments on 6 threads. Neither was let run to its end, because the clean
 sign-off run needed the memory for its own router.
 
+Both ran in a plain ``openroad`` session on a copy of the database. The
+second first did this, with the 300 nets taken in database order::
+
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {$picked < 300 && <the net has a pin on a hold* buffer>} {
+        odb::dbWire_destroy [$net getWire]
+        incr picked
+      } else {
+        $net clearGuides
+      }
+    }
+
+and both then ran ``set_thread_count 6`` and ``detailed_route -output_drc
+<file> -droute_end_iter 4 -verbose 1``.
+
 With nothing changed, the router assigns tracks to every guide again and
 routes every net in its first pass::
 

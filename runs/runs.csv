@@ -21,3 +21,7 @@ run7,529e0f6,5_1_grt,1.5 (flow estimate after repair),0.0,10.0 (flow estimate wi
 run7,529e0f6,5_2_route,not read,not read,not read,0,0 router markers after 7 passes,see record
 run7,bc64319,6_final (signoff run),1.6 (extracted; both modes; SS TT FF),0.0,-1.7 (func and shift FF; extracted; 3 endpoints),0,pass on 139 of 693 windows,11981
 run7-eco,b96cdb1,5_4_eco (trial on a copy; not signed off),-0.02 (own extraction; SS),not read,7.9 (own extraction; FF),not read,0 router markers after 7 passes,not read
+restitch-trial,515ce6f,4_1_cts (trial on run 7's placement; taken out of the flow),0.02 (flow estimate),0.0,8.74 (flow estimate; 1881 hold buffers against 5865),not routed,not routed,see record
+trim-trial,22cf3a0,5_4_eco before its route (trial on a copy of run 7's routed database),15.0 (own extraction; SS),0.0,10.0 (own extraction; FF; 44 hold buffers),not read,not routed,see record
+router-reread,c04f6be,5_2_route again on run 7's routed database (stopped in pass 0),not timed,not timed,not timed,0,2 markers at 40% of pass 0,see record
+router-partial,c04f6be,5_2_route of 300 unrouted nets on run 7's routed database (stopped in pass 0),not timed,not timed,not timed,0,41 markers at 50% of pass 0,see record

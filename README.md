@@ -64,10 +64,14 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run signoff/jaipur_sfg.toml --only lock,design,bench,coverage,mutants`,
-the reference model's tests, the flow through global placement with its
-checks, `signoff run --early` on the placed database, the floorplan and scan
-plan check (`scripts/check_plan.py`) and the four-state simulation of the
-RTL, and ends with a line of passed and failed steps.
+the reference model's tests, the flow through detailed placement, the
+placement checks of the placed database in each mode, `signoff run --early`
+on the placed database, the floorplan and scan plan check
+(`scripts/check_plan.py`) and the four-state simulation of the RTL. Steps
+that need no placement run beside the flow, and the checks of the placed
+database run side by side once it is placed. Each step's output is printed
+whole when it ends, with its time, and the last line counts the steps that
+passed and failed.
 
 Other targets: `make flow` (synthesis to GDS, into `build/flow`, with the
 stages `synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final`),
@@ -75,18 +79,20 @@ stages `synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final`),
 and pin order, into `build/views`), `make signoff` (a clean rebuild, the
 views, `signoff run signoff/jaipur_sfg.toml` and the project's own checks:
 scan shift and four-state simulation of the final netlist, skew and
-insertion, the per-macro clock table, hold-buffer and SLVT share, outline),
-and `make model` (the Murphi models, outside CI).
+insertion at SS and FF, the per-macro clock table, hold-buffer and SLVT
+share, outline), and `make model` (the Murphi models, outside CI).
+
+The `eco` stage works on the routed database in two sessions. The first
+extracts it with the sign-off rules and trims the clock tree on those
+parasitics (runs/clock_trim.rst). The second buffers the scan inputs and the
+slow nets, repairs setup and hold at both corners with margins, and routes
+the block again. It routes every net again, because this OpenROAD's router
+routes every net that keeps a guide (runs/eco_route.rst), so the stage
+takes about as long as the first detailed route.
 
 The SDC sets no `set_max_transition -clock_path`, so no clock-path slew check
 of its own is run. The sign-off command's clock check measures clock-pin slew
 at TT.
-
-Run 7 was made stage by stage rather than by `make signoff`: the synthesis
-of run 6 (same RTL and synthesis scripts), then the floorplan, placement,
-tree, routing, fill and GDS, the views, the sign-off run and `make
-own-checks`, from a worktree at the commits that runs/signoff_run7.rst
-names, without the ECO stage.
 
 ## Layout of the repository
 
