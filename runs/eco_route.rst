@@ -24,7 +24,8 @@ second first did this, with the 300 nets taken in database order::
     }
 
 and both then ran ``set_thread_count 6`` and ``detailed_route -output_drc
-<file> -droute_end_iter 4 -verbose 1``.
+<file> -droute_end_iter N -verbose 1``, with N of 1 for the first and 4 for
+the second.
 
 With nothing changed, the router assigns tracks to every guide again and
 routes every net in its first pass::
