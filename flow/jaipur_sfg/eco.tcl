@@ -11,6 +11,12 @@ log_cmd read_db $::env(RESULTS_DIR)/5_4_clock_trim.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
+# The flow's stages bar these cells themselves, and a script run on a
+# database must do the same: without it run 8's hold repair used 622
+# HB4xp67 delay cells, which the flow bars, and the plan check could no
+# longer trace the scan chains through them.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # The resizer estimates the nets it changes from the global router's guides
