@@ -435,6 +435,18 @@ paths into the macro their hold margin, and it also gives the read path into
 the compare registers more time. The offset spends skew, so the rest of the tree
 must stay tight.
 
+The balance above is judged on placement estimates, and the routed tree
+differs from them branch by branch (run 7 missed the skew limit by 3 ps
+with 11 SRAM offsets outside the range). So the routed database is trimmed
+once more on its extracted wires, before the ECO round. Each SRAM tap takes
+the size and threshold that put its offset nearest 35 ps, since with one
+pin to drive a tap's master moves its SRAM clock by 5 to 25 ps a step. A
+leaf driver whose registers come more than 72 ps after the earliest end
+(the limit less 8 ps for the second route) takes a faster master, and then
+its tap does. Only masters change, so no clock wire moves. In run 8 the trim
+retimed all 16 taps, and the skew came out at 64.2 ps at SS with 14 of the
+16 offsets inside the range.
+
 .. list-table::
    :header-rows: 1
    :widths: 55 22 23

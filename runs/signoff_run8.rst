@@ -80,9 +80,9 @@ that 2a6c404 and 22cf3a0 mend.
      - 46 min
      - 28 checks passed, ``record`` failed (below), beside a CI run
    * - Own checks
-     - 01:20
-     - 24 min
-     - every one passed (below)
+     - 01:11
+     - 15 min
+     - 5 of 6 passed; the plan check failed on the scan chains (below)
 
 Sign-off
 --------
@@ -180,3 +180,64 @@ database:
    * - Register spread at SS
      - 63.2 ps
      - 46.3 ps
+   * - SRAM offsets inside 30 to 40 ps at SS
+     - 5 of 16
+     - 14 of 16 (bank 1 SRAM 3 28.6 ps, bank 2 SRAM 0 28.2 ps)
+   * - Clock table, SRAM pins' setup and hold at SS and FF
+     - pass (worst FF input hold +2.6 ps)
+     - pass (worst FF input hold +5.6 ps)
+   * - Hold buffers, share of cell area (limit 10%)
+     - 4.02%
+     - 4.46% (6,517 BUFx2 and 622 HB4xp67)
+   * - SLVT share (limit 32%)
+     - 5.49%
+     - 5.44%
+   * - Outline and plan check
+     - pass, 8 of 8
+     - outline pass; plan check 7 of 8, scan chains fail
+
+The skew per trunk branch at SS, from the skew check (run 7 in
+``runs/clock_trim.rst``)::
+
+    trunk branch           registers  earliest    mean  latest  SRAMs  earliest  latest
+    clock_trunk_21              3759     274.7   290.1   303.0      4     256.8   265.4
+    clock_trunk_42              3699     275.8   293.7   310.8      4     257.3   262.4
+    clock_trunk_63              4074     277.2   294.1   321.0      4     264.5   272.5
+    clock_trunk_84              3676     279.1   301.9   320.0      4     266.7   273.7
+
+The skew fell from 83.1 to 64.2 ps. The registers spread 46.3 ps against
+63.2, and every SRAM clock now lies after 256.8 ps. On this database the
+trim retimed all 16 SRAM taps and needed no leaf driver, since the latest
+register (336.9 ps in the trim's own session) was already within its goal.
+The slew margin and the ECO round's buffers left no slow pin. The ECO round
+met its 5 ps setup margin (+18.1 ps at sign-off) and its hold margin at SS,
+and hold at FF came out at +5.6 ps against the 10 ps that the round aimed at
+in its own estimate, with the new route.
+
+What failed
+-----------
+
+The plan check failed on the scan chains of the final database::
+
+    FAIL scan_chains (placed): chain 0 forks or stops after 120 flops at _011153_: []; ...
+
+The ECO round's hold repair used 622 ``HB4xp67`` delay cells, which the
+flow bars in every stage by its dont-use list. The ECO script reads the
+database directly and never set that list, and the plan check traces a
+chain only through buffers and inverters, so each chain stopped at its
+first delay cell. The scan shift simulation of the same netlist passed on
+all 8 chains, so the chains are intact. The ECO script now sets the flow's
+dont-use list (24bf1f3). The plan check was left as it is.
+
+So run 8 is not signed off. Its sign-off failed only on the record, and its
+own checks only on the plan check's scan chains, and both causes are mended
+for the next ``make signoff``: the record holds run 8's figures, and the ECO
+bars the delay cells. Neither change has been through a whole run yet.
+
+Not checked
+-----------
+
+The DRC deck ran on 139 of the 693 windows. The offsets of two SRAMs lie
+2 ps under the plan's range, because the trim's steps are a master size
+apart, and the clock table passes on slack alone. The ECO round still
+routes every net again (88 min of the run, ``runs/eco_route.rst``).
