@@ -25,3 +25,8 @@ restitch-trial,515ce6f,4_1_cts (trial on run 7's placement; taken out of the flo
 trim-trial,22cf3a0,5_4_eco before its route (trial on a copy of run 7's routed database),15.0 (own extraction; SS),0.0,10.0 (own extraction; FF; 44 hold buffers),not read,not routed,see record
 router-reread,c04f6be,5_2_route again on run 7's routed database (stopped in pass 0),not timed,not timed,not timed,0,2 markers at 40% of pass 0,see record
 router-partial,c04f6be,5_2_route of 300 unrouted nets on run 7's routed database (stopped in pass 0),not timed,not timed,not timed,0,41 markers at 50% of pass 0,see record
+run8,22cf3a0,4_1_cts,0.8 (flow estimate),0.0,9.9 (flow estimate; 5985 hold buffers),not routed,not routed,see record
+run8,22cf3a0,5_1_grt,2.1 (flow estimate after repair),0.0,10.0 (flow estimate with its 10 ps margin; 532 more hold buffers),0,not routed,see record
+run8,22cf3a0,5_2_route,not read,not read,not read,0,0 router markers after 7 passes,see record
+run8,7777dab,5_4_eco (after its route),18.1 (own extraction; SS),0.0,5.6 (own extraction; FF),0,0 router markers after 7 passes,see record
+run8,7777dab,6_final (make signoff),18.1 (extracted; both modes; SS TT FF),0.0,5.6 (func and shift FF; extracted),0,pass on 139 of 693 windows,12071
