@@ -31,8 +31,9 @@ rather than faults of the layout:
   The ECO script now bars those cells.
 
 Neither mend has been through a whole run, so the next `make signoff`
-decides whether the block signs off. `signoff/pending` is empty, since
-every check of the sign-off passed.
+decides whether the block signs off. `signoff/pending` lists the plan
+check's miss under the project's own key, and no row of the sign-off,
+since every check of the design passed in run 8.
 
 ## Targets and results
 
