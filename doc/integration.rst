@@ -12,8 +12,8 @@ Placement and pins
 ------------------
 
 The outline is a 1.6:1 rectangle placed with its long side facing the DCOH.
-Its size is fixed at RTL freeze from the first synthesis (about 302 by 189 um
-by the planning estimate, see the specification, section Floorplan). The
+Its size is fixed at RTL freeze: the die is 322.272 by 203.040 um and the
+core 317.952 by 198.720 um (specification, section RTL freeze). The
 block uses every routing layer from M1 to M9, so the top routes no wire over
 it.
 
@@ -87,8 +87,8 @@ Power feeds
 
 VDD and VSS are fed at the M9 and M8 straps under each bump pad of the
 accelerator's grid. Feed points of one rail must be at most 50 um apart in
-both directions, which for an outline of 302 by 189 um means about seven
-columns and four rows of feeds per rail. The M8 and M9 straps over the SRAM
+both directions, which for the 322 by 203 um outline means eight columns
+and four rows of feeds per rail, as in the sign-off's IR analysis. The M8 and M9 straps over the SRAM
 tiers are the widest, and feeds should land there first.
 
 The IR analysis takes each pad as one point feed on the M9 strap at the pad
@@ -101,9 +101,10 @@ bumps to the feed points is the accelerator's share and adds to the block's.
 Hand-off views
 --------------
 
-All views are built by make from the routed database of a clean checkout.
-None is kept in the repository, and none has been built yet, so every size
-and timing figure in these notes is still an estimate.
+All views are built by ``make views`` from the final database of a clean
+``make signoff`` (run 8 built every one). None is kept in the repository.
+They have not yet been read back as the top will read them, so these notes
+give no figure taken from them yet.
 
 .. list-table::
    :header-rows: 1
