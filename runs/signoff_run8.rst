@@ -107,8 +107,16 @@ The netlists are equivalent (``equiv`` passes), so the count moved with the
 structure of the repaired netlist, not with its function. Which three
 endpoints differ was not traced. We took this as a stale record rather than a fault, and wrote run
 8's figures into ``runs/signoff.csv`` with ``signoff run --record`` on the
-same database (below). The design is therefore not signed off by this run.
-The next ``make signoff`` compares against run 8's record.
+same database (below). That second run (``signoff run
+signoff/jaipur_sfg.toml --record -j 12``, 50 min beside a CI run) passed
+the same 28 checks and wrote 18 figures::
+
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS jaipur_sfg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its PASS is that of a run that judges no record, not of ``make signoff``,
+so the design is not signed off by run 8. The next ``make signoff``
+compares against run 8's record.
 
 .. list-table::
    :header-rows: 1
