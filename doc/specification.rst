@@ -12,12 +12,14 @@ block writes back and invalidates every line of that TEE.
 
 The block takes one request per cycle at 1.0625 GHz (941 ps) and answers a
 request that meets no contention in its bank exactly 7 cycles after its
-transfer. It is implemented in ASAP7 as one flat level of about 67,000
-standard cells after synthesis (about 76,000 in the final layout, with the
-clock tree, repair and hold buffers) and sixteen ``fakeram_256x128`` SRAMs. The ports, the registers
-and every outcome seen at them are given in the interface document, which
-this specification does not repeat. Here we describe the structure behind
-them, the physical design and the budgets, with the derivation of each size.
+transfer. It is implemented in ASAP7 as one flat level of sixteen
+``fakeram_256x128`` SRAMs and about 67,000 standard cells after synthesis
+(67,017 counted by the sign-off in run 8). The final layout of run 8 holds
+77,164 placed cells, with the clock tree, repair and hold buffers. The ports,
+the registers and every outcome seen at them are given in the interface
+document, which this specification does not repeat. Here we describe the
+structure behind them, the physical design and the budgets, with the
+derivation of each size.
 
 Units
 -----
@@ -322,12 +324,13 @@ plus SRAMs fill 53% of the core.
    * - Utilization of 302 by 189 um
      - 52.9%
 
-The cell area is the planning estimate. It is replaced by the area of the
-first synthesis, and the outline is then fixed at RTL freeze. The south strip
-(below) stays at least 14 um high only if the cells take at least about
-7,020 um2, so a synthesis result well under that calls for a new floorplan
-rather than a smaller outline. The height of 189 um is exactly 700 rows of
-0.27 um.
+The cell area is the planning estimate. The outline script replaces it by
+the synthesized area plus the growth of the scan flops, and the outline was
+fixed at RTL freeze (section RTL freeze). The south strip (below) stays at
+least 14 um high only if the cells take at least about 7,020 um2. Below that
+the outline script raises the height until the strip is 14 um, rather than
+shrinking the outline. The height of 189 um is exactly 700 rows of 0.27 um,
+and the frozen core height of 198.720 um is 736 rows.
 
 SRAM tiers and bank slots
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -350,16 +353,16 @@ and address pins lie at the outer ends.
 
    * - Quantity
      - Value
-   * - SRAM with both halos, across
-     - 16.72 + 2 x 1.5 = 19.72 um
-   * - Channel
-     - 20 um
+   * - Channel between the two SRAM columns of a bank
+     - 20 um, 17 um of rows inside the halos
    * - Bank slot
-     - 2 x 19.72 + 20 = 59.44 um
-   * - Four slots
-     - 237.8 um
-   * - Centre column (what the slots leave)
-     - 302 - 237.8 = 64.2 um
+     - 2 x 16.72 + 20 = 53.44 um
+   * - Gap between neighbouring slots (two halos)
+     - 3 um
+   * - Banks 0 and 1, from the west core edge
+     - 2 x 53.44 + 3 = 109.88 um, the same for banks 2 and 3 from the east edge
+   * - Centre column, between the halos of banks 1 and 2
+     - 302 - 2 x 109.88 - 3 = 79.2 um at the plan, 95.2 um in the frozen core
 
 The channel width comes from its vertical wiring. A channel serves four SRAMs
 of 138 inputs and 128 outputs each, and at the tier boundary each half of it
@@ -377,8 +380,9 @@ and the ring interface at the north.
 South strip and pins
 ^^^^^^^^^^^^^^^^^^^^
 
-The strip below the tiers is 189 - 172.5 = 16.5 um high (61 rows) and holds
-the DCOH port registers. A strip under 14 um leaves the rows beside the
+The strip below the tiers is 189 - 172.5 = 16.5 um high (61 rows) at the
+plan and 198.72 - 172.5 = 26.2 um (97 rows) in the frozen core. It holds the
+DCOH port registers. A strip under 14 um leaves the rows beside the
 macros too short for taps, so the floorplan check holds the strip to at least
 14 um.
 
@@ -410,13 +414,14 @@ ones. The copies share the gate's enable and test inputs, so the function is
 unchanged.
 
 The flow builds the ``core_clk`` tree above the leaf drivers itself, from
-their placed locations. About 1,740 leaf drivers are grouped into taps
-(``BUFx16f``) of at most 12 drivers within 40 um. The taps hang on a trunk of
-``BUFx16f`` buffers in which each node drives at most four nodes or taps and
-sits at the centre of what it drives. That gives four trunk levels between
-the root near the middle of the die and the taps, and a buffer beside the
-clock pin drives the root. The tree builder, whose H-tree ended in nodes that
-drove up to 15 cluster buffers over 80 um, is left only the small
+their placed locations. The leaf drivers (1,743 in run 8) are grouped into
+taps (``BUFx16f``) of at most 12 drivers within 40 um, 175 taps in run 8.
+The taps hang on a trunk of ``BUFx16f`` buffers in which each node drives at
+most four nodes or taps and sits at the centre of what it drives. That gives
+four trunk levels between the root near the middle of the die and the taps,
+and a buffer beside the clock pin drives the root. The tree builder, whose
+H-tree in run 6 stopped splitting at 15 sinks a region and left one node
+driving 16 cluster buffers through 80 fF, is left only the small
 ``ring_clk`` tree. After the tree, delay buffers in front of early leaf
 drivers, and stronger cells for late drivers with six loads or more, bring
 every register group near the 90th percentile of the arrivals.
@@ -492,17 +497,18 @@ Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps that also
 reach the SRAMs' M4 supply pins, and M8 and M9 straps that carry power only.
 The supplies are fed at the M9 and M8 straps under each bump pad of the
 accelerator's grid, at most 50 um apart per rail (see the integration notes).
-The M8 and M9 straps are widened over the SRAM tiers, which draw the most
-current.
+The M8 straps are twice as wide from the SRAM tiers up, where the SRAMs draw
+the most current, and the M9 straps are 1.6 um wide over the bank slots and
+0.8 um over the centre column.
 
 The M5 and M6 straps come in VDD and VSS pairs every 5.4 um. Each gap
-between M6 pairs holds one M8 strap, alternating between the nets, 0.8 um
-wide below the SRAM tiers and 1.6 um from the tiers up, so the M5 to M8 via
-stacks never land on an M6 strap. Each stack has at most six rows of cuts,
-which keeps its M6 pad within the 640 nm that the DRC deck allows for an M6
-shape. Where a row ends at an SRAM halo more than 1.5 um from the nearest M5
-pair, it gets a pair of its own, since the thin rails alone fed those row
-ends in run 6 and carried half of its worst drop.
+between M6 pairs holds one M8 strap of each net, 0.8 um wide below the SRAM
+tiers and 1.6 um from the tiers up, so the M5 to M8 via stacks never land on
+an M6 strap. Each stack has at most six rows of cuts, which keeps its M6 pad
+within the 640 nm that the DRC deck allows for an M6 shape. Where a row ends
+at an SRAM halo more than 1.5 um from the nearest M5 pair, it gets a pair of
+its own, since the thin rails alone fed those row ends in run 6 and carried
+half of its worst drop.
 
 Static IR drop must stay within 3% per rail. The sign-off IR check runs at
 the typical corner (0.70 V), so the budget is 21 mV per rail, measured from
@@ -531,8 +537,9 @@ the feed points.
    * - Split of the 21 mV
      - 7 mV in the M8 and M9 straps, 7 mV in the M5 and M6 straps with their vias, 7 mV in the M1 and M2 rails
 
-The logic power is not known until the sign-off power check runs the
-workload on the final netlist, so the density of 2 W/mm2 is an estimate. The
+The density of 2 W/mm2 is an estimate. The sign-off power check of run 8 put
+the block at 134.0 mW at TT on the workload (with the SRAMs at the assumed
+4 mW each), and its IR check found 1.09% on VDD and 1.62% on VSS. The
 3% is the block's own share from the feed points. The drop in the bumps, pads
 and their vias belongs to the accelerator and adds to it.
 
@@ -596,7 +603,9 @@ The interface fixes L = 48 cycles, which needs 0.27 x 52 + 8 = 22.04, so at
 least 23 entries. ``TRACKER_DEPTH`` is 24, which supports L up to 55 cycles
 and leaves about two entries for the spread around the mean. The bound is an
 average, so the 30% workload run at L = 48, with a footprint narrow enough
-that every allocation evicts, is what shows the depth is enough.
+that every allocation evicts, is what shows the depth is enough. In the
+sign-off of run 8 that run transferred 1.0 requests per cycle with no
+``RETRY`` and at most 15 tracker indices in use.
 
 The depth is set after the first synthesis, between the bound and 32 (the
 reach of the 5-bit ``cmd_tid``), to come nearest 50,000 cells. At the
@@ -606,13 +615,14 @@ entries (run base-1), so the rule gives the smallest depth that the bound
 allows, 23. We keep 24, which costs about 375 cells (0.6%) and supports
 L up to 55 cycles, so the DCOH's 48 cycles keep a margin of one entry.
 
-The plan's size of about 50,000 cells was therefore wrong, not the design.
-The planning estimate of 45,000 cells undercounted the units, and the frozen
-RTL synthesizes to about 67,000 cells with scan (67,033 at freeze) with the
-depth one entry above the smallest that the completion latency allows. The
-final layout holds about 76,000 cells (76,382 in run 7). Nothing was padded
-or cut to meet the planned figure, and the outline was sized from the real
-cell area at freeze (section RTL freeze).
+The plan's size of about 50,000 cells was therefore an underestimate, not a
+fault of the design. The planning estimate of 45,000 cells undercounted the
+units, and the frozen RTL synthesizes to about 67,000 cells
+(67,017 counted by the sign-off in run 8) with ``TRACKER_DEPTH`` at 24, one
+entry above the smallest depth that L = 48 allows. The final layout of run 8
+has 77,164 placed cells. Nothing was padded or cut to meet the planned
+figure, and the outline was sized from the real cell area at freeze
+(section RTL freeze).
 
 Port timing
 ^^^^^^^^^^^
@@ -655,8 +665,9 @@ strip with a wide margin, but not the steering logic and the 300 um run to a
 bank, which is why nothing is placed between the pins and the port
 registers. The minimum external delays are zero, so hold at the ports rests
 on the register spread and the 8 ps hold uncertainty, and hold repair pads
-these paths at FF. The ring and scan ports have 4.5 ns of external delay in a
-10 ns period, which leaves about 5.2 ns inside the block.
+these paths at FF. The ring ports, and the scan ports in ``shift`` mode,
+have 4.5 ns of external delay in a 10 ns period, which leaves about 5.2 ns
+inside the block.
 
 Targets
 ^^^^^^^
@@ -692,7 +703,9 @@ Targets
 
 LVT is the main threshold voltage, for flops and clock buffers, and SLVT is
 used only on critical paths. The hold-buffer share is planned near 7% of the
-cell area, with the SRAM inputs' cells and the scan paths' hold cells.
+cell area, with the SRAM inputs' cells and the scan paths' hold cells. Run 8
+came out at 4.46% of the cell area in hold buffers and 5.44% of the cells
+in SLVT.
 
 RTL freeze
 ----------
