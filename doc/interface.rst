@@ -319,8 +319,13 @@ line was flushed and granted again, so the evict is stale and is answered
 ``FILTERED`` with no log record. A fresh ``EVICT`` of another TEE's line is
 still rejected and logged. An ``EVICT`` that waited in the wait slot for a
 pending write-back of its line is treated as stale in the same way when its
-lookup is repeated. Note that such a stale evict of a line that its TEE never
-held goes unlogged.
+lookup is repeated. Note that the block cannot tell a stale evict from one of
+a line that its TEE never held, so such an ownership fault goes unlogged. For
+example, TEE 5 holds line X, and TEE 2, which never held X, sends an
+``EVICT`` of X while a lock flush of TEE 2 runs. The evict is parked, and
+when it is replayed after the walk it finds X owned by TEE 5 and is answered
+``FILTERED`` with no log record. The same ``EVICT`` sent outside a walk is
+answered ``REJECT`` and logged with code 1.
 
 An allocation writes the new entry into the lowest-numbered way whose state is
 I. When every way is valid it replaces a way chosen by the bank's
@@ -406,6 +411,13 @@ all of these hold:
 - No request to bank ``b`` that found its line pending (one in the wait slot) was unanswered at any time from 8 cycles before R to R's response, because its repeated lookup takes a bank cycle.
 - No lock flush was active or pending from 8 cycles before R to R's response, and no parked request was waiting.
 
+Note that one pattern meets these conditions and can still be delayed.
+Requests to one bank at three in every five cycles (for example at cycles 0,
+1, 2, 5, 6, 7 and so on) that all write the directory need six bank cycles in
+five. The write buffer absorbs such a run for a while, and then a forced
+write delays a lookup, so that request is answered later than 7 cycles after
+its transfer.
+
 Work that meets contention is not held back for long. A request waiting in its
 bank's queue, a request in the wait slot whose line's command has completed,
 and the SRAM write of an updated directory word give way to new requests of
@@ -423,7 +435,13 @@ Note that no bound is given for a request that found its line pending. Once
 its line's command has completed, it takes a free bank cycle only when no
 buffered write is old and the queue head cannot issue, so under steady
 traffic to its bank the queue heads can keep taking those cycles ahead of it
-for longer than 128 cycles.
+for longer than 128 cycles. For example, a ``RD_SHARED`` of line X in bank 0
+finds X pending and waits in the wait slot, and X's command then completes.
+If the DCOH keeps sending requests to bank 0, enough of them to sets that are
+still busy that the bank queue never empties, every cycle that new requests
+leave free goes to the queue head whenever the head can issue. The
+``RD_SHARED`` then issues only in a cycle in which the head waits for its set
+or for room, and the interface gives no bound for when that cycle comes.
 
 With a request offered in every cycle at addresses spread over the banks, one
 request is transferred per cycle. With 30% of requests allocating and every
