@@ -281,8 +281,9 @@ device request that hits the tracker while the slot is taken gets ``RETRY``.
 Tracker
 -------
 
-Each of the ``TRACKER_DEPTH`` entries (24, and any depth from 16 to 32 works)
-holds a line address, a TEE, the command kind and these flags.
+Each of the ``TRACKER_DEPTH`` entries (24, and the RTL is written for any
+depth from 16 to 32) holds a line address, a TEE, the command kind and these
+flags.
 
 .. list-table::
    :header-rows: 1
@@ -337,8 +338,11 @@ transfer. On-schedule responses reach the arbiter at most one per cycle,
 because the intake offers one request per cycle. Such a response is offered
 straight to the response port register at E6. Every other response (late
 issue or wait slot) enters its bank's queue of 6 entries and takes a free E6
-slot. The oldest queue head wins, by a 5-bit age that each entry counts from
-its push and holds at 31, and all pairs of heads are compared at once.
+slot. The oldest queue head wins, and all pairs of heads are compared at
+once. Each entry keeps a 6-bit stamp of its push, counted in cycles with a
+push, and two heads are compared by the difference of their stamps modulo
+64. Responses leave each queue in push order, so the live stamps span at most
+the 24 queue entries, well within half the range. Ties go to the lower bank.
 
 The arbiter does not see ``rsp_ready`` in the cycle that it chooses. Each
 offer is also loaded into a spare register, and if the port register did not
@@ -538,22 +542,26 @@ specification's depths (tracker 24, park queue 8, bank queues 4).
      - Cycles that a queued or waiting request or a buffered write gives way
        to new requests before it is old
 
-A trial synthesis of the whole block (Yosys 0.69 with ABC at 941 ps on the
-ASAP7 LVT and SLVT slow-corner libraries, flattened, before scan insertion)
-gave 50,513 cells, 15,155 of them flip-flops, and 16 SRAMs.
+An early trial synthesis of the whole block, on the RTL before the cycle-1
+changes (Yosys 0.69 with ABC at 941 ps on the ASAP7 LVT and SLVT slow-corner
+libraries, flattened, before scan insertion), gave 50,513 cells, 15,155 of
+them flip-flops, and 16 SRAMs. The flow's synthesis of the frozen RTL gives
+about 67,000 cells (67,017 counted by the sign-off in run 8), which is the
+size the specification uses.
 
 Limits of the contention rule
 -----------------------------
 
-Two cases that the interface counts as free of bank contention can still be
-delayed or slowed.
+Two patterns of traffic to one bank can still be delayed or slowed.
 
 - Requests to one bank at three in every five cycles that all write need six
-  SRAM cycles in five. The write buffer absorbs such a run for a while, then a
-  forced write delays a lookup.
-- Requests to one set closer than six cycles apart must wait for the set, so
-  a burst of them to one bank fills the bank queue and ``req_ready`` falls for
-  a cycle or two, also during a walk.
+  SRAM cycles in five. The interface counts them as free of bank contention,
+  but the write buffer absorbs such a run only for a while, and then a forced
+  write delays a lookup. The interface states this case.
+- Requests to one set closer than six cycles apart must wait for the set. The
+  interface counts them as contended, and a burst of them to one bank fills
+  the bank queue, so ``req_ready`` falls for a cycle or two, also during a
+  walk.
 
 A stream of requests to one bank with a request waiting is contended and runs
 below one request per cycle. Each old issue adds a late response, which fills
