@@ -259,9 +259,6 @@ Scan and clock gates
 --------------------
 
 The TEE state table has one clock gate, and the error log has five for the
-holding registers and eight for the buffer entries. Both modules have no
-test-enable input, so their gates have ``SE`` tied low. These gates are
-enabled while their domain reset is asserted, and in scan shift (with
-``test_mode`` high) that reset is the ``core_rst_n`` pin. Shift through these
-flops therefore needs ``core_rst_n`` held low, which the synchronous resets
-ignore because the scan flops take ``SI`` while ``SE`` is high.
+holding registers and eight for the buffer entries. Their test enables take
+``scan_en``, as every other clock gate of the block does, so these flops
+shift with the rest of their chain whatever the level of ``core_rst_n``.
