@@ -174,8 +174,9 @@ head goes first (see the findings below).
 Results
 -------
 
-The figures come from one run of ``make -C model model`` with rumur
-v2025.02.02, the models on two threads and the mutants on one.
+The figures come from the model run of the RTL freeze (commit 81084cd), one
+run of ``make -C model model`` with rumur v2025.02.02, the models on two
+threads and the mutants on one. The model files have not changed since.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +215,8 @@ v2025.02.02, the models on two threads and the mutants on one.
      - 7,333
      - ``model_snoop_on_pending_line``
    * - ``HOLD_WHILE_PARKED``: a TEE stays held while it has parked requests
-     - Hold (a new request overtakes its TEE's parked one)
+     - Order, the second part of the hold property (a new request overtakes
+       its TEE's parked one)
      - 2,143
      - ``model_hold_until_replayed``
    * - ``REPLAY_AFTER_ALL_WALKS``: replay only with no walk active or pending
@@ -259,8 +261,8 @@ v2025.02.02, the models on two threads and the mutants on one.
      - Bounded wait (the stream's own responses hold the queue head back)
      - 18,408
      - none
-   * - ``FORCED_WRITE_KEEPS_STREAK``: a forced write ends the run of new
-       requests
+   * - ``FORCED_WRITE_KEEPS_STREAK``: a forced write keeps the count of new
+       requests in a row
      - Bounded wait (new requests between forced writes hold the queue head
        back)
      - 18,962
@@ -332,9 +334,9 @@ were added.
   its lookup, the evict is rejected with an ownership record, although its
   TEE held the line when it sent it. The RTL and the reference model now
   answer a lookup repeated from the wait slot as a replayed one. The message
-  model's blame check still covers replayed evicts only (case
-  ``model_waiting_evict_after_flush``), and ``make model`` has not been run
-  on this extension.
+  model was not changed with them. It still answers only evicts replayed from
+  the park queue as stale, so its blame check does not cover this case. The
+  testbench case ``model_waiting_evict_after_flush`` checks it.
 - Open: an old ready wait-slot request still loses to every queue head, so
   requests that keep the bank queue filled can hold it. The interface bounds
   no request that found its line pending, and the model restarts the wait
