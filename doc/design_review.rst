@@ -24,7 +24,7 @@ not exist yet.
    * - R1
      - Writes had priority over lookups. An allocation in bank 0 moved the next bank-0 lookup by a cycle, its response then met an on-time bank-1 response at a round-robin arbiter, and the loser took 8 cycles. In the review's replay of 20,000 requests with 30% allocating, about three quarters of the responses took 8 cycles.
      - high
-     - Lookups go before writes, with a two-entry write buffer per bank. On-schedule responses own their E6 slot and delayed ones take free slots, oldest first.
+     - Lookups go before writes, with a write buffer per bank (two entries at this review, three since D1). On-schedule responses own their E6 slot and delayed ones take free slots, oldest first.
      - ``bench run test=spread`` and ``test=workload`` (``max_latency_cycles`` at most 7), and ``bench run test=review``, case ``r1_allocation_then_neighbours``
    * - R2
      - Request R0 was granted line X, but its response waited on ``rsp_ready``. A later request to the same set chose X as its victim, and the eviction of X reached the DCOH before the grant, which then left X in the device cache with no directory entry.
@@ -40,7 +40,7 @@ not exist yet.
      - A device request that hit the tracker stopped its bank for the whole completion latency. One that read the entry in the cycle of its retire waited for a retire pulse that had already passed.
      - medium
      - One wait slot per bank, and the waiting request repeats its lookup once the entry's valid bit is low. The slot first kept its set busy, which S1 removed.
-     - ``bench run test=review``, case ``r4_completion_in_cycle_of_hit``, with the completion retiring the entry in the cycle of the hit, and the pipeline Murphi model (``make model``, no error in 1,560,946 states)
+     - ``bench run test=review``, case ``r4_completion_in_cycle_of_hit``, with the completion retiring the entry in the cycle of the hit, and the pipeline Murphi model (``make model``, no error in 1,735,487 states in the model run of the RTL freeze)
    * - R5
      - TEE 5 and then TEE 2 locked. When TEE 5's walk ended, parked requests of TEE 2 replayed while TEE 2 was still pending, and one allocated a line in a set that TEE 2's walk had already read, so the line outlived the flush.
      - high
@@ -55,26 +55,26 @@ not exist yet.
      - One reserved tracker entry per bank could not cover evictions in consecutive cycles, because a refill from the centre column takes two cycles.
      - medium
      - Two reserved entries per bank, refilled within two cycles.
-     - ``bench run test=review``, case ``r7_back_to_back_evictions``, with back-to-back evictions in one bank, and the pipeline Murphi model (``make model``, no error in 1,560,946 states)
+     - ``bench run test=review``, case ``r7_back_to_back_evictions``, with back-to-back evictions in one bank, and the pipeline Murphi model (``make model``, no error in 1,735,487 states in the model run of the RTL freeze)
    * - R8
      - The tracker depth was set by cell count alone. At 0.27 evictions per cycle, 16 entries cover only about 44 cycles of completion latency, and a 30% run from a zeroed directory hardly evicts, so it could not show the shortfall.
      - medium
-     - The depth is at least 0.27(L + 4) + 8 and otherwise set nearest 50,000 cells, at most 32. The interface fixes L = 48, and the 30% run uses a narrow footprint so that every allocation evicts.
+     - The depth is at least 0.27(L + 4) + 8 and otherwise set nearest 50,000 cells, at most 32. The interface fixes L = 48, and the 30% run uses a narrow footprint so that every allocation evicts. The depth is 24, one entry above the bound.
      - ``bench run test=workload`` (``alloc30_per_cycle`` at least 0.9 at L = 48, the DCOH model completing after exactly 48 cycles), and the run record of the first synthesis, which chose the depth
    * - R9
      - With the SRAM clock 30 ps ahead at SS, the offset shrinks to about 17 ps at FF and the 50 ps SRAM hold fails on all 2,208 SRAM inputs. With 60 ps at SS, the SRAM clock pins alone take most of the 80 ps skew limit.
      - medium
      - SRAM clock 30 to 40 ps ahead of its launching flops at SS, register tree spread at most 40 ps, and one hold delay cell budgeted per SRAM input.
-     - Clock table script at SS and FF (planned), skew and insertion delay from the ``signoff`` clocks check (planned run), hold-buffer share script (planned)
+     - The clock table (``make clock-table``) at SS and FF passed in run 8, with the worst FF input hold at +5.6 ps. The skew script (``make skew-insertion``) read 64.2 ps of skew and 321.0 ps of insertion delay at SS in run 8, with the registers spread over 46.3 ps against the planned 40 and 14 of the 16 SRAM offsets inside 30 to 40 ps. The hold-buffer share script (``make hold-buffer-share``) read 4.46% of the cell area in run 8.
    * - R10
      - The eight SRAMs of two bank slots draw about 2 W/mm2. With feeds 50 um apart, the kit's recorded drop scaled to this load gives about 3.1%, over the 3% limit.
      - medium
-     - M8 and M9 straps widened over the SRAM tiers, and feeds on the straps under each bump pad at most 50 um apart, stated in the integration notes.
-     - ``signoff`` ir check with those feed points (planned run), and a run record of the drop map (planned)
+     - M8 straps twice as wide from the SRAM tiers up, M9 straps wide over the bank slots, and feeds on the straps under each bump pad at most 50 um apart, stated in the integration notes.
+     - The ``signoff`` ir check with those feed points, 1.09% on VDD and 1.62% on VSS in run 8, and a run record of the drop map (planned)
    * - R11
      - The outline assumed 6,500 um2 of cells, less than the planned cells can occupy. At a realistic 7,700 um2 the 290 by 182 um outline starts at 57% utilization and leaves a 9.5 um south strip.
      - medium
-     - The outline comes from the first synthesis' area (about 302 by 189 um at the planning estimate), with a south strip of at least 14 um.
+     - The outline comes from the synthesized area (about 302 by 189 um at the planning estimate, a core of 317.952 by 198.720 um as frozen), with a south strip of at least 14 um.
      - Floorplan check script ``scripts/check_plan.py`` in CI for utilization, strip height and keep-outs, and the run record of the first synthesis
    * - S1
      - A device request waiting in its bank's wait slot for the write-back of its line kept that set busy. A host snoop to the set waited behind it, while the host could hold the write-back until that snoop was answered, so neither could finish.
@@ -124,13 +124,13 @@ not exist yet.
    * - D4
      - Found while the bench was extended. A request that waits in its bank's queue can wait as long as a stream of new requests to that bank lasts. With 2,000 snoops to one bank in consecutive cycles a queued request waited 2,013 cycles, because the issue rule that lets old work go first also needs the bank to have almost nothing in flight. In the same way a lone buffered write of set s leaves only in a cycle with no lookup, so a stream to other sets of the bank holds every request to s.
      - medium
-     - The queue head, the ready wait-slot request and the oldest buffered write become old after giving way to new requests for 16 cycles. Old work takes the bank's next cycle in which no new request can issue, or the cycle after three new requests in a row, so it never delays a request without contention, and an old request is judged against late responses only. The pipeline model then showed that forced writes, which reset the count of new requests, could still shut old work out, so a forced write now keeps that count. The interface bounds the answer of a request that is not parked and does not find its line pending at 128 cycles while ``rsp_ready`` and ``cmd_ready`` are high and no lock flush runs.
+     - The queue head, the ready wait-slot request and the oldest buffered write become old after giving way to new requests for 16 cycles. Old work takes the bank's next cycle in which no new request can issue, or the cycle after three new requests in a row, so it never delays a request without contention, and an old request is judged against late responses only. The pipeline model then showed that forced writes, which reset the count of new requests, could still shut old work out, so a forced write now keeps that count. The interface bounds the answer of a request that is not parked and does not find its line pending at 128 cycles while ``rsp_ready`` and ``cmd_ready`` are high and no lock flush runs. What remains is a ready request in the wait slot, which loses every free cycle to a queue head that can issue, so the interface states no bound for it.
      - ``tests/test_model.py``, the issue-order tests of one bank, the pipeline model's bounded-wait check, and bench cases ``d4_old_work_under_one_bank_flood`` and ``model_forced_writes_hold_old_head`` (``test=review``)
    * - D5
      - Found by the message model. A parked evict whose line was flushed by the walk and then granted to another TEE is answered ``REJECT`` and logged as an ownership fault of a TEE that did nothing wrong.
      - low
      - A replayed ``EVICT`` that finds its line held by another TEE is answered ``FILTERED`` with no log record. The park queue marks replayed requests, and the mark goes with the request through the bank queue, the pipeline and the wait slot. A fresh ``EVICT`` of another TEE's line is still rejected and logged. The message model then found the same fault for an evict that waited in the wait slot while its line was written back, so a repeated lookup from the wait slot is treated as stale too. Such a stale evict of a line that its TEE never held now goes unlogged.
-     - ``tests/test_model.py``, ``test_parked_evict_after_flush_is_filtered``, the message model's blame check, and bench cases ``model_parked_evict_after_flush`` and ``model_waiting_evict_after_flush`` (``test=review``)
+     - For the parked evict, ``tests/test_model.py``, ``test_parked_evict_after_flush_is_filtered``, the message model's blame check and bench case ``model_parked_evict_after_flush``. For the waiting evict, bench case ``model_waiting_evict_after_flush`` alone, since the message model answers only parked evicts as stale (both cases in ``test=review``)
    * - D6
      - Found by the bench. With ``rsp_ready`` high one cycle in ten and snoop misses streaming to banks 0 to 2, a bank-3 response waited 97 cycles with ``rsp_ready`` high, against the interface's bound of 16. The response arbiter's 5-bit ages saturated at 31 and ties went to the lower bank.
      - medium
