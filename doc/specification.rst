@@ -114,7 +114,9 @@ cycle. Lookups have the SRAMs before writes. The updated word enters a
 three-entry write buffer in the bank and is written in the next cycle that has
 no lookup, and a write is forced ahead of a lookup when the buffer is full.
 With spread traffic each bank is idle three cycles in four, so writes do not
-delay lookups. The plan had two entries, which let a short burst of
+delay lookups. A long run of writing requests to one bank at three in every
+five cycles needs more SRAM cycles than the bank has, and the interface
+states it as the one case without contention that can be delayed. The plan had two entries, which let a short burst of
 allocations to one bank delay a request that the interface counts as
 uncontended (see the design review).
 
