@@ -326,19 +326,51 @@ if {abs([sta::unit_scale time] - 1e-12) > 1e-15 || abs([sta::unit_scale capacita
 }
 
 # Constraints as the model was written
+# A written SDC names the budgets' reference pins and the block as current
+# design, neither of which the wrapper has. The model side drops both, so
+# its budgets start at the clock port.
+set source [open $sdc_file]
+set constraints [read $source]
+close $source
+set references {}
+if {$side eq "flat"} {
+  foreach {- clock pin} [regexp -all -inline {\-clock \[get_clocks \{?([^\s\}\]]+)\}?\][^\n]*?\-reference_pin \[get_pins \{([^\}]*)\}\]} $constraints] {
+    dict set references $clock $pin 1
+  }
+} else {
+  set dropped [regsub -all {\s+-reference_pin \[get_pins \{[^\}]*\}\]} $constraints "" constraints]
+  regsub -all -line {^\s*current_design\s.*$} $constraints "" constraints
+  if {[string match "*-reference_pin*" $constraints]} {
+    fail "unparsed -reference_pin in $sdc_file"
+  }
+  set sdc_file [file join $output model_${corner}.sdc]
+  set sink [open $sdc_file w]
+  puts -nonewline $sink $constraints
+  close $sink
+  puts "model_compare: $dropped reference pins dropped from the SDC"
+}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 report_clock_latency
 
 # Budgets' reference pins
+foreach entry [array names ::clock_arrival::chosen] {
+  regexp {^([^,]+),(.*)$} $entry -> clock pin
+  dict set references $clock $pin 1
+}
 set results [open [file join $output ${side}_$corner.txt] w]
-foreach entry [lsort [array names ::clock_arrival::chosen]] {
-  regexp {^([^,]+),(.*)$} $entry -> clock label
-  set vertex [lindex [$::clock_arrival::chosen($entry) vertices] 0]
-  set edge [[sta::find_clock $clock] time rise]
-  set early [expr {[[sta::vertex_worst_arrival_path_rf $vertex rise min] arrival] - $edge}]
-  set late [expr {[[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival] - $edge}]
-  puts $results [list reference $clock $label [ps $early] [ps $late]]
+dict for {clock pins} $references {
+  foreach pin [dict keys $pins] {
+    set found [get_pins -quiet $pin]
+    if {[llength $found] != 1} {
+      fail "reference pin $pin of $clock not found"
+    }
+    set vertex [lindex [[lindex $found 0] vertices] 0]
+    set edge [[sta::find_clock $clock] time rise]
+    set early [expr {[[sta::vertex_worst_arrival_path_rf $vertex rise min] arrival] - $edge}]
+    set late [expr {[[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival] - $edge}]
+    puts $results [list reference $clock $pin [ps $early] [ps $late]]
+  }
 }
 
 # Worst path of every port and clock
