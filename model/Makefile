@@ -11,8 +11,7 @@ RUMUR_FLAGS := --deadlock-detection stuck --pack-state off --colour off
 CFLAGS := -O2 -mcx16
 
 # Each mutant turns off one rule of the specification, and the run must fail
-# on the property named beside it. FORCED_WRITE_KEEPS_STREAK is a rule that
-# the RTL lacks, so its mutant is the RTL's issue order.
+# on the property named beside it.
 PROTOCOL_MUTANTS := COMMAND_WAITS SNOOP_ANSWERED_WHEN_PENDING HOLD_WHILE_PARKED REPLAY_AFTER_ALL_WALKS REPLAYED_EVICT_FILTERED
 PIPELINE_MUTANTS := BUSY_UNTIL_REGISTERED BUSY_UNTIL_WRITTEN WAIT_ON_VALID_BIT WAIT_SLOT_LATCHES TWO_RESERVED \
 	OLD_WRITE_FIRST OLD_REQUEST_ROOM FORCED_WRITE_KEEPS_STREAK

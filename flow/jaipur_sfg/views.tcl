@@ -77,15 +77,16 @@ if {$mode ne "model"} {
   exit
 }
 
-# The functional SDC without its driving cells, whose delay the model would
-# otherwise fold into every arc from the clock port
+# The functional SDC without its driving cells and port loads. The model
+# would otherwise fold their delay into its arcs, and the top adds its own.
 set source [open $::env(VIEW_SDC_FILE)]
 set text [read $source]
 close $source
 set filtered [file join $views jaipur_sfg_model.sdc]
 set sink [open $filtered w]
 foreach line [split $text "\n"] {
-  if {![string match "set_driving_cell*" [string trim $line]]} {
+  set command [lindex [split [string trim $line]] 0]
+  if {$command ni {set_driving_cell set_load}} {
     puts $sink $line
   }
 }
