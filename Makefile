@@ -63,6 +63,25 @@ views:
 	cp $(RESULTS)/6_final.v $(VIEWS)/jaipur_sfg.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/jaipur_sfg.spef
 	cp flow/jaipur_sfg/pin_order.txt $(VIEWS)/jaipur_sfg_pin_order.txt
+	cp $(RESULTS)/scan_chains.txt $(VIEWS)/jaipur_sfg_scan_chains.txt
+
+# The views read back as the top reads them, and the Liberty models set
+# against the block's own timing on the extracted netlist, outside make signoff
+READBACK := $(CURDIR)/build/readback
+MODEL_COMPARE = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/model_compare.tcl VIEWS_DIR=$(VIEWS) COMPARE_DIR=$(READBACK)
+
+.PHONY: read-views model-compare
+read-views:
+	mkdir -p $(READBACK)
+	python3 scripts/read_views.py $(VIEWS) --results $(RESULTS) --scratch $(READBACK) > $(READBACK)/views.txt
+
+model-compare:
+	for side in model flat; do \
+	  for corner in slow fast; do \
+	    $(MODEL_COMPARE) RUN_LOG_NAME_STEM=model_compare_$${side}_$$corner COMPARE_SIDE=$$side COMPARE_CORNER=$$corner || exit 1; \
+	  done; \
+	done
+	$(MODEL_COMPARE) RUN_LOG_NAME_STEM=model_compare_table COMPARE_SIDE=table
 
 # Restart one stage from the saved database of the one before
 redo-%:
