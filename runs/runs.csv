@@ -30,3 +30,7 @@ run8,22cf3a0,5_1_grt,2.1 (flow estimate after repair),0.0,10.0 (flow estimate wi
 run8,22cf3a0,5_2_route,not read,not read,not read,0,0 router markers after 7 passes,see record
 run8,7777dab,5_4_eco (after its route),18.1 (own extraction; SS),0.0,5.6 (own extraction; FF),0,0 router markers after 7 passes,see record
 run8,7777dab,6_final (make signoff),18.1 (extracted; both modes; SS TT FF),0.0,5.6 (func and shift FF; extracted),0,pass on 139 of 693 windows,12071
+run9,cbf8cff,5_2_route,not read,not read,not read,0,0 router markers after 7 passes (pass 0: 20586 as in run 8),see record
+run9,cbf8cff,5_4_eco (after its route),14.4 (own extraction; SS),0.0,5.6 (own extraction; FF; 223 hold buffers),0,0 router markers after 7 passes,see record
+run9,cbf8cff,6_final (make signoff; SIGNOFF PASS),14.4 (extracted; both modes; SS TT FF),0.0,5.6 (func and shift FF; extracted),0,pass on 139 of 693 windows,12055
+run9-release,2e2c073,6_final (signoff run --release on run 9's database),14.4 (extracted),0.0,5.6 (extracted),0,pass on 139 of 693 windows,12055
