@@ -150,8 +150,9 @@ that need no placement run beside the flow, and the checks of the placed
 database run side by side once it is placed. Each step's output is printed
 whole when it ends, with its time, and the last line counts the steps that
 passed and failed. On a clean clone with an empty HOME it passed 7 of 7 in
-1,111 s at aa1bbc6, beside a sign-off run (placement 937 s, the sign-off of
-the sources 293 s).
+1,168 s at 2e2c073, beside run 9's own checks (placement 978 s, the
+sign-off of the sources 279 s). The commits after 2e2c073 change only
+documents and run records.
 
 Other targets: `make flow` (synthesis to GDS, into `build/flow`, with the
 stages `synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final`),
