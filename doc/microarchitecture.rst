@@ -403,7 +403,10 @@ a register of its own, which follows the entry at the read pointer, so the
 bank's set-busy check of the head starts from a flop. A replayed request
 carries a replay bit through the bank queue, the pipeline and the wait slot,
 so that E5 can answer a replayed ``EVICT`` of another TEE's line ``FILTERED``
-without a log record. ``req_ready`` is a flop and is low for the reasons below.
+without a log record. The park queue entries and the replay register keep
+only the low two opcode bits, because they hold device requests alone
+(opcodes 1 to 3), and the same holds for the wait slot. ``req_ready`` is a
+flop and is low for the reasons below.
 
 .. list-table::
    :header-rows: 1

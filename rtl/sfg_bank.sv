@@ -165,7 +165,7 @@ module sfg_bank
   // Wait slot
   logic                  wait_valid;
   logic                  wait_ready;
-  logic [OP_W-1:0]       wait_op;
+  logic [DEVICE_OP_W-1:0] wait_op;
   logic [TEE_W-1:0]      wait_tee;
   logic [QID_W-1:0]      wait_qid;
   logic [TAG_W-1:0]      wait_tag;
@@ -301,7 +301,7 @@ module sfg_bank
 
   always_comb begin
     alt_op = ({OP_W{alt_head}} & head_op)
-           | ({OP_W{alt_wait}} & wait_op);
+           | ({OP_W{alt_wait}} & OP_W'(wait_op));
     alt_tee = ({TEE_W{alt_head}} & head_tee)
             | ({TEE_W{alt_wait}} & wait_tee)
             | ({TEE_W{alt_walk}} & walk_tee);
@@ -959,7 +959,7 @@ module sfg_bank
   );
 
   always_ff @(posedge wait_clk) begin
-    wait_op <= stage_op[4];
+    wait_op <= stage_op[4][DEVICE_OP_W-1:0];
     wait_tee <= stage_tee[4];
     wait_qid <= stage_qid[4];
     wait_tag <= stage_tag[4];

@@ -88,7 +88,7 @@ module sfg_intake
   end
 
   // Park queue
-  logic [PARK_DEPTH-1:0][OP_W-1:0]    park_op;
+  logic [PARK_DEPTH-1:0][DEVICE_OP_W-1:0] park_op;
   logic [PARK_DEPTH-1:0][TEE_W-1:0]   park_tee;
   logic [PARK_DEPTH-1:0][QID_W-1:0]   park_qid;
   logic [PARK_DEPTH-1:0][ADDR_W-1:0]  park_addr;
@@ -100,12 +100,12 @@ module sfg_intake
   logic                               replay_slot;
 
   // Parked request fetched in the cycle before its replay slot
-  logic [OP_W-1:0]     fetch_op;
+  logic [DEVICE_OP_W-1:0] fetch_op;
   logic [TEE_W-1:0]    fetch_tee;
   logic [QID_W-1:0]    fetch_qid;
   logic [ADDR_W-1:0]   fetch_addr;
   logic                replay_clk;
-  logic [OP_W-1:0]     replay_op;
+  logic [DEVICE_OP_W-1:0] replay_op;
   logic [TEE_W-1:0]    replay_tee;
   logic [QID_W-1:0]    replay_qid;
   logic [ADDR_W-1:0]   replay_addr;
@@ -164,7 +164,7 @@ module sfg_intake
 
   assign entry_retry = !replay_slot && held;
   assign entry_replay = replay_slot;
-  assign entry_op = replay_slot ? replay_op : port_op;
+  assign entry_op = replay_slot ? OP_W'(replay_op) : port_op;
   assign entry_tee = replay_slot ? replay_tee : port_tee;
   assign entry_qid = replay_slot ? replay_qid : port_qid;
   assign entry_line = replay_slot ? replay_addr[ADDR_W-1:BANK_W] : port_addr[ADDR_W-1:BANK_W];
@@ -218,13 +218,13 @@ module sfg_intake
       .gated_clk(park_clk)
     );
 
-    logic [OP_W-1:0]   op;
+    logic [DEVICE_OP_W-1:0] op;
     logic [TEE_W-1:0]  tee;
     logic [QID_W-1:0]  qid;
     logic [ADDR_W-1:0] addr;
 
     always_ff @(posedge park_clk) begin
-      op <= port_op;
+      op <= port_op[DEVICE_OP_W-1:0];
       tee <= port_tee;
       qid <= port_qid;
       addr <= port_addr;

@@ -21,6 +21,9 @@ package sfg_pkg;
 
   // Port fields
   localparam int OP_W = 4;
+  // Device opcodes (1 to 3) have their top two bits clear, so queues that hold only
+  // device requests keep the low two bits
+  localparam int DEVICE_OP_W = 2;
   localparam int QID_W = 14;
   localparam int VERDICT_W = 3;
   localparam int TID_W = 5;
