@@ -34,3 +34,5 @@ run9,cbf8cff,5_2_route,not read,not read,not read,0,0 router markers after 7 pas
 run9,cbf8cff,5_4_eco (after its route),14.4 (own extraction; SS),0.0,5.6 (own extraction; FF; 223 hold buffers),0,0 router markers after 7 passes,see record
 run9,cbf8cff,6_final (make signoff; SIGNOFF PASS),14.4 (extracted; both modes; SS TT FF),0.0,5.6 (func and shift FF; extracted),0,pass on 139 of 693 windows,12055
 run9-release,2e2c073,6_final (signoff run --release on run 9's database),14.4 (extracted),0.0,5.6 (extracted),0,pass on 139 of 693 windows,12055
+rtl-control,625d976,1_2_yosys (run 9's synthesized netlist; rtl check alone),not timed,not timed,not timed,not routed,not routed,see rtl_equivalence
+rtl-trial,e695cf6,1_2_yosys (changed RTL; rtl check alone; every point proved),not timed,not timed,not timed,not routed,not routed,see rtl_equivalence
