@@ -41,10 +41,17 @@ set interfaces [setting COMPARE_PORTS {
 set corners {slow fast}
 set checks {setup hold max min}
 
+# Classes of the ports that the SDC bounds by a path delay
+set path_classes [setting COMPARE_PATH_CLASSES {
+  resets *_rst_n
+  scan scan_*
+}]
+
 # Table of both sides
 if {$side eq "table"} {
   set figures {}
   set references {}
+  set trees {}
   foreach corner $corners {
     foreach source {flat model} {
       set path [readable [file join $output ${source}_$corner.txt]]
@@ -59,6 +66,10 @@ if {$side eq "table"} {
           reference {
             lassign $line - clock pin early late
             dict set references $corner $source $clock [list $pin $early $late]
+          }
+          tree {
+            lassign $line - clock rf early late
+            dict set trees $corner $source [list $clock $rf] [list $early $late]
           }
           complete {
             set complete 1
@@ -142,46 +153,91 @@ if {$side eq "table"} {
     puts $table ""
   }
 
-  # Largest difference over every port
-  # Every path delay of the SDC ignores clock latency and has no reference
-  # pin, so its slacks compare directly, while the model times it from the
-  # clock pin like any other port.
-  foreach {kind index title} {
-    clock 1 "Largest figure difference over every clocked check (ps)"
-    "path delay" 0 "Largest slack difference over every path delay (ps)"
-  } {
-    puts $table "## $title\n"
-    puts $table "| Corner | Check | Ports | Port | Flat | Model | Difference |"
-    puts $table "|---|---|---:|---|---:|---:|---:|"
-    foreach corner $corners {
-      foreach check $checks {
-        set worst {}
-        set count 0
-        dict for {key values} [dict get $figures $corner flat] {
-          lassign $key port key_check clock
-          set path_delay [string match "* path delay" $clock]
-          if {$key_check ne $check || $path_delay != ($kind eq "path delay")} {
-            continue
-          }
-          if {![dict exists $figures $corner model $key]} {
-            continue
-          }
-          incr count
-          set flat [lindex $values $index]
-          set model [lindex [dict get $figures $corner model $key] $index]
-          set difference [expr {$model - $flat}]
-          if {![llength $worst] || abs($difference) > abs([lindex $worst 3])} {
-            set worst [list $port $flat $model $difference]
+  # Differences by port class
+  # A clocked check compares the port's figure and a path delay its slack,
+  # since every path delay of the SDC ignores clock latency while the model
+  # times it from the clock pin like any other port. The safe side is a
+  # larger setup, hold or late clock-to-output, a smaller early
+  # clock-to-output or insertion delay, and a smaller slack.
+  # The tolerance is half the 0.01 ps to which both sides write their figures.
+  set safe_signs {setup 1 hold 1 max 1 min -1}
+  set tolerance 0.005
+  set classes {}
+  foreach corner $corners {
+    dict for {key values} [dict get $figures $corner flat] {
+      if {![dict exists $figures $corner model $key]} {
+        continue
+      }
+      lassign $key port check clock
+      set model_values [dict get $figures $corner model $key]
+      if {[string match "* path delay" $clock]} {
+        set class ""
+        foreach {name pattern} $path_classes {
+          if {[string match $pattern $port] && $class eq ""} {
+            set class $name
           }
         }
-        if {$count} {
-          lassign $worst port flat model difference
-          puts $table "| [dict get $labels $corner] | [dict get $names $check] | $count | $port | $flat | $model | [format %.2f $difference] |"
+        if {$class eq ""} {
+          fail "no class for the path delay port $port"
+        }
+        set measure "[dict get $names $check], path delay slack"
+        set sign -1
+        set difference [expr {[lindex $model_values 0] - [lindex $values 0]}]
+      } else {
+        set class "$clock [expr {$check in {setup hold} ? "inputs" : "outputs"}]"
+        set measure [dict get $names $check]
+        set sign [dict get $safe_signs $check]
+        set difference [expr {[lindex $model_values 1] - [lindex $values 1]}]
+      }
+      dict lappend classes [list $corner $class $measure $sign] [list $difference $port]
+    }
+    if {![dict exists $trees $corner flat]} {
+      fail "no insertion delay on the flat side at $corner"
+    }
+    dict for {key values} [dict get $trees $corner flat] {
+      if {![dict exists $trees $corner model $key]} {
+        lappend mismatches "$corner: clock $key has no clock tree arcs in the model"
+        continue
+      }
+      lassign $key clock rf
+      foreach bound {early late} index {0 1} sign {-1 1} {
+        set difference [expr {[lindex [dict get $trees $corner model $key] $index] - [lindex $values $index]}]
+        dict lappend classes [list $corner "clock pins" "insertion delay, $bound" $sign] [list $difference "$clock $rf"]
+      }
+    }
+  }
+  puts $table "## Model less netlist by port class (ps)\n"
+  puts $table "| Corner | Port class | Check | Safe when | Ports | Smallest | Largest | Least safe |"
+  puts $table "|---|---|---|---|---:|---:|---:|---|"
+  set optimistic {}
+  set ranked {}
+  foreach key [dict keys $classes] {
+    set class [lindex $key 1]
+    set rank [expr {[dict exists $path_classes $class] ? 1 : $class eq "clock pins" ? 2 : 0}]
+    lappend ranked [list $rank {*}$key]
+  }
+  foreach corner $corners {
+    foreach key [lsort -integer -index 0 [lsort -index 2 [lsort -index 3 $ranked]]] {
+      lassign $key - key_corner class measure sign
+      set key [lrange $key 1 end]
+      if {$key_corner ne $corner} {
+        continue
+      }
+      set entries [lsort -real -index 0 [dict get $classes $key]]
+      set least [lindex $entries [expr {$sign > 0 ? 0 : "end"}]]
+      set smallest [lindex $entries 0 0]
+      set largest [lindex $entries end 0]
+      set ports [llength [lsort -unique [lmap entry $entries {lindex $entry 1}]]]
+      puts $table [format "| %s | %s | %s | %s | %d | %.2f | %.2f | %s |" [dict get $labels $corner] $class \
+        $measure [expr {$sign > 0 ? ">= 0" : "<= 0"}] $ports $smallest $largest [lindex $least 1]]
+      foreach entry $entries {
+        if {$sign * [lindex $entry 0] < -$tolerance} {
+          lappend optimistic "[dict get $labels $corner] $class, $measure: [lindex $entry 1] [format %.2f [lindex $entry 0]]"
         }
       }
     }
-    puts $table ""
   }
+  puts $table ""
 
   # Reference pins of the port budgets
   puts $table "## Clock arrival at the budgets' reference pin (ps)\n"
@@ -205,6 +261,13 @@ if {$side eq "table"} {
     foreach mismatch $mismatches {
       puts $table "- $mismatch"
     }
+    puts $table ""
+  }
+  if {[llength $optimistic]} {
+    puts $table "## Optimistic model arcs\n"
+    foreach entry $optimistic {
+      puts $table "- $entry"
+    }
   }
   close $table
   set stream [open [file join $output model_compare.md]]
@@ -213,6 +276,10 @@ if {$side eq "table"} {
   if {[llength $mismatches]} {
     fail "[llength $mismatches] checks are on one side only"
   }
+  if {[llength $optimistic]} {
+    fail "[llength $optimistic] model figures are on the optimistic side of the netlist's"
+  }
+  puts "model_compare: every model figure equals the netlist's or lies on its safe side"
   exit
 }
 
@@ -243,7 +310,15 @@ switch -- $side {
   }
   model {
     read_lef [readable [file join $views jaipur_sfg.lef]]
-    read_liberty [readable [file join $views jaipur_sfg_$corner.lib]]
+    set max_library [readable [file join $views jaipur_sfg_$corner.lib]]
+    set min_library [file join $views jaipur_sfg_${corner}_min.lib]
+    if {[file exists $min_library]} {
+      read_liberty -max $max_library
+      read_liberty -min [readable $min_library]
+    } else {
+      puts "model_compare: no min library, so $max_library serves both analyses"
+      read_liberty $max_library
+    }
 
     # Wrapper with the netlist's ports
     set stream [open $netlist]
@@ -351,7 +426,18 @@ if {$side eq "flat"} {
 }
 set ::clock_tree_built 1
 read_sdc $sdc_file
-report_clock_latency
+
+# Insertion delay of each clock, inside the model's clock pin on the model side
+# The report also brings the timing up to date, which the arrival queries
+# below need.
+sta::redirect_string_begin
+if {$side eq "model"} {
+  report_clock_latency -include_internal_latency -digits 5
+} else {
+  report_clock_latency -digits 5
+}
+set report [sta::redirect_string_end]
+puts $report
 
 # Budgets' reference pins
 foreach entry [array names ::clock_arrival::chosen] {
@@ -370,6 +456,13 @@ dict for {clock pins} $references {
     set early [expr {[[sta::vertex_worst_arrival_path_rf $vertex rise min] arrival] - $edge}]
     set late [expr {[[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival] - $edge}]
     puts $results [list reference $clock $pin [ps $early] [ps $late]]
+  }
+}
+foreach line [split $report "\n"] {
+  regexp {^Clock (\S+)$} $line -> clock
+  regexp {^(rise|fall) -> } $line -> rf
+  if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $line -> early late]} {
+    puts $results [list tree $clock $rf $early $late]
   }
 }
 
