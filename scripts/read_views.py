@@ -1124,7 +1124,8 @@ def read_liberty(views, report):
     readings = {}
     func_sdc = os.path.join(views, f"{DESIGN}_func.sdc")
     expected = sdc_port_clocks(func_sdc) if os.path.isfile(func_sdc) else {}
-    for corner in ("slow", "fast"):
+    # Each corner has a library for max analysis and one for min analysis
+    for corner in ("slow", "slow_min", "fast", "fast_min"):
         path = os.path.join(views, f"{DESIGN}_{corner}.lib")
         report.section(f"Liberty, {corner} ({path})")
         try:
@@ -1242,13 +1243,15 @@ def read_liberty(views, report):
             report.disagree(f"{corner} Liberty: {text}")
         readings[corner] = {name: (direction, {kind: len(values) for kind, values in kinds.items()})
                             for name, (direction, kinds) in per_pin.items()}
-    if len(readings) == 2 and readings["slow"] != readings["fast"]:
-        differing = sorted(name for name in set(readings["slow"]) | set(readings["fast"])
-                           if readings["slow"].get(name) != readings["fast"].get(name))
-        report.disagree(f"slow and fast Liberty differ in pins or arc kinds on {len(differing)} pins "
-                        f"(e.g. {', '.join(differing[:5])})")
-    elif len(readings) == 2:
-        report.say("\n  slow and fast Liberty carry the same pins and the same arc kinds on each pin")
+    if "slow" in readings:
+        for corner in [corner for corner in readings if corner != "slow"]:
+            differing = sorted(name for name in set(readings["slow"]) | set(readings[corner])
+                               if readings["slow"].get(name) != readings[corner].get(name))
+            if differing:
+                report.disagree(f"slow and {corner} Liberty differ in pins or arc kinds on {len(differing)} pins "
+                                f"(e.g. {', '.join(differing[:5])})")
+            else:
+                report.say(f"\n  slow and {corner} Liberty carry the same pins and the same arc kinds on each pin")
     return readings
 
 
