@@ -4199,6 +4199,45 @@ module jaipur_sfg_tb;
     sequence_end();
   endtask
 
+  task automatic test_contention();
+    logic [QID_W-1:0] qids[$];
+
+    clean_start();
+
+    // A and B allocate into sets 1 and 2 and snoop misses of other sets follow in every cycle
+    // up to cycle 37, so the bank has no free cycle. A's write gives way for 16 cycles (5 to
+    // 20) and takes cycle 21, after three new requests in a row, so the snoop of cycle 21 waits
+    // in the bank queue. B's write counts its own 16 cycles from 22 and takes cycle 38, the
+    // first without a new request. The snoop, old by then as well, follows in cycle 39 and
+    // leaves through the response queue, one cycle later than an on-schedule response.
+    sequence_begin("old_write_waits_its_own_16_cycles");
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < BANKS; bank++) begin
+      wait_cycles(12);
+      qids.delete();
+      qids.push_back(send(OP_RD_SHARED, 3, fresh_line(bank, 1), 0, VERDICT_GRANT_ALLOC));
+      qids.push_back(send(OP_RD_SHARED, 3, fresh_line(bank, 2), 0, VERDICT_GRANT_ALLOC));
+      /* verilator unroll_disable */
+      for (int offset = 2; offset < 38; offset++)
+        qids.push_back(send(OP_SNP_DATA, 0, fresh_line(bank, 8 + offset), 0, VERDICT_FILTERED));
+      wait_quiet();
+      /* verilator unroll_disable */
+      foreach (qids[index]) begin
+        longint unsigned planned = qid_time[qids[0]] + longint'(index);
+        int want = index == 21 ? 39 - 21 + LATENCY + 1 : LATENCY;
+        if (qid_time[qids[index]] != planned) begin
+          fail($sformatf("bank %0d: request %0d transferred at cycle %0d, planned for %0d", bank, index, qid_time[qids[index]],
+                         planned));
+          break;
+        end
+        if (int'(qid_latency[qids[index]]) != want)
+          fail($sformatf("bank %0d: request %0d of cycle %0d answered after %0d cycles, expected %0d", bank, index, index,
+                         qid_latency[qids[index]], want));
+      end
+    end
+    sequence_end();
+  endtask
+
   // Run control
   task automatic finish_run();
     rsp_block = 0;
@@ -4248,6 +4287,7 @@ module jaipur_sfg_tb;
       "ownership", "snoop": cycle_limit = 60000;
       "evict": cycle_limit = 120000;
       "review": cycle_limit = 400000;
+      "contention": cycle_limit = 60000;
       "walk": cycle_limit = 400000;
       "ring", "reset": cycle_limit = 200000;
       "random": cycle_limit = 400000;
@@ -4340,6 +4380,15 @@ module jaipur_sfg_tb;
       test_review();
       test_model();
       test_response_port();
+      test_contention();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "contention") begin
+      test_contention();
       test_done = 1;
     end
   end
