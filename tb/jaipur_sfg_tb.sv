@@ -13,6 +13,16 @@ module jaipur_sfg_tb;
   localparam int WALKER_BANK_WAIT = 16;
   localparam int OLD_WORK_LATENCY_LIMIT = 128;
   localparam int WORKLOAD_L = 48;
+
+  // Bank load: a request adds 2, since a writing request needs two SRAM cycles, and every
+  // cycle takes 1 away. Above 4 with the request the bank may fall behind. The load stops at
+  // 7, so that a long contended run is forgotten once the bank has been quiet.
+  localparam int BANK_LOAD_LIMIT = 4;
+  localparam int BANK_LOAD_MAX = 7;
+
+  // A request of the bank still unanswered this long after its transfer was delayed, and its
+  // write may still be to come
+  localparam int OVERDUE_CYCLES = 8;
   localparam int RESET_NS = 40;
 
   // Log sources, the banks and then the completion port
@@ -375,6 +385,7 @@ module jaipur_sfg_tb;
   longint unsigned last_walk_cycle = 0;
   longint unsigned rsp_ready_edges = 0;
   longint unsigned last_waiter_cycle [BANKS];
+  int            bank_load [BANKS];
 
   // Figures
   longint unsigned transfers = 0;
@@ -502,8 +513,10 @@ module jaipur_sfg_tb;
     end
     for (int index = 0; index < 64; index++)
       load_history[index] = 0;
-    for (int bank = 0; bank < BANKS; bank++)
+    for (int bank = 0; bank < BANKS; bank++) begin
       last_waiter_cycle[bank] = 0;
+      bank_load[bank] = 0;
+    end
   endfunction
 
   initial begin
@@ -551,13 +564,16 @@ module jaipur_sfg_tb;
         end
       end
     end
-    if (same_bank_recent > 2)
+    if (same_bank_recent > 2 || bank_load[bank_of(addr)] > BANK_LOAD_LIMIT)
       return 0;
     if (pending.exists(longint'(addr)) || early.exists(longint'(addr)))
       return 0;
-    foreach (outstanding[index])
+    foreach (outstanding[index]) begin
       if (bank_set(qid_addr[outstanding[index]]) == bank_set(addr))
         return 0;
+      if (bank_of(qid_addr[outstanding[index]]) == bank_of(addr) && qid_time[outstanding[index]] + OVERDUE_CYCLES <= cycle)
+        return 0;
+    end
     return cycle > last_rsp_ready_low + 8 && cycle > last_cmd_ready_low + 8 && !walk_window
            && cycle > last_walk_cycle + 8 && cycle > last_waiter_cycle[bank_of(addr)] + 8;
   endfunction
@@ -565,6 +581,7 @@ module jaipur_sfg_tb;
   function automatic void record_request(input request_t request);
     logic [QID_W-1:0] qid = request.qid;
     int slot = int'(cycle % 16);
+    int bank = bank_of(request.addr);
     if (qid_valid[qid])
       fail($sformatf("bench reused qid %0d while it is outstanding", qid));
     qid_valid[qid] = 1;
@@ -577,6 +594,7 @@ module jaipur_sfg_tb;
     qid_may_park[qid] = is_device(request.op) && (hold_possible[request.tee] || parked_outstanding(request.tee, cycle));
     qid_parked[qid] = qid_may_park[qid] && trigger_answered[request.tee] != 0 && trigger_answered[request.tee] <= cycle;
     qid_may_wait[qid] = is_device(request.op) && (pending.exists(longint'(request.addr)) || early.exists(longint'(request.addr)));
+    bank_load[bank] = bank_load[bank] + 2 > BANK_LOAD_MAX ? BANK_LOAD_MAX : bank_load[bank] + 2;
     qid_uncontended[qid] = uncontended_at_transfer(request.addr);
     if (trace)
       note($sformatf("request qid %0d op %0d TEE %0d line %h bank %0d set %0d%s", qid, request.op, request.tee,
@@ -932,6 +950,9 @@ module jaipur_sfg_tb;
     longint unsigned blocker;
 
     cycle++;
+    for (int bank = 0; bank < BANKS; bank++)
+      if (bank_load[bank] > 0)
+        bank_load[bank]--;
     if (walk_window)
       last_walk_cycle = cycle;
     foreach (outstanding[index]) begin
@@ -4199,8 +4220,96 @@ module jaipur_sfg_tb;
     sequence_end();
   endtask
 
+  // Writing traffic to one bank. Each set has one line of its own here, allocated and evicted
+  // in turn by one TEE, so that every request writes the directory.
+  localparam longint CONTENTION_TAG = 64'h7A5;
+  localparam int CONTENTION_TEE = 3;
+  localparam int CONTENTION_SET_BASE = 16;
+
+  bit contention_held [BANKS * SETS];
+  int contention_next [BANKS];
+  logic [QID_W-1:0] pattern_qids[$];
+  int sweep_window = 12;
+  int sweep_first = 0;
+  int sweep_count = -1;
+  int sweep_random = 0;
+
+  function automatic logic [QID_W-1:0] send_writing(input int bank, input int set_index, input int gap);
+    int key = bank * SETS + set_index;
+    bit held = contention_held[key];
+    contention_held[key] = !held;
+    return send(held ? OP_EVICT : OP_RD_SHARED, CONTENTION_TEE, line_addr(bank, set_index, CONTENTION_TAG), gap,
+                held ? VERDICT_GRANT_HIT : VERDICT_GRANT_ALLOC);
+  endfunction
+
+  // The unit is repeated until the count is sent, a 1 for a request in that cycle. With a
+  // same-set distance d, the request of cycle c goes to set c mod d, else each takes the
+  // bank's next set in turn.
+  task automatic drive_pattern(input int bank, input string unit, input int count, input int same_set_distance = 0);
+    int gap = 0;
+    int position = 0;
+    pattern_qids.delete();
+    /* verilator unroll_disable */
+    while (pattern_qids.size() < count) begin
+      if (unit.getc(position % unit.len()) == "1") begin
+        int set_index;
+        if (same_set_distance > 0) begin
+          set_index = CONTENTION_SET_BASE + position % same_set_distance;
+        end else begin
+          set_index = CONTENTION_SET_BASE + contention_next[bank];
+          contention_next[bank] = (contention_next[bank] + 1) % (SETS - CONTENTION_SET_BASE);
+        end
+        pattern_qids.push_back(send_writing(bank, set_index, gap));
+        gap = 0;
+      end else begin
+        gap++;
+      end
+      position++;
+    end
+    wait_quiet();
+    while (bank_load[bank] > 0)
+      @(posedge core_clk);
+    wait_cycles(2);
+  endtask
+
+  // Latencies of the last pattern, run-length coded ("7x12 9")
+  function automatic string pattern_latencies();
+    string text = "";
+    int run = 0;
+    /* verilator unroll_disable */
+    foreach (pattern_qids[index]) begin
+      int latency = int'(qid_latency[pattern_qids[index]]);
+      run++;
+      if (index + 1 == pattern_qids.size() || int'(qid_latency[pattern_qids[index + 1]]) != latency) begin
+        text = {text, text == "" ? "" : " ", run > 1 ? $sformatf("%0dx%0d", latency, run) : $sformatf("%0d", latency)};
+        run = 0;
+      end
+    end
+    return text;
+  endfunction
+
+  task automatic report_pattern(input string name, input int bank, output int longest, output int met, output int late);
+    longint unsigned span = qid_time[pattern_qids[pattern_qids.size() - 1]] - qid_time[pattern_qids[0]] + 1;
+    longest = 0;
+    met = 0;
+    late = 0;
+    /* verilator unroll_disable */
+    foreach (pattern_qids[index]) begin
+      int latency = int'(qid_latency[pattern_qids[index]]);
+      met += int'(qid_uncontended[pattern_qids[index]]);
+      late += int'(latency > LATENCY);
+      if (latency > longest)
+        longest = latency;
+    end
+    $display("PATTERN %-12s bank %0d requests %3d cycles %4d met-rule %3d late %3d largest %3d | %s", name, bank,
+             pattern_qids.size(), span, met, late, longest, pattern_latencies());
+  endtask
+
   task automatic test_contention();
     logic [QID_W-1:0] qids[$];
+    int longest;
+    int met;
+    int late;
 
     clean_start();
 
@@ -4215,8 +4324,8 @@ module jaipur_sfg_tb;
     for (int bank = 0; bank < BANKS; bank++) begin
       wait_cycles(12);
       qids.delete();
-      qids.push_back(send(OP_RD_SHARED, 3, fresh_line(bank, 1), 0, VERDICT_GRANT_ALLOC));
-      qids.push_back(send(OP_RD_SHARED, 3, fresh_line(bank, 2), 0, VERDICT_GRANT_ALLOC));
+      qids.push_back(send(OP_RD_SHARED, CONTENTION_TEE, fresh_line(bank, 1), 0, VERDICT_GRANT_ALLOC));
+      qids.push_back(send(OP_RD_SHARED, CONTENTION_TEE, fresh_line(bank, 2), 0, VERDICT_GRANT_ALLOC));
       /* verilator unroll_disable */
       for (int offset = 2; offset < 38; offset++)
         qids.push_back(send(OP_SNP_DATA, 0, fresh_line(bank, 8 + offset), 0, VERDICT_FILTERED));
@@ -4234,6 +4343,119 @@ module jaipur_sfg_tb;
           fail($sformatf("bank %0d: request %0d of cycle %0d answered after %0d cycles, expected %0d", bank, index, index,
                          qid_latency[qids[index]], want));
       end
+    end
+    sequence_end();
+
+    // Requests to one bank that all write, at steady rates and in bursts
+    sequence_begin("one_bank_writing_runs");
+    drive_pattern(0, "11100", 60);
+    report_pattern("3in5", 0, longest, met, late);
+    if (longest <= LATENCY)
+      fail("three writing requests in every five cycles were never delayed");
+    drive_pattern(1, "110", 60);
+    report_pattern("2in3", 1, longest, met, late);
+    drive_pattern(2, "1100", 60);
+    report_pattern("2in4", 2, longest, met, late);
+    drive_pattern(3, "111000", 60);
+    report_pattern("3in6", 3, longest, met, late);
+    drive_pattern(0, "11110000", 60);
+    report_pattern("4in8", 0, longest, met, late);
+    drive_pattern(1, "1111100000", 60);
+    report_pattern("5in10", 1, longest, met, late);
+    drive_pattern(2, "10", 60);
+    report_pattern("1in2", 2, longest, met, late);
+    drive_pattern(3, "1111000000000000", 32);
+    report_pattern("burst4", 3, longest, met, late);
+    drive_pattern(0, "111111110000000000000000", 32);
+    report_pattern("burst8", 0, longest, met, late);
+    drive_pattern(1, "1", 40);
+    report_pattern("burst40", 1, longest, met, late);
+    sequence_end();
+
+    // The fullest run that the rule allows fills the write buffer in every ten cycles. The edge
+    // run reaches a load of 4 twice, and one request more, in its cycle 1, makes the request of
+    // cycle 11 late.
+    sequence_begin("contention_rule_boundary");
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < BANKS; bank++) begin
+      drive_pattern(bank, "1110011000", 60);
+      report_pattern("rule_fullest", bank, longest, met, late);
+      /* verilator unroll_disable */
+      foreach (pattern_qids[index])
+        expect_on_time(pattern_qids[index], "fullest run within the rule");
+      drive_pattern(bank, "101001110011000000", 7);
+      report_pattern("rule_edge", bank, longest, met, late);
+      /* verilator unroll_disable */
+      foreach (pattern_qids[index])
+        expect_on_time(pattern_qids[index], "run at the rule's edge");
+      drive_pattern(bank, "111001110011000000", 8);
+      report_pattern("rule_past", bank, longest, met, late);
+      if (longest <= LATENCY)
+        fail($sformatf("bank %0d: one request past the rule delayed no request", bank));
+      if (qid_uncontended[pattern_qids[7]])
+        fail($sformatf("bank %0d: the late request of the run past the rule counted as uncontended", bank));
+
+      // A contended burst leaves a request in the bank queue past an eight-cycle gap, and its
+      // late write delays the last request of the run after the gap. Only the request still
+      // unanswered at cycle 19 marks that run as contended.
+      drive_pattern(bank, "11111110111000000001100111001100000000", 17);
+      report_pattern("rule_overdue", bank, longest, met, late);
+    end
+    sequence_end();
+
+    // Every arrival pattern in a window, from an idle bank, with requests nine cycles apart on
+    // one set. The score of each response checks the rule.
+    sequence_begin("contention_rule_sweep");
+    begin
+      int patterns = 0;
+      int requests = 0;
+      int met_total = 0;
+      int late_total = 0;
+      int longest_total = 0;
+      int last = sweep_count < 0 ? (1 << sweep_window) : sweep_first + sweep_count;
+      /* verilator unroll_disable */
+      for (int code = sweep_first; code < last; code++) begin
+        string unit = "";
+        if (code % 2 == 0)
+          continue;
+        /* verilator unroll_disable */
+        for (int position = 0; position < sweep_window; position++)
+          unit = {unit, code & (1 << position) ? "1" : "0"};
+        drive_pattern(code / 2 % BANKS, unit, $countones(code), 9);
+        /* verilator unroll_disable */
+        foreach (pattern_qids[index]) begin
+          met_total += int'(qid_uncontended[pattern_qids[index]]);
+          late_total += int'(qid_latency[pattern_qids[index]] > LATENCY);
+          if (int'(qid_latency[pattern_qids[index]]) > longest_total)
+            longest_total = int'(qid_latency[pattern_qids[index]]);
+        end
+        patterns++;
+        requests += $countones(code);
+      end
+      /* verilator unroll_disable */
+      for (int trial = 0; trial < sweep_random; trial++) begin
+        string unit = "";
+        int density = 30 + random_below(41);
+        int count = 0;
+        /* verilator unroll_disable */
+        for (int position = 0; position < 96; position++) begin
+          bit hit = position == 0 || chance(density);
+          unit = {unit, hit ? "1" : "0"};
+          count += int'(hit);
+        end
+        drive_pattern(trial % BANKS, unit, count, 9);
+        /* verilator unroll_disable */
+        foreach (pattern_qids[index]) begin
+          met_total += int'(qid_uncontended[pattern_qids[index]]);
+          late_total += int'(qid_latency[pattern_qids[index]] > LATENCY);
+          if (int'(qid_latency[pattern_qids[index]]) > longest_total)
+            longest_total = int'(qid_latency[pattern_qids[index]]);
+        end
+        patterns++;
+        requests += count;
+      end
+      $display("SWEEP window %0d from code %0d, %0d random: %0d patterns, %0d requests, %0d met the rule, %0d later than 7, largest %0d",
+               sweep_window, sweep_first, sweep_random, patterns, requests, met_total, late_total, longest_total);
     end
     sequence_end();
   endtask
@@ -4267,6 +4489,10 @@ module jaipur_sfg_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+    void'($value$plusargs("sweep_window=%d", sweep_window));
+    void'($value$plusargs("sweep_first=%d", sweep_first));
+    void'($value$plusargs("sweep_count=%d", sweep_count));
+    void'($value$plusargs("sweep_random=%d", sweep_random));
     random_state ^= 64'(seed) * 64'hD1B5_4A32_D192_ED03;
     /* verilator unroll_disable */
     for (int tee = 0; tee < TEES; tee++)
@@ -4286,8 +4512,8 @@ module jaipur_sfg_tb;
       "spread", "workload": cycle_limit = 40000;
       "ownership", "snoop": cycle_limit = 60000;
       "evict": cycle_limit = 120000;
-      "review": cycle_limit = 400000;
-      "contention": cycle_limit = 60000;
+      "review": cycle_limit = 500000;
+      "contention": cycle_limit = 400000000;
       "walk": cycle_limit = 400000;
       "ring", "reset": cycle_limit = 200000;
       "random": cycle_limit = 400000;
