@@ -5,12 +5,11 @@ A bank makes one SRAM access per cycle. A lookup issues in the cycle after its
 request is transferred, and a request that writes the directory needs a
 second access five cycles later, from the three-entry write buffer, in a
 cycle without a lookup. Two things were found in the bench's view of this.
-The mutant check left survivor 22, a write count that restarts only when the
-write buffer empties, in bank 3, which no bench case drove in a way that
-shows it. The interface's
-no-contention conditions also let requests to one bank through at three in
-every five cycles, and when they all write, a forced write delays a lookup.
-The RTL is unchanged. The bench now has a directed case for the count and
+The mutant check left survivor 22, a write count in bank 3 that restarts
+only when the write buffer empties, which no bench case drove in a way that
+shows it. The interface's no-contention conditions also let requests to one
+bank through at three in every five cycles, and when they all write, a
+forced write delays a lookup. The RTL is unchanged. The bench now has a directed case for the count and
 classes requests by a bank load that the DCOH can count at the ports.
 
 Old-write count
