@@ -7,7 +7,7 @@ against the floorplan, timing budgets across boundaries and corners, the
 clock and power plans, and the design's own hazards. Only faults that could
 be shown with a failing case were kept. The first review gave findings R1 to
 R11. A second review of the port contract gave cases S1 to S6, and the
-work on the RTL and its bench found D1 to D6. Every fix is
+work on the RTL and its bench found D1 to D7. Every fix is
 in the interface document or the specification, and each row names the test
 or run that covers it. A cell marked planned names a test or run that does
 not exist yet.
@@ -109,7 +109,7 @@ not exist yet.
    * - D1
      - Found while the RTL was written and the bench run on it. With a two-entry write buffer, three allocations to one bank in consecutive cycles followed by two more requests to that bank three and four cycles later filled the buffer before the first free bank cycle, and a forced write delayed a request that the interface counts as uncontended.
      - medium
-     - The write buffer holds three words. The specification and the microarchitecture document say so, and the contention rule of the interface keeps at most two requests to a bank in the four cycles before an uncontended one.
+     - The write buffer holds three words. The specification and the microarchitecture document say so, and the contention rule of the interface keeps at most two requests to a bank in the four cycles before an uncontended one, and since D7 also the bank's load within 4.
      - ``bench run test=reset`` (the run that showed it), ``test=spread`` and ``test=workload``
    * - D2
      - A frame that started in the first ``ring_clk`` cycle after a ring reset ended was neither taken nor forwarded, because the frame history flop reset to 1.
@@ -136,6 +136,11 @@ not exist yet.
      - medium
      - Each queued response keeps a stamp of its push cycle, and the arbiter compares stamps modulo their range. Responses leave in push order, so the live stamps span at most the 24 queue entries and a 6-bit stamp orders them exactly.
      - bench case ``response_wait_slow_port`` (``test=review``)
+   * - D7
+     - Found by the mutant check and the bench. Requests to one bank at three in every five cycles that all write met the former no-contention conditions (at most two requests to the bank in the four cycles before) but need six SRAM cycles in five. The request of cycle 11 lost its cycle to a forced write and was answered after 26 cycles, and others up to 38 cycles later in the run. The DCOH cannot tell which requests will write.
+     - medium
+     - The interface counts a load per bank (2 for each request, 1 off each cycle, within 0 to 7). A request meets no contention only with the load at most 4 just after its transfer and with no request of its bank unanswered 8 or more cycles after its transfer. The limit of 4 comes from 2N SRAM cycles for N requests against the L cycles of their run and the three writes that the buffer holds past it. The RTL is unchanged.
+     - bench cases ``one_bank_writing_runs``, ``contention_rule_boundary`` and ``contention_rule_sweep`` (``test=review``), the wider sweeps and the state search (``tests/cases/contention_search.py``) in the run record of bank contention
 
 The first review also checked these and found them sound:
 

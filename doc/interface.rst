@@ -407,16 +407,26 @@ all of these hold:
 - ``rsp_ready`` and ``cmd_ready`` were high from 8 cycles before R to R's response.
 - No request to bank ``b`` and set ``s`` was transferred in the 8 cycles before R.
 - At most two requests to bank ``b`` were transferred in the 4 cycles before R.
-- R's line was not pending, and no request to bank ``b`` in the 8 cycles before R met contention.
+- The load of bank ``b`` was at most 4 just after R's transfer. The load falls
+  by 1 at every rising edge of ``core_clk`` unless it is 0, and then rises by
+  2, to at most 7, if a request to bank ``b`` is transferred at that edge,
+  whatever the request turns out to do.
+- R's line was not pending, no request to bank ``b`` in the 8 cycles before R
+  met contention, and every request to bank ``b`` transferred 8 or more cycles
+  before R had been answered before R was transferred.
 - No request to bank ``b`` that found its line pending (one in the wait slot) was unanswered at any time from 8 cycles before R to R's response, because its repeated lookup takes a bank cycle.
 - No lock flush was active or pending from 8 cycles before R to R's response, and no parked request was waiting.
 
-Note that one pattern meets these conditions and can still be delayed.
-Requests to one bank at three in every five cycles (for example at cycles 0,
-1, 2, 5, 6, 7 and so on) that all write the directory need six bank cycles in
-five. The write buffer absorbs such a run for a while, and then a forced
-write delays a lookup, so that request is answered later than 7 cycles after
-its transfer.
+The load counts two bank cycles for every request, a lookup and a write,
+because the DCOH cannot tell which requests will write the directory. A run
+of N requests in L cycles needs up to 2N SRAM cycles, and the bank has L of
+them plus the three writes that its write buffer can hold past the run, so
+2N must stay within L + 3, which is a load of at most 4. For example,
+requests to one bank at three in every five cycles (cycles 0, 1, 2, 5, 6, 7
+and so on) reach loads 2, 3, 4, 3, 4 and 5, so the request of cycle 7 and
+those after it meet contention. If they all write, a forced write delays the
+request of cycle 11. One request in two cycles, two in four or three in six
+stays within the load.
 
 Work that meets contention is not held back for long. A request waiting in its
 bank's queue, a request in the wait slot whose line's command has completed,

@@ -263,7 +263,8 @@ uncontended can be delayed: three allocations to one bank in consecutive
 cycles, then two more requests to that bank three and four cycles later, fill
 two entries before the first free cycle comes. The third entry removes that
 case. A long run at three requests in five cycles that all write cannot be
-served by any buffer, because it needs six SRAM cycles in five.
+served by any buffer, because it needs six SRAM cycles in five, and the
+interface's bank load counts such a run as contended.
 
 Wait slot
 ^^^^^^^^^
@@ -558,9 +559,10 @@ Limits of the contention rule
 Two patterns of traffic to one bank can still be delayed or slowed.
 
 - Requests to one bank at three in every five cycles that all write need six
-  SRAM cycles in five. The interface counts them as free of bank contention,
-  but the write buffer absorbs such a run only for a while, and then a forced
-  write delays a lookup. The interface states this case.
+  SRAM cycles in five. The write buffer absorbs such a run only for a while,
+  and then a forced write delays a lookup. The interface's bank load, two
+  cycles for each request and one off each cycle, counts the run as contended
+  from its sixth request on.
 - Requests to one set closer than six cycles apart must wait for the set. The
   interface counts them as contended, and a burst of them to one bank fills
   the bank queue, so ``req_ready`` falls for a cycle or two, also during a

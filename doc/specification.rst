@@ -114,11 +114,14 @@ cycle. Lookups have the SRAMs before writes. The updated word enters a
 three-entry write buffer in the bank and is written in the next cycle that has
 no lookup, and a write is forced ahead of a lookup when the buffer is full.
 With spread traffic each bank is idle three cycles in four, so writes do not
-delay lookups. A long run of writing requests to one bank at three in every
-five cycles needs more SRAM cycles than the bank has, and the interface
-states it as the one case without contention that can be delayed. The plan had two entries, which let a short burst of
-allocations to one bank delay a request that the interface counts as
-uncontended (see the design review).
+delay lookups. A writing request needs two SRAM cycles, and the DCOH cannot
+tell which requests will write, so the interface counts a load for each bank
+from the requests alone, two cycles for each, and a request meets no
+contention only while that load stays within what the bank and its buffer
+can serve (a long run at three requests in every five cycles does not). The
+plan had two entries, which let a short burst of allocations to one bank
+delay a request that the interface counts as uncontended (see the design
+review).
 
 A new request has its bank before older work, so that a request without
 contention keeps its 7 cycles. The head of the bank queue, a wait-slot

@@ -42,14 +42,17 @@ The uncovered lines are the parity-error branch of the bank lookup, which no
 port can reach, and one ``else`` of the ring framing.
 
 Survivor 22 makes the wait count of a bank's oldest buffered write clear only
-when the write buffer empties, not when a write leaves. The write can then
-become old early, so it is written a few cycles sooner, ahead of the queue
-head, the wait slot, the walker, or a new request that follows three new
-requests of its bank in four cycles. Such a new request meets contention by
-the interface's definition, and the set-busy rule keeps every outcome and
-the order of each set, so only the timing of contended requests moves, which
-the interface leaves free. No test can catch it at the ports, and none was
-added. This is an argument from the RTL and the interface, not a proof.
+when the write buffer empties, not when a write leaves. The next write then
+becomes old at once instead of after its own 16 cycles, so it takes a cycle
+that the interface's rules for old work give to a new request. This record
+first argued that no test could see it at the ports. That was wrong: the
+interface fixes the cycles in which old work issues, so the answer cycle of
+each request of a directed run follows from it. The review run's case
+``old_write_waits_its_own_16_cycles`` puts two writes into each bank's buffer
+and then sends a snoop miss every cycle, and asserts the transfer and answer
+cycle of all 38 requests. With the survivor applied by hand to every bank it
+reports 12 errors, and the sign-off's mutant check then caught all 30 and 20
+mutants (runs/contention.rst).
 
 Three earlier survivors of the same draw were answered with directed cases
 (``retry_head_beside_wait_replay`` and ``wait_replay_under_one_bank_flood``
