@@ -276,292 +276,121 @@ budgets against the mean clock arrival, like the ring pins.
 Timing model
 ------------
 
-The Liberty models (``jaipur_sfg_slow.lib`` at SS, 0.63 V, 100 C and
-``jaipur_sfg_fast.lib`` at FF, 0.77 V, 0 C) hold, for every functional
-input, setup and hold against its clock and, for every output, a
-clock-to-output arc, all measured from the clock edge at the block's clock
-pin, so the block's insertion delay is inside them. ``core_clk`` and
-``ring_clk`` are the related clocks, as the functional SDC gives them. The
-reset pins and ``scan_in`` have setup arcs only, and ``scan_en`` and
-``test_mode`` have none, because the functional mode holds them constant.
-VDD and VSS are power pins, and the area is the die's.
+Each corner has two Liberty models of cell ``jaipur_sfg``:
+``jaipur_sfg_slow.lib`` and ``jaipur_sfg_slow_min.lib`` at SS (0.63 V,
+100 C), and ``jaipur_sfg_fast.lib`` and ``jaipur_sfg_fast_min.lib`` at FF
+(0.77 V, 0 C). The main library serves max analysis and the min library
+min analysis. They differ only in the clock-to-output tables, which hold
+the block's latest time in the main library and its earliest in the min
+library. In OpenSTA the top reads them as::
 
-The table sets the model against the block's own timing on its extracted
-netlist, for the same ports with no external load, at SS and FF
-(``make model-compare`` on run 9's views). An input's figure is its setup or hold time
-and an output's its clock-to-output time. The difference is the model's value
-less the netlist's.
+    read_liberty -max jaipur_sfg_slow.lib
+    read_liberty -min jaipur_sfg_slow_min.lib
 
-.. list-table:: Model against netlist, run 9 (ps)
+or with ``define_scene -liberty_max`` and ``-liberty_min``.
+
+Every functional input has setup and hold against its clock, and every
+output a clock-to-output arc, all measured from the clock edge at the
+block's clock pin, so the block's insertion delay is inside them.
+``core_clk`` and ``ring_clk`` are the related clocks, as the functional SDC
+gives them. The reset pins and ``scan_in`` have setup arcs only, and
+``scan_en`` and ``test_mode`` have none, because the functional mode holds
+them constant. VDD and VSS are power pins, and the area is the die's.
+
+The clock-to-output arcs are nominal. The top must derate them like its own
+cells, and with the block's 0.95 early and 1.05 late they give back the
+block's own times. The setup, hold and clock tree arcs already carry the
+block's derate, and the top does not derate them. The clock tree arcs give
+the block's earliest and latest insertion delay with that derate
+(``core_clk`` at SS: 227.7 to 328.8 ps for a rising edge), so they are
+wider than the nominal figures in section Clocks.
+
+The block bounds the resets and ``scan_in`` by a path delay that ignores
+clock latency. Their setup arcs hold the whole internal delay to the first
+flop plus its check, with no insertion delay taken off. They therefore
+hold when the top times these ports by a path delay, as the block does,
+and are pessimistic by the insertion delay when it times them against the
+clock. For the same reason the ``scan_out`` clock-to-output includes the
+insertion delay, which makes it 40 to 310 ps pessimistic against a path
+delay. In scan shift the ``shift`` SDC gives these ports' budgets, and
+``scan_in`` has no hold arc in the model.
+
+``make model-compare`` sets both models of each corner against the block's
+own extracted timing, with no external load, and fails if any arc is
+optimistic. The view step that writes the models this way was run on run
+9's database (runs/model_views.rst). Before it, the models were optimistic
+by up to 30 ps in input setup, 20 ps in input hold and 37 ps in early
+clock-to-output at SS. After it every figure equals the netlist's or lies on
+its safe side, by at most 0.02 ps, except ``scan_out`` as above.
+
+.. list-table:: Model less netlist on run 9's database, range over each class (ps)
    :header-rows: 1
-   :widths: 20 16 10 10 10 10 10 10
 
-   * - Port
+   * - Ports
      - Figure
-     - SS netlist
-     - SS model
-     - SS diff.
-     - FF netlist
-     - FF model
-     - FF diff.
-   * - ``req_valid``
-     - setup
-     - -137.5
-     - -154.6
-     - -17.1
-     - -97.2
-     - -107.6
-     - -10.4
-   * - ``req_valid``
-     - hold
-     - 215.0
-     - 197.2
-     - -17.9
-     - 144.2
-     - 133.3
-     - -10.8
-   * - ``req_addr[45]``
-     - setup
-     - -100.2
-     - -120.9
-     - -20.6
-     - -84.4
-     - -96.7
-     - -12.3
-   * - ``req_addr[45]``
-     - hold
-     - 181.8
-     - 161.4
-     - -20.4
-     - 134.9
-     - 122.2
-     - -12.7
-   * - ``req_ready``
+     - Safe side
+     - SS
+     - FF
+   * - ``core_clk`` inputs (88)
+     - setup, hold
+     - at least 0
+     - 0.01
+     - 0.01
+   * - ``core_clk`` outputs (130)
      - clock to output, late
-     - 474.7
-     - 474.7
-     - 0.0
-     - 273.9
-     - 273.9
-     - 0.0
-   * - ``req_ready``
+     - at least 0
+     - 0.01 to 0.02
+     - 0.01 to 0.02
+   * - ``core_clk`` outputs
      - clock to output, early
-     - 404.3
-     - 421.4
-     - 17.1
-     - 237.8
-     - 247.0
-     - 9.2
-   * - ``rsp_valid``
-     - clock to output, late
-     - 442.4
-     - 442.4
-     - 0.0
-     - 263.4
-     - 263.4
-     - 0.0
-   * - ``rsp_valid``
-     - clock to output, early
-     - 376.5
-     - 396.2
-     - 19.8
-     - 227.2
-     - 237.8
-     - 10.6
-   * - ``rsp_victim_addr[45]``
-     - clock to output, late
-     - 451.7
-     - 451.7
-     - 0.0
-     - 269.1
-     - 269.1
-     - 0.0
-   * - ``rsp_victim_addr[45]``
-     - clock to output, early
-     - 390.2
-     - 408.6
-     - 18.4
-     - 233.6
-     - 243.4
-     - 9.9
-   * - ``rsp_ready``
-     - setup
-     - 126.7
-     - 96.6
-     - -30.0
-     - 59.3
-     - 40.9
-     - -18.4
-   * - ``rsp_ready``
-     - hold
-     - 199.2
-     - 180.3
-     - -18.9
-     - 139.8
-     - 128.2
-     - -11.6
-   * - ``cmd_valid``
-     - clock to output, late
-     - 455.9
-     - 455.9
-     - 0.0
-     - 270.8
-     - 270.8
-     - 0.0
-   * - ``cmd_valid``
-     - clock to output, early
-     - 387.6
-     - 406.2
-     - 18.6
-     - 234.0
-     - 244.1
-     - 10.1
-   * - ``cmd_addr[45]``
-     - clock to output, late
-     - 497.4
-     - 497.4
-     - 0.0
-     - 293.0
-     - 293.0
-     - 0.0
-   * - ``cmd_addr[45]``
-     - clock to output, early
-     - 423.2
-     - 442.4
-     - 19.2
-     - 254.2
-     - 264.0
-     - 9.8
-   * - ``cmd_ready``
-     - setup
-     - 109.0
-     - 79.4
-     - -29.6
-     - 51.0
-     - 32.8
-     - -18.2
-   * - ``cmd_ready``
-     - hold
-     - 200.2
-     - 181.3
-     - -19.0
-     - 139.1
-     - 127.5
-     - -11.7
-   * - ``cmp_valid``
-     - setup
-     - -143.6
-     - -161.2
-     - -17.6
-     - -101.2
-     - -111.8
-     - -10.7
-   * - ``cmp_valid``
-     - hold
-     - 224.1
-     - 205.8
-     - -18.3
-     - 147.9
-     - 136.9
-     - -11.0
-   * - ``cmp_tid[4]``
-     - setup
-     - -147.2
-     - -164.8
-     - -17.5
-     - -97.3
-     - -108.2
-     - -10.9
-   * - ``cmp_tid[4]``
-     - hold
-     - 234.5
-     - 216.5
-     - -18.1
-     - 146.3
-     - 135.1
-     - -11.2
-   * - ``cmp_ready``
-     - clock to output, late
-     - 447.2
-     - 447.2
-     - 0.0
-     - 263.5
-     - 263.5
-     - 0.0
-   * - ``cmp_ready``
-     - clock to output, early
-     - 381.1
-     - 397.5
-     - 16.3
-     - 228.2
-     - 237.3
-     - 9.1
-   * - ``ring_in_data[7]``
-     - setup
-     - 291.7
-     - 274.3
-     - -17.4
-     - 151.7
-     - 141.8
-     - -9.9
-   * - ``ring_in_data[7]``
-     - hold
-     - 10.1
-     - 4.6
-     - -5.6
-     - 13.9
-     - 10.5
-     - -3.4
-   * - ``ring_in_frame``
-     - setup
-     - 357.8
-     - 337.3
-     - -20.5
-     - 181.8
-     - 170.5
-     - -11.3
-   * - ``ring_in_frame``
-     - hold
-     - -0.3
-     - -6.5
-     - -6.2
-     - 9.9
-     - 6.1
-     - -3.8
-   * - ``ring_out_data[7]``
-     - clock to output, late
-     - 186.2
-     - 186.2
-     - 0.0
-     - 105.3
-     - 105.3
-     - 0.0
-   * - ``ring_out_data[7]``
-     - clock to output, early
-     - 158.3
-     - 167.3
-     - 9.0
-     - 90.8
-     - 95.2
-     - 4.5
+     - at most 0
+     - -0.01 to 0.00
+     - -0.01 to 0.00
+   * - ``ring_clk`` inputs (9)
+     - setup, hold
+     - at least 0
+     - 0.01 to 0.02
+     - 0.01
+   * - ``ring_clk`` outputs (9)
+     - clock to output, late and early
+     - at least 0 and at most 0
+     - 0.01 and -0.01
+     - 0.01 and -0.01
+   * - resets (2), ``scan_in`` (8)
+     - setup against the path delay
+     - at most 0
+     - -0.01
+     - -0.01
+   * - ``scan_out`` (8)
+     - clock to output against the path delay
+     - at most 0
+     - -310.2 to -60.2
+     - -207.4 to -40.7
+   * - clock pins (2)
+     - insertion delay, earliest and latest
+     - at most 0 and at least 0
+     - -0.01 and 0.01
+     - -0.01 and 0.01
 
-The model reproduces the late clock-to-output exactly. Three differences
-come from how OpenSTA writes the model, and the top should allow for them
-until it times the block with the netlist and SPEF.
+A top that reads only the main library, as a flow with one library list a
+corner does, gets the late clock-to-output for hold too. It must then take
+the following from the model's early clock-to-output (run 9's database).
 
-- The input setup and hold times carry no on-chip variation derate, so they
-  are optimistic by about 5% of the internal path and clock latency, up to
-  30 ps at SS (``rsp_ready``) and 18 ps at FF.
-- Each output has one clock-to-output arc, from the late analysis, which the
-  top also uses for hold. The early clock-to-output of the netlist is up to
-  37 ps shorter at SS and 21 ps at FF (``cmd_tid[4]``), so a hold check at the
-  DCOH should subtract that much.
-- The reset and scan ports are bounded in the block by ``set_max_delay
-  -ignore_clock_latency``. The model folds the clock latency into their arcs,
-  so their figures are wrong by about the insertion delay and should not be
-  used. In functional operation these ports carry no timed transfer, since
-  the resets pass a synchronizer and scan is idle, and in scan shift the
-  ``shift`` SDC gives their budgets.
+.. list-table:: Margin without the min library (ps)
+   :header-rows: 1
+
+   * - Outputs
+     - SS
+     - FF
+   * - ``core_clk``
+     - 37
+     - 21
+   * - ``ring_clk``
+     - 10
+     - 5
+
+The Liberty model serves only for early timing. The top's sign-off uses
+the netlist with its SPEF.
 
 Hand-off views
 --------------
@@ -585,7 +414,7 @@ read back as the top will read it (``make read-views``, which runs
    * - SPEF
      - 79,340 nets with 119.0 pF in all, one for every net of the netlist with two or more pins. It was extracted with the platform's OpenRCX rules, which hold one nominal RC model (index 0) and name no corner, so it serves both SS and FF, as in the sign-off.
    * - Liberty
-     - See section Timing model. Every functional input has setup and hold arcs and every output a clock-to-output arc, against the clock that the functional SDC gives the port.
+     - See section Timing model. Every functional input has setup and hold arcs and every output a clock-to-output arc, against the clock that the functional SDC gives the port. The readback of the views from the changed view step read the min libraries too, with the same pins and arc kinds as the main ones.
    * - SDC
      - ``func`` and ``shift`` as signed off, written by OpenSTA with every command resolved. The port budgets are referred to the port registers' mean clock arrival through ``-reference_pin`` on one internal clock pin per clock, so they hold with the netlist and not with the Liberty model.
    * - Pin-order file
@@ -610,7 +439,11 @@ read back as the top will read it (``make read-views``, which runs
    * - Liberty, SS and FF
      - ``jaipur_sfg_slow.lib``, ``jaipur_sfg_fast.lib``
      - ``make views``
-     - run 9's database, ``make views`` at 2e2c073
+     - run 9's database, ``make views`` at 2e2c073, before the view step wrote safe-sided arcs; the changed step was run on run 9's database at 4e3ac60 into a scratch folder (runs/model_views.rst)
+   * - Liberty for min analysis, SS and FF
+     - ``jaipur_sfg_slow_min.lib``, ``jaipur_sfg_fast_min.lib``
+     - ``make views``
+     - the changed step on run 9's database at 4e3ac60, scratch folder only
    * - Netlist
      - ``jaipur_sfg.v``
      - ``make views``
