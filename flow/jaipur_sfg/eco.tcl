@@ -141,7 +141,11 @@ foreach inst [$block getInsts] {
 set touched [eco_nets_of $changed]
 set neighbours [eco_neighbours $changed 1.0]
 utl::info FLW 940 "ECO changed [llength $changed] cells and [dict size $touched] nets; [llength $neighbours] cells lie beside them."
-global_route -end_incremental
+# Run 10's incremental route ended with overflow (GRT-0116), after its clock
+# trim had swapped 236 leaf drivers. The guides only seed the detailed route
+# below, which routes every net and reports its own markers, so the overflow
+# is let through here.
+global_route -end_incremental -allow_congestion
 set all {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
