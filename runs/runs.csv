@@ -36,3 +36,7 @@ run9,cbf8cff,6_final (make signoff; SIGNOFF PASS),14.4 (extracted; both modes; S
 run9-release,2e2c073,6_final (signoff run --release on run 9's database),14.4 (extracted),0.0,5.6 (extracted),0,pass on 139 of 693 windows,12055
 rtl-control,625d976,1_2_yosys (run 9's synthesized netlist; rtl check alone),not timed,not timed,not timed,not routed,not routed,see rtl_equivalence
 rtl-trial,e695cf6,1_2_yosys (changed RTL; rtl check alone; every point proved),not timed,not timed,not timed,not routed,not routed,see rtl_equivalence
+run10,e695cf6,5_1_grt (make signoff),0.6 (flow estimate; SS),0.0,10.0 (flow estimate; 706 hold buffers),0,not routed,see record
+run10,e695cf6,5_2_route,not read,not read,not read,0,0 router markers after 7 passes (pass 0: 19822),see record
+run10,e695cf6,5_4_eco (stopped: GRT-0116 at its incremental global route),-26.3 before repair (own extraction; SS),not read,-16.7 before repair (own extraction; FF),overflow,not routed,see record
+run10b,d4c31f9 + 608e153's mend,5_4_eco (after its route; copy of run 10's routed database),11.0 (own extraction; SS),0.0,-11.9 (own extraction; FF; one scan input),0,0 router markers after 7 passes (pass 0: 20086),see record
