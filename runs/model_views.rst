@@ -225,3 +225,23 @@ Not checked
   scratch folder (final DEF, sign-off netlist, flow log and clock table are
   not there), none of them of the Liberty models.
 - The views were not rebuilt in a full ``make signoff``.
+
+On run 10b's database
+---------------------
+
+``make views`` and ``make model-compare`` then ran on run 10b's final
+database (runs/signoff_run10.rst), in a worktree at d4c31f9. The view step
+moved these arcs at SS (the FF figures are smaller)::
+
+    views: slow min clock-to-output arcs moved on 294 of 294 tables, by -32.23 to -8.38 ps
+    views: slow hold_rising arcs moved on 194 of 194 tables, by 5.11 to 23.30 ps
+    views: slow setup_rising arcs moved on 214 of 214 tables, by 13.60 to 314.39 ps
+
+and the comparison ended::
+
+    model_compare: every model figure equals the netlist's or lies on its safe side
+
+Every class lies within 0.02 ps of the netlist on its safe side at SS and
+FF, except ``scan_out``, whose clock-to-output keeps the insertion delay and
+is 58 to 339 ps pessimistic against its path delay at SS (37 to 236 ps at
+FF).
