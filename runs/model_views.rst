@@ -220,10 +220,12 @@ Not checked
   and clock tree arcs already carry it.
 - The models are written in functional mode. ``scan_in`` has no hold arc,
   and scan shift is timed with the netlist and the shift SDC.
-- ``read-views`` read both main libraries with no disagreement, but it does
-  not read the min libraries. Five of its readings could not be made in the
-  scratch folder (final DEF, sign-off netlist, flow log and clock table are
-  not there), none of them of the Liberty models.
+- ``read-views`` read both main libraries with no disagreement. It did not
+  read the min libraries then; it has read them since e136f38, and on run
+  10b's views it found all four libraries with the same pins and arc kinds.
+  Five of its readings could not be made in the scratch folder on run 9's
+  database (final DEF, sign-off netlist, flow log and clock table are not
+  there), none of them of the Liberty models.
 - The views were not rebuilt in a full ``make signoff``.
 
 On run 10b's database
