@@ -890,7 +890,9 @@ def read_netlist(views, results, signoff, report):
                             f"the view {instances} and {nets}")
     simulated = os.path.join(signoff, "gatesim", "final", "flat.sv")
     build = os.path.join(signoff, "gatesim", "final", "build.log.cmd")
-    if os.path.isfile(build) and simulated not in open(build).read():
+    # The command line may name the folder through a link of the build folder
+    named = open(build).read() if os.path.isfile(build) else ""
+    if os.path.isfile(build) and simulated not in named and os.path.realpath(simulated) not in named:
         report.fail(f"{build} does not name {simulated}, so the simulated netlist is unknown")
     elif os.path.isfile(simulated):
         text = open(simulated).read()
