@@ -119,3 +119,85 @@ repairs hold with a 10 ps margin and buffers pins within 3% of the slew
 limit on the extraction of the old wires, and rerouting every net moved
 these few past both margins. They are what a last, small ECO on the routed
 database has to fix.
+
+Sign-off of run 10b
+-------------------
+
+``signoff run signoff/jaipur_sfg.toml -j 8`` on run 10b's final database, in
+the same worktree, ended SIGNOFF FAIL on three checks::
+
+    FAIL  electrical   11 of 13 items passed, 482 s
+            fail slew/func/FF: 8 pins over; worst _105715_/C2 0.3232 ns (at most 0.32), _099853_/C2 0.3231 ns (at most 0.32)
+    FAIL  slack        34 of 36 items passed, 490 s
+            fail hold/shift/FF: -0.007562 ns (at least 0), scan_in[0] to g_bank[0].bank.lfsr[12]$_SDFF_PN0_/SI; 1 of 34016 endpoints miss, by 0.007562 ns in all
+    PASS  rtl          6 of 6 items passed, 1904 s
+    FAIL  record       19 of 20 items passed, 0 s
+            fail excepted_endpoints: 3232, recorded as 3228 (within 0.02)
+    SIGNOFF FAIL jaipur_sfg (not signed off): 26 passed; failed: slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The slew and hold misses are the ones that the ECO round's own extraction
+showed. The hold miss is on the path from ``scan_in[0]`` through the round's
+port buffer to the first flop of chain 0, in scan shift, and it is -0.5 ps at
+TT as well. The record's figures are run 8's, and the layout of the changed
+RTL covers 4 endpoints more with its exceptions (3,232 against 3,228). That
+figure moves with the layout, and the record is renewed with ``--record``
+on the database that is signed off. Every other check passed, among them
+``equiv``, ``gatesim`` (24 of 24), ``mutants`` (30 of 30 and 20 of 20),
+``drc`` (0 markers outside the stock rules on 139 of 693 windows), ``lvs``
+and ``ir``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 9
+     - Run 10b
+   * - Setup slack, both modes, worst corner (SS)
+     - +14.4 ps
+     - +11.0 ps
+   * - Hold slack, func mode, worst corner (FF)
+     - +5.6 ps
+     - +2.2 ps
+   * - Hold slack, shift mode, worst corner (FF)
+     - +5.6 ps
+     - -7.6 ps (one endpoint)
+   * - Slew at FF, worst pin (limit 0.32 ns)
+     - 0.297 ns
+     - 0.3232 ns (8 pins over)
+   * - Static IR drop, worst rail
+     - 1.62%
+     - 1.61%
+   * - Power (TT, workload run)
+     - 134.0 mW
+     - 133.2 mW
+   * - Synthesized cells (sign-off count), placed cells
+     - 67,017, 77,188
+     - 67,477, 76,980
+   * - Registers
+     - 15,277
+     - 15,251
+   * - Wire length
+     - 708 mm
+     - 709 mm
+
+The project's own checks (``make own-checks``) passed 6 of 6 on run 10b's
+database: all 8 scan chains shift (2,168 to 2,169 flops and one of 67), the
+four-state simulation shows no unknown control output, skew is 70.6 ps at SS
+and 52.8 ps at FF with insertion delays of 342.5 and 232.8 ps (limits 80 and
+350 ps), the clock table passes (worst SRAM input hold +2.2 ps at FF), hold
+buffers are 4.38% of cell area, SLVT cells 6.33%, and the outline is
+1.600:1 at 54.5%. ``make read-views`` read every view with no reading left
+undone, and ``make model-compare`` found every model figure equal to the
+netlist's or on its safe side (runs/model_views.rst).
+
+What remains
+------------
+
+Run 10b is not a clean build: it resumed from a copy of run 10's routed
+database. A clean ``make signoff`` of the current commit will meet the same
+ECO round, and unless its reroute lands differently it will leave misses of
+the same kind. The flow lacks a last, small ECO on the routed database that
+repairs such misses on the new wires and routes only the nets it changes.
+That, a clean ``make signoff``, ``--record`` on its database and
+``signoff run --release`` are the next steps. Further DRC draws were not run
+on run 10b's GDS, because the sign-off and release runs needed the cores.
