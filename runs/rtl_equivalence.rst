@@ -94,5 +94,12 @@ random cycles::
             note: compared only with scan_en = 0
             note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
 
-Run 10b is not a clean build, and it left a hold and a slew miss, so this
-shows the comparison on a real final netlist but does not sign it off.
+``signoff run --release`` on the same database, which makes a third,
+optimised reading of the RTL, proved every point as well, where run 9's
+release run had left 3,344 registers unpaired::
+
+    PASS  rtl          6 of 6 items passed, 3372 s
+
+Run 10b is not a clean build, and it left a hold and a slew miss, which the
+release run failed as the sign-off run did. So this shows the comparison on
+a real final netlist, at sign-off and at release, but releases nothing.

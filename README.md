@@ -14,25 +14,33 @@ an underestimate, as the specification explains.
 
 ![Final layout of run 9, cells and routing with the grid hidden](runs/layout.png)
 
-The design is **signed off** by run 9: one `make signoff` from a clean
+The design was **signed off** by run 9: one `make signoff` from a clean
 clone at cbf8cff built the layout from synthesis through the ECO round to
 GDS, wrote the hand-off views, and ended with `signoff run` at SIGNOFF PASS
 (29 checks passed, the rest not applicable) and all six of the project's
-own checks passing (runs/signoff_run9.rst). Every target of the
-specification is met at both corners, and the 7-cycle request-to-response
-bound is shown in simulation on the RTL and on the final netlist.
+own checks passing (runs/signoff_run9.rst). Its release run failed the
+comparison of the final netlist with the RTL, so release 1.0 has not been
+cut (section Release 1.0).
 
-The release run (`signoff run signoff/jaipur_sfg.toml --release` on the
-same database) did not pass. It failed the comparison of the final netlist
-with the RTL, which the sign-off run passes. Where the sign-off run settles
-26 compare points by random simulation, the release run read the RTL a
-second time, through Yosys' optimisation, and that reading paired too few
-registers (section Release 1.0).
+The RTL has changed since run 9 to close that comparison: the park queue,
+the replay register and the wait slot no longer keep two opcode bits that
+are zero in every reachable state, and a trial netlist of the changed RTL
+proves every compare point (runs/rtl_equivalence.rst). **The changed RTL is
+not signed off.** Its clean `make signoff` (run 10, at e695cf6) stopped in
+the ECO round on a global-route overflow. With that mended, the ECO round
+and the rest of the flow were run on a copy of run 10's routed database
+(run 10b, runs/signoff_run10.rst), which is not a clean build and left
+two misses in its sign-off run: 8 pins over the slew limit (up to
+0.3232 ns against 0.32) and one hold miss in scan shift (`scan_in[0]` to the
+first flop of chain 0, -7.6 ps at FF). Its `rtl` check proved every compare
+point of the final netlist, and its own checks all passed.
 
 ## Targets and results
 
 All figures are from run 9 (`make signoff` at cbf8cff, with its sign-off
 run and own checks on the final database) unless the row names another run.
+Run 9 built the RTL before e695cf6. Run 10b's figures for the current RTL,
+which is not signed off, are in runs/signoff_run10.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -63,59 +71,50 @@ each figure (runs/signoff_run9.rst for this run).
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section. Its RTL, constraints and
-flow scripts up to the final database are those of cbf8cff, from which run
-9's `make signoff` built the signed-off database. The commits
-since change the view step (`flow/jaipur_sfg/views.tcl`: the LEF's M8 and
-M9 obstructions, the Liberty's power pins and area, the model written
-without port loads), add the view readback and model comparison, and
-change documents and records.
+Release 1.0 has not been cut. An earlier release section, added at
+a6a7691, named run 9's database (built at cbf8cff) as release 1.0, but its
+release bar had failed: `signoff run --release` on that database ended
+SIGNOFF FAIL on `rtl` alone (runs/release_run9.rst). That section stood
+with its release bar failed and is withdrawn here.
 
-The hand-off views are built by `make views` into `build/views` (GDS, LEF
-abstract, Liberty at SS and FF, netlist, SPEF, SDC of `func`, `shift` and
-the model, pin order, scan chains), and the clock table by `make
-clock-table`. For this release they were rebuilt at 2e2c073 from run 9's
-final database, read back with `make read-views` and set against the
-block's own timing with `make model-compare`. The integration notes give
-what was read from each.
+The failure came from 26 compare points that the sign-off's `rtl` check
+left to random runs: bits 2 and 3 of the stored opcode in each bank's wait
+slot, in the eight park queue entries and in the replay register. The check
+gave the same 26 points on run 9's synthesized netlist alone, and the
+synthesis log names none of these registers, so no synthesis or layout step
+made them. Only device requests (opcodes 1 to 3) enter that storage, so the
+bits are zero in every reachable state. The RTL now keeps the low two bits
+there (e695cf6), and the check proves every point on a trial netlist of it
+(runs/rtl_equivalence.rst). On run 10b's final netlist (the changed RTL,
+not a clean build) both the sign-off run's and the release run's `rtl`
+checks proved every point, the release run's also through its optimised
+reading of the RTL (`PASS rtl 6 of 6 items passed`, an empty
+`points.txt`). That release run failed the same slack and slew items as
+the sign-off run, so it does not release anything.
 
-`signoff run --release` on run 9's database, at 2e2c073 beside the
-sign-off run, ended SIGNOFF FAIL with 28 checks passed and `rtl` failed
-(runs/release_run9.rst):
-
-    FAIL  rtl          5 of 6 items passed, 3891 s
-            fail registers: 3353 of 15317 registers' next states differ from the RTL
-
-The sign-off run's `rtl` check on the same database proves 15,544 of 15,570
-registers equal to the RTL and settles the other 26 (two opcode bits of
-each bank's wait slot, `wait_op[3:2]`, and their neighbours) by 64 random
-runs of 20,000 cycles with no difference. The release run ran no random
-simulation. After the same first reading it read the RTL a second time
-through Yosys' optimisation (its folder `rtl/read_slang-optimised`), and
-that reading left 3,344 registers without a partner, among them the
-`hit_state` and `hit_tee` registers that the netlist keeps. We take this as
-the command's second reading failing on this design rather than a
-difference of the netlist, but that has not been shown, so the release bar
-stays open.
+Release 1.0 will be the commit whose clean `make signoff` passes and whose
+database passes `signoff run --release`. The clean run at e695cf6 (run 10)
+stopped in its ECO round, whose incremental global route now lets its
+overflow through to the detailed route (runs/signoff_run10.rst). The views
+of the changed view step, the contention rule and the new bench cases are in
+place for that run.
 
 ## Open items
 
-- The release run's `rtl` check (above). Which synthesis step made the
-  26 `wait_op` points hard to prove has not been traced.
-- The mutant that holds bank 3's `pick_write` at 0 survives the testbench
-  (29 of 30 caught, above the limit). A test that makes the write buffer's
-  choice visible is still to be written.
-- One request pattern meets the interface's conditions for the 7-cycle
-  bound and can still be delayed: three writing requests to one bank in
-  every five cycles need six bank cycles in five. It was found by reading
-  the RTL and has not been simulated. The interface states it.
+- Release 1.0 (above): a clean `make signoff` at the current commit and
+  `signoff run --release` on its database have not been run. Run 10b, the mended ECO round on run 10's routed database, left 8 slew
+  pins (up to 0.3232 ns against 0.32) and one shift-mode hold miss (-7.6 ps
+  at FF), which appeared when the round rerouted every net after its
+  repairs. The flow has no last, small ECO on the routed database for such
+  misses yet (runs/signoff_run10.rst).
+- The DRC deck samples 139 of the die's 693 windows per draw. A second draw
+  (`--seed 2`) on run 8's GDS also passed. Further draws are planned on the
+  release GDS, which does not exist yet, and the rest of the die has not
+  been read by the deck.
 - In the frozen RTL, a stale evict of a line that its TEE never held goes
   unlogged, and a request that found its line pending has no stated bound
   on its answer once the line's command completes. The interface states
   both, with a case each.
-- The DRC deck samples 139 of the die's 693 windows. A second draw
-  (`--seed 2`) on run 8's GDS also passed. The rest of the die has not been
-  read by the deck.
 - The ECO round routes every net again (75 minutes of run 9's 4 hours 46
   minutes), because this OpenROAD's router routes every net that keeps a
   guide. Clearing the guides of untouched nets is the mend
@@ -123,11 +122,15 @@ stays open.
 - Ordering the scan chains by clock leaf cut the hold buffers at the tree
   step from 5,865 to 1,881 in a trial, but cost setup margin, and is not in
   the flow (runs/scan_restitch.rst).
-- The Liberty models' input arcs carry no on-chip variation derate and
-  each output has one clock-to-output arc, so the model is optimistic by
-  up to 30 ps in setup and 37 ps in early clock-to-output at SS against the
-  netlist (integration notes, section Timing
-  model).
+- The Liberty models of the changed view step were read back and compared
+  on run 9's database only, in a scratch folder (runs/model_views.rst). A
+  top that reads only the main library of each corner must still take 37 ps
+  (SS) and 21 ps (FF) off the early clock-to-output of the `core_clk`
+  outputs (integration notes, section Timing model).
+- The bank contention rule was shown on one bank driven from idle, by the
+  bench's sweep and a state search of a model of the issue logic; mixed
+  traffic to four banks meets it only through the random runs
+  (runs/contention.rst).
 
 ## Using the repository
 
@@ -150,9 +153,10 @@ that need no placement run beside the flow, and the checks of the placed
 database run side by side once it is placed. Each step's output is printed
 whole when it ends, with its time, and the last line counts the steps that
 passed and failed. On a clean clone with an empty HOME it passed 7 of 7 in
-1,168 s at 2e2c073, beside run 9's own checks (placement 978 s, the
-sign-off of the sources 279 s). The commits after 2e2c073 change only
-documents and run records.
+920 s at d4c31f9, beside run 10's ECO round (the sign-off of the sources
+258 s, with the new bench cases and all 30 and 20 mutants caught). The
+commits after d4c31f9 change the ECO round's global route, the view
+readback, documents and run records.
 
 Other targets: `make flow` (synthesis to GDS, into `build/flow`, with the
 stages `synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final`),
@@ -170,7 +174,9 @@ The `eco` stage works on the routed database in two sessions. The first
 extracts it with the sign-off rules and trims the clock tree on those
 parasitics (runs/clock_trim.rst). The second buffers the scan inputs and the
 slow nets, repairs setup and hold at both corners with margins, and routes
-the block again. It routes every net again, because this OpenROAD's router
+the block again. Its incremental global route lets overflow through, since
+the detailed route that follows routes every net and reports its own
+markers. It routes every net again, because this OpenROAD's router
 routes every net that keeps a guide (runs/eco_route.rst), so the stage
 takes about as long as the first detailed route.
 
