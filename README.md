@@ -7,9 +7,10 @@ environment (TEE) that owns each line. It answers host snoops, rejects device
 requests to lines of another TEE, orders requests behind pending write-backs,
 and flushes a TEE's lines when its interface locks or leaves the run state.
 The block is built flat in ASAP7 at 1.0625 GHz (941 ps): four banks of 256
-sets by 12 ways in sixteen `fakeram_256x128` SRAMs. The frozen RTL
-synthesizes to about 67,000 cells (67,017 counted by the sign-off), and the
-final layout of run 9 holds 77,188 placed cells. The plan's 50,000 cells was
+sets by 12 ways in sixteen `fakeram_256x128` SRAMs. The RTL synthesizes to
+about 67,000 cells (67,017 counted by the sign-off in run 9, and 67,477 for
+the current RTL in run 10b), and the final layout of run 9 holds 77,188
+placed cells. The plan's 50,000 cells was
 an underestimate, as the specification explains.
 
 ![Final layout of run 9, cells and routing with the grid hidden](runs/layout.png)
@@ -160,7 +161,8 @@ readback, documents and run records.
 
 Other targets: `make flow` (synthesis to GDS, into `build/flow`, with the
 stages `synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final`),
-`make views` (GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC,
+`make views` (GDS, LEF abstract, Liberty at SS and FF for max and for min
+analysis, netlist, SPEF, SDC,
 pin order and scan chains, into `build/views`), `make read-views` and
 `make model-compare` (the views read back as the top reads them, and the
 Liberty models set against the block's own extracted timing, into
