@@ -154,10 +154,9 @@ that need no placement run beside the flow, and the checks of the placed
 database run side by side once it is placed. Each step's output is printed
 whole when it ends, with its time, and the last line counts the steps that
 passed and failed. On a clean clone with an empty HOME it passed 7 of 7 in
-920 s at d4c31f9, beside run 10's ECO round (the sign-off of the sources
-258 s, with the new bench cases and all 30 and 20 mutants caught). The
-commits after d4c31f9 change the ECO round's global route, the view
-readback, documents and run records.
+888 s at 78e60f6, beside run 10b's release run (the sign-off of the sources
+222 s, with the new bench cases and all 30 and 20 mutants caught). The
+commits after 78e60f6 change only the README.
 
 Other targets: `make flow` (synthesis to GDS, into `build/flow`, with the
 stages `synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final`),
