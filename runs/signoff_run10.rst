@@ -200,7 +200,7 @@ the same kind. The flow lacks a last, small ECO on the routed database that
 repairs such misses on the new wires and routes only the nets it changes.
 That, a clean ``make signoff``, ``--record`` on its database and
 ``signoff run --release`` are the next steps. ``signoff run --release`` on
-run 10b's database (``-j 4``, beside the sign-off run, 12:01 to 13:10) ended
+run 10b's database (``-j 4``, beside the sign-off run, 12:01 to 13:12) ended
 as the sign-off run did, with ``rtl`` passing::
 
     SIGNOFF FAIL jaipur_sfg (not signed off): 26 passed; failed: slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults Further DRC draws were not run
