@@ -40,9 +40,19 @@ route:
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
 
+# The ECO round routes every net again, and a last repair on its routed
+# database fixes what that moved, routing only the nets that it changes.
+ECO_REPAIR = $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
+
 eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/clock_trim.tcl RUN_LOG_NAME_STEM=5_4_clock_trim
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_4_eco.odb
+	$(ECO_REPAIR)
+
+.PHONY: eco-repair
+eco-repair:
+	$(ECO_REPAIR)
 
 final:
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
@@ -240,8 +250,8 @@ bad-layout:
 	grep -q "^FAIL outline: aspect ratio 1.000:1" build/layoutcheck/bad_outline.log
 
 # Sign-off from a clean build: the layout to GDS, the hand-off views, the
-# sign-off command and the project's own checks. Every step runs, and the
-# target fails at the end if any of them failed.
+# sign-off command and the project's own checks, the last two side by side.
+# Both run to their end, and the target fails if either failed.
 OWN_CHECKS := scan-shift four-state-netlist skew-insertion clock-table hold-buffer-share outline-check
 
 .PHONY: signoff signoff-run own-checks $(OWN_CHECKS)
@@ -250,10 +260,7 @@ signoff:
 	rm -rf $(BUILD_DIR) $(VIEWS) build/signoff/jaipur_sfg
 	$(MAKE) flow
 	$(MAKE) views
-	@failed=0; \
-	$(MAKE) --no-print-directory signoff-run || failed=1; \
-	$(MAKE) --no-print-directory own-checks || failed=1; \
-	test $$failed -eq 0
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-run own-checks
 
 signoff-run:
 	$(SIGNOFF) --out build/signoff/jaipur_sfg

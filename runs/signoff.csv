@@ -7,7 +7,7 @@ jaipur_sfg,bench_spread_per_cycle,1
 jaipur_sfg,cell_area_um2,12071.4
 jaipur_sfg,core_area_um2,63183.4
 jaipur_sfg,die_area_um2,65434.1
-jaipur_sfg,excepted_endpoints,3228
+jaipur_sfg,excepted_endpoints,3232
 jaipur_sfg,exceptions,20
 jaipur_sfg,hold_slack_ns,0.005553
 jaipur_sfg,max_delays_ns,10.941
