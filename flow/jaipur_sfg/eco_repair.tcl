@@ -79,7 +79,7 @@ if {[llength $changed]} {
   # keeps the guides of its global route. So the changed nets, and the nets
   # of the cells beside the changed ones (whose pin access may change), lose
   # their wires and keep their guides, and every other net keeps its wires
-  # and loses its guides. Clock nets beside them keep their wires, so the
+  # and loses its guide. Clock nets beside them keep their wires, so the
   # clock arrivals stay as the ECO round left them.
   global_route -end_incremental -allow_congestion
   set reroute [eco_nets_of $changed]
@@ -99,7 +99,61 @@ if {[llength $changed]} {
   utl::info FLW 951 "ECO repair routes [dict size $reroute] nets; $kept nets keep their wires."
 
   global_connect
-  eco_detailed_route [file join $::env(REPORTS_DIR) 5_4_eco_repair_drc.rpt]
+  set drc [file join $::env(REPORTS_DIR) 5_4_eco_repair_drc.rpt]
+  eco_detailed_route $drc
+
+  # Without its guide the router may move a kept net's wire and still be
+  # unable to clear a violation there (the first trial ended with 3 such
+  # end-of-line violations). Each net that the report names gets its guides
+  # back from the round's database and is routed again.
+  set round_db [odb::dbDatabase_create]
+  odb::read_db $round_db [file join $::env(RESULTS_DIR) 5_4_eco.odb]
+  set round_block [[$round_db getChip] getBlock]
+  set tech [ord::get_db_tech]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set file [open $drc]
+    set text [read $file]
+    close $file
+    set markers [regexp -all -- {violation type:} $text]
+    if {$markers == 0} {
+      break
+    }
+    set names [lsort -unique [lmap {all name} [regexp -all -inline -- {net:(\S+)} $text] { set name }]]
+    utl::warn FLW 952 "ECO repair: $markers violations on [llength $names] nets after routing; their guides are restored and they are routed again."
+    set again {}
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set name [string map {\\ ""} $name]
+        set net [$block findNet $name]
+      }
+      if {$net eq "NULL"} {
+        error "ECO repair: no net $name"
+      }
+      if {[$net isSpecial]} continue
+      set old [$round_block findNet $name]
+      if {$old ne "NULL" && [llength [$net getGuides]] == 0} {
+        foreach guide [$old getGuides] {
+          set box [$guide getBox]
+          set via [$guide getViaLayer]
+          if {$via ne "NULL"} {
+            set via [$tech findLayer [$via getName]]
+          }
+          set copy [odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] $via \
+            [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$guide isCongested]]
+          $copy setIsJumper [$guide isJumper]
+          $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+        }
+      }
+      dict set again $name $net
+    }
+    if {![dict size $again]} {
+      break
+    }
+    eco_unroute $again
+    eco_detailed_route $drc
+  }
+  odb::dbDatabase_destroy $round_db
   if {[check_antennas]} {
     repair_antennas
     eco_detailed_route [file join $::env(REPORTS_DIR) 5_4_eco_repair_drc.rpt]
