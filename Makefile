@@ -40,19 +40,9 @@ route:
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
 
-# The ECO round routes every net again, and a last repair on its routed
-# database fixes what that moved, routing only the nets that it changes.
-ECO_REPAIR = $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
-
 eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/clock_trim.tcl RUN_LOG_NAME_STEM=5_4_clock_trim
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_4_eco.odb
-	$(ECO_REPAIR)
-
-.PHONY: eco-repair
-eco-repair:
-	$(ECO_REPAIR)
 
 final:
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

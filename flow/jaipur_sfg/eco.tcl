@@ -83,10 +83,12 @@ foreach bterm [$block getBTerms] {
 # The flow's estimate put the long nets of the 17 slow pins below the limit;
 # extracted, they are up to 71 ps over it. repair_design estimates every net
 # again and finds nothing there, so each such net gets a buffer of its own.
-# Pins within 3% of the limit are buffered too, since the new route moves
-# wires a little (run 7's trial left 3 enable pins at 322.8 ps after it).
+# Pins within 8% of the limit are buffered too, since the new route moves
+# wires: with 3% run 7's trial left 3 enable pins at 322.8 ps, and run 10b 8
+# pins of one 47-load net at up to 323.2 ps. On run 10b's trimmed database
+# 8% takes 66 pins, against 29 at 3%.
 set slew_limit 320
-set_max_transition [expr {0.97 * $slew_limit}] [current_design]
+set_max_transition [expr {0.92 * $slew_limit}] [current_design]
 eco_buffer_slow_pins BUFx4f_ASAP7_75t_L
 set_max_transition $slew_limit [current_design]
 
@@ -94,9 +96,21 @@ set_max_transition $slew_limit [current_design]
 # Hold repair keeps a setup margin, and setup repair after it removes no
 # buffer, so neither undoes the other. Without the margin the trial met
 # hold and left setup 0.02 ps short after the new route.
+#
+# The scan inputs' buffers and nets are new in this round and have no route
+# when it repairs hold. In run 10b the path into chain 0 came out 22 ps
+# faster once routed (-11.9 ps at FF against the 10 ps margin), so their
+# earliest arrival is taken 25 ps early for the hold repair alone.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set ring_scan_in [get_ports {scan_in[7]}]
+set_input_delay {*}$::core_edge -min -25 $core_scan_in
+set_input_delay {*}$::ring_edge -min -25 $ring_scan_in
+
 set setup_margin 5
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin
+set_input_delay {*}$::core_edge -min 0 $core_scan_in
+set_input_delay {*}$::ring_edge -min 0 $ring_scan_in
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 
 # Resized cells may move as well as new ones, clock cells too

@@ -171,7 +171,7 @@ scan shift and four-state simulation of the final netlist, skew and
 insertion at SS and FF, the per-macro clock table, hold-buffer and SLVT
 share, outline), and `make model` (the Murphi models, outside CI).
 
-The `eco` stage works on the routed database in three sessions. The first
+The `eco` stage works on the routed database in two sessions. The first
 extracts it with the sign-off rules and trims the clock tree on those
 parasitics (runs/clock_trim.rst). The second buffers the scan inputs and the
 slow nets, repairs setup and hold at both corners with margins, and routes
@@ -179,12 +179,7 @@ the block again. Its incremental global route lets overflow through, since
 the detailed route that follows routes every net and reports its own
 markers. It routes every net again, because this OpenROAD's router
 routes every net that keeps a guide (runs/eco_route.rst), so the stage
-takes about as long as the first detailed route. A last repair
-(`flow/jaipur_sfg/eco_repair.tcl`, also `make eco-repair`) then reads that
-route's own extraction, buffers the pins still within 2% of the slew limit,
-repairs hold with a 4 ps margin, and routes only the nets of the cells it
-changed and of their neighbours. Every other net keeps its wires and loses
-its guide, so the router leaves it alone.
+takes about as long as the first detailed route.
 
 The SDC sets no `set_max_transition -clock_path`, so no clock-path slew check
 of its own is run. The sign-off command's clock check measures clock-pin slew
