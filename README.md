@@ -118,8 +118,12 @@ place for that run.
   both, with a case each.
 - The ECO round routes every net again (75 minutes of run 9's 4 hours 46
   minutes), because this OpenROAD's router routes every net that keeps a
-  guide. Clearing the guides of untouched nets is the mend
-  (runs/eco_route.rst). It has not been run through an ECO round.
+  guide. Clearing the guides of untouched nets lets it route only the
+  changed ones, but on a reloaded routed database it then moves a few kept
+  nets and leaves violations there that it cannot clear without their
+  guides (3 end-of-line violations in a trial of a last repair stage on run
+  10b's database, runs/eco_route.rst). That stage was withdrawn, and the
+  round repairs with wider margins instead.
 - Ordering the scan chains by clock leaf cut the hold buffers at the tree
   step from 5,865 to 1,881 in a trial, but cost setup margin, and is not in
   the flow (runs/scan_restitch.rst).
