@@ -143,7 +143,7 @@ clean:
 # output is printed whole when it ends, and the last line counts the steps
 # that passed and failed.
 SIGNOFF := signoff run signoff/jaipur_sfg.toml -j $(NUM_CORES)
-CI_STEPS := ci-function ci-model ci-place ci-place-checks ci-early ci-plan ci-four-state
+CI_STEPS := ci-function ci-eco-function ci-model ci-place ci-place-checks ci-early ci-plan ci-four-state
 CI_RESULTS := build/ci
 
 .PHONY: ci test model $(CI_STEPS)
@@ -169,6 +169,9 @@ $(CI_RESULTS)/ci-place-checks.passed $(CI_RESULTS)/ci-early.passed $(CI_RESULTS)
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+ci-eco-function:
+	$(MAKE) --no-print-directory eco-function NUM_CORES=4
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
@@ -263,6 +266,23 @@ own-checks:
 	done; \
 	echo "Own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Release 1.1
+# The ECO's RTL and bench changes are a patch, applied to a copy of the
+# sources. The copy's design file names its files from the project's root,
+# as the ECO's sign-off configuration reads them.
+ECO_COPY := build/eco/src
+
+.PHONY: eco-source eco-function
+eco-source:
+	rm -rf $(ECO_COPY)
+	mkdir -p $(ECO_COPY)
+	git ls-files -z rtl tb design.json | xargs -0 cp --parents -t $(ECO_COPY)
+	patch -p1 -d $(ECO_COPY) --fuzz=0 --no-backup-if-mismatch < eco/release_1_1.patch
+	python3 scripts/eco_design.py $(ECO_COPY) > build/eco/design.json
+
+eco-function: eco-source
+	signoff run signoff/jaipur_sfg_eco.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
 
 # Murphi models of the protocol and the bank pipeline, outside CI
 model:

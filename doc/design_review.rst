@@ -156,3 +156,79 @@ It noted that cycle 1 is about 380 um of wire at worst and keeps about 180 ps
 of slack only in LVT, so it must not be built in RVT. It also found that a ring
 access while the core alone is in reset had no defined answer. The interface
 now answers it with status 0x03.
+
+Release 1.1
+-----------
+
+The release 1.1 change was reviewed on its own, from the requirements, the
+release 1.0 interface document and the change alone. The change addresses
+what D4 and D5 left open, the unbounded wait of a ready request in the wait
+slot and the unlogged parked evict of a line that its TEE never held. The
+review gave cases V1 to V10. The fixes are in the release 1.1 text of the
+interface document and the microarchitecture document, and the bench cases
+named below run in ``test=review``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A queue head of the set of a ready wait-slot request is held until that request issues, and every request queued behind the head waits with it, whatever its set. In the worked case, with the hold as first proposed, a request of another set was answered 217 cycles after its transfer, where the interface still gave it 128.
+     - high
+     - The hold of queue heads is kept, because without it queued requests of the set can pass the waiting request one after another. The hold now starts at the ready flag, and the interface bounds such a request from its transfer or from the answer of each wait-slot request of its bank that waited while it was unanswered, whichever is later.
+     - Not covered by a directed test. The bench checks the restated bound on every request of every run, and in ``wait_slot_bound_own_set`` the snoops queued behind held heads took at most 39 cycles.
+   * - V2
+     - TEE 2's ``EVICT`` of X waits for the write-back of X for TEE 2. After the completion and before the evict issues again, a ``RD_OWN`` of X from TEE 2 allocates X in state M. The repeated evict hits its own TEE's line, is answered ``GRANT_HIT`` and invalidates the entry, so a later host snoop of X is answered ``FILTERED`` while the device holds X dirty. Release 1.0 behaves this way.
+     - high
+     - An ``EVICT`` repeated from the wait slot is answered ``FILTERED`` and never changes the directory, because its first lookup found the line pending. The set hold from the ready flag also keeps most later requests from issuing first.
+     - Not covered by a directed test. The bench's random runs accept the new answer, and its branch is covered.
+   * - V3
+     - As first proposed, a record was written at every lookup that found the line pending for another TEE, also when the answer was ``RETRY``. An evict resent every 4 cycles while the slot is taken writes about 10 records in 40 cycles to a log of 8, and other records are lost. A stale evict resent after ``RETRY``, once the line has passed to another TEE, is logged with code 1.
+     - medium
+     - A record is written only as the evict enters the wait slot, never on ``RETRY``. The interface says that a resent evict is judged as fresh and that its record may then be stale, and the integration notes say how a DCOH avoids sending one.
+     - Not covered by a directed test. The bench no longer expects a record on ``RETRY``.
+   * - V4
+     - The priority term puts ``head_ok`` and ``wait_ok``, both late, into one gate ahead of ``alt_head``, which selects the issue multiplexer on the cycle-1 path. The change had said that it added no logic level.
+     - medium
+     - No RTL change. In a trial timing of unplaced netlists of ``sfg_bank`` alone the path through ``alt_head`` grows from 9 to 10 cells and keeps more than 180 ps of slack. Registering the priority choice a cycle early is kept in reserve.
+     - Not run in the block. Placed timing of the changed logic is still to be run.
+   * - V5
+     - With the hold as first proposed, from the old count, a ``RD_OWN`` of X from another TEE could allocate X after the completion, and a later allocation to the set could pick X's way and make X pending again. The waiting request's wait then began again, so the 160-cycle example did not hold.
+     - low
+     - The hold is gated by the ready flag (``wait_hold``), so without a lock flush the line cannot be pending again at the repeated lookup. The restart clause was removed from the interface.
+     - The pipeline model with the revised rule, no error in 1,773,320 states. ``wait_slot_bound_own_set`` checks the hold with snoops to X's set, which do not allocate, so the restart itself has no directed test.
+   * - V6
+     - The derivation's step for the cycle counted one row of three new requests, while a row can come ahead of every request that goes first, and it left out the room after an old queue head.
+     - low
+     - The derivation counts a row ahead of every request that goes first and adds the room after an old head. It sums to about 122 cycles, and the stated bound of 160 is kept.
+     - ``wait_slot_bound_two_sets`` and ``wait_slot_bound_own_set``, longest wait 31 and 16 cycles after the completion
+   * - V7
+     - TEE 2's ``EVICT`` of X is logged with code 1 as it starts to wait, and a request to the same set rejected two cycles later is logged with code 1 too. The log reads the evict first, although the evict takes effect after the rejected request.
+     - low
+     - The interface's ordering rule for the error log says that such a record takes the place of the lookup that wrote it.
+     - Not covered by a directed test. The bench lets the record of an evict that may have waited come anywhere among the records of its set.
+   * - V8
+     - Two kept 1.0 passages said that the wait slot does not keep the set busy and that a snoop of a pending line is answered at once. In release 1.1 a snoop to the set transferred after the hold begins waits for the wait-slot request.
+     - low
+     - Both passages are reworded and name the release they hold for.
+     - ``wait_slot_bound_own_set``, which fails on the 1.0 RTL with 381 to 391 such snoops answered before the wait-slot request
+   * - V9
+     - A parked ``EVICT`` of TEE 2 finds X pending for TEE 2 and waits, and X is then granted to TEE 5. At the repeated lookup one outcome row gave code 7 and another no record. The RTL writes none.
+     - low
+     - The code 7 row applies only at the first lookup after the replay, and the wait-slot row covers any owner. The RTL is unchanged.
+     - Not covered by a directed test
+   * - V10
+     - The hold was stated from the moment that the wait-slot request becomes old, which is an internal count, so a testbench could not tell whether a request to the set transferred at C+10 or at C+20 must take effect after it.
+     - low
+     - The interface states the hold at the ports, from the third rising edge of ``core_clk`` after the completion is transferred. The ready flag is set at C+2, or C+3 if the request entered the slot at C+2, and a request transferred at edge T is chosen in the cycle after T.
+     - ``wait_slot_bound_own_set``, which counts the snoops to X's set transferred at or after that edge and answered before the wait-slot request (none on release 1.1)
+
+The review also found these sound: the 7-cycle bound, which the change
+cannot touch because a request whose bank has a request in the wait slot
+already meets contention, the absence of a deadlock, and code 7 as the only
+free code that fits the log registers.

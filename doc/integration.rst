@@ -173,6 +173,42 @@ after it, or while an earlier request of its bank is still unanswered 8
 cycles after its transfer, may be answered later than 7 cycles, and the
 snoop tracker must allow for that or hold the request back.
 
+Release 1.1
+^^^^^^^^^^^
+
+Release 1.1 gives the DCOH two bounds that release 1.0 does not, both while
+``rsp_ready`` and ``cmd_ready`` stay high and no lock flush is active or
+pending (interface, section Latency and throughput). A device request that
+found its line pending is answered within 160 cycles of the transfer of its
+line's completion, however much traffic the DCOH sends to its bank or its set.
+Any other request of that bank that is not parked and does not find its line
+pending keeps the 128-cycle bound, counted from its transfer or from the
+answer of a wait-slot request of its bank that waited while it was unanswered,
+whichever is later. A DCOH that times out its requests should count the wait
+from these points. The 7-cycle rule is unchanged, because a request with one
+of its bank's requests in the wait slot already meets contention.
+
+Release 1.1 also logs ``EVICT`` requests that the block can judge. An
+``EVICT`` that finds its line pending for another TEE is logged with code 1 as
+it starts to wait, and a parked ``EVICT`` that finds another TEE's line at its
+replay is logged with code 7 (interface, section Outcome of a request).
+Software reading a code 7 record knows the requesting TEE and the line, and
+the line's page tells which TEE may hold it. An ``EVICT`` answered ``RETRY``
+writes no record and is judged as a fresh request when it is sent again. If
+the line has meanwhile been granted to another TEE and made pending for it,
+the resent evict writes a code 1 record that names a stale evict. If another
+TEE holds the line, the evict is answered ``REJECT`` and logged with code 1,
+as in release 1.0. The DCOH avoids both by dropping an ``EVICT`` answered
+``RETRY`` once it has received a command for that line and TEE, since the
+command writes the line back anyway.
+
+In release 1.0 an ``EVICT`` repeated from the wait slot that hits a line of
+its own TEE invalidates the entry, even if the entry is a newer grant of the
+line to that TEE. With release 1.0 the DCOH should therefore not send a
+request of a TEE for a line while that TEE's ``EVICT`` of the line is
+unanswered. Release 1.1 answers such an evict ``FILTERED`` without a directory
+change.
+
 Port budgets
 ------------
 

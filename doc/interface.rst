@@ -7,6 +7,11 @@ the north edge, and the scan ports. This document gives what is seen at those
 ports and in the registers, which is what the testbench checks. The block's
 internal structure is in the specification.
 
+The document covers release 1.0 and release 1.1. Release 1.1 bounds the wait
+of a request in a bank's wait slot, and changes how an ``EVICT`` that waits
+there or was parked is answered and logged. Where the two releases differ,
+the text names the release.
+
 All DCOH channels are clocked by ``core_clk``. A transfer takes place on a
 rising edge of ``core_clk`` at which both ``valid`` and ``ready`` are high.
 Every output field is zero in a cycle in which its channel's ``valid`` is low,
@@ -261,7 +266,7 @@ valid). A line that is pending is never in the directory.
      - hit, owner ``t``
      - ``GRANT_HIT``
      - state becomes M
-   * - ``EVICT``
+   * - ``EVICT``, in release 1.1 not repeated from the wait slot
      - hit, owner ``t``
      - ``GRANT_HIT``
      - entry invalidated
@@ -269,8 +274,16 @@ valid). A line that is pending is never in the directory.
      - hit, owner not ``t``
      - ``REJECT``, error log record
      - none
-   * - ``EVICT`` replayed from the park queue, or repeated from the wait slot
+   * - ``EVICT`` replayed from the park queue, or repeated from the wait slot, release 1.0
      - hit, owner not ``t``
+     - ``FILTERED``
+     - none
+   * - ``EVICT`` replayed from the park queue, at its first lookup after the replay, release 1.1
+     - hit, owner not ``t``
+     - ``FILTERED``, error log record (code 7)
+     - none
+   * - ``EVICT`` repeated from the wait slot, release 1.1
+     - hit, any owner
      - ``FILTERED``
      - none
    * - ``RD_SHARED``, ``RD_OWN``
@@ -284,6 +297,10 @@ valid). A line that is pending is never in the directory.
    * - any device
      - pending
      - waits for the completion, then as above; ``RETRY`` if its bank's wait slot is taken
+     - as above
+   * - ``EVICT`` not repeated from the wait slot, release 1.1
+     - pending, command of another TEE, wait slot free
+     - waits as any device request on a pending line, with an error log record as it starts to wait (code 1, or 7 if replayed from the park queue)
      - as above
    * - ``SNP_DATA``
      - hit
@@ -299,7 +316,7 @@ valid). A line that is pending is never in the directory.
      - entry invalidated
    * - any snoop
      - pending
-     - ``SNOOP_HIT``, ``rsp_owner`` from the pending command, at once
+     - ``SNOOP_HIT``, ``rsp_owner`` from the pending command, at its lookup, without waiting for the completion
      - none
    * - any snoop
      - miss, not pending
@@ -314,18 +331,44 @@ For a ``SNOOP_HIT`` from the directory, ``rsp_victim_state`` is the line's
 state before the snoop. For a ``SNOOP_HIT`` on a pending line it is zero.
 
 A parked ``EVICT`` is replayed only after the walk of its TEE, which has
-flushed every line that TEE held. If another TEE holds the line by then, the
-line was flushed and granted again, so the evict is stale and is answered
-``FILTERED`` with no log record. A fresh ``EVICT`` of another TEE's line is
-still rejected and logged. An ``EVICT`` that waited in the wait slot for a
-pending write-back of its line is treated as stale in the same way when its
-lookup is repeated. Note that the block cannot tell a stale evict from one of
-a line that its TEE never held, so such an ownership fault goes unlogged. For
-example, TEE 5 holds line X, and TEE 2, which never held X, sends an
-``EVICT`` of X while a lock flush of TEE 2 runs. The evict is parked, and
-when it is replayed after the walk it finds X owned by TEE 5 and is answered
-``FILTERED`` with no log record. The same ``EVICT`` sent outside a walk is
-answered ``REJECT`` and logged with code 1.
+flushed every line that TEE held. If another TEE holds the line by then,
+either the line was flushed and granted again, so the evict is stale, or its
+TEE never held the line. The block keeps no history of earlier owners and
+cannot tell these apart. In release 1.0 such an evict is answered
+``FILTERED`` with no log record, and so is an ``EVICT`` that finds another
+TEE's line when its lookup is repeated from the wait slot. Note that an
+ownership fault of this kind goes unlogged in release 1.0. In release 1.1 the
+parked evict is answered ``FILTERED`` and logged with code 7, TEE ``req_tee``
+and address ``req_addr``, and software can judge the record by the line's
+address. In both releases a fresh ``EVICT`` of another TEE's line is rejected
+and logged with code 1.
+
+For example, TEE 5 holds line X, and TEE 2, which never held X, sends an
+``EVICT`` of X while a lock flush of TEE 2 runs. The evict is parked, and when
+it is replayed after the walk it finds X owned by TEE 5 and is answered
+``FILTERED``. Release 1.0 writes no record. Release 1.1 logs code 7 with
+TEE 2 and address X, and if X is pending for TEE 5 at the replay, it logs the
+evict with code 7 as it enters the wait slot and answers it after the
+completion. The same ``EVICT`` sent outside a walk is answered ``REJECT`` and
+logged with code 1.
+
+In release 1.1 an ``EVICT`` that finds its line pending is judged at that
+lookup. If the pending command is for a line of its own TEE, its TEE held the
+line, and the evict waits without a record. If the command is for another
+TEE's line, that TEE held the line last, and the evict is logged as it starts
+to wait, with code 1, or with code 7 if it was replayed from the park queue.
+An evict answered ``RETRY`` because the wait slot is taken writes no record,
+and is judged again as a fresh request when it is sent again. Its record, or
+its ``REJECT``, may then name a stale evict if the line has meanwhile passed
+to another TEE. The integration notes say how a DCOH avoids sending such an
+evict.
+
+In release 1.1 an ``EVICT`` repeated from the wait slot never changes the
+directory. Its first lookup found the line pending, so any entry found now was
+made by a later request, and it is answered ``FILTERED`` without a record. In
+release 1.0 such an evict that hits a line of its own TEE is answered
+``GRANT_HIT`` and invalidates the entry, even if the entry is a newer grant of
+the line to the same TEE.
 
 An allocation writes the new entry into the lowest-numbered way whose state is
 I. When every way is valid it replaces a way chosen by the bank's
@@ -337,10 +380,15 @@ allocation that must evict while its bank has no free tracker entry gets
 completion.
 
 A device request that finds its line pending moves to its bank's wait slot
-and repeats its lookup once the command has completed. The wait slot does not
-keep the set busy, so host snoops and other requests to the set go ahead. A
-device request that finds the line pending while the wait slot is taken gets
-``RETRY``.
+and repeats its lookup once the command has completed. While the command is
+outstanding the wait slot does not keep the set busy, so host snoops and other
+requests to the set go ahead. In release 1.0 this stays so after the
+completion. In release 1.1, from the third rising edge of ``core_clk`` after
+the completion is transferred until the wait-slot request has issued, no later
+request to its set issues. A request to that set transferred at or after that
+edge takes effect after the wait-slot request, and for one transferred earlier
+the order is free. A device request that finds the line pending while the wait
+slot is taken gets ``RETRY``.
 
 Commands and completions
 ------------------------
@@ -370,7 +418,7 @@ is correct.
    * - Where requests meet
      - Outcome
    * - Same line, or same set
-     - Requests take effect in the order in which they were transferred, except that a device request on a pending line takes effect after the completion and a parked request when it is replayed. A response reaches the response port before the response of any later request to the same set, except where the earlier request waits in the wait slot or the park queue, which later requests may overtake.
+     - Requests take effect in the order in which they were transferred, except that a device request on a pending line takes effect after the completion and a parked request when it is replayed. A response reaches the response port before the response of any later request to the same set, except where the earlier request waits in the wait slot or the park queue, which later requests may overtake. In release 1.1 a request to the set of a request in the wait slot that is transferred while the set is held for it (see the wait slot in section Outcome of a request) takes effect after it, and its response comes after that request's response.
    * - Same bank, other sets
      - The order of effect is free, and so is the order of their responses.
    * - Different banks
@@ -384,7 +432,7 @@ is correct.
    * - Completion port
      - ``cmp_ready`` is high whenever the core is out of reset. Completions never wait.
    * - Error log
-     - Each bank logs its records in the order in which its requests take effect, so records of one set follow that set's order and records of different sets of one bank come in either order. Codes 1, 2 and 6 come from the bank of ``req_addr``, and codes 3 to 5 from the completion port, which logs in order. The order between sources is free.
+     - Each bank logs its records in the order in which its requests take effect, so records of one set follow that set's order and records of different sets of one bank come in either order. In release 1.1 a record written as an ``EVICT`` enters the wait slot takes the place of that lookup in the order, not of the evict's later answer. Codes 1, 2, 6 and 7 come from the bank of ``req_addr``, and codes 3 to 5 from the completion port, which logs in order. The order between sources is free.
    * - Walker against requests
      - See the lock flush below.
 
@@ -438,20 +486,32 @@ write does not break such a row. A new request delayed this way follows three
 requests to its bank in the four cycles before it, so it meets contention,
 and a request without contention is never delayed by this rule. While
 ``rsp_ready`` and ``cmd_ready`` stay high from a request's transfer to its
-answer and no lock flush is active or pending, a request that is not parked and does not find its line pending is
-answered within 128 cycles of its transfer.
+answer and no lock flush is active or pending, a request that is not parked
+and does not find its line pending is answered within 128 cycles of its
+transfer. In release 1.1 such a request may also wait behind a request of its
+bank that found its line pending (see below). The bound then runs from the
+latest of its own transfer and the answer of each request of its bank that
+waited in the wait slot while it was unanswered.
 
-Note that no bound is given for a request that found its line pending. Once
-its line's command has completed, it takes a free bank cycle only when no
+In release 1.0 no bound is given for a request that found its line pending.
+Once its line's command has completed, it takes a free bank cycle only when no
 buffered write is old and the queue head cannot issue, so under steady
 traffic to its bank the queue heads can keep taking those cycles ahead of it
-for longer than 128 cycles. For example, a ``RD_SHARED`` of line X in bank 0
-finds X pending and waits in the wait slot, and X's command then completes.
-If the DCOH keeps sending requests to bank 0, enough of them to sets that are
-still busy that the bank queue never empties, every cycle that new requests
-leave free goes to the queue head whenever the head can issue. The
-``RD_SHARED`` then issues only in a cycle in which the head waits for its set
-or for room, and the interface gives no bound for when that cycle comes.
+for longer than the bound above. For example, a ``RD_SHARED`` of line X in
+bank 0 finds X pending and waits in the wait slot, and X's command then
+completes. If the DCOH keeps sending requests to bank 0, enough of them to
+sets that are still busy that the bank queue never empties, every cycle that
+new requests leave free goes to the queue head whenever the head can issue.
+The ``RD_SHARED`` then issues only in a cycle in which the head waits for its
+set or for room, and the interface gives no bound for when that cycle comes.
+
+In release 1.1 a request that found its line pending is answered within 160
+cycles of the transfer of its line's completion, while ``rsp_ready`` and
+``cmd_ready`` stay high from that completion to its answer and no lock flush
+is active or pending. Its set is held for it as described in section Outcome
+of a request. In the example above, the ``RD_SHARED`` is then answered within
+that time after X's completion, however many requests the DCOH keeps sending
+to bank 0 or to X's set.
 
 With a request offered in every cycle at addresses spread over the banks, one
 request is transferred per cycle. With 30% of requests allocating and every
@@ -601,7 +661,7 @@ lost and counted. Reading an empty log gives zeros.
      - TEE
      - Address
    * - 1
-     - Device request rejected for ownership
+     - Device request rejected for ownership, or in release 1.1 an ``EVICT`` that started to wait for a command of another TEE
      - ``req_tee``
      - ``req_addr``
    * - 2
@@ -622,6 +682,10 @@ lost and counted. Reading an empty log gives zeros.
      - entry's line address
    * - 6
      - Parity error in a directory word (the request is answered ``ERROR`` and the word is left unchanged)
+     - ``req_tee``
+     - ``req_addr``
+   * - 7
+     - Release 1.1 only. ``EVICT`` replayed from the park queue that found its line held by another TEE at its first lookup after the replay, in the directory or by a pending command. It may be stale or an ownership fault.
      - ``req_tee``
      - ``req_addr``
 

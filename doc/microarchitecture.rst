@@ -110,18 +110,22 @@ order wins.
      - Walker pass, after 16 cycles of waiting
      - Set not busy and a reserved tracker entry at hand
    * - 4
-     - Old write, then queue head, then wait slot
+     - Old write, then queue head, then wait slot (release 1.0). Old write,
+       old queue head, old wait slot, queue head, then wait slot (release 1.1)
      - New requests issued in each of the last three cycles, and the
        candidate allowed as in rows 6 to 8
    * - 5
      - New request
-     - Set not busy, no queued request of the same bank on the same set, room
+     - Set not busy, no queued request of the same bank on the same set, room.
+       In release 1.1 also not the set of a ready wait-slot request
    * - 6
      - Old write
      - The oldest buffered write has waited 16 cycles
    * - 7
      - Queue head
-     - Set not busy, room
+     - Set not busy, room. In release 1.1 also not the set of a ready
+       wait-slot request, and not while an old wait-slot request can issue
+       and the head is not old
    * - 8
      - Wait slot
      - Entry retired, set not busy, room
@@ -138,14 +142,24 @@ that they wait, and are old once the count reaches ``OLD_WAIT_LIMIT`` (16).
 The head's count restarts when it issues or a new head takes its place, the
 wait slot's when it issues, and the write count whenever a write leaves. An
 old write goes ahead of the queue head and the wait slot, and an old request
-needs less room (see below). Old work never goes ahead of a new request except
-by rule 4, so it takes a cycle in which no new request can issue, or the
-fourth cycle of a run of new requests. A request that meets no bank contention
+needs less room (see below). In release 1.1 an old wait-slot request also goes
+ahead of a queue head that is not old. Old work never goes ahead of a new
+request except by rule 4, so it takes a cycle in which no new request can
+issue, or the fourth cycle of a run of new requests. A request that meets no bank contention
 as the interface defines it never loses to rule 4, because at most two
 requests of its bank can arrive in the four cycles before it. The choice among
 the other candidates is made beside the new request's set-busy check, and the
 new request's select comes last in front of the stage 1 registers and the SRAM
 address.
+
+The release 1.1 priority is one term in the alternative chain,
+``head_ok && (head_old || !(wait_ok && wait_old))``, and it adds one gate
+level ahead of ``alt_head``. In a trial timing of unplaced netlists of
+``sfg_bank`` alone, the path through ``alt_head`` grew from 9 to 10 cells and
+kept more than 180 ps of slack. Placed timing of the change has not been run.
+If it shows the path short, the choice ``wait_old && !head_old`` can be registered a cycle early to
+take ``wait_ok`` out of ``alt_head``, at the cost of an idle cycle when the
+wait slot then cannot issue.
 
 The counts are needed because a stream of new requests to one bank never
 leaves the room that rule 4 asks of an ordinary queued request, since the
@@ -161,8 +175,14 @@ arbiter, 14 sets in all. A response that has left the queue for the response
 arbiter's spare register is not compared, because that register is offered
 ahead of every other response and holds back every command. No bypass is
 needed, because no operation reads a set whose update has not reached the
-SRAM. A request in the wait slot holds no set, so snoops and other requests
-to the set go ahead of it.
+SRAM. A request in the wait slot holds no set while its line is pending, so
+snoops and other requests to the set go ahead of it. In release 1.0 this
+stays so once the entry has retired. In release 1.1 the set-busy checks of
+the new request and of the queue head also compare their set with the wait
+slot's set while ``wait_hold`` (``wait_valid && wait_ready``) is set, so from
+the ready flag until the wait-slot request issues no later request of its set
+issues. The compares sit beside the existing ones. A held queue head also
+holds every request queued behind it, whatever its set.
 
 Room is counted against the bank's response queue of 6 entries in the
 response arbiter, since every response in flight may end there when
@@ -187,6 +207,51 @@ queue within 16 cycles. For two requests this adds up to about 2 x (16 + 4 +
 20) cycles, plus 7 for the pipeline and up to 16 in the response queue, which
 is about 103 cycles. When new requests leave cycles free the queue can hold
 four, but the free cycles then serve the queue head and the writes.
+
+The bound of 160 cycles that release 1.1 gives a request in the wait slot is
+counted from edge C, at which the completion of its line's command is
+transferred, with ``rsp_ready`` and ``cmd_ready`` high and no walker pass
+competing. Each step below is the worst case of its own rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Reached by
+   * - The pending bit clears at C+1 and the ready flag and the set hold start at C+2, or at C+3 if the request entered the slot at C+2
+     - 3
+     - C+3
+   * - At most one operation of the set is in flight. It reaches E5 and pushes its write
+     - 4
+     - C+7
+   * - That write leaves the buffer. A full buffer loses a write within 5 cycles, and below three entries the oldest write leaves within 20 cycles of the one before. The request is old from C+19
+     - 45
+     - C+52
+   * - Room, once the late responses issued before C+52 have left
+     - 21
+     - C+73
+   * - An old queue head of another set takes the room first
+     - 11
+     - C+84
+   * - Room again. The other late response in flight comes from a head at least 17 cycles older, so it leaves within 4 cycles
+     - 4
+     - C+88
+   * - The cycle. A row of three new requests, an old write and a second row with up to four forced writes can go first
+     - 11
+     - C+99
+   * - Issue to E5, up to 16 cycles in the response queue, and the transfer
+     - 23
+     - C+122
+
+The steps are worst cases taken one at a time and some cannot happen together,
+so the sum of about 122 cycles is pessimistic. It is not a proof, and the
+stated 160 keeps a margin like that of the 1.0 bound (about 103 derived, 128
+stated). Once the wait-slot request has issued, every request still waiting
+in its bank is in a state that a request transferred at that issue can meet
+in release 1.0, only further ahead in the queue, so the 1.0 bound applies
+again from that issue. The interface counts it from the answer, which comes
+at least 6 cycles later.
 
 Lookup and update
 -----------------
@@ -232,11 +297,16 @@ for it.
    * - 5
      - Tracker hit
      - Snoop: ``SNOOP_HIT`` with the entry's TEE. Device request: wait slot if
-       free, else ``RETRY``
+       free, else ``RETRY``. In release 1.1 an ``EVICT`` that enters the wait
+       slot for an entry of another TEE is logged there, with code 7 if it is a
+       parked replay and code 1 if it was not replayed (a repeat from the wait
+       slot is not logged again)
    * - 6
      - Directory hit
      - As in the interface outcome table, with a write only when the entry
-       changes
+       changes. In release 1.1 an ``EVICT`` repeated from the wait slot is
+       answered ``FILTERED`` with no write, and a parked ``EVICT`` that hits
+       another TEE's line is logged with code 7
    * - 7
      - Miss, read shared or read own
      - ``GRANT_ALLOC`` into the lowest invalid way, or into the random way with
@@ -244,6 +314,12 @@ for it.
    * - 8
      - Miss, other requests
      - ``FILTERED``
+
+Release 1.1 logs its new case under code 7, the only free code that fits the
+existing log registers. Bit 3 of every log code is zero in release 1.0, so
+synthesis keeps only the three low bits, and code 8 or above would add 16
+flip-flops (the four bank log registers, four holding registers and eight
+records) and the readback path.
 
 The random way comes from a 16-bit LFSR per bank
 (x\ :sup:`16` + x\ :sup:`14` + x\ :sup:`13` + x\ :sup:`11` + 1) that steps every
@@ -278,6 +354,15 @@ leaves at once. The ready flag is needed because the index can be reserved
 and reused two cycles after its retire. The slot is freed when its request
 issues again, and the request then goes through the whole lookup. A second
 device request that hits the tracker while the slot is taken gets ``RETRY``.
+
+In release 1.1 the ready flag also holds the slot's set against later
+requests (see Bank issue). The hold starts at the ready flag rather than when
+the request becomes old. Starting it later would let a later request allocate
+the line again, and a following allocation to the set could then evict it, so
+the repeated lookup would find the line pending and the wait would begin
+again. With the hold from the ready flag, at most one operation of the set is
+in flight when the hold begins, and without a lock flush the line cannot be
+pending again at the repeated lookup.
 
 Tracker
 -------
@@ -403,11 +488,17 @@ only if the bank does not issue the request. The set of each queue's head has
 a register of its own, which follows the entry at the read pointer, so the
 bank's set-busy check of the head starts from a flop. A replayed request
 carries a replay bit through the bank queue, the pipeline and the wait slot,
-so that E5 can answer a replayed ``EVICT`` of another TEE's line ``FILTERED``
-without a log record. The park queue entries and the replay register keep
-only the low two opcode bits, because they hold device requests alone
-(opcodes 1 to 3), and the same holds for the wait slot. ``req_ready`` is a
-flop and is low for the reasons below.
+so that E5 can answer a replayed ``EVICT`` of another TEE's line
+``FILTERED``. The pipeline's ``stage_replay`` is set for a parked replay and
+for a repeat from the wait slot alike. Release 1.1 adds ``stage_parked``
+beside it in stages 1 to 4, set only when a parked replay issues from the
+queue head, because E5 must tell the two apart. A parked replay is logged with
+code 7, and a repeat from the wait slot is neither logged nor allowed to
+write. This adds four flip-flops per bank. The TEE compare of the evict
+record starts from ``lookup_tee``, which is a tracker register. The park queue
+entries and the replay register keep only the low two opcode bits, because
+they hold device requests alone (opcodes 1 to 3), and the same holds for the
+wait slot. ``req_ready`` is a flop and is low for the reasons below.
 
 .. list-table::
    :header-rows: 1

@@ -138,6 +138,16 @@ because the stream's own responses never leave the room that a queued
 request needs, and a lone buffered write would leave only in a cycle with no
 lookup.
 
+In release 1.0 the queue head goes ahead of the wait-slot request whenever
+both can issue, so a stream that keeps the bank queue full can hold a
+request in the wait slot without bound. Release 1.1 adds two rules. An old
+wait-slot request goes ahead of a queue head that is not old, while an old
+queue head still goes first. Once the wait-slot request's line has completed,
+its set counts as busy for new requests and queue heads until it issues, so
+later requests to the set can neither take every cycle in which the set comes
+free nor allocate and evict the line again. The interface gives the bound
+that results, and the microarchitecture document its derivation.
+
 Ordering
 ^^^^^^^^
 
@@ -158,8 +168,9 @@ Three rules keep requests to one set in order without bypasses.
    slot and repeats its lookup once the entry's valid bit is low. We test the
    level rather than the retire pulse, so a request that reads the entry in
    the cycle of its retire still leaves. The wait slot does not keep the set
-   busy. A device request that finds the line pending while the slot is taken
-   gets ``RETRY``.
+   busy while the line is pending, and in release 1.0 not afterwards either.
+   A device request that finds the line pending while the slot is taken gets
+   ``RETRY``.
 3. Each bank keeps two free tracker entries in hand, refilled from the centre
    column within two cycles, so evictions in consecutive cycles never wait
    for an insert slot. An allocation that must evict while its bank has no
@@ -167,7 +178,8 @@ Three rules keep requests to one set in order without bypasses.
 
 With these rules no request holds a set or a bank pipeline while it waits for
 a completion, and the DCOH can hold write-backs behind snoop answers without
-a deadlock.
+a deadlock. The set hold of release 1.1 begins only after the completion, so
+it keeps this property.
 
 Responses and commands
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -208,6 +220,16 @@ A lock or run exit seen during a walk sets that TEE's pending bit. Parked
 requests replay in order only when no walk is active and no pending bit is
 set, so a replayed request never allocates in a set that a walk of its own
 TEE has already read.
+
+A replayed ``EVICT`` that finds its line held by another TEE may be stale,
+because the walk flushed the line and another TEE took it, or its TEE may
+never have held the line. The block keeps no history of owners, so it answers
+such an evict ``FILTERED`` in both releases. Release 1.0 writes no record.
+Release 1.1 logs it with code 7, and also logs an ``EVICT`` that finds its
+line pending for another TEE as it enters the wait slot (code 1, or 7 if
+replayed). In release 1.1 an ``EVICT`` repeated from the wait slot never
+writes the directory, since any entry that it finds was made by a later
+request.
 
 Memories
 --------
