@@ -41,3 +41,5 @@ run10,e695cf6,5_2_route,not read,not read,not read,0,0 router markers after 7 pa
 run10,e695cf6,5_4_eco (stopped: GRT-0116 at its incremental global route),-26.3 before repair (own extraction; SS),not read,-16.7 before repair (own extraction; FF),overflow,not routed,see record
 run10b,d4c31f9 + 608e153's mend,5_4_eco (after its route; copy of run 10's routed database),11.0 (own extraction; SS),0.0,-11.9 (own extraction; FF; one scan input),0,0 router markers after 7 passes (pass 0: 20086),see record
 run10b,d4c31f9 + 608e153's mend,6_final (signoff run: FAIL on slack; electrical; record),11.0 (extracted; both modes; SS),0.0,-7.6 (shift FF; one endpoint; func FF +2.2),0,pass on 139 of 693 windows,11982
+run10c,6999b06 (ECO round; copy of run 10's routed database),5_4_eco (after its route),10.8 (own extraction; SS),0.0,2.9 (own extraction; FF),0,0 router markers after 7 passes (pass 0: 19864),see record
+run10c,aa0d818 (sign-off),6_final (signoff run: PASS; own checks 6 of 6),10.8 (extracted; both modes; SS),0.0,2.9 (FF; both modes),0,pass on 139 of 693 windows,11983

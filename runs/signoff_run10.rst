@@ -203,5 +203,99 @@ That, a clean ``make signoff``, ``--record`` on its database and
 run 10b's database (``-j 4``, beside the sign-off run, 12:01 to 13:12) ended
 as the sign-off run did, with ``rtl`` passing::
 
-    SIGNOFF FAIL jaipur_sfg (not signed off): 26 passed; failed: slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults Further DRC draws were not run
-on run 10b's GDS, because the sign-off and release runs needed the cores.
+    SIGNOFF FAIL jaipur_sfg (not signed off): 26 passed; failed: slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Further DRC draws were not run on run 10b's GDS, because the sign-off and
+release runs needed the cores.
+
+Run 10c: the ECO round with wider margins
+-----------------------------------------
+
+A last repair stage after the round, which routed only the nets it changed,
+was tried on run 10b's database and withdrawn, because the router left
+violations in kept wires that it could not clear (runs/eco_route.rst). The
+round itself now buffers every pin within 8% of the slew limit (3% before),
+and repairs the scan inputs' new paths for hold as if their earliest arrival
+came 25 ps sooner (6999b06). Run 10c ran ``make eco final views`` at 6999b06
+on another copy of run 10's routed database (``/var/cache/jaipur_sfg/pv``),
+and then ``make signoff``'s last step (``signoff-run`` and ``own-checks``
+side by side) and ``signoff run --release -j 5`` beside it, at aa0d818.
+Run 10c is not a clean build either.
+
+The round buffered 6 slow nets, among them the 47-load net whose 8 pins
+missed in run 10b (14 of its loads behind a ``BUFx4f``), and found 1,043 hold
+endpoints below its margin (1,035 in run 10b). It changed 1,147 cells, and
+its detailed route reached 0 markers after 7 passes (19,864, 2,036, 1,144,
+43, 2, 2, 0) in 53.5 minutes. The round took 74 minutes. Its own extraction
+afterwards::
+
+    ECO after, corner slow: setup   core_clk  10.77
+    ECO after, corner fast: hold    core_clk   2.87
+    ECO after: electrical           (no slew, capacitance or fanout miss)
+
+The sign-off run ended in 59 minutes with every check passing, the record
+included (renewed from run 10b's ``exceptions`` check, 3,232 excepted
+endpoints)::
+
+    PASS  slack        36 of 36 items passed, 1115 s
+    PASS  electrical   13 of 13 items passed, 1098 s
+    PASS  rtl          6 of 6 items passed, 3303 s
+    PASS  drc          3 of 3 items passed, 3522 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS jaipur_sfg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Run 10b
+     - Run 10c
+   * - Setup, SS (both modes)
+     - +11.0 ps
+     - +10.8 ps
+   * - Hold, FF
+     - -7.6 ps (shift, one endpoint), +2.2 ps (func)
+     - +2.9 ps (func and shift)
+   * - Slew pins over 0.32 ns
+     - 8 (up to 0.3232 ns)
+     - none
+   * - Excepted endpoints against the record
+     - 3,232 against 3,228
+     - 3,232 against 3,232
+   * - Static IR drop
+     - 1.61%
+     - 1.61%
+   * - Power
+     - 133.2 mW
+     - 133.2 mW
+   * - Placed cells
+     - 76,980
+     - 76,994
+   * - Verdict
+     - SIGNOFF FAIL (slack, electrical, record)
+     - SIGNOFF PASS
+
+``signoff run --release -j 5`` on the same database, beside the sign-off
+run (17:17 to 18:40), passed as well, its ``rtl`` check through the optimised
+reading of the RTL too::
+
+    PASS  rtl          6 of 6 items passed, 4228 s
+    PASS  drc          3 of 3 items passed, 4933 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS jaipur_sfg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks passed 6 of 6: the 8 chains shift, no control output is
+unknown in the four-state simulation, skew is 68.3 ps at SS and 52.3 ps at
+FF with insertion delays of 341.1 and 232.8 ps, the clock table passes
+(worst SRAM input hold +2.9 ps at FF, 4 SS offsets outside 30 to 40 ps),
+hold buffers are 4.39% of cell area, SLVT cells 6.33%, and the outline is
+1.600:1 at 54.5%.
+
+Run 10c's synthesized netlist, routed database and final DEF and netlist
+have these checksums, against which a clean run of the same flow can be
+held::
+
+    5806fcec552c0f81ff9520a1bb8d86df  1_2_yosys.v
+    b892eee09f1147536893316b233d4f5a  5_2_route_drt.odb
+    27b93445cd6f28bef48882508f1099de  6_final.def
+    af65d6430ad229add579e646e700518b  6_final.v

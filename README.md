@@ -28,13 +28,15 @@ the replay register and the wait slot no longer keep two opcode bits that
 are zero in every reachable state, and a trial netlist of the changed RTL
 proves every compare point (runs/rtl_equivalence.rst). **The changed RTL is
 not signed off.** Its clean `make signoff` (run 10, at e695cf6) stopped in
-the ECO round on a global-route overflow. With that mended, the ECO round
-and the rest of the flow were run on a copy of run 10's routed database
-(run 10b, runs/signoff_run10.rst), which is not a clean build and left
-two misses in its sign-off run: 8 pins over the slew limit (up to
-0.3232 ns against 0.32) and one hold miss in scan shift (`scan_in[0]` to the
-first flop of chain 0, -7.6 ps at FF). Its `rtl` check proved every compare
-point of the final netlist, and its own checks all passed.
+the ECO round on a global-route overflow. With that mended, the round's
+full reroute left two kinds of miss on a copy of run 10's routed database
+(run 10b): 8 pins over the slew limit and one scan-shift hold miss. The
+round now repairs with wider margins, and on another copy of run 10's routed
+database (run 10c, runs/signoff_run10.rst) its final database passed
+`signoff run` and `signoff run --release` (SIGNOFF PASS, 29 checks each) and
+all six own checks. Run 10c
+resumed from a saved database, so it is not a clean build and releases
+nothing.
 
 ## Targets and results
 
@@ -95,27 +97,49 @@ the sign-off run, so it does not release anything.
 
 Release 1.0 will be the commit whose clean `make signoff` passes and whose
 database passes `signoff run --release`. The clean run at e695cf6 (run 10)
-stopped in its ECO round, whose incremental global route now lets its
-overflow through to the detailed route (runs/signoff_run10.rst). The views
-of the changed view step, the contention rule and the new bench cases are in
-place for that run.
+stopped in its ECO round. The round now lets its global-route overflow
+through to the detailed route, buffers every pin within 8% of the slew
+limit, and repairs the scan inputs' new paths with 25 ps more hold margin
+(6999b06). On run 10c's database, which took the changed round from a copy
+of run 10's routed database, `make signoff`'s sign-off step passed in 59
+minutes with its own checks beside it, and `signoff run --release` beside it passed too (SIGNOFF PASS, 29 checks,
+82 minutes, runs/signoff_run10.rst). A clean `make signoff` of the current commit has
+not been run. Run 10c's checksums of the synthesized netlist, the routed
+database and the final DEF and netlist are in its record, so a clean run can
+be held to them.
+
+## Release 1.1
+
+Release 1.1 is a functional ECO that is to be made on release 1.0's
+database. It bounds the answer of a request that waited in a bank's wait
+slot (160 cycles from its line's completion), logs an `EVICT` that is
+replayed onto, or starts to wait for, another TEE's line (code 7 for a
+parked one, code 1 otherwise), and stops an `EVICT` repeated from the wait
+slot from writing the directory. The interface document states each rule
+for both releases. The RTL and bench change is `eco/release_1_1.patch`. It
+was reviewed on its own (design review, section Release 1.1, V1 to V10), and
+on the patched copy the lock, design, bench, coverage and mutant checks pass
+(`make eco-function`: bench 16 of 16, coverage 99.50% of lines and 99.21% of
+branches, mutants 30 of 30 and 20 of 20). The new bench cases fail on the
+1.0 RTL (runs/release_1_1_function.rst). Release 1.1 has no layout, because
+release 1.0's database does not exist yet.
 
 ## Open items
 
 - Release 1.0 (above): a clean `make signoff` at the current commit and
-  `signoff run --release` on its database have not been run. Run 10b, the mended ECO round on run 10's routed database, left 8 slew
-  pins (up to 0.3232 ns against 0.32) and one shift-mode hold miss (-7.6 ps
-  at FF), which appeared when the round rerouted every net after its
-  repairs. The flow has no last, small ECO on the routed database for such
-  misses yet (runs/signoff_run10.rst).
+  `signoff run --release` on its database have not been run. The flow
+  passed sign-off on run 10c, which resumed from a copy of run 10's routed
+  database.
 - The DRC deck samples 139 of the die's 693 windows per draw. A second draw
   (`--seed 2`) on run 8's GDS also passed. Further draws are planned on the
   release GDS, which does not exist yet, and the rest of the die has not
   been read by the deck.
-- In the frozen RTL, a stale evict of a line that its TEE never held goes
-  unlogged, and a request that found its line pending has no stated bound
-  on its answer once the line's command completes. The interface states
-  both, with a case each.
+- In release 1.0's RTL, an `EVICT` of a line that its TEE never held goes
+  unlogged when it was parked or waited, and a request that found its line
+  pending has no bound on its answer once the line's command completes. The
+  release 1.1 patch changes both (section Release 1.1). Its layout, the
+  ECO stage on release 1.0's database, its `[frozen]` table and its own
+  targets are not written yet.
 - The ECO round routes every net again (75 minutes of run 9's 4 hours 46
   minutes), because this OpenROAD's router routes every net that keeps a
   guide. Clearing the guides of untouched nets lets it route only the
@@ -150,6 +174,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run signoff/jaipur_sfg.toml --only lock,design,bench,coverage,mutants`,
+the same five checks on the patched copy of release 1.1 (`make eco-function`),
 the reference model's tests, the flow through detailed placement, the
 placement checks of the placed database in each mode, `signoff run --early`
 on the placed database, the floorplan and scan plan check
@@ -157,10 +182,10 @@ on the placed database, the floorplan and scan plan check
 that need no placement run beside the flow, and the checks of the placed
 database run side by side once it is placed. Each step's output is printed
 whole when it ends, with its time, and the last line counts the steps that
-passed and failed. On a clean clone with an empty HOME it passed 7 of 7 in
-888 s at 78e60f6, beside run 10b's release run (the sign-off of the sources
-222 s, with the new bench cases and all 30 and 20 mutants caught). The
-commits after 78e60f6 change only the README.
+passed and failed. On a clean clone with an empty HOME it passed 8 of 8 in
+881 s at aa0d818, beside run 10c's final stage and views (the release 1.1 function
+checks 379 s). The commits after aa0d818 change only documents and run
+records.
 
 Other targets: `make flow` (synthesis to GDS, into `build/flow`, with the
 stages `synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final`),
@@ -173,7 +198,10 @@ Liberty models set against the block's own extracted timing, into
 views, `signoff run signoff/jaipur_sfg.toml` and the project's own checks:
 scan shift and four-state simulation of the final netlist, skew and
 insertion at SS and FF, the per-macro clock table, hold-buffer and SLVT
-share, outline), and `make model` (the Murphi models, outside CI).
+share, outline), `make eco-source` and `make eco-function` (release 1.1's
+patch applied to a copy of the sources under `build/eco/src`, and the
+function checks of its own sign-off configuration on that copy), and
+`make model` (the Murphi models, outside CI).
 
 The `eco` stage works on the routed database in two sessions. The first
 extracts it with the sign-off rules and trims the clock tree on those
