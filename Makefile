@@ -284,6 +284,36 @@ eco-source:
 eco-function: eco-source
 	signoff run signoff/jaipur_sfg_eco.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
 
+# Release 1.1 layout ECO on release 1.0's final database: the patched copy
+# synthesized with 1.0's settings, the endpoints whose logic changed, the
+# plan of cells and connections, the stage on the database, and the check
+# of the patched netlist against the new one
+ECO_BASE ?= $(RESULTS)
+ECO_RESULTS := $(CURDIR)/build/eco/flow/results/asap7/jaipur_sfg/base
+ECO_VERILOG = $(addprefix $(CURDIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' build/eco/design.json))
+
+.PHONY: eco-synth eco-compare eco-plan eco-layout eco-check
+eco-synth eco-layout: BUILD_DIR := $(CURDIR)/build/eco/flow
+eco-synth eco-layout: NUM_CORES := 4
+
+eco-synth: eco-source
+	$(ORFS) VERILOG_FILES='$(ECO_VERILOG)' synth
+
+eco-compare:
+	python3 scripts/eco_patch.py compare $(ECO_BASE)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v --work build/eco/compare
+
+eco-plan:
+	python3 scripts/eco_patch.py plan $(ECO_BASE)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v $(ECO_BASE)/6_final.v \
+	  --work build/eco/plan --out build/eco/eco_1_1.plan
+
+eco-layout:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/eco_1_1.tcl RUN_LOG_NAME_STEM=5_5_eco_1_1 \
+	  ECO_START_ODB=$(ECO_BASE)/6_final.odb ECO_SPEF=$(ECO_BASE)/6_final.spef \
+	  ECO_PLAN=$(CURDIR)/build/eco/eco_1_1.plan ECO_SCAN_CHAINS=$(ECO_BASE)/scan_chains.txt
+
+eco-check:
+	python3 scripts/eco_patch.py check $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/5_5_eco_1_1.v --work build/eco/check
+
 # Murphi models of the protocol and the bank pipeline, outside CI
 model:
 	$(MAKE) -C model model

@@ -1,0 +1,432 @@
+# Release 1.1 functional ECO on release 1.0's final database
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_lib.tcl]
+
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(ECO_START_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+remove_fillers
+
+# Parasitics
+# Nets keep the release's sign-off extraction, read from its SPEF. Extracting
+# in this session would rewrite the stored wires, which the router then
+# misreads.
+global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $::env(ECO_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+eco_report before
+
+# Starting state
+set before {}
+set start_place {}
+set start_status {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set before $name [[$inst getMaster] getName]
+  dict set start_place $name [$inst getLocation]
+  dict set start_status $name [$inst getPlacementStatus]
+}
+
+# Netlist patch
+# The plan names nets of the database as db:NAME and new ones as new:NAME.
+# Names hold backslashes and brackets, so plan lines are split, never eval'd.
+proc eco_net {ref} {
+  set block [ord::get_db_block]
+  set name [string range $ref [expr {[string first : $ref] + 1}] end]
+  set net [$block findNet $name]
+  if {[string match db:* $ref]} {
+    if {$net eq "NULL"} {
+      utl::error FLW 950 "ECO 1.1: net $name is not in the database"
+    }
+    return $net
+  }
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+proc eco_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    utl::error FLW 951 "ECO 1.1: library cell $name is not loaded"
+  }
+  return $master
+}
+
+set plan_file [open $::env(ECO_PLAN)]
+set lines [split [read $plan_file] "\n"]
+close $plan_file
+
+set new_cells {}
+set new_names {}
+set new_flops {}
+set siblings {}
+set old_nets {}
+set reconnected 0
+set clones {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)_copy\d+$} [$inst getName] -> original]} {
+    dict lappend clones $original $inst
+  }
+}
+foreach line $lines {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set fields [split $line " "]
+  set kind [lindex $fields 0]
+  set name [lindex $fields 1]
+  switch $kind {
+    gate - flop {
+      set inst [odb::dbInst_create $block [eco_master [lindex $fields 2]] $name]
+      lappend new_cells $inst
+      dict set new_names $name 1
+      if {$kind eq "flop"} {
+        lappend new_flops $inst
+      }
+      foreach connection [lrange $fields 3 end] {
+        set at [string first = $connection]
+        set pin [string range $connection 0 [expr {$at - 1}]]
+        if {$pin eq "clock"} continue
+        [$inst findITerm $pin] connect [eco_net [string range $connection [expr {$at + 1}] end]]
+      }
+    }
+    sibling {
+      dict lappend siblings $name [lindex $fields 2]
+    }
+    connect {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 952 "ECO 1.1: no instance $name"
+      }
+      # The clock tree builder cloned clock gates as NAME_copyN, and the
+      # resizer split their enable nets, so each clone takes the new enable
+      # as well, wherever its old one came from.
+      set pin [lindex $fields 2]
+      set targets [list [$inst findITerm $pin]]
+      if {[dict exists $clones $name]} {
+        foreach clone [dict get $clones $name] {
+          lappend targets [$clone findITerm $pin]
+        }
+      }
+      foreach target $targets {
+        set old [$target getNet]
+        if {$old ne "NULL"} {
+          lappend old_nets [$old getName]
+          $target disconnect
+        }
+        $target connect [eco_net [lindex $fields 3]]
+      }
+      incr reconnected [llength $targets]
+    }
+    default {
+      utl::error FLW 953 "ECO 1.1: plan line not understood: $line"
+    }
+  }
+}
+utl::info FLW 954 "ECO 1.1: [llength $new_cells] cells added, [llength $new_flops] of them registers, $reconnected pins reconnected."
+
+# Placement estimate
+# Each new cell starts at the mean of the drivers of its inputs and the
+# loads of its outputs; cells among new cells take their neighbours' estimates
+# on the later passes.
+proc eco_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set estimated {}
+for {set pass 0} {$pass < 6} {incr pass} {
+  foreach inst $new_cells {
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst || [[$neighbour getMaster] isBlock]} continue
+        if {[$iterm isInputSignal] && ![$other isOutputSignal]} continue
+        set other_name [$neighbour getName]
+        if {[dict exists $new_names $other_name] && ![dict exists $estimated $other_name]} continue
+        lassign [eco_center $neighbour] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        incr sum_x [$box xCenter]
+        incr sum_y [$box yCenter]
+        incr count
+      }
+    }
+    if {!$count} continue
+    set master [$inst getMaster]
+    set x [expr {round(double($sum_x) / $count - [$master getWidth] / 2)}]
+    set y [expr {round(double($sum_y) / $count - [$master getHeight] / 2)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set estimated [$inst getName] 1
+  }
+}
+foreach inst $new_cells {
+  if {![dict exists $estimated [$inst getName]]} {
+    utl::error FLW 955 "ECO 1.1: no placed neighbour for [$inst getName]"
+  }
+}
+
+# Clock, scan enable and scan chain of the new registers
+# Each new register takes the clock leaf and scan enable net of the nearest
+# register behind the same clock source, and goes into that register's chain
+# right after it. A register that ends its chain is passed over, so that no
+# chain end moves.
+proc eco_successor {qn} {
+  set pending [list $qn]
+  set found {}
+  for {set index 0} {$index < [llength $pending]} {incr index} {
+    set net [lindex $pending $index]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if {[regexp {^SDFHx} $cell] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      } elseif {[regexp {^(BUF|HB)} $cell]} {
+        set output [[$inst getFirstOutput] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set chain_lines {}
+set chain_file [open $::env(ECO_SCAN_CHAINS)]
+foreach line [split [read $chain_file] "\n"] {
+  if {$line ne ""} {
+    lappend chain_lines $line
+  }
+}
+close $chain_file
+
+foreach inst $new_flops {
+  set name [$inst getName]
+  lassign [eco_center $inst] x y
+  set ranked {}
+  foreach sibling [dict get $siblings $name] {
+    set other [$block findInst $sibling]
+    if {$other eq "NULL"} {
+      utl::error FLW 956 "ECO 1.1: register $sibling is not in the database"
+    }
+    lassign [eco_center $other] sx sy
+    lappend ranked [list [expr {abs($sx - $x) + abs($sy - $y)}] $other]
+  }
+  set chosen {}
+  foreach entry [lsort -integer -index 0 $ranked] {
+    set other [lindex $entry 1]
+    set next [eco_successor [[$other findITerm QN] getNet]]
+    if {[llength $next] == 1} {
+      set chosen $other
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    utl::error FLW 957 "ECO 1.1: no chain position for $name"
+  }
+  [$inst findITerm CLK] connect [[$chosen findITerm CLK] getNet]
+  [$inst findITerm SE] connect [[$chosen findITerm SE] getNet]
+  set next [lindex $next 0]
+  set old [$next getNet]
+  lappend old_nets [$old getName]
+  $next disconnect
+  $next connect [[$inst findITerm QN] getNet]
+  [$inst findITerm SI] connect [[$chosen findITerm QN] getNet]
+
+  set position -1
+  for {set index 0} {$index < [llength $chain_lines]} {incr index} {
+    if {[lindex [split [lindex $chain_lines $index] " "] 3] eq [$chosen getName]} {
+      set position $index
+      break
+    }
+  }
+  if {$position < 0} {
+    utl::error FLW 958 "ECO 1.1: [$chosen getName] is in no scan chain"
+  }
+  lassign [split [lindex $chain_lines $position] " "] chain clock
+  set chain_lines [linsert $chain_lines [expr {$position + 1}] [join [list $chain $clock 0 $name] " "]]
+  utl::info FLW 959 "ECO 1.1: $name clocked and stitched after [$chosen getName] in chain $chain, ahead of [[$next getInst] getName]."
+}
+
+# Chain listing, numbered again
+set numbered {}
+set count {}
+foreach line $chain_lines {
+  if {[string index $line 0] eq "#"} {
+    lappend numbered $line
+    continue
+  }
+  lassign [split $line " "] chain clock position member
+  dict incr count $chain
+  lappend numbered [join [list $chain $clock [expr {[dict get $count $chain] - 1}] $member] " "]
+}
+set listing [open [file join $::env(RESULTS_DIR) scan_chains.txt] w]
+puts $listing [join $numbered "\n"]
+close $listing
+
+# Dead logic
+# Gates that the reconnections left without loads go, and so do the gates
+# that only fed them. Registers, clock gates, macros and ties of ports stay.
+set swept 0
+set pending $old_nets
+while {[llength $pending]} {
+  set name [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  set driver NULL
+  set loaded 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set loaded 1
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$loaded} continue
+  if {$driver ne "NULL"} {
+    set cell [[$driver getMaster] getName]
+    if {[regexp {^(DFF|SDF|ICG|fakeram)} $cell]} continue
+    set used 0
+    foreach iterm [$driver getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [$iterm getNet] eq $net} continue
+      if {[llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]]} {
+        set used 1
+      }
+    }
+    if {$used} continue
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend inputs [[$iterm getNet] getName]
+      }
+    }
+    odb::dbInst_destroy $driver
+    incr swept
+    lappend pending {*}$inputs
+  }
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+utl::info FLW 960 "ECO 1.1: $swept gates without loads removed."
+
+# Legalization
+# Cells already placed are locked, so only the new cells move into free sites
+set frozen {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] == "PLACED" && [dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend frozen $inst
+  }
+}
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Timing repair at both corners, as in the release's ECO round
+# The patch's nets are left unestimated, and the resizer's first
+# insert_buffer then stops with EST-0104 (inconsistent parasitics state). So
+# every net is estimated from placement and the SPEF read again: new nets keep
+# the estimate, and kept nets whose pins changed keep their released wires.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $::env(ECO_SPEF)
+}
+eco_report patched
+
+set slew_limit 320
+set_max_transition [expr {0.92 * $slew_limit}] [current_design]
+eco_buffer_slow_pins BUFx4f_ASAP7_75t_L
+set_max_transition $slew_limit [current_design]
+
+set setup_margin 5
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+
+# Resized cells may move as well as new ones
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] == "LOCKED" && [dict get $start_status $name] == "PLACED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+check_placement -verbose
+foreach inst $frozen {
+  if {[$inst getPlacementStatus] == "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_connect
+
+eco_report repaired
+
+# Global route of the changed nets; detailed routing is left to a later step
+global_route -end_incremental -allow_congestion
+report_parasitic_annotation
+
+# Counts
+set added 0
+set resized 0
+set moved 0
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set kept $name 1
+  if {![dict exists $before $name]} {
+    incr added
+    continue
+  }
+  if {[dict get $before $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+  if {[dict get $start_place $name] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+set removed 0
+dict for {name master} $before {
+  if {![dict exists $kept $name]} {
+    incr removed
+  }
+}
+utl::info FLW 961 "ECO 1.1: cells added $added, removed $removed, resized $resized, moved $moved."
+
+orfs_write_db [file join $::env(RESULTS_DIR) 5_5_eco_1_1.odb]
+write_verilog [file join $::env(RESULTS_DIR) 5_5_eco_1_1.v]
+
+eco_report after
+foreach corner $::env(CORNERS) {
+  puts "ECO 1.1 worst slack, corner $corner"
+  report_checks -path_delay max -scenes $corner -format slack_only
+  report_checks -path_delay min -scenes $corner -format slack_only
+}
+report_worst_slack -max
+report_worst_slack -min
