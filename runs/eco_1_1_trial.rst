@@ -3,22 +3,22 @@ Release 1.1 layout ECO: first trial up to global route
 
 Release 1.0's database does not exist yet, so the layout part of the 1.1
 ECO was tried on run 10b's final database, which has the same RTL and flow
-up to its ECO round. The trial ran ``make eco-source`` and the steps of
-``make eco-synth eco-compare eco-plan eco-layout eco-check`` with
-``ECO_BASE`` set to run 10b's results, on 4 threads. No detailed route was
+up to its ECO round. The trial ran ``make eco-source`` and then the command
+lines that ``make eco-synth eco-compare eco-plan eco-layout eco-check`` now
+hold, with ``ECO_BASE`` set to run 10b's results, on 4 threads. No detailed route was
 run, because the memory was taken by run 10c's sign-off.
 
 Synthesis of the patched copy with 1.0's settings took 3 minutes. Its
 netlist has 15,267 registers against 15,251; the 16 new ones are
 ``stage_parked[1]`` to ``[4]`` of each bank, and none was removed. Of the
 17,884 endpoints that both netlists have (register inputs, clock gate
-enables, SRAM inputs and outputs), 17,295 were proven equal, 15,390 by
+enables, SRAM inputs and output ports), 17,295 were proven equal, 15,390 by
 identical structure and 1,905 by ABC's SAT sweep. Of the other 589, 119
 differ on 8,192 random patterns and 470 stayed undecided at a limit of
 100,000 conflicts, so they are patched as changed. Their fan-in cones hold
 7,281 cells in all. The changed logic is wider than the RTL change (about 40
-gates a bank by reading), because synthesis restructured the cones around
-it.
+gates a bank by reading), most likely because synthesis restructured the
+cones around it.
 
 The stage removed the fill, read run 10b's sign-off SPEF (no extraction in
 the session, see runs/eco_route.rst), and patched the netlist:
