@@ -122,7 +122,11 @@ on the patched copy the lock, design, bench, coverage and mutant checks pass
 (`make eco-function`: bench 16 of 16, coverage 99.50% of lines and 99.21% of
 branches, mutants 30 of 30 and 20 of 20). The new bench cases fail on the
 1.0 RTL (runs/release_1_1_function.rst). Release 1.1 has no layout, because
-release 1.0's database does not exist yet.
+release 1.0's database does not exist yet. Its layout stage is written up
+to global route (`make eco-synth`, `eco-compare`, `eco-plan`, `eco-layout`
+and `eco-check`) and was tried on run 10b's final database: 2,896 cells
+added, 2,280 removed and none moved, with every endpoint of the patched
+netlist proven equal to the new synthesis (runs/eco_1_1_trial.rst).
 
 ## Open items
 
@@ -137,9 +141,10 @@ release 1.0's database does not exist yet.
 - In release 1.0's RTL, an `EVICT` of a line that its TEE never held goes
   unlogged when it was parked or waited, and a request that found its line
   pending has no bound on its answer once the line's command completes. The
-  release 1.1 patch changes both (section Release 1.1). Its layout, the
-  ECO stage on release 1.0's database, its `[frozen]` table and its own
-  targets are not written yet.
+  release 1.1 patch changes both (section Release 1.1). Its ECO stage
+  runs through global route on a stand-in database. Its detailed route of
+  the changed nets, its `[frozen]` table and its own targets are not
+  written yet.
 - The ECO round routes every net again (75 minutes of run 9's 4 hours 46
   minutes), because this OpenROAD's router routes every net that keeps a
   guide. Clearing the guides of untouched nets lets it route only the
