@@ -291,6 +291,16 @@ FF with insertion delays of 341.1 and 232.8 ps, the clock table passes
 hold buffers are 4.39% of cell area, SLVT cells 6.33%, and the outline is
 1.600:1 at 54.5%.
 
+``make read-views`` read run 10c's views back with no reading left undone
+(21 s), and ``make model-compare`` ended with "every model figure equals the
+netlist's or lies on its safe side". A further DRC draw on run 10c's GDS
+(``signoff run --only drc --seed 11 -j 6``, 139 other windows, 1,735 s)
+passed with no marker outside the stock rules::
+
+    PASS  drc          3 of 3 items passed, 1735 s
+            note: the deck ran on 139 of the die's 693 windows; --seed draws others
+            note: 62455 markers lie in 14 rules that stock blocks break too, and are not judged
+
 Run 10c's synthesized netlist, routed database and final DEF and netlist
 have these checksums, against which a clean run of the same flow can be
 held::
