@@ -188,9 +188,9 @@ that need no placement run beside the flow, and the checks of the placed
 database run side by side once it is placed. Each step's output is printed
 whole when it ends, with its time, and the last line counts the steps that
 passed and failed. On a clean clone with an empty HOME it passed 8 of 8 in
-881 s at aa0d818, beside run 10c's final stage and views (the release 1.1 function
-checks 379 s). The commits after aa0d818 change only documents and run
-records.
+1,137 s at 7eac3b2, beside a DRC draw on 9 cores (the release 1.1 function
+checks 524 s), and in 881 s at aa0d818. The commits after 7eac3b2 change
+only documents and run records.
 
 Other targets: `make flow` (synthesis to GDS, into `build/flow`, with the
 stages `synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final`),
