@@ -301,6 +301,11 @@ passed with no marker outside the stock rules::
             note: the deck ran on 139 of the die's 693 windows; --seed draws others
             note: 62455 markers lie in 14 rules that stock blocks break too, and are not judged
 
+A draw with ``--seed 12`` (``-j 9``, 1,413 s) passed in the same way, with
+64,252 stock markers and none outside the stock rules. Which windows the
+draws share was not read, so the part of the die that they cover together
+is not known.
+
 Run 10c's synthesized netlist, routed database and final DEF and netlist
 have these checksums, against which a clean run of the same flow can be
 held::

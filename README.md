@@ -135,9 +135,9 @@ netlist proven equal to the new synthesis (runs/eco_1_1_trial.rst).
   passed sign-off on run 10c, which resumed from a copy of run 10's routed
   database.
 - The DRC deck samples 139 of the die's 693 windows per draw. A second draw
-  (`--seed 2`) on run 8's GDS also passed. Further draws are planned on the
-  release GDS, which does not exist yet, and the rest of the die has not
-  been read by the deck.
+  (`--seed 2`) on run 8's GDS also passed, and draws with `--seed 11` and
+  `--seed 12` passed on run 10c's GDS. The release GDS does not exist yet,
+  and which windows the draws share was not read.
 - In release 1.0's RTL, an `EVICT` of a line that its TEE never held goes
   unlogged when it was parked or waited, and a request that found its line
   pending has no bound on its answer once the line's command completes. The
