@@ -107,7 +107,7 @@ index bcbe3b9..ae864d2 100644
  
    // Core pipeline sizes
 diff --git a/tb/jaipur_sfg_tb.sv b/tb/jaipur_sfg_tb.sv
-index 4122808..6b8f463 100644
+index 4122808..134892f 100644
 --- a/tb/jaipur_sfg_tb.sv
 +++ b/tb/jaipur_sfg_tb.sv
 @@ -14,6 +14,10 @@ module jaipur_sfg_tb;
@@ -280,15 +280,40 @@ index 4122808..6b8f463 100644
      check_log(1);
      sequence_end();
  
-@@ -4460,6 +4508,173 @@ module jaipur_sfg_tb;
+@@ -4460,6 +4508,281 @@ module jaipur_sfg_tb;
      sequence_end();
    endtask
  
 +  // Release 1.1 port changes: the bounded wait of a request that found its line pending, and
-+  // the record of a parked EVICT that is replayed onto another TEE's line
++  // the records of an EVICT of another TEE's line, replayed onto it or waiting for its command
 +  localparam int WAIT_LINE_SET = 40;
 +  localparam int WAIT_STREAM_LENGTH = 400;
 +  localparam longint WAIT_STREAM_TAG = 64'h3_0000;
++  localparam int FOREIGN_BANK = 1;
++  localparam int FOREIGN_SET = 90;
++
++  // An EVICT that waits for another TEE's command is logged as it enters the wait slot, so its
++  // record must be in the log while the completion is still held
++  task automatic check_wait_record(input logic [QID_W-1:0] qid, input logic [3:0] code, input string what);
++    logic [31:0] status;
++    logic [31:0] low;
++    logic [31:0] high;
++    logic [ADDR_W-1:0] addr;
++    addr = qid_addr[qid];
++    reg_read(REG_LOG_STATUS, status);
++    reg_read(REG_LOG_LOW, low);
++    reg_read(REG_LOG_HIGH, high);
++    note($sformatf("%s waits for the completion of X: LOG_STATUS %08x, oldest record code %0d TEE %0d address %h", what,
++                   status, high[27:24], high[19:16], {high[13:0], low}));
++    if (qid_verdict[qid] >= 0 || !completion_held(addr))
++      fail($sformatf("%s answered %0d, or X no longer held pending, before its record was read", what, qid_verdict[qid]));
++    if (status[3:0] != 1 || status[15:8] != 0)
++      fail($sformatf("LOG_STATUS %08x while %s waits, expected one record (code %0d, TEE %0d, address %h) and none lost",
++                     status, what, code, qid_tee[qid], addr));
++    else if (high != ((32'(code) << 24) | (32'(qid_tee[qid]) << 16) | 32'(addr >> 32)) || low != addr[31:0])
++      fail($sformatf("oldest log record code %0d TEE %0d address %h while %s waits, expected code %0d TEE %0d address %h",
++                     high[27:24], high[19:16], {high[13:0], low}, what, code, qid_tee[qid], addr));
++  endtask
 +
 +  task automatic test_release_1_1();
 +    logic [ADDR_W-1:0] line;
@@ -301,6 +326,7 @@ index 4122808..6b8f463 100644
 +    logic [31:0] low;
 +    logic [31:0] high;
 +    longint unsigned done_cycle;
++    longint unsigned walk_limit;
 +
 +    // TEE 5 holds X and TEE 2 never held it
 +    sequence_begin("parked_evict_of_foreign_line");
@@ -350,6 +376,88 @@ index 4122808..6b8f463 100644
 +    if (high != ((32'(LOG_REPLAYED_EVICT) << 24) | (32'd2 << 16) | 32'(line >> 32)) || low != line[31:0])
 +      fail($sformatf("oldest log record code %0d TEE %0d address %h, expected code 7 TEE 2 address %h", high[27:24],
 +                     high[19:16], {high[13:0], low}, line));
++    check_log(1);
++    sequence_end();
++
++    // TEE 2 never held X, and X is pending for TEE 5 when the parked EVICT is replayed
++    sequence_begin("parked_evict_of_pending_foreign_line");
++    clean_start();
++    populate(2, 16, 13);
++    dcoh.hold = 1;
++    make_pending(FOREIGN_BANK, FOREIGN_SET, 5, line);
++    dcoh.hold = 0;
++    set_tee(2, TEE_LOCKED);
++    waiting = send(OP_EVICT, 2, line, 0, VERDICT_FILTERED);
++    wait_sent();
++    wait_cycles(20);
++    reg_read(REG_STATUS, status);
++    check_status_word(status);
++    if (!status[1] && !status[18])
++      fail($sformatf("STATUS %08x: the walk of TEE 2 ended before the held EVICT X could be checked", status));
++
++    // Walk over and the evict replayed, while the completion of X stays held
++    walk_limit = cycle + 20000;
++    /* verilator unroll_disable */
++    while ((status[1] || status[31:16] != 0) && cycle < walk_limit) begin
++      wait_cycles(16);
++      reg_read(REG_STATUS, status);
++      check_status_word(status);
++    end
++    if (status[1] || status[31:16] != 0)
++      fail($sformatf("walk still active after 20000 cycles (STATUS %08x)", status));
++    wait_cycles(100);
++    check_wait_record(waiting, LOG_REPLAYED_EVICT, "replayed EVICT X");
++
++    if (dcoh.release_line(line, cycle + 2) == 0)
++      fail($sformatf("no held completion of %h to release", line));
++    wait_answered(waiting, 400, "replayed EVICT X after the completion of X");
++    wait_walks_done(20000, done_cycle);
++    wait_quiet();
++    if (!qid_parked[waiting])
++      fail("EVICT X of TEE 2 was not sent after the ring response of the lock");
++    if (!done_at.exists(longint'(line)))
++      fail($sformatf("completion of %h not seen", line));
++    else if (answered_at(waiting) <= done_at[longint'(line)])
++      fail($sformatf("replayed EVICT X answered at cycle %0d, before the completion of X at %0d", answered_at(waiting),
++                     done_at[longint'(line)]));
++    else
++      note($sformatf("replayed EVICT X answered %0d at cycle %0d, %0d cycles after the completion of X", qid_verdict[waiting],
++                     answered_at(waiting), answered_at(waiting) - done_at[longint'(line)]));
++    if (qid_owner[waiting] != 0 || qid_victim_valid[waiting] || qid_victim_state[waiting] != 0)
++      fail($sformatf("replayed EVICT X answered with owner %0d victim %0d/%0d", qid_owner[waiting],
++                     qid_victim_valid[waiting], qid_victim_state[waiting]));
++    check_log(1);
++    sequence_end();
++
++    // The same wait for a fresh EVICT, logged with code 1 and answered FILTERED, as its repeated
++    // lookup never changes the directory
++    sequence_begin("fresh_evict_of_pending_foreign_line");
++    clean_start();
++    dcoh.hold = 1;
++    make_pending(FOREIGN_BANK, FOREIGN_SET, 5, line);
++    dcoh.hold = 0;
++    waiting = send(OP_EVICT, 2, line, 0, VERDICT_FILTERED);
++    wait_sent();
++    wait_cycles(40);
++    check_wait_record(waiting, LOG_OWNER, "fresh EVICT X");
++
++    if (dcoh.release_line(line, cycle + 2) == 0)
++      fail($sformatf("no held completion of %h to release", line));
++    wait_answered(waiting, 400, "fresh EVICT X after the completion of X");
++    wait_quiet();
++    if (qid_parked[waiting] || !qid_may_wait[waiting])
++      fail("EVICT X of TEE 2 was not sent as a fresh request on a pending line");
++    if (!done_at.exists(longint'(line)))
++      fail($sformatf("completion of %h not seen", line));
++    else if (answered_at(waiting) <= done_at[longint'(line)])
++      fail($sformatf("fresh EVICT X answered at cycle %0d, before the completion of X at %0d", answered_at(waiting),
++                     done_at[longint'(line)]));
++    else
++      note($sformatf("fresh EVICT X answered %0d at cycle %0d, %0d cycles after the completion of X", qid_verdict[waiting],
++                     answered_at(waiting), answered_at(waiting) - done_at[longint'(line)]));
++    if (qid_owner[waiting] != 0 || qid_victim_valid[waiting] || qid_victim_state[waiting] != 0)
++      fail($sformatf("fresh EVICT X answered with owner %0d victim %0d/%0d", qid_owner[waiting],
++                     qid_victim_valid[waiting], qid_victim_state[waiting]));
 +    check_log(1);
 +    sequence_end();
 +
@@ -454,7 +562,7 @@ index 4122808..6b8f463 100644
    // Run control
    task automatic finish_run();
      rsp_block = 0;
-@@ -4517,6 +4732,7 @@ module jaipur_sfg_tb;
+@@ -4517,6 +4840,7 @@ module jaipur_sfg_tb;
        "walk": cycle_limit = 400000;
        "ring", "reset": cycle_limit = 200000;
        "random": cycle_limit = 400000;
@@ -462,7 +570,7 @@ index 4122808..6b8f463 100644
        default: abort_run($sformatf("ERROR unknown test %s", test_name));
      endcase
      test_started = 1;
-@@ -4607,6 +4823,7 @@ module jaipur_sfg_tb;
+@@ -4607,6 +4931,7 @@ module jaipur_sfg_tb;
        test_model();
        test_response_port();
        test_contention();
@@ -470,7 +578,7 @@ index 4122808..6b8f463 100644
        test_done = 1;
      end
    end
-@@ -4619,4 +4836,12 @@ module jaipur_sfg_tb;
+@@ -4619,4 +4944,12 @@ module jaipur_sfg_tb;
      end
    end
  
