@@ -314,6 +314,42 @@ eco-layout:
 eco-check:
 	python3 scripts/eco_patch.py check $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/5_5_eco_1_1.v --work build/eco/check
 
+# Routing of the changed nets alone, then fill, the final database and GDS,
+# and the views, each by 1.0's own targets on the ECO's folders
+ECO_VIEWS := $(CURDIR)/build/eco/views
+ECO_DIRS = BUILD_DIR=$(CURDIR)/build/eco/flow RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_VIEWS)
+
+.PHONY: eco-route eco-final eco-views eco-signoff-run eco-own-checks eco-1-1 eco-signoff
+eco-route: BUILD_DIR := $(CURDIR)/build/eco/flow
+
+eco-route:
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/eco_1_1_route.tcl RUN_LOG_NAME_STEM=5_6_eco_1_1_route
+
+eco-final:
+	cp $(ECO_BASE)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	$(MAKE) --no-print-directory final $(ECO_DIRS)
+
+eco-views:
+	$(MAKE) --no-print-directory views $(ECO_DIRS)
+
+eco-signoff-run:
+	signoff run signoff/jaipur_sfg_eco.toml -j $(NUM_CORES) --out build/signoff/jaipur_sfg_eco
+
+eco-own-checks:
+	$(MAKE) --no-print-directory own-checks $(ECO_DIRS)
+
+# The ECO's layout from release 1.0's final database
+eco-1-1: eco-synth
+	$(MAKE) --no-print-directory eco-compare eco-plan eco-layout eco-check eco-route eco-final eco-views
+
+# Release 1.1 from a clean checkout: release 1.0's flow, the ECO, its views,
+# and the ECO's sign-off beside the own checks on its database
+eco-signoff:
+	rm -rf $(BUILD_DIR) $(VIEWS) build/eco build/signoff/jaipur_sfg_eco
+	$(MAKE) flow
+	$(MAKE) eco-1-1
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target eco-signoff-run eco-own-checks
+
 # Murphi models of the protocol and the bank pipeline, outside CI
 model:
 	$(MAKE) -C model model

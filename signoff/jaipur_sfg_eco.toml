@@ -1,4 +1,47 @@
 # Release 1.1: the functional ECO on release 1.0's database. Its RTL and
-# bench are the patched copy that make eco-source writes.
-include = ["signoff/jaipur_sfg.limits.toml", "signoff/jaipur_sfg_block.toml"]
+# bench are the patched copy that make eco-source writes, and its frozen
+# exceptions are generated from the ECO stage's own lists.
+include = ["signoff/jaipur_sfg.limits.toml", "signoff/jaipur_sfg_block.toml", "signoff/jaipur_sfg_eco_except.toml"]
 design = "build/eco/design.json"
+
+# The ECO's results, and release 1.0's as its start. A trial elsewhere is
+# judged with -D eco=FOLDER -D release=FOLDER.
+[vars]
+eco = "build/eco/flow"
+release = "build/flow"
+
+[files]
+synth = "$eco/results/asap7/jaipur_sfg/base/1_2_yosys.v"
+odb = "$eco/results/asap7/jaipur_sfg/base/6_final.odb"
+gds = "$eco/results/asap7/jaipur_sfg/base/6_final.gds"
+
+# The ports, pins, outline, clock tree and placement of release 1.0 stay.
+# The clock tree gains the 16 stage_parked registers, each on the leaf of a
+# register beside it, and placement loses the gates that the sweep removed.
+[frozen]
+start = "$release/results/asap7/jaipur_sfg/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the change's new registers join existing clock leaves, and the old cones' gates that drove nothing after the patch were removed"
+
+# Size of the change, set from the stage's trial on run 10c's database
+# (2,886 cells added, 2,280 removed, none moved or resized, 4,992 nets to
+# route again), with room for slew buffers and the router's freed nets
+[[goal]]
+figure = "cells_added"
+max = 3000
+
+[[goal]]
+figure = "cells_removed"
+max = 2280
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 5300

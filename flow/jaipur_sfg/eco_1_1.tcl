@@ -29,6 +29,17 @@ set_propagated_clock [all_clocks]
 eco_report before
 
 # Starting state
+proc eco_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
 set before {}
 set start_place {}
 set start_status {}
@@ -37,6 +48,11 @@ foreach inst [$block getInsts] {
   dict set before $name [[$inst getMaster] getName]
   dict set start_place $name [$inst getLocation]
   dict set start_status $name [$inst getPlacementStatus]
+}
+set start_pins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  dict set start_pins [$net getName] [eco_pins $net]
 }
 
 # Netlist patch
@@ -135,6 +151,9 @@ foreach line $lines {
     }
   }
 }
+set listing [open [file join $::env(RESULTS_DIR) 5_5_eco_1_1_registers.txt] w]
+puts $listing [join [lsort [lmap inst $new_flops {$inst getName}]] "\n"]
+close $listing
 utl::info FLW 954 "ECO 1.1: [llength $new_cells] cells added, [llength $new_flops] of them registers, $reconnected pins reconnected."
 
 # Placement estimate
@@ -292,6 +311,7 @@ close $listing
 # Gates that the reconnections left without loads go, and so do the gates
 # that only fed them. Registers, clock gates, macros and ties of ports stay.
 set swept 0
+set swept_names {}
 set pending $old_nets
 while {[llength $pending]} {
   set name [lindex $pending end]
@@ -325,6 +345,7 @@ while {[llength $pending]} {
         lappend inputs [[$iterm getNet] getName]
       }
     }
+    lappend swept_names [$driver getName]
     odb::dbInst_destroy $driver
     incr swept
     lappend pending {*}$inputs
@@ -333,6 +354,9 @@ while {[llength $pending]} {
     odb::dbNet_destroy $net
   }
 }
+set listing [open [file join $::env(RESULTS_DIR) 5_5_eco_1_1_removed.txt] w]
+puts $listing [join [lsort $swept_names] "\n"]
+close $listing
 utl::info FLW 960 "ECO 1.1: $swept gates without loads removed."
 
 # Legalization
@@ -368,6 +392,12 @@ set setup_margin 5
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+
+# Hold repair left pins over the slew limit on the 1.0 stand-in (6, up to
+# 331 ps, where none was within 8% before it), so they are buffered again.
+set_max_transition [expr {0.92 * $slew_limit}] [current_design]
+eco_buffer_slow_pins BUFx4f_ASAP7_75t_L
+set_max_transition $slew_limit [current_design]
 
 # Resized cells may move as well as new ones
 foreach inst [$block getInsts] {
@@ -418,6 +448,107 @@ dict for {name master} $before {
   }
 }
 utl::info FLW 961 "ECO 1.1: cells added $added, removed $removed, resized $resized, moved $moved."
+
+# Nets to route again
+# A net is routed again where its pins changed or one of its cells was added,
+# resized or moved, and so is a kept net whose M1 wires or first vias run
+# over a changed cell, since they would short its pins. Every other net keeps
+# its released wires, and the routing stage holds them in place.
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]
+      || [dict get $start_place $name] ne [$inst getLocation]} {
+    dict set changed_cells $name $inst
+  }
+}
+set bin [expr {5 * $dbu}]
+set changed_bins {}
+dict for {name inst} $changed_cells {
+  set box [$inst getBBox]
+  for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+    for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
+      dict lappend changed_bins $i,$j [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+set reroute {}
+set crossing 0
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set paths [odb::dbWirePathItr]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set pins [eco_pins $net]
+  if {[llength $pins] < 2} continue
+  if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne $pins} {
+    dict set reroute $name $net
+    continue
+  }
+  set touched 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+      set touched 1
+      break
+    }
+  }
+  if {$touched} {
+    dict set reroute $name $net
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    dict set reroute $name $net
+    continue
+  }
+  $paths begin $wire
+  while {!$touched && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} continue
+      } elseif {[[$shape getTechLayer] getName] ne "M1"} {
+        continue
+      }
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      for {set i [expr {$x0 / $bin}]} {!$touched && $i <= $x1 / $bin} {incr i} {
+        for {set j [expr {$y0 / $bin}]} {!$touched && $j <= $y1 / $bin} {incr j} {
+          if {![dict exists $changed_bins $i,$j]} continue
+          foreach box [dict get $changed_bins $i,$j] {
+            lassign $box bx0 by0 bx1 by1
+            if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} {
+              set touched 1
+              break
+            }
+          }
+        }
+      }
+      if {$touched} break
+    }
+  }
+  if {$touched} {
+    dict set reroute $name $net
+    incr crossing
+  }
+}
+set unrouted 0
+dict for {name net} $reroute {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+set listing [open [file join $::env(RESULTS_DIR) 5_5_eco_1_1_nets.txt] w]
+puts $listing [join [lsort [dict keys $reroute]] "\n"]
+close $listing
+utl::info FLW 962 "ECO 1.1: [dict size $reroute] nets to route again, $crossing of them only for wires over changed cells; $unrouted wires destroyed."
 
 orfs_write_db [file join $::env(RESULTS_DIR) 5_5_eco_1_1.odb]
 write_verilog [file join $::env(RESULTS_DIR) 5_5_eco_1_1.v]
