@@ -319,7 +319,7 @@ eco-check:
 ECO_VIEWS := $(CURDIR)/build/eco/views
 ECO_DIRS = BUILD_DIR=$(CURDIR)/build/eco/flow RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_VIEWS)
 
-.PHONY: eco-route eco-final eco-views eco-signoff-run eco-own-checks eco-1-1 eco-signoff
+.PHONY: eco-route eco-final eco-views eco-read-views eco-model-compare eco-signoff-run eco-own-checks eco-1-1 eco-signoff
 eco-route: BUILD_DIR := $(CURDIR)/build/eco/flow
 
 eco-route:
@@ -331,6 +331,9 @@ eco-final:
 
 eco-views:
 	$(MAKE) --no-print-directory views $(ECO_DIRS)
+
+eco-read-views eco-model-compare: eco-%:
+	$(MAKE) --no-print-directory $* $(ECO_DIRS) READBACK=$(CURDIR)/build/eco/readback
 
 eco-signoff-run:
 	signoff run signoff/jaipur_sfg_eco.toml -j $(NUM_CORES) --out build/signoff/jaipur_sfg_eco

@@ -43,3 +43,6 @@ run10b,d4c31f9 + 608e153's mend,5_4_eco (after its route; copy of run 10's route
 run10b,d4c31f9 + 608e153's mend,6_final (signoff run: FAIL on slack; electrical; record),11.0 (extracted; both modes; SS),0.0,-7.6 (shift FF; one endpoint; func FF +2.2),0,pass on 139 of 693 windows,11982
 run10c,6999b06 (ECO round; copy of run 10's routed database),5_4_eco (after its route),10.8 (own extraction; SS),0.0,2.9 (own extraction; FF),0,0 router markers after 7 passes (pass 0: 19864),see record
 run10c,aa0d818 (sign-off),6_final (signoff run: PASS; own checks 6 of 6),10.8 (extracted; both modes; SS),0.0,2.9 (FF; both modes),0,pass on 139 of 693 windows,11983
+run13,fa196a6 (clean make signoff; release 1.0),5_2_route,not read,not read,not read,0,0 router markers after 7 passes (pass 0: 19822),see record
+run13,fa196a6 (clean make signoff; release 1.0),5_4_eco (after its route),10.8 (own extraction; SS),0.0,2.9 (own extraction; FF),0,0 router markers after 7 passes (pass 0: 19864),see record
+run13,fa196a6 (clean make signoff; release 1.0),6_final (signoff run: PASS; own checks 6 of 6; release run: PASS),10.8 (extracted; both modes; SS),0.0,2.9 (FF; both modes),0,pass on 139 of 693 windows,11983
