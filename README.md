@@ -120,7 +120,11 @@ is the same layout as release 1.0's, the stage added 2,887 cells and removed
 proven equal to the new synthesis. The `[frozen]` check passed on the
 stage's database before routing, in a scratch configuration with the same
 exceptions (16 new registers on existing clock leaves and the 2,280 removed
-gates). ROUTE_STATUS (runs/eco_1_1_route.rst)
+gates). Its routing stage routes only the 5,599 changed nets and holds every
+other net as special wires. A trial of it on that database came down from
+6,963 violations after the first pass to 122 after the ninth and levelled
+off there, and it had not ended when this work landed
+(runs/eco_1_1_route.rst). So release 1.1 has no routed layout yet.
 
 ## Open items
 
@@ -181,9 +185,8 @@ that need no placement run beside the flow, and the checks of the placed
 database run side by side once it is placed. Each step's output is printed
 whole when it ends, with its time, and the last line counts the steps that
 passed and failed. On a clean clone with an empty HOME it passed 8 of 8 in
-1,137 s at 7eac3b2, beside a DRC draw on 9 cores (the release 1.1 function
-checks 524 s), and in 881 s at aa0d818. The commits after 7eac3b2 change
-only documents and run records.
+996 s at 6ba423a, beside a detailed-route trial on 6 cores. The commits
+after 6ba423a change only documents and run records.
 
 Other targets: `make flow` (synthesis to GDS, into `build/flow`, with the
 stages `synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final`),
