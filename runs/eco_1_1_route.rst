@@ -70,6 +70,9 @@ router's passes reported::
     [INFO DRT-0199]   Number of violations = 128.
     [INFO DRT-0199]   Number of violations = 122.
     [INFO DRT-0199]   Number of violations = 122.
+    [INFO DRT-0199]   Number of violations = 115.
+    [INFO DRT-0199]   Number of violations = 112.
+    [INFO DRT-0199]   Number of violations = 111.
 
 .. list-table::
    :header-rows: 1
@@ -87,15 +90,16 @@ router's passes reported::
    * - Release 1.1, kept nets held (6 threads)
      - 5,599
      - 6,963 violations, 21.8 min
-     - 1,732, 1,505, 296, 178, 148, 128, 122, 122
+     - 1,732, 1,505, 296, 178, 148, 128, 122, 122, 115, 112, 111 (not ended)
      - 28.0 GB
 
 The first pass still sweeps the whole die: 21.8 minutes on 6 threads at
 low priority, against 18.6 on 12 threads for the full route, and 28 GB of
 memory against 38. Pin access took 16.5 minutes, against 5 on 12 threads in
 the full route. The violations
-fell more slowly than in a full route and levelled off near 120 after nine
-passes, while the full route reaches 0 by its seventh. The likely cause is
+fell more slowly than in a full route and were still 111 after twelve
+passes, about 2 minutes each, while the full route reaches 0 by its
+seventh. The likely cause is
 violations against held wires, which the router cannot move, but the
 violation report is written only at the end of the route, and the trial was
 still running when the work of this round had to land, so their kinds and

@@ -122,8 +122,8 @@ stage's database before routing, in a scratch configuration with the same
 exceptions (16 new registers on existing clock leaves and the 2,280 removed
 gates). Its routing stage routes only the 5,599 changed nets and holds every
 other net as special wires. A trial of it on that database came down from
-6,963 violations after the first pass to 122 after the ninth and levelled
-off there, and it had not ended when this work landed
+6,963 violations after the first pass to 111 after the twelfth, falling by
+a few a pass, and it had not ended when this work landed
 (runs/eco_1_1_route.rst). So release 1.1 has no routed layout yet.
 
 ## Open items
