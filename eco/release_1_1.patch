@@ -107,7 +107,7 @@ index bcbe3b9..ae864d2 100644
  
    // Core pipeline sizes
 diff --git a/tb/jaipur_sfg_tb.sv b/tb/jaipur_sfg_tb.sv
-index 4122808..134892f 100644
+index 4122808..396370e 100644
 --- a/tb/jaipur_sfg_tb.sv
 +++ b/tb/jaipur_sfg_tb.sv
 @@ -14,6 +14,10 @@ module jaipur_sfg_tb;
@@ -132,15 +132,16 @@ index 4122808..134892f 100644
    // Pending line kinds
    localparam int PENDING_AWAIT_COMMAND = 0;
    localparam int PENDING_SENT = 1;
-@@ -368,6 +376,7 @@ module jaipur_sfg_tb;
+@@ -368,6 +376,8 @@ module jaipur_sfg_tb;
    bit                qid_victim_valid [1 << QID_W];
    logic [STATE_W-1:0] qid_victim_state [1 << QID_W];
    longint unsigned   qid_ready_edges [1 << QID_W];
 +  bit                qid_late [1 << QID_W];
++  bit                qid_own_pending [1 << QID_W];
    logic [QID_W-1:0]  outstanding[$];
  
    // Transfer cycle of the last command and of the last grant of each line
-@@ -385,6 +394,7 @@ module jaipur_sfg_tb;
+@@ -385,6 +395,7 @@ module jaipur_sfg_tb;
    longint unsigned last_walk_cycle = 0;
    longint unsigned rsp_ready_edges = 0;
    longint unsigned last_waiter_cycle [BANKS];
@@ -148,7 +149,7 @@ index 4122808..134892f 100644
    int            bank_load [BANKS];
  
    // Figures
-@@ -416,6 +426,7 @@ module jaipur_sfg_tb;
+@@ -416,6 +427,7 @@ module jaipur_sfg_tb;
    typedef struct {
      int               group;
      bit               free;
@@ -156,7 +157,7 @@ index 4122808..134892f 100644
      logic [3:0]       code;
      logic [TEE_W-1:0] tee;
      logic [ADDR_W-1:0] addr;
-@@ -427,17 +438,20 @@ module jaipur_sfg_tb;
+@@ -427,17 +439,20 @@ module jaipur_sfg_tb;
  
    // A bank logs in the order in which its requests take effect, and that order is fixed only
    // within a set, so the records of a bank are checked set by set. A record of a request that
@@ -182,7 +183,7 @@ index 4122808..134892f 100644
    endfunction
  
    // Reset tracking
-@@ -515,6 +529,7 @@ module jaipur_sfg_tb;
+@@ -515,6 +530,7 @@ module jaipur_sfg_tb;
        load_history[index] = 0;
      for (int bank = 0; bank < BANKS; bank++) begin
        last_waiter_cycle[bank] = 0;
@@ -190,7 +191,27 @@ index 4122808..134892f 100644
        bank_load[bank] = 0;
      end
    endfunction
-@@ -591,6 +606,7 @@ module jaipur_sfg_tb;
+@@ -578,6 +594,19 @@ module jaipur_sfg_tb;
+            && cycle > last_walk_cycle + 8 && cycle > last_waiter_cycle[bank_of(addr)] + 8;
+   endfunction
+ 
++  // Release 1.1: an EVICT sent while its line is pending for a command of its own TEE, with no
++  // older request of its set unanswered, finds that command or no line at its lookup, since
++  // nothing can grant the line to another TEE ahead of it. It must then write no record.
++  function automatic bit own_pending_only(input logic [TEE_W-1:0] tee, input logic [ADDR_W-1:0] addr);
++    longint unsigned key = longint'(addr);
++    if (pending.exists(key) ? pending[key].tee != tee : !(early.exists(key) && early[key].tee == tee))
++      return 0;
++    foreach (outstanding[index])
++      if (bank_set(qid_addr[outstanding[index]]) == bank_set(addr))
++        return 0;
++    return 1;
++  endfunction
++
+   function automatic void record_request(input request_t request);
+     logic [QID_W-1:0] qid = request.qid;
+     int slot = int'(cycle % 16);
+@@ -591,9 +620,11 @@ module jaipur_sfg_tb;
      qid_time[qid] = cycle;
      qid_expect[qid] = request.expect_verdict;
      qid_verdict[qid] = -1;
@@ -198,7 +219,11 @@ index 4122808..134892f 100644
      qid_may_park[qid] = is_device(request.op) && (hold_possible[request.tee] || parked_outstanding(request.tee, cycle));
      qid_parked[qid] = qid_may_park[qid] && trigger_answered[request.tee] != 0 && trigger_answered[request.tee] <= cycle;
      qid_may_wait[qid] = is_device(request.op) && (pending.exists(longint'(request.addr)) || early.exists(longint'(request.addr)));
-@@ -701,6 +717,10 @@ module jaipur_sfg_tb;
++    qid_own_pending[qid] = request.op == OP_EVICT && !qid_may_park[qid] && own_pending_only(request.tee, request.addr);
+     bank_load[bank] = bank_load[bank] + 2 > BANK_LOAD_MAX ? BANK_LOAD_MAX : bank_load[bank] + 2;
+     qid_uncontended[qid] = uncontended_at_transfer(request.addr);
+     if (trace)
+@@ -701,6 +732,10 @@ module jaipur_sfg_tb;
      qid_ready_edges[qid] = rsp_ready_edges;
      if (verdict == VERDICT_GRANT_HIT || verdict == VERDICT_GRANT_ALLOC)
        granted_at[key] = cycle;
@@ -209,14 +234,15 @@ index 4122808..134892f 100644
      responses++;
  
      if (!is_device(op) && !is_snoop(op)) begin
-@@ -749,9 +769,21 @@ module jaipur_sfg_tb;
+@@ -749,9 +784,22 @@ module jaipur_sfg_tb;
      end else begin
        if (pending.exists(key) || early.exists(key))
          fail($sformatf("%s: device request answered %0d while its line is pending", what, verdict));
 +      // Release 1.1: an evict that waited for another TEE's pending line was logged as it entered
 +      // the wait slot (code 1, or 7 when replayed), and a replayed one that finds another TEE's
-+      // line logs code 7. The bench can't tell whether either happened.
-+      if (op == OP_EVICT && qid_may_wait[qid] && !qid_parked[qid])
++      // line logs code 7. The bench can't tell whether either happened, except for a fresh evict
++      // sent on a line pending for its own TEE, which is never logged.
++      if (op == OP_EVICT && qid_may_wait[qid] && !qid_parked[qid] && !qid_own_pending[qid])
 +        expect_log(LOG_OWNER, tee, addr, 1, 1);
 +      if (op == OP_EVICT && qid_may_park[qid])
 +        expect_log(LOG_REPLAYED_EVICT, tee, addr, 1, 1);
@@ -232,7 +258,7 @@ index 4122808..134892f 100644
            if (verdict != VERDICT_GRANT_HIT || owner != tee || victim_valid || victim_state != 0 || victim_addr != 0)
              fail($sformatf("%s: hit of own line answered %0d owner %0d victim %0d/%0d/%h", what, verdict, owner,
                             victim_valid, victim_state, victim_addr));
-@@ -955,13 +987,23 @@ module jaipur_sfg_tb;
+@@ -955,13 +1003,23 @@ module jaipur_sfg_tb;
          bank_load[bank]--;
      if (walk_window)
        last_walk_cycle = cycle;
@@ -260,7 +286,7 @@ index 4122808..134892f 100644
      end
      if (!rsp_ready)
        last_rsp_ready_low = cycle;
-@@ -1401,6 +1443,8 @@ module jaipur_sfg_tb;
+@@ -1401,6 +1459,8 @@ module jaipur_sfg_tb;
                           addr, group == GROUP_COMPLETION ? "source" : "bank and set"));
          end else begin
            bit free = log_expected[found].free;
@@ -269,7 +295,7 @@ index 4122808..134892f 100644
            log_expected.delete(found);
  
            // Fixed records of the group expected ahead of a fixed one were lost
-@@ -3956,6 +4000,10 @@ module jaipur_sfg_tb;
+@@ -3956,6 +4016,10 @@ module jaipur_sfg_tb;
                       qid_victim_valid[waiting], qid_victim_state[waiting]));
      if (answered_at(waiting) <= answered_at(grant))
        fail("parked EVICT X answered before the grant of X to TEE 0");
@@ -280,20 +306,25 @@ index 4122808..134892f 100644
      check_log(1);
      sequence_end();
  
-@@ -4460,6 +4508,281 @@ module jaipur_sfg_tb;
+@@ -4460,6 +4524,360 @@ module jaipur_sfg_tb;
      sequence_end();
    endtask
  
 +  // Release 1.1 port changes: the bounded wait of a request that found its line pending, and
-+  // the records of an EVICT of another TEE's line, replayed onto it or waiting for its command
++  // the records of an EVICT that waits for a command or is replayed or repeated onto a line
 +  localparam int WAIT_LINE_SET = 40;
 +  localparam int WAIT_STREAM_LENGTH = 400;
 +  localparam longint WAIT_STREAM_TAG = 64'h3_0000;
 +  localparam int FOREIGN_BANK = 1;
 +  localparam int FOREIGN_SET = 90;
++  localparam int EVICTING_TEE = 2;
++
++  // Code 0 is not a log code. Here it stands for an empty log.
++  localparam logic [3:0] NO_RECORD = 4'd0;
 +
 +  // An EVICT that waits for another TEE's command is logged as it enters the wait slot, so its
-+  // record must be in the log while the completion is still held
++  // record must be in the log while the completion is still held. One that waits for a command
++  // of its own TEE leaves the log empty.
 +  task automatic check_wait_record(input logic [QID_W-1:0] qid, input logic [3:0] code, input string what);
 +    logic [31:0] status;
 +    logic [31:0] low;
@@ -307,12 +338,98 @@ index 4122808..134892f 100644
 +                   status, high[27:24], high[19:16], {high[13:0], low}));
 +    if (qid_verdict[qid] >= 0 || !completion_held(addr))
 +      fail($sformatf("%s answered %0d, or X no longer held pending, before its record was read", what, qid_verdict[qid]));
-+    if (status[3:0] != 1 || status[15:8] != 0)
++    if (code == NO_RECORD) begin
++      if (status != 0 || high != 0 || low != 0)
++        fail($sformatf("LOG_STATUS %08x, oldest record code %0d TEE %0d address %h while %s waits for its own TEE's command, expected no record",
++                       status, high[27:24], high[19:16], {high[13:0], low}, what));
++    end else if (status[3:0] != 1 || status[15:8] != 0)
 +      fail($sformatf("LOG_STATUS %08x while %s waits, expected one record (code %0d, TEE %0d, address %h) and none lost",
 +                     status, what, code, qid_tee[qid], addr));
 +    else if (high != ((32'(code) << 24) | (32'(qid_tee[qid]) << 16) | 32'(addr >> 32)) || low != addr[31:0])
 +      fail($sformatf("oldest log record code %0d TEE %0d address %h while %s waits, expected code %0d TEE %0d address %h",
 +                     high[27:24], high[19:16], {high[13:0], low}, what, code, qid_tee[qid], addr));
++  endtask
++
++  task automatic check_log_empty(input string when);
++    logic [31:0] status;
++    reg_read(REG_LOG_STATUS, status);
++    if (status != 0)
++      fail($sformatf("LOG_STATUS %08x %s, expected no record", status, when));
++  endtask
++
++  // The EVICT of X from TEE 2 waits in the wait slot of bank 1 for the eviction command of X, a
++  // line of TEE owner. A parked evict is sent after the ring response of the lock of TEE 2,
++  // which holds 16 lines elsewhere, and is replayed after the walk. A fresh one is sent with no
++  // lock. The repeated lookup finds X absent and answers FILTERED.
++  task automatic evict_of_pending_line(input int owner, input bit parked);
++    string what = parked ? "replayed EVICT X" : "fresh EVICT X";
++    logic [3:0] code;
++    logic [ADDR_W-1:0] line;
++    logic [QID_W-1:0] waiting;
++    logic [31:0] status;
++    longint unsigned done_cycle;
++    longint unsigned walk_limit;
++
++    code = owner == EVICTING_TEE ? NO_RECORD : parked ? LOG_REPLAYED_EVICT : LOG_OWNER;
++    clean_start();
++    if (parked)
++      populate(EVICTING_TEE, 16, 13);
++    dcoh.hold = 1;
++    make_pending(FOREIGN_BANK, FOREIGN_SET, owner, line);
++    dcoh.hold = 0;
++
++    if (parked) begin
++      set_tee(EVICTING_TEE, TEE_LOCKED);
++      waiting = send(OP_EVICT, EVICTING_TEE, line, 0, VERDICT_FILTERED);
++      wait_sent();
++      wait_cycles(20);
++      reg_read(REG_STATUS, status);
++      check_status_word(status);
++      if (!status[1] && !status[18])
++        fail($sformatf("STATUS %08x: the walk of TEE 2 ended before the held EVICT X could be checked", status));
++
++      // Walk over and the evict replayed, while the completion of X stays held
++      walk_limit = cycle + 20000;
++      /* verilator unroll_disable */
++      while ((status[1] || status[31:16] != 0) && cycle < walk_limit) begin
++        wait_cycles(16);
++        reg_read(REG_STATUS, status);
++        check_status_word(status);
++      end
++      if (status[1] || status[31:16] != 0)
++        fail($sformatf("walk still active after 20000 cycles (STATUS %08x)", status));
++      wait_cycles(100);
++    end else begin
++      waiting = send(OP_EVICT, EVICTING_TEE, line, 0, VERDICT_FILTERED);
++      wait_sent();
++      wait_cycles(40);
++    end
++    check_wait_record(waiting, code, what);
++
++    if (dcoh.release_line(line, cycle + 2) == 0)
++      fail($sformatf("no held completion of %h to release", line));
++    wait_answered(waiting, 400, {what, " after the completion of X"});
++    if (parked)
++      wait_walks_done(20000, done_cycle);
++    wait_quiet();
++    if (parked && !qid_parked[waiting])
++      fail("EVICT X of TEE 2 was not sent after the ring response of the lock");
++    if (!parked && (qid_parked[waiting] || !qid_may_wait[waiting]))
++      fail("EVICT X of TEE 2 was not sent as a fresh request on a pending line");
++    if (!done_at.exists(longint'(line)))
++      fail($sformatf("completion of %h not seen", line));
++    else if (answered_at(waiting) <= done_at[longint'(line)])
++      fail($sformatf("%s answered at cycle %0d, before the completion of X at %0d", what, answered_at(waiting),
++                     done_at[longint'(line)]));
++    else
++      note($sformatf("%s answered %0d at cycle %0d, %0d cycles after the completion of X", what, qid_verdict[waiting],
++                     answered_at(waiting), answered_at(waiting) - done_at[longint'(line)]));
++    if (qid_owner[waiting] != 0 || qid_victim_valid[waiting] || qid_victim_state[waiting] != 0)
++      fail($sformatf("%s answered with owner %0d victim %0d/%0d", what, qid_owner[waiting], qid_victim_valid[waiting],
++                     qid_victim_state[waiting]));
++    if (code == NO_RECORD)
++      check_log_empty({"after ", what});
++    check_log(1);
 +  endtask
 +
 +  task automatic test_release_1_1();
@@ -326,7 +443,6 @@ index 4122808..134892f 100644
 +    logic [31:0] low;
 +    logic [31:0] high;
 +    longint unsigned done_cycle;
-+    longint unsigned walk_limit;
 +
 +    // TEE 5 holds X and TEE 2 never held it
 +    sequence_begin("parked_evict_of_foreign_line");
@@ -381,84 +497,73 @@ index 4122808..134892f 100644
 +
 +    // TEE 2 never held X, and X is pending for TEE 5 when the parked EVICT is replayed
 +    sequence_begin("parked_evict_of_pending_foreign_line");
-+    clean_start();
-+    populate(2, 16, 13);
-+    dcoh.hold = 1;
-+    make_pending(FOREIGN_BANK, FOREIGN_SET, 5, line);
-+    dcoh.hold = 0;
-+    set_tee(2, TEE_LOCKED);
-+    waiting = send(OP_EVICT, 2, line, 0, VERDICT_FILTERED);
-+    wait_sent();
-+    wait_cycles(20);
-+    reg_read(REG_STATUS, status);
-+    check_status_word(status);
-+    if (!status[1] && !status[18])
-+      fail($sformatf("STATUS %08x: the walk of TEE 2 ended before the held EVICT X could be checked", status));
-+
-+    // Walk over and the evict replayed, while the completion of X stays held
-+    walk_limit = cycle + 20000;
-+    /* verilator unroll_disable */
-+    while ((status[1] || status[31:16] != 0) && cycle < walk_limit) begin
-+      wait_cycles(16);
-+      reg_read(REG_STATUS, status);
-+      check_status_word(status);
-+    end
-+    if (status[1] || status[31:16] != 0)
-+      fail($sformatf("walk still active after 20000 cycles (STATUS %08x)", status));
-+    wait_cycles(100);
-+    check_wait_record(waiting, LOG_REPLAYED_EVICT, "replayed EVICT X");
-+
-+    if (dcoh.release_line(line, cycle + 2) == 0)
-+      fail($sformatf("no held completion of %h to release", line));
-+    wait_answered(waiting, 400, "replayed EVICT X after the completion of X");
-+    wait_walks_done(20000, done_cycle);
-+    wait_quiet();
-+    if (!qid_parked[waiting])
-+      fail("EVICT X of TEE 2 was not sent after the ring response of the lock");
-+    if (!done_at.exists(longint'(line)))
-+      fail($sformatf("completion of %h not seen", line));
-+    else if (answered_at(waiting) <= done_at[longint'(line)])
-+      fail($sformatf("replayed EVICT X answered at cycle %0d, before the completion of X at %0d", answered_at(waiting),
-+                     done_at[longint'(line)]));
-+    else
-+      note($sformatf("replayed EVICT X answered %0d at cycle %0d, %0d cycles after the completion of X", qid_verdict[waiting],
-+                     answered_at(waiting), answered_at(waiting) - done_at[longint'(line)]));
-+    if (qid_owner[waiting] != 0 || qid_victim_valid[waiting] || qid_victim_state[waiting] != 0)
-+      fail($sformatf("replayed EVICT X answered with owner %0d victim %0d/%0d", qid_owner[waiting],
-+                     qid_victim_valid[waiting], qid_victim_state[waiting]));
-+    check_log(1);
++    evict_of_pending_line(5, 1);
 +    sequence_end();
 +
 +    // The same wait for a fresh EVICT, logged with code 1 and answered FILTERED, as its repeated
 +    // lookup never changes the directory
 +    sequence_begin("fresh_evict_of_pending_foreign_line");
-+    clean_start();
-+    dcoh.hold = 1;
-+    make_pending(FOREIGN_BANK, FOREIGN_SET, 5, line);
-+    dcoh.hold = 0;
-+    waiting = send(OP_EVICT, 2, line, 0, VERDICT_FILTERED);
-+    wait_sent();
-+    wait_cycles(40);
-+    check_wait_record(waiting, LOG_OWNER, "fresh EVICT X");
++    evict_of_pending_line(5, 0);
++    sequence_end();
 +
-+    if (dcoh.release_line(line, cycle + 2) == 0)
-+      fail($sformatf("no held completion of %h to release", line));
-+    wait_answered(waiting, 400, "fresh EVICT X after the completion of X");
-+    wait_quiet();
-+    if (qid_parked[waiting] || !qid_may_wait[waiting])
-+      fail("EVICT X of TEE 2 was not sent as a fresh request on a pending line");
-+    if (!done_at.exists(longint'(line)))
-+      fail($sformatf("completion of %h not seen", line));
-+    else if (answered_at(waiting) <= done_at[longint'(line)])
-+      fail($sformatf("fresh EVICT X answered at cycle %0d, before the completion of X at %0d", answered_at(waiting),
-+                     done_at[longint'(line)]));
-+    else
-+      note($sformatf("fresh EVICT X answered %0d at cycle %0d, %0d cycles after the completion of X", qid_verdict[waiting],
-+                     answered_at(waiting), answered_at(waiting) - done_at[longint'(line)]));
-+    if (qid_owner[waiting] != 0 || qid_victim_valid[waiting] || qid_victim_state[waiting] != 0)
-+      fail($sformatf("fresh EVICT X answered with owner %0d victim %0d/%0d", qid_owner[waiting],
-+                     qid_victim_valid[waiting], qid_victim_state[waiting]));
-+    check_log(1);
++    // X is TEE 2's own line, so neither evict is logged, while it waits or after
++    sequence_begin("fresh_evict_of_pending_own_line");
++    evict_of_pending_line(EVICTING_TEE, 0);
++    sequence_end();
++
++    sequence_begin("parked_evict_of_pending_own_line");
++    evict_of_pending_line(EVICTING_TEE, 1);
++    sequence_end();
++
++    // The fresh EVICT of X from TEE 2 waits for the eviction of X, its own line, and a RD_SHARED
++    // of X is sent 0 to 2 cycles before the completion. Its lookup comes after the completion
++    // has retired the tracker entry and ahead of the evict's repeated lookup, so X is granted
++    // anew, to TEE 2 or to TEE 3. The evict must then be answered FILTERED with no record, and
++    // the new entry must stay.
++    sequence_begin("repeated_evict_finds_newer_grant");
++    /* verilator unroll_disable */
++    for (int trial = 0; trial < 6; trial++) begin
++      int grantee = trial < 3 ? EVICTING_TEE : 3;
++      int offset = trial % 3;
++      logic [QID_W-1:0] snoop;
++      longint unsigned planned;
++
++      clean_start();
++      dcoh.hold = 1;
++      make_pending(FOREIGN_BANK, FOREIGN_SET, EVICTING_TEE, line);
++      dcoh.hold = 0;
++      waiting = send(OP_EVICT, EVICTING_TEE, line, 0, VERDICT_FILTERED);
++      wait_sent();
++      wait_cycles(40);
++      check_wait_record(waiting, NO_RECORD, "fresh EVICT X");
++
++      send_with_completion(OP_RD_SHARED, grantee, line, line, offset, grant, planned);
++      wait_answered(grant, 200, "RD_SHARED X at the completion of X");
++      wait_answered(waiting, 400, "EVICT X after the completion of X");
++      check_planned($sformatf("offset %0d", offset), grant, planned, line, offset);
++      expect_verdict(grant, VERDICT_GRANT_ALLOC, "RD_SHARED X at the completion of X");
++      wait_quiet();
++      if (answered_at(waiting) <= answered_at(grant))
++        fail($sformatf("EVICT X answered at cycle %0d, not after the grant of X to TEE %0d at %0d, so its repeated lookup missed the grant",
++                       answered_at(waiting), grantee, answered_at(grant)));
++      if (qid_owner[waiting] != 0 || qid_victim_valid[waiting] || qid_victim_state[waiting] != 0)
++        fail($sformatf("repeated EVICT X answered with owner %0d victim %0d/%0d", qid_owner[waiting],
++                       qid_victim_valid[waiting], qid_victim_state[waiting]));
++
++      // The entry of the grant stays
++      snoop = send(OP_SNP_CUR, 0, line, 0, VERDICT_SNOOP_HIT);
++      wait_quiet();
++      reg_read(REG_LOG_STATUS, status);
++      note($sformatf("completion %0d cycles after RD_SHARED X of TEE %0d, granted at cycle %0d; repeated EVICT X answered %0d at cycle %0d; SNP_CUR X owner %0d state %0d; LOG_STATUS %08x",
++                     offset, grantee, answered_at(grant), qid_verdict[waiting], answered_at(waiting), qid_owner[snoop],
++                     qid_victim_state[snoop], status));
++      if (qid_owner[snoop] != grantee || qid_victim_state[snoop] != STATE_S)
++        fail($sformatf("SNP_CUR X after the repeated EVICT X answered owner %0d state %0d, expected the grant to TEE %0d in state S",
++                       qid_owner[snoop], qid_victim_state[snoop], grantee));
++      if (status != 0)
++        fail($sformatf("LOG_STATUS %08x after the repeated EVICT X, expected no record", status));
++      check_log(1);
++    end
 +    sequence_end();
 +
 +    // RD_SHARED X waits in the wait slot of bank 0 for the write-back of X, and a snoop stream
@@ -562,7 +667,7 @@ index 4122808..134892f 100644
    // Run control
    task automatic finish_run();
      rsp_block = 0;
-@@ -4517,6 +4840,7 @@ module jaipur_sfg_tb;
+@@ -4517,6 +4935,7 @@ module jaipur_sfg_tb;
        "walk": cycle_limit = 400000;
        "ring", "reset": cycle_limit = 200000;
        "random": cycle_limit = 400000;
@@ -570,7 +675,7 @@ index 4122808..134892f 100644
        default: abort_run($sformatf("ERROR unknown test %s", test_name));
      endcase
      test_started = 1;
-@@ -4607,6 +4931,7 @@ module jaipur_sfg_tb;
+@@ -4607,6 +5026,7 @@ module jaipur_sfg_tb;
        test_model();
        test_response_port();
        test_contention();
@@ -578,7 +683,7 @@ index 4122808..134892f 100644
        test_done = 1;
      end
    end
-@@ -4619,4 +4944,12 @@ module jaipur_sfg_tb;
+@@ -4619,4 +5039,12 @@ module jaipur_sfg_tb;
      end
    end
  
