@@ -451,9 +451,12 @@ utl::info FLW 961 "ECO 1.1: cells added $added, removed $removed, resized $resiz
 
 # Nets to route again
 # A net is routed again where its pins changed or one of its cells was added,
-# resized or moved, and so is a kept net whose M1 wires or first vias run
-# over a changed cell, since they would short its pins. Every other net keeps
-# its released wires, and the routing stage holds them in place.
+# resized or moved, and so is a kept net whose M1 or M2 wires or whose vias
+# from M1 or M2 run over a changed cell: on M1 they would short its pins, and
+# on M2 they take the tracks over its pins, so that the router, which holds
+# kept wires fixed, finds no way in (a trial route with only M1 counted ended
+# in shorts on M2 at such cells). Every other net keeps its released wires,
+# and the routing stage holds them in place.
 set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -509,8 +512,11 @@ foreach net [$block getNets] {
       set shape [$path_shape cget -shape]
       if {[$shape isVia]} {
         set via [$shape getTechVia]
-        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} continue
-      } elseif {[[$shape getTechLayer] getName] ne "M1"} {
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        if {[[$via getBottomLayer] getName] ni {M1 M2}} continue
+      } elseif {[[$shape getTechLayer] getName] ni {M1 M2}} {
         continue
       }
       set x0 [$shape xMin]

@@ -18,6 +18,7 @@ close $listing
 # shapes as special wires for the route, keeps its own wire untouched, and is
 # made a plain net again afterwards.
 set ::eco_guides {}
+set ::eco_terms {}
 set ::eco_path [odb::dbWirePath]
 set ::eco_path_shape [odb::dbWirePathShape]
 set ::eco_paths [odb::dbWirePathItr]
@@ -56,6 +57,16 @@ proc eco_hold {net} {
   }
   dict set ::eco_guides [$net getName] $guides
   $net clearGuides
+
+  # The router's write of access points crashes on cell pins of special nets
+  # (signal 11 in dbITerm::setAccessPoint), so held nets leave their cell pins
+  # until the route is over. Ports stay on them, since a port without a net
+  # crashes the router's reading of the design.
+  set iterms [$net getITerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  dict set ::eco_terms [$net getName] $iterms
   $net setSpecial
   return $count
 }
@@ -63,6 +74,10 @@ proc eco_hold {net} {
 proc eco_release {net} {
   $net destroySWires
   $net clearSpecial
+  foreach iterm [dict get $::eco_terms [$net getName]] {
+    $iterm connect $net
+  }
+  dict unset ::eco_terms [$net getName]
   foreach entry [dict get $::eco_guides [$net getName]] {
     lassign $entry layer via_layer x0 y0 x1 y1 congested connected jumper
     set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
@@ -72,50 +87,97 @@ proc eco_release {net} {
   dict unset ::eco_guides [$net getName]
 }
 
-# Route of the changed nets with every other net held. A pin that the held
-# wires leave without an access point (DRT-1231) frees the nets on its cell,
-# which are then routed as well.
+# Route of the changed nets with every other net held. The router ends after
+# a set number of passes. Where violations remain, the nets that its markers
+# name, held or routed, lose their wires and are routed again with every other
+# net held, the next time round. A pin that the held wires leave without an
+# access point (DRT-1231) frees the nets on its cell, which are then routed as
+# well.
 proc eco_route_changed {reroute_name} {
   upvar $reroute_name reroute
   set block [ord::get_db_block]
-  set held {}
-  set shapes 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[dict exists $reroute [$net getName]] || [$net getWire] eq "NULL"} continue
-    incr shapes [eco_hold $net]
-    dict set held [$net getName] $net
-  }
-  utl::info FLW 970 "ECO 1.1: [dict size $held] nets held as special wires ($shapes shapes), [dict size $reroute] to route."
-
   set drc_report [file join $::env(REPORTS_DIR) 5_6_eco_1_1_drc.rpt]
-  set route_args [list -output_drc $drc_report -verbose 1]
+  set route_args [list -output_drc $drc_report -droute_end_iter 20 -verbose 1]
+  set todo $reroute
   for {set attempt 1} {1} {incr attempt} {
+    set held {}
+    set shapes 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {[dict exists $todo [$net getName]] || [$net getWire] eq "NULL"} continue
+      incr shapes [eco_hold $net]
+      dict set held [$net getName] $net
+    }
+    utl::info FLW 970 "ECO 1.1 route $attempt: [dict size $held] nets held as special wires ($shapes shapes), [dict size $todo] to route."
+    file delete $drc_report
     set failed [catch {tee -variable output [list detailed_route {*}$route_args]} message]
-    if {!$failed} break
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    if {![llength $pins] || $attempt >= 4} {
-      error $message
+
+    # Kept nets back to plain nets with their own wires
+    dict for {name net} $held {
+      eco_release $net
+    }
+
+    set next {}
+    if {$failed} {
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+      if {![llength $pins]} {
+        error $message
+      }
+      set next $todo
+      foreach {all pin} $pins {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+          dict set next [$net getName] 1
+        }
+      }
+      set cause "[expr {[llength $pins] / 2}] pins without access point"
+    } else {
+      set counts [regexp -all -inline {DRT-0199\]\s+Number of violations = (\d+)} $output]
+      if {![llength $counts]} {
+        error "ECO 1.1: the router printed no violation count."
+      }
+      if {[lindex $counts end] == 0} break
+      if {![file exists $drc_report]} {
+        error "ECO 1.1: the router wrote no violation report."
+      }
+      set report [open $drc_report]
+      set text [read $report]
+      close $report
+      set violations [regexp -all {violation type:} $text]
+      if {$violations != [lindex $counts end]} {
+        error "ECO 1.1: the router counted [lindex $counts end] violations, its report lists $violations."
+      }
+      foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          error "ECO 1.1: violation report names net $name, which the database lacks."
+        }
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        dict set next $name 1
+      }
+      if {![dict size $next]} {
+        error "ECO 1.1: $violations violations left, none on a signal net."
+      }
+      set cause "$violations violations left"
+    }
+    if {$attempt >= 4} {
+      error "ECO 1.1: $cause after route $attempt."
     }
     set freed 0
-    foreach {all pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![dict exists $held [$net getName]]} continue
-        eco_release $net
+    dict for {name one} $next {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        dict unset held [$net getName]
-        dict set reroute [$net getName] 1
+      }
+      if {![dict exists $reroute $name]} {
+        dict set reroute $name 1
         incr freed
       }
     }
-    utl::warn FLW 971 "ECO 1.1: [expr {[llength $pins] / 2}] pins without access point; $freed held nets on their cells freed and routed."
-  }
-
-  # Kept nets back to plain nets with their own wires
-  dict for {name net} $held {
-    eco_release $net
+    utl::warn FLW 971 "ECO 1.1 route $attempt: $cause; [dict size $next] nets on them routed again, $freed of them kept nets until now."
+    set todo $next
   }
 }
 
