@@ -329,11 +329,25 @@ eco-final:
 	cp $(ECO_BASE)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	$(MAKE) --no-print-directory final $(ECO_DIRS)
 
-eco-views:
-	$(MAKE) --no-print-directory views $(ECO_DIRS)
+# Release 1.0's view script stops on the ECO's database, where the worst
+# falling path of core_rst_n ends at a gate that case analysis blocks, with no
+# clock. The ECO's views use a patched copy of it.
+ECO_VIEW_SCRIPT := $(CURDIR)/build/eco/views.tcl
 
-eco-read-views eco-model-compare: eco-%:
-	$(MAKE) --no-print-directory $* $(ECO_DIRS) READBACK=$(CURDIR)/build/eco/readback
+eco-views:
+	mkdir -p $(dir $(ECO_VIEW_SCRIPT))
+	patch --fuzz=0 -o $(ECO_VIEW_SCRIPT) flow/jaipur_sfg/views.tcl < eco/views_1_1.patch
+	$(MAKE) --no-print-directory views $(ECO_DIRS) \
+	  VIEW='$$(ORFS) run RUN_SCRIPT=$(ECO_VIEW_SCRIPT) VIEWS_DIR=$$(VIEWS)'
+
+# The views read back against the ECO's own sign-off run, which comes first
+eco-read-views:
+	mkdir -p build/eco/readback
+	python3 scripts/read_views.py $(ECO_VIEWS) --results $(ECO_RESULTS) --signoff $(CURDIR)/build/signoff/jaipur_sfg_eco \
+	  --scratch $(CURDIR)/build/eco/readback > build/eco/readback/views.txt
+
+eco-model-compare:
+	$(MAKE) --no-print-directory model-compare $(ECO_DIRS) READBACK=$(CURDIR)/build/eco/readback
 
 eco-signoff-run:
 	signoff run signoff/jaipur_sfg_eco.toml -j $(NUM_CORES) --out build/signoff/jaipur_sfg_eco

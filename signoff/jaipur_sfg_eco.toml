@@ -24,17 +24,18 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the change's new registers join existing clock leaves, and the old cones' gates that drove nothing after the patch were removed"
 
 # Size of the change, set from the stage's trial on run 10c's database
-# (2,887 cells added, 2,280 removed, none moved or resized; 7,300 nets to
-# route, of them 1,701 kept nets whose M1 or M2 wires cross new cells, which
-# the frozen check reads as 6,693 nets rerouted), with room for slew buffers
-# and the nets that the router's own markers free
+# (2,885 cells added, 2,284 removed, none moved or resized; 7,304 nets to
+# route, of them 1,703 kept nets whose M1 or M2 wires cross new cells, which
+# the frozen check read as 6,693 nets rerouted before the chains were
+# balanced), with room for slew buffers and the nets that the router's own
+# markers free
 [[goal]]
 figure = "cells_added"
 max = 3000
 
 [[goal]]
 figure = "cells_removed"
-max = 2280
+max = 2290
 
 [[goal]]
 figure = "cells_moved"

@@ -211,7 +211,9 @@ foreach inst $new_cells {
 # Each new register takes the clock leaf and scan enable net of the nearest
 # register behind the same clock source, and goes into that register's chain
 # right after it. A register that ends its chain is passed over, so that no
-# chain end moves.
+# chain end moves, and so is one whose chain is already two flops longer than
+# the shortest chain of its clock, so that the chains stay within two flops
+# of each other.
 proc eco_successor {qn} {
   set pending [list $qn]
   set found {}
@@ -242,6 +244,28 @@ foreach line [split [read $chain_file] "\n"] {
   }
 }
 close $chain_file
+set chain_of {}
+set chain_clock {}
+set chain_length {}
+foreach line $chain_lines {
+  if {[string index $line 0] eq "#"} continue
+  lassign [split $line " "] chain clock position member
+  dict set chain_of $member $chain
+  dict set chain_clock $chain $clock
+  dict incr chain_length $chain
+}
+
+proc eco_chain_has_room {chain} {
+  set shortest {}
+  dict for {other clock} $::chain_clock {
+    if {$clock ne [dict get $::chain_clock $chain]} continue
+    set length [dict get $::chain_length $other]
+    if {$shortest eq "" || $length < $shortest} {
+      set shortest $length
+    }
+  }
+  return [expr {[dict get $::chain_length $chain] <= $shortest + 1}]
+}
 
 foreach inst $new_flops {
   set name [$inst getName]
@@ -258,6 +282,8 @@ foreach inst $new_flops {
   set chosen {}
   foreach entry [lsort -integer -index 0 $ranked] {
     set other [lindex $entry 1]
+    if {![dict exists $chain_of [$other getName]]
+        || ![eco_chain_has_room [dict get $chain_of [$other getName]]]} continue
     set next [eco_successor [[$other findITerm QN] getNet]]
     if {[llength $next] == 1} {
       set chosen $other
@@ -288,6 +314,8 @@ foreach inst $new_flops {
   }
   lassign [split [lindex $chain_lines $position] " "] chain clock
   set chain_lines [linsert $chain_lines [expr {$position + 1}] [join [list $chain $clock 0 $name] " "]]
+  dict set chain_of $name $chain
+  dict incr chain_length $chain
   utl::info FLW 959 "ECO 1.1: $name clocked and stitched after [$chosen getName] in chain $chain, ahead of [[$next getInst] getName]."
 }
 

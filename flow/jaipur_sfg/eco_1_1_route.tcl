@@ -15,10 +15,12 @@ close $listing
 # The router routes every net that has a guide, and it also rips up kept
 # wires near its own violations, which it then cannot route back without
 # their guides. Special nets are fixed shapes to it. So each kept net gets its
-# shapes as special wires for the route, keeps its own wire untouched, and is
-# made a plain net again afterwards.
+# shapes as special wires for the route, and is made a plain net again
+# afterwards. Its own wire is detached from it meanwhile, since the router
+# destroys the wire of every net as it writes its result.
 set ::eco_guides {}
 set ::eco_terms {}
+set ::eco_wires {}
 set ::eco_path [odb::dbWirePath]
 set ::eco_path_shape [odb::dbWirePathShape]
 set ::eco_paths [odb::dbWirePathItr]
@@ -67,6 +69,10 @@ proc eco_hold {net} {
     $iterm disconnect
   }
   dict set ::eco_terms [$net getName] $iterms
+
+  set wire [$net getWire]
+  $wire detach
+  dict set ::eco_wires [$net getName] $wire
   $net setSpecial
   return $count
 }
@@ -78,6 +84,11 @@ proc eco_release {net} {
     $iterm connect $net
   }
   dict unset ::eco_terms [$net getName]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  [dict get $::eco_wires [$net getName]] attach $net
+  dict unset ::eco_wires [$net getName]
   foreach entry [dict get $::eco_guides [$net getName]] {
     lassign $entry layer via_layer x0 y0 x1 y1 congested connected jumper
     set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
@@ -206,6 +217,19 @@ if {[check_antennas]} {
   }
   eco_route_changed diode_nets
   set reroute [dict merge $reroute $diode_nets]
+}
+
+# Every net with two pins or more has a wire
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "ECO 1.1: [llength $unrouted] nets have no wire after the route, such as [lrange $unrouted 0 4]."
 }
 
 set listing [open [file join $::env(RESULTS_DIR) 5_6_eco_1_1_nets.txt] w]
