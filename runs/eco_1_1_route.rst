@@ -6,73 +6,150 @@ router routes every net that has a guide, and clearing the guides of kept
 nets let it rip up kept wires near its own violations that it could then not
 route back (runs/eco_route.rst). For release 1.1 we route only the changed
 nets, and hold every other net in place by making it a special net for the
-route.
+route. This now routes clean.
 
 Method
 ------
 
 The layout stage (``flow/jaipur_sfg/eco_1_1.tcl``) lists the nets to route
 again: every net whose pins changed, every net of a cell that was added,
-resized or moved, and every kept net whose M1 wires or first vias run over a
-changed cell. It destroys their wires. On run 10c's final database that gave
-5,599 nets, none of them only for a wire over a changed cell::
+resized or moved, and every kept net whose M1 or M2 wires, or whose vias
+from M1 or M2, run over a changed cell. It destroys their wires. On run 10c's
+final database (the same layout as release 1.0's), with the scan chains
+balanced as described below::
 
-    [INFO FLW-0961] ECO 1.1: cells added 2887, removed 2280, resized 0, moved 0.
-    [INFO FLW-0962] ECO 1.1: 5599 nets to route again, 0 of them only for wires over changed cells; 0 wires destroyed.
-
-No wire was left to destroy, since the incremental global route had already
-dropped the wires of the nets it routed again.
+    [INFO FLW-0961] ECO 1.1: cells added 2885, removed 2284, resized 0, moved 0.
+    [INFO FLW-0962] ECO 1.1: 7304 nets to route again, 1703 of them only for wires over changed cells; 1703 wires destroyed.
 
 The routing stage (``flow/jaipur_sfg/eco_1_1_route.tcl``, ``make
-eco-route``) reads that database and gives every other net with a wire its
-own shapes as special wires (one box per segment and via, from
-``dbWirePathItr``), keeps its ``dbWire``, and marks it special. The router
-treats special nets as fixed shapes and routes only the plain nets. After
-the route the special wires are removed and the nets are plain again, with
-their wires as they were::
+eco-route``) gives every other net with a wire its own shapes as special
+wires (one box per segment and via), keeps its ``dbWire``, sets its guides
+aside, detaches its wire and marks it special. For the route the held nets
+also leave their cell pins. Ports stay connected. The router treats special
+wires as fixed and routes only the plain nets. Afterwards the special wires
+go, and each held net gets its pins, its guides, its plain status and its
+own wire back. The stage stops if any net of two pins or more is then left
+without a wire. The router stops after 20 passes. If violations are left, the nets
+that its markers name lose their wires and are routed again with every
+other net held, up to four rounds, and a pin without an access point
+(DRT-1231) frees the nets on its cell in the same way.
 
-    [INFO FLW-0970] ECO 1.1: 74154 nets held as special wires (1350885 shapes), 5598 to route.
+Four faults, and their fixes
+----------------------------
 
-The first trial stopped at once with ``DRT-0218`` on held nets::
+The first trials stopped at once with ``DRT-0218`` on held nets, whose
+guides the router still checks against pins::
 
     [ERROR DRT-0218] Guide is not connected to design for net clock_delay_net_36
 
-The router still reads the guides of special nets and checks them against
-pins that it no longer counts as theirs. None of the 1,001 nets it named was
-a changed net. The held nets now give up their guides for the route and get
-them back afterwards. With that, track assignment saw only the changed nets,
-against 376,872 and 287,962 wires in a full route::
+The held nets now give up their guides for the route.
 
-    [INFO DRT-0184] Done with 38500 vertical wires in 12 frboxes and 29886 horizontal wires in 8 frboxes.
-    [INFO DRT-0195] Start 0th optimization iteration.
-        Completing 10% with 0 violations.
-        elapsed time = 00:01:49, memory = 8462.46 (MB).
+The next trial listed only nets whose pins changed or whose M1 wires crossed
+a new cell (5,599 nets). It came down from 6,963 violations to 111 after
+twelve passes and levelled off. At the tenth pass 97 of its 112 violations
+were shorts on M2::
 
-Pin access still covers every instance (16.5 minutes on 6 threads).
-Three trials on the layout stage's databases were stopped there or early in
-the first pass by the kernel, which had been told to take them first when
-memory ran short, while release 1.0's clean run (run 13) routed beside them.
+    Viol/Layer          M2
+    EOL                  3
+    Metal Spacing        2
+    Short               97
+    eolKeepOut           9
 
-Trial on the stage's final database
------------------------------------
+New cells sit in sites that were empty when release 1.0 was routed, and kept
+M2 wires had run over those sites. Held in place, they take the tracks that
+the new pins need. The layout stage now also routes again the 1,701 kept nets
+with M2 wires or vias over a new cell. With that, a trial came down to 1
+violation by the sixth pass, and to 4 at the twentieth::
 
-The fourth trial ran ``make eco-route ROUTE_CORES=6`` at low priority on the
-stage's database from run 10c (the one whose lists gave the committed
-``[frozen]`` exceptions), from 23:35, beside run 13's release run. The
-router's passes reported::
+    [INFO DRT-0199]   Number of violations = 8983.
+    [INFO DRT-0199]   Number of violations = 1644.
+    [INFO DRT-0199]   Number of violations = 1301.
+    [INFO DRT-0199]   Number of violations = 79.
+    [INFO DRT-0199]   Number of violations = 3.
+    ...
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0198] Complete detail routing.
 
-    [INFO DRT-0199]   Number of violations = 6963.
-    [INFO DRT-0199]   Number of violations = 1732.
-    [INFO DRT-0199]   Number of violations = 1505.
-    [INFO DRT-0199]   Number of violations = 296.
-    [INFO DRT-0199]   Number of violations = 178.
-    [INFO DRT-0199]   Number of violations = 148.
-    [INFO DRT-0199]   Number of violations = 128.
-    [INFO DRT-0199]   Number of violations = 122.
-    [INFO DRT-0199]   Number of violations = 122.
-    [INFO DRT-0199]   Number of violations = 115.
-    [INFO DRT-0199]   Number of violations = 112.
-    [INFO DRT-0199]   Number of violations = 111.
+It then crashed while writing its result::
+
+    Signal 11 received
+     2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*) in /usr/local/bin/openroad.bin
+     3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*) in /usr/local/bin/openroad.bin
+
+The same crash came from the router's ``pin_access`` command alone, which
+ends in the same write, within minutes. These runs used ``pin_access`` on
+4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Nets held
+     - Result
+   * - Release 1.0's final database
+     - every signal net, pins connected
+     - crash in ``dbITerm::setAccessPoint``
+   * - Release 1.0's final database
+     - every signal net, cell pins and ports disconnected
+     - crash in ``TopLayerBTermHandler::processBTermsAboveTopLayer``, reading the design
+   * - Release 1.0's final database
+     - every signal net, cell pins disconnected, ports connected
+     - no crash; after release every net has its wire and all 745,326 pins are connected again
+   * - The ECO stage's database
+     - none
+     - no crash
+
+So the crash comes from cell pins on special nets, and the held nets now
+leave their cell pins during the route.
+
+That route ended clean (0 violations after the eighth pass), but the
+sign-off of the layout that followed found every held net open::
+
+    FAIL  lvs          6 of 7 items passed, 497 s
+            fail opens: 72453 of 79755 nets open: req_addr[8] (hold21027/A on M1 at 124.453 2.358 um does not reach port req_addr[8]), ...
+    FAIL  parasitics   0 of 3 items passed, 352 s
+            fail SS: 72453 of 79753 loaded nets have no or partial parasitics (unrouted or open?): ...
+
+In the routed database the held nets had no ``dbWire`` at all, so the
+router destroys the wire of every net, special ones too, when it writes its
+result. Its slack, slew and capacitance misses in the same run came from
+those open nets. Held nets now detach their wire before the route
+(``dbWire::detach``) and attach it again after it. On release 1.0's database,
+detaching and attaching all 79,146 wires took 2 seconds and left the shapes
+of the 200 nets compared unchanged.
+
+Scan chains
+-----------
+
+The first stage put each new register after its nearest register in a chain
+and left the core chains at 2,168 to 2,177 flops, against the plan's spread of
+two. A new register now goes only into a chain that is at most one flop
+longer than the shortest chain of its clock, so the chains came out at
+2,170 to 2,172. That changed four scan connections, and four more buffers
+were left without loads and removed (2,284 in all).
+
+Result
+------
+
+``make eco-layout``, ``eco-check`` and ``eco-route`` on run 10c's database, at
+the commit that brought these fixes (eco-route on 12 threads)::
+
+    [INFO FLW-0970] ECO 1.1 route 1: 72443 nets held as special wires (1250618 shapes), 7304 to route.
+    [INFO DRT-0199]   Number of violations = 11180.
+    [INFO DRT-0199]   Number of violations = 2645.
+    [INFO DRT-0199]   Number of violations = 2095.
+    [INFO DRT-0199]   Number of violations = 75.
+    [INFO DRT-0199]   Number of violations = 19.
+    [INFO DRT-0199]   Number of violations = 15.
+    [INFO DRT-0199]   Number of violations = 15.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+    [INFO FLW-0972] ECO 1.1: 7304 nets routed.
+
+The first round ended clean, so the marker rounds were not needed and have
+not run. Neither has the antenna branch.
 
 .. list-table::
    :header-rows: 1
@@ -81,37 +158,128 @@ router's passes reported::
      - Nets routed
      - Pass 0
      - Later passes
+     - Detail route time
      - Peak memory
    * - Release 1.0's ECO round, run 13 (12 threads)
      - every signal net
-     - 19,864 violations, 18.6 min
+     - 19,864 violations
      - 2,036, 1,144, 43, 2, 2, 0
+     - 53.1 min
      - 38.3 GB
-   * - Release 1.1, kept nets held (6 threads)
+   * - Release 1.1, M1 crossings only (6 threads, not ended)
      - 5,599
-     - 6,963 violations, 21.8 min
-     - 1,732, 1,505, 296, 178, 148, 128, 122, 122, 115, 112, 111 (not ended)
+     - 6,963 violations
+     - 1,732 down to 111 after twelve passes
+     - over 45 min
      - 28.0 GB
+   * - Release 1.1, M1 and M2 crossings, pins connected (12 threads, crashed)
+     - 7,300
+     - 8,983 violations
+     - 1,644, 1,301, 79, 3, 3, 1, ..., 4 after twenty passes
+     - 47.5 min
+     - 31.1 GB
+   * - Release 1.1, pins disconnected, wires lost (12 threads)
+     - 7,300
+     - 10,883 violations
+     - 2,519, 1,941, 98, 16, 16, 1, 1, 0
+     - 52.0 min
+     - 34.4 GB
+   * - Release 1.1, as committed (12 threads)
+     - 7,304
+     - 11,180 violations
+     - 2,645, 2,095, 75, 19, 15, 15, 0
+     - 47.1 min
+     - 34.6 GB
 
-The first pass still sweeps the whole die: 21.8 minutes on 6 threads at
-low priority, against 18.6 on 12 threads for the full route, and 28 GB of
-memory against 38. Pin access took 16.5 minutes, against 5 on 12 threads in
-the full route. The violations
-fell more slowly than in a full route and were still 111 after twelve
-passes, about 2 minutes each, while the full route reaches 0 by its
-seventh. The likely cause is
-violations against held wires, which the router cannot move, but the
-violation report is written only at the end of the route, and the trial was
-still running when the work of this round had to land, so their kinds and
-nets were not read. No DRT-1231 (pin without access point) was raised.
+Pin access took 6.8 minutes, the detail route 47.1, and the whole stage
+(reading, holding, routing, release, checks and writing) 56.4. The first
+pass still sweeps the whole die (15.4 minutes), so the held route takes
+about as long as a full one. What it saves is the kept nets' wires, which
+stay as signed off in release 1.0.
 
-What is open
-------------
+Sign-off of the trial layout
+----------------------------
 
-The trial did not end, so the routing stage has not been shown to give a
-clean route. The next step is to read the violations after a few passes
-(``-droute_end_iter`` with ``-output_drc``), free the held nets that they
-name as the stage already does for pins without access, and route those
-again with their guides. If that does not reach 0, the stage falls back to
-the full reroute of release 1.0's round, and the ``nets_rerouted`` goal of
-the ECO's configuration then cannot be met.
+``make eco-final`` and ``make eco-views`` followed on the same database (11.3
+and 7.2 minutes), then ``signoff run signoff/jaipur_sfg_eco.toml -D
+release=FOLDER -j 8 --record`` with release 1.0's run 10c results as the
+start, beside ``make eco-own-checks``. The routing is now sound, and LVS,
+parasitics and the ``[frozen]`` table pass::
+
+    PASS  frozen       7 of 7 items passed, 439 s
+    PASS  parasitics   3 of 3 items passed, 588 s
+    PASS  lvs          7 of 7 items passed, 681 s
+
+The logic that the ECO added is not yet repaired well enough::
+
+    FAIL  electrical   1 of 13 items passed, 589 s
+            fail slew/func/SS: 632 pins over; worst eco_1_1_gate_1232/B 1.116 ns (at most 0.32), ...
+            fail capacitance/func/SS: 4 pins over; worst intake.init_done$_SDFF_PN0_/QN 69.16 fF (at most 46.08), _100082_/Y 99.27 fF (at most 92.16)
+    FAIL  slack        32 of 36 items passed, 599 s
+            fail setup/func/SS: -0.57691 ns (at least 0), core_reset.settled$_DFF_P_/QN to error_log.gen_records[7].record_gate.gate_copy4/ENA; 1651 of 34056 endpoints miss, by 432.6 ns in all
+            fail hold/func/FF: -0.00086 ns (at least 0), error_log.gen_holding[2].record[32]$_DFF_P_/QN to g_bank[3].bank.log_addr[38]$_DFF_P_/SI; 1 of 34044 endpoints miss, ...
+
+The worst slew sits on net ``_050262_``, driven by the ``INVx4`` cell
+``_100083_`` behind ``core_reset.settled``. Release 1.0 gave it 13 loads. The
+patch hangs 121 more on it across the die, and ``intake.init_done`` gained
+loads in the same way. The layout stage judged these nets with release
+1.0's SPEF, which knows only their old pins, so its repair saw the new pins'
+load without their wires and buffered none of them. Its own report had
+setup at +16.6 ps (SS) and hold at +10.0 ps (FF). The hold miss is on a scan
+connection that the balanced chains made.
+
+The sign-off's clock check also failed, with 91.4 ps of slew (limit 60) on
+the clock pin of ``g_bank[1].bank.stage_parked[4]``. Balancing the chains
+had made each new register take the clock leaf of the register it was
+stitched after, which for that one lay in bank 2. The own checks passed 6 of
+6 on this layout (core chains of 2,170 to 2,172 flops, skew 76.8 ps at SS
+and 55.8 ps at FF, insertion 343.0 and 231.5 ps).
+
+The layout stage now reads the release's SPEF only for the nets whose pins
+did not change (5,212 nets changed, 2,530 of them dropped from it), so the
+others keep the placement estimate, and it runs ``repair_design`` with every
+unchanged net dont_touch. A kept driver that the resizer resizes gets its
+own master back. A new register takes the clock leaf of its nearest
+register, whatever chain it joins. On run 10c's database the resizer then
+found 26 slew and 2 capacitance violations and inserted 71 buffers in 26
+nets, and one kept driver got its master back::
+
+    [INFO FLW-0963] ECO 1.1: 5212 nets with changed pins, 2530 of them dropped from the release's SPEF.
+    [INFO RSZ-0034] Found 26 slew violations.
+    [INFO RSZ-0036] Found 2 capacitance violations.
+    [INFO RSZ-0038] Inserted 71 buffers in 26 nets.
+    [INFO FLW-0964] ECO 1.1: 1 kept cells resized by the resizer got their own masters back.
+
+Making kept cells dont_touch instead stopped the resizer at once, since it
+cannot buffer ahead of a dont_touch pin::
+
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net eco_1_1_net_550
+
+With those estimates the setup repair that follows found 340 endpoints
+failing, and it mended them partly by resizing kept cells. The stage ended
+at +5.9 ps of setup at SS and +10.0 ps of hold at FF by its own estimate,
+but with 15 kept cells resized and one moved, and 3,032 cells added::
+
+    [INFO FLW-0961] ECO 1.1: cells added 3032, removed 2284, resized 15, moved 1.
+    [INFO FLW-0962] ECO 1.1: 7573 nets to route again, 1801 of them only for wires over changed cells; 1801 wires destroyed.
+
+That breaks the configuration's goals (no kept cell resized or moved, at
+most 3,000 cells added), so the setup repair must be kept off the kept cells
+before this stage can be signed off. It has not been routed or signed off
+yet. A repair round on the routed database, with the routed nets extracted,
+would catch what the estimates miss, and has not been written.
+
+What was not run or read
+------------------------
+
+- The violation markers of the crashed trial were not read, so whether its
+  last 4 violations were against held wires is not known.
+- The marker rounds and the DRT-1231 and antenna branches of the stage have
+  not run on this design.
+- The trial's sign-off was a ``--record`` run on a layout that fails, so its
+  rows were not committed, and the ECO's configuration still has no rows in
+  ``runs/signoff.csv``.
+- The router reached 0 with held vias standing on disconnected pins, so it
+  did not count them as violations. Whether it checks fixed shapes against
+  each other at all was not read from its source. The sign-off's DRC and LVS
+  read the final layout without that distinction.

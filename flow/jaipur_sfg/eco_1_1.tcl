@@ -209,11 +209,10 @@ foreach inst $new_cells {
 
 # Clock, scan enable and scan chain of the new registers
 # Each new register takes the clock leaf and scan enable net of the nearest
-# register behind the same clock source, and goes into that register's chain
-# right after it. A register that ends its chain is passed over, so that no
-# chain end moves, and so is one whose chain is already two flops longer than
-# the shortest chain of its clock, so that the chains stay within two flops
-# of each other.
+# register behind the same clock source. It goes into a chain right after the
+# nearest such register that does not end its chain, so that no chain end
+# moves, and whose chain is at most one flop longer than the shortest chain
+# of its clock, so that the chains stay within two flops of each other.
 proc eco_successor {qn} {
   set pending [list $qn]
   set found {}
@@ -293,8 +292,9 @@ foreach inst $new_flops {
   if {$chosen eq ""} {
     utl::error FLW 957 "ECO 1.1: no chain position for $name"
   }
-  [$inst findITerm CLK] connect [[$chosen findITerm CLK] getNet]
-  [$inst findITerm SE] connect [[$chosen findITerm SE] getNet]
+  set nearest [lindex [lsort -integer -index 0 $ranked] 0 1]
+  [$inst findITerm CLK] connect [[$nearest findITerm CLK] getNet]
+  [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
   set next [lindex $next 0]
   set old [$next getNet]
   lappend old_nets [$old getName]
@@ -316,7 +316,7 @@ foreach inst $new_flops {
   set chain_lines [linsert $chain_lines [expr {$position + 1}] [join [list $chain $clock 0 $name] " "]]
   dict set chain_of $name $chain
   dict incr chain_length $chain
-  utl::info FLW 959 "ECO 1.1: $name clocked and stitched after [$chosen getName] in chain $chain, ahead of [[$next getInst] getName]."
+  utl::info FLW 959 "ECO 1.1: $name clocked beside [$nearest getName], stitched after [$chosen getName] in chain $chain, ahead of [[$next getInst] getName]."
 }
 
 # Chain listing, numbered again
@@ -403,13 +403,73 @@ global_connect
 # Timing repair at both corners, as in the release's ECO round
 # The patch's nets are left unestimated, and the resizer's first
 # insert_buffer then stops with EST-0104 (inconsistent parasitics state). So
-# every net is estimated from placement and the SPEF read again: new nets keep
-# the estimate, and kept nets whose pins changed keep their released wires.
+# every net is estimated from placement, and the release's SPEF is read again
+# for the nets whose pins did not change. A net that gained pins keeps the
+# estimate, since its released wires reach only its old pins: read from the
+# SPEF, one net that the patch gave 121 new loads across the die looked fast
+# here and missed the slew limit by 0.8 ns at sign-off.
+set changed_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [eco_pins $net]} {
+    dict set changed_nets [string map {\\ {}} $name] 1
+  }
+}
+set kept_spef [file join $::env(RESULTS_DIR) 5_5_eco_1_1_kept.spef]
+set source [open $::env(ECO_SPEF)]
+set target [open $kept_spef w]
+set names {}
+set skip 0
+set dropped 0
+while {[gets $source line] >= 0} {
+  if {[regexp {^(\*\d+) (\S+)$} $line -> index name]} {
+    dict set names $index [string map {\\ {}} $name]
+  } elseif {[regexp {^\*D_NET (\S+) } $line -> reference]} {
+    set name [expr {[dict exists $names $reference] ? [dict get $names $reference] : [string map {\\ {}} $reference]}]
+    set skip [dict exists $changed_nets $name]
+    incr dropped $skip
+  }
+  if {!$skip} {
+    puts $target $line
+  } elseif {$line eq "*END"} {
+    set skip 0
+  }
+}
+close $source
+close $target
+utl::info FLW 963 "ECO 1.1: [dict size $changed_nets] nets with changed pins, $dropped of them dropped from the release's SPEF."
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  log_cmd read_spef -corner $corner $::env(ECO_SPEF)
+  log_cmd read_spef -corner $corner $kept_spef
 }
 eco_report patched
+
+# Nets that the patch gave new loads are buffered by the resizer. Every
+# other net is dont_touch for it. Kept cells cannot be, since the resizer
+# cannot buffer ahead of a dont_touch pin (RSZ-3006), so a kept driver that it
+# resizes gets its own master back afterwards.
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {![dict exists $changed_nets [string map {\\ {}} [$net getName]]]} {
+    lappend touched $net
+    $net setDoNotTouch 1
+  }
+}
+repair_design
+foreach object $touched {
+  $object setDoNotTouch 0
+}
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $before $name]]
+    incr restored
+  }
+}
+utl::info FLW 964 "ECO 1.1: $restored kept cells resized by the resizer got their own masters back."
 
 set slew_limit 320
 set_max_transition [expr {0.92 * $slew_limit}] [current_design]

@@ -104,8 +104,11 @@ for both releases. The RTL and bench change is `eco/release_1_1.patch`. It
 was reviewed on its own (design review, section Release 1.1, V1 to V10).
 On the patched copy the lock, design, bench, coverage and mutant checks pass
 (`make eco-function`: bench 16 of 16, coverage 99.50% of lines and 99.47% of
-branches, mutants 30 of 30 and 20 of 20), and the new bench cases fail on
-the 1.0 RTL (runs/release_1_1_function.rst).
+branches, mutants 30 of 30 and 20 of 20), and the bench cases for the two
+changes fail on the 1.0 RTL. Three further cases check that an `EVICT`
+waiting on its own TEE's pending line leaves no record, and that one
+repeated from the wait slot after a newer grant of its line is answered
+`FILTERED` and keeps that grant (runs/release_1_1_function.rst).
 
 The layout ECO is a script on release 1.0's final database, and `make
 eco-signoff` runs it whole from a clean checkout: release 1.0's flow, the
@@ -114,17 +117,29 @@ the database with every existing cell locked, repair at both corners, the
 routing of the changed nets alone, fill, GDS and views, and then the ECO's
 own sign-off configuration (`signoff/jaipur_sfg_eco.toml`, with a `[frozen]`
 table against release 1.0 and goals on the size of the change) beside the
-own checks. That run has not been made. On run 10c's final database, which
-is the same layout as release 1.0's, the stage added 2,887 cells and removed
-2,280, moved and resized none, and every endpoint of the patched netlist was
-proven equal to the new synthesis. The `[frozen]` check passed on the
-stage's database before routing, in a scratch configuration with the same
-exceptions (16 new registers on existing clock leaves and the 2,280 removed
-gates). Its routing stage routes only the 5,599 changed nets and holds every
-other net as special wires. A trial of it on that database came down from
-6,963 violations after the first pass to 111 after the twelfth, falling by
-a few a pass, and it had not ended when this work landed
-(runs/eco_1_1_route.rst). So release 1.1 has no routed layout yet.
+own checks. That run has not been made. Release 1.1 has no signed-off
+layout yet.
+
+A trial of the stages on run 10c's final database (the same layout as
+release 1.0's) at dc9b291 added 2,885 cells and removed 2,284, moved and
+resized none, and kept the core scan chains at 2,170 to 2,172 flops. Every
+endpoint of the patched netlist was proven equal to the new synthesis. The
+routing stage held 72,443 kept nets in place and routed only the 7,304
+changed ones, clean after eight passes in 56 minutes on 12 threads
+(runs/eco_1_1_route.rst). The ECO's sign-off on that layout passed
+`frozen`, `lvs`, `parasitics`, `equiv`, `bench` and the rest of its first
+checks, but failed `electrical`, `slack` and `clocks`: 632 pins over the
+slew limit and setup at -577 ps at SS, on nets to which the patch added
+loads across the die (`_050262_` went from 13 loads to 134), hold at -0.9 ps
+at FF on one new scan connection, and 91.4 ps of clock slew at one new
+register that took a distant clock leaf. The own checks passed 6 of 6 on it.
+The layout stage had judged those nets with release 1.0's SPEF, which knows
+only their old pins, so its repair did not buffer them. It now keeps the
+placement estimate for every net whose pins changed and runs the resizer on
+those nets alone (71 buffers in 26 nets on run 10c's database), and each new
+register takes its nearest register's clock leaf. Its setup repair then
+resized 15 kept cells and moved one, against the goals of the change, so
+that stage is not finished. It has not been routed or signed off.
 
 ## Open items
 
@@ -133,14 +148,14 @@ a few a pass, and it had not ended when this work landed
   `--seed 12`, on run 10c's GDS of the same layout) passed. Which windows the
   draws share was not read, so the part of the die that they cover together
   is not known, and no further draw ran on the release GDS itself.
-- Release 1.1 (above): `make eco-signoff` from a clean checkout and
-  `signoff run signoff/jaipur_sfg_eco.toml --release` have not been run, so
-  its hand-off views have not been built or read back. The ECO's
-  configuration has no `runs/signoff.csv` rows yet, which its `record`
-  check needs. The bench would not notice an unwanted code 1 record for an
-  `EVICT` that waits on its own TEE's pending line, and has no directed
-  case of an `EVICT` repeated from the wait slot that finds a newer grant of
-  its line (runs/release_1_1_function.rst).
+- Release 1.1 (above): its layout stage left slew, capacitance, setup,
+  hold and clock-slew misses in the trial, and the stage that should mend
+  them has not been routed or signed off. `make
+  eco-signoff` from a clean checkout and `signoff run
+  signoff/jaipur_sfg_eco.toml --release` have not been run, so its hand-off
+  views have not been signed off or read back from such a run. The ECO's
+  configuration has no `runs/signoff.csv` rows yet, which its `record` check
+  needs.
 - Release 1.0's ECO round routes every net again (65 minutes of run 13's
   4 hours 8 minutes), because this OpenROAD's router routes every net that keeps a
   guide. Clearing the guides of untouched nets lets it route only the
@@ -149,7 +164,8 @@ a few a pass, and it had not ended when this work landed
   guides (3 end-of-line violations in a trial of a last repair stage on run
   10b's database, runs/eco_route.rst). That stage was withdrawn, and the
   round repairs with wider margins instead. Release 1.1's routing stage
-  holds the kept nets as special wires instead (runs/eco_1_1_route.rst).
+  holds the kept nets as special wires instead, and routes only the changed
+  nets clean (runs/eco_1_1_route.rst).
 - Ordering the scan chains by clock leaf cut the hold buffers at the tree
   step from 5,865 to 1,881 in a trial, but cost setup margin, and is not in
   the flow (runs/scan_restitch.rst).
@@ -185,8 +201,9 @@ that need no placement run beside the flow, and the checks of the placed
 database run side by side once it is placed. Each step's output is printed
 whole when it ends, with its time, and the last line counts the steps that
 passed and failed. On a clean clone with an empty HOME it passed 8 of 8 in
-996 s at 6ba423a, beside a detailed-route trial on 6 cores. The commits
-after 6ba423a change only documents and run records.
+1,455 s at dc9b291, beside a detailed route and a sign-off run of the
+release 1.1 trial. The commits after dc9b291 change only documents and run
+records.
 
 Other targets: `make flow` (synthesis to GDS, into `build/flow`, with the
 stages `synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final`),
@@ -207,7 +224,9 @@ function checks of its own sign-off configuration on that copy),
 `eco-layout`, `eco-check`, `eco-route`, `eco-final` and `eco-views` into
 `build/eco`, then the ECO's sign-off beside the own checks on its database;
 `ECO_BASE` names another 1.0 results folder), `make eco-read-views` and
-`make eco-model-compare` (the same readings of release 1.1's views), and
+`make eco-model-compare` (the same readings of release 1.1's views, after
+its sign-off run, with release 1.0's view script patched by
+`eco/views_1_1.patch`), and
 `make model` (the Murphi models, outside CI).
 
 The `eco` stage works on the routed database in two sessions. The first
