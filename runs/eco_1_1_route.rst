@@ -203,8 +203,8 @@ Sign-off of the trial layout
 ``make eco-final`` and ``make eco-views`` followed on the same database (11.3
 and 7.2 minutes), then ``signoff run signoff/jaipur_sfg_eco.toml -D
 release=FOLDER -j 8 --record`` with release 1.0's run 10c results as the
-start, beside ``make eco-own-checks``. The routing is now sound, and LVS,
-parasitics and the ``[frozen]`` table pass::
+start, beside ``make eco-own-checks``. LVS, parasitics and the ``[frozen]``
+table pass::
 
     PASS  frozen       7 of 7 items passed, 439 s
     PASS  parasitics   3 of 3 items passed, 588 s
@@ -227,6 +227,23 @@ loads in the same way. The layout stage judged these nets with release
 load without their wires and buffered none of them. Its own report had
 setup at +16.6 ps (SS) and hold at +10.0 ps (FF). The hold miss is on a scan
 connection that the balanced chains made.
+
+The routing and DRC checks failed too, which the router's own count of 0
+had not shown. The sign-off's routing check found corner-spacing misses on
+M2 to M5 (198, 542, 60 and 3), each between a routed net and a held one, and
+the DRC deck found 76 M2.S.6 and 275 M3.S.6 corner spacings, 22 M4.S.2 and 2
+M5.S.2. So the router does not check corner spacing against special wires,
+and the held route needs its own check of the changed nets against the
+held ones before it can be trusted. The ``nets_rerouted`` goal failed at
+9,500 (at most 7,000), against 6,693 read on the unrouted stage::
+
+    FAIL  routing      5 of 18 items passed, 2780 s
+            fail rules/Corner_Spacing/M3: 542 in .../routing/violations.txt: _000003_ and _001611_ at 142.371 59.605 um, ...
+    FAIL  drc          3 of 7 items passed, 2953 s
+            fail rule/M3.S.6: 275 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (141.22, 45.29) in jaipur_sfg, ...
+    FAIL  goals        8 of 9 items passed, 0 s
+            fail nets_rerouted: 9500 (at most 7000)
+    SIGNOFF FAIL jaipur_sfg_eco (not signed off): 23 passed; failed: routing, drc, slack, clocks, electrical, goals
 
 The sign-off's clock check also failed, with 91.4 ps of slew (limit 60) on
 the clock pin of ``g_bank[1].bank.stage_parked[4]``. Balancing the chains

@@ -128,7 +128,10 @@ routing stage held 72,443 kept nets in place and routed only the 7,304
 changed ones, clean after eight passes in 56 minutes on 12 threads
 (runs/eco_1_1_route.rst). The ECO's sign-off on that layout passed
 `frozen`, `lvs`, `parasitics`, `equiv`, `bench` and the rest of its first
-checks, but failed `electrical`, `slack` and `clocks`: 632 pins over the
+checks, but failed `routing` and `drc` (corner-spacing misses between
+routed and held nets, which the router does not check against special
+wires), `goals` (9,500 nets rerouted, at most 7,000), and `electrical`,
+`slack` and `clocks`: 632 pins over the
 slew limit and setup at -577 ps at SS, on nets to which the patch added
 loads across the die (`_050262_` went from 13 loads to 134), hold at -0.9 ps
 at FF on one new scan connection, and 91.4 ps of clock slew at one new
