@@ -47,4 +47,4 @@ run13,fa196a6 (clean make signoff; release 1.0),5_2_route,not read,not read,not 
 run13,fa196a6 (clean make signoff; release 1.0),5_4_eco (after its route),10.8 (own extraction; SS),0.0,2.9 (own extraction; FF),0,0 router markers after 7 passes (pass 0: 19864),see record
 run13,fa196a6 (clean make signoff; release 1.0),6_final (signoff run: PASS; own checks 6 of 6; release run: PASS),10.8 (extracted; both modes; SS),0.0,2.9 (FF; both modes),0,pass on 139 of 693 windows,11983
 eco11-trial,dc9b291 (release 1.1 stages on run 10c's database),5_6_eco_1_1_route (held route of 7304 changed nets),not read,not read,not read,0,0 router markers after 8 passes (pass 0: 11180),see record
-eco11-trial,dc9b291 (release 1.1 stages on run 10c's database),6_final (signoff run: FAIL on routing; drc; slack; clocks; electrical; goals; own checks 6 of 6),-577 (extracted; func; SS),-432600 (SS),-0.9 (FF),0,378 deck errors (corner spacing M2 to M5) and 803 routing-check misses,see record
+eco11-trial,dc9b291 (release 1.1 stages on run 10c's database),6_final (signoff run: FAIL on routing; drc; slack; clocks; electrical; goals; own checks 6 of 6),-577 (extracted; func; SS),-432600 (SS),-0.9 (FF),0,375 deck errors (corner and line spacing M2 to M5) and 803 routing-check misses,see record
