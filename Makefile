@@ -319,11 +319,19 @@ eco-check:
 ECO_VIEWS := $(CURDIR)/build/eco/views
 ECO_DIRS = BUILD_DIR=$(CURDIR)/build/eco/flow RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_VIEWS)
 
-.PHONY: eco-route eco-final eco-views eco-read-views eco-model-compare eco-signoff-run eco-own-checks eco-1-1 eco-signoff
+.PHONY: eco-route eco-post eco-final eco-views eco-read-views eco-model-compare eco-signoff-run eco-own-checks eco-1-1 eco-signoff
 eco-route: BUILD_DIR := $(CURDIR)/build/eco/flow
 
 eco-route:
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/eco_1_1_route.tcl RUN_LOG_NAME_STEM=5_6_eco_1_1_route
+
+# Extraction of the routed ECO in a session of its own, then the repair of
+# what its wires miss, if anything, and the route of the nets it changes
+eco-post: BUILD_DIR := $(CURDIR)/build/eco/flow
+
+eco-post:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/eco_1_1_extract.tcl RUN_LOG_NAME_STEM=5_7_eco_1_1_extract
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/eco_1_1_post.tcl RUN_LOG_NAME_STEM=5_7_eco_1_1_post
 
 eco-final:
 	cp $(ECO_BASE)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
@@ -357,7 +365,7 @@ eco-own-checks:
 
 # The ECO's layout from release 1.0's final database
 eco-1-1: eco-synth
-	$(MAKE) --no-print-directory eco-compare eco-plan eco-layout eco-check eco-route eco-final eco-views
+	$(MAKE) --no-print-directory eco-compare eco-plan eco-layout eco-check eco-route eco-post eco-final eco-views
 
 # Release 1.1 from a clean checkout: release 1.0's flow, the ECO, its views,
 # and the ECO's sign-off beside the own checks on its database

@@ -2,6 +2,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
+source [file join [file dirname [info script]] eco_1_1_lib.tcl]
 
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -29,17 +30,6 @@ set_propagated_clock [all_clocks]
 eco_report before
 
 # Starting state
-proc eco_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
 set before {}
 set start_place {}
 set start_status {}
@@ -472,37 +462,16 @@ foreach inst [$block getInsts] {
 utl::info FLW 964 "ECO 1.1: $restored kept cells resized by the resizer got their own masters back."
 
 set slew_limit 320
-set_max_transition [expr {0.92 * $slew_limit}] [current_design]
-eco_buffer_slow_pins BUFx4f_ASAP7_75t_L
-set_max_transition $slew_limit [current_design]
+eco_buffer_near_limit $slew_limit 0.92
 
-set setup_margin 5
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+eco_repair_timing $before 5 $::env(HOLD_SLACK_MARGIN)
 
 # Hold repair left pins over the slew limit on the 1.0 stand-in (6, up to
 # 331 ps, where none was within 8% before it), so they are buffered again.
-set_max_transition [expr {0.92 * $slew_limit}] [current_design]
-eco_buffer_slow_pins BUFx4f_ASAP7_75t_L
-set_max_transition $slew_limit [current_design]
+eco_buffer_near_limit $slew_limit 0.92
 
-# Resized cells may move as well as new ones
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] == "LOCKED" && [dict get $start_status $name] == "PLACED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-detailed_placement
-check_placement -verbose
-foreach inst $frozen {
-  if {[$inst getPlacementStatus] == "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-global_connect
+# Only new cells move: kept cells stay locked.
+eco_place_new $frozen
 
 eco_report repaired
 
@@ -537,108 +506,8 @@ dict for {name master} $before {
 }
 utl::info FLW 961 "ECO 1.1: cells added $added, removed $removed, resized $resized, moved $moved."
 
-# Nets to route again
-# A net is routed again where its pins changed or one of its cells was added,
-# resized or moved, and so is a kept net whose M1 or M2 wires or whose vias
-# from M1 or M2 run over a changed cell: on M1 they would short its pins, and
-# on M2 they take the tracks over its pins, so that the router, which holds
-# kept wires fixed, finds no way in (a trial route with only M1 counted ended
-# in shorts on M2 at such cells). Every other net keeps its released wires,
-# and the routing stage holds them in place.
-set changed_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]
-      || [dict get $start_place $name] ne [$inst getLocation]} {
-    dict set changed_cells $name $inst
-  }
-}
-set bin [expr {5 * $dbu}]
-set changed_bins {}
-dict for {name inst} $changed_cells {
-  set box [$inst getBBox]
-  for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
-    for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
-      dict lappend changed_bins $i,$j [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-}
-
-set reroute {}
-set crossing 0
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set paths [odb::dbWirePathItr]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  set pins [eco_pins $net]
-  if {[llength $pins] < 2} continue
-  if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne $pins} {
-    dict set reroute $name $net
-    continue
-  }
-  set touched 0
-  foreach iterm [$net getITerms] {
-    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
-      set touched 1
-      break
-    }
-  }
-  if {$touched} {
-    dict set reroute $name $net
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    dict set reroute $name $net
-    continue
-  }
-  $paths begin $wire
-  while {!$touched && [$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        if {[[$via getBottomLayer] getName] ni {M1 M2}} continue
-      } elseif {[[$shape getTechLayer] getName] ni {M1 M2}} {
-        continue
-      }
-      set x0 [$shape xMin]
-      set y0 [$shape yMin]
-      set x1 [$shape xMax]
-      set y1 [$shape yMax]
-      for {set i [expr {$x0 / $bin}]} {!$touched && $i <= $x1 / $bin} {incr i} {
-        for {set j [expr {$y0 / $bin}]} {!$touched && $j <= $y1 / $bin} {incr j} {
-          if {![dict exists $changed_bins $i,$j]} continue
-          foreach box [dict get $changed_bins $i,$j] {
-            lassign $box bx0 by0 bx1 by1
-            if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} {
-              set touched 1
-              break
-            }
-          }
-        }
-      }
-      if {$touched} break
-    }
-  }
-  if {$touched} {
-    dict set reroute $name $net
-    incr crossing
-  }
-}
-set unrouted 0
-dict for {name net} $reroute {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unrouted
-  }
-}
+# Nets to route again: see eco_nets_to_route
+lassign [eco_nets_to_route $before $start_place $start_pins] reroute crossing unrouted
 set listing [open [file join $::env(RESULTS_DIR) 5_5_eco_1_1_nets.txt] w]
 puts $listing [join [lsort [dict keys $reroute]] "\n"]
 close $listing
