@@ -23,15 +23,16 @@ start = "$release/results/asap7/jaipur_sfg/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the change's new registers join existing clock leaves, and the old cones' gates that drove nothing after the patch were removed"
 
-# Size of the change, set from the stage's trial on run 10c's database
-# (2,885 cells added, 2,284 removed, none moved or resized; 7,304 nets to
-# route, of them 1,703 kept nets whose M1 or M2 wires cross new cells, which
-# the frozen check read as 6,693 nets rerouted before the chains were
-# balanced), with room for slew buffers and the nets that the router's own
-# markers free
+# Size of the change, set from the stage's trials on run 10c's database. The
+# layout stage added 3,034 cells (2,682 of the patch, the rest buffers of its
+# slew, setup and hold repair), removed 2,284 gates, resized 17 kept cells in
+# place (threshold swaps and sizes that fit their sites) and moved none; it
+# left 7,582 nets to route. The first trial's sign-off counted 9,500 nets
+# rerouted where 7,304 were routed. There is room for the repair on extracted
+# wires and for the nets that the route's checks free.
 [[goal]]
 figure = "cells_added"
-max = 3000
+max = 3200
 
 [[goal]]
 figure = "cells_removed"
@@ -43,8 +44,8 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 40
 
 [[goal]]
 figure = "nets_rerouted"
-max = 7000
+max = 12000

@@ -294,20 +294,51 @@ proc eco_release {net} {
   dict unset ::eco_guides [$net getName]
 }
 
+# New guides for nets that a round frees. A kept net's are the release's, and
+# the router stopped on some of them (DRT-0218, guide not connected to the
+# design, with pins outside them).
+# The global router routes them again incrementally, each marked changed by
+# taking one pin off and back.
+proc eco_new_guides {names} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} {
+      utl::error FLW 974 "ECO 1.1: net $name has no cell pin to mark it changed."
+    }
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental -allow_congestion
+  utl::info FLW 978 "ECO 1.1: [llength $names] nets got new guides."
+}
+
 # Route of the changed nets with every other net held. The router ends after
-# a set number of passes. Where violations remain, in its own count or in the
-# check of the whole layout after it, the nets that the markers name, held or
-# routed, lose their wires and are routed again with every other net held,
-# the next time round. A pin that the held wires leave without an
+# a set number of passes. Where violations remain in its own count, the nets
+# that its markers name, held or routed, lose their wires and are routed
+# again with every other net held, the next time round. (The check of the
+# whole layout, which sees what the router misses against held wires, runs
+# in a session of its own: eco_1_1_check.tcl.) A pin that the held wires leave without an
 # access point (DRT-1231) frees the nets on its cell, which are then routed as
 # well.
-proc eco_route_changed {reroute_name} {
+#
+# The reports of each round are kept as STEM_drc_N.rpt (the router's) and
+# STEM_check_N.rpt (the check of the whole layout), N counting every round of
+# the session.
+proc eco_route_changed {reroute_name stem} {
   upvar $reroute_name reroute
   set block [ord::get_db_block]
-  set drc_report [file join $::env(REPORTS_DIR) 5_6_eco_1_1_drc.rpt]
-  set route_args [list -output_drc $drc_report -droute_end_iter 20 -verbose 1]
   set todo $reroute
+  set fresh {}
   for {set attempt 1} {1} {incr attempt} {
+    set round [incr ::eco_route_rounds]
+    set drc_report [file join $::env(REPORTS_DIR) ${stem}_drc_$round.rpt]
+    set route_args [list -output_drc $drc_report -droute_end_iter 20 -verbose 1]
+    if {[llength $fresh]} {
+      eco_new_guides $fresh
+    }
     set held {}
     set shapes 0
     foreach net [$block getNets] {
@@ -316,7 +347,7 @@ proc eco_route_changed {reroute_name} {
       incr shapes [eco_hold $net]
       dict set held [$net getName] $net
     }
-    utl::info FLW 970 "ECO 1.1 route $attempt: [dict size $held] nets held as special wires ($shapes shapes), [dict size $todo] to route."
+    utl::info FLW 970 "ECO 1.1 route $round: [dict size $held] nets held as special wires ($shapes shapes), [dict size $todo] to route."
     file delete $drc_report
     set failed [catch {tee -variable output [list detailed_route {*}$route_args]} message]
 
@@ -346,22 +377,7 @@ proc eco_route_changed {reroute_name} {
       if {![llength $counts]} {
         error "ECO 1.1: the router printed no violation count."
       }
-      if {[lindex $counts end] == 0} {
-        # The router does not see corner spacing between its wires and the
-        # held ones (the first trial's sign-off found 974 such misses, each
-        # between a routed net and a held one), so the whole layout is
-        # checked once the held nets are plain nets again.
-        file delete $drc_report
-        drt::check_drc -output_file $drc_report -marker_name eco_1_1_check
-        set category [$block findMarkerCategory eco_1_1_check]
-        if {$category eq "NULL"} {
-          error "ECO 1.1: the router's check left no markers category."
-        }
-        set counts [list [$category getMarkerCount]]
-        odb::dbMarkerCategory_destroy $category
-        utl::info FLW 973 "ECO 1.1 route $attempt: the check of the whole layout finds [lindex $counts end] violations."
-        if {[lindex $counts end] == 0} break
-      }
+      if {[lindex $counts end] == 0} break
       if {![file exists $drc_report]} {
         error "ECO 1.1: the router wrote no violation report."
       }
@@ -386,9 +402,9 @@ proc eco_route_changed {reroute_name} {
       set cause "$violations violations left"
     }
     if {$attempt >= 6} {
-      error "ECO 1.1: $cause after route $attempt."
+      error "ECO 1.1: $cause after route $round."
     }
-    set freed 0
+    set fresh {}
     dict for {name one} $next {
       set net [$block findNet $name]
       if {[$net getWire] ne "NULL"} {
@@ -396,10 +412,10 @@ proc eco_route_changed {reroute_name} {
       }
       if {![dict exists $reroute $name]} {
         dict set reroute $name 1
-        incr freed
+        lappend fresh $name
       }
     }
-    utl::warn FLW 971 "ECO 1.1 route $attempt: $cause; [dict size $next] nets on them routed again, $freed of them kept nets until now."
+    utl::warn FLW 971 "ECO 1.1 route $round: $cause; [dict size $next] nets on them routed again, [llength $fresh] of them kept nets until now."
     set todo $next
   }
 }
@@ -407,10 +423,10 @@ proc eco_route_changed {reroute_name} {
 # The route of the named nets (a dict by name, in the caller's variable),
 # then diodes where the antenna check finds a miss, on nets that are routed
 # once more, and the check that every net with two pins or more has a wire
-proc eco_route_and_check {reroute_name} {
+proc eco_route_and_check {reroute_name stem} {
   upvar $reroute_name reroute
   set block [ord::get_db_block]
-  eco_route_changed reroute
+  eco_route_changed reroute $stem
 
   # Antenna repair
   # Diodes go on changed nets, which are then routed once more, the rest held
@@ -432,7 +448,7 @@ proc eco_route_and_check {reroute_name} {
         dict set diode_nets [$net getName] 1
       }
     }
-    eco_route_changed diode_nets
+    eco_route_changed diode_nets $stem
     set reroute [dict merge $reroute $diode_nets]
   }
 

@@ -4,8 +4,8 @@
 # has the parasitics of its routed wires, as at sign-off. Where a setup,
 # hold, slew or capacitance miss remains, new buffers and threshold swaps
 # repair it with every cell in its place, and the nets that changed are
-# routed with the rest held, as in the route stage. Without a miss the
-# routed database passes through unchanged.
+# listed for the route (eco_1_1_route.tcl, with the rest held). Without a
+# miss the routed database passes through unchanged and the list is empty.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
@@ -48,9 +48,11 @@ proc eco_misses {} {
 }
 
 lassign [eco_misses] electrical setup hold
-set output [file join $::env(RESULTS_DIR) 5_2_route.odb]
+set output [file join $::env(RESULTS_DIR) 5_7_eco_1_1_repaired.odb]
+set nets_file [file join $::env(RESULTS_DIR) 5_7_eco_1_1_nets.txt]
 if {$electrical == 0 && $setup >= 0 && $hold >= 0} {
   utl::info FLW 976 "ECO 1.1: no miss on the extracted wires; the routed database is kept as it is."
+  close [open $nets_file w]
   orfs_write_db $output
   exit
 }
@@ -96,13 +98,7 @@ incr added [expr {[llength [$block getInsts]] - [dict size $before]}]
 lassign [eco_nets_to_route $before $start_place $start_pins] reroute crossing unrouted
 utl::info FLW 977 "ECO 1.1 repair on extracted wires: $added cells added, $resized resized; [dict size $reroute] nets to route again, $crossing of them for wires over changed cells."
 
-set names {}
-dict for {name net} $reroute {
-  dict set names $name 1
-}
-eco_route_and_check names
-set listing [open [file join $::env(RESULTS_DIR) 5_7_eco_1_1_nets.txt] w]
-puts $listing [join [lsort [dict keys $names]] "\n"]
+set listing [open $nets_file w]
+puts $listing [join [lsort [dict keys $reroute]] "\n"]
 close $listing
-check_antennas -report_file [file join $::env(REPORTS_DIR) 5_7_eco_1_1_antennas.log]
 orfs_write_db $output
