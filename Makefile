@@ -319,46 +319,51 @@ eco-check:
 ECO_VIEWS := $(CURDIR)/build/eco/views
 ECO_DIRS = BUILD_DIR=$(CURDIR)/build/eco/flow RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_VIEWS)
 
-.PHONY: eco-route eco-post eco-post-route eco-final eco-views eco-read-views eco-model-compare eco-signoff-run eco-own-checks eco-1-1 eco-signoff
-eco-route eco-post: BUILD_DIR := $(CURDIR)/build/eco/flow
+.PHONY: eco-route eco-post eco-post-route eco-route-held eco-final eco-views eco-read-views eco-model-compare eco-signoff-run eco-own-checks eco-1-1 eco-signoff
+eco-route eco-post eco-post-route eco-route-held: BUILD_DIR := $(CURDIR)/build/eco/flow
 
-# The route of a list of nets, the rest held, then the router's check of the
-# whole layout in a session of its own, and a route of the nets that the
-# check names, up to four times: $(call eco_route_loop,IN,NETS,GUIDES,OUT,STEM)
-ECO_REPORTS := $(CURDIR)/build/eco/flow/reports/asap7/jaipur_sfg/base
+# Every signal net routed again, as in release 1.0's ECO round
 ECO_ROUTE = $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/eco_1_1_route.tcl
-ECO_CHECK = $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/eco_1_1_check.tcl
-
-define eco_route_loop
-	$(ECO_ROUTE) RUN_LOG_NAME_STEM=$(5)_route_0 ECO_ROUTE_STEM=$(5)_0 \
-	  ECO_ROUTE_IN=$(1) ECO_ROUTE_NETS=$(2) ECO_ROUTE_GUIDES=$(3) ECO_ROUTE_OUT=$(4)
-	for round in 1 2 3 4; do \
-	  $(ECO_CHECK) RUN_LOG_NAME_STEM=$(5)_check_$$round ECO_CHECK_IN=$(4) \
-	    ECO_CHECK_ROUTED=$(ECO_RESULTS)/eco_1_1_routed.txt ECO_CHECK_REPORT=$(ECO_REPORTS)/$(5)_check_$$round.rpt \
-	    ECO_CHECK_NETS=$(ECO_RESULTS)/$(5)_check_$$round.txt || exit 1; \
-	  test -s $(ECO_RESULTS)/$(5)_check_$$round.txt || exit 0; \
-	  $(ECO_ROUTE) RUN_LOG_NAME_STEM=$(5)_route_$$round ECO_ROUTE_STEM=$(5)_$$round \
-	    ECO_ROUTE_IN=$(4) ECO_ROUTE_NETS=$(ECO_RESULTS)/$(5)_check_$$round.txt ECO_ROUTE_GUIDES=1 ECO_ROUTE_OUT=$(4) || exit 1; \
-	done; \
-	echo "ECO 1.1: the check of the layout still names nets after four routes"; exit 1
-endef
 
 eco-route:
-	rm -f $(ECO_RESULTS)/eco_1_1_routed.txt
-	$(call eco_route_loop,$(ECO_RESULTS)/5_5_eco_1_1.odb,$(ECO_RESULTS)/5_5_eco_1_1_nets.txt,0,$(ECO_RESULTS)/5_6_eco_1_1_route.odb,5_6_eco_1_1)
+	$(ECO_ROUTE) RUN_LOG_NAME_STEM=5_6_eco_1_1_route ECO_ROUTE_STEM=5_6_eco_1_1 \
+	  ECO_ROUTE_IN=$(ECO_RESULTS)/5_5_eco_1_1.odb ECO_ROUTE_OUT=$(ECO_RESULTS)/5_6_eco_1_1_route.odb
 
 # Extraction of the routed ECO in a session of its own, then the repair of
-# what its wires miss, if anything, and the route of the nets it changes
+# what its wires miss, if anything, and the route after it
 eco-post:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/eco_1_1_extract.tcl RUN_LOG_NAME_STEM=5_7_eco_1_1_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/eco_1_1_post.tcl RUN_LOG_NAME_STEM=5_7_eco_1_1_post
 	cp $(ECO_RESULTS)/5_7_eco_1_1_repaired.odb $(ECO_RESULTS)/5_2_route.odb
 	if test -s $(ECO_RESULTS)/5_7_eco_1_1_nets.txt; then $(MAKE) --no-print-directory eco-post-route; fi
 
-eco-post-route: BUILD_DIR := $(CURDIR)/build/eco/flow
-
 eco-post-route:
-	$(call eco_route_loop,$(ECO_RESULTS)/5_7_eco_1_1_repaired.odb,$(ECO_RESULTS)/5_7_eco_1_1_nets.txt,1,$(ECO_RESULTS)/5_2_route.odb,5_7_eco_1_1)
+	$(ECO_ROUTE) RUN_LOG_NAME_STEM=5_7_eco_1_1_route ECO_ROUTE_STEM=5_7_eco_1_1 \
+	  ECO_ROUTE_IN=$(ECO_RESULTS)/5_7_eco_1_1_repaired.odb ECO_ROUTE_OUT=$(ECO_RESULTS)/5_2_route.odb
+
+# The route of the changed nets alone, every kept net held, that release 1.1
+# tried and set aside (runs/eco_1_1_route.rst): the route of a list of nets,
+# then the router's check of the whole layout in a session of its own, and a
+# route of the nets that the check names, up to four times. It starts from
+# the layout stage's database and writes 5_6_eco_1_1_held.odb.
+ECO_REPORTS := $(CURDIR)/build/eco/flow/reports/asap7/jaipur_sfg/base
+ECO_HELD = $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/eco_1_1_route_held.tcl
+ECO_CHECK = $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/eco_1_1_check.tcl
+ECO_HELD_DB := $(ECO_RESULTS)/5_6_eco_1_1_held.odb
+
+eco-route-held:
+	rm -f $(ECO_RESULTS)/eco_1_1_routed.txt
+	$(ECO_HELD) RUN_LOG_NAME_STEM=5_6_eco_1_1_held_0 ECO_ROUTE_STEM=5_6_eco_1_1_held_0 \
+	  ECO_ROUTE_IN=$(ECO_RESULTS)/5_5_eco_1_1.odb ECO_ROUTE_NETS=$(ECO_RESULTS)/5_5_eco_1_1_nets.txt ECO_ROUTE_GUIDES=0 ECO_ROUTE_OUT=$(ECO_HELD_DB)
+	for round in 1 2 3 4; do \
+	  $(ECO_CHECK) RUN_LOG_NAME_STEM=5_6_eco_1_1_check_$$round ECO_CHECK_IN=$(ECO_HELD_DB) \
+	    ECO_CHECK_ROUTED=$(ECO_RESULTS)/eco_1_1_routed.txt ECO_CHECK_REPORT=$(ECO_REPORTS)/5_6_eco_1_1_check_$$round.rpt \
+	    ECO_CHECK_NETS=$(ECO_RESULTS)/5_6_eco_1_1_check_$$round.txt || exit 1; \
+	  test -s $(ECO_RESULTS)/5_6_eco_1_1_check_$$round.txt || exit 0; \
+	  $(ECO_HELD) RUN_LOG_NAME_STEM=5_6_eco_1_1_held_$$round ECO_ROUTE_STEM=5_6_eco_1_1_held_$$round \
+	    ECO_ROUTE_IN=$(ECO_HELD_DB) ECO_ROUTE_NETS=$(ECO_RESULTS)/5_6_eco_1_1_check_$$round.txt ECO_ROUTE_GUIDES=1 ECO_ROUTE_OUT=$(ECO_HELD_DB) || exit 1; \
+	done; \
+	echo "ECO 1.1: the check of the layout still names nets after four routes"; exit 1
 
 eco-final:
 	cp $(ECO_BASE)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc

@@ -394,7 +394,10 @@ global_connect
 # The patch's nets are left unestimated, and the resizer's first
 # insert_buffer then stops with EST-0104 (inconsistent parasitics state). So
 # every net is estimated from placement, and the release's SPEF is read again
-# for the nets whose pins did not change. A net that gained pins keeps the
+# for the nets whose pins did not change. (Estimated from the global router's
+# routes instead, with the SPEF read over them, the resizer stopped at once
+# with EST-0104 too. The placement estimate misses long nets: see the repair
+# on extracted wires, eco_1_1_post.tcl.) A net that gained pins keeps the
 # estimate, since its released wires reach only its old pins: read from the
 # SPEF, one net that the patch gave 121 new loads across the die looked fast
 # here and missed the slew limit by 0.8 ns at sign-off.

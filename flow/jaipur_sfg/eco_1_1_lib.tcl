@@ -315,6 +315,47 @@ proc eco_new_guides {names} {
   utl::info FLW 978 "ECO 1.1: [llength $names] nets got new guides."
 }
 
+# Detailed routing of every unrouted net. Kept nets carry the release's
+# guides, and some of them no longer reach their pins (DRT-0218, guide not
+# connected to the design, on 15 kept nets of the first trial): those get new
+# guides and the router starts again. A pin without an access point
+# (DRT-1231) frees the nets of its cell and its neighbours, as in the
+# release's ECO round (eco_detailed_route).
+proc eco_full_route {drc} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {tee -variable output [list detailed_route -output_drc $drc -verbose 1]} message]
+    if {!$failed} {
+      return
+    }
+    if {$attempt >= 4} {
+      error $message
+    }
+    set stale [regexp -all -inline {DRT-0218\] Guide is not connected to design for net (\S+)} $output]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {[llength $stale]} {
+      set names [lsort -unique [lmap {all name} $stale { set name }]]
+      utl::warn FLW 988 "ECO 1.1: [llength $names] nets with guides not connected to the design get new guides."
+      eco_new_guides $names
+    } elseif {[llength $pins]} {
+      set insts {}
+      foreach {all pin} $pins {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} {
+          error "ECO 1.1: no instance for pin $pin"
+        }
+        lappend insts $inst
+      }
+      utl::warn FLW 989 "ECO 1.1: detailed route stopped at [expr {[llength $pins] / 2}] pins without access point; their cells' and neighbours' nets are routed again."
+      if {[eco_unroute [eco_nets_of [concat $insts [eco_neighbours $insts 1.0]]]] == 0} {
+        error $message
+      }
+    } else {
+      error $message
+    }
+  }
+}
+
 # Route of the changed nets with every other net held. The router ends after
 # a set number of passes. Where violations remain in its own count, the nets
 # that its markers name, held or routed, lose their wires and are routed

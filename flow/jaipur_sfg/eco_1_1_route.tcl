@@ -1,56 +1,39 @@
-# Release 1.1: detailed routing of the changed nets alone, every other net
-# held in place
-# ECO_ROUTE_IN: the database; ECO_ROUTE_NETS: the nets to route, one a line;
-# ECO_ROUTE_GUIDES: 1 where those nets need new guides first (nets that the
-# check of the layout names); ECO_ROUTE_STEM: the stem of the reports;
-# ECO_ROUTE_OUT: the routed database. The nets routed are added to
-# eco_1_1_routed.txt in the results, the list of every net that the ECO has
-# routed, which the check of the layout reads.
+# Release 1.1: detailed routing of every signal net again
+# Routing only the changed nets, with every kept net held as special wires
+# (eco_1_1_route_held.tcl, make eco-route-held), ended with the router's own
+# count at 0, but the router does not see corner spacing between its wires
+# and held ones: the router's check, read afresh, found 1,058 markers between
+# a routed net and a held one, and routing the 1,531 nets on them again swept
+# the whole die once more, pass by pass. So, as in release 1.0's ECO round,
+# every signal wire goes and the router routes every net from its guides.
+#
+# ECO_ROUTE_IN: the database; ECO_ROUTE_OUT: the routed database;
+# ECO_ROUTE_STEM: the stem of the reports.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_lib.tcl]
 source [file join [file dirname [info script]] eco_1_1_lib.tcl]
 log_cmd read_db $::env(ECO_ROUTE_IN)
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-proc eco_read_names {path} {
-  set names {}
-  if {[file exists $path]} {
-    set listing [open $path]
-    foreach name [split [string trim [read $listing]] "\n"] {
-      if {$name ne ""} {
-        dict set names $name 1
-      }
-    }
-    close $listing
-  }
-  return $names
-}
-
-set reroute [eco_read_names $::env(ECO_ROUTE_NETS)]
-if {![dict size $reroute]} {
-  utl::error FLW 985 "ECO 1.1: no nets to route in $::env(ECO_ROUTE_NETS)."
-}
-foreach name [dict keys $reroute] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    utl::error FLW 986 "ECO 1.1: net $name is not in the database."
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+set all {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    dict set all [$net getName] $net
   }
 }
-if {$::env(ECO_ROUTE_GUIDES)} {
-  eco_new_guides [dict keys $reroute]
+eco_unroute $all
+global_connect
+
+set drc [file join $::env(REPORTS_DIR) $::env(ECO_ROUTE_STEM)_drc.rpt]
+eco_full_route $drc
+if {[check_antennas]} {
+  repair_antennas
+  eco_full_route $drc
 }
-
-eco_route_and_check reroute $::env(ECO_ROUTE_STEM)
-
-set routed_path [file join $::env(RESULTS_DIR) eco_1_1_routed.txt]
-set routed [dict merge [eco_read_names $routed_path] $reroute]
-set listing [open $routed_path w]
-puts $listing [join [lsort [dict keys $routed]] "\n"]
-close $listing
-utl::info FLW 972 "ECO 1.1: [dict size $reroute] nets routed, [dict size $routed] by the ECO so far."
-
 check_antennas -report_file [file join $::env(REPORTS_DIR) $::env(ECO_ROUTE_STEM)_antennas.log]
+if {![design_is_routed]} {
+  utl::error FLW 987 "ECO 1.1: the design has unrouted nets."
+}
 orfs_write_db $::env(ECO_ROUTE_OUT)
