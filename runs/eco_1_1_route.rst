@@ -4,9 +4,14 @@ Release 1.1 ECO: routing the changed nets alone
 The 1.0 ECO round routes every signal net again, because this OpenROAD's
 router routes every net that has a guide, and clearing the guides of kept
 nets let it rip up kept wires near its own violations that it could then not
-route back (runs/eco_route.rst). For release 1.1 we route only the changed
-nets, and hold every other net in place by making it a special net for the
-route. This now routes clean.
+route back (runs/eco_route.rst). For release 1.1 we tried to route only the
+changed nets, holding every other net in place as a special net for the
+route. The router reaches its own count of 0 that way, but it does not see
+corner spacing between its wires and the held ones, and mending that costs
+more than a full route (section Second trial). So release 1.1 routes every
+signal net again, as release 1.0's ECO round does (``make eco-route``), and
+the held route stays in the repository as ``make eco-route-held`` for this
+record.
 
 Method
 ------
@@ -300,3 +305,119 @@ What was not run or read
   did not count them as violations. Whether it checks fixed shapes against
   each other at all was not read from its source. The sign-off's DRC and LVS
   read the final layout without that distinction.
+
+Second trial: the held route checked, and set aside
+---------------------------------------------------
+
+Stages at dff299d to b145a64 on run 10c's final database, in a scratch
+folder, on 12 threads for routes and checks.
+
+Layout stage. The timing repair now removes no buffer and swaps no pins,
+and a kept cell that it grows beyond its sites gets its own master back
+(``eco_repair_timing`` in ``eco_1_1_lib.tcl``); no kept cell moves::
+
+    [INFO FLW-0961] ECO 1.1: cells added 3034, removed 2284, resized 17, moved 0.
+    [INFO FLW-0962] ECO 1.1: 7582 nets to route again, 1801 of them only for wires over changed cells; 1801 wires destroyed.
+    worst slack max 6.63
+    worst slack min 10.00
+    eco_check: PASS: 20246 of 20246 endpoints proven equal
+
+The held route of the 7,582 nets reached 0 as before::
+
+    [INFO FLW-0970] ECO 1.1 route 1: 72314 nets held as special wires (1243886 shapes), 7582 to route.
+    [INFO DRT-0199]   Number of violations = 11690.
+    [INFO DRT-0199]   Number of violations = 2748.
+    [INFO DRT-0199]   Number of violations = 1983.
+    [INFO DRT-0199]   Number of violations = 111.
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 0.
+
+(detail route 37.9 minutes, peak 34.6 GB.) Then the router's own check
+(``drt::check_drc``) was to find what it missed against the held wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Where
+     - Result
+   * - In the routing session, router's cell grid (0.57 um)
+     - this trial, after the route
+     - 214 markers; the next round stopped at once with ``DRT-0218``
+       (guide not connected to the design) on 15 kept nets freed by them
+   * - In the routing session, tiles of 15 um
+     - this trial, after the route
+     - 0 markers, in about 40 minutes
+   * - Own session, router's grid, whole die
+     - first trial's routed database
+     - 2,064 markers in 364 s (12 threads, about 38 GB)
+   * - Own session, router's grid, 40 um square (165 to 205 um by 31 to 71 um)
+     - first trial's routed database
+     - 360 markers in 149 s (2 threads), 204 of them corner spacing; every
+       one of the 174 corner-spacing misses that sign-off reported in the
+       inner 38 um square is among them; the same without guides
+   * - Own session, tiles of 15 um, the same square
+     - first trial's routed database
+     - not finished after 17 minutes (stopped)
+   * - Own session (``eco_1_1_check.tcl``), router's grid, whole die
+     - this trial, after the route
+     - 2,056 markers: 1,058 between two nets, one routed by the ECO; 61
+       between two kept nets; 170 on a single routed net; 767 on a single
+       kept net or none (24 minutes on 4 threads)
+
+So in the routing session the check reads the router's own view, where the
+held nets are special wires, and is blind in the same way. Read afresh in a
+session of its own, it finds what sign-off finds. The markers on single
+nets and between two kept nets are ones that release 1.0's sign-off, on the
+same kept wires, did not report. The 1,531 nets on the 1,058 markers were
+routed again, with new guides from the incremental global router (which
+also cures the ``DRT-0218`` stop) and every other net held::
+
+    [INFO FLW-0978] ECO 1.1: 1531 nets got new guides.
+    [INFO FLW-0970] ECO 1.1 route 1: 78365 nets held as special wires (1460560 shapes), 1531 to route.
+    [INFO DRT-0199]   Number of violations = 7235.
+
+Its second pass had reached 60% after 8.8 minutes when it was stopped:
+every pass still sweeps the whole die, so a round for 1,531 nets costs
+nearly what a full route costs, and each round needs a check of its own. A
+full route (release 1.0's ECO round: 53.1 minutes of detail route, 0
+markers, run 13) is cheaper than the held route and its rounds, and its
+result is clean at sign-off as it stands. Release 1.1 therefore routes every
+signal net again (``eco_1_1_route.tcl``). Kept nets whose release guides no
+longer reach their pins get new guides when the router names them
+(``DRT-0218``). Its goal for ``nets_rerouted`` is 80,000, against 79,747
+nets in the first trial's layout.
+
+Repair on extracted wires. The layout stage judges changed nets on
+placement estimates. ``make eco-post`` extracts the routed layout in a
+session of its own (extraction rewrites the stored wires), reads it, and
+repairs what misses. On the held route's first result above it found::
+
+    [INFO FLW-0975] ECO 1.1 on extracted wires: 33 slew or capacitance misses, worst setup slack -65.21 ps, worst hold slack 6.97 ps.
+
+The worst slews (383.1 ps at ``eco_1_1_gate_41/A``, limit 320) are on new
+gates fed by long nets with many loads (``_022102_``, 48 loads). The repair
+buffered 5 slow nets, then the setup repair (120 endpoints) added 26
+buffers and resized 59 cells (22 larger, 37 to a lower threshold). Ten of
+the larger ones would have overlapped a neighbour and got their masters
+back, and a second setup pass with threshold swaps and buffers alone added
+2 buffers::
+
+    [INFO FLW-0977] ECO 1.1 repair on extracted wires: 33 cells added, 38 resized; 335 nets to route again, 160 of them for wires over changed cells.
+
+Its route was stopped together with the held route's. Estimating from the
+global router's routes in the layout stage instead, with release 1.0's SPEF
+read over them, stopped the resizer at once with ``EST-0104`` (inconsistent
+parasitics state), in either order of ``estimate_parasitics`` and
+``global_route -start_incremental``, so the layout stage keeps the
+placement estimate and the repair on extracted wires mends what it misses.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- The full route of this layout, the repair on its extracted wires, fill,
+  views and sign-off: a trial of them was started at b145a64 and had not
+  ended when these lines were written (see the README's release 1.1
+  section for what it reached).
+- The held route's check loop beyond its first round, and the DRT-1231 and
+  antenna branches of either route.

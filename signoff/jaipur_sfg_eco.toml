@@ -23,13 +23,14 @@ start = "$release/results/asap7/jaipur_sfg/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the change's new registers join existing clock leaves, and the old cones' gates that drove nothing after the patch were removed"
 
-# Size of the change, set from the stage's trials on run 10c's database. The
+# Size of the change, set from the stages' trials on run 10c's database. The
 # layout stage added 3,034 cells (2,682 of the patch, the rest buffers of its
 # slew, setup and hold repair), removed 2,284 gates, resized 17 kept cells in
-# place (threshold swaps and sizes that fit their sites) and moved none; it
-# left 7,582 nets to route. The first trial's sign-off counted 9,500 nets
-# rerouted where 7,304 were routed. There is room for the repair on extracted
-# wires and for the nets that the route's checks free.
+# place (threshold swaps and sizes that fit their sites) and moved none. The
+# repair on the extracted wires of its routed layout added 33 cells and
+# resized 38 (new cells among them). Every signal net is routed again, as in
+# release 1.0's ECO round (79,747 nets in the first trial's layout), since
+# the router does not see corner spacing against held wires.
 [[goal]]
 figure = "cells_added"
 max = 3200
@@ -44,8 +45,8 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 40
+max = 60
 
 [[goal]]
 figure = "nets_rerouted"
-max = 12000
+max = 80000

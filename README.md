@@ -113,36 +113,43 @@ repeated from the wait slot after a newer grant of its line is answered
 The layout ECO is a script on release 1.0's final database, and `make
 eco-signoff` runs it whole from a clean checkout: release 1.0's flow, the
 patched copy's synthesis with 1.0's settings, the changed cones patched into
-the database with every existing cell locked, repair at both corners, the
-routing of the changed nets alone, fill, GDS and views, and then the ECO's
-own sign-off configuration (`signoff/jaipur_sfg_eco.toml`, with a `[frozen]`
-table against release 1.0 and goals on the size of the change) beside the
-own checks. That run has not been made. Release 1.1 has no signed-off
-layout yet.
+the database with every existing cell locked, repair at both corners on
+placement estimates (kept cells may change threshold or size in place, none
+moves), a route of every signal net, extraction and a repair of what the
+routed wires miss (routed again if it changes anything), fill, GDS and
+views, and then the ECO's own sign-off configuration
+(`signoff/jaipur_sfg_eco.toml`, with a `[frozen]` table against release 1.0
+and goals on the size of the change) beside the own checks. That run has
+not been made, and release 1.1 has no signed-off layout yet. From a clean
+checkout it takes release 1.0's flow (3 hours 25 minutes in run 13) and
+about 2 to 3 hours more, so it does not fit in one working session as the
+flow stands.
 
-A trial of the stages on run 10c's final database (the same layout as
-release 1.0's) at dc9b291 added 2,885 cells and removed 2,284, moved and
-resized none, and kept the core scan chains at 2,170 to 2,172 flops. Every
-endpoint of the patched netlist was proven equal to the new synthesis. The
-routing stage held 72,443 kept nets in place and routed only the 7,304
-changed ones, clean after eight passes in 56 minutes on 12 threads
-(runs/eco_1_1_route.rst). The ECO's sign-off on that layout passed
-`frozen`, `lvs`, `parasitics`, `equiv`, `bench` and the rest of its first
-checks, but failed `routing` and `drc` (corner-spacing misses between
-routed and held nets, which the router does not check against special
-wires), `goals` (9,500 nets rerouted, at most 7,000), and `electrical`,
-`slack` and `clocks`: 632 pins over the
-slew limit and setup at -577 ps at SS, on nets to which the patch added
-loads across the die (`_050262_` went from 13 loads to 134), hold at -0.9 ps
-at FF on one new scan connection, and 91.4 ps of clock slew at one new
-register that took a distant clock leaf. The own checks passed 6 of 6 on it.
-The layout stage had judged those nets with release 1.0's SPEF, which knows
-only their old pins, so its repair did not buffer them. It now keeps the
-placement estimate for every net whose pins changed and runs the resizer on
-those nets alone (71 buffers in 26 nets on run 10c's database), and each new
-register takes its nearest register's clock leaf. Its setup repair then
-resized 15 kept cells and moved one, against the goals of the change, so
-that stage is not finished. It has not been routed or signed off.
+Routing only the changed nets was tried and set aside
+(runs/eco_1_1_route.rst). Holding every kept net as special wires, the
+router routed the 7,582 changed nets to its own count of 0, but it does not
+see corner spacing between its wires and held ones: the first trial's
+sign-off failed `routing` and `drc` on 974 such misses, and the router's
+own check, read afresh, found 1,058 markers between routed and held nets
+in the second trial. Routing the 1,531 nets on them again swept the whole
+die pass by pass, at nearly the cost of a full route, so the ECO routes
+every signal net again, as release 1.0's ECO round does (`make
+eco-route-held` keeps the held route for the record).
+
+Trials on run 10c's final database (the same layout as release 1.0's): at
+b145a64's scripts the layout stage added 3,034 cells and removed 2,284,
+resized 17 kept cells in place and moved none, kept the core scan chains at
+2,170 to 2,172 flops, and every endpoint of the patched netlist was proven
+equal to the new synthesis. On the extracted wires of its routed layout,
+33 pins missed the slew limit (worst 383 ps against 320) and setup missed by
+65.2 ps at SS, on long nets that the placement estimate had put within the
+limits; the repair stage mended them by its own estimate with 33 cells
+added and 38 resized. The first trial (dc9b291) was signed off as far as it
+went: `frozen`, `lvs`, `parasitics`, `equiv`, `bench` and the rest of its
+first checks passed, and `routing`, `drc`, `goals`, `electrical`, `slack`
+and `clocks` failed, for the causes that the stages above now address
+(corner spacing against held wires, unbuffered new loads, a new register on
+a distant clock leaf). None of the later stages has been signed off.
 
 ## Open items
 
@@ -151,14 +158,14 @@ that stage is not finished. It has not been routed or signed off.
   `--seed 12`, on run 10c's GDS of the same layout) passed. Which windows the
   draws share was not read, so the part of the die that they cover together
   is not known, and no further draw ran on the release GDS itself.
-- Release 1.1 (above): its layout stage left slew, capacitance, setup,
-  hold and clock-slew misses in the trial, and the stage that should mend
-  them has not been routed or signed off. `make
-  eco-signoff` from a clean checkout and `signoff run
-  signoff/jaipur_sfg_eco.toml --release` have not been run, so its hand-off
-  views have not been signed off or read back from such a run. The ECO's
-  configuration has no `runs/signoff.csv` rows yet, which its `record` check
-  needs.
+- Release 1.1 (above): the full route of the ECO's layout, the repair on
+  its extracted wires and its route, and the sign-off of that layout have
+  not run to their end. `make eco-signoff` from a clean checkout and
+  `signoff run signoff/jaipur_sfg_eco.toml --release` have not been run, so
+  its hand-off views have not been signed off or read back from such a run.
+  The ECO's configuration has no `runs/signoff.csv` rows yet, which its
+  `record` check needs. The clean run takes longer than one working session
+  allows.
 - Release 1.0's ECO round routes every net again (65 minutes of run 13's
   4 hours 8 minutes), because this OpenROAD's router routes every net that keeps a
   guide. Clearing the guides of untouched nets lets it route only the
@@ -166,9 +173,10 @@ that stage is not finished. It has not been routed or signed off.
   nets and leaves violations there that it cannot clear without their
   guides (3 end-of-line violations in a trial of a last repair stage on run
   10b's database, runs/eco_route.rst). That stage was withdrawn, and the
-  round repairs with wider margins instead. Release 1.1's routing stage
-  holds the kept nets as special wires instead, and routes only the changed
-  nets clean (runs/eco_1_1_route.rst).
+  round repairs with wider margins instead. Release 1.1 tried holding the
+  kept nets as special wires instead: the router then misses corner spacing
+  against them, so release 1.1 routes every net again too
+  (runs/eco_1_1_route.rst).
 - Ordering the scan chains by clock leaf cut the hold buffers at the tree
   step from 5,865 to 1,881 in a trial, but cost setup margin, and is not in
   the flow (runs/scan_restitch.rst).
@@ -224,9 +232,12 @@ patch applied to a copy of the sources under `build/eco/src`, and the
 function checks of its own sign-off configuration on that copy),
 `make eco-signoff` (release 1.1 from a clean checkout: `make flow`, then
 `make eco-1-1`, which runs `eco-synth`, `eco-compare`, `eco-plan`,
-`eco-layout`, `eco-check`, `eco-route`, `eco-final` and `eco-views` into
-`build/eco`, then the ECO's sign-off beside the own checks on its database;
-`ECO_BASE` names another 1.0 results folder), `make eco-read-views` and
+`eco-layout`, `eco-check`, `eco-route`, `eco-post`, `eco-final` and
+`eco-views` into `build/eco`, then the ECO's sign-off beside the own checks
+on its database; `ECO_BASE` names another 1.0 results folder), `make
+eco-route-held` (the held route of the changed nets with the router's check
+in a session of its own, set aside; not part of `eco-signoff`), `make
+eco-read-views` and
 `make eco-model-compare` (the same readings of release 1.1's views, after
 its sign-off run, with release 1.0's view script patched by
 `eco/views_1_1.patch`), and
