@@ -48,3 +48,6 @@ run13,fa196a6 (clean make signoff; release 1.0),5_4_eco (after its route),10.8 (
 run13,fa196a6 (clean make signoff; release 1.0),6_final (signoff run: PASS; own checks 6 of 6; release run: PASS),10.8 (extracted; both modes; SS),0.0,2.9 (FF; both modes),0,pass on 139 of 693 windows,11983
 eco11-trial,dc9b291 (release 1.1 stages on run 10c's database),5_6_eco_1_1_route (held route of 7304 changed nets),not read,not read,not read,0,0 router markers after 8 passes (pass 0: 11180),see record
 eco11-trial,dc9b291 (release 1.1 stages on run 10c's database),6_final (signoff run: FAIL on routing; drc; slack; clocks; electrical; goals; own checks 6 of 6),-577 (extracted; func; SS),-432600 (SS),-0.9 (FF),0,375 deck errors (corner and line spacing M2 to M5) and 803 routing-check misses,see record
+eco16-trial,dff299d (release 1.1 stages on run 10c's database),5_5_eco_1_1 (layout stage; placement estimates),6.6 (own estimate; SS),0.0,10.0 (own estimate),not read,not routed,not read
+eco16-trial,dff299d (release 1.1 stages on run 10c's database),5_6_eco_1_1_route (held route of 7582 nets),not read,not read,not read,0,0 router markers after 6 passes (pass 0: 11690); 2056 markers of the router's check in its own session (1058 between routed and held nets),see record
+eco16-trial,dff299d (release 1.1 stages on run 10c's database),5_7_eco_1_1_post (extracted wires of the held route; before repair),-65.2 (own extraction; SS),not read,7.0 (own extraction),not read,33 slew or capacitance misses,see record
