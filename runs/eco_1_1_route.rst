@@ -310,7 +310,10 @@ Second trial: the held route checked, and set aside
 ---------------------------------------------------
 
 Stages at dff299d to b145a64 on run 10c's final database, in a scratch
-folder, on 12 threads for routes and checks.
+folder, on 12 threads for routes and checks. (The release 1.1 scripts'
+messages were numbered FLW-0950 to FLW-0989 until then, numbers that release
+1.0's scripts use too. They are FLW-1150 to FLW-1189 from the next commit;
+the log lines quoted here keep the numbers that they had.)
 
 Layout stage. The timing repair now removes no buffer and swaps no pins,
 and a kept cell that it grows beyond its sites gets its own master back
@@ -405,7 +408,12 @@ back, and a second setup pass with threshold swaps and buffers alone added
 
     [INFO FLW-0977] ECO 1.1 repair on extracted wires: 33 cells added, 38 resized; 335 nets to route again, 160 of them for wires over changed cells.
 
-Its route was stopped together with the held route's. Estimating from the
+Its route was stopped together with the held route's. Estimating the
+changed nets in the layout stage with a signal wire 25% more resistive and
+capacitive than the platform's, to match those long nets, made its setup
+repair fail 542 endpoints and resize 282 cells (122 larger; 129 buffers
+added), against 340 endpoints and 68 cells (28 larger; 65 buffers) with the
+platform's wire, so that was not kept. Estimating from the
 global router's routes in the layout stage instead, with release 1.0's SPEF
 read over them, stopped the resizer at once with ``EST-0104`` (inconsistent
 parasitics state), in either order of ``estimate_parasitics`` and

@@ -54,7 +54,7 @@ proc eco_net {ref} {
   set net [$block findNet $name]
   if {[string match db:* $ref]} {
     if {$net eq "NULL"} {
-      utl::error FLW 950 "ECO 1.1: net $name is not in the database"
+      utl::error FLW 1150 "ECO 1.1: net $name is not in the database"
     }
     return $net
   }
@@ -67,7 +67,7 @@ proc eco_net {ref} {
 proc eco_master {name} {
   set master [[ord::get_db] findMaster $name]
   if {$master eq "NULL"} {
-    utl::error FLW 951 "ECO 1.1: library cell $name is not loaded"
+    utl::error FLW 1151 "ECO 1.1: library cell $name is not loaded"
   }
   return $master
 }
@@ -114,7 +114,7 @@ foreach line $lines {
     connect {
       set inst [$block findInst $name]
       if {$inst eq "NULL"} {
-        utl::error FLW 952 "ECO 1.1: no instance $name"
+        utl::error FLW 1152 "ECO 1.1: no instance $name"
       }
       # The clock tree builder cloned clock gates as NAME_copyN, and the
       # resizer split their enable nets, so each clone takes the new enable
@@ -137,14 +137,14 @@ foreach line $lines {
       incr reconnected [llength $targets]
     }
     default {
-      utl::error FLW 953 "ECO 1.1: plan line not understood: $line"
+      utl::error FLW 1153 "ECO 1.1: plan line not understood: $line"
     }
   }
 }
 set listing [open [file join $::env(RESULTS_DIR) 5_5_eco_1_1_registers.txt] w]
 puts $listing [join [lsort [lmap inst $new_flops {$inst getName}]] "\n"]
 close $listing
-utl::info FLW 954 "ECO 1.1: [llength $new_cells] cells added, [llength $new_flops] of them registers, $reconnected pins reconnected."
+utl::info FLW 1154 "ECO 1.1: [llength $new_cells] cells added, [llength $new_flops] of them registers, $reconnected pins reconnected."
 
 # Placement estimate
 # Each new cell starts at the mean of the drivers of its inputs and the
@@ -193,7 +193,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
 }
 foreach inst $new_cells {
   if {![dict exists $estimated [$inst getName]]} {
-    utl::error FLW 955 "ECO 1.1: no placed neighbour for [$inst getName]"
+    utl::error FLW 1155 "ECO 1.1: no placed neighbour for [$inst getName]"
   }
 }
 
@@ -263,7 +263,7 @@ foreach inst $new_flops {
   foreach sibling [dict get $siblings $name] {
     set other [$block findInst $sibling]
     if {$other eq "NULL"} {
-      utl::error FLW 956 "ECO 1.1: register $sibling is not in the database"
+      utl::error FLW 1156 "ECO 1.1: register $sibling is not in the database"
     }
     lassign [eco_center $other] sx sy
     lappend ranked [list [expr {abs($sx - $x) + abs($sy - $y)}] $other]
@@ -280,7 +280,7 @@ foreach inst $new_flops {
     }
   }
   if {$chosen eq ""} {
-    utl::error FLW 957 "ECO 1.1: no chain position for $name"
+    utl::error FLW 1157 "ECO 1.1: no chain position for $name"
   }
   set nearest [lindex [lsort -integer -index 0 $ranked] 0 1]
   [$inst findITerm CLK] connect [[$nearest findITerm CLK] getNet]
@@ -300,13 +300,13 @@ foreach inst $new_flops {
     }
   }
   if {$position < 0} {
-    utl::error FLW 958 "ECO 1.1: [$chosen getName] is in no scan chain"
+    utl::error FLW 1158 "ECO 1.1: [$chosen getName] is in no scan chain"
   }
   lassign [split [lindex $chain_lines $position] " "] chain clock
   set chain_lines [linsert $chain_lines [expr {$position + 1}] [join [list $chain $clock 0 $name] " "]]
   dict set chain_of $name $chain
   dict incr chain_length $chain
-  utl::info FLW 959 "ECO 1.1: $name clocked beside [$nearest getName], stitched after [$chosen getName] in chain $chain, ahead of [[$next getInst] getName]."
+  utl::info FLW 1159 "ECO 1.1: $name clocked beside [$nearest getName], stitched after [$chosen getName] in chain $chain, ahead of [[$next getInst] getName]."
 }
 
 # Chain listing, numbered again
@@ -375,7 +375,7 @@ while {[llength $pending]} {
 set listing [open [file join $::env(RESULTS_DIR) 5_5_eco_1_1_removed.txt] w]
 puts $listing [join [lsort $swept_names] "\n"]
 close $listing
-utl::info FLW 960 "ECO 1.1: $swept gates without loads removed."
+utl::info FLW 1160 "ECO 1.1: $swept gates without loads removed."
 
 # Legalization
 # Cells already placed are locked, so only the new cells move into free sites
@@ -431,7 +431,13 @@ while {[gets $source line] >= 0} {
 }
 close $source
 close $target
-utl::info FLW 963 "ECO 1.1: [dict size $changed_nets] nets with changed pins, $dropped of them dropped from the release's SPEF."
+utl::info FLW 1163 "ECO 1.1: [dict size $changed_nets] nets with changed pins, $dropped of them dropped from the release's SPEF."
+# The placement estimate undershoots long routed nets (runs/eco_1_1_route.rst:
+# 383 ps extracted where it put every pin within 294 ps). Estimating with a
+# signal wire 25% more resistive and capacitive made the setup repair resize
+# 282 cells (122 larger) at 542 failing endpoints, against 68 at 340 without,
+# so the repair on extracted wires (eco_1_1_post.tcl) mends those nets
+# instead.
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   log_cmd read_spef -corner $corner $kept_spef
@@ -462,7 +468,7 @@ foreach inst [$block getInsts] {
     incr restored
   }
 }
-utl::info FLW 964 "ECO 1.1: $restored kept cells resized by the resizer got their own masters back."
+utl::info FLW 1164 "ECO 1.1: $restored kept cells resized by the resizer got their own masters back."
 
 set slew_limit 320
 eco_buffer_near_limit $slew_limit 0.92
@@ -507,14 +513,14 @@ dict for {name master} $before {
     incr removed
   }
 }
-utl::info FLW 961 "ECO 1.1: cells added $added, removed $removed, resized $resized, moved $moved."
+utl::info FLW 1161 "ECO 1.1: cells added $added, removed $removed, resized $resized, moved $moved."
 
 # Nets to route again: see eco_nets_to_route
 lassign [eco_nets_to_route $before $start_place $start_pins] reroute crossing unrouted
 set listing [open [file join $::env(RESULTS_DIR) 5_5_eco_1_1_nets.txt] w]
 puts $listing [join [lsort [dict keys $reroute]] "\n"]
 close $listing
-utl::info FLW 962 "ECO 1.1: [dict size $reroute] nets to route again, $crossing of them only for wires over changed cells; $unrouted wires destroyed."
+utl::info FLW 1162 "ECO 1.1: [dict size $reroute] nets to route again, $crossing of them only for wires over changed cells; $unrouted wires destroyed."
 
 orfs_write_db [file join $::env(RESULTS_DIR) 5_5_eco_1_1.odb]
 write_verilog [file join $::env(RESULTS_DIR) 5_5_eco_1_1.v]

@@ -32,7 +32,7 @@ file delete $::env(ECO_CHECK_REPORT)
 drt::check_drc -output_file $::env(ECO_CHECK_REPORT) -marker_name eco_1_1_check
 set category [$block findMarkerCategory eco_1_1_check]
 if {$category eq "NULL"} {
-  utl::error FLW 980 "ECO 1.1: the router's check left no markers category."
+  utl::error FLW 1180 "ECO 1.1: the router's check left no markers category."
 }
 set count [$category getMarkerCount]
 set report [open $::env(ECO_CHECK_REPORT)]
@@ -40,7 +40,7 @@ set text [read $report]
 close $report
 set markers [regexp -all -inline -line {^\s*srcs:.*$} $text]
 if {[llength $markers] != $count} {
-  utl::error FLW 981 "ECO 1.1: the check counted $count markers, its report lists [llength $markers]."
+  utl::error FLW 1181 "ECO 1.1: the check counted $count markers, its report lists [llength $markers]."
 }
 
 set next {}
@@ -50,7 +50,7 @@ foreach marker $markers {
   foreach {all name} [regexp -all -inline {net:(\S+)} $marker] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-      utl::error FLW 982 "ECO 1.1: the check names net $name, which the database lacks."
+      utl::error FLW 1182 "ECO 1.1: the check names net $name, which the database lacks."
     }
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     dict set nets $name 1
@@ -74,9 +74,9 @@ foreach marker $markers {
   dict incr tally $kind
 }
 dict for {kind markers} $tally {
-  utl::info FLW 983 "ECO 1.1 check: $markers markers $kind."
+  utl::info FLW 1183 "ECO 1.1 check: $markers markers $kind."
 }
 set listing [open $::env(ECO_CHECK_NETS) w]
 puts -nonewline $listing [join [lsort [dict keys $next]] "\n"]
 close $listing
-utl::info FLW 984 "ECO 1.1 check: $count markers, [dict size $next] nets on markers between two nets to route again."
+utl::info FLW 1184 "ECO 1.1 check: $count markers, [dict size $next] nets on markers between two nets to route again."

@@ -30,7 +30,7 @@ proc eco_repair_timing {before setup_margin hold_margin} {
   if {[eco_fit_kept $before]} {
     repair_timing -setup {*}$repair_args -sequence vt_swap,buffer,split
     if {[eco_fit_kept $before]} {
-      utl::error FLW 966 "ECO 1.1: threshold swaps and buffers resized kept cells beyond their sites."
+      utl::error FLW 1166 "ECO 1.1: threshold swaps and buffers resized kept cells beyond their sites."
     }
   }
 }
@@ -96,7 +96,7 @@ proc eco_fit_kept {before} {
     if {[[$inst getMaster] getWidth] <= [$master getWidth]} continue
     set overlap [eco_kept_overlap $inst $before]
     if {$overlap eq ""} continue
-    utl::info FLW 965 "ECO 1.1: $name keeps [$master getName], since [[$inst getMaster] getName] would overlap $overlap."
+    utl::info FLW 1165 "ECO 1.1: $name keeps [$master getName], since [[$inst getMaster] getName] would overlap $overlap."
     $inst swapMaster $master
     incr reverted
   }
@@ -306,13 +306,13 @@ proc eco_new_guides {names} {
     set net [$block findNet $name]
     set iterm [lindex [$net getITerms] 0]
     if {$iterm eq ""} {
-      utl::error FLW 974 "ECO 1.1: net $name has no cell pin to mark it changed."
+      utl::error FLW 1174 "ECO 1.1: net $name has no cell pin to mark it changed."
     }
     $iterm disconnect
     $iterm connect $net
   }
   global_route -end_incremental -allow_congestion
-  utl::info FLW 978 "ECO 1.1: [llength $names] nets got new guides."
+  utl::info FLW 1178 "ECO 1.1: [llength $names] nets got new guides."
 }
 
 # Detailed routing of every unrouted net. Kept nets carry the release's
@@ -335,7 +335,7 @@ proc eco_full_route {drc} {
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
     if {[llength $stale]} {
       set names [lsort -unique [lmap {all name} $stale { set name }]]
-      utl::warn FLW 988 "ECO 1.1: [llength $names] nets with guides not connected to the design get new guides."
+      utl::warn FLW 1188 "ECO 1.1: [llength $names] nets with guides not connected to the design get new guides."
       eco_new_guides $names
     } elseif {[llength $pins]} {
       set insts {}
@@ -346,7 +346,7 @@ proc eco_full_route {drc} {
         }
         lappend insts $inst
       }
-      utl::warn FLW 989 "ECO 1.1: detailed route stopped at [expr {[llength $pins] / 2}] pins without access point; their cells' and neighbours' nets are routed again."
+      utl::warn FLW 1189 "ECO 1.1: detailed route stopped at [expr {[llength $pins] / 2}] pins without access point; their cells' and neighbours' nets are routed again."
       if {[eco_unroute [eco_nets_of [concat $insts [eco_neighbours $insts 1.0]]]] == 0} {
         error $message
       }
@@ -388,7 +388,7 @@ proc eco_route_changed {reroute_name stem} {
       incr shapes [eco_hold $net]
       dict set held [$net getName] $net
     }
-    utl::info FLW 970 "ECO 1.1 route $round: [dict size $held] nets held as special wires ($shapes shapes), [dict size $todo] to route."
+    utl::info FLW 1170 "ECO 1.1 route $round: [dict size $held] nets held as special wires ($shapes shapes), [dict size $todo] to route."
     file delete $drc_report
     set failed [catch {tee -variable output [list detailed_route {*}$route_args]} message]
 
@@ -456,7 +456,7 @@ proc eco_route_changed {reroute_name stem} {
         lappend fresh $name
       }
     }
-    utl::warn FLW 971 "ECO 1.1 route $round: $cause; [dict size $next] nets on them routed again, [llength $fresh] of them kept nets until now."
+    utl::warn FLW 1171 "ECO 1.1 route $round: $cause; [dict size $next] nets on them routed again, [llength $fresh] of them kept nets until now."
     set todo $next
   }
 }

@@ -43,7 +43,7 @@ proc eco_misses {} {
   if {![regexp {worst slack min (\S+)} $text -> hold]} {
     error "ECO 1.1: no worst hold slack in: $text"
   }
-  utl::info FLW 975 "ECO 1.1 on extracted wires: $electrical slew or capacitance misses, worst setup slack $setup ps, worst hold slack $hold ps."
+  utl::info FLW 1175 "ECO 1.1 on extracted wires: $electrical slew or capacitance misses, worst setup slack $setup ps, worst hold slack $hold ps."
   return [list $electrical $setup $hold]
 }
 
@@ -51,7 +51,7 @@ lassign [eco_misses] electrical setup hold
 set output [file join $::env(RESULTS_DIR) 5_7_eco_1_1_repaired.odb]
 set nets_file [file join $::env(RESULTS_DIR) 5_7_eco_1_1_nets.txt]
 if {$electrical == 0 && $setup >= 0 && $hold >= 0} {
-  utl::info FLW 976 "ECO 1.1: no miss on the extracted wires; the routed database is kept as it is."
+  utl::info FLW 1176 "ECO 1.1: no miss on the extracted wires; the routed database is kept as it is."
   close [open $nets_file w]
   orfs_write_db $output
   exit
@@ -96,7 +96,7 @@ dict for {name master} $before {
 }
 incr added [expr {[llength [$block getInsts]] - [dict size $before]}]
 lassign [eco_nets_to_route $before $start_place $start_pins] reroute crossing unrouted
-utl::info FLW 977 "ECO 1.1 repair on extracted wires: $added cells added, $resized resized; [dict size $reroute] nets to route again, $crossing of them for wires over changed cells."
+utl::info FLW 1177 "ECO 1.1 repair on extracted wires: $added cells added, $resized resized; [dict size $reroute] nets to route again, $crossing of them for wires over changed cells."
 
 set listing [open $nets_file w]
 puts $listing [join [lsort [dict keys $reroute]] "\n"]

@@ -34,6 +34,6 @@ if {[check_antennas]} {
 }
 check_antennas -report_file [file join $::env(REPORTS_DIR) $::env(ECO_ROUTE_STEM)_antennas.log]
 if {![design_is_routed]} {
-  utl::error FLW 987 "ECO 1.1: the design has unrouted nets."
+  utl::error FLW 1187 "ECO 1.1: the design has unrouted nets."
 }
 orfs_write_db $::env(ECO_ROUTE_OUT)

@@ -28,12 +28,12 @@ proc eco_read_names {path} {
 
 set reroute [eco_read_names $::env(ECO_ROUTE_NETS)]
 if {![dict size $reroute]} {
-  utl::error FLW 985 "ECO 1.1: no nets to route in $::env(ECO_ROUTE_NETS)."
+  utl::error FLW 1185 "ECO 1.1: no nets to route in $::env(ECO_ROUTE_NETS)."
 }
 foreach name [dict keys $reroute] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    utl::error FLW 986 "ECO 1.1: net $name is not in the database."
+    utl::error FLW 1186 "ECO 1.1: net $name is not in the database."
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -50,7 +50,7 @@ set routed [dict merge [eco_read_names $routed_path] $reroute]
 set listing [open $routed_path w]
 puts $listing [join [lsort [dict keys $routed]] "\n"]
 close $listing
-utl::info FLW 972 "ECO 1.1: [dict size $reroute] nets routed, [dict size $routed] by the ECO so far."
+utl::info FLW 1172 "ECO 1.1: [dict size $reroute] nets routed, [dict size $routed] by the ECO so far."
 
 check_antennas -report_file [file join $::env(REPORTS_DIR) $::env(ECO_ROUTE_STEM)_antennas.log]
 orfs_write_db $::env(ECO_ROUTE_OUT)
