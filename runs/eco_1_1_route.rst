@@ -420,12 +420,42 @@ parasitics state), in either order of ``estimate_parasitics`` and
 ``global_route -start_incremental``, so the layout stage keeps the
 placement estimate and the repair on extracted wires mends what it misses.
 
+Full route. ``make eco-route`` at b145a64 on the same layout stage's
+result (its script then differed from the committed one only in message
+numbers and comments) routed every signal net clean in 75.4 minutes on 12
+threads::
+
+    [INFO FLW-0942] Destroyed the wires of 72314 nets.
+    [INFO DRT-0199]   Number of violations = 22692.
+    [INFO DRT-0199]   Number of violations = 2798.
+    [INFO DRT-0199]   Number of violations = 1703.
+    [INFO DRT-0199]   Number of violations = 64.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+The detail route took 67.6 minutes (peak 36.2 GB), against 53.1 in release
+1.0's ECO round; its first two passes took 24.3 and 25.9 minutes. No kept
+net stopped it with ``DRT-0218``.
+
+The repair on the full route's extracted wires (``make eco-post``) found
+the same kind of misses as on the held route, and hold kept at +4.2 ps
+after every kept net was routed again::
+
+    [INFO FLW-0975] ECO 1.1 on extracted wires: 26 slew or capacitance misses, worst setup slack -69.87 ps, worst hold slack 4.23 ps.
+    [INFO FLW-0977] ECO 1.1 repair on extracted wires: 37 cells added, 41 resized; 319 nets to route again, 154 of them for wires over changed cells.
+
+(7 slow nets buffered, 30 setup buffers, 62 cells resized of which 7 got
+their masters back for want of room.) So the ECO needs its second full
+route after the repair, and with it the repaired layout is not yet judged
+on its own extracted wires.
+
 What was not run
 ~~~~~~~~~~~~~~~~
 
-- The full route of this layout, the repair on its extracted wires, fill,
-  views and sign-off: a trial of them was started at b145a64 and had not
-  ended when these lines were written (see the README's release 1.1
-  section for what it reached).
+- The second full route after that repair, fill, views and sign-off: the
+  route had just started when these lines were written, and the session's
+  end stops it. No layout of this trial was signed off.
 - The held route's check loop beyond its first round, and the DRT-1231 and
   antenna branches of either route.

@@ -51,3 +51,5 @@ eco11-trial,dc9b291 (release 1.1 stages on run 10c's database),6_final (signoff 
 eco16-trial,dff299d (release 1.1 stages on run 10c's database),5_5_eco_1_1 (layout stage; placement estimates),6.6 (own estimate; SS),0.0,10.0 (own estimate),not read,not routed,not read
 eco16-trial,dff299d (release 1.1 stages on run 10c's database),5_6_eco_1_1_route (held route of 7582 nets),not read,not read,not read,0,0 router markers after 6 passes (pass 0: 11690); 2056 markers of the router's check in its own session (1058 between routed and held nets),see record
 eco16-trial,dff299d (release 1.1 stages on run 10c's database),5_7_eco_1_1_post (extracted wires of the held route; before repair),-65.2 (own extraction; SS),not read,7.0 (own extraction),not read,33 slew or capacitance misses,see record
+eco16-trial,b145a64 (release 1.1 stages on run 10c's database),5_6_eco_1_1_route (full route of every signal net),not read,not read,not read,0,0 router markers after 7 passes (pass 0: 22692),see record
+eco16-trial,b145a64 (release 1.1 stages on run 10c's database),5_7_eco_1_1_post (extracted wires of the full route; before repair),-69.9 (own extraction; SS),not read,4.2 (own extraction),not read,26 slew or capacitance misses,see record

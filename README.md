@@ -144,7 +144,12 @@ equal to the new synthesis. On the extracted wires of its routed layout,
 33 pins missed the slew limit (worst 383 ps against 320) and setup missed by
 65.2 ps at SS, on long nets that the placement estimate had put within the
 limits; the repair stage mended them by its own estimate with 33 cells
-added and 38 resized. The first trial (dc9b291) was signed off as far as it
+added and 38 resized. The full route of every signal net that replaced the
+held route (b145a64) ended with 0 router markers after 7 passes in 75
+minutes; on its extracted wires 26 pins missed the slew limit, setup missed
+by 69.9 ps at SS and hold stayed at +4.2 ps at FF, and the repair added 37
+cells and resized 41, which calls for a second full route. That route, fill,
+views and sign-off have not run. The first trial (dc9b291) was signed off as far as it
 went: `frozen`, `lvs`, `parasitics`, `equiv`, `bench` and the rest of its
 first checks passed, and `routing`, `drc`, `goals`, `electrical`, `slack`
 and `clocks` failed, for the causes that the stages above now address
