@@ -163,9 +163,9 @@ a distant clock leaf). None of the later stages has been signed off.
   `--seed 12`, on run 10c's GDS of the same layout) passed. Which windows the
   draws share was not read, so the part of the die that they cover together
   is not known, and no further draw ran on the release GDS itself.
-- Release 1.1 (above): the full route of the ECO's layout, the repair on
-  its extracted wires and its route, and the sign-off of that layout have
-  not run to their end. `make eco-signoff` from a clean checkout and
+- Release 1.1 (above): the second full route of the ECO's layout, after
+  the repair on its extracted wires, and the sign-off of that layout have
+  not run. `make eco-signoff` from a clean checkout and
   `signoff run signoff/jaipur_sfg_eco.toml --release` have not been run, so
   its hand-off views have not been signed off or read back from such a run.
   The ECO's configuration has no `runs/signoff.csv` rows yet, which its
