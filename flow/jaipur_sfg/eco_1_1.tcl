@@ -391,57 +391,19 @@ check_placement -verbose
 global_connect
 
 # Timing repair at both corners, as in the release's ECO round
-# The patch's nets are left unestimated, and the resizer's first
-# insert_buffer then stops with EST-0104 (inconsistent parasitics state). So
-# every net is estimated from placement, and the release's SPEF is read again
-# for the nets whose pins did not change. (Estimated from the global router's
-# routes instead, with the SPEF read over them, the resizer stopped at once
-# with EST-0104 too. The placement estimate misses long nets: see the repair
-# on extracted wires, eco_1_1_post.tcl.) A net that gained pins keeps the
-# estimate, since its released wires reach only its old pins: read from the
-# SPEF, one net that the patch gave 121 new loads across the die looked fast
-# here and missed the slew limit by 0.8 ns at sign-off.
-set changed_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [eco_pins $net]} {
-    dict set changed_nets [string map {\\ {}} $name] 1
-  }
-}
-set kept_spef [file join $::env(RESULTS_DIR) 5_5_eco_1_1_kept.spef]
-set source [open $::env(ECO_SPEF)]
-set target [open $kept_spef w]
-set names {}
-set skip 0
-set dropped 0
-while {[gets $source line] >= 0} {
-  if {[regexp {^(\*\d+) (\S+)$} $line -> index name]} {
-    dict set names $index [string map {\\ {}} $name]
-  } elseif {[regexp {^\*D_NET (\S+) } $line -> reference]} {
-    set name [expr {[dict exists $names $reference] ? [dict get $names $reference] : [string map {\\ {}} $reference]}]
-    set skip [dict exists $changed_nets $name]
-    incr dropped $skip
-  }
-  if {!$skip} {
-    puts $target $line
-  } elseif {$line eq "*END"} {
-    set skip 0
-  }
-}
-close $source
-close $target
-utl::info FLW 1163 "ECO 1.1: [dict size $changed_nets] nets with changed pins, $dropped of them dropped from the release's SPEF."
-# The placement estimate undershoots long routed nets (runs/eco_1_1_route.rst:
-# 383 ps extracted where it put every pin within 294 ps). Estimating with a
-# signal wire 25% more resistive and capacitive made the setup repair resize
-# 282 cells (122 larger) at 542 failing endpoints, against 68 at 340 without,
-# so the repair on extracted wires (eco_1_1_post.tcl) mends those nets
-# instead.
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  log_cmd read_spef -corner $corner $kept_spef
-}
+# Nets whose pins did not change keep the release's extraction, and the rest
+# are estimated from their global routes (eco_parasitics). On the second
+# trial's worst routed path (to g_bank[3].bank.sram_ce[1], -69.9 ps at SS
+# on the extracted wires) the placement estimate read +30.4 ps and the
+# global route -21.3 ps. The resizer itself stops with EST-0104
+# (inconsistent parasitics state) on global route estimates in this
+# session, so it gets the file over a placement estimate, and what it
+# changes is estimated from placement until the next round reads the global
+# routes again.
+source [file join [file dirname [info script]] route.tcl]
+global_route -end_incremental -allow_congestion
+eco_parasitics $start_pins
+global_route -start_incremental
 eco_report patched
 
 # Nets that the patch gave new loads are buffered by the resizer. Every
@@ -451,7 +413,7 @@ eco_report patched
 set touched {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {![dict exists $changed_nets [string map {\\ {}} [$net getName]]]} {
+  if {[dict exists $start_pins [$net getName]] && [dict get $start_pins [$net getName]] eq [eco_pins $net]} {
     lappend touched $net
     $net setDoNotTouch 1
   }
@@ -470,23 +432,34 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 1164 "ECO 1.1: $restored kept cells resized by the resizer got their own masters back."
 
+# Slew, setup and hold, in rounds on the global routes
+# The setup margin covers the global route's error: on the second trial's
+# layout, the extracted slack of the endpoints within 60 ps fell short of the
+# global route's by up to 48.6 ps (5% of them by over 32), and every
+# endpoint that failed once routed had read under 40 ps. Hold came within
+# 8.9 ps, under the flow's hold margin. Hold repair left pins over the slew
+# limit on the 1.0 stand-in (6, up to 331 ps, where none was within 8%
+# before it), so they are buffered again after it. Only new cells move, and
+# kept cells stay locked.
 set slew_limit 320
-eco_buffer_near_limit $slew_limit 0.92
-
-eco_repair_timing $before 5 $::env(HOLD_SLACK_MARGIN)
-
-# Hold repair left pins over the slew limit on the 1.0 stand-in (6, up to
-# 331 ps, where none was within 8% before it), so they are buffered again.
-eco_buffer_near_limit $slew_limit 0.92
-
-# Only new cells move: kept cells stay locked.
-eco_place_new $frozen
-
+for {set round 1} {1} {incr round} {
+  foreach inst $frozen {
+    $inst setPlacementStatus LOCKED
+  }
+  eco_buffer_near_limit $slew_limit 0.92
+  eco_repair_timing $before 40 $::env(HOLD_SLACK_MARGIN)
+  eco_buffer_near_limit $slew_limit 0.92
+  eco_place_new $frozen
+  global_route -end_incremental -allow_congestion
+  eco_parasitics $start_pins
+  lassign [eco_global_misses 0.95 $slew_limit] slow setup hold
+  utl::info FLW 1190 "ECO 1.1 round $round on global routes: $slow pins over 95% of the slew limit or over a capacitance limit, worst setup slack $setup ps, worst hold slack $hold ps."
+  if {($slow == 0 && $setup >= 20 && $hold >= 5) || $round == 3} break
+  global_route -start_incremental
+}
 eco_report repaired
-
-# Global route of the changed nets; detailed routing is left to a later step
-global_route -end_incremental -allow_congestion
-report_parasitic_annotation
+report_checks -path_delay max -scenes slow -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout}
+report_checks -path_delay min -scenes fast -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout}
 
 # Counts
 set added 0

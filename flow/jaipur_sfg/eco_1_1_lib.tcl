@@ -14,6 +14,109 @@ proc eco_pins {net} {
   return [lsort $pins]
 }
 
+# Parasitics of the ECO: nets whose pins are those of start_pins (net to
+# sorted pins) keep the release's extraction (ECO_SPEF), and every other net
+# takes the estimate of its global route, one file a corner over a placement
+# estimate. read_spef drops every estimate made before it, so up to the
+# second trial, with the release's file read over a placement estimate, the
+# patch's nets had no wire at all (one net of 111 um read 0.5 fF, and 22 fF
+# once routed). The release file is in ns, pF and ohm, the estimate's in
+# ps, fF and kohm.
+proc eco_parasitics {start_pins} {
+  set block [ord::get_db_block]
+  set changed {}
+  set present {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    dict set present [string map {\\ {}} $name] 1
+    if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [eco_pins $net]} {
+      dict set changed [string map {\\ {}} $name] 1
+    }
+  }
+  set estimate [file join $::env(RESULTS_DIR) 5_5_eco_1_1_global.spef]
+  estimate_parasitics -global_routing -spef_file $estimate
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    set merged [file join $::env(RESULTS_DIR) 5_5_eco_1_1_$corner.spef]
+    set target [open $merged w]
+    set source [open $::env(ECO_SPEF)]
+    set names {}
+    set copy 1
+    set kept 0
+    while {[gets $source line] >= 0} {
+      if {[regexp {^(\*\d+) (\S+)$} $line -> index name]} {
+        dict set names $index [string map {\\ {}} $name]
+      } elseif {[regexp {^\*D_NET (\S+) } $line -> reference]} {
+        set name [expr {[dict exists $names $reference] ? [dict get $names $reference] : [string map {\\ {}} $reference]}]
+        set copy [expr {[dict exists $present $name] && ![dict exists $changed $name]}]
+        incr kept $copy
+      }
+      if {$copy} {
+        puts $target $line
+      } elseif {$line eq "*END"} {
+        set copy 1
+      }
+    }
+    close $source
+    set source [open [file rootname $estimate]_$corner.spef]
+    set count 0
+    set section ""
+    set copy 0
+    while {[gets $source line] >= 0} {
+      if {[regexp {^\*D_NET (\S+) (\S+)$} $line -> name total]} {
+        set copy [dict exists $changed [string map {\\ {}} $name]]
+        if {$copy} {
+          incr count
+          puts $target "*D_NET $name [expr {$total * 1e-3}]"
+        }
+        set section ""
+        continue
+      }
+      if {!$copy} continue
+      if {[regexp {^\*(CONN|CAP|RES|END)$} $line -> section]} {
+        puts $target $line
+        if {$section eq "END"} {
+          set copy 0
+        }
+        continue
+      }
+      set fields [split $line " "]
+      if {$section eq "CAP"} {
+        lset fields end [expr {[lindex $fields end] * 1e-3}]
+      } elseif {$section eq "RES"} {
+        lset fields end [expr {[lindex $fields end] * 1e3}]
+      }
+      puts $target [join $fields " "]
+    }
+    close $source
+    close $target
+    if {$count != [dict size $changed]} {
+      utl::error FLW 1191 "ECO 1.1: the global route estimate holds $count of [dict size $changed] changed nets."
+    }
+    utl::info FLW 1163 "ECO 1.1: corner $corner, $kept nets from the release's extraction, $count from their global routes."
+    log_cmd read_spef -corner $corner $merged
+  }
+}
+
+# Pins over the share of the slew limit or over a capacitance limit, and the
+# worst setup and hold slack in ps, at every corner
+proc eco_global_misses {share slew_limit} {
+  set_max_transition [expr {$share * $slew_limit}] [current_design]
+  tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators -no_line_splits}
+  set_max_transition $slew_limit [current_design]
+  set slow [regexp -all -line {\(VIOLATED\)} $text]
+  tee -quiet -variable text {report_worst_slack -max}
+  if {![regexp {worst slack max (\S+)} $text -> setup]} {
+    utl::error FLW 1192 "ECO 1.1: no worst setup slack in: $text"
+  }
+  tee -quiet -variable text {report_worst_slack -min}
+  if {![regexp {worst slack min (\S+)} $text -> hold]} {
+    utl::error FLW 1193 "ECO 1.1: no worst hold slack in: $text"
+  }
+  return [list $slow $setup $hold]
+}
+
 # Setup and hold repair. Kept cells, those of the dict before (name to
 # master), stay where they are: the repair may give them another threshold or
 # size in place, but removes no buffer and swaps no pins of theirs, and a kept
