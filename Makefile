@@ -319,7 +319,7 @@ eco-check:
 ECO_VIEWS := $(CURDIR)/build/eco/views
 ECO_DIRS = BUILD_DIR=$(CURDIR)/build/eco/flow RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_VIEWS)
 
-.PHONY: eco-route eco-post eco-post-route eco-route-held eco-final eco-views eco-read-views eco-model-compare eco-signoff-run eco-own-checks eco-1-1 eco-signoff
+.PHONY: eco-route eco-post eco-post-route eco-route-held eco-final eco-views eco-read-views eco-model-compare eco-signoff-run eco-own-checks eco-1-1 eco-signoff eco-views-checks flow-serial
 eco-route eco-post eco-post-route eco-route-held: BUILD_DIR := $(CURDIR)/build/eco/flow
 
 # Every signal net routed again, as in release 1.0's ECO round
@@ -395,17 +395,30 @@ eco-signoff-run:
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks $(ECO_DIRS)
 
-# The ECO's layout from release 1.0's final database
-eco-1-1: eco-synth
-	$(MAKE) --no-print-directory eco-compare eco-plan eco-layout eco-check eco-route eco-post eco-final eco-views
+# The ECO's layout from release 1.0's final database, once make eco-synth
+# has run. The check of the netlist runs beside the route.
+eco-1-1:
+	$(MAKE) --no-print-directory eco-compare eco-plan eco-layout
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target eco-check eco-route
+	$(MAKE) --no-print-directory eco-post eco-final
 
-# Release 1.1 from a clean checkout: release 1.0's flow, the ECO, its views,
-# and the ECO's sign-off beside the own checks on its database
+# The views go first, since the clock table lands among them
+eco-views-checks:
+	$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory eco-own-checks
+
+# Release 1.1 from a clean checkout: release 1.0's flow beside the patched
+# copy's synthesis, the ECO, and the ECO's sign-off beside its views and the
+# own checks on its database
 eco-signoff:
 	rm -rf $(BUILD_DIR) $(VIEWS) build/eco build/signoff/jaipur_sfg_eco
-	$(MAKE) flow
+	$(MAKE) --no-print-directory -k -j 2 flow-serial eco-synth
 	$(MAKE) eco-1-1
-	$(MAKE) --no-print-directory -k -j 2 --output-sync=target eco-signoff-run eco-own-checks
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target eco-signoff-run eco-views-checks
+
+# Release 1.0's stages run one at a time even under a parallel make
+flow-serial:
+	$(MAKE) -j1 flow
 
 # Murphi models of the protocol and the bank pipeline, outside CI
 model:

@@ -37,66 +37,86 @@ proc eco_parasitics {start_pins} {
   set estimate [file join $::env(RESULTS_DIR) 5_5_eco_1_1_global.spef]
   estimate_parasitics -global_routing -spef_file $estimate
   estimate_parasitics -placement
+  # The platform's wire is the same at every corner, so a corner whose
+  # estimate equals an earlier one's reads that corner's file.
+  set merged_files {}
   foreach corner $::env(CORNERS) {
-    set merged [file join $::env(RESULTS_DIR) 5_5_eco_1_1_$corner.spef]
-    set target [open $merged w]
-    set source [open $::env(ECO_SPEF)]
-    set names {}
-    set copy 1
-    set kept 0
-    while {[gets $source line] >= 0} {
-      if {[regexp {^(\*\d+) (\S+)$} $line -> index name]} {
-        dict set names $index [string map {\\ {}} $name]
-      } elseif {[regexp {^\*D_NET (\S+) } $line -> reference]} {
-        set name [expr {[dict exists $names $reference] ? [dict get $names $reference] : [string map {\\ {}} $reference]}]
-        set copy [expr {[dict exists $present $name] && ![dict exists $changed $name]}]
-        incr kept $copy
-      }
-      if {$copy} {
-        puts $target $line
-      } elseif {$line eq "*END"} {
-        set copy 1
+    set corner_estimate [file rootname $estimate]_$corner.spef
+    set merged ""
+    dict for {earlier file} $merged_files {
+      if {[catch {exec cmp -s $earlier $corner_estimate}] == 0} {
+        set merged $file
       }
     }
-    close $source
-    set source [open [file rootname $estimate]_$corner.spef]
-    set count 0
-    set section ""
-    set copy 0
-    while {[gets $source line] >= 0} {
-      if {[regexp {^\*D_NET (\S+) (\S+)$} $line -> name total]} {
-        set copy [dict exists $changed [string map {\\ {}} $name]]
-        if {$copy} {
-          incr count
-          puts $target "*D_NET $name [expr {$total * 1e-3}]"
-        }
-        set section ""
-        continue
-      }
-      if {!$copy} continue
-      if {[regexp {^\*(CONN|CAP|RES|END)$} $line -> section]} {
-        puts $target $line
-        if {$section eq "END"} {
-          set copy 0
-        }
-        continue
-      }
-      set fields [split $line " "]
-      if {$section eq "CAP"} {
-        lset fields end [expr {[lindex $fields end] * 1e-3}]
-      } elseif {$section eq "RES"} {
-        lset fields end [expr {[lindex $fields end] * 1e3}]
-      }
-      puts $target [join $fields " "]
+    if {$merged eq ""} {
+      set merged [file join $::env(RESULTS_DIR) 5_5_eco_1_1_$corner.spef]
+      eco_merge_spef $corner_estimate $merged $present $changed
+      dict set merged_files $corner_estimate $merged
     }
-    close $source
-    close $target
-    if {$count != [dict size $changed]} {
-      utl::error FLW 1191 "ECO 1.1: the global route estimate holds $count of [dict size $changed] changed nets."
-    }
-    utl::info FLW 1163 "ECO 1.1: corner $corner, $kept nets from the release's extraction, $count from their global routes."
     log_cmd read_spef -corner $corner $merged
   }
+}
+
+# The file merged: the release's extraction of the nets present and not
+# changed, then the estimate of the changed ones (dicts of names without
+# backslashes)
+proc eco_merge_spef {estimate merged present changed} {
+  set target [open $merged w]
+  set source [open $::env(ECO_SPEF)]
+  set names {}
+  set copy 1
+  set kept 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^(\*\d+) (\S+)$} $line -> index name]} {
+      dict set names $index [string map {\\ {}} $name]
+    } elseif {[regexp {^\*D_NET (\S+) } $line -> reference]} {
+      set name [expr {[dict exists $names $reference] ? [dict get $names $reference] : [string map {\\ {}} $reference]}]
+      set copy [expr {[dict exists $present $name] && ![dict exists $changed $name]}]
+      incr kept $copy
+    }
+    if {$copy} {
+      puts $target $line
+    } elseif {$line eq "*END"} {
+      set copy 1
+    }
+  }
+  close $source
+  set source [open $estimate]
+  set count 0
+  set section ""
+  set copy 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\*D_NET (\S+) (\S+)$} $line -> name total]} {
+      set copy [dict exists $changed [string map {\\ {}} $name]]
+      if {$copy} {
+        incr count
+        puts $target "*D_NET $name [expr {$total * 1e-3}]"
+      }
+      set section ""
+      continue
+    }
+    if {!$copy} continue
+    if {[regexp {^\*(CONN|CAP|RES|END)$} $line -> section]} {
+      puts $target $line
+      if {$section eq "END"} {
+        set copy 0
+      }
+      continue
+    }
+    set fields [split $line " "]
+    if {$section eq "CAP"} {
+      lset fields end [expr {[lindex $fields end] * 1e-3}]
+    } elseif {$section eq "RES"} {
+      lset fields end [expr {[lindex $fields end] * 1e3}]
+    }
+    puts $target [join $fields " "]
+  }
+  close $source
+  close $target
+  if {$count != [dict size $changed]} {
+    utl::error FLW 1191 "ECO 1.1: the global route estimate holds $count of [dict size $changed] changed nets."
+  }
+  utl::info FLW 1163 "ECO 1.1: $merged, $kept nets from the release's extraction, $count from their global routes."
 }
 
 # Pins over the share of the slew limit or over a capacitance limit, and the

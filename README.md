@@ -235,11 +235,12 @@ insertion at SS and FF, the per-macro clock table, hold-buffer and SLVT
 share, outline), `make eco-source` and `make eco-function` (release 1.1's
 patch applied to a copy of the sources under `build/eco/src`, and the
 function checks of its own sign-off configuration on that copy),
-`make eco-signoff` (release 1.1 from a clean checkout: `make flow`, then
-`make eco-1-1`, which runs `eco-synth`, `eco-compare`, `eco-plan`,
-`eco-layout`, `eco-check`, `eco-route`, `eco-post`, `eco-final` and
-`eco-views` into `build/eco`, then the ECO's sign-off beside the own checks
-on its database; `ECO_BASE` names another 1.0 results folder), `make
+`make eco-signoff` (release 1.1 from a clean checkout: `make flow` beside
+`make eco-synth`, then `make eco-1-1`, which runs `eco-compare`,
+`eco-plan`, `eco-layout`, `eco-check` beside `eco-route`, `eco-post` and
+`eco-final` into `build/eco`, then the ECO's sign-off beside `eco-views`
+and the own checks on its database; `ECO_BASE` names another 1.0 results
+folder), `make
 eco-route-held` (the held route of the changed nets with the router's check
 in a session of its own, set aside; not part of `eco-signoff`), `make
 eco-read-views` and
