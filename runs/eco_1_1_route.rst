@@ -518,3 +518,41 @@ The configuration's goals were set again before this trial's sign-off:
 cells added at most 3,300, resized at most 150, nets rerouted at most
 81,000 (79,948 signal nets in the stage's result).
 
+Full route and repair. ``make eco-route`` routed every signal net of the
+stage's result clean (detail route 72.6 minutes, peak 35.7 GB; the stage
+79.9 minutes on 12 threads)::
+
+    [INFO DRT-0199]   Number of violations = 23126.
+    [INFO DRT-0199]   Number of violations = 2753.
+    [INFO DRT-0199]   Number of violations = 1794.
+    [INFO DRT-0199]   Number of violations = 34.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 0.
+
+On its extracted wires the misses were a sixth of the second trial's, and
+no pin missed the slew limit::
+
+    [INFO FLW-1175] ECO 1.1 on extracted wires: 0 slew or capacitance misses, worst setup slack -11.43 ps, worst hold slack 1.56 ps.
+    [INFO FLW-1177] ECO 1.1 repair on extracted wires: 7 cells added, 1 resized; 23 nets to route again, 5 of them for wires over changed cells.
+
+The 11 failing endpoints are the same family as before, from
+``walker.walk_set[3]`` and ``intake.port_addr[3]`` through the new logic to
+``g_bank[3]``'s ``sram_ce``, ``stage_tag`` and ``stage_op`` and
+``g_bank[1].bank.sram_we[0]``. Stage by stage, the worst path lost 17.4 ps
+on one kept net with new loads (``net13654``, 28 pins, whose branch of about
+50 um to ``place13654`` reached it at 247 ps of slew, against 196 ps
+estimated) and 1 to 4 ps on each of about 15 new nets, whose routed
+capacitance mostly ran 5 to 14% over the estimate. Over the 109 endpoints within
+60 ps at SS in both, the extracted slack fell short of the estimate by 22 ps
+on average and by 54.4 ps at most; the 11 failures had read 31.5 to 48.2
+ps.
+At FF the two came within 10.1 ps. The layout stage's setup margin is
+therefore 60 ps from the next commit, and its rounds stop at 45 ps.
+
+With the 60 ps margin (the layout stage alone, on the same start, in a
+scratch copy) the rounds read +28.3, +37.8 and +56.8 ps of setup and +7.2 ps
+of hold, and the stage added 3,124 cells, resized 146 kept cells in place
+and moved none (31 minutes on 4 threads beside a detailed route). That
+result has not been routed. The goal for resized cells is 200 from then on.
+

@@ -24,16 +24,16 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the change's new registers join existing clock leaves, and the old cones' gates that drove nothing after the patch were removed"
 
 # Size of the change, set from the stages' trials on run 10c's database. The
-# layout stage added 3,086 cells (2,682 of the patch, the rest buffers of its
-# slew, setup and hold repair), removed 2,284 gates, resized 87 kept cells in
-# place (threshold swaps and sizes that fit their sites) and moved none. Its
-# repair keeps a setup margin of 40 ps on global-route estimates, for the full
-# route that follows, and so resizes kept cells on paths that the patch did
-# not touch as well. The repair on the extracted wires of a full route added
-# up to 37 cells and resized up to 41 in earlier trials. Every signal net is
-# routed again, as in release 1.0's ECO round (79,948 signal nets in the
-# layout stage's result), since the router does not see corner spacing
-# against held wires.
+# layout stage added 3,124 cells (2,682 of the patch, the rest buffers of its
+# slew, setup and hold repair), removed 2,284 gates, resized 146 kept cells
+# in place (threshold swaps and sizes that fit their sites) and moved none.
+# Its repair keeps a setup margin of 60 ps on global-route estimates, for
+# the full route that follows, and so resizes kept cells on paths that the
+# patch did not touch as well. The repair on the extracted wires of a full
+# route added up to 37 cells and resized up to 41 in earlier trials. Every
+# signal net is routed again, as in release 1.0's ECO round (79,948 signal
+# nets in the third trial's layout stage), since the router does not see
+# corner spacing against held wires.
 [[goal]]
 figure = "cells_added"
 max = 3300
@@ -48,7 +48,7 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 150
+max = 200
 
 [[goal]]
 figure = "nets_rerouted"

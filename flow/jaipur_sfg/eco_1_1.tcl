@@ -433,28 +433,28 @@ foreach inst [$block getInsts] {
 utl::info FLW 1164 "ECO 1.1: $restored kept cells resized by the resizer got their own masters back."
 
 # Slew, setup and hold, in rounds on the global routes
-# The setup margin covers the global route's error: on the second trial's
-# layout, the extracted slack of the endpoints within 60 ps fell short of the
-# global route's by up to 48.6 ps (5% of them by over 32), and every
-# endpoint that failed once routed had read under 40 ps. Hold came within
-# 8.9 ps, under the flow's hold margin. Hold repair left pins over the slew
-# limit on the 1.0 stand-in (6, up to 331 ps, where none was within 8%
-# before it), so they are buffered again after it. Only new cells move, and
-# kept cells stay locked.
+# The setup margin covers the estimate's error. On the third trial's full
+# route, the extracted slack of the 109 endpoints within 60 ps at SS fell
+# short of this estimate's by 22 ps on average and by 54.4 ps at most, and
+# the 11 endpoints that failed had read 31.5 to 48.2 ps here (with a margin
+# of 40 ps). Hold came within 10.1 ps, about the flow's hold margin. Hold
+# repair left pins over the slew limit on the 1.0 stand-in (6, up to 331
+# ps, where none was within 8% before it), so they are buffered again after
+# it. Only new cells move, and kept cells stay locked.
 set slew_limit 320
 for {set round 1} {1} {incr round} {
   foreach inst $frozen {
     $inst setPlacementStatus LOCKED
   }
   eco_buffer_near_limit $slew_limit 0.92
-  eco_repair_timing $before 40 $::env(HOLD_SLACK_MARGIN)
+  eco_repair_timing $before 60 $::env(HOLD_SLACK_MARGIN)
   eco_buffer_near_limit $slew_limit 0.92
   eco_place_new $frozen
   global_route -end_incremental -allow_congestion
   eco_parasitics $start_pins
   lassign [eco_global_misses 0.95 $slew_limit] slow setup hold
   utl::info FLW 1190 "ECO 1.1 round $round on global routes: $slow pins over 95% of the slew limit or over a capacitance limit, worst setup slack $setup ps, worst hold slack $hold ps."
-  if {($slow == 0 && $setup >= 20 && $hold >= 5) || $round == 3} break
+  if {($slow == 0 && $setup >= 45 && $hold >= 5) || $round == 3} break
   global_route -start_incremental
 }
 eco_report repaired
