@@ -556,3 +556,44 @@ of hold, and the stage added 3,124 cells, resized 146 kept cells in place
 and moved none (31 minutes on 4 threads beside a detailed route). That
 result has not been routed. The goal for resized cells is 200 from then on.
 
+With pins over 88% of the slew limit buffered as well, kept nets' too (the
+commit after e70117e, same start, scratch copy), 20 nets got a buffer and
+the rounds read +27.8, +37.5 and +50.3 ps of setup and +7.2 ps of hold;
+3,129 cells added, 122 kept cells resized, none moved (29 minutes). Not
+routed either.
+
+Sign-off of the third trial. After the repair on extracted wires, the
+second full route (0 markers after 8 passes: 22,936, 2,898, 1,712, 54, 9,
+8, 8, 0; 78 minutes), fill and GDS, ``signoff run
+signoff/jaipur_sfg_eco.toml --record -j 10`` ran beside the views and the
+own checks (45 minutes)::
+
+    FAIL  electrical   11 of 13 items passed, 595 s
+            fail slew/func/SS: 2 pins over; worst g_bank[1].bank.wait_gate.gate/SE 0.3243 ns (at most 0.32), g_bank[1].bank.wait_gate.gate_copy1/SE 0.3239 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed, 612 s
+            fail setup/func/SS: -0.006794 ns (at least 0), walker.walk_set[3]$_SDFFE_PP0P_/QN to g_bank[3].bank.sram_ce[1]$_SDFF_PN0_/D; 4 of 34056 endpoints miss, by 0.02161 ns in all
+    SIGNOFF FAIL jaipur_sfg_eco (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+``frozen``, ``equiv``, ``rtl``, ``lvs``, ``drc`` (139 of 693 windows),
+``routing``, ``clocks``, ``ir``, ``gatesim``, ``mutants`` and ``goals``
+passed. Hold was +3.0 ps. The figures of the change: 3,093 cells added,
+2,284 removed, 87 resized, 0 moved, 38,433 nets rerouted. The own checks
+passed 6 of 6 (skew 76.3 ps and insertion 342.3 ps at SS, 61.9 and 238.0
+ps at FF; hold buffers 4.48% of cell area; SLVT 6.67%). The two slow pins
+sit on a kept net that the second full route moved, and the setup miss is
+the path family that the repair on extracted wires had mended by its
+estimate before that route; both are what the 60 ps margin and the 88%
+slew share aim at, so that the first full route needs no repair. The
+trial's ``runs/signoff.csv`` rows were not committed, since the ``record``
+check holds a run to within 2% of them.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- A route of the layout stage with the 60 ps margin and the 88% slew share,
+  and its sign-off.
+- The clean ``make eco-signoff``, its ``--release`` run, and the read-back
+  and model comparison of its views (``make eco-read-views``, ``make
+  eco-model-compare``); they did not run on the third trial either.
+- The held route's check loop beyond its first round, and the DRT-1231 and
+  antenna branches of either route.

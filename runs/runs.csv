@@ -53,3 +53,12 @@ eco16-trial,dff299d (release 1.1 stages on run 10c's database),5_6_eco_1_1_route
 eco16-trial,dff299d (release 1.1 stages on run 10c's database),5_7_eco_1_1_post (extracted wires of the held route; before repair),-65.2 (own extraction; SS),not read,7.0 (own extraction),not read,33 slew or capacitance misses,see record
 eco16-trial,b145a64 (release 1.1 stages on run 10c's database),5_6_eco_1_1_route (full route of every signal net),not read,not read,not read,0,0 router markers after 7 passes (pass 0: 22692),see record
 eco16-trial,b145a64 (release 1.1 stages on run 10c's database),5_7_eco_1_1_post (extracted wires of the full route; before repair),-69.9 (own extraction; SS),not read,4.2 (own extraction),not read,26 slew or capacitance misses,see record
+eco16-trial,6df3909 (release 1.1 stages on run 10c's database),5_7_eco_1_1_route (second full route after the repair on extracted wires),not read,not read,not read,0,0 router markers after 8 passes (pass 0: 22843),see record
+eco16-trial,6df3909 (release 1.1 stages on run 10c's database),6_final (own checks 6 of 6; signoff run stopped after 15 min),not read,not read,not read,0,not read,not read
+eco18-trial,0671d15 (release 1.1 stages on run 10c's database),5_5_eco_1_1 (layout stage; global-route estimates merged with the release's extraction; 3 rounds at 40 ps margin),31.5 (own estimate; SS),0.0,7.2 (own estimate; FF),not read,not routed,not read
+eco18-trial,0671d15 (release 1.1 stages on run 10c's database),5_6_eco_1_1_route (full route of every signal net),not read,not read,not read,0,0 router markers after 7 passes (pass 0: 23126),see record
+eco18-trial,0671d15 (release 1.1 stages on run 10c's database),5_7_eco_1_1_post (extracted wires of the full route; before repair),-11.4 (own extraction; SS),not read,1.6 (own extraction; FF),not read,0 slew or capacitance misses,see record
+eco19-trial,e70117e (release 1.1 layout stage on run 10c's database),5_5_eco_1_1 (layout stage; 3 rounds at 60 ps margin),56.8 (own estimate; SS),0.0,7.2 (own estimate; FF),not read,not routed,not read
+eco18-trial,0671d15 (release 1.1 stages on run 10c's database),5_7_eco_1_1_route (second full route after the repair on extracted wires),not read,not read,not read,0,0 router markers after 8 passes (pass 0: 22936),see record
+eco18-trial,0671d15 (release 1.1 stages on run 10c's database),6_final (signoff run: FAIL on slack; electrical; own checks 6 of 6),-6.8 (extracted; func; SS),-21.6 (SS),3.0 (FF),0,drc pass on 139 of 693 windows,12076
+eco19-trial,e70117e + 88% slew share (release 1.1 layout stage on run 10c's database),5_5_eco_1_1 (layout stage; 3 rounds at 60 ps margin),50.3 (own estimate; SS),0.0,7.2 (own estimate; FF),not read,not routed,not read

@@ -24,8 +24,8 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the change's new registers join existing clock leaves, and the old cones' gates that drove nothing after the patch were removed"
 
 # Size of the change, set from the stages' trials on run 10c's database. The
-# layout stage added 3,124 cells (2,682 of the patch, the rest buffers of its
-# slew, setup and hold repair), removed 2,284 gates, resized 146 kept cells
+# layout stage added 3,129 cells (2,682 of the patch, the rest buffers of its
+# slew, setup and hold repair), removed 2,284 gates, resized 122 kept cells
 # in place (threshold swaps and sizes that fit their sites) and moved none.
 # Its repair keeps a setup margin of 60 ps on global-route estimates, for
 # the full route that follows, and so resizes kept cells on paths that the

@@ -440,15 +440,18 @@ utl::info FLW 1164 "ECO 1.1: $restored kept cells resized by the resizer got the
 # of 40 ps). Hold came within 10.1 ps, about the flow's hold margin. Hold
 # repair left pins over the slew limit on the 1.0 stand-in (6, up to 331
 # ps, where none was within 8% before it), so they are buffered again after
-# it. Only new cells move, and kept cells stay locked.
+# it. Pins over 88% of the slew limit get a buffer, kept nets' too, since
+# the full route moves their wires: in the third trial two clock gate
+# enables on a kept net came out at 324 ps after the second full route. Only
+# new cells move, and kept cells stay locked.
 set slew_limit 320
 for {set round 1} {1} {incr round} {
   foreach inst $frozen {
     $inst setPlacementStatus LOCKED
   }
-  eco_buffer_near_limit $slew_limit 0.92
+  eco_buffer_near_limit $slew_limit 0.88
   eco_repair_timing $before 60 $::env(HOLD_SLACK_MARGIN)
-  eco_buffer_near_limit $slew_limit 0.92
+  eco_buffer_near_limit $slew_limit 0.88
   eco_place_new $frozen
   global_route -end_incremental -allow_congestion
   eco_parasitics $start_pins

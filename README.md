@@ -111,19 +111,22 @@ repeated from the wait slot after a newer grant of its line is answered
 `FILTERED` and keeps that grant (runs/release_1_1_function.rst).
 
 The layout ECO is a script on release 1.0's final database, and `make
-eco-signoff` runs it whole from a clean checkout: release 1.0's flow, the
-patched copy's synthesis with 1.0's settings, the changed cones patched into
-the database with every existing cell locked, repair at both corners on
-placement estimates (kept cells may change threshold or size in place, none
-moves), a route of every signal net, extraction and a repair of what the
-routed wires miss (routed again if it changes anything), fill, GDS and
-views, and then the ECO's own sign-off configuration
-(`signoff/jaipur_sfg_eco.toml`, with a `[frozen]` table against release 1.0
-and goals on the size of the change) beside the own checks. That run has
-not been made, and release 1.1 has no signed-off layout yet. From a clean
-checkout it takes release 1.0's flow (3 hours 25 minutes in run 13) and
-about 2 to 3 hours more, so it does not fit in one working session as the
-flow stands.
+eco-signoff` runs it whole from a clean checkout: release 1.0's flow beside
+the patched copy's synthesis with 1.0's settings, the changed cones patched
+into the database with every existing cell locked, repair at both corners,
+a route of every signal net, extraction and a repair of what the routed
+wires miss (routed again if it changes anything), fill and GDS, and then
+the ECO's own sign-off configuration (`signoff/jaipur_sfg_eco.toml`, with a
+`[frozen]` table against release 1.0 and goals on the size of the change)
+beside the views and the own checks. The repair judges the nets whose pins
+changed by the estimate of their global routes, merged with release 1.0's
+extraction of every other net, in up to three rounds with a setup margin of
+60 ps; kept cells may change threshold or size in place, and none moves.
+That run has not been made, so release 1.1 has no signed-off layout from a
+clean checkout. It takes release 1.0's flow (3 hours 16 minutes to the
+final database in run 13) and, by the trials below, about 2 hours 40
+minutes more with one full route, or about 4 hours with two, so it needs a
+session of its own from its first minute.
 
 Routing only the changed nets was tried and set aside
 (runs/eco_1_1_route.rst). Holding every kept net as special wires, the
@@ -136,25 +139,42 @@ die pass by pass, at nearly the cost of a full route, so the ECO routes
 every signal net again, as release 1.0's ECO round does (`make
 eco-route-held` keeps the held route for the record).
 
-Trials on run 10c's final database (the same layout as release 1.0's): at
-b145a64's scripts the layout stage added 3,034 cells and removed 2,284,
-resized 17 kept cells in place and moved none, kept the core scan chains at
-2,170 to 2,172 flops, and every endpoint of the patched netlist was proven
-equal to the new synthesis. On the extracted wires of its routed layout,
-33 pins missed the slew limit (worst 383 ps against 320) and setup missed by
-65.2 ps at SS, on long nets that the placement estimate had put within the
-limits; the repair stage mended them by its own estimate with 33 cells
-added and 38 resized. The full route of every signal net that replaced the
-held route (b145a64) ended with 0 router markers after 7 passes in 75
-minutes; on its extracted wires 26 pins missed the slew limit, setup missed
-by 69.9 ps at SS and hold stayed at +4.2 ps at FF, and the repair added 37
-cells and resized 41, which calls for a second full route. That route, fill,
-views and sign-off have not run. The first trial (dc9b291) was signed off as far as it
-went: `frozen`, `lvs`, `parasitics`, `equiv`, `bench` and the rest of its
-first checks passed, and `routing`, `drc`, `goals`, `electrical`, `slack`
-and `clocks` failed, for the causes that the stages above now address
-(corner spacing against held wires, unbuffered new loads, a new register on
-a distant clock leaf). None of the later stages has been signed off.
+The latest trial ran the ECO's stages on run 10c's final database (the same
+layout as release 1.0's) in a scratch copy at 0671d15, whose layout stage
+used a 40 ps setup margin (runs/eco_1_1_route.rst, section Third trial):
+
+| Stage | Result |
+|---|---|
+| Layout stage | 3,086 cells added, 2,284 removed, 87 kept cells resized in place, none moved; +31.5 ps setup and +7.2 ps hold on its estimate after three rounds (22 min) |
+| Netlist check | 20,246 of 20,246 endpoints of the patched netlist proven equal to the new synthesis |
+| Full route | every signal net, 0 router markers after 7 passes, 0 antenna violations (80 min, 12 threads, peak 35.7 GB) |
+| Repair on extracted wires | no slew or capacitance miss, setup -11.4 ps at SS, hold +1.6 ps at FF; 7 cells added, 1 resized |
+| Second full route | 0 router markers after 8 passes (78 min) |
+| Fill, GDS, views | 8 min and 8 min |
+| Sign-off (`--record`) | SIGNOFF FAIL: 26 checks passed (`frozen`, `equiv`, `rtl`, `lvs`, `drc`, `routing`, `clocks`, `goals` among them), `slack` and `electrical` failed (45 min) |
+| Own checks | 6 of 6 passed: skew 76.3 ps and insertion 342.3 ps at SS (61.9 and 238.0 at FF), clock table met, hold buffers 4.48% of cell area, SLVT 6.67% |
+
+Its `slack` check found setup 6.8 ps short at SS on 4 endpoints (`walker.walk_set[3]` to
+`g_bank[3].bank.sram_ce[1]`, 21.6 ps in all) and its `electrical` check two
+clock gate enables of `g_bank[1].bank.wait_gate` at 324.3 and 323.9 ps of
+slew (limit 320), after the second full route had moved their kept net's
+wires. Hold was met (+3.0 ps). The `[frozen]` table (ports, pins, pin order,
+outline, clock tree, placement) passed, and the goals too: 3,093 cells
+added (at most 3,300), 2,284 removed (2,290), 87 resized (150), 0 moved
+(0), 38,433 nets rerouted (81,000). The trial's `runs/signoff.csv` rows
+were not committed, since the `record` check holds a run to within 2% of
+them and the release layout will differ.
+
+The layout stage now keeps a setup margin of 60 ps and buffers pins over
+88% of the slew limit, kept nets' too. On the same start it then reads
++50.3 ps of setup and +7.2 ps of hold, with 3,129 cells added and 122 kept
+cells resized (scratch copy at the commit after e70117e); that result has
+not been routed.
+
+The second trial (6df3909, placement estimates that carried no wire on the
+changed nets) also reached a clean second full route and passed the own
+checks (6 of 6); its sign-off was stopped to free memory for the third
+trial's route.
 
 ## Open items
 
@@ -163,14 +183,14 @@ a distant clock leaf). None of the later stages has been signed off.
   `--seed 12`, on run 10c's GDS of the same layout) passed. Which windows the
   draws share was not read, so the part of the die that they cover together
   is not known, and no further draw ran on the release GDS itself.
-- Release 1.1 (above): the second full route of the ECO's layout, after
-  the repair on its extracted wires, and the sign-off of that layout have
-  not run. `make eco-signoff` from a clean checkout and
+- Release 1.1 (above): `make eco-signoff` from a clean checkout and
   `signoff run signoff/jaipur_sfg_eco.toml --release` have not been run, so
-  its hand-off views have not been signed off or read back from such a run.
-  The ECO's configuration has no `runs/signoff.csv` rows yet, which its
-  `record` check needs. The clean run takes longer than one working session
-  allows.
+  release 1.1 has no signed-off layout, and its hand-off views have not
+  been signed off or read back from such a run. The third trial's sign-off
+  missed setup at SS and the slew limit on two clock gate enables
+  (setup -6.8 ps, slew 324 ps against 320); the layout stage's 60 ps margin and 88% slew share meant
+  for them have not been routed. The clean run takes longer than six hours
+  if it needs a second full route.
 - Release 1.0's ECO round routes every net again (65 minutes of run 13's
   4 hours 8 minutes), because this OpenROAD's router routes every net that keeps a
   guide. Clearing the guides of untouched nets lets it route only the
