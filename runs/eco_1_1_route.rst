@@ -592,8 +592,9 @@ What was not run
 
 - A route of the layout stage with the 60 ps margin and the 88% slew share,
   and its sign-off.
-- The clean ``make eco-signoff``, its ``--release`` run, and the read-back
-  and model comparison of its views (``make eco-read-views``, ``make
-  eco-model-compare``); they did not run on the third trial either.
+- The clean ``make eco-signoff`` and its ``--release`` run. (On the third
+  trial's views, ``make eco-read-views`` read every view with no reading
+  left undone, and ``make eco-model-compare`` found every model figure
+  equal to the netlist's or on its safe side.)
 - The held route's check loop beyond its first round, and the DRT-1231 and
   antenna branches of either route.

@@ -153,6 +153,7 @@ used a 40 ps setup margin (runs/eco_1_1_route.rst, section Third trial):
 | Fill, GDS, views | 8 min and 8 min |
 | Sign-off (`--record`) | SIGNOFF FAIL: 26 checks passed (`frozen`, `equiv`, `rtl`, `lvs`, `drc`, `routing`, `clocks`, `goals` among them), `slack` and `electrical` failed (45 min) |
 | Own checks | 6 of 6 passed: skew 76.3 ps and insertion 342.3 ps at SS (61.9 and 238.0 at FF), clock table met, hold buffers 4.48% of cell area, SLVT 6.67% |
+| Views read back | `make eco-read-views` and `make eco-model-compare` on its views: every view read, no reading left undone (29 s); every model figure equal to the netlist's or on its safe side (228 s) |
 
 Its `slack` check found setup 6.8 ps short at SS on 4 endpoints (`walker.walk_set[3]` to
 `g_bank[3].bank.sram_ce[1]`, 21.6 ps in all) and its `electrical` check two
