@@ -124,9 +124,10 @@ extraction of every other net, in up to three rounds with a setup margin of
 60 ps; kept cells may change threshold or size in place, and none moves.
 That run has not been made, so release 1.1 has no signed-off layout from a
 clean checkout. It takes release 1.0's flow (3 hours 16 minutes to the
-final database in run 13) and, by the trials below, about 2 hours 40
-minutes more with one full route, or about 4 hours with two, so it needs a
-session of its own from its first minute.
+final database in run 13) and, by the trials below, about 3 hours more
+with one full route (layout stage 30 minutes, route 80, repair 12, fill 8,
+sign-off 45), or about 4 hours 20 minutes with two, so it needs a session
+of its own from its first minute.
 
 Routing only the changed nets was tried and set aside
 (runs/eco_1_1_route.rst). Holding every kept net as special wires, the
