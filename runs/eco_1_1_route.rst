@@ -556,8 +556,8 @@ of hold, and the stage added 3,124 cells, resized 146 kept cells in place
 and moved none (31 minutes on 4 threads beside a detailed route). That
 result has not been routed. The goal for resized cells is 200 from then on.
 
-With pins over 88% of the slew limit buffered as well, kept nets' too (the
-commit after e70117e, same start, scratch copy), 20 nets got a buffer and
+With pins over 88% of the slew limit buffered as well, kept nets' too (at
+d264c63, same start, scratch copy), 20 nets got a buffer and
 the rounds read +27.8, +37.5 and +50.3 ps of setup and +7.2 ps of hold;
 3,129 cells added, 122 kept cells resized, none moved (29 minutes). Not
 routed either.

@@ -61,4 +61,4 @@ eco18-trial,0671d15 (release 1.1 stages on run 10c's database),5_7_eco_1_1_post 
 eco19-trial,e70117e (release 1.1 layout stage on run 10c's database),5_5_eco_1_1 (layout stage; 3 rounds at 60 ps margin),56.8 (own estimate; SS),0.0,7.2 (own estimate; FF),not read,not routed,not read
 eco18-trial,0671d15 (release 1.1 stages on run 10c's database),5_7_eco_1_1_route (second full route after the repair on extracted wires),not read,not read,not read,0,0 router markers after 8 passes (pass 0: 22936),see record
 eco18-trial,0671d15 (release 1.1 stages on run 10c's database),6_final (signoff run: FAIL on slack; electrical; own checks 6 of 6),-6.8 (extracted; func; SS),-21.6 (SS),3.0 (FF),0,drc pass on 139 of 693 windows,12076
-eco19-trial,e70117e + 88% slew share (release 1.1 layout stage on run 10c's database),5_5_eco_1_1 (layout stage; 3 rounds at 60 ps margin),50.3 (own estimate; SS),0.0,7.2 (own estimate; FF),not read,not routed,not read
+eco19-trial,d264c63 (release 1.1 layout stage on run 10c's database),5_5_eco_1_1 (layout stage; 3 rounds at 60 ps margin),50.3 (own estimate; SS),0.0,7.2 (own estimate; FF),not read,not routed,not read

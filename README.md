@@ -170,7 +170,7 @@ them and the release layout will differ.
 The layout stage now keeps a setup margin of 60 ps and buffers pins over
 88% of the slew limit, kept nets' too. On the same start it then reads
 +50.3 ps of setup and +7.2 ps of hold, with 3,129 cells added and 122 kept
-cells resized (scratch copy at the commit after e70117e); that result has
+cells resized (scratch copy at d264c63); that result has
 not been routed.
 
 The second trial (6df3909, placement estimates that carried no wire on the
