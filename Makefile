@@ -389,8 +389,13 @@ eco-read-views:
 eco-model-compare:
 	$(MAKE) --no-print-directory model-compare $(ECO_DIRS) READBACK=$(CURDIR)/build/eco/readback
 
+# The record check has nothing to compare on the configuration's first
+# layout, so that run writes its figures to runs/signoff.csv, and every
+# later run, the release run included, is held to them.
+ECO_RECORD = $(shell grep -q '^jaipur_sfg_eco,' runs/signoff.csv || echo --record)
+
 eco-signoff-run:
-	signoff run signoff/jaipur_sfg_eco.toml -j $(NUM_CORES) --out build/signoff/jaipur_sfg_eco
+	signoff run signoff/jaipur_sfg_eco.toml -j $(NUM_CORES) --out build/signoff/jaipur_sfg_eco $(ECO_RECORD)
 
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks $(ECO_DIRS)
