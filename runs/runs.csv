@@ -62,3 +62,7 @@ eco19-trial,e70117e (release 1.1 layout stage on run 10c's database),5_5_eco_1_1
 eco18-trial,0671d15 (release 1.1 stages on run 10c's database),5_7_eco_1_1_route (second full route after the repair on extracted wires),not read,not read,not read,0,0 router markers after 8 passes (pass 0: 22936),see record
 eco18-trial,0671d15 (release 1.1 stages on run 10c's database),6_final (signoff run: FAIL on slack; electrical; own checks 6 of 6),-6.8 (extracted; func; SS),-21.6 (SS),3.0 (FF),0,drc pass on 139 of 693 windows,12076
 eco19-trial,d264c63 (release 1.1 layout stage on run 10c's database),5_5_eco_1_1 (layout stage; 3 rounds at 60 ps margin),50.3 (own estimate; SS),0.0,7.2 (own estimate; FF),not read,not routed,not read
+run14,b7f5188 (clean make eco-signoff; release 1.1),6_final of release 1.0 (rebuilt; same checksums as run 13),not read,not read,not read,0,0 router markers after 7 passes (pass 0: 19822),see record
+run14,b7f5188 (clean make eco-signoff; release 1.1),5_5_eco_1_1 (layout stage; 3 rounds at 60 ps margin; same database as eco19-trial),50.3 (own estimate; SS),0.0,7.2 (own estimate; FF),not read,not routed,not read
+run14,b7f5188 (clean make eco-signoff; release 1.1),5_6_eco_1_1_route (full route of every signal net),not read,not read,not read,0,0 router markers after 7 passes (pass 0: 22897),see record
+run14,b7f5188 (clean make eco-signoff; release 1.1),5_7_eco_1_1_post (extracted wires of the full route; before repair),13.0 (own extraction; SS),not read,-0.4 (own extraction; FF),not read,0 slew or capacitance misses,see record

@@ -1,0 +1,94 @@
+Run 14: clean ``make eco-signoff`` at b7f5188, release 1.1
+=========================================================
+
+Run 14 is the clean build of release 1.1. ``make eco-signoff`` ran in a
+fresh clone of b7f5188 under ``/var/cache/jaipur_sfg/rel11``, with the
+Makefile's thread counts (8, 4 for the patched synthesis and the layout
+stage, 12 for the detailed routes). It rebuilt release 1.0 beside the
+patched copy's synthesis, ran the ECO's stages on that database, and then
+ran the ECO's sign-off beside the views and the own checks.
+``signoff run signoff/jaipur_sfg_eco.toml --release -j 6`` ran from the same
+clone, into its own folder, beside the sign-off step.
+
+A first start at 0429593 was stopped after three minutes, in synthesis:
+``runs/signoff.csv`` had no row for ``jaipur_sfg_eco``, and a trial of the
+``record`` check showed that it then fails
+("runs/signoff.csv has no row for jaipur_sfg_eco: run once with --record,
+and commit it"). From b7f5188 the ECO configuration's first sign-off writes
+its figures, and later runs are held to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Time
+     - Result
+   * - Release 1.0's flow, synthesis to GDS
+     - 23:06
+     - 3 h 8 min
+     - same final database and DEF as run 13 (checksums below); detailed route 0 markers after 7 passes (63.6 min, peak 36.8 GB)
+   * - Patched synthesis, beside it
+     - 20:00
+     - 2.8 min
+     -
+   * - Netlist compare and layout stage
+     - 23:38
+     - 32 min
+     - 3,129 cells added, 2,284 removed, 122 kept cells resized in place, none moved; rounds at +27.8, +37.5 and +50.3 ps of setup, +7.2 ps of hold on the merged estimate
+   * - Netlist check, beside the route
+     - 23:41
+     - 2 min
+     - 20,246 of 20,246 endpoints of the patched netlist proven equal to the patched synthesis
+   * - Full route of every signal net
+     - 00:51
+     - 72 min
+     - 0 markers after 7 passes (22,897, 2,826, 1,985, 54, 5, 5, 0)
+   * - Extraction and repair on its wires
+     - 00:58
+     - 6.4 min
+     - no slew or capacitance miss, setup +12.97 ps (SS), hold -0.36 ps (FF); 4 buffers on nets near the slew limit and 5 hold buffers added, 27 nets to route again
+   * - Second full route
+     -
+     -
+     -
+   * - Fill, final report, GDS
+     -
+     -
+     -
+   * - Sign-off, beside views and own checks
+     -
+     -
+     -
+
+The layout stage wrote the same database, byte for byte, as the scratch
+trial at d264c63 on run 10c's final database (runs/eco_1_1_route.rst,
+section Third trial)::
+
+    d5e7ecdab44b45aa8d7f7a13571d2fa2  5_5_eco_1_1.odb
+
+Release 1.0 rebuilt
+-------------------
+
+The release 1.0 part of the run gave run 13's files::
+
+    5806fcec552c0f81ff9520a1bb8d86df  1_2_yosys.v
+    b892eee09f1147536893316b233d4f5a  5_2_route_drt.odb
+    27b93445cd6f28bef48882508f1099de  6_final.def
+    d0d424bf51af5d6dbb69e544f0b642ce  6_final.odb
+
+Repair on the first route's wires
+---------------------------------
+
+The first full route's extraction read setup 13 ps to spare at SS, where
+the third trial (40 ps margin in the layout stage) had missed by 11.4 ps.
+It read hold 0.36 ps short at FF on 5 endpoints, and no pin over a slew or
+capacitance limit::
+
+    [INFO FLW-1175] ECO 1.1 on extracted wires: 0 slew or capacitance misses, worst setup slack 12.97 ps, worst hold slack -0.36 ps.
+    [INFO RSZ-0046] Found 5 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5 hold buffers.
+    [INFO FLW-1177] ECO 1.1 repair on extracted wires: 9 cells added, 0 resized; 27 nets to route again, 9 of them for wires over changed cells.
+
+Four of the nine cells are buffers on nets over 95% of the slew limit.
+Since nets changed, the stage routed every signal net a second time.

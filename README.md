@@ -122,12 +122,16 @@ beside the views and the own checks. The repair judges the nets whose pins
 changed by the estimate of their global routes, merged with release 1.0's
 extraction of every other net, in up to three rounds with a setup margin of
 60 ps; kept cells may change threshold or size in place, and none moves.
-That run has not been made, so release 1.1 has no signed-off layout from a
-clean checkout. It takes release 1.0's flow (3 hours 16 minutes to the
-final database in run 13) and, by the trials below, about 3 hours more
-with one full route (layout stage 30 minutes, route 80, repair 12, fill 8,
-sign-off 45), or about 4 hours 20 minutes with two, so it needs a session
-of its own from its first minute.
+Run 14 is that run: `make eco-signoff` in a clean clone at b7f5188
+(runs/signoff_run14.rst). It rebuilt release 1.0 with run 13's checksums
+in 3 hours 8 minutes, and its layout stage wrote the same database as the
+latest trial below (3,129 cells added, 2,284 removed, 122 kept cells
+resized in place, none moved). The first full route ended clean (0 markers
+after 7 passes, 72 minutes), and its extracted wires read setup +13.0 ps at
+SS, hold -0.4 ps at FF on 5 endpoints, and no slew or capacitance miss.
+The repair added 5 hold buffers and 4 buffers on nets near the slew limit,
+so a second full route followed. At this commit the second route, the
+sign-off and the release run of run 14 had not ended.
 
 Routing only the changed nets was tried and set aside
 (runs/eco_1_1_route.rst). Holding every kept net as special wires, the
@@ -170,8 +174,8 @@ them and the release layout will differ.
 The layout stage now keeps a setup margin of 60 ps and buffers pins over
 88% of the slew limit, kept nets' too. On the same start it then reads
 +50.3 ps of setup and +7.2 ps of hold, with 3,129 cells added and 122 kept
-cells resized (scratch copy at d264c63); that result has
-not been routed.
+cells resized (scratch copy at d264c63), and run 14's layout stage wrote
+the same database.
 
 The second trial (6df3909, placement estimates that carried no wire on the
 changed nets) also reached a clean second full route and passed the own
@@ -185,14 +189,12 @@ trial's route.
   `--seed 12`, on run 10c's GDS of the same layout) passed. Which windows the
   draws share was not read, so the part of the die that they cover together
   is not known, and no further draw ran on the release GDS itself.
-- Release 1.1 (above): `make eco-signoff` from a clean checkout and
-  `signoff run signoff/jaipur_sfg_eco.toml --release` have not been run, so
-  release 1.1 has no signed-off layout, and its hand-off views have not
-  been signed off or read back from such a run. The third trial's sign-off
-  missed setup at SS and the slew limit on two clock gate enables
-  (setup -6.8 ps, slew 324 ps against 320); the layout stage's 60 ps margin and 88% slew share meant
-  for them have not been routed. The clean run takes longer than six hours
-  if it needs a second full route.
+- Release 1.1 (above): run 14's second full route, its sign-off and its
+  `--release` run had not ended at this commit, so release 1.1 has no
+  signed-off layout yet, and its hand-off views have not been signed off or
+  read back from a clean run. The third trial's sign-off missed setup at SS
+  and the slew limit on two clock gate enables (setup -6.8 ps, slew 324 ps
+  against 320).
 - Release 1.0's ECO round routes every net again (65 minutes of run 13's
   4 hours 8 minutes), because this OpenROAD's router routes every net that keeps a
   guide. Clearing the guides of untouched nets lets it route only the
@@ -239,9 +241,7 @@ that need no placement run beside the flow, and the checks of the placed
 database run side by side once it is placed. Each step's output is printed
 whole when it ends, with its time, and the last line counts the steps that
 passed and failed. On a clean clone with an empty HOME it passed 8 of 8 in
-1,455 s at dc9b291, beside a detailed route and a sign-off run of the
-release 1.1 trial. The commits after dc9b291 change only documents and run
-records.
+1,121 s at b7f5188, beside the layout stage of run 14.
 
 Other targets: `make flow` (synthesis to GDS, into `build/flow`, with the
 stages `synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final`),
