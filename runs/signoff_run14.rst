@@ -43,18 +43,18 @@ its figures, and later runs are held to them.
    * - Full route of every signal net
      - 00:51
      - 72 min
-     - 0 markers after 7 passes (22,897, 2,826, 1,985, 54, 5, 5, 0)
+     - 0 markers after 7 passes (22,897, 2,826, 1,985, 54, 5, 5, 0), peak 36.2 GB
    * - Extraction and repair on its wires
      - 00:58
      - 6.4 min
      - no slew or capacitance miss, setup +12.97 ps (SS), hold -0.36 ps (FF); 4 buffers on nets near the slew limit and 5 hold buffers added, 27 nets to route again
    * - Second full route
-     -
-     -
-     -
+     - 02:12
+     - 74 min
+     - 0 markers after 8 passes (23,232, 2,919, 1,928, 57, 9, 5, 5, 0), peak 36.0 GB
    * - Fill, final report, GDS
-     -
-     -
+     - 02:21
+     - 9.6 min
      -
    * - Sign-off, beside views and own checks
      -
@@ -92,3 +92,53 @@ capacitance limit::
 
 Four of the nine cells are buffers on nets over 95% of the slew limit.
 Since nets changed, the stage routed every signal net a second time.
+
+Own checks
+----------
+
+``make eco-views`` and the own checks on the final database ran beside the
+sign-off and passed 6 of 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 14
+   * - Scan shift, final netlist
+     - 8 chains (2,170 to 2,172 flops, and one of 67) shift and compare
+   * - Four-state simulation, final netlist
+     - 3,672 cycles, no control output unknown after reset
+   * - Skew and insertion delay (limits 80 and 350 ps)
+     - 78.0 and 343.6 ps at SS, 62.1 and 237.9 ps at FF
+   * - Clock table
+     - met; worst SRAM input hold +7.2 ps at FF, input setup 383.0 ps at SS
+   * - Hold buffers, SLVT share
+     - 4.48% of cell area (7,418 ``BUFx2``), 6.71% of cells
+   * - Outline and plan
+     - 1.600:1 at 54.7%; plan check 8 of 8
+
+The skew at SS, 78.0 ps, is 2 ps inside the limit (run 13: 68.3 ps).
+
+Sign-off
+--------
+
+``signoff run signoff/jaipur_sfg_eco.toml -j 8 --record`` (the ECO
+configuration's first run, so it writes its figures) ran beside the views
+and the own checks from 02:21, and the release run started beside it a
+minute later. Both failed ``electrical`` on one kept net at FF::
+
+    FAIL  electrical   11 of 13 items passed, 534 s
+            fail slew/func/FF: 15 pins over; worst _073747_/A1 0.3284 ns (at most 0.32), _078168_/A1 0.3283 ns (at most 0.32)
+            fail slew/shift/FF: 15 pins over; worst _073747_/A1 0.3284 ns (at most 0.32), _078168_/A1 0.3283 ns (at most 0.32)
+
+All 15 pins are loads of ``net14399``, which the ``BUFx10`` cell
+``place14400`` drives to 61 pins of bank 1's tag compare. At SS the worst
+of them reads 0.3099 ns. Release 1.0's netlist has the same driver and the
+same 61 loads, on the same cells, and its worst slew was 0.294 ns, so the
+miss comes from the wires that the full routes gave the net. The repair
+on the first route's extraction found no pin over 95% of the limit (0.304
+ns), so that reading of slew differs from the sign-off's, at FF at least.
+This is the third sign-off attempt to miss the slew limit (first trial at
+dc9b291: 632 pins on the patch's new loads; third trial at 0671d15: two
+clock gate enables at SS; run 14: this net), and the miss is listed in
+``signoff/pending``.

@@ -130,8 +130,24 @@ resized in place, none moved). The first full route ended clean (0 markers
 after 7 passes, 72 minutes), and its extracted wires read setup +13.0 ps at
 SS, hold -0.4 ps at FF on 5 endpoints, and no slew or capacitance miss.
 The repair added 5 hold buffers and 4 buffers on nets near the slew limit,
-so a second full route followed. At this commit the second route, the
-sign-off and the release run of run 14 had not ended.
+so a second full route followed (0 markers after 8 passes, 74 minutes).
+
+Run 14's sign-off failed its `electrical` check. Fifteen loads
+of one kept net, `net14399` (the `BUFx10` cell `place14400` driving 61
+pins of bank 1's tag compare), reach 0.3284 ns of slew at FF against the
+limit of 0.32 ns (0.3099 ns at SS). Release 1.0 has the same driver and
+loads on that net, with the same cells, and its worst slew anywhere was
+0.294 ns, so the miss comes from the wires that release 1.1's full routes
+gave the net. The repair on the first route's extracted
+wires found no pin over 95% of the limit. This is the third recorded
+attempt that missed the slew limit (the first trial's new loads at dc9b291,
+the third trial's two clock gate enables at 0671d15, and this net), so the
+miss stands in `signoff/pending` and release 1.1 is not signed off.
+In the release run on the same database, every check that had ended at this
+commit passed but `electrical` (among them `slack`, `frozen`, `equiv`,
+`lvs`, `clocks`, `ir` and `gatesim`), and the own checks on run 14's
+database passed 6 of 6 (runs/signoff_run14.rst). The sign-off's
+`routing`, `drc`, `rtl` and `mutants` checks had not ended at this commit.
 
 Routing only the changed nets was tried and set aside
 (runs/eco_1_1_route.rst). Holding every kept net as special wires, the
@@ -189,12 +205,12 @@ trial's route.
   `--seed 12`, on run 10c's GDS of the same layout) passed. Which windows the
   draws share was not read, so the part of the die that they cover together
   is not known, and no further draw ran on the release GDS itself.
-- Release 1.1 (above): run 14's second full route, its sign-off and its
-  `--release` run had not ended at this commit, so release 1.1 has no
-  signed-off layout yet, and its hand-off views have not been signed off or
-  read back from a clean run. The third trial's sign-off missed setup at SS
-  and the slew limit on two clock gate enables (setup -6.8 ps, slew 324 ps
-  against 320).
+- Release 1.1 (above) is not signed off. Run 14, its clean `make
+  eco-signoff`, missed the slew limit at FF on 15 loads of one kept net
+  (0.3284 ns against 0.32), the third attempt to miss that limit, and the
+  miss stands in `signoff/pending`. A repair stage on the routed database
+  that reads slews as the sign-off does, at both corners, has not been
+  written or run.
 - Release 1.0's ECO round routes every net again (65 minutes of run 13's
   4 hours 8 minutes), because this OpenROAD's router routes every net that keeps a
   guide. Clearing the guides of untouched nets lets it route only the
