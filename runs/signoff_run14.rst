@@ -142,3 +142,38 @@ This is the third sign-off attempt to miss the slew limit (first trial at
 dc9b291: 632 pins on the patch's new loads; third trial at 0671d15: two
 clock gate enables at SS; run 14: this net), and the miss is listed in
 ``signoff/pending``.
+
+The sign-off ended at 03:12 (51 minutes) with 28 checks passed::
+
+    PASS  slack        36 of 36 items passed, 630 s
+    FAIL  electrical   11 of 13 items passed, 613 s
+    PASS  drc          3 of 3 items passed, 3063 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL jaipur_sfg_eco (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+``make eco-signoff`` then stopped with exit status 2, 7 hours 15 minutes
+after its start. The 15 pins read 0.3099 ns at SS and 0.3121 ns at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Run 14
+   * - Setup, SS (both modes)
+     - +7.9 ps (``walker.walk_set[2]`` to a clock gate enable of bank 1)
+   * - Hold, FF (both modes)
+     - +3.3 ps
+   * - Worst load (limit 23.04 fF)
+     - 13.8 fF
+   * - Static IR drop, VDD and VSS
+     - 1.09% and 1.61%
+   * - Cells added, removed, resized, moved (goals 3,300, 2,290, 200, 0)
+     - 3,138, 2,284, 122, 0
+   * - Nets rerouted (goal 81,000)
+     - 38,651
+   * - Coverage, lines and branches; mutants
+     - 99.50% and 99.47%; 30 of 30, 20 of 20
+   * - Synthesized cells, placed cells, cell area
+     - 67,031, 77,848, 12,081 um2
+
+Its 18 figures are committed in ``runs/signoff.csv``.

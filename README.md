@@ -143,11 +143,29 @@ wires found no pin over 95% of the limit. This is the third recorded
 attempt that missed the slew limit (the first trial's new loads at dc9b291,
 the third trial's two clock gate enables at 0671d15, and this net), so the
 miss stands in `signoff/pending` and release 1.1 is not signed off.
-In the release run on the same database, every check that had ended at this
-commit passed but `electrical` (among them `slack`, `frozen`, `equiv`,
-`lvs`, `clocks`, `ir` and `gatesim`), and the own checks on run 14's
-database passed 6 of 6 (runs/signoff_run14.rst). The sign-off's
-`routing`, `drc`, `rtl` and `mutants` checks had not ended at this commit.
+`make eco-signoff` therefore ended with exit status 2 at its sign-off step
+(7 hours 15 minutes in all), after the views and the own checks had run to
+the end. The sign-off passed its 28 other checks that apply, and the
+release run on the same database, beside it, failed `electrical` in the
+same way. The figures below are run 14's sign-off and own checks
+(runs/signoff_run14.rst):
+
+| Target | Specification or goal | Run 14 |
+|---|---|---|
+| Setup at SS and hold at FF, extracted, both modes | no violation | met, +7.9 ps and +3.3 ps |
+| Slew, capacitance | within the Liberty limits | slew missed at FF on 15 pins of one net (0.3284 ns against 0.32; 0.3121 at TT, 0.3099 at SS), listed; worst load 13.8 fF against 23.0 |
+| Skew and insertion delay | at most 80 and 350 ps | 78.0 and 343.6 ps at SS, 62.1 and 237.9 ps at FF |
+| Hold buffers, SLVT cells | under 10% of cell area, at most 32% | 4.48%, 6.71% |
+| Static IR drop | at most 3% | VDD 1.09%, VSS 1.61% |
+| DRC, LVS, routing | no error beyond a stock block's | pass (DRC on 139 of 693 windows) |
+| Equivalence to the patched RTL, netlist simulations | every point, every run | pass, 24 of 24 |
+| Coverage, mutants (patched bench) | 90%, 26 of 30 and 14 of 20 | 99.50% of lines, 99.47% of branches; 30 of 30 and 20 of 20 |
+| `[frozen]` ports, pins, pin order, outline, clock tree, placement | unchanged apart from the listed exceptions | pass |
+| Cells added, removed, resized, moved | at most 3,300, 2,290, 200, 0 | 3,138, 2,284, 122, 0 |
+| Nets rerouted | at most 81,000 | 38,651 |
+
+This first run of the ECO configuration wrote its figures to
+`runs/signoff.csv`, and they are committed, so later runs are held to them.
 
 Routing only the changed nets was tried and set aside
 (runs/eco_1_1_route.rst). Holding every kept net as special wires, the
