@@ -66,3 +66,4 @@ run14,b7f5188 (clean make eco-signoff; release 1.1),6_final of release 1.0 (rebu
 run14,b7f5188 (clean make eco-signoff; release 1.1),5_5_eco_1_1 (layout stage; 3 rounds at 60 ps margin; same database as eco19-trial),50.3 (own estimate; SS),0.0,7.2 (own estimate; FF),not read,not routed,not read
 run14,b7f5188 (clean make eco-signoff; release 1.1),5_6_eco_1_1_route (full route of every signal net),not read,not read,not read,0,0 router markers after 7 passes (pass 0: 22897),see record
 run14,b7f5188 (clean make eco-signoff; release 1.1),5_7_eco_1_1_post (extracted wires of the full route; before repair),13.0 (own extraction; SS),not read,-0.4 (own extraction; FF),not read,0 slew or capacitance misses,see record
+run14,b7f5188 (clean make eco-signoff; release 1.1),6_final (signoff run: FAIL on electrical; own checks 6 of 6),7.9 (extracted; both modes; SS),0.0,3.3 (FF; both modes),0,pass on 139 of 693 windows,12081
