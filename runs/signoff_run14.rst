@@ -177,3 +177,32 @@ after its start. The 15 pins read 0.3099 ns at SS and 0.3121 ns at TT.
      - 67,031, 77,848, 12,081 um2
 
 Its 18 figures are committed in ``runs/signoff.csv``.
+
+Release bar
+-----------
+
+``signoff run signoff/jaipur_sfg_eco.toml --release -j 6`` ran on the same
+database from 02:22 to 03:23 (60 minutes) into its own folder. It judged
+``record`` against the figures that the sign-off had written by then, and
+failed on the same slew miss::
+
+    PASS  rtl          6 of 6 items passed, 3277 s
+    PASS  mutants      2 of 2 items passed, 3520 s
+    PASS  drc          3 of 3 items passed, 3580 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL jaipur_sfg_eco (not signed off): 29 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults
+
+Views
+-----
+
+After the sign-off, ``make eco-read-views`` in the same clone read every
+view back with no reading left undone (20 s), and ``make
+eco-model-compare`` (162 s) ended with "every model figure equals the
+netlist's or lies on its safe side".
+
+Not run
+-------
+
+No repair of the slow net on the routed database was written or run. No
+run after this one has judged ``signoff/pending``'s row for it, so whether
+its key matches the two failing items was not seen.

@@ -145,9 +145,13 @@ the third trial's two clock gate enables at 0671d15, and this net), so the
 miss stands in `signoff/pending` and release 1.1 is not signed off.
 `make eco-signoff` therefore ended with exit status 2 at its sign-off step
 (7 hours 15 minutes in all), after the views and the own checks had run to
-the end. The sign-off passed its 28 other checks that apply, and the
-release run on the same database, beside it, failed `electrical` in the
-same way. The figures below are run 14's sign-off and own checks
+the end. The sign-off passed its 28 other checks that apply. The release
+run on the same database (`signoff run signoff/jaipur_sfg_eco.toml
+--release -j 6`, beside it, 60 minutes) passed 29 checks, `record` against
+the sign-off's figures among them, and failed `electrical` in the same way.
+`make eco-read-views` read every view of run 14 back with no reading left
+undone (20 s), and `make eco-model-compare` found every model figure equal
+to the netlist's or on its safe side (162 s). The figures below are run 14's sign-off and own checks
 (runs/signoff_run14.rst):
 
 | Target | Specification or goal | Run 14 |
