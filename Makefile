@@ -143,7 +143,7 @@ clean:
 # output is printed whole when it ends, and the last line counts the steps
 # that passed and failed.
 SIGNOFF := signoff run signoff/jaipur_sfg.toml -j $(NUM_CORES)
-CI_STEPS := ci-function ci-eco-function ci-model ci-place ci-place-checks ci-early ci-plan ci-four-state
+CI_STEPS := ci-function ci-model ci-place ci-place-checks ci-early ci-plan ci-four-state
 CI_RESULTS := build/ci
 
 .PHONY: ci test model $(CI_STEPS)

@@ -147,6 +147,7 @@ module sfg_bank
   logic [STAGES:1]                stage_on_time;
   logic [STAGES:1]                stage_retry;
   logic [STAGES:1]                stage_replay;
+  logic [STAGES:1]                stage_parked;
   logic [STAGES:1]                stage_walk;
   logic [STAGES:1][OP_W-1:0]      stage_op;
   logic [STAGES:1][TEE_W-1:0]     stage_tee;
@@ -196,6 +197,7 @@ module sfg_bank
   logic                             wait_ok;
   logic                             walk_ok;
   logic                             old_first;
+  logic                             wait_hold;
   logic                             head_old;
   logic                             wait_old;
   logic                             write_old;
@@ -233,10 +235,17 @@ module sfg_bank
   assign write_old = write_waited == 5'(OLD_WAIT_LIMIT);
 
   assign force_write = buffer_count == (BUFFER_W+1)'(WRITE_BUFFER_DEPTH) && stage_valid[STAGES];
+
+  // Once its line's command has completed, the wait-slot request keeps later requests off its
+  // set, new or queued, until it issues. Otherwise a stream to that set could take every cycle
+  // in which the set comes free, or allocate and evict its line again.
+  assign wait_hold = wait_valid && wait_ready;
   assign new_ok = new_valid && !new_conflict && response_room
-                  && !set_busy(new_line[SET_W-1:0], busy_valid, busy_set);
+                  && !set_busy(new_line[SET_W-1:0], busy_valid, busy_set)
+                  && !(wait_hold && new_line[SET_W-1:0] == wait_set);
   assign head_ok = head_valid && (late_room || (head_old && old_room))
-                   && !set_busy(head_line[SET_W-1:0], busy_valid, busy_set);
+                   && !set_busy(head_line[SET_W-1:0], busy_valid, busy_set)
+                   && !(wait_hold && head_line[SET_W-1:0] == wait_set);
   assign wait_ok = wait_valid && wait_ready && (late_room || (wait_old && old_room))
                    && !set_busy(wait_set, busy_valid, busy_set);
   assign walk_ok = walk_valid && reserve_count != 2'd0
@@ -261,7 +270,8 @@ module sfg_bank
       alt_walk = 1'b1;
     end else if (write_old) begin
       alt_write = 1'b1;
-    end else if (head_ok) begin
+    end else if (head_ok && (head_old || !(wait_ok && wait_old))) begin
+      // An old wait-slot request goes ahead of a queue head that is not old
       alt_head = 1'b1;
     end else if (wait_ok) begin
       alt_wait = 1'b1;
@@ -424,6 +434,7 @@ module sfg_bank
     stage_retry <= {stage_retry[STAGES-1:1], pick_new ? new_retry : (alt_head && head_retry)};
     stage_replay <= {stage_replay[STAGES-1:1],
                      !pick_new && ((alt_head && head_replay) || alt_wait)};
+    stage_parked <= {stage_parked[STAGES-1:1], !pick_new && alt_head && head_replay};
     stage_walk <= {stage_walk[STAGES-1:1], pick_walk};
     stage_op <= {stage_op[STAGES-1:1], issue_op};
     stage_tee <= {stage_tee[STAGES-1:1], issue_tee};
@@ -700,7 +711,11 @@ module sfg_bank
         verdict = VERDICT_SNOOP_HIT;
         owner = lookup_tee;
       end else if (!wait_valid) begin
+        // An evict that finds another TEE's line pending is logged as it enters the wait slot,
+        // because the line is usually gone by its repeated lookup. A repeat was judged already.
         do_wait = 1'b1;
+        do_log = dev_evict && lookup_tee != stage_tee[4] && (stage_parked[4] || !stage_replay[4]);
+        code = stage_parked[4] ? LOG_PARKED_EVICT : LOG_OWNER;
       end else begin
         do_respond = 1'b1;
         verdict = VERDICT_RETRY;
@@ -717,6 +732,10 @@ module sfg_bank
       end else begin
         do_write = 1'b1;
       end
+    end else if (any_hit && dev_evict && stage_replay[4] && !stage_parked[4]) begin
+      // An evict repeated from the wait slot found its line pending at its first lookup, so
+      // the entry it finds now was made by a later request and is left as it is
+      do_respond = 1'b1;
     end else if (any_hit && hit_owned) begin
       do_respond = 1'b1;
       verdict = VERDICT_GRANT_HIT;
@@ -726,9 +745,12 @@ module sfg_bank
       end else begin
         do_write = dev_evict;
       end
-    end else if (any_hit && dev_evict && stage_replay[4]) begin
-      // A parked or waiting evict whose line was written back and another TEE then took
+    end else if (any_hit && dev_evict && stage_parked[4]) begin
+      // A parked evict of another TEE's line may be stale or may name a line that its TEE
+      // never held, so it is answered as stale and logged
       do_respond = 1'b1;
+      do_log = 1'b1;
+      code = LOG_PARKED_EVICT;
     end else if (any_hit) begin
       do_respond = 1'b1;
       verdict = VERDICT_REJECT;

@@ -79,6 +79,7 @@ package sfg_pkg;
   localparam logic [LOG_CODE_W-1:0] LOG_CMP_IDLE = 4'd4;
   localparam logic [LOG_CODE_W-1:0] LOG_CMP_STATUS = 4'd5;
   localparam logic [LOG_CODE_W-1:0] LOG_PARITY = 4'd6;
+  localparam logic [LOG_CODE_W-1:0] LOG_PARKED_EVICT = 4'd7;
   localparam int LOG_DEPTH = 8;
 
   // Core pipeline sizes
