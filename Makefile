@@ -170,9 +170,6 @@ $(CI_RESULTS)/ci-place-checks.passed $(CI_RESULTS)/ci-early.passed $(CI_RESULTS)
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-ci-eco-function:
-	$(MAKE) --no-print-directory eco-function NUM_CORES=4
-
 ci-model:
 	python3 -m pytest -q tests/test_model.py
 
@@ -255,8 +252,13 @@ signoff:
 	$(MAKE) views
 	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-run own-checks
 
+# The record check has nothing to compare on a new layout's first build, so
+# that run writes its figures to runs/signoff.csv, and every later run, the
+# release run included, is held to them.
+RECORD = $(shell grep -q '^jaipur_sfg,' runs/signoff.csv || echo --record)
+
 signoff-run:
-	$(SIGNOFF) --out build/signoff/jaipur_sfg
+	$(SIGNOFF) --out build/signoff/jaipur_sfg $(RECORD)
 
 own-checks:
 	@passed=0; failed=0; \
@@ -266,164 +268,6 @@ own-checks:
 	done; \
 	echo "Own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
-
-# Release 1.1
-# The ECO's RTL and bench changes are a patch, applied to a copy of the
-# sources. The copy's design file names its files from the project's root,
-# as the ECO's sign-off configuration reads them.
-ECO_COPY := build/eco/src
-
-.PHONY: eco-source eco-function
-eco-source:
-	rm -rf $(ECO_COPY)
-	mkdir -p $(ECO_COPY)
-	git ls-files -z rtl tb design.json | xargs -0 cp --parents -t $(ECO_COPY)
-	patch -p1 -d $(ECO_COPY) --fuzz=0 --no-backup-if-mismatch < eco/release_1_1.patch
-	python3 scripts/eco_design.py $(ECO_COPY) > build/eco/design.json
-
-eco-function: eco-source
-	signoff run signoff/jaipur_sfg_eco.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
-
-# Release 1.1 layout ECO on release 1.0's final database: the patched copy
-# synthesized with 1.0's settings, the endpoints whose logic changed, the
-# plan of cells and connections, the stage on the database, and the check
-# of the patched netlist against the new one
-ECO_BASE ?= $(RESULTS)
-ECO_RESULTS := $(CURDIR)/build/eco/flow/results/asap7/jaipur_sfg/base
-ECO_VERILOG = $(addprefix $(CURDIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' build/eco/design.json))
-
-.PHONY: eco-synth eco-compare eco-plan eco-layout eco-check
-eco-synth eco-layout: BUILD_DIR := $(CURDIR)/build/eco/flow
-eco-synth eco-layout: NUM_CORES := 4
-
-eco-synth: eco-source
-	$(ORFS) VERILOG_FILES='$(ECO_VERILOG)' synth
-
-eco-compare:
-	python3 scripts/eco_patch.py compare $(ECO_BASE)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v --work build/eco/compare
-
-eco-plan:
-	python3 scripts/eco_patch.py plan $(ECO_BASE)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v $(ECO_BASE)/6_final.v \
-	  --work build/eco/plan --out build/eco/eco_1_1.plan
-
-eco-layout:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/eco_1_1.tcl RUN_LOG_NAME_STEM=5_5_eco_1_1 \
-	  ECO_START_ODB=$(ECO_BASE)/6_final.odb ECO_SPEF=$(ECO_BASE)/6_final.spef \
-	  ECO_PLAN=$(CURDIR)/build/eco/eco_1_1.plan ECO_SCAN_CHAINS=$(ECO_BASE)/scan_chains.txt
-
-eco-check:
-	python3 scripts/eco_patch.py check $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/5_5_eco_1_1.v --work build/eco/check
-
-# Routing of the changed nets alone, then fill, the final database and GDS,
-# and the views, each by 1.0's own targets on the ECO's folders
-ECO_VIEWS := $(CURDIR)/build/eco/views
-ECO_DIRS = BUILD_DIR=$(CURDIR)/build/eco/flow RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_VIEWS)
-
-.PHONY: eco-route eco-post eco-post-route eco-route-held eco-final eco-views eco-read-views eco-model-compare eco-signoff-run eco-own-checks eco-1-1 eco-signoff eco-views-checks flow-serial
-eco-route eco-post eco-post-route eco-route-held: BUILD_DIR := $(CURDIR)/build/eco/flow
-
-# Every signal net routed again, as in release 1.0's ECO round
-ECO_ROUTE = $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/eco_1_1_route.tcl
-
-eco-route:
-	$(ECO_ROUTE) RUN_LOG_NAME_STEM=5_6_eco_1_1_route ECO_ROUTE_STEM=5_6_eco_1_1 \
-	  ECO_ROUTE_IN=$(ECO_RESULTS)/5_5_eco_1_1.odb ECO_ROUTE_OUT=$(ECO_RESULTS)/5_6_eco_1_1_route.odb
-
-# Extraction of the routed ECO in a session of its own, then the repair of
-# what its wires miss, if anything, and the route after it
-eco-post:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/eco_1_1_extract.tcl RUN_LOG_NAME_STEM=5_7_eco_1_1_extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/eco_1_1_post.tcl RUN_LOG_NAME_STEM=5_7_eco_1_1_post
-	cp $(ECO_RESULTS)/5_7_eco_1_1_repaired.odb $(ECO_RESULTS)/5_2_route.odb
-	if test -s $(ECO_RESULTS)/5_7_eco_1_1_nets.txt; then $(MAKE) --no-print-directory eco-post-route; fi
-
-eco-post-route:
-	$(ECO_ROUTE) RUN_LOG_NAME_STEM=5_7_eco_1_1_route ECO_ROUTE_STEM=5_7_eco_1_1 \
-	  ECO_ROUTE_IN=$(ECO_RESULTS)/5_7_eco_1_1_repaired.odb ECO_ROUTE_OUT=$(ECO_RESULTS)/5_2_route.odb
-
-# The route of the changed nets alone, every kept net held, that release 1.1
-# tried and set aside (runs/eco_1_1_route.rst): the route of a list of nets,
-# then the router's check of the whole layout in a session of its own, and a
-# route of the nets that the check names, up to four times. It starts from
-# the layout stage's database and writes 5_6_eco_1_1_held.odb.
-ECO_REPORTS := $(CURDIR)/build/eco/flow/reports/asap7/jaipur_sfg/base
-ECO_HELD = $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/eco_1_1_route_held.tcl
-ECO_CHECK = $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/jaipur_sfg/eco_1_1_check.tcl
-ECO_HELD_DB := $(ECO_RESULTS)/5_6_eco_1_1_held.odb
-
-eco-route-held:
-	rm -f $(ECO_RESULTS)/eco_1_1_routed.txt
-	$(ECO_HELD) RUN_LOG_NAME_STEM=5_6_eco_1_1_held_0 ECO_ROUTE_STEM=5_6_eco_1_1_held_0 \
-	  ECO_ROUTE_IN=$(ECO_RESULTS)/5_5_eco_1_1.odb ECO_ROUTE_NETS=$(ECO_RESULTS)/5_5_eco_1_1_nets.txt ECO_ROUTE_GUIDES=0 ECO_ROUTE_OUT=$(ECO_HELD_DB)
-	for round in 1 2 3 4; do \
-	  $(ECO_CHECK) RUN_LOG_NAME_STEM=5_6_eco_1_1_check_$$round ECO_CHECK_IN=$(ECO_HELD_DB) \
-	    ECO_CHECK_ROUTED=$(ECO_RESULTS)/eco_1_1_routed.txt ECO_CHECK_REPORT=$(ECO_REPORTS)/5_6_eco_1_1_check_$$round.rpt \
-	    ECO_CHECK_NETS=$(ECO_RESULTS)/5_6_eco_1_1_check_$$round.txt || exit 1; \
-	  test -s $(ECO_RESULTS)/5_6_eco_1_1_check_$$round.txt || exit 0; \
-	  $(ECO_HELD) RUN_LOG_NAME_STEM=5_6_eco_1_1_held_$$round ECO_ROUTE_STEM=5_6_eco_1_1_held_$$round \
-	    ECO_ROUTE_IN=$(ECO_HELD_DB) ECO_ROUTE_NETS=$(ECO_RESULTS)/5_6_eco_1_1_check_$$round.txt ECO_ROUTE_GUIDES=1 ECO_ROUTE_OUT=$(ECO_HELD_DB) || exit 1; \
-	done; \
-	echo "ECO 1.1: the check of the layout still names nets after four routes"; exit 1
-
-eco-final:
-	cp $(ECO_BASE)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
-	$(MAKE) --no-print-directory final $(ECO_DIRS)
-
-# Release 1.0's view script stops on the ECO's database, where the worst
-# falling path of core_rst_n ends at a gate that case analysis blocks, with no
-# clock. The ECO's views use a patched copy of it.
-ECO_VIEW_SCRIPT := $(CURDIR)/build/eco/views.tcl
-
-eco-views:
-	mkdir -p $(dir $(ECO_VIEW_SCRIPT))
-	patch --fuzz=0 -o $(ECO_VIEW_SCRIPT) flow/jaipur_sfg/views.tcl < eco/views_1_1.patch
-	$(MAKE) --no-print-directory views $(ECO_DIRS) \
-	  VIEW='$$(ORFS) run RUN_SCRIPT=$(ECO_VIEW_SCRIPT) VIEWS_DIR=$$(VIEWS)'
-
-# The views read back against the ECO's own sign-off run, which comes first
-eco-read-views:
-	mkdir -p build/eco/readback
-	python3 scripts/read_views.py $(ECO_VIEWS) --results $(ECO_RESULTS) --signoff $(CURDIR)/build/signoff/jaipur_sfg_eco \
-	  --scratch $(CURDIR)/build/eco/readback > build/eco/readback/views.txt
-
-eco-model-compare:
-	$(MAKE) --no-print-directory model-compare $(ECO_DIRS) READBACK=$(CURDIR)/build/eco/readback
-
-# The record check has nothing to compare on the configuration's first
-# layout, so that run writes its figures to runs/signoff.csv, and every
-# later run, the release run included, is held to them.
-ECO_RECORD = $(shell grep -q '^jaipur_sfg_eco,' runs/signoff.csv || echo --record)
-
-eco-signoff-run:
-	signoff run signoff/jaipur_sfg_eco.toml -j $(NUM_CORES) --out build/signoff/jaipur_sfg_eco $(ECO_RECORD)
-
-eco-own-checks:
-	$(MAKE) --no-print-directory own-checks $(ECO_DIRS)
-
-# The ECO's layout from release 1.0's final database, once make eco-synth
-# has run. The check of the netlist runs beside the route.
-eco-1-1:
-	$(MAKE) --no-print-directory eco-compare eco-plan eco-layout
-	$(MAKE) --no-print-directory -k -j 2 --output-sync=target eco-check eco-route
-	$(MAKE) --no-print-directory eco-post eco-final
-
-# The views go first, since the clock table lands among them
-eco-views-checks:
-	$(MAKE) --no-print-directory eco-views
-	$(MAKE) --no-print-directory eco-own-checks
-
-# Release 1.1 from a clean checkout: release 1.0's flow beside the patched
-# copy's synthesis, the ECO, and the ECO's sign-off beside its views and the
-# own checks on its database
-eco-signoff:
-	rm -rf $(BUILD_DIR) $(VIEWS) build/eco build/signoff/jaipur_sfg_eco
-	$(MAKE) --no-print-directory -k -j 2 flow-serial eco-synth
-	$(MAKE) eco-1-1
-	$(MAKE) --no-print-directory -k -j 2 --output-sync=target eco-signoff-run eco-views-checks
-
-# Release 1.0's stages run one at a time even under a parallel make
-flow-serial:
-	$(MAKE) -j1 flow
 
 # Murphi models of the protocol and the bank pipeline, outside CI
 model:

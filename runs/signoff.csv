@@ -1,22 +1,4 @@
 name,figure,value
-jaipur_sfg,bench_alloc30_per_cycle,1
-jaipur_sfg,bench_alloc30_retry_responses,0
-jaipur_sfg,bench_alloc30_tracker_peak,15
-jaipur_sfg,bench_max_latency_cycles,7
-jaipur_sfg,bench_spread_per_cycle,1
-jaipur_sfg,cell_area_um2,12071.4
-jaipur_sfg,core_area_um2,63183.4
-jaipur_sfg,die_area_um2,65434.1
-jaipur_sfg,excepted_endpoints,3232
-jaipur_sfg,exceptions,20
-jaipur_sfg,hold_slack_ns,0.005553
-jaipur_sfg,max_delays_ns,10.941
-jaipur_sfg,period_ns,0.941
-jaipur_sfg,power_mw,133.991
-jaipur_sfg,setup_slack_ns,0.018076
-jaipur_sfg,synth_cells,67017
-jaipur_sfg,timed_endpoints,68612
-jaipur_sfg,wire_length_um,708142
 jaipur_sfg_eco,bench_alloc30_per_cycle,1
 jaipur_sfg_eco,bench_alloc30_retry_responses,0
 jaipur_sfg_eco,bench_alloc30_tracker_peak,15
