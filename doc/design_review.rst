@@ -49,7 +49,7 @@ not exist yet.
    * - R6
      - A full park queue lowered ``req_ready`` for every request during a walk of thousands of cycles. Host snoops then waited, while the host could hold the flush's write-back until its snoop was answered.
      - high
-     - ``req_ready`` never falls because of a walk. A held device request that finds the park queue full gets ``RETRY`` and is counted, and host snoops are never held.
+     - Held requests never lower ``req_ready``. A held device request that finds the park queue full goes to its bank, gets ``RETRY`` there in its set's order and is counted, and host snoops are never held.
      - ``bench run test=review``, case ``r6_full_park_queue_with_snoops``, filling the park queue during a walk and sending host snoops, with the deadlock watchdog
    * - R7
      - One reserved tracker entry per bank could not cover evictions in consecutive cycles, because a refill from the centre column takes two cycles.

@@ -165,13 +165,15 @@ depends on the DCOH meeting the requirements below.
 The 7-cycle response latency holds only while ``rsp_ready`` and ``cmd_ready``
 stay high (interface, section Latency and throughput), so the DCOH's snoop
 tracker, which is sized for 7 cycles, should keep both high. It also holds
-only for requests within the bank load of the interface. The DCOH keeps a
-3-bit load per bank, which falls by 1 in every ``core_clk`` cycle down to 0
-and rises by 2, to at most 7, with each request sent to that bank, whatever
-the request turns out to do. A request sent with its bank's load above 4
-after it, or while an earlier request of its bank is still unanswered 8
-cycles after its transfer, may be answered later than 7 cycles, and the
-snoop tracker must allow for that or hold the request back.
+only for requests that meet no bank contention, and one of the interface's
+conditions for that is a bank load. The DCOH keeps a 3-bit load per bank,
+which falls by 1 in every ``core_clk`` cycle down to 0 and rises by 2, to at
+most 7, with each request sent to that bank, whatever the request turns out to
+do. A request that meets bank contention as the interface defines it (section
+Latency and throughput), for example one sent with its bank's load above 4
+after it, or to a set that a request used in the 8 cycles before it, may be
+answered later than 7 cycles. The snoop tracker must allow for that or hold
+the request back.
 
 Release 1.1
 ^^^^^^^^^^^

@@ -374,10 +374,10 @@ An allocation writes the new entry into the lowest-numbered way whose state is
 I. When every way is valid it replaces a way chosen by the bank's
 pseudo-random generator. Replacing a valid line is an eviction: the response
 carries ``rsp_victim_valid`` = 1 with the old line's state and address, and
-an eviction command for the old line follows on the command port. An
-allocation that must evict while its bank has no free tracker entry gets
-``RETRY`` and changes nothing, so that no request ever waits in a bank for a
-completion.
+an eviction command for the old line is sent on the command port, before or
+after that response. An allocation that must evict while its bank has no free
+tracker entry gets ``RETRY`` and changes nothing, so that no request ever
+waits in a bank for a completion.
 
 A device request that finds its line pending moves to its bank's wait slot
 and repeats its lookup once the command has completed. While the command is
@@ -418,7 +418,7 @@ is correct.
    * - Where requests meet
      - Outcome
    * - Same line, or same set
-     - Requests take effect in the order in which they were transferred, except that a device request on a pending line takes effect after the completion and a parked request when it is replayed. A response reaches the response port before the response of any later request to the same set, except where the earlier request waits in the wait slot or the park queue, which later requests may overtake. In release 1.1 a request to the set of a request in the wait slot that is transferred while the set is held for it (see the wait slot in section Outcome of a request) takes effect after it, and its response comes after that request's response.
+     - Requests take effect in the order in which they were transferred, except that a device request on a pending line takes effect after the completion and a parked request when it is replayed. A response reaches the response port before the response of any later request to the same set, except where the earlier request waits in the wait slot or the park queue, which later requests may overtake. In release 1.1 a request to the set of a request in the wait slot that is transferred while the set is held for it (see the wait slot in section Outcome of a request) takes effect after it, and its response comes after that request's response. Responses of one set reach the response port in the order in which their requests take effect.
    * - Same bank, other sets
      - The order of effect is free, and so is the order of their responses.
    * - Different banks
@@ -426,9 +426,9 @@ is correct.
    * - Tracker entry
      - An index is reused only after its completion has been transferred. Which free index a command gets is free.
    * - Response port
-     - Responses of different sets leave in any order. A response waits for at most 16 cycles in which ``rsp_ready`` is high.
+     - Responses of different sets leave in any order. A response waits for at most 16 cycles in which ``rsp_ready`` is high, counted from the fifth edge after the bank issues the lookup that answers it (edge ``n+6`` for a request without contention transferred at edge ``n``).
    * - Command port
-     - A command is sent only after every response that was registered before it has been transferred, so the DCOH sees a grant before any eviction of the granted line. Eviction commands of different banks leave in any order. Lock flush commands of one walk leave in set, bank and way order.
+     - A command is sent only after every response that was registered before it has been transferred, so the DCOH sees a grant before any eviction of the granted line. Eviction commands leave in any order, also within one bank. Lock flush commands of one walk leave in set, bank and way order.
    * - Completion port
      - ``cmp_ready`` is high whenever the core is out of reset. Completions never wait.
    * - Error log
@@ -441,7 +441,8 @@ responses only as stated. ``req_ready`` may fall while responses or commands
 back up, while the queue of the bank of the request in the intake register is
 full (requests to one bank or one set faster than the bank can issue them),
 during the 256 cycles after a core reset, and for one cycle to let a parked or
-delayed request through, but never because of a walk alone.
+delayed request through, including a request delayed because a walker pass
+is reading its set.
 
 Latency and throughput
 ----------------------
@@ -527,12 +528,14 @@ LOCKED from another state, or out of RUN, starts a flush of that TEE's lines.
 
 1. The TEE's pending bit is set. From the cycle in which the write takes
    effect, new device requests of that TEE are held in the park queue
-   (8 entries). A held request that finds the park queue full is answered
-   with ``RETRY`` at once and counted in ``RETRY_COUNT``. Host snoops are
-   never held, and ``req_ready`` never falls because of a flush.
+   (8 entries). A held request that finds the park queue full goes to its
+   bank and is answered ``RETRY`` there, in its set's order, like any request
+   of that bank, and it is counted in ``RETRY_COUNT``. Host snoops are never
+   held, and held requests never lower ``req_ready``.
 2. The walker serves one TEE at a time, lowest number first. It waits until
-   every request of that TEE transferred before the hold has been answered or
-   parked, then reads sets 0 to 255, in each set banks 0 to 3. For every way
+   every request of that TEE transferred before the hold has been decided by
+   its bank (its response may still wait at the response port) or parked,
+   then reads sets 0 to 255, in each set banks 0 to 3. For every way
    0 to 11 whose owner is that TEE and whose state is not I it sends a lock
    flush command, takes a tracker entry and invalidates the way.
 3. After the scan the TEE's pending bit clears. A write that starts a flush
@@ -620,11 +623,11 @@ write.
    * - 0x01
      - ``STATUS``
      - read
-     - [0] directory initialized, [1] walk active, [5:2] TEE being walked, [31:16] pending walk mask
+     - [0] directory initialized, [1] walk active, [5:2] TEE being walked (free while bit 1 is low), [31:16] pending walk mask
    * - 0x02
      - ``RETRY_COUNT``
      - read, write clears
-     - [15:0] held requests answered with ``RETRY``, saturating
+     - [15:0] held requests that found the park queue full and were answered ``RETRY``, saturating
    * - 0x10 + t
      - ``TEE_STATE[t]``
      - read, write
@@ -693,7 +696,9 @@ Resets
 ------
 
 Both resets are asserted and released through two-flop synchronizers in their
-own domain, so every flop sees reset change only at a clock edge. With
+own domain, so every flop sees reset change only at a clock edge. A pin edge
+inside the setup window of the first synchronizer flop can be seen one clock
+edge late, and the edges given below allow for that. With
 ``test_mode`` high the synchronizers are bypassed, and the reset pins act on
 the flops directly at the next clock edge, so that scan test controls reset.
 
@@ -707,18 +712,17 @@ the flops directly at the next clock edge, so that scan test controls reset.
    * - ``ring_rst_n``
      - Clears the ring framing and the ring half of the clock-crossing handshake. A frame in progress is lost without a response. The TEE state table, the log and all core state are kept, and a register write already handed to the core is completed.
 
-A core reset takes effect at the third rising edge of ``core_clk`` after
-``core_rst_n`` falls. From just after that edge until the reset ends,
+A core reset takes effect at the third or fourth rising edge of ``core_clk``
+after ``core_rst_n`` falls. From just after that edge until the reset ends,
 ``req_ready``, ``cmp_ready``, ``rsp_valid`` and ``cmd_valid`` are low. Before
 that edge responses and commands still go out as usual, so one transferred
 there is a real one. At power-up every core output is undefined
 until the first core reset has taken effect, and the DCOH must ignore it.
 
-A reset ends, for the ports behind it, at a fixed edge after its pin rises.
-The ring takes a frame whose first byte is on ``ring_in`` at the third
+The ring takes a frame whose first byte is on ``ring_in`` at the fourth
 rising edge of ``ring_clk`` after ``ring_rst_n`` rises, or later, and the rest
 of a frame that was running when the ring reset ended is ignored. After a
-core reset ``cmp_ready`` rises within three rising edges of ``core_clk`` after
+core reset ``cmp_ready`` rises within four rising edges of ``core_clk`` after
 ``core_rst_n`` rises, and ``req_ready`` once the directory is cleared. A ring
 frame that ends within 40 ns after ``core_rst_n`` rises may still be answered
 with status 0x03.

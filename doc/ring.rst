@@ -210,20 +210,26 @@ chains.
      - Cleared
      - Kept
    * - ``ring_rst_n``
-     - Frame detection (taken as inside a frame), forwarding, byte counter, access state, ``request``, ``ring_out``, the ring synchronizers
-     - Everything on ``core_clk``. A write whose request has risen is carried out by the core, and its response is lost
+     - Forwarding and receiving flags, byte counter, access state, ``request``, ``ring_out``, the ring synchronizers
+     - The frame history flop, which samples ``ring_in_frame`` during reset too. Everything on ``core_clk``. A write whose request has risen is carried out by the core, and its response is lost
    * - ``core_rst_n``
      - TEE state table (all UNLOCKED), error log valid bits, pointers, count and lost counter, ``acknowledge``, the core request synchronizer and edge-detect flop, action pulses
      - Ring framing. An access in progress is answered with status 0x03
 
-Because the frame detection resets to "inside a frame", a frame that is
-running when the ring leaves reset is neither taken nor forwarded. The first
-frame after a ring reset is taken if ``ring_in_frame`` is low at the third
-rising edge of ``ring_clk`` after ``ring_rst_n`` rises, that is, if its first
-byte is sampled at the fourth edge or later. A frame whose seventh byte
-arrives less than about 32 ns after ``core_rst_n`` rises (two ``core_clk``
-cycles of the core synchronizer and up to three ``ring_clk`` cycles of the
-ring synchronizer) is still answered with status 0x03.
+A frame starts where ``ring_in_frame`` is high after a low sample in the
+frame history flop. That flop has no reset and keeps sampling the pin while
+the ring is in reset, so a frame that is already running when the ring leaves
+reset shows no start and is neither taken nor forwarded. A frame that starts
+after the release is handled as usual if the ring flops are out of reset at
+the edge of its first byte. The synchronizer releases them after the second
+rising edge of ``ring_clk`` after ``ring_rst_n`` rises, or after the third if
+the pin's rise falls inside the setup window of its first flop. A frame whose
+first byte is sampled at the fourth edge or later is therefore always taken
+or forwarded, while one at the third edge may be lost. A frame whose
+seventh byte arrives less than about 33 ns after ``core_rst_n`` rises (two or
+three ``core_clk`` cycles of the core synchronizer and up to three
+``ring_clk`` cycles of the ring synchronizer) is still answered with status
+0x03.
 
 Minimum reset length
 --------------------

@@ -207,11 +207,11 @@ Lock flush
 The walker serves one TEE at a time, lowest number first. From the cycle in
 which a lock or run exit takes effect, that TEE's new device requests go to
 the park queue, and a held request that finds the queue full is answered
-``RETRY``. Host snoops are never held, so ``req_ready`` never falls because of
-a walk. The walker waits until every request of the TEE accepted before the
-hold has left the bank pipelines and wait slots. It then reads sets 0 to 255,
-in each set banks 0 to 3 and ways 0 to 11, in bank cycles that lookups leave
-free. Each owned entry gets a flush command, a tracker entry and an
+``RETRY``. Host snoops are never held, and the hold never lowers
+``req_ready``. The walker waits until every request of the TEE accepted before
+the hold has left the bank pipelines and wait slots. It then reads sets 0 to
+255, in each set banks 0 to 3 and ways 0 to 11, in bank cycles that lookups
+leave free. Each owned entry gets a flush command, a tracker entry and an
 invalidating write. After 16 cycles of waiting for a bank the walker takes
 that bank's next cycle ahead of lookups, so traffic of other TEEs cannot stop
 a flush. The walker never keeps a set busy while it waits for a tracker entry.
