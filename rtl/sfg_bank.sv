@@ -177,6 +177,8 @@ module sfg_bank
   logic [1:0]            reserve_count;
   logic [TID_W-1:0]      reserve_first;
   logic [TID_W-1:0]      reserve_second;
+  logic                  walk_needs_entry;
+  logic                  evict_allowed;
 
   logic [1:0]            new_streak;
   logic [4:0]            head_waited;
@@ -248,7 +250,9 @@ module sfg_bank
                    && !(wait_hold && head_line[SET_W-1:0] == wait_set);
   assign wait_ok = wait_valid && wait_ready && (late_room || (wait_old && old_room))
                    && !set_busy(wait_set, busy_valid, busy_set);
-  assign walk_ok = walk_valid && reserve_count != 2'd0
+  // A pass reads its set without a reserved entry, and only a pass that must flush a way
+  // found by the pass before waits for one
+  assign walk_ok = walk_valid && (reserve_count != 2'd0 || !walk_needs_entry)
                    && !set_busy(walk_set, busy_valid, busy_set);
   assign old_first = new_streak == 2'(NEW_STREAK_LIMIT);
 
@@ -758,7 +762,7 @@ module sfg_bank
       do_log = 1'b1;
     end else if (dev_evict || snoop) begin
       do_respond = 1'b1;
-    end else if (!any_free && reserve_count == 2'd0) begin
+    end else if (!any_free && !evict_allowed) begin
       do_respond = 1'b1;
       verdict = VERDICT_RETRY;
     end else begin
@@ -872,6 +876,20 @@ module sfg_bank
 
   // Reserved entries
   assign reserve_request = reserve_count != 2'(RESERVED_ENTRIES);
+
+  // Once a pass has found an owned way with no entry at hand, evictions leave the last entry
+  // to the walker's next pass. Otherwise they would take every entry that a full tracker
+  // grants, and the walk would stall. Each pass sets or clears the flag, so it is clear
+  // before the walker moves on.
+  assign evict_allowed = reserve_count > 2'(walk_needs_entry);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_needs_entry <= 1'b0;
+    end else if (stage_valid[4] && stage_walk[4]) begin
+      walk_needs_entry <= any_owned && reserve_count == 2'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

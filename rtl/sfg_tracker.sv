@@ -2,7 +2,7 @@
 // An entry is free, reserved by a bank, or pending (queued for the command port, in the port,
 // or sent). Banks look up their E3 address against the pending entries, and the hit is
 // registered at E4. Each bank keeps two reserved entries, and we grant up to two free entries
-// a cycle (the lowest to the lowest-numbered bank asking, the highest to the highest).
+// a cycle to the banks that ask, taking the banks in turn so that none is starved.
 module sfg_tracker
   import sfg_pkg::*;
 #(
@@ -126,13 +126,27 @@ module sfg_tracker
     end
   end
 
-  // Reserve grants, the lowest free entry to the lowest asking bank and the highest to the highest
+  // Reserve grants. The order of the banks starts at turn, the bank after the one served
+  // first in the last grant. The first asking bank in that order gets the lowest free entry,
+  // and the last one the highest when two are free. The order is decoded from a register, so
+  // the requests from the banks pass no more gates than with a fixed priority.
+  logic [BANK_W-1:0]            turn;
+  logic [BANKS-1:0][BANKS-1:0]  ahead;
   logic [BANKS-1:0] ask_low;
   logic [BANKS-1:0] ask_high;
   logic [TID_W-1:0] low_index;
   logic [TID_W-1:0] high_index;
   logic             low_found;
   logic             two_free;
+
+  // ahead[b][a]: bank a comes before bank b in this cycle's order
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int a = 0; a < BANKS; a++) begin
+        ahead[b][a] = BANK_W'(a - turn) < BANK_W'(b - turn);
+      end
+    end
+  end
 
   always_comb begin
     low_index = '0;
@@ -150,14 +164,23 @@ module sfg_tracker
       end
     end
     two_free = low_found && high_index != low_index;
-    ask_low = reserve_request & ~(reserve_request - 1'b1);
-    ask_high = '0;
     for (int b = 0; b < BANKS; b++) begin
-      if (reserve_request[b]) begin
-        ask_high = BANKS'(1) << b;
+      ask_low[b] = reserve_request[b] && !(|(reserve_request & ahead[b]));
+      ask_high[b] = reserve_request[b] && !ask_low[b];
+      for (int a = 0; a < BANKS; a++) begin
+        if (ahead[a][b] && reserve_request[a]) begin
+          ask_high[b] = 1'b0;
+        end
       end
     end
-    ask_high = ask_high & ~ask_low;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn <= '0;
+    end else if (low_found && |ask_low) begin
+      turn <= bank_number(ask_low) + 1'b1;
+    end
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_grant
