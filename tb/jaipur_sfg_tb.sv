@@ -327,9 +327,11 @@ module jaipur_sfg_tb;
 
   int load_history [64];
 
+  // The history reaches 63 cycles back, so a request that waited longer is judged on the load
+  // of the last 63 cycles
   function automatic int peak_load_since(input longint unsigned since);
     int peak = 0;
-    for (longint unsigned back = since; back <= cycle && back + 64 > cycle; back++)
+    for (longint unsigned back = since + 64 > cycle ? since : cycle - 63; back <= cycle; back++)
       if (load_history[back % 64] > peak)
         peak = load_history[back % 64];
     return peak;
@@ -389,6 +391,7 @@ module jaipur_sfg_tb;
   bit            history_valid [16];
   longint unsigned history_cycle [16];
   int            history_bank_set [16];
+  logic [QID_W-1:0] history_qid [16];
   bit            history_contended [16];
   longint unsigned last_rsp_ready_low = 0;
   longint unsigned last_cmd_ready_low = 0;
@@ -475,6 +478,8 @@ module jaipur_sfg_tb;
   // Port-level controls
   int unsigned rsp_ready_percent = 100;
   int unsigned rsp_ready_period = 0;
+  logic [15:0] rsp_ready_pattern = '1;
+  int unsigned rsp_ready_pattern_length = 0;
   bit rsp_block = 0;
   longint unsigned stall_limit = 4000;
   longint unsigned last_progress = 0;
@@ -634,6 +639,7 @@ module jaipur_sfg_tb;
     history_valid[slot] = 1;
     history_cycle[slot] = cycle;
     history_bank_set[slot] = bank_set(request.addr);
+    history_qid[slot] = qid;
     history_contended[slot] = !qid_uncontended[qid];
     transfers++;
   endfunction
@@ -1107,6 +1113,7 @@ module jaipur_sfg_tb;
       end
     end
 
+    watch_ports(outputs_defined && !reset_effective && rsp_transfer, outputs_defined && !reset_effective && cmd_transfer);
     if (rsp_ready)
       rsp_ready_edges++;
     load_history[cycle % 64] = tracker_load();
@@ -1154,7 +1161,8 @@ module jaipur_sfg_tb;
       req_addr <= '0;
     end
     rsp_ready <= !rsp_block && (rsp_ready_period == 0 || cycle % rsp_ready_period == 0)
-                 && ($urandom_range(99) < rsp_ready_percent);
+                 && ($urandom_range(99) < rsp_ready_percent)
+                 && (rsp_ready_pattern_length == 0 || rsp_ready_pattern[cycle % rsp_ready_pattern_length]);
     scan_in <= 8'($urandom);
 
     if (cycle >= cycle_limit)
@@ -4878,6 +4886,381 @@ module jaipur_sfg_tb;
     end
   endtask
 
+  // Liveness of the response port, the command port and the lock flush
+  // Response port rule: cycles with rsp_ready high, counted from edge n+6 of a request
+  // transferred at edge n
+  localparam int LIVENESS_RESPONSE_BOUND = RESPONSE_WAIT_LIMIT;
+
+  // Command port rule, eviction commands: cycles with cmd_ready high after the transfer of the
+  // response that names the victim. Up to 16 go to the responses registered before the command
+  // and 24 to the commands queued ahead of it.
+  localparam int LIVENESS_EVICTION_BOUND = 40;
+
+  // The same rule with rsp_ready high in every other cycle, where the responses ahead take 2 x 16
+  localparam int LIVENESS_SLOW_PORT_EVICTION_BOUND = 56;
+
+  // Lock flush rule: each of the 1,024 passes waits at most 16 cycles for its bank, each flush
+  // at most L + 40 cycles for a tracker entry, and 300 cycles go to the drain
+  localparam int LIVENESS_WALK_PASS = WALKER_BANK_WAIT + 1;
+  localparam int LIVENESS_WALK_ENTRY = WORKLOAD_L + 40;
+  localparam int LIVENESS_WALK_DRAIN = 300;
+
+  // Stimulus
+  localparam int LIVENESS_FULL_SET_BASE = 240;
+  localparam int LIVENESS_WARM_UP = 300;
+  localparam int LIVENESS_RESPONSE_REQUESTS = 400;
+  localparam int LIVENESS_EVICTION_REQUESTS = 1000;
+  localparam int LIVENESS_SLOW_PORT_REQUESTS = 800;
+  localparam int LIVENESS_SNOOP_TEE = 5;
+  localparam int LIVENESS_SNOOP_TEE_LINES = 41;
+  localparam int LIVENESS_FULL_TRACKER_TEE = 9;
+  localparam int LIVENESS_FULL_TRACKER_LINES = 60;
+
+  typedef enum int {
+    TRAFFIC_SPREAD_SNOOPS, TRAFFIC_SNOOPS_OFF_SET_0, TRAFFIC_EVICTING, TRAFFIC_HALF_EVICTING
+  } liveness_traffic_t;
+
+  int liveness_case = 0;
+  int liveness_full_sets = 4;
+  bit liveness_stop = 0;
+
+  // Port watch, fed by the cycle monitor
+  bit watch_responses = 0;
+  bit watch_evictions = 0;
+  string watch_name = "";
+  int watch_bound = 0;
+  longint unsigned watch_since = 0;
+  longint unsigned cmd_ready_edges = 0;
+  longint unsigned response_mark [1 << QID_W];
+  longint unsigned victim_mark [longint unsigned];
+  longint unsigned victim_announced [longint unsigned];
+  logic [QID_W-1:0] victim_qid [longint unsigned];
+  longint unsigned eviction_first [longint unsigned];
+  longint unsigned watch_checked = 0;
+  int watch_worst = 0;
+  string watch_worst_what = "none";
+  int watch_breaches = 0;
+
+  function automatic int walk_bound(input int flushes);
+    return SETS * BANKS * LIVENESS_WALK_PASS + flushes * LIVENESS_WALK_ENTRY + LIVENESS_WALK_DRAIN;
+  endfunction
+
+  function automatic void judge_wait(input string what, input longint waited, input string ready);
+    int figure = waited < 0 ? 0 : int'(waited);
+    watch_checked++;
+    if (figure > watch_worst) begin
+      watch_worst = figure;
+      watch_worst_what = what;
+    end
+    if (figure > watch_bound) begin
+      watch_breaches++;
+      if (watch_breaches == 1)
+        fail($sformatf("%s: %s, waited %0d cycles with %s high, bound %0d", watch_name, what, figure, ready, watch_bound));
+    end
+  endfunction
+
+  // A wait counts the edges with the ready input high after the earliest edge at which the item
+  // could have been taken, up to the edge before its transfer
+  function automatic void watch_ports(input bit rsp_transfer, input bit cmd_transfer);
+    int slot = int'((cycle + 9) % 16);
+    longint unsigned key;
+
+    // Response wait from edge n+7
+    if (history_valid[slot] && history_cycle[slot] + 7 == cycle)
+      response_mark[history_qid[slot]] = rsp_ready_edges;
+    if (rsp_transfer && watch_responses && qid_time[rsp_qid] >= watch_since)
+      judge_wait($sformatf("response qid %0d (line %h, request at edge %0d) transferred at edge %0d", rsp_qid,
+                           qid_addr[rsp_qid], qid_time[rsp_qid], cycle),
+                 longint'(rsp_ready_edges - response_mark[rsp_qid]), "rsp_ready");
+
+    // Eviction command wait from its victim's response
+    if (rsp_transfer && watch_evictions && rsp_victim_valid) begin
+      key = longint'(rsp_victim_addr);
+      if (eviction_first.exists(key)) begin
+        judge_wait($sformatf("eviction command for %h sent at edge %0d, before its victim's response (qid %0d, edge %0d)",
+                             rsp_victim_addr, eviction_first[key], rsp_qid, cycle), 0, "cmd_ready");
+        eviction_first.delete(key);
+      end else begin
+        victim_mark[key] = cmd_ready_edges + longint'(cmd_ready);
+        victim_announced[key] = cycle;
+        victim_qid[key] = rsp_qid;
+      end
+    end
+    if (cmd_transfer && watch_evictions && cmd_op == CMD_EVICT) begin
+      key = longint'(cmd_addr);
+      if (victim_mark.exists(key)) begin
+        judge_wait($sformatf("eviction command tid %0d for %h (victim of qid %0d, response at edge %0d) sent at edge %0d",
+                             cmd_tid, cmd_addr, victim_qid[key], victim_announced[key], cycle),
+                   longint'(cmd_ready_edges) - longint'(victim_mark[key]), "cmd_ready");
+        victim_mark.delete(key);
+        victim_announced.delete(key);
+        victim_qid.delete(key);
+      end else begin
+        eviction_first[key] = cycle;
+      end
+    end
+
+    if (cmd_ready)
+      cmd_ready_edges++;
+  endfunction
+
+  task automatic watch_begin(input string name, input int bound, input bit responses, input bit evictions);
+    sequence_begin(name);
+    watch_name = name;
+    watch_bound = bound;
+    watch_since = cycle;
+    watch_checked = 0;
+    watch_worst = 0;
+    watch_worst_what = "none";
+    watch_breaches = 0;
+    victim_mark.delete();
+    victim_announced.delete();
+    victim_qid.delete();
+    eviction_first.delete();
+    watch_responses = responses;
+    watch_evictions = evictions;
+  endtask
+
+  task automatic watch_end(input string items, input string ready);
+    foreach (victim_mark[line]) begin
+      judge_wait($sformatf("eviction command for %h (victim of qid %0d, response at edge %0d) never sent", ADDR_W'(line),
+                           victim_qid[line], victim_announced[line]),
+                 longint'(cmd_ready_edges) - longint'(victim_mark[line]), "cmd_ready");
+    end
+    watch_responses = 0;
+    watch_evictions = 0;
+    $display("LIVENESS %s: worst wait %0d cycles with %s high over %0d %s, bound %0d, %0d over the bound; worst %s",
+             watch_name, watch_worst, ready, watch_checked, items, watch_bound, watch_breaches, watch_worst_what);
+    sequence_end();
+  endtask
+
+  // Request k of a stream. Banks go in turn, and no line repeats, so every snoop misses and
+  // every read allocates. Reads go to the full sets and evict.
+  function automatic void liveness_request(input liveness_traffic_t kind, input int index);
+    int bank = index % BANKS;
+    int step = index / BANKS;
+    case (kind)
+      TRAFFIC_SPREAD_SNOOPS:
+        void'(send(OP_SNP_DATA, 0, fresh_line(bank, step % SETS), 0, VERDICT_FILTERED));
+      TRAFFIC_SNOOPS_OFF_SET_0:
+        void'(send(step % 2 ? OP_SNP_CUR : OP_SNP_DATA, 0, fresh_line(bank, 1 + step % (SETS - 1)), 0, VERDICT_FILTERED));
+      TRAFFIC_EVICTING:
+        void'(send(OP_RD_SHARED, 1 + step % 3, fresh_line(bank, LIVENESS_FULL_SET_BASE + step % liveness_full_sets)));
+      TRAFFIC_HALF_EVICTING:
+        if (step % 2 == 0)
+          void'(send(OP_RD_SHARED, 1 + step % 3, fresh_line(bank, LIVENESS_FULL_SET_BASE + (step / 2) % liveness_full_sets)));
+        else
+          void'(send(OP_SNP_DATA, 0, fresh_line(bank, 1 + (step / 2) % (LIVENESS_FULL_SET_BASE - 1)), 0, VERDICT_FILTERED));
+      default: ;
+    endcase
+  endfunction
+
+  // A request offered in every cycle; a count of 0 runs until liveness_stop
+  task automatic liveness_traffic(input liveness_traffic_t kind, input int count);
+    /* verilator unroll_disable */
+    for (int index = 0; (count == 0 || index < count) && !liveness_stop; index++) begin
+      while (request_queue.size() >= 2)
+        @(posedge core_clk);
+      liveness_request(kind, index);
+    end
+  endtask
+
+  // Sets from LIVENESS_FULL_SET_BASE, twelve lines each of TEEs 1 to 3
+  task automatic liveness_fill(input int sets);
+    liveness_full_sets = sets;
+    /* verilator unroll_disable */
+    for (int way = 0; way < WAYS; way++)
+      for (int set_index = LIVENESS_FULL_SET_BASE; set_index < LIVENESS_FULL_SET_BASE + sets; set_index++)
+        for (int bank = 0; bank < BANKS; bank++)
+          void'(send(OP_RD_SHARED, 1 + way % 3, fresh_line(bank, set_index), 0, VERDICT_GRANT_ALLOC));
+    wait_quiet();
+  endtask
+
+  // Lines of a TEE in RUN, one per set and bank from set 0 of bank 0 on, below the full sets
+  task automatic liveness_tee_lines(input int tee, input int count);
+    int step = (LIVENESS_FULL_SET_BASE - 1) / ((count + BANKS - 1) / BANKS);
+    set_tee(tee, TEE_RUN);
+    /* verilator unroll_disable */
+    for (int index = 0; index < count; index++)
+      void'(send(index % 3 == 1 ? OP_RD_OWN : OP_RD_SHARED, tee, fresh_line(index % BANKS, (index / BANKS) * step), 0,
+                 VERDICT_GRANT_ALLOC));
+    wait_quiet();
+  endtask
+
+  // A ring write moves the TEE out of RUN while the traffic runs, and the walk must end within
+  // the bound. The traffic stops at the end of the walk, or at the first STATUS read that starts
+  // after the bound and finds the walk still running.
+  task automatic liveness_walk(input string name, input int tee, input liveness_traffic_t kind);
+    logic [ADDR_W-1:0] lines[$];
+    logic [31:0] status;
+    longint unsigned start = 0;
+    longint unsigned read_start = 0;
+    longint unsigned ended = 0;
+    longint unsigned flushes_before;
+    longint unsigned flushes_at_bound = 0;
+    longint unsigned done_cycle;
+    int bound;
+    int missing = 0;
+    bit overdue = 0;
+
+    owned_lines(tee, lines);
+    bound = walk_bound(lines.size());
+    flushes_before = flushes_seen;
+    liveness_stop = 0;
+    fork
+      liveness_traffic(kind, 0);
+      begin
+        wait_cycles(LIVENESS_WARM_UP);
+        start = cycle;
+        set_tee(tee, TEE_UNLOCKED);
+        forever begin
+          read_start = cycle;
+          reg_read(REG_STATUS, status);
+          if (!status[1] && !status[16 + tee]) begin
+            ended = cycle;
+            break;
+          end
+          if (read_start > start + longint'(bound)) begin
+            overdue = 1;
+            flushes_at_bound = flushes_seen - flushes_before;
+            break;
+          end
+          wait_cycles(16);
+        end
+        liveness_stop = 1;
+      end
+    join
+    liveness_stop = 0;
+
+    if (overdue) begin
+      fail($sformatf("%s: walk of TEE %0d still active at edge %0d, %0d cycles after the ring write at edge %0d, bound %0d; %0d of %0d flushes sent (STATUS %08x)",
+                     name, tee, read_start, read_start - start, start, bound, flushes_at_bound, lines.size(), status));
+      while (status[1] || status[16 + tee]) begin
+        if (cycle > read_start + 40000)
+          break;
+        wait_cycles(16);
+        reg_read(REG_STATUS, status);
+      end
+      if (!status[1] && !status[16 + tee])
+        ended = cycle;
+    end
+    wait_walks_done(1000, done_cycle);
+    wait_quiet();
+
+    foreach (lines[index])
+      if (!flush_sent.exists(longint'(lines[index])) || flush_sent[longint'(lines[index])] < start) begin
+        missing++;
+        if (missing == 1)
+          fail($sformatf("%s: no lock flush command for line %h of TEE %0d", name, lines[index], tee));
+      end
+    // The end is taken at the STATUS read that first finds the walk over, so it can be late by
+    // one ring access (about 200 cycles)
+    if (ended == 0)
+      $display("LIVENESS %s: walk of TEE %0d not ended %0d cycles after the ring write, bound %0d; %0d of %0d flushes",
+               name, tee, cycle - start, bound, flushes_seen - flushes_before, lines.size());
+    else
+      $display("LIVENESS %s: walk of TEE %0d ended %0d cycles after the ring write, bound %0d; %0d of %0d flushes; traffic %s",
+               name, tee, ended - start, bound, flushes_seen - flushes_before, lines.size(),
+               overdue ? $sformatf("stopped at the bound, %0d cycles after the write", read_start - start)
+                       : "ran until the walk ended");
+  endtask
+
+  task automatic liveness_response_port(input string name, input logic [15:0] pattern, input int length,
+                                        input int percent);
+    clean_start();
+    watch_begin(name, LIVENESS_RESPONSE_BOUND, 1, 0);
+    rsp_ready_pattern = pattern;
+    rsp_ready_pattern_length = length;
+    rsp_ready_percent = percent;
+    liveness_traffic(TRAFFIC_SPREAD_SNOOPS, LIVENESS_RESPONSE_REQUESTS);
+    wait_quiet();
+    rsp_ready_pattern_length = 0;
+    rsp_ready_percent = 100;
+    watch_end("responses", "rsp_ready");
+  endtask
+
+  task automatic test_liveness();
+    void'($value$plusargs("liveness_case=%d", liveness_case));
+
+    // Delayed responses against on-schedule ones at a slow response port
+    if (liveness_case == 0 || liveness_case == 1) begin
+      liveness_response_port("liveness_response_rsp_ready_10", 16'b01, 2, 100);
+      liveness_response_port("liveness_response_rsp_ready_1110", 16'b0111, 4, 100);
+      liveness_response_port("liveness_response_rsp_ready_random", '1, 0, 60);
+    end
+
+    // Eviction commands with gaps in cmd_ready
+    if (liveness_case == 0 || liveness_case == 2) begin
+      clean_start();
+      dcoh.latency_min = 0;
+      dcoh.latency_max = 8;
+      liveness_fill(4);
+      watch_begin("liveness_eviction_cmd_ready_random", LIVENESS_EVICTION_BOUND, 0, 1);
+      dcoh.ready_percent = 60;
+      liveness_traffic(TRAFFIC_EVICTING, LIVENESS_EVICTION_REQUESTS);
+      wait_quiet();
+      dcoh.ready_percent = 100;
+      watch_end("eviction commands", "cmd_ready");
+      watch_begin("liveness_eviction_cmd_ready_110", LIVENESS_EVICTION_BOUND, 0, 1);
+      dcoh.ready_pattern = 16'b011;
+      dcoh.ready_pattern_length = 3;
+      liveness_traffic(TRAFFIC_EVICTING, LIVENESS_EVICTION_REQUESTS);
+      wait_quiet();
+      dcoh.ready_pattern_length = 0;
+      watch_end("eviction commands", "cmd_ready");
+    end
+
+    // Commands with rsp_ready high in every other cycle: a lock flush under snoop misses, then
+    // eviction commands
+    if (liveness_case == 0 || liveness_case == 3) begin
+      logic [ADDR_W-1:0] corner;
+      clean_start();
+      dcoh.latency_min = 1;
+      dcoh.latency_max = 30;
+      liveness_tee_lines(LIVENESS_SNOOP_TEE, LIVENESS_SNOOP_TEE_LINES);
+      corner = '0;
+      /* verilator unroll_disable */
+      for (int way = 0; way < WAYS; way++)
+        if (entry_state[way] != STATE_I && entry_owner[way] == TEE_W'(LIVENESS_SNOOP_TEE))
+          corner = entry_addr(way);
+      sequence_begin("liveness_flush_rsp_ready_10");
+      rsp_ready_pattern = 16'b01;
+      rsp_ready_pattern_length = 2;
+      liveness_walk("liveness_flush_rsp_ready_10", LIVENESS_SNOOP_TEE, TRAFFIC_SNOOPS_OFF_SET_0);
+      rsp_ready_pattern_length = 0;
+      void'(send(OP_SNP_DATA, 0, corner, 0, VERDICT_FILTERED));
+      wait_quiet();
+      sequence_end();
+
+      clean_start();
+      dcoh.latency_min = 1;
+      dcoh.latency_max = 8;
+      liveness_fill(4);
+      watch_begin("liveness_eviction_rsp_ready_10", LIVENESS_SLOW_PORT_EVICTION_BOUND, 0, 1);
+      rsp_ready_pattern = 16'b01;
+      rsp_ready_pattern_length = 2;
+      liveness_traffic(TRAFFIC_HALF_EVICTING, LIVENESS_SLOW_PORT_REQUESTS);
+      wait_quiet();
+      rsp_ready_pattern_length = 0;
+      watch_end("eviction commands", "cmd_ready");
+    end
+
+    // Lock flush while other TEEs' evictions keep the tracker full
+    if (liveness_case == 0 || liveness_case == 4) begin
+      logic [ADDR_W-1:0] lines[$];
+      clean_start();
+      dcoh.latency_min = WORKLOAD_L;
+      dcoh.latency_max = WORKLOAD_L;
+      liveness_fill(6);
+      liveness_tee_lines(LIVENESS_FULL_TRACKER_TEE, LIVENESS_FULL_TRACKER_LINES);
+      owned_lines(LIVENESS_FULL_TRACKER_TEE, lines);
+      sequence_begin("liveness_flush_full_tracker");
+      liveness_walk("liveness_flush_full_tracker", LIVENESS_FULL_TRACKER_TEE, TRAFFIC_EVICTING);
+      probe_lines(lines, VERDICT_FILTERED);
+      sequence_end();
+    end
+  endtask
+
   // Run control
   task automatic finish_run();
     rsp_block = 0;
@@ -4930,12 +5313,13 @@ module jaipur_sfg_tb;
       "spread", "workload": cycle_limit = 40000;
       "ownership", "snoop": cycle_limit = 60000;
       "evict": cycle_limit = 120000;
-      "review": cycle_limit = 500000;
+      "review": cycle_limit = 600000;
       "contention": cycle_limit = 400000000;
       "walk": cycle_limit = 400000;
       "ring", "reset": cycle_limit = 200000;
       "random": cycle_limit = 400000;
       "release_1_1": cycle_limit = 400000;
+      "liveness": cycle_limit = 150000;
       default: abort_run($sformatf("ERROR unknown test %s", test_name));
     endcase
     test_started = 1;
@@ -5027,6 +5411,7 @@ module jaipur_sfg_tb;
       test_response_port();
       test_contention();
       test_release_1_1();
+      test_liveness();
       test_done = 1;
     end
   end
@@ -5043,6 +5428,14 @@ module jaipur_sfg_tb;
     wait (test_started);
     if (test_name == "release_1_1") begin
       test_release_1_1();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "liveness") begin
+      test_liveness();
       test_done = 1;
     end
   end

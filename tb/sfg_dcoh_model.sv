@@ -35,6 +35,8 @@ module sfg_dcoh_model
   int unsigned latency_max = 48;
   int unsigned ready_percent = 100;
   bit ready_block = 0;
+  logic [15:0] ready_pattern = '1;
+  int unsigned ready_pattern_length = 0;
   bit hold = 0;
   bit idle_noise = 1;
 
@@ -156,7 +158,9 @@ module sfg_dcoh_model
       cmp_addr_low <= idle_noise ? ADDR_LOW_W'($urandom) : '0;
     end
 
-    cmd_ready <= core_rst_n && !ready_block && ($urandom_range(99) < ready_percent);
+    // Repeating cmd_ready pattern, bit 0 first
+    cmd_ready <= core_rst_n && !ready_block && ($urandom_range(99) < ready_percent)
+                 && (ready_pattern_length == 0 || ready_pattern[cycle % ready_pattern_length]);
   end
 
 endmodule
