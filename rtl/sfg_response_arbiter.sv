@@ -1,10 +1,11 @@
 // Response arbitration into the response port register at E6.
-// An on-schedule response (issued in the cycle after its transfer) owns its E6 slot. Every
-// other response waits in its bank's queue and takes a free slot, oldest first. When more
-// responses wait than slots are known to come free, we ask the intake to hold req_ready low
-// for one cycle, which frees the E6 slot six cycles later. rsp_ready reaches only the port
-// register's load enable. A response offered while the port does not load is kept in a spare
-// register and offered again ahead of everything else.
+// While rsp_ready has been high for the uncontended window, an on-schedule response owns its E6
+// slot and the other responses wait in their banks' queues for free slots, oldest first. While
+// more of them wait than slots are known to come free, we ask the intake to hold req_ready low
+// for one cycle, which frees the E6 slot six cycles later. After rsp_ready has been low the queue
+// heads go first, so responses leave in the order in which they reached us. rsp_ready reaches
+// only the port register's load enable, and an offer that the port does not load is kept in a
+// spare register and offered again ahead of everything else.
 module sfg_response_arbiter
   import sfg_pkg::*;
 (
@@ -192,23 +193,48 @@ module sfg_response_arbiter
   assign port_took = !rsp_valid_last || rsp_ready_last;
   assign spare_valid = offered_last && !port_took;
 
-  // E6 slot for the on-schedule response, else the oldest waiting one
+  // Cycles in a row with rsp_ready high, up to the uncontended window. A request meets no
+  // contention only if rsp_ready was high from 8 cycles before its transfer, which is the 14
+  // cycles before its response is chosen here.
+  localparam int HIGH_RUN = 13;
+
+  logic [3:0] high_run;
+  logic       on_time_guard;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      high_run <= '0;
+    end else if (!rsp_ready_last) begin
+      high_run <= '0;
+    end else if (high_run != 4'(HIGH_RUN)) begin
+      high_run <= high_run + 1'b1;
+    end
+  end
+
+  assign on_time_guard = rsp_ready_last && high_run == 4'(HIGH_RUN);
+
+  // E6 slot for the on-schedule response, else the oldest waiting one. Without the guard the
+  // queue heads go first. Otherwise a request stream locked in phase with rsp_ready can bring
+  // an on-schedule response to every cycle in which we choose, and the heads never leave.
+  logic on_time_first;
+
   assign have_on_time = |(bank_valid & bank_on_time);
+  assign on_time_first = have_on_time && (on_time_guard || !(|head_valid));
   assign take = !spare_valid && (have_on_time || |head_valid);
 
   always_comb begin
     chosen = '0;
     chosen_bank = '0;
     for (int b = 0; b < BANKS; b++) begin
-      if (have_on_time ? (bank_valid[b] && bank_on_time[b]) : oldest[b]) begin
-        chosen = chosen | (have_on_time ? bank_fields[b] : head_fields[b]);
+      if (on_time_first ? (bank_valid[b] && bank_on_time[b]) : oldest[b]) begin
+        chosen = chosen | (on_time_first ? bank_fields[b] : head_fields[b]);
         chosen_bank = chosen_bank | BANK_W'(b);
       end
     end
   end
 
-  assign pop = {BANKS{take && !have_on_time}} & oldest;
-  assign push = bank_valid & ~({BANKS{take}} & bank_on_time);
+  assign pop = {BANKS{take && !on_time_first}} & oldest;
+  assign push = bank_valid & ~({BANKS{take && on_time_first}} & bank_on_time);
 
   // Spare register, loaded with every choice while it is empty
   logic [FIELDS_W-1:0] spare_fields;
