@@ -354,7 +354,6 @@ module jaipur_sfg
     .sent(cmd_sent),
     .sent_index(cmd_sent_index),
     .rsp_valid(rsp_valid),
-    .rsp_ready(rsp_ready),
     .rsp_took(rsp_took),
     .rsp_spare(rsp_spare),
     .cmd_valid(cmd_valid),
