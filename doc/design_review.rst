@@ -232,3 +232,54 @@ The review also found these sound: the 7-cycle bound, which the change
 cannot touch because a request whose bank has a request in the wait slot
 already meets contention, the absence of a deadlock, and code 7 as the only
 free code that fits the log registers.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of release 1.1's logic with repairs of four
+liveness faults at the ports, L1 to L4, which releases 1.0 and 1.1 both have
+with the same figures. In each of them every input is legal, and one
+response, command or walk waits for as long as the DCOH keeps sending. The
+fixes are in the release 2.0 text of the interface document, the
+specification and the microarchitecture document. The liveness cases named
+below run in ``test=review`` after its other sequences (or alone with
+``test=liveness``), and each reports the first breach of its bound and the
+worst wait.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A ``SNP_DATA`` miss in every cycle, spread over the banks, with ``rsp_ready`` at 1, 0. The request stream locks in phase so that every edge at which the response arbiter chooses brings an on-schedule response, and the responses of banks 0 and 2 that were delayed waited 3,000 cycles with ``rsp_ready`` high (4,499 with 1, 1, 1, 0), against the bound of 16. A host snoop left unanswered hangs the host.
+     - high
+     - An on-schedule response goes first only while ``rsp_ready`` has been high in each of the 14 cycles before the choice, which covers every request without contention. Otherwise the oldest queue head goes first.
+     - ``liveness_response_rsp_ready_10``, ``liveness_response_rsp_ready_1110`` and ``liveness_response_rsp_ready_random`` (60%), each with the bound of 16 cycles. Worst waits 5, 3 and 8 cycles, and 395, 396 and 19 on release 1.1's RTL.
+   * - L2
+     - An evicting ``RD_SHARED`` in every cycle with ``cmd_ready`` high at random in 60% of cycles, then at 1, 1, 0. The command arbiter always offered the lowest queued index, so commands of high indices waited 3,614 and 3,996 cycles with ``cmd_ready`` high, until the requests stopped, and a request to such a victim line waited in the wait slot as long.
+     - high
+     - Commands are offered in rotating index order, and an offer that the port does not load is kept and offered again. A command is sent within 26 cycles with ``cmd_ready`` high once the responses ahead of it have left.
+     - ``liveness_eviction_cmd_ready_random`` and ``liveness_eviction_cmd_ready_110``, which require each eviction command within 40 cycles with ``cmd_ready`` high of the response that names its victim. Worst waits 22 and 19 cycles, and 605 and 662 on release 1.1's RTL. The 26-cycle bound, counted as the interface counts it, has no directed check.
+   * - L3
+     - A TEE of 41 lines leaves RUN while snoop misses arrive in every cycle with ``rsp_ready`` at 1, 0. The command port loaded only with the response arbiter's spare register empty, which it never was at an edge with ``rsp_ready`` high, so no flush left in 41,700 cycles. With half of the requests evicting, eviction commands waited 4,194 to 4,230 cycles.
+     - high
+     - Each tracker entry counts the responses in the response port register or the spare register at the edge it is written, at most two, and its command waits only for them. ``rsp_ready`` no longer reaches the command register.
+     - ``liveness_flush_rsp_ready_10``, which requires the walk within 1,024 x 17 + 88 F + 300 cycles of the ring write for F flushes (21,316), then snoops a line of the TEE. The walk ended after 6,736 cycles with all 41 flushes, and on release 1.1's RTL only after the traffic stopped at the bound (28,244 cycles). ``liveness_eviction_rsp_ready_10``, bound 56 cycles, worst wait 1 cycle, and 1,615 on release 1.1's RTL.
+   * - L4
+     - A TEE of 60 lines leaves RUN while other TEEs send an evicting ``RD_SHARED`` in every cycle and the DCOH completes each command after exactly 48 cycles. The tracker granted freed entries to the lowest-numbered asking bank, and a walker pass needed an entry even to read its set, so the walker sat at set 0 of banks 2 and 3 and no flush after the first left in 15,000 cycles. A bank allocating once in 16 cycles beside three evicting banks got an entry for 3 of 250 allocations.
+     - high
+     - Reserve grants rotate over the banks, so a bank without an entry gets one within 72 cycles. A pass reads its set without an entry, and one that finds an owned way without one keeps the bank's next entry for the repeated pass, with evicting allocations of the bank answered ``RETRY`` meanwhile unless it holds two. The interface bounds the walk at 78,824 + 250 N cycles.
+     - ``liveness_flush_full_tracker``, with the bench's walk bound as in L3 (22,988 cycles), then probes every line of the TEE. The walk ended after 7,907 cycles with all 60 flushes and no line left, and on release 1.1's RTL only after the traffic stopped at the bound (29,883 cycles). A bank-share case for the rotating grant (planned).
+
+The repair was checked by these cases, which all fail on release 1.1's RTL
+with the bench of this release, and by the bench's other runs, which pass on
+it with 7-cycle latency, 1.0 requests per cycle of spread traffic and
+1.0 per cycle at 30% allocating with no ``RETRY``. The bench's bounds for the
+commands and the walk are its own. The walk bound is tighter than the
+interface's, and the eviction bound is counted from the victim's response
+rather than from the responses ahead of the command.

@@ -211,6 +211,44 @@ request of a TEE for a line while that TEE's ``EVICT`` of the line is
 unanswered. Release 1.1 answers such an evict ``FILTERED`` without a directory
 change.
 
+Release 2.0
+^^^^^^^^^^^
+
+Release 2.0 is a new layout of release 1.1's logic with repairs at the
+ports, and it keeps every rule of release 1.1 above. The physical figures in
+these notes are those of run 9 until the release 2.0 layout has its own.
+
+- A response waits at most 16 cycles in which ``rsp_ready`` is high, whatever
+  the pattern of ``rsp_ready``. In releases 1.0 and 1.1 a response can wait
+  for as long as requests keep coming while ``rsp_ready`` has gaps, so a DCOH
+  that lowers ``rsp_ready`` often should not use those releases without a
+  timeout of its own.
+- A command waits only for the responses that were on their way out when
+  its tracker entry was written, at most the first two responses transferred
+  after that edge (interface, section Ordering and sharing). Once they have
+  been transferred it is sent within 26 cycles in which ``cmd_ready`` is
+  high. The DCOH still sees a grant before any command for the granted line,
+  but an eviction command can now come before the response that names its
+  victim, which is common while ``rsp_ready`` has gaps. A DCOH that pairs
+  eviction commands with the responses that name their victims must allow
+  either to come first. In releases 1.0 and 1.1 no command
+  leaves while ``rsp_ready`` is low in every other cycle under steady
+  traffic, and a command can wait without bound while ``cmd_ready`` has gaps.
+- A lock flush that starts while no other walk is active or pending ends
+  within 78,824 + 250 N cycles of the register write that starts it, for N
+  lines of the TEE in the directory, while ``cmd_ready`` is high,
+  ``rsp_ready`` is high in at least one cycle of every two and the DCOH
+  completes each command within L = 48 cycles (interface, section Lock
+  flush). For a TEE that holds the whole directory (12,288 lines) that is
+  about 3.15 million cycles, or 3.0 ms. Software that waits for a lock can
+  time out from this. In releases 1.0 and 1.1 a walk can stall while other
+  TEEs' evictions keep the tracker full.
+- The tracker serves the banks in turn, so a bank is no longer kept at
+  ``RETRY`` by evictions in lower-numbered banks. During a lock flush an
+  allocation that must evict can get ``RETRY`` while the walker waits for the
+  last free tracker entry of its bank, and is sent again as any other
+  ``RETRY``.
+
 Port budgets
 ------------
 

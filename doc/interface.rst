@@ -7,10 +7,20 @@ the north edge, and the scan ports. This document gives what is seen at those
 ports and in the registers, which is what the testbench checks. The block's
 internal structure is in the specification.
 
-The document covers release 1.0 and release 1.1. Release 1.1 bounds the wait
+The document covers releases 1.0, 1.1 and 2.0. Release 1.1 bounds the wait
 of a request in a bank's wait slot, and changes how an ``EVICT`` that waits
-there or was parked is answered and logged. Where the two releases differ,
-the text names the release.
+there or was parked is answered and logged. Release 2.0 is a new layout of
+release 1.1's logic with four repairs at the ports. It keeps the 16-cycle
+bound of a response while ``rsp_ready`` has gaps, bounds the wait of a
+command while ``cmd_ready`` has gaps, holds a command back only for the
+responses that were on their way out when it was made, grants tracker
+entries to the banks in turn, and bounds the time of a lock flush. Releases
+1.0 and 1.1 meet none of these rules. In them a response can wait without
+bound while ``rsp_ready`` has gaps, a command can wait without bound while
+``cmd_ready`` has gaps, no command leaves while the response arbiter's spare
+register stays full (``rsp_ready`` low in every other cycle under steady
+traffic), and a lock flush can stall while other TEEs keep the tracker full.
+Where the releases differ, the text names the release.
 
 All DCOH channels are clocked by ``core_clk``. A transfer takes place on a
 rising edge of ``core_clk`` at which both ``valid`` and ``ready`` are high.
@@ -266,7 +276,7 @@ valid). A line that is pending is never in the directory.
      - hit, owner ``t``
      - ``GRANT_HIT``
      - state becomes M
-   * - ``EVICT``, in release 1.1 not repeated from the wait slot
+   * - ``EVICT``, from release 1.1 not repeated from the wait slot
      - hit, owner ``t``
      - ``GRANT_HIT``
      - entry invalidated
@@ -278,11 +288,11 @@ valid). A line that is pending is never in the directory.
      - hit, owner not ``t``
      - ``FILTERED``
      - none
-   * - ``EVICT`` replayed from the park queue, at its first lookup after the replay, release 1.1
+   * - ``EVICT`` replayed from the park queue, at its first lookup after the replay, from release 1.1
      - hit, owner not ``t``
      - ``FILTERED``, error log record (code 7)
      - none
-   * - ``EVICT`` repeated from the wait slot, release 1.1
+   * - ``EVICT`` repeated from the wait slot, from release 1.1
      - hit, any owner
      - ``FILTERED``
      - none
@@ -298,7 +308,7 @@ valid). A line that is pending is never in the directory.
      - pending
      - waits for the completion, then as above; ``RETRY`` if its bank's wait slot is taken
      - as above
-   * - ``EVICT`` not repeated from the wait slot, release 1.1
+   * - ``EVICT`` not repeated from the wait slot, from release 1.1
      - pending, command of another TEE, wait slot free
      - waits as any device request on a pending line, with an error log record as it starts to wait (code 1, or 7 if replayed from the park queue)
      - as above
@@ -337,22 +347,22 @@ TEE never held the line. The block keeps no history of earlier owners and
 cannot tell these apart. In release 1.0 such an evict is answered
 ``FILTERED`` with no log record, and so is an ``EVICT`` that finds another
 TEE's line when its lookup is repeated from the wait slot. Note that an
-ownership fault of this kind goes unlogged in release 1.0. In release 1.1 the
+ownership fault of this kind goes unlogged in release 1.0. From release 1.1 the
 parked evict is answered ``FILTERED`` and logged with code 7, TEE ``req_tee``
 and address ``req_addr``, and software can judge the record by the line's
-address. In both releases a fresh ``EVICT`` of another TEE's line is rejected
+address. In every release a fresh ``EVICT`` of another TEE's line is rejected
 and logged with code 1.
 
 For example, TEE 5 holds line X, and TEE 2, which never held X, sends an
 ``EVICT`` of X while a lock flush of TEE 2 runs. The evict is parked, and when
 it is replayed after the walk it finds X owned by TEE 5 and is answered
-``FILTERED``. Release 1.0 writes no record. Release 1.1 logs code 7 with
-TEE 2 and address X, and if X is pending for TEE 5 at the replay, it logs the
-evict with code 7 as it enters the wait slot and answers it after the
+``FILTERED``. Release 1.0 writes no record. Releases 1.1 and 2.0 log code 7 with
+TEE 2 and address X, and if X is pending for TEE 5 at the replay, they log the
+evict with code 7 as it enters the wait slot and answer it after the
 completion. The same ``EVICT`` sent outside a walk is answered ``REJECT`` and
 logged with code 1.
 
-In release 1.1 an ``EVICT`` that finds its line pending is judged at that
+From release 1.1 an ``EVICT`` that finds its line pending is judged at that
 lookup. If the pending command is for a line of its own TEE, its TEE held the
 line, and the evict waits without a record. If the command is for another
 TEE's line, that TEE held the line last, and the evict is logged as it starts
@@ -363,7 +373,7 @@ its ``REJECT``, may then name a stale evict if the line has meanwhile passed
 to another TEE. The integration notes say how a DCOH avoids sending such an
 evict.
 
-In release 1.1 an ``EVICT`` repeated from the wait slot never changes the
+From release 1.1 an ``EVICT`` repeated from the wait slot never changes the
 directory. Its first lookup found the line pending, so any entry found now was
 made by a later request, and it is answered ``FILTERED`` without a record. In
 release 1.0 such an evict that hits a line of its own TEE is answered
@@ -379,11 +389,28 @@ after that response. An allocation that must evict while its bank has no free
 tracker entry gets ``RETRY`` and changes nothing, so that no request ever
 waits in a bank for a completion.
 
+Each bank holds up to two free tracker entries for its evictions and
+flushes, and asks the tracker for more while it holds fewer. In release 2.0
+the tracker serves the asking banks in turn, starting after the bank that it
+served first the last time. A bank that holds no free entry is given one
+within 72 cycles, however the other banks load the tracker, while
+``cmd_ready`` is high, ``rsp_ready`` is high and the DCOH completes each
+command within L = 48 cycles of its transfer. In releases 1.0 and 1.1 the
+lowest-numbered asking bank is served first, so a bank's allocations can get
+``RETRY`` for as long as lower-numbered banks keep the tracker full.
+
+In release 2.0 an allocation that must evict also gets ``RETRY`` while a lock
+flush waits for the last free entry of its bank. The walker waits from the
+pass that finds a line of the walked TEE in a set of that bank while the
+bank holds no free entry, until its next pass of that set, which takes the
+entry. Meanwhile an allocation of that bank evicts only while the bank holds
+two free entries.
+
 A device request that finds its line pending moves to its bank's wait slot
 and repeats its lookup once the command has completed. While the command is
 outstanding the wait slot does not keep the set busy, so host snoops and other
 requests to the set go ahead. In release 1.0 this stays so after the
-completion. In release 1.1, from the third rising edge of ``core_clk`` after
+completion. In releases 1.1 and 2.0, from the third rising edge of ``core_clk`` after
 the completion is transferred until the wait-slot request has issued, no later
 request to its set issues. A request to that set transferred at or after that
 edge takes effect after the wait-slot request, and for one transferred earlier
@@ -418,7 +445,7 @@ is correct.
    * - Where requests meet
      - Outcome
    * - Same line, or same set
-     - Requests take effect in the order in which they were transferred, except that a device request on a pending line takes effect after the completion and a parked request when it is replayed. A response reaches the response port before the response of any later request to the same set, except where the earlier request waits in the wait slot or the park queue, which later requests may overtake. In release 1.1 a request to the set of a request in the wait slot that is transferred while the set is held for it (see the wait slot in section Outcome of a request) takes effect after it, and its response comes after that request's response. Responses of one set reach the response port in the order in which their requests take effect.
+     - Requests take effect in the order in which they were transferred, except that a device request on a pending line takes effect after the completion and a parked request when it is replayed. A response reaches the response port before the response of any later request to the same set, except where the earlier request waits in the wait slot or the park queue, which later requests may overtake. From release 1.1 a request to the set of a request in the wait slot that is transferred while the set is held for it (see the wait slot in section Outcome of a request) takes effect after it, and its response comes after that request's response. Responses of one set reach the response port in the order in which their requests take effect.
    * - Same bank, other sets
      - The order of effect is free, and so is the order of their responses.
    * - Different banks
@@ -426,13 +453,13 @@ is correct.
    * - Tracker entry
      - An index is reused only after its completion has been transferred. Which free index a command gets is free.
    * - Response port
-     - Responses of different sets leave in any order. A response waits for at most 16 cycles in which ``rsp_ready`` is high, counted from the fifth edge after the bank issues the lookup that answers it (edge ``n+6`` for a request without contention transferred at edge ``n``).
+     - Responses of different sets leave in any order. A response waits for at most 16 cycles in which ``rsp_ready`` is high, counted from the fifth edge after the bank issues the lookup that answers it (edge ``n+6`` for a request without contention transferred at edge ``n``). Release 2.0 meets this bound for any pattern of ``rsp_ready``. Releases 1.0 and 1.1 do not meet it while ``rsp_ready`` has gaps, and a response can then wait for as long as requests keep coming (with ``rsp_ready`` low in every other cycle, for example).
    * - Command port
-     - A command is sent only after every response that was registered before it has been transferred, so the DCOH sees a grant before any eviction of the granted line. Eviction commands leave in any order, also within one bank. Lock flush commands of one walk leave in set, bank and way order.
+     - A command's tracker entry is written at the fifth edge after the bank issues the lookup or walker pass that makes it (edge ``n+6`` for an eviction by a request without contention transferred at edge ``n``). In release 2.0 a command is sent only after the responses that were on their way out at that edge have been transferred. These are the response held in the response port and not transferred at that edge, and the response chosen to follow it if there is one, so they are at most the first two responses transferred after that edge. Responses registered at that edge or later never hold the command back, and an eviction command can leave before the response that names its victim. The DCOH still sees a grant before any eviction of the granted line, because a later request of the same set issues only after the grant is on its way out. Once those responses have been transferred, or from that edge if there were none, the command is sent within 26 cycles in which ``cmd_ready`` is high. In releases 1.0 and 1.1 a command is sent only in a cycle in which the response port is empty or transfers and no chosen response waits behind it, so no command leaves while ``rsp_ready`` is low in every other cycle under steady traffic, and while ``cmd_ready`` has gaps the lower tracker indices go first and a command can wait without bound. Eviction commands leave in any order, also within one bank. Lock flush commands of one walk leave in set, bank and way order.
    * - Completion port
      - ``cmp_ready`` is high whenever the core is out of reset. Completions never wait.
    * - Error log
-     - Each bank logs its records in the order in which its requests take effect, so records of one set follow that set's order and records of different sets of one bank come in either order. In release 1.1 a record written as an ``EVICT`` enters the wait slot takes the place of that lookup in the order, not of the evict's later answer. Codes 1, 2, 6 and 7 come from the bank of ``req_addr``, and codes 3 to 5 from the completion port, which logs in order. The order between sources is free.
+     - Each bank logs its records in the order in which its requests take effect, so records of one set follow that set's order and records of different sets of one bank come in either order. From release 1.1 a record written as an ``EVICT`` enters the wait slot takes the place of that lookup in the order, not of the evict's later answer. Codes 1, 2, 6 and 7 come from the bank of ``req_addr``, and codes 3 to 5 from the completion port, which logs in order. The order between sources is free.
    * - Walker against requests
      - See the lock flush below.
 
@@ -489,7 +516,7 @@ and a request without contention is never delayed by this rule. While
 ``rsp_ready`` and ``cmd_ready`` stay high from a request's transfer to its
 answer and no lock flush is active or pending, a request that is not parked
 and does not find its line pending is answered within 128 cycles of its
-transfer. In release 1.1 such a request may also wait behind a request of its
+transfer. From release 1.1 such a request may also wait behind a request of its
 bank that found its line pending (see below). The bound then runs from the
 latest of its own transfer and the answer of each request of its bank that
 waited in the wait slot while it was unanswered.
@@ -506,7 +533,7 @@ new requests leave free goes to the queue head whenever the head can issue.
 The ``RD_SHARED`` then issues only in a cycle in which the head waits for its
 set or for room, and the interface gives no bound for when that cycle comes.
 
-In release 1.1 a request that found its line pending is answered within 160
+From release 1.1 a request that found its line pending is answered within 160
 cycles of the transfer of its line's completion, while ``rsp_ready`` and
 ``cmd_ready`` stay high from that completion to its answer and no lock flush
 is active or pending. Its set is held for it as described in section Outcome
@@ -551,6 +578,20 @@ triggering write are held. For those transferred between the write frame and
 its response, holding is free. The walker never keeps a set busy while it
 waits for a tracker entry, and after 16 cycles of waiting for a bank it takes
 the bank's next cycle ahead of lookups.
+
+In release 2.0 a walk that starts while no other walk is active or pending
+ends within 78,824 + 250 N cycles of ``core_clk``, counted from the last byte
+of the request frame of the register write that starts it. N is the number
+of the TEE's valid lines in the directory when the scan begins. The bound
+holds while ``cmd_ready`` is high, ``rsp_ready`` is high in at least one
+cycle of every two and the DCOH completes each command within L = 48 cycles
+of its transfer, however other TEEs load the banks and the tracker. The end
+of the walk is seen in ``STATUS`` (walk active low and the TEE's pending bit
+clear). While the walker waits for the last free tracker entry of a bank,
+evicting allocations of that bank get ``RETRY`` (section Outcome of a
+request). Releases 1.0 and 1.1 give no such bound, and their walk can stall
+while other TEEs' evictions keep the tracker full, or while ``rsp_ready`` is
+low in every other cycle under steady traffic.
 
 Register ring
 -------------
@@ -664,7 +705,7 @@ lost and counted. Reading an empty log gives zeros.
      - TEE
      - Address
    * - 1
-     - Device request rejected for ownership, or in release 1.1 an ``EVICT`` that started to wait for a command of another TEE
+     - Device request rejected for ownership, or from release 1.1 an ``EVICT`` that started to wait for a command of another TEE
      - ``req_tee``
      - ``req_addr``
    * - 2
@@ -688,7 +729,7 @@ lost and counted. Reading an empty log gives zeros.
      - ``req_tee``
      - ``req_addr``
    * - 7
-     - Release 1.1 only. ``EVICT`` replayed from the park queue that found its line held by another TEE at its first lookup after the replay, in the directory or by a pending command. It may be stale or an ownership fault.
+     - From release 1.1. ``EVICT`` replayed from the park queue that found its line held by another TEE at its first lookup after the replay, in the directory or by a pending command. It may be stale or an ownership fault.
      - ``req_tee``
      - ``req_addr``
 

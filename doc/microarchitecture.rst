@@ -75,8 +75,10 @@ Only the ready inputs reach logic before a flop, and only the load enables of
 the two output port registers. ``rsp_ready`` and ``cmd_ready`` select whether
 their port register holds or loads, because a valid/ready output that moves
 one transfer per cycle must know in the same cycle whether its word was
-taken. The command register also takes ``rsp_ready`` into its load, for the
-ordering rule of the command port. All other logic reads the ready inputs
+taken. In releases 1.0 and 1.1 the command register also takes ``rsp_ready``
+into its load, for the ordering rule of the command port. In release 2.0 it
+does not, because each tracker entry counts the responses ahead of it from
+registered copies (see Commands). All other logic reads the ready inputs
 from their registered copies in the next cycle. The remaining input pins are
 registered as they are (the request, completion and ring pins), and the
 valid of a registered request or completion is qualified afterwards with the
@@ -108,22 +110,25 @@ order wins.
      - Three writes buffered and an operation at E4 that may add a fourth
    * - 3
      - Walker pass, after 16 cycles of waiting
-     - Set not busy and a reserved tracker entry at hand
+     - Set not busy. In release 2.0 a reserved tracker entry at hand only if
+       the last pass found an owned way without one, in releases 1.0 and 1.1
+       always
    * - 4
      - Old write, then queue head, then wait slot (release 1.0). Old write,
-       old queue head, old wait slot, queue head, then wait slot (release 1.1)
+       old queue head, old wait slot, queue head, then wait slot (from
+       release 1.1)
      - New requests issued in each of the last three cycles, and the
        candidate allowed as in rows 6 to 8
    * - 5
      - New request
      - Set not busy, no queued request of the same bank on the same set, room.
-       In release 1.1 also not the set of a ready wait-slot request
+       From release 1.1 also not the set of a ready wait-slot request
    * - 6
      - Old write
      - The oldest buffered write has waited 16 cycles
    * - 7
      - Queue head
-     - Set not busy, room. In release 1.1 also not the set of a ready
+     - Set not busy, room. From release 1.1 also not the set of a ready
        wait-slot request, and not while an old wait-slot request can issue
        and the head is not old
    * - 8
@@ -131,7 +136,7 @@ order wins.
      - Entry retired, set not busy, room
    * - 9
      - Walker pass
-     - Set not busy and a reserved tracker entry at hand
+     - As in row 3
    * - 10
      - Buffered write
      - Any write buffered
@@ -142,7 +147,7 @@ that they wait, and are old once the count reaches ``OLD_WAIT_LIMIT`` (16).
 The head's count restarts when it issues or a new head takes its place, the
 wait slot's when it issues, and the write count whenever a write leaves. An
 old write goes ahead of the queue head and the wait slot, and an old request
-needs less room (see below). In release 1.1 an old wait-slot request also goes
+needs less room (see below). From release 1.1 an old wait-slot request also goes
 ahead of a queue head that is not old. Old work never goes ahead of a new
 request except by rule 4, so it takes a cycle in which no new request can
 issue, or the fourth cycle of a run of new requests. A request that meets no bank contention
@@ -152,7 +157,7 @@ the other candidates is made beside the new request's set-busy check, and the
 new request's select comes last in front of the stage 1 registers and the SRAM
 address.
 
-The release 1.1 priority is one term in the alternative chain,
+The priority that release 1.1 added is one term in the alternative chain,
 ``head_ok && (head_old || !(wait_ok && wait_old))``, and it adds one gate
 level ahead of ``alt_head``. In a trial timing of unplaced netlists of
 ``sfg_bank`` alone, the path through ``alt_head`` grew from 9 to 10 cells and
@@ -173,11 +178,15 @@ registration of its response. These are stages 1 to 4, the E5 response
 register, the write buffer entries and the bank's queue in the response
 arbiter, 14 sets in all. A response that has left the queue for the response
 arbiter's spare register is not compared, because that register is offered
-ahead of every other response and holds back every command. No bypass is
+ahead of every other response. A later request of the set that evicts the
+granted line writes its tracker entry five edges after it issues, when the
+grant is in the port register or the spare register or already transferred,
+so its command waits for the grant (see Commands). In releases 1.0 and 1.1 a
+response in the spare register holds back every command. No bypass is
 needed, because no operation reads a set whose update has not reached the
 SRAM. A request in the wait slot holds no set while its line is pending, so
 snoops and other requests to the set go ahead of it. In release 1.0 this
-stays so once the entry has retired. In release 1.1 the set-busy checks of
+stays so once the entry has retired. From release 1.1 the set-busy checks of
 the new request and of the queue head also compare their set with the wait
 slot's set while ``wait_hold`` (``wait_valid && wait_ready``) is set, so from
 the ready flag until the wait-slot request issues no later request of its set
@@ -208,7 +217,7 @@ queue within 16 cycles. For two requests this adds up to about 2 x (16 + 4 +
 is about 103 cycles. When new requests leave cycles free the queue can hold
 four, but the free cycles then serve the queue head and the writes.
 
-The bound of 160 cycles that release 1.1 gives a request in the wait slot is
+The bound of 160 cycles that releases 1.1 and 2.0 give a request in the wait slot is
 counted from edge C, at which the completion of its line's command is
 transferred, with ``rsp_ready`` and ``cmd_ready`` high and no walker pass
 competing. Each step below is the worst case of its own rule.
@@ -284,7 +293,9 @@ for it.
    * - 1
      - Walker pass
      - Flush the lowest-numbered valid way owned by the walked TEE if a reserved
-       entry is at hand, and report whether owned ways remain
+       entry is at hand, and report whether owned ways remain. In release 2.0
+       the pass also sets ``walk_needs_entry`` if it found an owned way with
+       no entry at hand, and clears it otherwise
    * - 2
      - Undefined opcode
      - ``ERROR``, log code 2
@@ -297,20 +308,23 @@ for it.
    * - 5
      - Tracker hit
      - Snoop: ``SNOOP_HIT`` with the entry's TEE. Device request: wait slot if
-       free, else ``RETRY``. In release 1.1 an ``EVICT`` that enters the wait
+       free, else ``RETRY``. From release 1.1 an ``EVICT`` that enters the wait
        slot for an entry of another TEE is logged there, with code 7 if it is a
        parked replay and code 1 if it was not replayed (a repeat from the wait
        slot is not logged again)
    * - 6
      - Directory hit
      - As in the interface outcome table, with a write only when the entry
-       changes. In release 1.1 an ``EVICT`` repeated from the wait slot is
+       changes. From release 1.1 an ``EVICT`` repeated from the wait slot is
        answered ``FILTERED`` with no write, and a parked ``EVICT`` that hits
        another TEE's line is logged with code 7
    * - 7
      - Miss, read shared or read own
      - ``GRANT_ALLOC`` into the lowest invalid way, or into the random way with
-       an eviction when a reserved entry is at hand, else ``RETRY``
+       an eviction when a reserved entry is at hand that the walker does not
+       wait for, else ``RETRY``. In release 2.0 that means two entries while
+       ``walk_needs_entry`` is set (``evict_allowed``), in releases 1.0 and
+       1.1 any entry
    * - 8
      - Miss, other requests
      - ``FILTERED``
@@ -355,7 +369,7 @@ and reused two cycles after its retire. The slot is freed when its request
 issues again, and the request then goes through the whole lookup. A second
 device request that hits the tracker while the slot is taken gets ``RETRY``.
 
-In release 1.1 the ready flag also holds the slot's set against later
+From release 1.1 the ready flag also holds the slot's set against later
 requests (see Bank issue). The hold starts at the ready flag rather than when
 the request becomes old. Starting it later would let a later request allocate
 the line again, and a following allocation to the set could then evict it, so
@@ -402,12 +416,31 @@ entry has one 44-bit comparator and a select on its stored bank. The lookup
 address is registered at E3 from stage 2 and the result at E4.
 
 Each bank keeps two reserved entries. A bank with fewer than two asks, and
-each cycle the tracker grants the lowest free entry to the lowest-numbered
-bank that asks and the highest free entry to the highest-numbered one. A bank
-that used an entry is refilled within two cycles unless the tracker is short
-of free entries. The new entry's fields are written at E6 from the bank's E5
+each cycle the tracker grants up to two free entries. In release 2.0 the
+asking banks are taken in turn from a 2-bit turn register. The first asking
+bank in that order gets the lowest free entry and the last asking bank the
+highest when two are free, and the turn then moves to the bank after the one
+served first. A bank that keeps asking is therefore served by the fourth
+cycle in which an entry is free. The order is decoded from the register, so
+the path from the banks' requests to the grants is no deeper than with a
+fixed priority. In releases 1.0 and 1.1 the lowest free entry goes to the
+lowest-numbered asking bank and the highest to the highest-numbered one, so
+under evictions in every bank banks 2 and 3 get almost none. A bank that
+used an entry is refilled within two cycles unless the tracker is short of
+free entries. The new entry's fields are written at E6 from the bank's E5
 registers. An entry only ever takes data from the bank that reserved it, so
 the write select is the stored bank and not a decode of four indices.
+
+The interface's refill bound of 72 cycles for a bank that holds no reserved
+entry, with ``cmd_ready`` and ``rsp_ready`` high and completions within
+L = 48, is counted from that moment (edge 0). The other banks then hold at
+most six reserved entries and one of the bank's own may be in transit, so at
+least 17 of the 24 entries are free or pending. By the turn order the bank
+is served by its fourth grant cycle, so by the seventh entry to come free.
+At most 13 new entries can be queued ahead of the pending ones meanwhile,
+and the command port sends one command a cycle, so seven older ones are
+sent by edge 22, complete by edge 70 and retire at edge 71, and the entry is
+granted and counted at edge 72.
 
 A completion is registered at its port and checked in the next cycle. It is
 known when its entry is sent, or when the command port transfers that entry in
@@ -447,27 +480,80 @@ per request. That bubble reaches E6 eight cycles after the request. So with
 ``rsp_ready`` high a response waits about nine cycles at most in the queue,
 within the interface's limit of 16.
 
+With gaps in ``rsp_ready`` the made slots do not help, because they can fall
+on edges at which the spare register is offered again. In releases 1.0 and
+1.1 an on-schedule response always takes its slot, so with ``rsp_ready`` low
+in every other cycle a request stream locked in that phase brings an
+on-schedule response to every edge at which the arbiter can choose, and a
+queue head waits for as long as the stream lasts. Release 2.0 gives the
+on-schedule response its slot only while ``rsp_ready`` has been high in each
+of the 14 cycles before the choice (edges ``n-8`` to ``n+5`` for a request
+transferred at edge ``n``), which a 4-bit count of cycles in a row with the
+registered ``rsp_ready`` high shows. Every request that meets no contention
+has ``rsp_ready`` high over that window, so it keeps its 7 cycles. Otherwise
+the oldest queue head goes first and the on-schedule response enters its
+bank's queue, so responses leave in the order in which they reached the
+arbiter. An on-schedule response still takes its slot when no head waits.
+The 16-cycle limit under gaps is not derived. Over about 700 runs of
+periodic and random ``rsp_ready`` patterns the longest wait measured was 12
+cycles with ``rsp_ready`` high, counted as the interface counts it. The
+count and the select add about 137 cells to the response arbiter (the module
+synthesized alone).
+
 Commands
 --------
 
-Each cycle the command arbiter registers an offer, the lowest-numbered queued
-tracker entry other than the one offered in that cycle and the one loaded at
-the last edge. The command port register loads the offer only in a cycle in
-which the response port register is empty or transfers and the spare
-response register is empty, so every response registered before the command
-has been transferred before the command can be. Responses registered in the
-same cycle as the command are not before it. The tracker and the walker learn
-of a load in the next cycle, from the registered ready inputs and the port
-register's own index, and the arbiter leaves that entry out of its choice in
-that cycle. A queued entry therefore reaches the port register two cycles
-after it is queued at the earliest.
+In release 2.0 each tracker entry counts the responses that must leave before
+its command. In the cycle after the entry is written and queued at E6, it
+takes the number of responses that were in the response port register and not
+transferred at that edge, or in the response arbiter's spare register, 0 to 2,
+from registered copies of the port state. Every later response transfer takes
+one off, and the entry is ready at 0. Responses registered at E6 or later are
+never counted. In releases 1.0 and 1.1 the command port register loads only in
+a cycle in which the response port register is empty or transfers and the
+spare register is empty, so with ``rsp_ready`` low in every other cycle under
+steady traffic the spare register is full at every edge at which the port
+transfers and no command loads at all.
+
+Each cycle the command arbiter registers an offer, the first ready entry
+after the current offer in index order, wrapping round, other than the
+current offer and the entry loaded at the last edge. The offer register
+holds only an index, and the command's fields are read from the tracker
+entry behind it. The command port register loads the current offer whenever
+it is free. An offer that the port did not load is kept in a 5-bit spare
+index and offered again until it loads, and the rotation goes on from it.
+The tracker and the walker learn of a load in the next cycle, from the
+registered ready inputs and the port register's own index. A queued entry
+therefore reaches the port register two cycles after it is queued at the
+earliest. In releases 1.0 and 1.1 the offer is always the lowest-numbered
+queued entry and an offer that was not loaded is replaced by a new choice,
+so while the queue never empties a high index waits behind every lower one
+queued after it. The low indices, which the tracker grants first, come back
+soonest.
+
+Once the responses ahead of it have been transferred, or from the edge its
+entry was written if there were none, a command is sent within 26 cycles with
+``cmd_ready`` high. The offer never skips a ready entry, so at most 24
+commands go first, the one already in the port register and at most one from
+each other entry. When the port is empty up to two more cycles pass before the
+command reaches the port register, and a lone command already takes three
+such cycles. Over about 700 runs with random and periodic ``cmd_ready`` the
+longest wait measured was 25 cycles. The counts, the rotation and the spare
+index add about 139 cells to the command arbiter (the module synthesized
+alone).
+
+Eviction commands leave in any order, also within one bank or one set. An
+eviction command can leave before the response that names its victim,
+because that response is registered at the same edge as the entry or later.
+With gaps in ``rsp_ready`` this is common.
 
 The R2 case of the design review (a grant waiting at the port while a later
 request of the same set evicts the granted line) is covered by this rule
-together with the set-busy scoreboard, which keeps the later request from
-issuing until the grant has left the bank's queue for the port register or
-the spare register. A grant in the spare register holds back every command
-until it has been registered at the port.
+together with the set-busy scoreboard. The scoreboard keeps the later request
+from issuing until the grant has left the bank's queue for the port register
+or the spare register, and the later request writes its entry five edges after
+it issues, so the grant is counted ahead of the eviction unless it has
+already been transferred.
 
 Flush commands of one walk leave in set, bank and way order because the
 walker has at most one flush outstanding and waits until it is in the command
@@ -560,11 +646,47 @@ Walker
 A pass reads the whole set and flushes only the lowest-numbered owned way,
 using one of the bank's reserved entries. A pass takes about six cycles, so a
 walk of a TEE that owns nothing takes about 6,200 cycles, plus about eight
-cycles for each flushed line. The walker offers a pass only while its bank
-has a reserved entry, so it never holds a set waiting for one. After the last
-place the TEE's pending bit clears, unless a flush start of the same TEE came
-during the walk, in which case it stays set and the TEE is walked again.
-Host snoops are never held, and a parity error does not stop a pass.
+cycles for each flushed line. After the last place the TEE's pending bit
+clears, unless a flush start of the same TEE came during the walk, in which
+case it stays set and the TEE is walked again. Host snoops are never held,
+and a parity error does not stop a pass.
+
+In release 2.0 a pass reads its set without a reserved entry
+(``walk_ok = walk_valid && (reserve_count != 0 || !walk_needs_entry) &&
+!set_busy``). A pass that finds an owned way with no entry at hand sets the
+bank's ``walk_needs_entry`` at E5, and every pass sets or clears it, so it
+is clear before the walker moves on. While it is set, the next pass waits for
+an entry and an evicting allocation needs two (``evict_allowed = reserve_count
+> walk_needs_entry``), so the entry that the bank gets next stays for the pass
+and is still there at its E5. Without the flag an eviction issued just ahead
+of the pass takes the entry at E5 and the pass runs again without a flush. In
+releases 1.0 and 1.1 the walker offers a pass only while its bank has a
+reserved entry, and with the fixed grant order a bank that other TEEs'
+evictions keep empty never meets ``walk_ok``, so the 16-cycle priority never
+applies. In every release the walker never holds a set while it waits for an
+entry. The flag and the compare add about 68 cells to each bank, and the turn
+order takes about 18 cells off the tracker (each module synthesized alone).
+
+The interface's walk bound is the sum of the steps below after the drain,
+77,824 + (208 + Dq) N cycles for N lines, with 1,000 cycles added for the
+register write to reach the core and for the drain. Each step is a worst case
+of its own rule, so the sum is loose.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Each place. From 16 cycles after the walker reaches it, the pass takes the bank's first cycle with the set free and no forced write due. The set frees within 50 cycles (one operation in flight reaches E5 and its write leaves within the 45 cycles of the wait-slot derivation), and forced writes take at most 4 more, so the pass issues within 70 cycles and takes 6 more
+     - 76 a place, 77,824 for the 1,024 places
+   * - Each flushed line. The pass that finds it without an entry (70), the wait until the retried pass issues, within 131 cycles of the failed one because the entry comes within 72 cycles of the failed pass's E5 (see Tracker), the flushing pass (7), and the wait in the Flush state until the flush is in the command port register (Dq, the longest wait of a queued command for the port register)
+     - 208 + Dq a line
+
+With ``rsp_ready`` high in one cycle of two, Dq is at most about 30 cycles, and
+the interface takes 250 cycles a line for 208 + Dq with a margin. Measured
+with 60 lines, an evicting request in every cycle from other TEEs and every
+command completed 48 cycles after its transfer, the walk took 7,727 cycles
+after the drain (6,324 without traffic).
 
 Reset and clock gating
 ----------------------

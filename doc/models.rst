@@ -379,6 +379,11 @@ are not covered.
   sooner than the refill path allows, which only adds behaviours.
 - The tracker entry is written at E5 in the model and at E6 in the RTL. The
   set-busy scoreboard keeps every later lookup of the set behind both.
+- The walker pass and the reserve grant of release 2.0. The pipeline model
+  has one bank and offers a pass only with a reserved entry at hand, as
+  releases 1.0 and 1.1 do, so the rotating grant, the pass that reads its set
+  without an entry and the ``RETRY`` of an eviction that would take the
+  walker's entry are not modelled.
 - Fairness beyond old work. The liveness check asks that the quiescent state
   can be reached. Only the bounded-wait check asks that work is served while
   others keep arriving, and only once the work is old.

@@ -21,6 +21,13 @@ document, which this specification does not repeat. Here we describe the
 structure behind them, the physical design and the budgets, with the
 derivation of each size.
 
+Release 1.1 changed the wait slot and the logging of ``EVICT`` requests.
+Release 2.0 is a new layout of release 1.1's logic with four repairs to the
+arbiters, the tracker and the banks. They bound the wait of a response or a
+command while ``rsp_ready`` or ``cmd_ready`` has gaps, and the time of a lock
+flush however other TEEs load the tracker. Where the releases differ, the
+text names the release.
+
 Units
 -----
 
@@ -140,7 +147,7 @@ lookup.
 
 In release 1.0 the queue head goes ahead of the wait-slot request whenever
 both can issue, so a stream that keeps the bank queue full can hold a
-request in the wait slot without bound. Release 1.1 adds two rules. An old
+request in the wait slot without bound. From release 1.1 two rules apply. An old
 wait-slot request goes ahead of a queue head that is not old, while an old
 queue head still goes first. Once the wait-slot request's line has completed,
 its set counts as busy for new requests and queue heads until it issues, so
@@ -157,9 +164,13 @@ Three rules keep requests to one set in order without bypasses.
    ``s`` is between its issue and the end of its write, and until the
    earlier response has left its bank's response queue for the response port
    register or the arbiter's spare register, which is offered ahead of every
-   other response and holds back every command. The first part
-   removes the stale read of a read-modify-write. The second keeps a later
-   snoop from being answered ahead of a delayed grant on the same line.
+   other response. The first part removes the stale read of a
+   read-modify-write. The second keeps a later snoop from being answered
+   ahead of a delayed grant on the same line. It also keeps an eviction of
+   the granted line behind the grant, because a command waits for a response
+   that is in either register when its tracker entry is written (section
+   Responses and commands). In releases 1.0 and 1.1 a response in the spare
+   register holds back every command.
 2. The tracker is checked at lookup time (E3 to E4), not at intake, so an
    eviction decided by an earlier request to the same set is already in it.
    A host snoop that hits the tracker is answered at once as a snoop hit with
@@ -172,14 +183,21 @@ Three rules keep requests to one set in order without bypasses.
    A device request that finds the line pending while the slot is taken gets
    ``RETRY``.
 3. Each bank keeps two free tracker entries in hand, refilled from the centre
-   column within two cycles, so evictions in consecutive cycles never wait
-   for an insert slot. An allocation that must evict while its bank has no
-   entry in hand gets ``RETRY`` and changes nothing.
+   column within two cycles while the tracker has free entries, so
+   evictions in consecutive cycles never wait for an insert slot. An
+   allocation that must evict while its bank has no entry in hand gets
+   ``RETRY`` and changes nothing. In release 2.0 the tracker serves the
+   asking banks in turn, so a bank that holds no entry gets one within 72
+   cycles however the other banks load the tracker, with ``cmd_ready`` and
+   ``rsp_ready`` high and completions within L = 48 cycles (the
+   microarchitecture document gives the derivation). Releases 1.0 and 1.1
+   serve the lowest-numbered asking bank first, so a bank can go without an
+   entry for as long as lower banks keep the tracker full.
 
 With these rules no request holds a set or a bank pipeline while it waits for
 a completion, and the DCOH can hold write-backs behind snoop answers without
-a deadlock. The set hold of release 1.1 begins only after the completion, so
-it keeps this property.
+a deadlock. The set hold that release 1.1 added begins only after the
+completion, so it keeps this property.
 
 Responses and commands
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -197,9 +215,29 @@ cycles therefore makes the intake lower ``req_ready`` for one cycle, which
 leaves an E6 slot free six cycles later. A response waits at most 16 cycles in
 which ``rsp_ready`` is high.
 
-A command waits until every response registered before it has been
-transferred, so the DCOH sees a grant before any eviction of the granted line.
-Responses and completions wait on no other channel.
+In release 2.0 an on-schedule response owns its slot only while ``rsp_ready``
+has been high in each of the 14 cycles before the choice, which covers every
+request that meets no contention. For 14 cycles after a cycle with
+``rsp_ready`` low the oldest delayed response goes first, and responses leave
+in the order in which they reached the arbiter. In releases 1.0 and 1.1 an on-schedule response
+always goes first. With ``rsp_ready`` low in every other cycle, the request
+stream locks in phase so that every edge at which the arbiter can choose
+brings an on-schedule response, and a delayed response waits for as long as
+the traffic lasts.
+
+In release 2.0 a command waits only for the responses that were in the
+response port register, not yet transferred, or in the arbiter's spare
+register at the edge at which its tracker entry was written (E6 of the lookup
+or walker pass that made it). At most two responses are ahead of a command,
+and later responses never hold it back. With rule 1 of section Ordering this
+is enough for the DCOH to see a grant before any eviction of the granted line.
+Commands are offered in rotating tracker index order, so once the responses
+ahead of it have left, a command is sent within 26 cycles in which
+``cmd_ready`` is high. In releases 1.0 and 1.1 the command port register loads
+only while the response port is empty or transfers and the spare register is
+empty, so a command also waits for responses registered after it, and the
+lowest queued index always goes first. Responses and completions wait on no
+other channel.
 
 Lock flush
 ^^^^^^^^^^
@@ -216,6 +254,16 @@ invalidating write. After 16 cycles of waiting for a bank the walker takes
 that bank's next cycle ahead of lookups, so traffic of other TEEs cannot stop
 a flush. The walker never keeps a set busy while it waits for a tracker entry.
 
+In release 2.0 a pass reads its set without a tracker entry. A pass that
+finds an owned way while its bank holds no entry makes the bank keep the
+next entry it gets for the walker's repeated pass, and evicting allocations
+of the bank get ``RETRY`` meanwhile unless the bank holds two. With the
+rotating grant of rule 3 of section Ordering that entry comes within 72
+cycles, so the priority after 16 cycles of waiting takes effect however
+other TEEs load the tracker, and the interface bounds the whole walk. In
+releases 1.0 and 1.1 a pass needs an entry even to read its set, and a bank
+that other TEEs' evictions keep without one stops the walk.
+
 A lock or run exit seen during a walk sets that TEE's pending bit. Parked
 requests replay in order only when no walk is active and no pending bit is
 set, so a replayed request never allocates in a set that a walk of its own
@@ -224,10 +272,10 @@ TEE has already read.
 A replayed ``EVICT`` that finds its line held by another TEE may be stale,
 because the walk flushed the line and another TEE took it, or its TEE may
 never have held the line. The block keeps no history of owners, so it answers
-such an evict ``FILTERED`` in both releases. Release 1.0 writes no record.
-Release 1.1 logs it with code 7, and also logs an ``EVICT`` that finds its
-line pending for another TEE as it enters the wait slot (code 1, or 7 if
-replayed). In release 1.1 an ``EVICT`` repeated from the wait slot never
+such an evict ``FILTERED`` in every release. Release 1.0 writes no record.
+From release 1.1 it is logged with code 7, and an ``EVICT`` that finds its
+line pending for another TEE is logged as it enters the wait slot (code 1,
+or 7 if replayed). From release 1.1 an ``EVICT`` repeated from the wait slot never
 writes the directory, since any entry that it finds was made by a later
 request.
 
