@@ -132,6 +132,7 @@ module sfg_tracker
   // the requests from the banks pass no more gates than with a fixed priority.
   logic [BANK_W-1:0]            turn;
   logic [BANKS-1:0][BANKS-1:0]  ahead;
+  logic [BANKS-1:0][BANKS-1:0]  behind;
   logic [BANKS-1:0] ask_low;
   logic [BANKS-1:0] ask_high;
   logic [TID_W-1:0] low_index;
@@ -139,12 +140,11 @@ module sfg_tracker
   logic             low_found;
   logic             two_free;
 
-  // ahead[b][a]: bank a comes before bank b in this cycle's order
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      for (int a = 0; a < BANKS; a++) begin
-        ahead[b][a] = BANK_W'(a - turn) < BANK_W'(b - turn);
-      end
+  // ahead[b][a]: bank a comes before bank b in this cycle's order, behind[b][a]: after it
+  for (genvar b = 0; b < BANKS; b++) begin : g_order
+    for (genvar a = 0; a < BANKS; a++) begin : g_other
+      assign ahead[b][a] = BANK_W'(a - turn) < BANK_W'(b - turn);
+      assign behind[b][a] = BANK_W'(b - turn) < BANK_W'(a - turn);
     end
   end
 
@@ -166,12 +166,7 @@ module sfg_tracker
     two_free = low_found && high_index != low_index;
     for (int b = 0; b < BANKS; b++) begin
       ask_low[b] = reserve_request[b] && !(|(reserve_request & ahead[b]));
-      ask_high[b] = reserve_request[b] && !ask_low[b];
-      for (int a = 0; a < BANKS; a++) begin
-        if (ahead[a][b] && reserve_request[a]) begin
-          ask_high[b] = 1'b0;
-        end
-      end
+      ask_high[b] = reserve_request[b] && !ask_low[b] && !(|(reserve_request & behind[b]));
     end
   end
 
