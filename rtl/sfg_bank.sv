@@ -242,7 +242,15 @@ module sfg_bank
   // set, new or queued, until it issues. Otherwise a stream to that set could take every cycle
   // in which the set comes free, or allocate and evict its line again.
   assign wait_hold = wait_valid && wait_ready;
-  assign new_ok = new_valid && !new_conflict && response_room
+
+  // Old work that waits for room also holds new requests back, so that the responses drain
+  // and the room comes. Otherwise, with rsp_ready low in every other cycle, each cycle with
+  // room can go to a new request, and a stream that never fills the queue keeps the old work
+  // waiting for as long as it lasts.
+  logic old_blocked;
+
+  assign old_blocked = (head_valid && head_old || wait_hold && wait_old) && !old_room;
+  assign new_ok = new_valid && !new_conflict && response_room && !old_blocked
                   && !set_busy(new_line[SET_W-1:0], busy_valid, busy_set)
                   && !(wait_hold && new_line[SET_W-1:0] == wait_set);
   assign head_ok = head_valid && (late_room || (head_old && old_room))
