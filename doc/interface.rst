@@ -512,8 +512,13 @@ no new request of the bank can issue, or the cycle after three new requests of
 the bank issued in a row. A cycle in which a full write buffer forces its
 write does not break such a row. A new request delayed this way follows three
 requests to its bank in the four cycles before it, so it meets contention,
-and a request without contention is never delayed by this rule. While
-``rsp_ready`` and ``cmd_ready`` stay high from a request's transfer to its
+and a request without contention is never delayed by this rule. In release
+2.0, while such old work waits for room in its bank's response queue, new
+requests of its bank wait as well, so the queue drains and the old work
+issues next. In releases 1.0 and 1.1 new requests go on issuing, and with
+``rsp_ready`` low in every other cycle a stream of new requests to other sets
+can hold a queued request, a host snoop among them, for as long as it lasts.
+While ``rsp_ready`` and ``cmd_ready`` stay high from a request's transfer to its
 answer and no lock flush is active or pending, a request that is not parked
 and does not find its line pending is answered within 128 cycles of its
 transfer. From release 1.1 such a request may also wait behind a request of its

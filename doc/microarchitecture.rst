@@ -150,7 +150,14 @@ old write goes ahead of the queue head and the wait slot, and an old request
 needs less room (see below). From release 1.1 an old wait-slot request also goes
 ahead of a queue head that is not old. Old work never goes ahead of a new
 request except by rule 4, so it takes a cycle in which no new request can
-issue, or the fourth cycle of a run of new requests. A request that meets no bank contention
+issue, or the fourth cycle of a run of new requests. In release 2.0 an old
+queue head or an old ready wait-slot request that lacks room also keeps new
+requests from issuing (``old_blocked``), so that the responses in flight
+drain and the room comes. Without it, with ``rsp_ready`` low in every other
+cycle, the few cycles with room went to new requests, and a stream of at
+most two new requests in four cycles to other sets kept a queued snoop
+waiting for as long as the stream lasted (31,996 cycles in a directed case,
+59 with the change). A request that meets no bank contention
 as the interface defines it never loses to rule 4, because at most two
 requests of its bank can arrive in the four cycles before it. The choice among
 the other candidates is made beside the new request's set-busy check, and the

@@ -137,7 +137,10 @@ cycles in which they wait, and after 16 they are old. Old work takes the
 bank's next cycle in which neither a new request nor a forced write issues,
 or the cycle after three new requests in a row (a forced write between them
 keeps the count), and an old request counts
-only delayed responses against the room in its bank's response queue. A new
+only delayed responses against the room in its bank's response queue. In
+release 2.0 new requests also wait while old work waits for that room, so
+that a stream of new requests cannot take every cycle with room while
+``rsp_ready`` has gaps. A new
 request that loses to old work follows three requests to its bank in four
 cycles, so it already meets contention. Without the counts, a stream of new
 requests to one bank would hold a queued request for as long as it lasts,
