@@ -4891,19 +4891,17 @@ module jaipur_sfg_tb;
   // transferred at edge n
   localparam int LIVENESS_RESPONSE_BOUND = RESPONSE_WAIT_LIMIT;
 
-  // Command port rule, eviction commands: cycles with cmd_ready high after the transfer of the
-  // response that names the victim. Up to 16 go to the responses registered before the command
-  // and 24 to the commands queued ahead of it.
-  localparam int LIVENESS_EVICTION_BOUND = 40;
+  // Command port rule, eviction commands: cycles with cmd_ready high from the transfer of the
+  // response that names the victim to the transfer of its command. The responses that the
+  // command may wait for were registered before that response, so they are out by then.
+  localparam int LIVENESS_EVICTION_BOUND = 26;
 
-  // The same rule with rsp_ready high in every other cycle, where the responses ahead take 2 x 16
-  localparam int LIVENESS_SLOW_PORT_EVICTION_BOUND = 56;
+  // Lock flush rule, from the register write, for N valid lines of the TEE when the scan begins
+  localparam int LIVENESS_WALK_BASE = 78824;
+  localparam int LIVENESS_WALK_PER_LINE = 250;
 
-  // Lock flush rule: each of the 1,024 passes waits at most 16 cycles for its bank, each flush
-  // at most L + 40 cycles for a tracker entry, and 300 cycles go to the drain
-  localparam int LIVENESS_WALK_PASS = WALKER_BANK_WAIT + 1;
-  localparam int LIVENESS_WALK_ENTRY = WORKLOAD_L + 40;
-  localparam int LIVENESS_WALK_DRAIN = 300;
+  // Tracker grant rule: a bank without a reserved entry gets one within this many cycles
+  localparam int LIVENESS_REFILL_BOUND = 72;
 
   // Stimulus
   localparam int LIVENESS_FULL_SET_BASE = 240;
@@ -4915,6 +4913,10 @@ module jaipur_sfg_tb;
   localparam int LIVENESS_SNOOP_TEE_LINES = 41;
   localparam int LIVENESS_FULL_TRACKER_TEE = 9;
   localparam int LIVENESS_FULL_TRACKER_LINES = 60;
+  localparam int LIVENESS_HELD_REQUESTS = 32;
+  localparam int LIVENESS_SHARE_CYCLES = 4000;
+  localparam int LIVENESS_SHARE_SLOW_PERIOD = 16;
+  localparam int LIVENESS_SHARE_FAST_PERIOD = 6;
 
   typedef enum int {
     TRAFFIC_SPREAD_SNOOPS, TRAFFIC_SNOOPS_OFF_SET_0, TRAFFIC_EVICTING, TRAFFIC_HALF_EVICTING
@@ -4941,8 +4943,15 @@ module jaipur_sfg_tb;
   string watch_worst_what = "none";
   int watch_breaches = 0;
 
-  function automatic int walk_bound(input int flushes);
-    return SETS * BANKS * LIVENESS_WALK_PASS + flushes * LIVENESS_WALK_ENTRY + LIVENESS_WALK_DRAIN;
+  // Allocation answers per bank, fed by the cycle monitor
+  bit share_watch = 0;
+  int share_granted [BANKS];
+  int share_retried [BANKS];
+  int share_run [BANKS];
+  int share_longest [BANKS];
+
+  function automatic int walk_bound(input int lines);
+    return LIVENESS_WALK_BASE + lines * LIVENESS_WALK_PER_LINE;
   endfunction
 
   function automatic void judge_wait(input string what, input longint waited, input string ready);
@@ -4956,6 +4965,19 @@ module jaipur_sfg_tb;
       watch_breaches++;
       if (watch_breaches == 1)
         fail($sformatf("%s: %s, waited %0d cycles with %s high, bound %0d", watch_name, what, figure, ready, watch_bound));
+    end
+  endfunction
+
+  function automatic void watch_share(input logic [QID_W-1:0] qid, input logic [VERDICT_W-1:0] verdict);
+    int bank = bank_of(qid_addr[qid]);
+    if (verdict == VERDICT_RETRY) begin
+      share_retried[bank]++;
+      share_run[bank]++;
+      if (share_run[bank] > share_longest[bank])
+        share_longest[bank] = share_run[bank];
+    end else begin
+      share_granted[bank]++;
+      share_run[bank] = 0;
     end
   endfunction
 
@@ -4999,6 +5021,10 @@ module jaipur_sfg_tb;
         eviction_first[key] = cycle;
       end
     end
+
+    // Allocation answers in a row per bank
+    if (rsp_transfer && share_watch && qid_time[rsp_qid] >= watch_since && qid_op[rsp_qid] == OP_RD_SHARED)
+      watch_share(rsp_qid, rsp_verdict);
 
     if (cmd_ready)
       cmd_ready_edges++;
@@ -5089,11 +5115,14 @@ module jaipur_sfg_tb;
 
   // A ring write moves the TEE out of RUN while the traffic runs, and the walk must end within
   // the bound. The traffic stops at the end of the walk, or at the first STATUS read that starts
-  // after the bound and finds the walk still running.
+  // more than the bound after the write's answer and finds the walk still running. A breach is
+  // taken from the write's answer and a pass from the write's frame start, so that neither
+  // depends on how long the ring access takes.
   task automatic liveness_walk(input string name, input int tee, input liveness_traffic_t kind);
     logic [ADDR_W-1:0] lines[$];
     logic [31:0] status;
     longint unsigned start = 0;
+    longint unsigned written = 0;
     longint unsigned read_start = 0;
     longint unsigned ended = 0;
     longint unsigned flushes_before;
@@ -5113,6 +5142,7 @@ module jaipur_sfg_tb;
         wait_cycles(LIVENESS_WARM_UP);
         start = cycle;
         set_tee(tee, TEE_UNLOCKED);
+        written = cycle;
         forever begin
           read_start = cycle;
           reg_read(REG_STATUS, status);
@@ -5120,7 +5150,7 @@ module jaipur_sfg_tb;
             ended = cycle;
             break;
           end
-          if (read_start > start + longint'(bound)) begin
+          if (read_start > written + longint'(bound)) begin
             overdue = 1;
             flushes_at_bound = flushes_seen - flushes_before;
             break;
@@ -5133,8 +5163,8 @@ module jaipur_sfg_tb;
     liveness_stop = 0;
 
     if (overdue) begin
-      fail($sformatf("%s: walk of TEE %0d still active at edge %0d, %0d cycles after the ring write at edge %0d, bound %0d; %0d of %0d flushes sent (STATUS %08x)",
-                     name, tee, read_start, read_start - start, start, bound, flushes_at_bound, lines.size(), status));
+      fail($sformatf("%s: walk of TEE %0d still active at edge %0d, %0d cycles after the ring write's answer at edge %0d, bound %0d; %0d of %0d flushes sent (STATUS %08x)",
+                     name, tee, read_start, read_start - written, written, bound, flushes_at_bound, lines.size(), status));
       while (status[1] || status[16 + tee]) begin
         if (cycle > read_start + 40000)
           break;
@@ -5143,6 +5173,9 @@ module jaipur_sfg_tb;
       end
       if (!status[1] && !status[16 + tee])
         ended = cycle;
+    end else if (ended - start > longint'(bound)) begin
+      fail($sformatf("%s: walk of TEE %0d ended %0d cycles after the ring write, bound %0d", name, tee, ended - start,
+                     bound));
     end
     wait_walks_done(1000, done_cycle);
     wait_quiet();
@@ -5156,12 +5189,12 @@ module jaipur_sfg_tb;
     // The end is taken at the STATUS read that first finds the walk over, so it can be late by
     // one ring access (about 200 cycles)
     if (ended == 0)
-      $display("LIVENESS %s: walk of TEE %0d not ended %0d cycles after the ring write, bound %0d; %0d of %0d flushes",
-               name, tee, cycle - start, bound, flushes_seen - flushes_before, lines.size());
+      $display("LIVENESS %s: walk of TEE %0d not ended %0d cycles after the ring write, bound %0d (N = %0d); %0d of %0d flushes",
+               name, tee, cycle - start, bound, lines.size(), flushes_seen - flushes_before, lines.size());
     else
-      $display("LIVENESS %s: walk of TEE %0d ended %0d cycles after the ring write, bound %0d; %0d of %0d flushes; traffic %s",
-               name, tee, ended - start, bound, flushes_seen - flushes_before, lines.size(),
-               overdue ? $sformatf("stopped at the bound, %0d cycles after the write", read_start - start)
+      $display("LIVENESS %s: walk of TEE %0d ended %0d cycles after the ring write, bound %0d (N = %0d); %0d of %0d flushes; traffic %s",
+               name, tee, ended - start, bound, lines.size(), flushes_seen - flushes_before, lines.size(),
+               overdue ? $sformatf("stopped past the bound, %0d cycles after the write", read_start - start)
                        : "ran until the walk ended");
   endtask
 
@@ -5177,6 +5210,65 @@ module jaipur_sfg_tb;
     rsp_ready_pattern_length = 0;
     rsp_ready_percent = 100;
     watch_end("responses", "rsp_ready");
+  endtask
+
+  // Evicting allocations, each bank at its own period and phase, at most one a cycle. Where two
+  // banks fall on one cycle, the higher-numbered bank sends and the other skips its turn.
+  int share_period [BANKS];
+  int share_phase [BANKS];
+
+  task automatic liveness_share_traffic(input int cycles);
+    int sent [BANKS];
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < BANKS; bank++)
+      sent[bank] = 0;
+    /* verilator unroll_disable */
+    for (int step = 0; step < cycles; step++) begin
+      @(posedge core_clk);
+      /* verilator unroll_disable */
+      for (int bank = BANKS - 1; bank >= 0; bank--)
+        if (step % share_period[bank] == share_phase[bank]) begin
+          void'(send(OP_RD_SHARED, 1 + sent[bank] % 3,
+                     fresh_line(bank, LIVENESS_FULL_SET_BASE + (sent[bank] / 3) % liveness_full_sets)));
+          sent[bank]++;
+          break;
+        end
+    end
+  endtask
+
+  // A bank without a reserved entry gets one within the refill bound, so allocations spaced
+  // period cycles apart meet at most bound / period + 1 RETRY answers in a row
+  task automatic liveness_tracker_share(input string name);
+    int limit;
+    clean_start();
+    dcoh.latency_min = WORKLOAD_L;
+    dcoh.latency_max = WORKLOAD_L;
+    liveness_fill(4);
+    completion_latency = WORKLOAD_L;
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < BANKS; bank++) begin
+      share_granted[bank] = 0;
+      share_retried[bank] = 0;
+      share_run[bank] = 0;
+      share_longest[bank] = 0;
+    end
+    watch_begin(name, LIVENESS_EVICTION_BOUND, 0, 1);
+    share_watch = 1;
+    liveness_share_traffic(LIVENESS_SHARE_CYCLES);
+    wait_quiet();
+    share_watch = 0;
+    completion_latency = -1;
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < BANKS; bank++) begin
+      limit = LIVENESS_REFILL_BOUND / share_period[bank] + 1;
+      $display("LIVENESS %s: bank %0d, one allocation in %0d cycles: %0d granted, %0d RETRY, longest RETRY run %0d, limit %0d",
+               name, bank, share_period[bank], share_granted[bank], share_retried[bank], share_longest[bank], limit);
+      if (share_longest[bank] > limit)
+        fail($sformatf("%s: bank %0d met %0d RETRY answers in a row, limit %0d", name, bank, share_longest[bank], limit));
+      if (share_granted[bank] == 0)
+        fail($sformatf("%s: bank %0d was granted no allocation", name, bank));
+    end
+    watch_end("eviction commands", "cmd_ready");
   endtask
 
   task automatic test_liveness();
@@ -5236,7 +5328,7 @@ module jaipur_sfg_tb;
       dcoh.latency_min = 1;
       dcoh.latency_max = 8;
       liveness_fill(4);
-      watch_begin("liveness_eviction_rsp_ready_10", LIVENESS_SLOW_PORT_EVICTION_BOUND, 0, 1);
+      watch_begin("liveness_eviction_rsp_ready_10", LIVENESS_EVICTION_BOUND, 0, 1);
       rsp_ready_pattern = 16'b01;
       rsp_ready_pattern_length = 2;
       liveness_traffic(TRAFFIC_HALF_EVICTING, LIVENESS_SLOW_PORT_REQUESTS);
@@ -5259,6 +5351,43 @@ module jaipur_sfg_tb;
       probe_lines(lines, VERDICT_FILTERED);
       sequence_end();
     end
+
+    // Tracker entries shared by a slow bank and three busy ones: bank 3 once in 16 cycles, and
+    // banks 0 to 2 in turn in every other cycle
+    if (liveness_case == 0 || liveness_case == 5) begin
+      share_period = '{LIVENESS_SHARE_FAST_PERIOD, LIVENESS_SHARE_FAST_PERIOD, LIVENESS_SHARE_FAST_PERIOD,
+                       LIVENESS_SHARE_SLOW_PERIOD};
+      share_phase = '{0, 2, 4, LIVENESS_SHARE_SLOW_PERIOD - 1};
+      liveness_tracker_share("liveness_tracker_share");
+    end
+
+    // Eviction commands queued while cmd_ready is low, sent after every response is out
+    if (liveness_case == 0 || liveness_case == 6) begin
+      clean_start();
+      dcoh.latency_min = 1;
+      dcoh.latency_max = 8;
+      liveness_fill(4);
+      watch_begin("liveness_eviction_after_cmd_ready_low", LIVENESS_EVICTION_BOUND, 0, 1);
+      dcoh.ready_block = 1;
+      liveness_traffic(TRAFFIC_EVICTING, LIVENESS_HELD_REQUESTS);
+      wait_responses();
+      wait_cycles(32);
+      dcoh.ready_block = 0;
+      wait_quiet();
+      watch_end("eviction commands", "cmd_ready");
+    end
+
+    // Tracker entries with two banks asking for more than the tracker frees: bank 1 in the even
+    // cycles and bank 0 in the odd ones, apart from one cycle in 16 each for banks 2 and 3
+    if (liveness_case == 0 || liveness_case == 7) begin
+      share_period = '{2, 2, LIVENESS_SHARE_SLOW_PERIOD, LIVENESS_SHARE_SLOW_PERIOD};
+      share_phase = '{1, 0, 3, 11};
+      liveness_tracker_share("liveness_tracker_share_two_busy_banks");
+    end
+
+    // Queue heads of every bank, drained after runs of four cycles with rsp_ready low
+    if (liveness_case == 0 || liveness_case == 8)
+      liveness_response_port("liveness_response_rsp_ready_11110000", 16'h0F0F, 16, 100);
   endtask
 
   // Run control
@@ -5313,13 +5442,13 @@ module jaipur_sfg_tb;
       "spread", "workload": cycle_limit = 40000;
       "ownership", "snoop": cycle_limit = 60000;
       "evict": cycle_limit = 120000;
-      "review": cycle_limit = 600000;
+      "review": cycle_limit = 900000;
       "contention": cycle_limit = 400000000;
       "walk": cycle_limit = 400000;
       "ring", "reset": cycle_limit = 200000;
       "random": cycle_limit = 400000;
       "release_1_1": cycle_limit = 400000;
-      "liveness": cycle_limit = 150000;
+      "liveness": cycle_limit = 400000;
       default: abort_run($sformatf("ERROR unknown test %s", test_name));
     endcase
     test_started = 1;
