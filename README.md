@@ -21,8 +21,9 @@ GDS, wrote the hand-off views, and ended with `signoff run` at SIGNOFF PASS
 checks passing. `signoff run --release` on its database passed too
 (runs/signoff_run13.rst). Section Release 1.0 names the commit and the runs.
 
-Release 1.1, a functional ECO on release 1.0's database, is not signed off
-yet (section Release 1.1).
+Release 1.1, a functional ECO on release 1.0's database, was not signed off
+(section Release 1.1). Release 2.0, a new layout of its logic with repairs
+of five liveness faults at the ports, is being built (section Release 2.0).
 
 ## Targets and results
 
@@ -94,131 +95,27 @@ run 13's release run through its optimised reading of the RTL as well.
 
 ## Release 1.1
 
-Release 1.1 is a functional ECO on release 1.0's database, and it is not
-signed off yet. It bounds the answer of a request that waited in a bank's
-wait slot (160 cycles from its line's completion), logs an `EVICT` that is
-replayed onto, or starts to wait for, another TEE's line (code 7 for a
-parked one, code 1 otherwise), and stops an `EVICT` repeated from the wait
-slot from writing the directory. The interface document states each rule
-for both releases. The RTL and bench change is `eco/release_1_1.patch`. It
-was reviewed on its own (design review, section Release 1.1, V1 to V10).
-On the patched copy the lock, design, bench, coverage and mutant checks pass
-(`make eco-function`: bench 16 of 16, coverage 99.50% of lines and 99.47% of
-branches, mutants 30 of 30 and 20 of 20), and the bench cases for the two
-changes fail on the 1.0 RTL. Three further cases check that an `EVICT`
-waiting on its own TEE's pending line leaves no record, and that one
-repeated from the wait slot after a newer grant of its line is answered
-`FILTERED` and keeps that grant (runs/release_1_1_function.rst).
+Release 1.1 was a functional ECO on release 1.0's database, and it was not
+signed off. Release 2.0 holds its logic and replaces it. It bounds the answer
+of a request that waited in a bank's wait slot (160 cycles from its line's
+completion), logs an `EVICT` that is replayed onto, or starts to wait for,
+another TEE's line, and stops an `EVICT` repeated from the wait slot from
+writing the directory. The RTL and bench change was `eco/release_1_1.patch`,
+reviewed on its own (design review, section Release 1.1).
 
-The layout ECO is a script on release 1.0's final database, and `make
-eco-signoff` runs it whole from a clean checkout: release 1.0's flow beside
-the patched copy's synthesis with 1.0's settings, the changed cones patched
-into the database with every existing cell locked, repair at both corners,
-a route of every signal net, extraction and a repair of what the routed
-wires miss (routed again if it changes anything), fill and GDS, and then
-the ECO's own sign-off configuration (`signoff/jaipur_sfg_eco.toml`, with a
-`[frozen]` table against release 1.0 and goals on the size of the change)
-beside the views and the own checks. The repair judges the nets whose pins
-changed by the estimate of their global routes, merged with release 1.0's
-extraction of every other net, in up to three rounds with a setup margin of
-60 ps; kept cells may change threshold or size in place, and none moves.
-Run 14 is that run: `make eco-signoff` in a clean clone at b7f5188
-(runs/signoff_run14.rst). It rebuilt release 1.0 with run 13's checksums
-in 3 hours 8 minutes, and its layout stage wrote the same database as the
-latest trial below (3,129 cells added, 2,284 removed, 122 kept cells
-resized in place, none moved). The first full route ended clean (0 markers
-after 7 passes, 72 minutes), and its extracted wires read setup +13.0 ps at
-SS, hold -0.4 ps at FF on 5 endpoints, and no slew or capacitance miss.
-The repair added 5 hold buffers and 4 buffers on nets near the slew limit,
-so a second full route followed (0 markers after 8 passes, 74 minutes).
-
-Run 14's sign-off failed its `electrical` check. Fifteen loads
-of one kept net, `net14399` (the `BUFx10` cell `place14400` driving 61
-pins of bank 1's tag compare), reach 0.3284 ns of slew at FF against the
-limit of 0.32 ns (0.3099 ns at SS). Release 1.0 has the same driver and
-loads on that net, with the same cells, and its worst slew anywhere was
-0.294 ns, so the miss comes from the wires that release 1.1's full routes
-gave the net. The repair on the first route's extracted
-wires found no pin over 95% of the limit. This is the third recorded
-attempt that missed the slew limit (the first trial's new loads at dc9b291,
-the third trial's two clock gate enables at 0671d15, and this net), so the
-miss stands in `signoff/pending` and release 1.1 is not signed off.
-`make eco-signoff` therefore ended with exit status 2 at its sign-off step
-(7 hours 15 minutes in all), after the views and the own checks had run to
-the end. The sign-off passed its 28 other checks that apply. The release
-run on the same database (`signoff run signoff/jaipur_sfg_eco.toml
---release -j 6`, beside it, 60 minutes) passed 29 checks, `record` against
-the sign-off's figures among them, and failed `electrical` in the same way.
-`make eco-read-views` read every view of run 14 back with no reading left
-undone (20 s), and `make eco-model-compare` found every model figure equal
-to the netlist's or on its safe side (162 s). The figures below are run 14's sign-off and own checks
-(runs/signoff_run14.rst):
-
-| Target | Specification or goal | Run 14 |
-|---|---|---|
-| Setup at SS and hold at FF, extracted, both modes | no violation | met, +7.9 ps and +3.3 ps |
-| Slew, capacitance | within the Liberty limits | slew missed at FF on 15 pins of one net (0.3284 ns against 0.32; 0.3121 at TT, 0.3099 at SS), listed; worst load 13.8 fF against 23.0 |
-| Skew and insertion delay | at most 80 and 350 ps | 78.0 and 343.6 ps at SS, 62.1 and 237.9 ps at FF |
-| Hold buffers, SLVT cells | under 10% of cell area, at most 32% | 4.48%, 6.71% |
-| Static IR drop | at most 3% | VDD 1.09%, VSS 1.61% |
-| DRC, LVS, routing | no error beyond a stock block's | pass (DRC on 139 of 693 windows) |
-| Equivalence to the patched RTL, netlist simulations | every point, every run | pass, 24 of 24 |
-| Coverage, mutants (patched bench) | 90%, 26 of 30 and 14 of 20 | 99.50% of lines, 99.47% of branches; 30 of 30 and 20 of 20 |
-| `[frozen]` ports, pins, pin order, outline, clock tree, placement | unchanged apart from the listed exceptions | pass |
-| Cells added, removed, resized, moved | at most 3,300, 2,290, 200, 0 | 3,138, 2,284, 122, 0 |
-| Nets rerouted | at most 81,000 | 38,651 |
-
-This first run of the ECO configuration wrote its figures to
-`runs/signoff.csv`, and they are committed, so later runs are held to them.
-
-Routing only the changed nets was tried and set aside
-(runs/eco_1_1_route.rst). Holding every kept net as special wires, the
-router routed the 7,582 changed nets to its own count of 0, but it does not
-see corner spacing between its wires and held ones: the first trial's
-sign-off failed `routing` and `drc` on 974 such misses, and the router's
-own check, read afresh, found 1,058 markers between routed and held nets
-in the second trial. Routing the 1,531 nets on them again swept the whole
-die pass by pass, at nearly the cost of a full route, so the ECO routes
-every signal net again, as release 1.0's ECO round does (`make
-eco-route-held` keeps the held route for the record).
-
-The latest trial ran the ECO's stages on run 10c's final database (the same
-layout as release 1.0's) in a scratch copy at 0671d15, whose layout stage
-used a 40 ps setup margin (runs/eco_1_1_route.rst, section Third trial):
-
-| Stage | Result |
-|---|---|
-| Layout stage | 3,086 cells added, 2,284 removed, 87 kept cells resized in place, none moved; +31.5 ps setup and +7.2 ps hold on its estimate after three rounds (22 min) |
-| Netlist check | 20,246 of 20,246 endpoints of the patched netlist proven equal to the new synthesis |
-| Full route | every signal net, 0 router markers after 7 passes, 0 antenna violations (80 min, 12 threads, peak 35.7 GB) |
-| Repair on extracted wires | no slew or capacitance miss, setup -11.4 ps at SS, hold +1.6 ps at FF; 7 cells added, 1 resized |
-| Second full route | 0 router markers after 8 passes (78 min) |
-| Fill, GDS, views | 8 min and 8 min |
-| Sign-off (`--record`) | SIGNOFF FAIL: 26 checks passed (`frozen`, `equiv`, `rtl`, `lvs`, `drc`, `routing`, `clocks`, `goals` among them), `slack` and `electrical` failed (45 min) |
-| Own checks | 6 of 6 passed: skew 76.3 ps and insertion 342.3 ps at SS (61.9 and 238.0 at FF), clock table met, hold buffers 4.48% of cell area, SLVT 6.67% |
-| Views read back | `make eco-read-views` and `make eco-model-compare` on its views: every view read, no reading left undone (29 s); every model figure equal to the netlist's or on its safe side (228 s) |
-
-Its `slack` check found setup 6.8 ps short at SS on 4 endpoints (`walker.walk_set[3]` to
-`g_bank[3].bank.sram_ce[1]`, 21.6 ps in all) and its `electrical` check two
-clock gate enables of `g_bank[1].bank.wait_gate` at 324.3 and 323.9 ps of
-slew (limit 320), after the second full route had moved their kept net's
-wires. Hold was met (+3.0 ps). The `[frozen]` table (ports, pins, pin order,
-outline, clock tree, placement) passed, and the goals too: 3,093 cells
-added (at most 3,300), 2,284 removed (2,290), 87 resized (150), 0 moved
-(0), 38,433 nets rerouted (81,000). The trial's `runs/signoff.csv` rows
-were not committed, since the `record` check holds a run to within 2% of
-them and the release layout will differ.
-
-The layout stage now keeps a setup margin of 60 ps and buffers pins over
-88% of the slew limit, kept nets' too. On the same start it then reads
-+50.3 ps of setup and +7.2 ps of hold, with 3,129 cells added and 122 kept
-cells resized (scratch copy at d264c63), and run 14's layout stage wrote
-the same database.
-
-The second trial (6df3909, placement estimates that carried no wire on the
-changed nets) also reached a clean second full route and passed the own
-checks (6 of 6); its sign-off was stopped to free memory for the third
-trial's route.
+Run 14 (`make eco-signoff` in a clean clone at b7f5188, 7 hours 15 minutes,
+runs/signoff_run14.rst) rebuilt release 1.0 with run 13's checksums, patched
+the changed cones into its final database with every kept cell locked (3,138
+cells added, 2,284 removed, 122 resized in place, none moved), routed every
+signal net twice, and ran the ECO's own sign-off configuration
+(`signoff/jaipur_sfg_eco.toml`, with a `[frozen]` table against release
+1.0). It passed 28 checks and failed `electrical`: 15 loads of one kept net
+(`net14399`, a `BUFx10` driving 61 pins of bank 1's tag compare) reached
+0.3284 ns of slew at FF against 0.32, the third attempt to miss that limit
+(runs/eco_1_1_route.rst gives the trials). Setup was met by 7.9 ps and hold
+by 3.3 ps. The release run on the same database failed in the same way.
+Routing only the changed nets was tried and set aside, because the router
+does not see corner spacing against held wires (runs/eco_1_1_route.rst).
 
 ## Open items
 
@@ -227,12 +124,6 @@ trial's route.
   `--seed 12`, on run 10c's GDS of the same layout) passed. Which windows the
   draws share was not read, so the part of the die that they cover together
   is not known, and no further draw ran on the release GDS itself.
-- Release 1.1 (above) is not signed off. Run 14, its clean `make
-  eco-signoff`, missed the slew limit at FF on 15 loads of one kept net
-  (0.3284 ns against 0.32), the third attempt to miss that limit, and the
-  miss stands in `signoff/pending`. A repair stage on the routed database
-  that reads slews as the sign-off does, at both corners, has not been
-  written or run.
 - Release 1.0's ECO round routes every net again (65 minutes of run 13's
   4 hours 8 minutes), because this OpenROAD's router routes every net that keeps a
   guide. Clearing the guides of untouched nets lets it route only the
@@ -270,7 +161,6 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run signoff/jaipur_sfg.toml --only lock,design,bench,coverage,mutants`,
-the same five checks on the patched copy of release 1.1 (`make eco-function`),
 the reference model's tests, the flow through detailed placement, the
 placement checks of the placed database in each mode, `signoff run --early`
 on the placed database, the floorplan and scan plan check
@@ -278,8 +168,7 @@ on the placed database, the floorplan and scan plan check
 that need no placement run beside the flow, and the checks of the placed
 database run side by side once it is placed. Each step's output is printed
 whole when it ends, with its time, and the last line counts the steps that
-passed and failed. On a clean clone with an empty HOME it passed 8 of 8 in
-1,121 s at b7f5188, beside the layout stage of run 14.
+passed and failed.
 
 Other targets: `make flow` (synthesis to GDS, into `build/flow`, with the
 stages `synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final`),
@@ -292,22 +181,17 @@ Liberty models set against the block's own extracted timing, into
 views, `signoff run signoff/jaipur_sfg.toml` and the project's own checks:
 scan shift and four-state simulation of the final netlist, skew and
 insertion at SS and FF, the per-macro clock table, hold-buffer and SLVT
-share, outline), `make eco-source` and `make eco-function` (release 1.1's
-patch applied to a copy of the sources under `build/eco/src`, and the
-function checks of its own sign-off configuration on that copy),
-`make eco-signoff` (release 1.1 from a clean checkout: `make flow` beside
-`make eco-synth`, then `make eco-1-1`, which runs `eco-compare`,
-`eco-plan`, `eco-layout`, `eco-check` beside `eco-route`, `eco-post` and
-`eco-final` into `build/eco`, then the ECO's sign-off beside `eco-views`
-and the own checks on its database; `ECO_BASE` names another 1.0 results
-folder), `make
-eco-route-held` (the held route of the changed nets with the router's check
-in a session of its own, set aside; not part of `eco-signoff`), `make
-eco-read-views` and
-`make eco-model-compare` (the same readings of release 1.1's views, after
-its sign-off run, with release 1.0's view script patched by
-`eco/views_1_1.patch`), and
-`make model` (the Murphi models, outside CI).
+share, outline), and
+`make model` (the Murphi models, outside CI). The first `make signoff` of
+a new layout finds no row of its own in `runs/signoff.csv` and runs the
+sign-off with `--record`, so that later runs are held to its figures.
+
+Release 1.1's ECO (section Release 1.1) is outside the build and CI. Its
+patches (`eco/`), stage scripts (`flow/jaipur_sfg/eco_1_1*.tcl`), netlist
+scripts (`scripts/eco_patch.py`, `scripts/eco_design.py`) and sign-off
+configuration (`signoff/jaipur_sfg_eco.toml` and its exceptions) stay in the
+tree, and its make targets (`make eco-signoff` and the stages it names) run
+at commit ecaf7d7.
 
 The `eco` stage works on the routed database in two sessions. The first
 extracts it with the sign-off rules and trims the clock tree on those
