@@ -4917,6 +4917,19 @@ module jaipur_sfg_tb;
   localparam int LIVENESS_SHARE_CYCLES = 4000;
   localparam int LIVENESS_SHARE_SLOW_PERIOD = 16;
   localparam int LIVENESS_SHARE_FAST_PERIOD = 6;
+  localparam int LIVENESS_QUEUED_TEE = 9;
+  localparam int LIVENESS_QUEUED_TEE_LINES = 8;
+  localparam int LIVENESS_QUEUED_SET_BASE = 200;
+  localparam int LIVENESS_QUEUED_READ = 9;
+  localparam int LIVENESS_QUEUED_READ_SET = 10;
+  localparam int LIVENESS_QUEUED_LAST_REUSE = 31;
+
+  // Request rule with both ready inputs high, from the transfer
+  localparam int LIVENESS_ANSWER_BOUND = 128;
+
+  // Share of two banks that ask equally often: their granted allocations may differ by at most
+  // this percentage of their sum
+  localparam int LIVENESS_SHARE_MARGIN_PERCENT = 10;
 
   typedef enum int {
     TRAFFIC_SPREAD_SNOOPS, TRAFFIC_SNOOPS_OFF_SET_0, TRAFFIC_EVICTING, TRAFFIC_HALF_EVICTING
@@ -4949,6 +4962,13 @@ module jaipur_sfg_tb;
   int share_retried [BANKS];
   int share_run [BANKS];
   int share_longest [BANKS];
+
+  // Request latency, fed by the cycle monitor
+  bit latency_watch = 0;
+  int latency_worst = 0;
+  logic [QID_W-1:0] latency_worst_qid = '0;
+  logic [QID_W-1:0] queued_read_qid = '0;
+  bit queued_read_sent = 0;
 
   function automatic int walk_bound(input int lines);
     return LIVENESS_WALK_BASE + lines * LIVENESS_WALK_PER_LINE;
@@ -5025,6 +5045,12 @@ module jaipur_sfg_tb;
     // Allocation answers in a row per bank
     if (rsp_transfer && share_watch && qid_time[rsp_qid] >= watch_since && qid_op[rsp_qid] == OP_RD_SHARED)
       watch_share(rsp_qid, rsp_verdict);
+
+    // Worst request latency
+    if (rsp_transfer && latency_watch && qid_time[rsp_qid] >= watch_since && cycle - qid_time[rsp_qid] > latency_worst) begin
+      latency_worst = int'(cycle - qid_time[rsp_qid]);
+      latency_worst_qid = rsp_qid;
+    end
 
     if (cmd_ready)
       cmd_ready_edges++;
@@ -5216,30 +5242,37 @@ module jaipur_sfg_tb;
   // banks fall on one cycle, the higher-numbered bank sends and the other skips its turn.
   int share_period [BANKS];
   int share_phase [BANKS];
+  int share_sent [BANKS];
 
   task automatic liveness_share_traffic(input int cycles);
-    int sent [BANKS];
     /* verilator unroll_disable */
     for (int bank = 0; bank < BANKS; bank++)
-      sent[bank] = 0;
+      share_sent[bank] = 0;
     /* verilator unroll_disable */
     for (int step = 0; step < cycles; step++) begin
       @(posedge core_clk);
       /* verilator unroll_disable */
       for (int bank = BANKS - 1; bank >= 0; bank--)
         if (step % share_period[bank] == share_phase[bank]) begin
-          void'(send(OP_RD_SHARED, 1 + sent[bank] % 3,
-                     fresh_line(bank, LIVENESS_FULL_SET_BASE + (sent[bank] / 3) % liveness_full_sets)));
-          sent[bank]++;
+          void'(send(OP_RD_SHARED, 1 + share_sent[bank] % 3,
+                     fresh_line(bank, LIVENESS_FULL_SET_BASE + (share_sent[bank] / 3) % liveness_full_sets)));
+          share_sent[bank]++;
           break;
         end
     end
   endtask
 
   // A bank without a reserved entry gets one within the refill bound, so allocations spaced
-  // period cycles apart meet at most bound / period + 1 RETRY answers in a row
+  // period cycles apart meet at most bound / period + 1 RETRY answers in a row.
+  // Banks that send as many allocations must also be granted about as many. The turn passes
+  // to the bank after the one served first, so two banks that both ask take single free
+  // entries in turn. They drift apart only where a grant to another bank moves the turn, or
+  // where a bank holds both its reserve entries and stops asking, and the share margin leaves
+  // room for that.
   task automatic liveness_tracker_share(input string name);
     int limit;
+    int margin;
+    int difference;
     clean_start();
     dcoh.latency_min = WORKLOAD_L;
     dcoh.latency_max = WORKLOAD_L;
@@ -5268,7 +5301,179 @@ module jaipur_sfg_tb;
       if (share_granted[bank] == 0)
         fail($sformatf("%s: bank %0d was granted no allocation", name, bank));
     end
+
+    // Fair share
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < BANKS; bank++) begin
+      /* verilator unroll_disable */
+      for (int other = bank + 1; other < BANKS; other++) begin
+        if (share_sent[bank] != share_sent[other])
+          continue;
+        margin = (share_granted[bank] + share_granted[other]) * LIVENESS_SHARE_MARGIN_PERCENT / 100;
+        difference = share_granted[bank] - share_granted[other];
+        if (difference < 0)
+          difference = -difference;
+        $display("LIVENESS %s: banks %0d and %0d, %0d allocations each: %0d and %0d granted, difference %0d, margin %0d",
+                 name, bank, other, share_sent[bank], share_granted[bank], share_granted[other], difference, margin);
+        if (difference > margin)
+          fail($sformatf("%s: banks %0d and %0d sent %0d allocations each and were granted %0d and %0d, more than %0d%% of their sum apart",
+                         name, bank, other, share_sent[bank], share_granted[bank], share_granted[other],
+                         LIVENESS_SHARE_MARGIN_PERCENT));
+      end
+    end
     watch_end("eviction commands", "cmd_ready");
+  endtask
+
+  // Snoop misses to bank 0 in every cycle, SNP_DATA and SNP_CUR in turn over sets 1 to 199,
+  // with one read of the TEE among them. Set 26 is left out. The sets of the snoops that queue
+  // behind the read are left alone once they are queued, so that nothing later to those sets
+  // can draw them out.
+  task automatic liveness_queued_traffic(input int tee);
+    int set_index = 0;
+    int snoops = 0;
+    /* verilator unroll_disable */
+    for (int index = 0; !liveness_stop; index++) begin
+      while (request_queue.size() >= 2)
+        @(posedge core_clk);
+      if (index == LIVENESS_QUEUED_READ) begin
+        queued_read_qid = send(OP_RD_SHARED, tee, fresh_line(0, LIVENESS_QUEUED_READ_SET));
+        queued_read_sent = 1;
+      end else begin
+        do
+          set_index = set_index % (LIVENESS_QUEUED_SET_BASE - 1) + 1;
+        while (set_index == 26
+               || index >= LIVENESS_QUEUED_LAST_REUSE && (set_index == LIVENESS_QUEUED_READ_SET
+                                                          || set_index == LIVENESS_QUEUED_READ_SET + 3));
+        void'(send(snoops % 2 ? OP_SNP_CUR : OP_SNP_DATA, 0, fresh_line(0, set_index), 0, VERDICT_FILTERED));
+        snoops++;
+      end
+    end
+  endtask
+
+  // Old work of bank 0 under a stream of new requests, with rsp_ready low in every other cycle.
+  // A read of the TEE is queued behind its set and snoops behind it, and the lock flush of the
+  // TEE that follows the read waits for its decision. The traffic runs until the walk ends or
+  // the walk bound has passed, then rsp_ready stays high and every request must be answered
+  // within the request bound of its last transfer.
+  task automatic liveness_queued_walk(input string name);
+    logic [ADDR_W-1:0] lines[$];
+    logic [31:0] status;
+    longint unsigned start = 0;
+    longint unsigned written = 0;
+    longint unsigned read_start = 0;
+    longint unsigned ended = 0;
+    longint unsigned stopped;
+    longint unsigned flushes_before;
+    longint unsigned done_cycle;
+    int tee = LIVENESS_QUEUED_TEE;
+    int bound;
+    int missing = 0;
+    bit overdue = 0;
+
+    clean_start();
+    dcoh.latency_min = WORKLOAD_L;
+    dcoh.latency_max = WORKLOAD_L;
+    set_tee(tee, TEE_RUN);
+    /* verilator unroll_disable */
+    for (int index = 0; index < LIVENESS_QUEUED_TEE_LINES; index++)
+      void'(send(OP_RD_SHARED, tee, fresh_line(index % BANKS, LIVENESS_QUEUED_SET_BASE + index), 0, VERDICT_GRANT_ALLOC));
+    wait_quiet();
+    wait_cycles(100);
+
+    // Start on an even edge. In this phase of rsp_ready the read queues, and the snoops of its
+    // set queue behind it. In the other phase the read does not queue, and the stream holds
+    // nothing back for long on either bank logic.
+    while (cycle % 2 != 0)
+      @(posedge core_clk);
+
+    // The read in the stream may add one line before the scan begins
+    owned_lines(tee, lines);
+    bound = walk_bound(lines.size() + 1);
+    flushes_before = flushes_seen;
+    sequence_begin(name);
+    watch_since = cycle;
+    latency_worst = 0;
+    latency_watch = 1;
+    queued_read_sent = 0;
+    liveness_stop = 0;
+    completion_latency = WORKLOAD_L;
+    rsp_ready_pattern = 16'b01;
+    rsp_ready_pattern_length = 2;
+    fork
+      liveness_queued_traffic(tee);
+      begin
+        while (!queued_read_sent || !qid_valid[queued_read_qid])
+          @(posedge core_clk);
+        start = cycle;
+        set_tee(tee, TEE_LOCKED);
+        written = cycle;
+        forever begin
+          read_start = cycle;
+          reg_read(REG_STATUS, status);
+          if (!status[1] && !status[16 + tee]) begin
+            ended = cycle;
+            break;
+          end
+          if (read_start > written + longint'(bound)) begin
+            overdue = 1;
+            break;
+          end
+          wait_cycles(16);
+        end
+        liveness_stop = 1;
+      end
+    join
+    liveness_stop = 0;
+
+    // Drain with rsp_ready high
+    rsp_ready_pattern_length = 0;
+    wait_sent();
+    stopped = cycle;
+    while (outstanding.size() > 0 && cycle <= stopped + LIVENESS_ANSWER_BOUND)
+      @(posedge core_clk);
+    if (outstanding.size() > 0)
+      fail($sformatf("%s: %0d requests unanswered %0d cycles after the traffic stopped with rsp_ready high, oldest qid %0d (op %0d, line %h, sent at edge %0d)",
+                     name, outstanding.size(), LIVENESS_ANSWER_BOUND, outstanding[0], qid_op[outstanding[0]],
+                     qid_addr[outstanding[0]], qid_time[outstanding[0]]));
+
+    if (overdue) begin
+      fail($sformatf("%s: walk of TEE %0d still active at edge %0d, %0d cycles after the ring write's answer at edge %0d, bound %0d (STATUS %08x)",
+                     name, tee, read_start, read_start - written, written, bound, status));
+      while (status[1] || status[16 + tee]) begin
+        if (cycle > read_start + 40000)
+          break;
+        wait_cycles(16);
+        reg_read(REG_STATUS, status);
+      end
+      if (!status[1] && !status[16 + tee])
+        ended = cycle;
+    end else if (ended - start > longint'(bound)) begin
+      fail($sformatf("%s: walk of TEE %0d ended %0d cycles after the ring write, bound %0d", name, tee, ended - start,
+                     bound));
+    end
+    wait_walks_done(1000, done_cycle);
+    wait_quiet();
+    latency_watch = 0;
+    completion_latency = -1;
+
+    if (qid_verdict[queued_read_qid] == int'(VERDICT_GRANT_ALLOC))
+      lines.push_back(qid_addr[queued_read_qid]);
+    foreach (lines[index])
+      if (!flush_sent.exists(longint'(lines[index])) || flush_sent[longint'(lines[index])] < start) begin
+        missing++;
+        if (missing == 1)
+          fail($sformatf("%s: no lock flush command for line %h of TEE %0d", name, lines[index], tee));
+      end
+
+    $display("LIVENESS %s: worst request latency %0d cycles (qid %0d, op %0d, line %h, sent at edge %0d); read of TEE %0d sent at edge %0d, answered after %0d cycles",
+             name, latency_worst, latency_worst_qid, qid_op[latency_worst_qid], qid_addr[latency_worst_qid],
+             qid_time[latency_worst_qid], tee, qid_time[queued_read_qid], qid_latency[queued_read_qid]);
+    $display("LIVENESS %s: walk of TEE %0d %s %0d cycles after the ring write, bound %0d (N = %0d); %0d of %0d flushes; traffic %s",
+             name, tee, ended == 0 ? string'("not ended") : string'("ended"), (ended == 0 ? cycle : ended) - start,
+             bound, lines.size(), flushes_seen - flushes_before, lines.size(),
+             overdue ? $sformatf("stopped past the bound, %0d cycles after the write", read_start - start)
+                     : "ran until the walk ended");
+    sequence_end();
   endtask
 
   task automatic test_liveness();
@@ -5378,16 +5583,22 @@ module jaipur_sfg_tb;
     end
 
     // Tracker entries with two banks asking for more than the tracker frees: bank 1 in the even
-    // cycles and bank 0 in the odd ones, apart from one cycle in 16 each for banks 2 and 3
+    // cycles and bank 0 in the odd ones, apart from one cycle in 16 each for banks 2 and 3. Bank
+    // 2 takes an odd cycle and bank 3 an even one, so banks 0 and 1 send equally often.
     if (liveness_case == 0 || liveness_case == 7) begin
       share_period = '{2, 2, LIVENESS_SHARE_SLOW_PERIOD, LIVENESS_SHARE_SLOW_PERIOD};
-      share_phase = '{1, 0, 3, 11};
+      share_phase = '{1, 0, 3, 10};
       liveness_tracker_share("liveness_tracker_share_two_busy_banks");
     end
 
     // Queue heads of every bank, drained after runs of four cycles with rsp_ready low
     if (liveness_case == 0 || liveness_case == 8)
       liveness_response_port("liveness_response_rsp_ready_11110000", 16'h0F0F, 16, 100);
+
+    // Queued read and snoops of bank 0 under new requests in every cycle, with rsp_ready low in
+    // every other cycle, and the lock flush that waits for the read
+    if (liveness_case == 0 || liveness_case == 9)
+      liveness_queued_walk("liveness_queued_rsp_ready_10");
   endtask
 
   // Run control
