@@ -236,9 +236,10 @@ free code that fits the log registers.
 Release 2.0
 -----------
 
-Release 2.0 is a new layout of release 1.1's logic with repairs of four
-liveness faults at the ports, L1 to L4, which releases 1.0 and 1.1 both have
-with the same figures. In each of them every input is legal, and one
+Release 2.0 is a new layout of release 1.1's logic with repairs of five
+liveness faults at the ports, L1 to L5, which releases 1.0 and 1.1 both have
+with the same figures. L5 was found by a review of the repairs of L1 to L4,
+worked through as concrete cases in simulation. In each of them every input is legal, and one
 response, command or walk waits for as long as the DCOH keeps sending. The
 fixes are in the release 2.0 text of the interface document, the
 specification and the microarchitecture document. The liveness cases named
@@ -264,22 +265,29 @@ worst wait.
      - An evicting ``RD_SHARED`` in every cycle with ``cmd_ready`` high at random in 60% of cycles, then at 1, 1, 0. The command arbiter always offered the lowest queued index, so commands of high indices waited 3,614 and 3,996 cycles with ``cmd_ready`` high, until the requests stopped, and a request to such a victim line waited in the wait slot as long.
      - high
      - Commands are offered in rotating index order, and an offer that the port does not load is kept and offered again. A command is sent within 26 cycles with ``cmd_ready`` high once the responses ahead of it have left.
-     - ``liveness_eviction_cmd_ready_random`` and ``liveness_eviction_cmd_ready_110``, which require each eviction command within 40 cycles with ``cmd_ready`` high of the response that names its victim. Worst waits 22 and 19 cycles, and 605 and 662 on release 1.1's RTL. The 26-cycle bound, counted as the interface counts it, has no directed check.
+     - ``liveness_eviction_cmd_ready_random`` and ``liveness_eviction_cmd_ready_110``, which require each eviction command within 26 cycles with ``cmd_ready`` high of the transfer of the response that names its victim (the responses ahead of the command have left by then). Worst waits 22 and 19 cycles, and 605 and 662 on release 1.1's RTL. A case that queues 24 commands with ``cmd_ready`` low and then raises it with no other traffic, worst 23 cycles.
    * - L3
      - A TEE of 41 lines leaves RUN while snoop misses arrive in every cycle with ``rsp_ready`` at 1, 0. The command port loaded only with the response arbiter's spare register empty, which it never was at an edge with ``rsp_ready`` high, so no flush left in 41,700 cycles. With half of the requests evicting, eviction commands waited 4,194 to 4,230 cycles.
      - high
      - Each tracker entry counts the responses in the response port register or the spare register at the edge it is written, at most two, and its command waits only for them. ``rsp_ready`` no longer reaches the command register.
-     - ``liveness_flush_rsp_ready_10``, which requires the walk within 1,024 x 17 + 88 F + 300 cycles of the ring write for F flushes (21,316), then snoops a line of the TEE. The walk ended after 6,736 cycles with all 41 flushes, and on release 1.1's RTL only after the traffic stopped at the bound (28,244 cycles). ``liveness_eviction_rsp_ready_10``, bound 56 cycles, worst wait 1 cycle, and 1,615 on release 1.1's RTL.
+     - ``liveness_flush_rsp_ready_10``, which requires the walk within the interface's bound of 78,824 + 250 N cycles of the ring write (89,074 for N = 41), then snoops a line of the TEE. The walk ended after 6,735 cycles with all 41 flushes. ``liveness_eviction_rsp_ready_10``, bound 26 cycles, in which every eviction command left before or with the response that names its victim, and which waited 1,615 cycles on release 1.1's RTL.
    * - L4
      - A TEE of 60 lines leaves RUN while other TEEs send an evicting ``RD_SHARED`` in every cycle and the DCOH completes each command after exactly 48 cycles. The tracker granted freed entries to the lowest-numbered asking bank, and a walker pass needed an entry even to read its set, so the walker sat at set 0 of banks 2 and 3 and no flush after the first left in 15,000 cycles. A bank allocating once in 16 cycles beside three evicting banks got an entry for 3 of 250 allocations.
      - high
      - Reserve grants rotate over the banks, so a bank without an entry gets one within 72 cycles. A pass reads its set without an entry, and one that finds an owned way without one keeps the bank's next entry for the repeated pass, with evicting allocations of the bank answered ``RETRY`` meanwhile unless it holds two. The interface bounds the walk at 78,824 + 250 N cycles.
-     - ``liveness_flush_full_tracker``, with the bench's walk bound as in L3 (22,988 cycles), then probes every line of the TEE. The walk ended after 7,907 cycles with all 60 flushes and no line left, and on release 1.1's RTL only after the traffic stopped at the bound (29,883 cycles). A bank-share case for the rotating grant (planned).
+     - ``liveness_flush_full_tracker``, with the walk bound as in L3 (93,824 cycles), then probes every line of the TEE. The walk ended after 7,907 cycles with all 60 flushes and no line left, and on the old tracker and bank it was still active at the bound. Two bank-share cases: bank 3 allocating once in 16 cycles beside banks 0 to 2 evicting, where no bank may meet more RETRY answers in a row than the 72-cycle refill allows (bank 3 granted 250 of 250, and 4 of 250 with a longest run of 244 on the old tracker and bank), and one in which two banks that ask equally often must be granted within 10% of their sum of each other (795 and 797).
+   * - L5
+     - A stream of host snoop misses to bank 0, one in every cycle to sets that avoid those of the queued requests, with ``rsp_ready`` at 1, 0. A queued request that had waited 16 cycles issues only with room in the bank's response queue, the few cycles with room went to new requests, and at most two new requests in four cycles never make a run of three. A ``SNP_CUR``, a ``SNP_DATA`` and a ``RD_SHARED`` of a TEE being locked waited in the bank queue until the stream stopped, and the walk stayed in its drain (126,158 cycles against the walk bound of 81,074).
+     - high
+     - While old work waits for room in its bank's response queue, new requests of the bank wait too, so that the responses drain and the room comes. A request without contention never meets old work, so its 7 cycles stay.
+     - ``liveness_queued_rsp_ready_10``, with the walk bound and a check that nothing is left unanswered 128 cycles after the stream stops. Worst latency 59 cycles and the walk ended after 6,744 cycles; on the old bank logic the worst latency was 81,578 cycles and the walk was still active at the bound.
 
-The repair was checked by these cases, which all fail on release 1.1's RTL
-with the bench of this release, and by the bench's other runs, which pass on
-it with 7-cycle latency, 1.0 requests per cycle of spread traffic and
-1.0 per cycle at 30% allocating with no ``RETRY``. The bench's bounds for the
-commands and the walk are its own. The walk bound is tighter than the
-interface's, and the eviction bound is counted from the victim's response
-rather than from the responses ahead of the command.
+Each case was seen to fail on the RTL before its repair: the L1 and L2 cases
+and the eviction case of L3 on release 1.1's RTL, the L4 cases on the old
+tracker and bank, and the L5 case on the old bank. The walk case of L3 was
+seen to fail there against the bench's earlier, tighter walk bound, and was
+not run there again against the interface's bound. The bench's other runs
+pass with 7-cycle latency, 1.0 requests per cycle of spread traffic and 1.0
+per cycle at 30% allocating with no ``RETRY``. The fair-share margin of 10%
+is the bench's own reading of the turn rule, not a bound that the interface
+states.
