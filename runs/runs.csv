@@ -67,3 +67,8 @@ run14,b7f5188 (clean make eco-signoff; release 1.1),5_5_eco_1_1 (layout stage; 3
 run14,b7f5188 (clean make eco-signoff; release 1.1),5_6_eco_1_1_route (full route of every signal net),not read,not read,not read,0,0 router markers after 7 passes (pass 0: 22897),see record
 run14,b7f5188 (clean make eco-signoff; release 1.1),5_7_eco_1_1_post (extracted wires of the full route; before repair),13.0 (own extraction; SS),not read,-0.4 (own extraction; FF),not read,0 slew or capacitance misses,see record
 run14,b7f5188 (clean make eco-signoff; release 1.1),6_final (signoff run: FAIL on electrical; own checks 6 of 6),7.9 (extracted; both modes; SS),0.0,3.3 (FF; both modes),0,pass on 139 of 693 windows,12081
+run15,e8bec97 (clean make signoff; release 2.0),5_1_grt (stopped: the RTL failed the four-state simulation's compile in CI),not read,not read,not read,not read,not routed,not read
+run16,9cd54de (clean make signoff; release 2.0),3_place (stopped: a review found fault L5),not read,not read,not read,not read,not routed,not read
+run17,124b286 (clean make signoff; release 2.0),5_1_grt,-11.3 (flow estimate; SS),-78.6,not read,0,not routed,not read
+run17,124b286 (clean make signoff; release 2.0),5_2_route,-28.4 (own extraction; SS),not read,-0.04 (own extraction),0,0 router markers after 7 passes,not read
+run17,124b286 (clean make signoff; release 2.0),6_final (signoff run: FAIL on gatesim slack electrical; own checks 6 of 6),-0.9 (extracted; SS),-1.8,3.1 (FF; both modes),0,pass,12101.5

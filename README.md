@@ -8,56 +8,102 @@ requests to lines of another TEE, orders requests behind pending write-backs,
 and flushes a TEE's lines when its interface locks or leaves the run state.
 The block is built flat in ASAP7 at 1.0625 GHz (941 ps): four banks of 256
 sets by 12 ways in sixteen `fakeram_256x128` SRAMs. The RTL synthesizes to
-about 67,000 cells (67,477 counted by the sign-off in run 13), and the final
-layout of run 13 holds 76,994 placed cells. The plan's 50,000 cells was an
-underestimate, as the specification explains.
+about 67,700 cells (67,686 in run 17), and run 17's final layout holds
+76,355 placed cells. The plan's 50,000 cells was an underestimate, as the
+specification explains.
 
-![Final layout of run 13, cells and routing with the grid hidden](runs/layout.png)
+![Final layout of run 17 (release 2.0), cells and routing with the grid hidden](runs/layout_run17.png)
 
-**Release 1.0 is signed off.** One `make signoff` from a clean clone at
-fa196a6 (run 13) built the layout from synthesis through the ECO round to
-GDS, wrote the hand-off views, and ended with `signoff run` at SIGNOFF PASS
-(29 checks passed, the rest not applicable) and all six of the project's own
-checks passing. `signoff run --release` on its database passed too
-(runs/signoff_run13.rst). Section Release 1.0 names the commit and the runs.
-
-Release 1.1, a functional ECO on release 1.0's database, was not signed off
-(section Release 1.1). Release 2.0, a new layout of its logic with repairs
-of five liveness faults at the ports, is being built (section Release 2.0).
+**Release 1.0 is signed off** (commit fa196a6, run 13, section Release 1.0).
+**Release 2.0 is not signed off.** It is a new layout of release 1.1's logic
+with repairs of five liveness faults at the ports. Its clean `make signoff`
+at 124b286 (run 17) built the layout to GDS and passed the own checks, and
+its sign-off failed on three misses that stand in `signoff/pending`: setup
+0.9 ps short at SS on three tracker paths, slew of 0.331 ns against 0.32 on
+18 scan-enable pins, and one netlist simulation of the final netlist
+(section Release 2.0). Release 1.1, an ECO on release 1.0's database, was
+not signed off and is replaced by release 2.0 (section Release 1.1).
 
 ## Targets and results
 
-All figures are from run 13 (`make signoff` at fa196a6, release 1.0, with
-its sign-off run and own checks on the final database) unless the row names
-another run.
-
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 2.0, run 17 | Release 1.0, run 13 |
 |---|---|---|---|
-| Requests per cycle, spread addresses | at least 1.0 | 1.000 | run 13, `signoff` bench (RTL) |
-| Requests per cycle, 30% allocating (L = 48) | at least 0.9 | 1.000 (no `RETRY`, at most 15 tracker entries in use) | run 13, `signoff` bench (RTL) |
-| Request to response without bank contention | at most 7 cycles | 7 on the RTL (bench) and 7 on the final netlist (netlist simulation, every test) | run 13, `signoff` bench on the RTL and netlist simulation of the final netlist |
-| Setup at SS and FF, extracted, both modes | no violation | met, +10.8 ps at SS | run 13, `signoff` |
-| Hold at SS and FF, extracted, both modes | no violation | met, +2.9 ps at FF | run 13, `signoff` |
-| Slew, capacitance | within the Liberty limits | met, worst slew 0.294 ns against 0.32, worst load 14.2 fF against 23.0 | run 13, `signoff` |
-| Skew in the core domain (registers and SRAM clock pins) | at most 80 ps | 68.3 ps at SS, 52.3 ps at FF | run 13, own check |
-| Insertion delay | at most 350 ps | 341.1 ps at SS, 232.8 ps at FF | run 13, own check |
-| Hold buffers | under 10% of cell area | 4.39% (7,219 `BUFx2`) | run 13, own check |
-| SLVT cells | at most 32% | 6.33% | run 13, own check |
-| SRAM pins' setup and hold, clock table | met at SS and FF | met, worst FF input hold +2.9 ps; 12 of 16 SRAM offsets inside the planned 30 to 40 ps at SS | run 13, own check |
-| Static IR drop per rail | at most 3% | VDD 1.09%, VSS 1.61% | run 13, `signoff` |
-| DRC and LVS | no error beyond a stock block's | DRC passes on the 139 of 693 windows that the deck ran on, and on two further draws of 139 (seeds 11 and 12, on run 10c's GDS of the same layout); LVS passes | run 13, `signoff`; run 10c |
-| Line and branch coverage | at least 90% | 99.49% of lines, 99.47% of branches | run 13, `signoff` |
-| Mutants caught | 26 of 30 and 14 of 20 in control | 30 of 30 and 20 of 20 | run 13, `signoff` |
-| Netlist simulation from random starts | every run passes | 24 of 24 (12 tests on the synthesized and 12 on the final netlist, each from four start states) | run 13, `signoff` |
-| Scan shift through all 8 chains, final netlist | every chain | pass, chains of 2,168 to 2,169 flops and one of 67 | run 13, own check |
-| Four-state simulation, final netlist | no control output unknown after reset | pass | run 13, own check |
-| Outline and plan | 1.6:1 at 53%, plan check | 1.600:1, 54.5% (54.9% with taps); plan check passes 8 of 8 | run 13, own check |
+| Requests per cycle, spread addresses | at least 1.0 | 1.000 | 1.000 |
+| Requests per cycle, 30% allocating (L = 48) | at least 0.9 | 1.000 (no `RETRY`, at most 15 tracker entries in use) | 1.000 |
+| Request to response without bank contention | at most 7 cycles | 7 on the RTL | 7 on the RTL and the final netlist |
+| Liveness bounds of the interface (responses, commands, lock flush, tracker grants) | as stated | met by the bench's liveness cases on the RTL | not met (faults L1 to L5) |
+| Setup at SS and FF, extracted, both modes | no violation | **-0.9 ps at SS on 3 endpoints** (listed) | +10.8 ps |
+| Hold at SS and FF, extracted, both modes | no violation | +3.1 ps at FF | +2.9 ps |
+| Slew, capacitance | within the Liberty limits | **slew 0.331 ns on 18 scan-enable pins** (listed) | 0.294 ns |
+| Skew in the core domain (registers and SRAM clock pins) | at most 80 ps | 66.6 ps at SS, 50.2 ps at FF | 68.3, 52.3 ps |
+| Insertion delay | at most 350 ps | 315.9 ps at SS, 204.4 ps at FF | 341.1, 232.8 ps |
+| Hold buffers | under 10% of cell area | 3.53% | 4.39% |
+| SLVT cells | at most 32% | 5.89% | 6.33% |
+| SRAM pins' setup and hold, clock table | met at SS and FF | met, worst FF input hold +3.1 ps | met, +2.9 ps |
+| Static IR drop per rail | at most 3% | 1.62% on the worst rail | VDD 1.09%, VSS 1.61% |
+| DRC and LVS | no error beyond a stock block's | pass (DRC on the windows that the deck draws) | pass |
+| Line and branch coverage | at least 90% | 99.52%, 99.50% | 99.49%, 99.47% |
+| Mutants caught | 26 of 30 and 14 of 20 in control | 29 of 30 and 20 of 20 (30 of 30 with the later bench, CI at da20772) | 30 of 30, 20 of 20 |
+| Netlist simulation from random starts | every run passes | **23 of 24**: the review run on the final netlist fails from two starts (listed) | 24 of 24 |
+| Scan shift through all 8 chains, final netlist | every chain | pass, chains of 2,176 to 2,177 flops and one of 67 | pass |
+| Four-state simulation, final netlist | no control output unknown after reset | pass | pass |
+| Outline and plan | 1.6:1 at 53%, plan check | 1.600:1, 54.7%; plan check passes | 1.600:1, 54.5% |
 
-The SRAM figures rest on the kit's typical-only SRAM model, derated by 10%,
-so they are estimates. Power (133.2 mW at TT in the workload run) and IR
-drop rest on an assumed SRAM power, so they are estimates too. The run
-records in `runs/` give the reports behind each figure
-(runs/signoff_run13.rst for this run).
+Run 17's figures come from `make signoff` at 124b286 (its sign-off run and
+own checks), and run 13's from `make signoff` at fa196a6. The SRAM figures
+rest on the kit's typical-only SRAM model, derated by 10%, so they are
+estimates. Power (133.9 mW at TT in the workload run of run 17) and IR drop
+rest on an assumed SRAM power, so they are estimates too. The run records
+give the reports behind each figure (runs/signoff_run17.rst and
+runs/signoff_run13.rst).
+
+## Release 2.0
+
+Release 2.0 is a new layout, from synthesis, of release 1.1's logic with
+repairs of five liveness faults at the ports. Releases 1.0 and 1.1 both
+have them, and in each one a response, a command or a lock flush can wait
+for as long as the DCOH keeps sending legal traffic:
+
+- a delayed response, while `rsp_ready` is low in every other cycle (the
+  response arbiter let on-schedule responses take every slot);
+- an eviction command, while `cmd_ready` has gaps (the command arbiter
+  always offered the lowest tracker index);
+- every command, while `rsp_ready` is low in every other cycle (the command
+  port waited while the response arbiter's spare register was full, which
+  holds responses registered after the command);
+- a lock flush, while other TEEs keep the tracker full (freed entries went
+  to the lowest-numbered bank, and a walker pass needed an entry to read);
+- a queued request, a host snoop among them, while new requests to other
+  sets of its bank keep coming with `rsp_ready` low in every other cycle.
+
+The interface document states the rules that release 2.0 keeps (a response
+within 16 cycles with `rsp_ready` high, a command within 26 cycles with
+`cmd_ready` high once the responses ahead of it have left, a walk within
+78,824 + 250 N cycles, a reserved entry for a bank within 72 cycles), and
+the design review's section Release 2.0 gives each fault with its case and
+figures. The testbench's liveness cases (run in `test=review`) fail on the
+RTL before each repair and pass on release 2.0's.
+
+Run 17 is `make signoff` in a clean clone at 124b286 (runs/signoff_run17.rst):
+
+| Run | Command | Result |
+|---|---|---|
+| Build and sign-off | `make signoff` in a clean clone at 124b286, empty HOME | layout to GDS in about 3 h 10 min (detailed route and the ECO round's route clean), views, then `signoff run signoff/jaipur_sfg.toml --record` SIGNOFF FAIL (25 checks passed; `slack`, `electrical` and `gatesim` failed) beside the own checks (6 of 6) |
+| Release bar | `signoff run signoff/jaipur_sfg.toml --release -j 6` on the same database, beside the sign-off step | RELEASE_LINE |
+
+Runs 15 (at e8bec97) and 16 (at 9cd54de) were stopped before routing, the
+first when CI found that Icarus could not compile the tracker's new grant
+order, the second when a review of the repairs found fault L5.
+
+Release 2.0 is not signed off. Its three misses are first attempts, and each
+stands in `signoff/pending` with its figure. The setup and slew misses came
+from the ECO round's full reroute, after its repair; a repair stage on the
+routed database has not been written. The netlist simulation miss is in an
+older bench sequence, from two of four random starts of the final netlist
+only, with the final netlist proven equal to the RTL; its cause was not
+traced. The sign-off ran the bench of 124b286. Liveness cases 5 to 9 and
+the interface's bounds in the cases came later, with the bench and
+documents only, and passed on the same RTL in CI.
 
 ## Release 1.0
 
@@ -74,9 +120,9 @@ synthesized netlist, routed database and final DEF, netlist and database
 have the same checksums as run 10c, which resumed the same flow from a copy
 of run 10's routed database. Its GDS differs from run 10c's only in the dates
 that GDS writes into its headers, so the DRC draws with `--seed 11` and
-`--seed 12` on run 10c's GDS read release 1.0's layout. Later commits only
-add release 1.1's targets to the Makefile and its own files, and change no
-file or recipe that this build reads.
+`--seed 12` on run 10c's GDS read release 1.0's layout. Later commits change
+the RTL, the bench and the Makefile for releases 1.1 and 2.0, so release 1.0
+is rebuilt at its own commit.
 
 An earlier release section, added at a6a7691, named run 9's database (built
 at cbf8cff) as release 1.0. It stood with its release bar failed:
@@ -119,6 +165,18 @@ does not see corner spacing against held wires (runs/eco_1_1_route.rst).
 
 ## Open items
 
+- Release 2.0's sign-off misses (section Release 2.0): setup 0.9 ps short
+  at SS, slew 0.331 ns on scan-enable pins, and the review run on the final
+  netlist from two random starts. A scripted repair stage on the routed
+  database, after the ECO round, is the next step for the first two.
+- `make read-views` and `make model-compare` were not run on release 2.0's
+  views, and the physical figures in the integration notes are still run
+  9's.
+- Liveness bounds that rest on a derivation rather than on a proof: the
+  16-cycle response wait under `rsp_ready` gaps is measured (worst 12 over
+  about 700 patterns), and the 26-cycle command, 72-cycle refill and walk
+  bounds are derived by hand (microarchitecture document). The bench's
+  fair-share margin of 10% is its own reading of the rotating grant.
 - The DRC deck samples 139 of the die's 693 windows per draw. On release
   1.0's layout, the sign-off draw and two further draws (`--seed 11` and
   `--seed 12`, on run 10c's GDS of the same layout) passed. Which windows the
