@@ -5139,6 +5139,52 @@ module jaipur_sfg_tb;
     wait_quiet();
   endtask
 
+  // STATUS is read every 16 cycles until the walk and the TEE's pending bit are clear, or
+  // until a read starts more than the bound after the write's answer
+  task automatic poll_walk(input int tee, input int bound, input longint unsigned written,
+                           output longint unsigned read_start, output longint unsigned ended,
+                           output bit overdue, output logic [31:0] status);
+    ended = 0;
+    overdue = 0;
+    forever begin
+      read_start = cycle;
+      reg_read(REG_STATUS, status);
+      if (!status[1] && !status[16 + tee]) begin
+        ended = cycle;
+        break;
+      end
+      if (read_start > written + longint'(bound)) begin
+        overdue = 1;
+        break;
+      end
+      wait_cycles(16);
+    end
+  endtask
+
+  // Walk bound verdict, then the end of an overdue walk once the traffic has stopped
+  task automatic judge_walk(input string name, input int tee, input int bound, input longint unsigned start,
+                            input longint unsigned written, input longint unsigned read_start, input bit overdue,
+                            input string detail, inout logic [31:0] status, inout longint unsigned ended);
+    longint unsigned done_cycle;
+    if (overdue) begin
+      fail($sformatf("%s: walk of TEE %0d still active at edge %0d, %0d cycles after the ring write's answer at edge %0d, bound %0d%s (STATUS %08x)",
+                     name, tee, read_start, read_start - written, written, bound, detail, status));
+      while (status[1] || status[16 + tee]) begin
+        if (cycle > read_start + 40000)
+          break;
+        wait_cycles(16);
+        reg_read(REG_STATUS, status);
+      end
+      if (!status[1] && !status[16 + tee])
+        ended = cycle;
+    end else if (ended - start > longint'(bound)) begin
+      fail($sformatf("%s: walk of TEE %0d ended %0d cycles after the ring write, bound %0d", name, tee, ended - start,
+                     bound));
+    end
+    wait_walks_done(1000, done_cycle);
+    wait_quiet();
+  endtask
+
   // A ring write moves the TEE out of RUN while the traffic runs, and the walk must end within
   // the bound. The traffic stops at the end of the walk, or at the first STATUS read that starts
   // more than the bound after the write's answer and finds the walk still running. A breach is
@@ -5153,7 +5199,6 @@ module jaipur_sfg_tb;
     longint unsigned ended = 0;
     longint unsigned flushes_before;
     longint unsigned flushes_at_bound = 0;
-    longint unsigned done_cycle;
     int bound;
     int missing = 0;
     bit overdue = 0;
@@ -5169,42 +5214,16 @@ module jaipur_sfg_tb;
         start = cycle;
         set_tee(tee, TEE_UNLOCKED);
         written = cycle;
-        forever begin
-          read_start = cycle;
-          reg_read(REG_STATUS, status);
-          if (!status[1] && !status[16 + tee]) begin
-            ended = cycle;
-            break;
-          end
-          if (read_start > written + longint'(bound)) begin
-            overdue = 1;
-            flushes_at_bound = flushes_seen - flushes_before;
-            break;
-          end
-          wait_cycles(16);
-        end
+        poll_walk(tee, bound, written, read_start, ended, overdue, status);
+        if (overdue)
+          flushes_at_bound = flushes_seen - flushes_before;
         liveness_stop = 1;
       end
     join
     liveness_stop = 0;
 
-    if (overdue) begin
-      fail($sformatf("%s: walk of TEE %0d still active at edge %0d, %0d cycles after the ring write's answer at edge %0d, bound %0d; %0d of %0d flushes sent (STATUS %08x)",
-                     name, tee, read_start, read_start - written, written, bound, flushes_at_bound, lines.size(), status));
-      while (status[1] || status[16 + tee]) begin
-        if (cycle > read_start + 40000)
-          break;
-        wait_cycles(16);
-        reg_read(REG_STATUS, status);
-      end
-      if (!status[1] && !status[16 + tee])
-        ended = cycle;
-    end else if (ended - start > longint'(bound)) begin
-      fail($sformatf("%s: walk of TEE %0d ended %0d cycles after the ring write, bound %0d", name, tee, ended - start,
-                     bound));
-    end
-    wait_walks_done(1000, done_cycle);
-    wait_quiet();
+    judge_walk(name, tee, bound, start, written, read_start, overdue,
+               $sformatf("; %0d of %0d flushes sent", flushes_at_bound, lines.size()), status, ended);
 
     foreach (lines[index])
       if (!flush_sent.exists(longint'(lines[index])) || flush_sent[longint'(lines[index])] < start) begin
@@ -5364,7 +5383,6 @@ module jaipur_sfg_tb;
     longint unsigned ended = 0;
     longint unsigned stopped;
     longint unsigned flushes_before;
-    longint unsigned done_cycle;
     int tee = LIVENESS_QUEUED_TEE;
     int bound;
     int missing = 0;
@@ -5407,19 +5425,7 @@ module jaipur_sfg_tb;
         start = cycle;
         set_tee(tee, TEE_LOCKED);
         written = cycle;
-        forever begin
-          read_start = cycle;
-          reg_read(REG_STATUS, status);
-          if (!status[1] && !status[16 + tee]) begin
-            ended = cycle;
-            break;
-          end
-          if (read_start > written + longint'(bound)) begin
-            overdue = 1;
-            break;
-          end
-          wait_cycles(16);
-        end
+        poll_walk(tee, bound, written, read_start, ended, overdue, status);
         liveness_stop = 1;
       end
     join
@@ -5436,23 +5442,7 @@ module jaipur_sfg_tb;
                      name, outstanding.size(), LIVENESS_ANSWER_BOUND, outstanding[0], qid_op[outstanding[0]],
                      qid_addr[outstanding[0]], qid_time[outstanding[0]]));
 
-    if (overdue) begin
-      fail($sformatf("%s: walk of TEE %0d still active at edge %0d, %0d cycles after the ring write's answer at edge %0d, bound %0d (STATUS %08x)",
-                     name, tee, read_start, read_start - written, written, bound, status));
-      while (status[1] || status[16 + tee]) begin
-        if (cycle > read_start + 40000)
-          break;
-        wait_cycles(16);
-        reg_read(REG_STATUS, status);
-      end
-      if (!status[1] && !status[16 + tee])
-        ended = cycle;
-    end else if (ended - start > longint'(bound)) begin
-      fail($sformatf("%s: walk of TEE %0d ended %0d cycles after the ring write, bound %0d", name, tee, ended - start,
-                     bound));
-    end
-    wait_walks_done(1000, done_cycle);
-    wait_quiet();
+    judge_walk(name, tee, bound, start, written, read_start, overdue, "", status, ended);
     latency_watch = 0;
     completion_latency = -1;
 
