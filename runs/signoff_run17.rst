@@ -141,7 +141,14 @@ the documents. They passed on the same RTL in CI at da20772 (7 of 7 steps,
 netlists.
 
 The release run (``signoff run signoff/jaipur_sfg.toml --release -j 6``,
-from 23:36 in its own folder) RELEASE_RESULT
+from 23:36 in its own folder) ended at 00:35 with the same three misses and
+26 checks passed, ``record`` among them (20 of 20 against the figures that
+the sign-off had written)::
+
+    PASS  mutants      2 of 2 items passed, 3533 s
+    PASS  drc          3 of 3 items passed, 3547 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL jaipur_sfg (not signed off): 26 passed; failed: gatesim, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The own checks on the final database passed 6 of 6 (scan shift through all
 8 chains of 2,176 to 2,177 flops and one of 67, four-state simulation of

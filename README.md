@@ -89,7 +89,7 @@ Run 17 is `make signoff` in a clean clone at 124b286 (runs/signoff_run17.rst):
 | Run | Command | Result |
 |---|---|---|
 | Build and sign-off | `make signoff` in a clean clone at 124b286, empty HOME | layout to GDS in about 3 h 10 min (detailed route and the ECO round's route clean), views, then `signoff run signoff/jaipur_sfg.toml --record` SIGNOFF FAIL (25 checks passed; `slack`, `electrical` and `gatesim` failed) beside the own checks (6 of 6) |
-| Release bar | `signoff run signoff/jaipur_sfg.toml --release -j 6` on the same database, beside the sign-off step | RELEASE_LINE |
+| Release bar | `signoff run signoff/jaipur_sfg.toml --release -j 6` on the same database, beside the sign-off step | SIGNOFF FAIL as a release run, 26 checks passed (`record` 20 of 20 against the sign-off's figures, `rtl` every point), the same three failed (23:36 to 00:35) |
 
 Runs 15 (at e8bec97) and 16 (at 9cd54de) were stopped before routing, the
 first when CI found that Icarus could not compile the tracker's new grant
