@@ -94,8 +94,9 @@ set_max_transition $slew_limit [current_design]
 
 # Setup and hold
 # Hold repair keeps a setup margin, and setup repair after it removes no
-# buffer, so neither undoes the other. Without the margin the trial met
-# hold and left setup 0.02 ps short after the new route.
+# buffer, so neither undoes the other. The new route costs the tracker's
+# lookup paths several picoseconds: run 17 repaired them to +6.7 ps on the
+# estimate and read -0.91 ps once routed, so the margin is 15 ps.
 #
 # The scan inputs' buffers and nets are new in this round and have no route
 # when it repairs hold. In run 10b the path into chain 0 came out 22 ps
@@ -106,7 +107,7 @@ set ring_scan_in [get_ports {scan_in[7]}]
 set_input_delay {*}$::core_edge -min -25 $core_scan_in
 set_input_delay {*}$::ring_edge -min -25 $ring_scan_in
 
-set setup_margin 5
+set setup_margin 15
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin
 set_input_delay {*}$::core_edge -min 0 $core_scan_in

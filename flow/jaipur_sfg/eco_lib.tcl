@@ -143,10 +143,9 @@ proc eco_detailed_route {drc} {
   }
 }
 
-# Buffers the slow pins of the report's slew misses: one buffer a net, beside
-# its driver, that takes over the pins that miss (every load, where the
-# driver's own pin misses), so the driver sees one short wire and the long
-# one gets a stronger driver.
+# Buffers the slow pins of the report's slew misses (every load, where the
+# driver's own pin misses), in groups by location, so each long wire gets a
+# driver of its own close to its loads.
 proc eco_buffer_slow_pins {buffer} {
   set block [ord::get_db_block]
   tee -quiet -variable text {report_check_types -max_slew -violators -no_line_splits}
@@ -167,18 +166,32 @@ proc eco_buffer_slow_pins {buffer} {
       dict set slow [$net getName] [$iterm getId] $iterm
     }
   }
+  # A buffer drives at most six of the slow loads, placed at their centre.
+  # In run 17 one BUFx4f beside the driver took 18 scan-enable pins of the
+  # error log, and once routed their slew was 331 ps.
+  set group_size 6
   set dbu [$block getDefUnits]
   dict for {name loads} $slow {
     set net [$block findNet $name]
-    set driver [lindex [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
-    set box [[$driver getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set pins [lmap iterm [dict values $loads] { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-    utl::info FLW 944 "Slew: net $name, [llength $pins] of [expr {[llength [$net getITerms]] - 1}] loads behind a $buffer."
-    insert_buffer -buffer_cell $buffer -load_pins $pins \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name slew_buffer -net_name slew_net
+    set placed {}
+    foreach iterm [dict values $loads] {
+      set box [[$iterm getInst] getBBox]
+      lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    utl::info FLW 944 "Slew: net $name, [llength $placed] of [expr {[llength [$net getITerms]] - 1}] loads behind [expr {([llength $placed] + $group_size - 1) / $group_size}] $buffer."
+    for {set first 0} {$first < [llength $placed]} {incr first $group_size} {
+      set group [lrange $placed $first [expr {$first + $group_size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+      set pins [lmap load $group {
+        set iterm [lindex $load 2]
+        get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }]
+      insert_buffer -buffer_cell $buffer -load_pins $pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name slew_buffer -net_name slew_net
+    }
   }
 }
 
