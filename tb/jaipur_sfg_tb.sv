@@ -118,7 +118,7 @@ module jaipur_sfg_tb;
   logic                  ring_out_frame;
   logic                  test_mode = 1'b0;
   logic                  scan_en = 1'b0;
-  logic [7:0]            scan_in = '0;
+  logic [7:0]            scan_in = 8'h1;
   logic [7:0]            scan_out;
 
   jaipur_sfg dut (
@@ -1163,7 +1163,10 @@ module jaipur_sfg_tb;
     rsp_ready <= !rsp_block && (rsp_ready_period == 0 || cycle % rsp_ready_period == 0)
                  && ($urandom_range(99) < rsp_ready_percent)
                  && (rsp_ready_pattern_length == 0 || rsp_ready_pattern[cycle % rsp_ready_pattern_length]);
-    scan_in <= 8'($urandom);
+    // Scan input noise comes from an LFSR of its own. Verilator drops a $urandom whose result
+    // nothing reads, and only a netlist with scan flops reads scan_in, so a $urandom here
+    // shifted every later draw in netlist runs and gave them other traffic than the RTL run.
+    scan_in <= {scan_in[6:0], scan_in[7] ^ scan_in[5] ^ scan_in[4] ^ scan_in[3]};
 
     if (cycle >= cycle_limit)
       abort_run($sformatf("ERROR run exceeded its limit of %0d cycles (watchdog)", cycle_limit));
@@ -3400,6 +3403,14 @@ module jaipur_sfg_tb;
       quiet_walk = done_cycle - lock_cycle;
       set_tee(1, TEE_UNLOCKED);
       populate(1, 30, 12);
+
+      // TEE 1's allocations can take TEE 9's lines as victims, so those are allocated again,
+      // and every request of the flood below hits
+      /* verilator unroll_disable */
+      for (int set_index = 0; set_index < SETS; set_index++)
+        if (find_way(line_addr(2, set_index, 32'hF00)) < 0)
+          void'(send(OP_RD_SHARED, 9, line_addr(2, set_index, 32'hF00), 0, VERDICT_GRANT_ALLOC));
+      wait_quiet();
       fork
         begin
           int index = 0;
