@@ -227,7 +227,7 @@ that need no placement run beside the flow, and the checks of the placed
 database run side by side once it is placed. Each step's output is printed
 whole when it ends, with its time, and the last line counts the steps that
 passed and failed. On a clean clone with an empty HOME it passed 7 of 7 in
-920 s at 46690fe (mutants 30 of 30 and 20 of 20, coverage 99.52% of lines
+891 s at 64c175f (mutants 30 of 30 and 20 of 20, coverage 99.52% of lines
 and 99.50% of branches).
 
 Other targets: `make flow` (synthesis to GDS, into `build/flow`, with the
