@@ -72,3 +72,6 @@ run16,9cd54de (clean make signoff; release 2.0),3_place (stopped: a review found
 run17,124b286 (clean make signoff; release 2.0),5_1_grt,-11.3 (flow estimate; SS),-78.6,not read,0,not routed,not read
 run17,124b286 (clean make signoff; release 2.0),5_2_route,-28.4 (own extraction; SS),not read,-0.04 (own extraction),0,0 router markers after 7 passes,not read
 run17,124b286 (clean make signoff; release 2.0),6_final (signoff run: FAIL on gatesim slack electrical; own checks 6 of 6),-0.9 (extracted; SS),-1.8,3.1 (FF; both modes),0,pass,12101.5
+run18,64c175f (clean make signoff; release 2.0),5_1_grt,+2.1 (flow estimate after repair; SS),0.0,+10.0 (flow estimate; hold margin),0,not routed,not read
+run18,64c175f (clean make signoff; release 2.0),5_2_route,-28.4 (own extraction; SS),not read,-6.8 (own extraction; FF),0,0 router markers after 7 passes,not read
+run18,64c175f (clean make signoff; release 2.0),6_final (signoff run: OPEN on electrical; release run FAIL on electrical; own checks 6 of 6),+8.6 (extracted; SS),0,3.3 (FF; both modes),0,pass,12102.5

@@ -8,53 +8,52 @@ requests to lines of another TEE, orders requests behind pending write-backs,
 and flushes a TEE's lines when its interface locks or leaves the run state.
 The block is built flat in ASAP7 at 1.0625 GHz (941 ps): four banks of 256
 sets by 12 ways in sixteen `fakeram_256x128` SRAMs. The RTL synthesizes to
-about 67,700 cells (67,686 in run 17), and run 17's final layout holds
-76,355 placed cells. The plan's 50,000 cells was an underestimate, as the
+about 67,700 cells (67,686 in run 18), and run 18's final layout holds
+76,364 placed cells. The plan's 50,000 cells was an underestimate, as the
 specification explains.
 
-![Final layout of run 17 (release 2.0), cells and routing with the grid hidden](runs/layout_run17.png)
+![Final layout of run 18 (release 2.0), cells and routing with the grid hidden](runs/layout_run18.png)
 
 **Release 1.0 is signed off** (commit fa196a6, run 13, section Release 1.0).
 **Release 2.0 is not signed off.** It is a new layout of release 1.1's logic
 with repairs of five liveness faults at the ports. Its clean `make signoff`
-at 124b286 (run 17) built the layout to GDS and passed the own checks, and
-its sign-off failed on three misses that stand in `signoff/pending`: setup
-0.9 ps short at SS on three tracker paths, slew of 0.331 ns against 0.32 on
-18 scan-enable pins, and one netlist simulation of the final netlist
-(section Release 2.0). Release 1.1, an ECO on release 1.0's database, was
+at 64c175f (run 18) built the layout to GDS and passed the own checks, and
+its sign-off ended SIGNOFF OPEN: 28 checks passed, and `electrical` misses
+under its row in `signoff/pending`, with a slew of 0.341 ns against 0.32 on
+23 scan-enable pins of one net (section Release 2.0). Release 1.1, an ECO on release 1.0's database, was
 not signed off and is replaced by release 2.0 (section Release 1.1).
 
 ## Targets and results
 
-| Target | Specification | Release 2.0, run 17 | Release 1.0, run 13 |
+| Target | Specification | Release 2.0, run 18 | Release 1.0, run 13 |
 |---|---|---|---|
 | Requests per cycle, spread addresses | at least 1.0 | 1.000 | 1.000 |
 | Requests per cycle, 30% allocating (L = 48) | at least 0.9 | 1.000 (no `RETRY`, at most 15 tracker entries in use) | 1.000 |
-| Request to response without bank contention | at most 7 cycles | 7 on the RTL | 7 on the RTL and the final netlist |
-| Liveness bounds of the interface (responses, commands, lock flush, tracker grants) | as stated | met by the bench's liveness cases on the RTL | not met (faults L1 to L5) |
-| Setup at SS and FF, extracted, both modes | no violation | **-0.9 ps at SS on 3 endpoints** (listed) | +10.8 ps |
-| Hold at SS and FF, extracted, both modes | no violation | +3.1 ps at FF | +2.9 ps |
-| Slew, capacitance | within the Liberty limits | **slew 0.331 ns on 18 scan-enable pins** (listed) | 0.294 ns |
-| Skew in the core domain (registers and SRAM clock pins) | at most 80 ps | 66.6 ps at SS, 50.2 ps at FF | 68.3, 52.3 ps |
-| Insertion delay | at most 350 ps | 315.9 ps at SS, 204.4 ps at FF | 341.1, 232.8 ps |
+| Request to response without bank contention | at most 7 cycles | 7 on the RTL and every netlist | 7 on the RTL and the final netlist |
+| Liveness bounds of the interface (responses, commands, lock flush, tracker grants) | as stated | met by the bench's liveness cases on the RTL and every netlist | not met (faults L1 to L5) |
+| Setup at SS and FF, extracted, both modes | no violation | +8.6 ps at SS | +10.8 ps |
+| Hold at SS and FF, extracted, both modes | no violation | +3.3 ps at FF | +2.9 ps |
+| Slew, capacitance | within the Liberty limits | **slew 0.341 ns on 23 scan-enable pins of one net** (listed) | 0.294 ns |
+| Skew in the core domain (registers and SRAM clock pins) | at most 80 ps | 66.6 ps at SS, 50.0 ps at FF | 68.3, 52.3 ps |
+| Insertion delay | at most 350 ps | 316.0 ps at SS, 204.5 ps at FF | 341.1, 232.8 ps |
 | Hold buffers | under 10% of cell area | 3.53% | 4.39% |
-| SLVT cells | at most 32% | 5.89% | 6.33% |
-| SRAM pins' setup and hold, clock table | met at SS and FF | met, worst FF input hold +3.1 ps | met, +2.9 ps |
+| SLVT cells | at most 32% | 5.91% | 6.33% |
+| SRAM pins' setup and hold, clock table | met at SS and FF | met, worst FF input hold +3.3 ps | met, +2.9 ps |
 | Static IR drop per rail | at most 3% | 1.62% on the worst rail | VDD 1.09%, VSS 1.61% |
 | DRC and LVS | no error beyond a stock block's | pass (DRC on the windows that the deck draws) | pass |
 | Line and branch coverage | at least 90% | 99.52%, 99.50% | 99.49%, 99.47% |
-| Mutants caught | 26 of 30 and 14 of 20 in control | 29 of 30 and 20 of 20 (30 of 30 with the later bench, CI at da20772) | 30 of 30, 20 of 20 |
-| Netlist simulation from random starts | every run passes | **23 of 24**: the review run on the final netlist fails from two starts (listed) | 24 of 24 |
+| Mutants caught | 26 of 30 and 14 of 20 in control | 30 of 30 and 20 of 20 | 30 of 30, 20 of 20 |
+| Netlist simulation from random starts | every run passes | 24 of 24 | 24 of 24 |
 | Scan shift through all 8 chains, final netlist | every chain | pass, chains of 2,176 to 2,177 flops and one of 67 | pass |
 | Four-state simulation, final netlist | no control output unknown after reset | pass | pass |
 | Outline and plan | 1.6:1 at 53%, plan check | 1.600:1, 54.7%; plan check passes | 1.600:1, 54.5% |
 
-Run 17's figures come from `make signoff` at 124b286 (its sign-off run and
+Run 18's figures come from `make signoff` at 64c175f (its sign-off run and
 own checks), and run 13's from `make signoff` at fa196a6. The SRAM figures
 rest on the kit's typical-only SRAM model, derated by 10%, so they are
-estimates. Power (133.9 mW at TT in the workload run of run 17) and IR drop
+estimates. Power (133.9 mW at TT in the workload run of run 18) and IR drop
 rest on an assumed SRAM power, so they are estimates too. The run records
-give the reports behind each figure (runs/signoff_run17.rst and
+give the reports behind each figure (runs/signoff_run18.rst and
 runs/signoff_run13.rst).
 
 ## Release 2.0
@@ -84,26 +83,33 @@ the design review's section Release 2.0 gives each fault with its case and
 figures. The testbench's liveness cases (run in `test=review`) fail on the
 RTL before each repair and pass on release 2.0's.
 
-Run 17 is `make signoff` in a clean clone at 124b286 (runs/signoff_run17.rst):
+Run 18 is `make signoff` in a clean clone at 64c175f (runs/signoff_run18.rst):
 
 | Run | Command | Result |
 |---|---|---|
-| Build and sign-off | `make signoff` in a clean clone at 124b286, empty HOME | layout to GDS in about 3 h 10 min (detailed route and the ECO round's route clean), views, then `signoff run signoff/jaipur_sfg.toml --record` SIGNOFF FAIL (25 checks passed; `slack`, `electrical` and `gatesim` failed) beside the own checks (6 of 6) |
-| Release bar | `signoff run signoff/jaipur_sfg.toml --release -j 6` on the same database, beside the sign-off step | SIGNOFF FAIL as a release run, 26 checks passed (`record` 20 of 20 against the sign-off's figures, `rtl` every point), the same three failed (23:36 to 00:35) |
+| Build and sign-off | `make signoff` in a clean clone at 64c175f, empty HOME (03:48 to 08:32) | layout to GDS (detailed route and the ECO round's route clean; the ECO round's own extraction: setup +8.62 ps at SS, hold +3.26 ps at FF), views, then `signoff run signoff/jaipur_sfg.toml` SIGNOFF OPEN (28 checks passed, `electrical` open under its pending row) beside the own checks (6 of 6) |
+| Release bar | `signoff run signoff/jaipur_sfg.toml --release -j 6` on the same database, beside the sign-off step (07:33 to 08:47) | SIGNOFF FAIL as a release run, which takes no open item: 28 checks passed (`slack` 36 of 36, `gatesim` 24 of 24, `record` 20 of 20, `rtl` every point), `electrical` failed on the same slew figures |
+| Views read back | `make read-views` and `make model-compare` on its views | every view read back, 0 readings that could not be made (23 s); every model figure equal to the netlist's or on its safe side (3 min 57 s) |
 
+The clone was fast-forwarded to 4c2865d before the sign-off step; its
+commits change only this README and `signoff/pending`, which the flow does
+not read.
+
+Run 17 (at 124b286, runs/signoff_run17.rst) failed its sign-off on setup
+(-0.9 ps at SS), on slew (0.331 ns) and on the review run of the final
+netlist from two of four starts. Run 18 repaired setup (the ECO round
+repairs to a 15 ps margin) and the netlist simulation (the bench drives
+`scan_in` from an LFSR of its own, so every netlist gets the RTL's traffic).
 Runs 15 (at e8bec97) and 16 (at 9cd54de) were stopped before routing, the
 first when CI found that Icarus could not compile the tracker's new grant
 order, the second when a review of the repairs found fault L5.
 
-Release 2.0 is not signed off. Its three misses are first attempts, and each
-stands in `signoff/pending` with its figure. The setup and slew misses came
-from the ECO round's full reroute, after its repair; a repair stage on the
-routed database has not been written. The netlist simulation miss is in an
-older bench sequence, from two of four random starts of the final netlist
-only, with the final netlist proven equal to the RTL; its cause was not
-traced. The sign-off ran the bench of 124b286. Liveness cases 5 to 9 and
-the interface's bounds in the cases came later, with the bench and
-documents only, and passed on the same RTL in CI.
+Release 2.0 is not signed off. Its one miss stands in `signoff/pending`
+with its figure: 23 scan-enable pins of one 92-load net at up to 0.341 ns
+against 0.32. The net read 0.251 ns on the first route, below the ECO
+round's buffering threshold, and its far pins slowed when the round routed
+every net again. Run 17 missed on the same pins. This is the second attempt
+at that limit on this layout.
 
 ## Release 1.0
 
@@ -165,13 +171,13 @@ does not see corner spacing against held wires (runs/eco_1_1_route.rst).
 
 ## Open items
 
-- Release 2.0's sign-off misses (section Release 2.0): setup 0.9 ps short
-  at SS, slew 0.331 ns on scan-enable pins, and the review run on the final
-  netlist from two random starts. A scripted repair stage on the routed
-  database, after the ECO round, is the next step for the first two.
-- `make read-views` and `make model-compare` were not run on release 2.0's
-  views, and the physical figures in the integration notes are still run
-  9's.
+- Release 2.0's sign-off miss (section Release 2.0): slew of 0.341 ns
+  against 0.32 on 23 scan-enable pins of one 92-load net, which the ECO
+  round's reroute slowed after its buffering step had judged the net on the
+  first route.
+- The physical figures in the integration notes are still run 9's; run
+  18's views were read back and compared with the netlist (section Release
+  2.0), but the notes were not brought up to date.
 - Liveness bounds that rest on a derivation rather than on a proof: the
   16-cycle response wait under `rsp_ready` gaps is measured (worst 12 over
   about 700 patterns), and the 26-cycle command, 72-cycle refill and walk
