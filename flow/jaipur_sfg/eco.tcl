@@ -87,7 +87,17 @@ foreach bterm [$block getBTerms] {
 # wires: with 3% run 7's trial left 3 enable pins at 322.8 ps, and run 10b 8
 # pins of one 47-load net at up to 323.2 ps. On run 10b's trimmed database
 # 8% takes 66 pins, against 29 at 3%.
+#
+# The reroute below moves every wire, and a net with many loads can come out
+# far slower: run 18's 92-load scan-enable net (place16193) read 251 ps on
+# the first route and 341 ps after the reroute (+36%), with the same wire
+# totals, and so did run 17's at 331 ps. On run 18's trimmed database 125
+# scan-enable nets of 24 loads or more read over 200 ps. So each scan-enable
+# net with a pin over 65% of the limit is split, twelve loads to a buffer,
+# before the slow pins of other nets are buffered.
 set slew_limit 320
+set_max_transition [expr {0.65 * $slew_limit}] [current_design]
+eco_split_scan_enable BUFx4f_ASAP7_75t_L 12
 set_max_transition [expr {0.92 * $slew_limit}] [current_design]
 eco_buffer_slow_pins BUFx4f_ASAP7_75t_L
 set_max_transition $slew_limit [current_design]

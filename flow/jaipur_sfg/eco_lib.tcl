@@ -143,10 +143,9 @@ proc eco_detailed_route {drc} {
   }
 }
 
-# Buffers the slow pins of the report's slew misses (every load, where the
-# driver's own pin misses), in groups by location, so each long wire gets a
-# driver of its own close to its loads.
-proc eco_buffer_slow_pins {buffer} {
+# The report's slew misses, as a dict of net name to a dict of load pins:
+# every load of the net where the driver's own pin misses, else the pin.
+proc eco_slew_misses {} {
   set block [ord::get_db_block]
   tee -quiet -variable text {report_check_types -max_slew -violators -no_line_splits}
   set slow {}
@@ -166,12 +165,16 @@ proc eco_buffer_slow_pins {buffer} {
       dict set slow [$net getName] [$iterm getId] $iterm
     }
   }
-  # A buffer drives at most six of the slow loads, placed at their centre.
-  # In run 17 one BUFx4f beside the driver took 18 scan-enable pins of the
-  # error log, and once routed their slew was 331 ps.
-  set group_size 6
+  return $slow
+}
+
+# Puts each net's given loads behind buffers of their own, group_size loads
+# to a buffer, grouped by location and placed at each group's centre, so each
+# long wire gets a driver close to its loads.
+proc eco_buffer_loads {loads_of buffer group_size what} {
+  set block [ord::get_db_block]
   set dbu [$block getDefUnits]
-  dict for {name loads} $slow {
+  dict for {name loads} $loads_of {
     set net [$block findNet $name]
     set placed {}
     foreach iterm [dict values $loads] {
@@ -179,7 +182,7 @@ proc eco_buffer_slow_pins {buffer} {
       lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
     }
     set placed [lsort -integer -index 0 $placed]
-    utl::info FLW 944 "Slew: net $name, [llength $placed] of [expr {[llength [$net getITerms]] - 1}] loads behind [expr {([llength $placed] + $group_size - 1) / $group_size}] $buffer."
+    utl::info FLW 944 "$what: net $name, [llength $placed] of [expr {[llength [$net getITerms]] - 1}] loads behind [expr {([llength $placed] + $group_size - 1) / $group_size}] $buffer."
     for {set first 0} {$first < [llength $placed]} {incr first $group_size} {
       set group [lrange $placed $first [expr {$first + $group_size - 1}]]
       set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / [llength $group]}]
@@ -193,6 +196,31 @@ proc eco_buffer_slow_pins {buffer} {
         -buffer_name slew_buffer -net_name slew_net
     }
   }
+}
+
+# Buffers the slow pins of the report's slew misses. A buffer drives at most
+# six of them. In run 17 one BUFx4f beside the driver took 18 scan-enable pins
+# of the error log, and once routed their slew was 331 ps.
+proc eco_buffer_slow_pins {buffer} {
+  eco_buffer_loads [eco_slew_misses] $buffer 6 Slew
+}
+
+# Splits the scan-enable nets that reach the report's slew misses: every load
+# of such a net goes behind a buffer, group_size loads to a buffer. scan_en is
+# static (a false path from its port), so the buffers cost no timing.
+proc eco_split_scan_enable {buffer group_size} {
+  set block [ord::get_db_block]
+  set split {}
+  dict for {name loads} [eco_slew_misses] {
+    if {![llength [lmap iterm [dict values $loads] { if {[[$iterm getMTerm] getName] ne "SE"} continue; set iterm }]]} {
+      continue
+    }
+    set net [$block findNet $name]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} { dict set split $name [$load getId] $load }
+    }
+  }
+  eco_buffer_loads $split $buffer $group_size "Scan enable"
 }
 
 # Clock trim
