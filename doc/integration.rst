@@ -8,9 +8,9 @@ scan ports leave from the north edge. These notes give what the top and the
 DCOH must do for the block to work, and how the hand-off views are used. The
 ports and their behaviour are specified in the interface document.
 
-Figures below come from run 9, the clean ``make signoff`` at cbf8cff, and
-from the views that ``make views`` rebuilt at 2e2c073 from run 9's final
-database, unless a line names another run. Figures that depend on the SRAM are
+Figures below come from run 19, ``make signoff`` at bb89fbe in a clean
+clone, and from the views that it built from run 19's final database, unless
+a line names another run. Figures that depend on the SRAM are
 estimates, because the kit's ``fakeram_256x128`` has a typical-only timing
 view (derated by 10%) and no power view (4 mW per SRAM is assumed).
 
@@ -23,8 +23,8 @@ core is inset 2.16 um on the east and west edges and sits between the pin
 rows on the south and north edges, so the top needs no halo of its own on
 any side. The DCOH may abut the south edge directly.
 
-The block routes signals on M1 to M7 and carries power on M1, M2, M5, M6, M8
-and M9. The LEF abstract obstructs M1 to M7 over the whole core width and the
+The block routes signals on M2 to M7 (run 19's route has no M1 signal
+wire) and carries power on M1, M2, M5, M6, M8 and M9. The LEF abstract obstructs M1 to M7 over the whole core width and the
 full height, so the top routes no wire on those layers over the block. On M8
 only the block's 71 horizontal straps are obstructed, and M9 holds only the
 supply pins, so the top may route power or long wires on M8 and M9 between
@@ -76,9 +76,9 @@ The IR analysis takes each pad as one point feed on the M9 strap at the pad
 centre. It assumes no pad area and counts no drop in the bump, the pad or its
 V9 vias, so it holds for any pad that covers the strap at that point, and a
 pad that lands on several straps only lowers the drop. The block's static
-drop from these feed points is 1.09% on VDD and 1.62% on VSS at the typical corner (0.70 V), within
+drop from these feed points is 1.11% on VDD and 1.62% on VSS at the typical corner (0.70 V), within
 its 3% per rail. This is an estimate, because it rests on 4 mW per SRAM and
-on the power of the sign-off workload (134.0 mW in all at TT, of which the sign-off
+on the power of the sign-off workload (133.9 mW in all at TT, of which the sign-off
 counts 112.0 mW in the SRAMs). The drop from the bumps to the feed points is the accelerator's
 share and adds to the block's.
 
@@ -99,20 +99,20 @@ sinks, with extracted parasitics and without the on-chip variation derate.
      - FF
      - Source
    * - ``core_clk``, mean at the port registers
-     - 287.3
-     - 183.7
+     - 282.6
+     - 181.1
      - sign-off clock check
    * - ``core_clk``, registers, earliest to latest
-     - 274.6 to 321.5
-     - 172.3 to 213.8
+     - 263.0 to 316.0
+     - 165.4 to 204.5
      - skew check
    * - ``core_clk``, SRAM clock pins, earliest to latest (estimate)
-     - 256.2 to 273.8
-     - 157.7 to 179.9
+     - 249.8 to 276.4
+     - 154.5 to 183.7
      - skew check
    * - ``ring_clk``, mean at its registers
-     - 68.9
-     - 43.7
+     - 65.9
+     - 40.6
      - sign-off clock check
 
 The port budgets count from the mean arrival at the port registers, so the
@@ -215,8 +215,7 @@ Release 2.0
 ^^^^^^^^^^^
 
 Release 2.0 is a new layout of release 1.1's logic with repairs at the
-ports, and it keeps every rule of release 1.1 above. The physical figures in
-these notes are those of run 9 until the release 2.0 layout has its own.
+ports, and it keeps every rule of release 1.1 above.
 
 - A response waits at most 16 cycles in which ``rsp_ready`` is high, whatever
   the pattern of ``rsp_ready``. In releases 1.0 and 1.1 a response can wait
@@ -312,31 +311,31 @@ chain crosses between the clocks.
      - Polarity from ``scan_in`` to ``scan_out``
    * - 0
      - ``core_clk``
-     - 2,172
+     - 2,176
      - non-inverting
    * - 1
      - ``core_clk``
-     - 2,173
-     - inverting
+     - 2,176
+     - non-inverting
    * - 2
      - ``core_clk``
-     - 2,172
+     - 2,176
      - non-inverting
    * - 3
      - ``core_clk``
-     - 2,172
-     - non-inverting
+     - 2,177
+     - inverting
    * - 4
      - ``core_clk``
-     - 2,172
+     - 2,176
      - non-inverting
    * - 5
      - ``core_clk``
-     - 2,173
-     - inverting
+     - 2,176
+     - non-inverting
    * - 6
      - ``core_clk``
-     - 2,172
+     - 2,176
      - non-inverting
    * - 7
      - ``ring_clk``
@@ -378,7 +377,7 @@ cells, and with the block's 0.95 early and 1.05 late they give back the
 block's own times. The setup, hold and clock tree arcs already carry the
 block's derate, and the top does not derate them. The clock tree arcs give
 the block's earliest and latest insertion delay with that derate
-(``core_clk`` at SS: 227.7 to 328.8 ps for a rising edge), so they are
+(``core_clk`` at SS: 222.6 to 322.9 ps for a rising edge), so they are
 wider than the nominal figures in section Clocks.
 
 The block bounds the resets and ``scan_in`` by a path delay that ignores
@@ -387,19 +386,16 @@ flop plus its check, with no insertion delay taken off. They therefore
 hold when the top times these ports by a path delay, as the block does,
 and are pessimistic by the insertion delay when it times them against the
 clock. For the same reason the ``scan_out`` clock-to-output includes the
-insertion delay, which makes it 40 to 310 ps pessimistic against a path
+insertion delay, which makes it 34 to 312 ps pessimistic against a path
 delay. In scan shift the ``shift`` SDC gives these ports' budgets, and
 ``scan_in`` has no hold arc in the model.
 
 ``make model-compare`` sets both models of each corner against the block's
 own extracted timing, with no external load, and fails if any arc is
-optimistic. The view step that writes the models this way was run on run
-9's database (runs/model_views.rst). Before it, the models were optimistic
-by up to 30 ps in input setup, 20 ps in input hold and 37 ps in early
-clock-to-output at SS. After it every figure equals the netlist's or lies on
+optimistic. On run 19's views every figure equals the netlist's or lies on
 its safe side, by at most 0.02 ps, except ``scan_out`` as above.
 
-.. list-table:: Model less netlist on run 9's database, range over each class (ps)
+.. list-table:: Model less netlist on run 19's views, range over each class (ps)
    :header-rows: 1
 
    * - Ports
@@ -425,7 +421,7 @@ its safe side, by at most 0.02 ps, except ``scan_out`` as above.
    * - ``ring_clk`` inputs (9)
      - setup, hold
      - at least 0
-     - 0.01 to 0.02
+     - 0.01
      - 0.01
    * - ``ring_clk`` outputs (9)
      - clock to output, late and early
@@ -440,8 +436,8 @@ its safe side, by at most 0.02 ps, except ``scan_out`` as above.
    * - ``scan_out`` (8)
      - clock to output against the path delay
      - at most 0
-     - -310.2 to -60.2
-     - -207.4 to -40.7
+     - -312.1 to -54.7
+     - -203.3 to -34.0
    * - clock pins (2)
      - insertion delay, earliest and latest
      - at most 0 and at least 0
@@ -473,7 +469,7 @@ Hand-off views
 
 All views are built by ``make views`` from the final database. Each was
 read back as the top will read it (``make read-views``, which runs
-``scripts/read_views.py`` on run 9's views), with what follows.
+``scripts/read_views.py`` on run 19's views), with what follows.
 
 .. list-table::
    :header-rows: 1
@@ -484,13 +480,13 @@ read back as the top will read it (``make read-views``, which runs
    * - LEF abstract
      - Read into OpenROAD with the platform's technology LEF: class BLOCK, 322.272 by 203.040 um. All 258 signal pins lie on their planned edge and layer and in the order of the pin-order file (220 south, 38 north, none east or west). M1 to M7 are obstructed over the whole core, M8 along the 71 straps, and the threshold-implant layers over the core. VDD and VSS have 29 M9 shapes each.
    * - GDS
-     - One top cell ``jaipur_sfg`` whose bounding box is the die. It holds the 16 ``fakeram_256x128`` instances (an empty cell, since the kit has only the abstract), the logic cells, 146,185 filler and decap cells, 8,138 tap cells and no metal fill. Its masters and their counts equal the netlist's. It is the flow's GDS byte for byte.
+     - One top cell ``jaipur_sfg`` whose bounding box is the die. It holds the 16 ``fakeram_256x128`` instances (an empty cell, since the kit has only the abstract), the logic cells, 146,269 filler and decap cells, 8,138 tap cells and no metal fill. Its masters and their counts equal the netlist's. It is the flow's GDS byte for byte.
    * - Netlist
-     - Module ``jaipur_sfg`` with 77,204 instances, 16 of them SRAMs. The 8 scan chains were traced from ``scan_in`` to ``scan_out`` through the scan flops and their repeaters and hold the lengths above, in the order of the scan chain file. It is byte-identical to the netlist that the sign-off wrote from the database and simulated.
+     - Module ``jaipur_sfg`` with 76,861 instances, 16 of them SRAMs. The 8 scan chains were traced from ``scan_in`` to ``scan_out`` through the scan flops and their repeaters and hold the lengths above, in the order of the scan chain file. It is byte-identical to the netlist that the sign-off wrote from the database and simulated.
    * - SPEF
-     - 79,340 nets with 119.0 pF in all, one for every net of the netlist with two or more pins. It was extracted with the platform's OpenRCX rules, which hold one nominal RC model (index 0) and name no corner, so it serves both SS and FF, as in the sign-off.
+     - 78,997 nets with 131.3 pF in all, one for every net of the netlist with two or more pins. It was extracted with the platform's OpenRCX rules, which hold one nominal RC model (index 0) and name no corner, so it serves both SS and FF, as in the sign-off.
    * - Liberty
-     - See section Timing model. Every functional input has setup and hold arcs and every output a clock-to-output arc, against the clock that the functional SDC gives the port. The readback of the views from the changed view step read the min libraries too, with the same pins and arc kinds as the main ones.
+     - See section Timing model. Every functional input has setup and hold arcs and every output a clock-to-output arc, against the clock that the functional SDC gives the port. The readback read the min libraries too, with the same pins and arc kinds as the main ones.
    * - SDC
      - ``func`` and ``shift`` as signed off, written by OpenSTA with every command resolved. The port budgets are referred to the port registers' mean clock arrival through ``-reference_pin`` on one internal clock pin per clock, so they hold with the netlist and not with the Liberty model.
    * - Pin-order file
@@ -507,35 +503,35 @@ read back as the top will read it (``make read-views``, which runs
    * - GDS
      - ``jaipur_sfg.gds``
      - ``make views``
-     - run 9's database, ``make views`` at 2e2c073
+     - run 19's database, ``make signoff`` at bb89fbe in a clean clone
    * - LEF abstract
      - ``jaipur_sfg.lef``
      - ``make views``
-     - run 9's database, ``make views`` at 2e2c073
+     - run 19's database, ``make signoff`` at bb89fbe in a clean clone
    * - Liberty, SS and FF
      - ``jaipur_sfg_slow.lib``, ``jaipur_sfg_fast.lib``
      - ``make views``
-     - run 9's database, ``make views`` at 2e2c073, before the view step wrote safe-sided arcs; the changed step was run on run 9's database at 4e3ac60 into a scratch folder (runs/model_views.rst)
+     - run 19's database, ``make signoff`` at bb89fbe in a clean clone
    * - Liberty for min analysis, SS and FF
      - ``jaipur_sfg_slow_min.lib``, ``jaipur_sfg_fast_min.lib``
      - ``make views``
-     - the changed step on run 9's database at 4e3ac60, scratch folder only
+     - run 19's database, ``make signoff`` at bb89fbe in a clean clone
    * - Netlist
      - ``jaipur_sfg.v``
      - ``make views``
-     - run 9's database, ``make views`` at 2e2c073
+     - run 19's database, ``make signoff`` at bb89fbe in a clean clone
    * - SPEF
      - ``jaipur_sfg.spef``
      - ``make views``
-     - run 9's database, ``make views`` at 2e2c073
+     - run 19's database, ``make signoff`` at bb89fbe in a clean clone
    * - SDC, ``func`` and ``shift``
      - ``jaipur_sfg_func.sdc``, ``jaipur_sfg_shift.sdc``
      - ``make views``
-     - run 9's database, ``make views`` at 2e2c073
+     - run 19's database, ``make signoff`` at bb89fbe in a clean clone
    * - SDC of the timing model
      - ``jaipur_sfg_model.sdc``
      - ``make views``
-     - run 9's database, ``make views`` at 2e2c073
+     - run 19's database, ``make signoff`` at bb89fbe in a clean clone
    * - Pin-order file
      - ``jaipur_sfg_pin_order.txt``
      - ``make views``
@@ -543,11 +539,11 @@ read back as the top will read it (``make read-views``, which runs
    * - Scan chains
      - ``jaipur_sfg_scan_chains.txt``
      - ``make views``
-     - run 9's database, ``make views`` at 2e2c073
+     - run 19's database, ``make signoff`` at bb89fbe in a clean clone
    * - Clock table
      - ``jaipur_sfg_clock_table.rst``
      - ``make clock-table``
-     - run 9's database, ``make clock-table`` at 2e2c073
+     - run 19's database, ``make clock-table`` inside the same ``make signoff``
 
 The Liberty model serves only for early timing. The top's sign-off uses the
 netlist with its SPEF, because the model cannot show the block's internal
