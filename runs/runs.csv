@@ -75,3 +75,6 @@ run17,124b286 (clean make signoff; release 2.0),6_final (signoff run: FAIL on ga
 run18,64c175f (clean make signoff; release 2.0),5_1_grt,+2.1 (flow estimate after repair; SS),0.0,+10.0 (flow estimate; hold margin),0,not routed,not read
 run18,64c175f (clean make signoff; release 2.0),5_2_route,-28.4 (own extraction; SS),not read,-6.8 (own extraction; FF),0,0 router markers after 7 passes,not read
 run18,64c175f (clean make signoff; release 2.0),6_final (signoff run: OPEN on electrical; release run FAIL on electrical; own checks 6 of 6),+8.6 (extracted; SS),0,3.3 (FF; both modes),0,pass,12102.5
+run19,bb89fbe (clean make signoff; release 2.0),5_1_grt,+2.1 (flow estimate after repair; SS),0.0,+10.0 (flow estimate; hold margin),0,not routed,not read
+run19,bb89fbe (clean make signoff; release 2.0),5_2_route,-28.4 (own extraction; SS),not read,-6.8 (own extraction; FF),0,0 router markers after 7 passes,not read
+run19,3da26a0 (bb89fbe's layout; release 2.0),6_final (signoff run and release run: PASS; own checks 6 of 6),+6.5 (extracted; SS),0,2.7 (FF; both modes),0,pass,12159

@@ -8,37 +8,35 @@ requests to lines of another TEE, orders requests behind pending write-backs,
 and flushes a TEE's lines when its interface locks or leaves the run state.
 The block is built flat in ASAP7 at 1.0625 GHz (941 ps): four banks of 256
 sets by 12 ways in sixteen `fakeram_256x128` SRAMs. The RTL synthesizes to
-about 67,700 cells (67,686 in run 18), and run 18's final layout holds
-76,364 placed cells. The plan's 50,000 cells was an underestimate, as the
+about 67,700 cells (67,686 in run 19), and run 19's final layout holds
+76,845 placed cells. The plan's 50,000 cells was an underestimate, as the
 specification explains.
 
-![Final layout of run 18 (release 2.0), cells and routing with the grid hidden](runs/layout_run18.png)
+![Final layout of run 19 (release 2.0), cells and routing with the grid hidden](runs/layout_run19.png)
 
 **Release 1.0 is signed off** (commit fa196a6, run 13, section Release 1.0).
-**Release 2.0 is not signed off.** It is a new layout of release 1.1's logic
-with repairs of five liveness faults at the ports. Its clean `make signoff`
-at 64c175f (run 18) built the layout to GDS and passed the own checks, and
-its sign-off ended SIGNOFF OPEN: 28 checks passed, and `electrical` misses
-under its row in `signoff/pending`, with a slew of 0.341 ns against 0.32 on
-23 scan-enable pins of one net (section Release 2.0). Release 1.1, an ECO on release 1.0's database, was
+**Release 2.0 is signed off** (commit 3da26a0, run 19, section Release 2.0).
+It is a new layout of release 1.1's logic with repairs of five liveness
+faults at the ports. Its sign-off and its release run on run 19's database
+both ended SIGNOFF PASS (29 checks, the rest not applicable). Release 1.1, an ECO on release 1.0's database, was
 not signed off and is replaced by release 2.0 (section Release 1.1).
 
 ## Targets and results
 
-| Target | Specification | Release 2.0, run 18 | Release 1.0, run 13 |
+| Target | Specification | Release 2.0, run 19 | Release 1.0, run 13 |
 |---|---|---|---|
 | Requests per cycle, spread addresses | at least 1.0 | 1.000 | 1.000 |
 | Requests per cycle, 30% allocating (L = 48) | at least 0.9 | 1.000 (no `RETRY`, at most 15 tracker entries in use) | 1.000 |
 | Request to response without bank contention | at most 7 cycles | 7 on the RTL and every netlist | 7 on the RTL and the final netlist |
 | Liveness bounds of the interface (responses, commands, lock flush, tracker grants) | as stated | met by the bench's liveness cases on the RTL and every netlist | not met (faults L1 to L5) |
-| Setup at SS and FF, extracted, both modes | no violation | +8.6 ps at SS | +10.8 ps |
-| Hold at SS and FF, extracted, both modes | no violation | +3.3 ps at FF | +2.9 ps |
-| Slew, capacitance | within the Liberty limits | **slew 0.341 ns on 23 scan-enable pins of one net** (listed) | 0.294 ns |
-| Skew in the core domain (registers and SRAM clock pins) | at most 80 ps | 66.6 ps at SS, 50.0 ps at FF | 68.3, 52.3 ps |
+| Setup at SS and FF, extracted, both modes | no violation | +6.5 ps at SS | +10.8 ps |
+| Hold at SS and FF, extracted, both modes | no violation | +2.7 ps at FF | +2.9 ps |
+| Slew, capacitance | within the Liberty limits | worst slew 0.294 ns at SS, load 19.1 fF against 23.04 | 0.294 ns |
+| Skew in the core domain (registers and SRAM clock pins) | at most 80 ps | 66.2 ps at SS, 50.0 ps at FF | 68.3, 52.3 ps |
 | Insertion delay | at most 350 ps | 316.0 ps at SS, 204.5 ps at FF | 341.1, 232.8 ps |
-| Hold buffers | under 10% of cell area | 3.53% | 4.39% |
-| SLVT cells | at most 32% | 5.91% | 6.33% |
-| SRAM pins' setup and hold, clock table | met at SS and FF | met, worst FF input hold +3.3 ps | met, +2.9 ps |
+| Hold buffers | under 10% of cell area | 3.52% | 4.39% |
+| SLVT cells | at most 32% | 5.87% | 6.33% |
+| SRAM pins' setup and hold, clock table | met at SS and FF | met, worst FF input hold +3.4 ps | met, +2.9 ps |
 | Static IR drop per rail | at most 3% | 1.62% on the worst rail | VDD 1.09%, VSS 1.61% |
 | DRC and LVS | no error beyond a stock block's | pass (DRC on the windows that the deck draws) | pass |
 | Line and branch coverage | at least 90% | 99.52%, 99.50% | 99.49%, 99.47% |
@@ -46,14 +44,14 @@ not signed off and is replaced by release 2.0 (section Release 1.1).
 | Netlist simulation from random starts | every run passes | 24 of 24 | 24 of 24 |
 | Scan shift through all 8 chains, final netlist | every chain | pass, chains of 2,176 to 2,177 flops and one of 67 | pass |
 | Four-state simulation, final netlist | no control output unknown after reset | pass | pass |
-| Outline and plan | 1.6:1 at 53%, plan check | 1.600:1, 54.7%; plan check passes | 1.600:1, 54.5% |
+| Outline and plan | 1.6:1 at 53%, plan check | 1.600:1, 54.8%; plan check passes | 1.600:1, 54.5% |
 
-Run 18's figures come from `make signoff` at 64c175f (its sign-off run and
+Run 19's figures come from `make signoff` at bb89fbe (its sign-off step and
 own checks), and run 13's from `make signoff` at fa196a6. The SRAM figures
 rest on the kit's typical-only SRAM model, derated by 10%, so they are
-estimates. Power (133.9 mW at TT in the workload run of run 18) and IR drop
+estimates. Power (133.9 mW at TT in the workload run of run 19) and IR drop
 rest on an assumed SRAM power, so they are estimates too. The run records
-give the reports behind each figure (runs/signoff_run18.rst and
+give the reports behind each figure (runs/signoff_run19.rst and
 runs/signoff_run13.rst).
 
 ## Release 2.0
@@ -83,33 +81,32 @@ the design review's section Release 2.0 gives each fault with its case and
 figures. The testbench's liveness cases (run in `test=review`) fail on the
 RTL before each repair and pass on release 2.0's.
 
-Run 18 is `make signoff` in a clean clone at 64c175f (runs/signoff_run18.rst):
+Release 2.0 is commit 3da26a0. Its build is run 19 (runs/signoff_run19.rst):
 
 | Run | Command | Result |
 |---|---|---|
-| Build and sign-off | `make signoff` in a clean clone at 64c175f, empty HOME (03:48 to 08:32) | layout to GDS (detailed route and the ECO round's route clean; the ECO round's own extraction: setup +8.62 ps at SS, hold +3.26 ps at FF), views, then `signoff run signoff/jaipur_sfg.toml` SIGNOFF OPEN (28 checks passed, `electrical` open under its pending row) beside the own checks (6 of 6) |
-| Release bar | `signoff run signoff/jaipur_sfg.toml --release -j 6` on the same database, beside the sign-off step (07:33 to 08:47) | SIGNOFF FAIL as a release run, which takes no open item: 28 checks passed (`slack` 36 of 36, `gatesim` 24 of 24, `record` 20 of 20, `rtl` every point), `electrical` failed on the same slew figures |
-| Views read back | `make read-views` and `make model-compare` on its views | every view read back, 0 readings that could not be made (23 s); every model figure equal to the netlist's or on its safe side (3 min 57 s) |
+| Build | `make signoff` in a clean clone at bb89fbe, empty HOME (15:50 to 19:48) | layout to GDS (both detailed routes clean; the ECO round's own extraction: setup +6.54 ps at SS, hold +2.73 ps at FF, no slew miss), views, own checks 6 of 6; its sign-off step ended SIGNOFF FAIL only because run 18's slew row was still in `signoff/pending` with nothing failing under it (28 checks passed, every slew item passed) |
+| Sign-off | `make signoff-run` on the same database at 3da26a0, which empties `signoff/pending` (20:01 to 20:46) | SIGNOFF PASS (29 checks, the rest not applicable) |
+| Release bar | `signoff run signoff/jaipur_sfg.toml --release -j 6` on the same database at 3da26a0 (19:18 to 20:19) | SIGNOFF PASS as a release run (29 checks; `slack` 36 of 36, `electrical` 13 of 13, `gatesim` 24 of 24, `rtl` every point, `record` 20 of 20) |
+| Views read back | `make read-views` and `make model-compare` on its views | every view read back, 0 readings that could not be made; every model figure equal to the netlist's or on its safe side (3 min 22 s for both) |
 
-The clone was fast-forwarded to 4c2865d before the sign-off step; its
-commits change only this README and `signoff/pending`, which the flow does
-not read.
+Commit 3da26a0 differs from bb89fbe only in `signoff/pending`, which the
+flow does not read, and the flow repeats exactly at its thread counts (run
+19's trimmed database before the ECO round has the same checksum as run
+18's). So `make signoff` at 3da26a0 builds run 19's database; that whole
+command was not run again at 3da26a0. Later commits change only documents.
 
-Run 17 (at 124b286, runs/signoff_run17.rst) failed its sign-off on setup
-(-0.9 ps at SS), on slew (0.331 ns) and on the review run of the final
-netlist from two of four starts. Run 18 repaired setup (the ECO round
-repairs to a 15 ps margin) and the netlist simulation (the bench drives
-`scan_in` from an LFSR of its own, so every netlist gets the RTL's traffic).
-Runs 15 (at e8bec97) and 16 (at 9cd54de) were stopped before routing, the
-first when CI found that Icarus could not compile the tracker's new grant
-order, the second when a review of the repairs found fault L5.
-
-Release 2.0 is not signed off. Its one miss stands in `signoff/pending`
-with its figure: 23 scan-enable pins of one 92-load net at up to 0.341 ns
-against 0.32. The net read 0.251 ns on the first route, below the ECO
-round's buffering threshold, and its far pins slowed when the round routed
-every net again. Run 17 missed on the same pins. This is the second attempt
-at that limit on this layout.
+Run 19 differs from run 18 (at 64c175f, runs/signoff_run18.rst) in one
+step. Run 18 missed the slew limit on 23 scan-enable pins of one 92-load
+net (0.341 ns), which read 0.251 ns on the first route and slowed when the
+ECO round routed every net again. The round now splits every scan-enable
+net with a pin over 65% of the limit, twelve loads to a buffer, before the
+reroute (101 nets and 481 buffers in run 19). Run 17 (at 124b286,
+runs/signoff_run17.rst) had also missed setup by 0.9 ps and one netlist
+simulation, which run 18 repaired. Runs 15 (at e8bec97) and 16 (at
+9cd54de) were stopped before routing, the first when CI found that Icarus
+could not compile the tracker's new grant order, the second when a review
+of the repairs found fault L5.
 
 ## Release 1.0
 
@@ -171,13 +168,13 @@ does not see corner spacing against held wires (runs/eco_1_1_route.rst).
 
 ## Open items
 
-- Release 2.0's sign-off miss (section Release 2.0): slew of 0.341 ns
-  against 0.32 on 23 scan-enable pins of one 92-load net, which the ECO
-  round's reroute slowed after its buffering step had judged the net on the
-  first route.
-- The physical figures in the integration notes are still run 9's; run
-  18's views were read back and compared with the netlist (section Release
-  2.0), but the notes were not brought up to date.
+- Release 2.0's worst slew is 0.294 ns on a functional net, 8% inside the
+  limit. The ECO round splits only scan-enable nets before its reroute, so
+  a functional net with many loads could still be slowed past the limit by
+  a later layout's reroute.
+- The integration notes' margin without the min library (section Timing
+  model) is still run 9's, since `make model-compare` does not time that
+  case. Their other figures are run 19's.
 - Liveness bounds that rest on a derivation rather than on a proof: the
   16-cycle response wait under `rsp_ready` gaps is measured (worst 12 over
   about 700 patterns), and the 26-cycle command, 72-cycle refill and walk
@@ -233,8 +230,7 @@ that need no placement run beside the flow, and the checks of the placed
 database run side by side once it is placed. Each step's output is printed
 whole when it ends, with its time, and the last line counts the steps that
 passed and failed. On a clean clone with an empty HOME it passed 7 of 7 in
-891 s at 64c175f (mutants 30 of 30 and 20 of 20, coverage 99.52% of lines
-and 99.50% of branches).
+1036 s at bb89fbe.
 
 Other targets: `make flow` (synthesis to GDS, into `build/flow`, with the
 stages `synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final`),
