@@ -96,17 +96,9 @@ flow does not read, and the flow repeats exactly at its thread counts (run
 18's). So `make signoff` at 3da26a0 builds run 19's database; that whole
 command was not run again at 3da26a0. Later commits change only documents.
 
-Run 19 differs from run 18 (at 64c175f, runs/signoff_run18.rst) in one
-step. Run 18 missed the slew limit on 23 scan-enable pins of one 92-load
-net (0.341 ns), which read 0.251 ns on the first route and slowed when the
-ECO round routed every net again. The round now splits every scan-enable
-net with a pin over 65% of the limit, twelve loads to a buffer, before the
-reroute (101 nets and 481 buffers in run 19). Run 17 (at 124b286,
-runs/signoff_run17.rst) had also missed setup by 0.9 ps and one netlist
-simulation, which run 18 repaired. Runs 15 (at e8bec97) and 16 (at
-9cd54de) were stopped before routing, the first when CI found that Icarus
-could not compile the tracker's new grant order, the second when a review
-of the repairs found fault L5.
+The earlier builds of this layout, runs 17 and 18, failed their sign-off,
+and their run records give the causes (runs/signoff_run17.rst,
+runs/signoff_run18.rst).
 
 ## Release 1.0
 
